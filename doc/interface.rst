@@ -1,0 +1,489 @@
+Cadair-FHTX interface
+=====================
+
+This page gives what is seen at the ports and in the registers of the
+block ``fhtx``. It is written so that a testbench can be built from it alone.
+Every number that verification needs is given here once. The reference model
+in ``model/`` follows this page bit for bit.
+
+Ports
+-----
+
+All ports are single-bit or packed vectors. Every functional input is
+synchronous to the clock in the table, and every output changes only after an
+edge of that clock. Bit 0 is the least significant bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Use
+   * - ``clk_core``
+     - in
+     - .
+     - 1.0 GHz reference clock from the chip PLL
+   * - ``rst_n``
+     - in
+     - clk_core
+     - chip reset, active low, synchronous
+   * - ``clk_stop_req``
+     - in
+     - clk_core
+     - request to stop the block's clocks
+   * - ``clk_stop_ack``
+     - out
+     - clk_core
+     - clocks are stopped
+   * - ``s_grid_tdata[127:0]``
+     - in
+     - clk_div4
+     - one tone: four layers of 16-bit I/Q
+   * - ``s_grid_tvalid``, ``s_grid_tready``
+     - in, out
+     - clk_div4
+     - AXI4-Stream handshake
+   * - ``s_grid_tlast``
+     - in
+     - clk_div4
+     - last tone of a symbol
+   * - ``s_grid_tuser[1:0]``
+     - in
+     - clk_div4
+     - bit 0 first tone of a symbol, bit 1 muted tone
+   * - ``m_egress_tdata[127:0]``
+     - out
+     - clk_div4
+     - one section word: four tones of one antenna port
+   * - ``m_egress_tvalid``, ``m_egress_tready``
+     - out, in
+     - clk_div4
+     - AXI4-Stream handshake
+   * - ``m_egress_tlast``
+     - out
+     - clk_div4
+     - last word of one port's run in a section
+   * - ``m_egress_tuser[7:0]``
+     - out
+     - clk_div4
+     - port number and section flags
+   * - ``s_wt_tdata[63:0]``
+     - in
+     - clk_div2
+     - weight packet beat
+   * - ``s_wt_tvalid``, ``s_wt_tready``, ``s_wt_tlast``
+     - in, out, in
+     - clk_div2
+     - AXI4-Stream handshake and packet end
+   * - ``s_axil_awaddr[11:0]``, ``s_axil_awvalid``, ``s_axil_awready``
+     - in, in, out
+     - clk_div2
+     - AXI4-Lite write address
+   * - ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``, ``s_axil_wvalid``, ``s_axil_wready``
+     - in, in, in, out
+     - clk_div2
+     - AXI4-Lite write data
+   * - ``s_axil_bresp[1:0]``, ``s_axil_bvalid``, ``s_axil_bready``
+     - out, out, in
+     - clk_div2
+     - AXI4-Lite write response
+   * - ``s_axil_araddr[11:0]``, ``s_axil_arvalid``, ``s_axil_arready``
+     - in, in, out
+     - clk_div2
+     - AXI4-Lite read address
+   * - ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``, ``s_axil_rvalid``, ``s_axil_rready``
+     - out, out, out, in
+     - clk_div2
+     - AXI4-Lite read data
+   * - ``symbol_strobe``
+     - in
+     - clk_div2
+     - one clk_div2 cycle high at each symbol boundary
+   * - ``scan_clk``
+     - in
+     - .
+     - 100 MHz test clock
+   * - ``test_mode``, ``scan_en``
+     - in
+     - scan_clk
+     - both 0 in mode func, both 1 in mode shift
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - scan_clk
+     - scan chains, stitched after placement; ``scan_out`` is 0 in the RTL
+
+The AXI4-Lite port has no protection signals (``AWPROT``, ``ARPROT``).
+The neighbouring logic is expected to tie them off.
+
+Clocks seen at the ports
+------------------------
+
+``clk_div2`` and ``clk_div4`` are made inside the block from ``clk_core``.
+A port on a divided clock is timed against the neighbour's copy of that
+clock, which is divided from the same PLL output and released from the same
+reset, so the two are in phase. We number the core edges by a phase 0 to 3.
+The first core edge after ``rst_n`` has been sampled high is phase 1. A rising
+edge of clk_div2 follows each core edge of phase 0 and 2, and a rising edge of
+clk_div4 follows each core edge of phase 0.
+
+While ``rst_n`` is low the divided clocks stand still, high. The first rising
+edge of clk_div2 follows the phase-2 edge after release, and the first rising
+edge of clk_div4 follows the next phase-0 edge.
+
+Resets and readiness
+--------------------
+
+After ``rst_n`` rises the block holds every VALID and READY output low for
+``RESET_RELEASE_CYCLES`` = 16 core cycles, which is four clk_div4 periods. The
+datapath and both divided domains leave reset together on a phase-0 edge. The
+first transfer can be accepted on the clk_div4 and clk_div2 edges that follow
+that phase-0 edge. ``rst_n`` must stay low for at least 4 core cycles.
+
+During a reset of any kind every VALID and READY output of the affected paths
+is low, with one exception: an egress beat that is already offered
+(``m_egress_tvalid`` = 1 without ``m_egress_tready``) stays offered, with its
+data unchanged, until it is accepted. The AXI4-Lite port and the register
+file are reset only by ``rst_n``.
+
+Three soft resets are started by writing 1 to a bit of ``SOFT_RESET``. Each
+lasts exactly ``SOFT_RESET_CYCLES`` = 32 core cycles (eight clk_div4 periods)
+from the phase-0 edge after the write has crossed into the core, and ends on a
+phase-0 edge. Its bit reads 1 from the write's response until the reset has
+ended. Writing 1 to a bit that is already 1 has no effect. Writing 0 has no
+effect. Several bits may be written at once, and then start together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What it keeps
+   * - ``rst_n``
+     - everything, weights slot A active
+     - bank and beam contents (not initialised)
+   * - core datapath (bit 0)
+     - scheduler, interpolator, lanes, corner turn, ring and flags (both
+       ends), egress banks and the egress port, weight receiver, reconstruct,
+       the next-slot mask and a pending swap
+     - register file, active slot, bank and beam contents
+   * - weight path (bit 1)
+     - weight receiver, reconstruct, weight capture, the next-slot mask and a
+       pending swap
+     - register file, active slot, bank and beam contents, the whole grid and
+       egress path
+   * - grid and egress path (bit 2)
+     - grid port, ring and flags (both ends), scheduler, interpolator,
+       lanes, corner turn, egress banks and port, a pending swap
+     - register file, active slot, next-slot mask, bank and beam contents,
+       weight receiver
+
+After a reset that clears the grid port, the port accepts tones
+(``s_grid_tready`` = 1) and drops every tone until one with
+``s_grid_tuser[0]`` = 1 opens a new frame. After a reset that clears the
+egress port while a packet was open (a beat with ``m_egress_tlast`` = 0 was the
+last one accepted), the port first sends one abort beat: ``m_egress_tdata`` =
+0, ``m_egress_tlast`` = 1, ``m_egress_tuser`` with the open packet's port
+number and bit 7 set, all other bits 0. No new section follows before it.
+
+Grid stream
+-----------
+
+Each beat is one tone. Layer ``l`` (0 to 3) is in ``s_grid_tdata[32l+31:32l]``,
+with I in the low 16 bits and Q in the high 16 bits, both two's complement.
+
+A frame is one symbol of ``L`` = 12 x ``NPRB`` tones, with ``NPRB`` taken
+from ``CONFIG`` when the frame opens. A beat with ``s_grid_tuser[0]`` = 1
+while no frame is open opens a frame, and that tone is tone 0. The frame
+closes after tone ``L`` - 1. Tones outside a frame are accepted and dropped,
+and each dropped tone counts in ``ERR_DROP``. Inside a frame:
+
+- ``s_grid_tuser[0]`` = 1 on a tone other than tone 0 counts in ``ERR_GRID``.
+  The tone is taken as an ordinary tone.
+- ``s_grid_tlast`` must be 1 exactly on tone ``L`` - 1. A missing or early
+  ``s_grid_tlast`` counts once in ``ERR_GRID`` for each such beat. Framing
+  follows ``L``, not ``s_grid_tlast``.
+- ``s_grid_tuser[1]`` = 1 mutes the tone: its eight antenna samples are 0.
+
+The grid port holds ``s_grid_tready`` low while the ring is full, during a
+clock stop, and during any reset that clears it.
+
+Weight stream
+-------------
+
+A weight packet is a header beat followed by data beats, and its last beat
+carries ``s_wt_tlast`` = 1. The type is in ``s_wt_tdata[63:60]``. A complex
+weight is 24 bits: I in bits 11:0 and Q in bits 23:12, both two's complement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Header fields
+     - Data beats
+   * - 1, beam load
+     - beam ``b`` in ``[4:0]``
+     - 16 beats; beat ``2p+h`` (port ``p`` 0 to 7, half ``h`` 0 or 1) holds
+       the weight of layer ``2h`` in ``[23:0]`` and of layer ``2h+1`` in
+       ``[47:24]``
+   * - 2, subband update
+     - subband ``s`` in ``[5:0]``, beam ``b`` in ``[12:8]``, exponent ``e`` in
+       ``[19:16]``
+     - 8 beats; beat ``p`` holds, for layer ``l``, ``dI`` in ``[12l+5:12l]``
+       and ``dQ`` in ``[12l+11:12l+6]``, both 6-bit two's complement
+
+Bits that the table does not name are ignored. A beam load writes the 12-bit
+rows of beam ``b`` into the beam bank. A subband update rebuilds, for each port
+``p`` and layer ``l``, the weight of subband ``s`` in the next slot::
+
+    w_I = sat12(beam_I[b][p][l] + (dI << e))
+    w_Q = sat12(beam_Q[b][p][l] + (dQ << e))
+
+The shift is arithmetic on the sign-extended difference, and ``sat12`` clips to
+-2048 and 2047. A packet sees every beam row written by earlier packets in
+stream order.
+
+A packet is malformed when its type is not 1 or 2, when ``s`` is not below the
+configured subband count ``S`` = ceil(``NPRB`` / 8), or when ``s_wt_tlast`` is
+not exactly on its last beat. Each malformed packet counts once in ``ERR_WT``.
+
+- A bad type or subband drops the packet up to and including the beat with
+  ``s_wt_tlast`` = 1.
+- An early ``s_wt_tlast`` ends the packet. Rows already sent stay written,
+  and an update so cut short does not count as written.
+- A packet whose last beat lacks ``s_wt_tlast`` is complete at that beat.
+  The beats that follow are dropped up to and including the next one with
+  ``s_wt_tlast`` = 1.
+
+Slots and the swap
+------------------
+
+There are two weight slots, A and B. The array reads the active slot, and
+subband updates write the other one, the next slot. A mask records which
+subbands of the next slot have been written since the last flip. The next
+slot is full when subbands 0 to ``S`` - 1 are all written.
+
+1. The beat that completes the next slot is the last beat of the last missing
+   subband update. From the cycle after it is accepted, ``s_wt_tready`` stays
+   low until the next flip, so that no later update overwrites a full slot
+   before it is used. Beam loads wait too.
+2. ``SWAP.FULL`` rises exactly four clk_div2 cycles after the completing beat is
+   accepted, when its last row has left the reconstruct pipeline.
+3. A write of 1 to ``SWAP.ARM`` arms the swap. A ``symbol_strobe`` sampled on
+   the same clk_div2 edge as the write is accepted does not see this arm.
+4. A ``symbol_strobe`` while armed clears the arm. If ``SWAP.FULL`` is 1 and no
+   swap is pending, a swap becomes pending. Otherwise the swap is refused and
+   ``ERR_SWAP`` counts it. The mask and every written row stay, so the sender
+   can complete the slot and arm again.
+5. A pending swap applies to the first frame whose first tone is accepted on a
+   clk_div4 edge at least 4 ns after the clk_div2 edge that samples the
+   strobe. A frame opened earlier keeps the old slot.
+6. The slot flips when the array reaches tone 0 of that frame. Every sample of
+   the frame, and none before it, uses the new slot. The mask then clears,
+   ``SWAP.FULL`` and ``SWAP.PENDING`` fall and ``s_wt_tready`` rises again.
+
+A reset that clears a pending swap also drops the strobe that made it. The
+bits ``SWAP.PENDING`` and ``SWAP.ACTIVE`` show the state.
+
+Precoding
+---------
+
+For tone ``t`` of a frame, antenna port ``p`` and layer sample ``x_l`` (16-bit
+I/Q), the block sends::
+
+    acc  = sum over l of x_l * w[p][l](t)           complex, exact
+    y    = sat16((acc + round) >>> SHIFT)           for I and Q each
+
+where ``round`` is 2 to the power ``SHIFT`` - 1 when ``SHIFT`` > 0 and 0 when
+``SHIFT`` = 0, ``>>>`` is an arithmetic shift, and ``sat16`` clips to -32768 and
+32767. The complex product is ``(xI wI - xQ wQ) + j (xI wQ + xQ wI)``.
+
+The weight ``w[p][l](t)`` is interpolated between the subband centres at
+tones 48 + 96 ``s``. With ``S`` subbands and ``ws`` the active slot's weight of
+subband ``s``:
+
+- For ``t`` < 48, ``w`` = ``w0``.
+- Otherwise let ``s`` = (``t`` - 48) div 96 and ``k`` = (``t`` - 48) mod 96.
+  If ``s`` + 1 > ``S`` - 1, ``w`` = ``w[S-1]``. Otherwise, for I and Q
+  separately::
+
+      frac = (256 k + 48) div 96                   0 to 253
+      w    = ws + ((w(s+1) - ws) * frac + 128) >>> 8
+
+The result always lies between ``ws`` and ``w(s+1)``, so it fits in 12 bits.
+
+Egress stream
+-------------
+
+A section is one subband of a frame: tones 96 ``s`` to 96 ``s`` + 95, or up to
+the end of the frame for a partial last subband. It has ``G`` words a port,
+``G`` = 24 or, for a partial last subband, 3 x (``NPRB`` mod 8). The egress
+port sends each section port by port: port 0 words 0 to ``G`` - 1, then port 1,
+and so on to port 7. Word ``g`` of port ``p`` holds tones 96 ``s`` + 4 ``g`` to
+96 ``s`` + 4 ``g`` + 3, tone ``j`` of the four in ``m_egress_tdata[32j+31:32j]``,
+with I in the low half and Q in the high half.
+
+``m_egress_tlast`` is 1 on word ``G`` - 1 of each port, so each port's run is one
+packet. ``m_egress_tuser`` is the same on every beat of a packet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Meaning
+   * - 2:0
+     - antenna port
+   * - 3
+     - first section of the frame (subband 0)
+   * - 4
+     - last section of the frame
+   * - 5
+     - short section (``G`` < 24)
+   * - 6
+     - active slot used for the section, 0 for A and 1 for B
+   * - 7
+     - abort beat (see Resets and readiness)
+
+Register file
+-------------
+
+Registers are 32 bits wide at word addresses. Write strobes are ignored: a
+write sets every bit of the register. A read of an address that the table does
+not list returns 0 with ``SLVERR``, and so does a write, which then changes
+nothing. Fields not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ``ID``
+     - RO
+     - ``[31:16]`` 0x4658, ``[7:4]`` ``N_CMUL``, ``[3:0]`` 1
+     - .
+   * - 0x004
+     - ``CONFIG``
+     - RW
+     - ``[8:0]`` ``NPRB`` (1 to 288), ``[19:16]`` ``SHIFT``
+     - ``NPRB`` 273, ``SHIFT`` 11
+   * - 0x008
+     - ``SWAP``
+     - W1, RO
+     - write ``[0]`` ``ARM``; read ``[0]`` ``ARMED``, ``[1]`` ``PENDING``,
+       ``[2]`` ``ACTIVE`` (1 for B), ``[3]`` ``FULL`` (next slot full)
+     - 0
+   * - 0x00C
+     - ``SOFT_RESET``
+     - W1, RO
+     - ``[0]`` core datapath, ``[1]`` weight path, ``[2]`` grid and egress
+       path; reads 1 while active
+     - 0
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - ``[0]`` ring empty, ``[1]`` frame open, ``[2]`` egress banks empty
+     - .
+   * - 0x020
+     - ``SYMBOLS``
+     - RO, W clears
+     - ``[15:0]`` count of ``symbol_strobe`` pulses, wraps
+     - 0
+   * - 0x024
+     - ``ERR_SWAP``
+     - RO, W clears
+     - ``[15:0]`` refused swaps
+     - 0
+   * - 0x028
+     - ``ERR_GRID``
+     - RO, W clears
+     - ``[15:0]`` framing errors in a frame
+     - 0
+   * - 0x02C
+     - ``ERR_DROP``
+     - RO, W clears
+     - ``[15:0]`` tones dropped outside a frame
+     - 0
+   * - 0x030
+     - ``ERR_WT``
+     - RO, W clears
+     - ``[15:0]`` malformed weight packets
+     - 0
+   * - 0x034
+     - ``ERR_STOP``
+     - RO, W clears
+     - ``[15:0]`` strobes during a clock stop
+     - 0
+   * - 0x038
+     - ``ERR_ABORT``
+     - RO, W clears
+     - ``[15:0]`` abort beats sent
+     - 0
+
+Error counters stop at 0xFFFF. A write of any value to a counter clears it. A
+write of ``CONFIG`` with ``NPRB`` outside 1 to 288 returns ``SLVERR`` and
+changes nothing. ``NPRB`` and ``SHIFT`` take effect at the next frame. They
+should change only while ``STATUS`` reads ring empty and no frame open;
+otherwise the symbol that is in flight may be interpolated with the new
+subband count while its length follows the old.
+
+The write channel accepts an address and its data together: ``s_axil_awready``
+and ``s_axil_wready`` rise together, in the cycle after both VALIDs are high,
+and ``s_axil_bvalid`` follows in the next cycle. ``s_axil_arready`` rises in the
+cycle after ``s_axil_arvalid``, and ``s_axil_rvalid`` follows. One write and one
+read may be outstanding at a time.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write and read of one register accepted on the same edge
+     - the read returns the value from before the write
+   * - write to a counter on the edge where it counts
+     - the counter reads 0 afterwards, and that event is lost
+   * - beam load after an update of the same beam, or the reverse
+     - stream order: each packet sees every earlier packet's rows
+   * - ``SWAP.ARM`` write and ``symbol_strobe`` on one edge
+     - the strobe does not see the arm (rule 3 above)
+   * - a second armed strobe while a swap is pending
+     - refused, counted in ``ERR_SWAP``
+   * - soft reset during traffic
+     - as the reset table says; transfers already accepted on a cleared path
+       are lost, an offered egress beat completes
+   * - soft reset write while that reset is active
+     - no effect
+   * - ``clk_stop_req`` while a transfer is pending
+     - the offered egress beat and the AXI4-Lite response complete before
+       ``clk_stop_ack``; no new transfer is accepted
+   * - ``symbol_strobe`` during a stop
+     - not seen by the swap logic; counted in ``ERR_STOP``
+
+Clock stop
+----------
+
+The root gate stops every clock of the block but the logic that runs the stop.
+When ``clk_stop_req`` rises, the block lowers every READY, waits until an offered
+egress beat and a pending AXI4-Lite response have been accepted, holds every
+VALID low, closes the gate after a phase-3 edge and then raises
+``clk_stop_ack``. When ``clk_stop_req`` falls, the gate opens so that the first
+edge to pass is a phase-0 edge of a reference counter that never stops, and
+``clk_stop_ack`` falls with it. A stop therefore lasts a whole number of clk_div4
+periods, and the divided clocks come back in phase with the neighbours'.
+Traffic resumes where it stopped: an open egress packet continues.
+``clk_stop_req`` must stay high until ``clk_stop_ack`` has risen, and low until
+it has fallen.
+
+Throughput and latency
+----------------------
+
+The array makes ``N_CMUL`` / 4 antenna samples per core cycle. ``N_CMUL`` is 3 or
+4, default 4, and reads in ``ID``. Sustained egress of back-to-back 273-PRB
+symbols is at least 734 samples per 1000 core cycles when the grid and egress
+streams never stall.
