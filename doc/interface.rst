@@ -140,10 +140,11 @@ datapath and both divided domains leave reset together on a phase-0 edge. The
 first transfer can be accepted on the clk_div4 and clk_div2 edges that follow
 that phase-0 edge. ``rst_n`` must stay low for at least 4 core cycles.
 
-During a reset of any kind every VALID and READY output of the affected paths
-is low, with one exception: an egress beat that is already offered
+During a soft reset every VALID and READY output of the affected paths is
+low, with one exception: an egress beat that is already offered
 (``m_egress_tvalid`` = 1 without ``m_egress_tready``) stays offered, with its
-data unchanged, until it is accepted. The AXI4-Lite port and the register
+data unchanged, until it is accepted. ``rst_n`` resets the neighbours too, so
+under ``rst_n`` every VALID and READY output is low at once. The AXI4-Lite port and the register
 file are reset only by ``rst_n``.
 
 Three soft resets are started by writing 1 to a bit of ``SOFT_RESET``. Each
@@ -163,9 +164,9 @@ effect. Several bits may be written at once, and then start together.
      - everything, weights slot A active
      - bank and beam contents (not initialised)
    * - core datapath (bit 0)
-     - scheduler, interpolator, lanes, corner turn, ring and flags (both
-       ends), egress banks and the egress port, weight receiver, reconstruct,
-       the next-slot mask and a pending swap
+     - grid port, ring and flags (both ends), scheduler, interpolator, lanes,
+       corner turn, egress banks and the egress port, weight receiver,
+       reconstruct, the next-slot mask and a pending swap
      - register file, active slot, bank and beam contents
    * - weight path (bit 1)
      - weight receiver, reconstruct, weight capture, the next-slot mask and a

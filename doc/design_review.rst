@@ -1,0 +1,263 @@
+Cadair-FHTX design review
+=========================
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. A second review then checked the specification
+and the interface page, and the architecture changes made since the plan were
+reviewed the same way. Rule numbers refer to the slot and swap rules of the
+interface page (Cadair-FHTX interface).
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With the ring full at the end of symbol 13 the array is 512 samples
+       behind the grid port, so a swap taken at the strobe precodes them with
+       the new slot. A swap decided on the clk_div2 side writes rows into a
+       bank still being read, and one that overtakes the last row leaves a
+       stale word.
+     - high
+     - One swap state. The slot flips at tone 0 of the tagged frame, the slot
+       bit travels with the pair read and ``s_wt_tready`` holds off later
+       updates (rules 1 to 6, changes a to c below).
+     - ``+test=swap``, strobe at the end of a symbol with the ring full, rows
+       in the crossing and egress stalled
+   * - 2
+     - Reading each tone once and staging it puts port 7's sample 38 cycles
+       after its ring read, against a bound of 12.
+     - high
+     - The ring is read once per antenna sample and an entry is freed after
+       its port-7 read, which gives 11 of 12 cycles.
+     - latency assertion on every sample, ``+test=workload``
+   * - 3
+     - After a warm reset the core reads a stale write pointer (37) at the
+       first clk_div4 edge, sends about 120 stale tones and writes a stale
+       weight row, while VALID and READY outputs keep their old values.
+     - high
+     - Only the dividers, phase counter and gate control follow ``rst_n``. One
+       sequencer releases all domains on a phase-0 edge 16 cycles later, and a
+       core flag holds every VALID and READY low meanwhile.
+     - ``+test=chip_reset``
+   * - 4
+     - A stop during traffic leaves ``s_grid_tready`` and ``m_egress_tvalid``
+       high while the neighbours run. Tones are lost, egress words repeated, a
+       BVALID taken twice and a strobe lost.
+     - high
+     - Stop handshake on ``clk_stop_req`` and ``clk_stop_ack``. READY outputs
+       fall, the offered beat and response complete, the gate closes after a
+       phase-3 edge, and a strobe during the stop is counted.
+     - ``+test=stop``
+   * - 5
+     - A core reset alone returns the read pointer to 0 while the write pointer
+       stays at 37, so 37 stale tones are read. A grid reset alone leaves the
+       core seeing 91 entries, and a weight row accepted during a core reset
+       is lost.
+     - high
+     - Shared crossing state is reset at both ends, every READY stays low
+       while its path is in reset, and each soft reset lasts 32 cycles.
+     - ``+test=soft_reset``
+   * - 6
+     - At SS the gate, an RVT divider flop, a buffer and an AO22 mux take 210
+       to 260 ps, so a 280 ps divided tree lands at 440 to 540 ps against 420,
+       and 140 to 240 ps from a 300 ps core tree against 80.
+     - high
+     - Gate and mux in every clock's path, SLVT root cells, core sinks at 320
+       to 350 ps and divided sinks at 340 to 400 ps. Gating the divided clocks
+       off the core tree is not taken, because each divided tree must start at
+       a divider flop.
+     - clock tree run and routed run, insertion and crossing skew at SS and FF
+   * - 7
+     - An adder tree over four layers gives 500 to 744 M samples/s with three
+       multipliers, not 750.
+     - medium
+     - ``N_CMUL`` multiply-accumulate lanes that start one cycle apart give
+       N / 4 samples a cycle at N = 3 and N = 4 alike.
+     - synthesis run and ``+test=workload`` at N = 3 and N = 4, cell counts
+       recorded
+   * - 8
+     - At N = 3 one 273-PRB symbol measured from its first grid beat takes
+       about 35,700 cycles, 733.4 per kcycle, though the array sustains 750.
+     - medium
+     - At least four back-to-back symbols, counted between the first egress
+       beats of the second and the last symbol. Latency is a figure of its
+       own.
+     - ``+test=workload``
+   * - 9
+     - Below an 84 um north row only 63 um of height remain, and two
+       west-facing egress banks in an east column need 61 um of width where
+       51 um remain, leaving a 3.8 um strip at one bank's pins.
+     - medium
+     - The egress banks are the third facing pair of the north row, with the
+       port registers in a 15 to 20 um east strip.
+     - placement run, floorplan check script
+   * - 10
+     - 1000 ps less uncertainty, skew, setup, clock-to-Q and 5% OCV leaves
+       about 716 ps, so a stage cut to 800 ps misses by 55 to 100 ps at SS.
+     - medium
+     - The pipelining budget is 700 ps of logic and wire.
+     - placement run, timing at SS with scan flops, OCV and uncertainty
+   * - 11
+     - A section holding register that changes on phase 0 races the egress
+       bank's later clk_div4 edge. At FF it needs 76 to 108 ps of added delay
+       on each of 276 pins, while 4 ns of setup go unused.
+     - low
+     - Core signals into a divided clock change half a divided period before
+       the capture edge (phase 2 for clk_div4), which gives 2 ns of setup and
+       2 ns of hold margin.
+     - phase assertion on the holding register in every run, routed run hold
+       at FF
+   * - 12
+     - If only subband 3 is updated in slot n, after two swaps bank A's
+       subband 3 still holds the weights of slot n - 1.
+     - low
+     - Every configured subband is rewritten in every slot. A mask records
+       them, and a swap with an incomplete mask is refused and counted.
+     - ``+test=swap``, slot with one subband missing
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - The sender completes the next slot and goes straight on with updates
+       for the slot after it. ``s_wt_tready`` fell only at the token, so those
+       updates overwrite the complete slot before it is swapped in.
+     - high
+     - Fixed in the specification by rule 1. ``s_wt_tready`` falls in the
+       cycle after the completing beat and stays low until the flip, and beam
+       loads wait too.
+     - ``+test=swap``
+   * - S2
+     - Which symbol gets the new weights depends on whether the strobe's token
+       or the grid data reach the scheduler first, so it moves with the ring
+       fill.
+     - high
+     - Fixed by rule 5. The pending swap tags the first frame whose first tone
+       is accepted at least 4 ns after the strobe's sampling edge.
+     - ``+test=swap``, first tone at offsets around the 4 ns bound
+   * - S3
+     - A refused swap leaves ``s_wt_tready`` low for ever, so the sender can
+       neither finish the slot nor arm again.
+     - high
+     - Fixed by rules 1 and 4. A refusal keeps the mask and every row, and
+       ``s_wt_tready`` is held only from the completing beat to the flip, never
+       by a refusal. The sender completes the slot and arms again.
+     - ``+test=swap``, ``+test=errors``
+   * - S4
+     - A grid and egress soft reset in mid-symbol clears the ring and the
+       egress banks but leaves the scheduler and the array in the middle of
+       the symbol.
+     - high
+     - Fixed by change e and the reset table of the interface page.
+     - ``+test=soft_reset``
+   * - S5
+     - A soft reset withdraws an offered egress beat, which AXI4-Stream does
+       not allow, and leaves the framer with an open packet.
+     - high
+     - Fixed by change d and the section Resets and readiness of the interface
+       page.
+     - ``+test=soft_reset``
+
+Architecture changes since the plan
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 48 14 20
+
+   * - Change
+     - Case worked through
+     - Result
+     - Covered by
+   * - a. The swap tag goes through the grid port and marks the first frame
+       opened after the strobe, instead of following the last row through
+       the weight crossing.
+     - A strobe is sampled on a clk_div2 edge at t. Symbol 14's tone 0
+       accepted at t + 2 ns keeps the old slot and one accepted at t + 6 ns
+       gets the new slot, with the ring empty and with it full. Under the
+       plan's token the same tone 0 flipped at symbol 14 with a full ring,
+       and at symbol 14 or 15 with an empty one, whichever of token and tone
+       reached the scheduler first. With egress stalled the scheduler waits
+       and the tag waits in its entry.
+     - holds, the flip point depends only on the grid port's acceptance times
+     - ``+test=swap``
+   * - b. ``s_wt_tready`` falls at the beat that completes the slot, not at
+       the token.
+     - With S = 35 and subbands sent 0 to 34, the last beat of subband 34 is
+       accepted on edge n, ``s_wt_tready`` is low from n + 1, and the first
+       header for the following slot waits for the flip. If that last update
+       is cut short by an early ``s_wt_tlast`` it does not count as written,
+       so ``s_wt_tready`` stays high and the sender resends it. A grid reset
+       keeps the full mask and ``s_wt_tready`` low, and the next armed strobe
+       is accepted because ``SWAP.FULL`` is 1.
+     - holds, no state leaves ``s_wt_tready`` low without a way out
+     - ``+test=swap``, ``+test=soft_reset``
+   * - c. ``SWAP.FULL`` rises a fixed four clk_div2 cycles after the
+       completing beat.
+     - The completing beat is accepted at 10,000 ns and ``SWAP.FULL`` is set
+       at 10,008. The last row leaves reconstruct then, is captured by the
+       core at 10,010 and written at 10,011. The earliest strobe that sees
+       ``SWAP.FULL`` is sampled at 10,010, the tagged tone 0 is accepted at
+       10,016 at the earliest, and the core captures its pointer at 10,020, so
+       the new slot is first read at least 9 ns after its last row is
+       written. A strobe at 10,006 is refused and counted.
+     - holds, and the testbench can predict every refusal from the four-cycle
+       rule
+     - ``+test=swap``
+   * - d. The egress port keeps an offered beat through a reset and closes an
+       open packet with an abort beat.
+     - Word 10 of port 3 is offered with ``m_egress_tready`` low when a grid
+       and egress soft reset starts, and the framer takes it 20 cycles later,
+       still unchanged. Its ``m_egress_tlast`` was 0, so after the reset the
+       port sends one beat with ``m_egress_tdata`` = 0, ``m_egress_tlast`` = 1
+       and ``m_egress_tuser`` = 0x83, counts ``ERR_ABORT`` and then starts the
+       next frame's first section. Had the beat been word 23, no abort beat
+       would follow. If READY stays low past the reset, the abort beat
+       follows the beat's acceptance.
+     - holds, the framer sees a legal stream
+     - ``+test=soft_reset``
+   * - e. Every reset that clears the grid port also clears the core
+       datapath, and the grid port drops tones until the next first-tone
+       flag.
+     - A grid and egress soft reset arrives at tone 1,500 of symbol 5 with the
+       array at tone 1,450. Under the plan the scheduler expected tone 1,451
+       and took the next tones to arrive as tone 1,451 onward, with the wrong
+       index, subband and section. Now
+       the core restarts, the grid port drops the remaining 1,776 tones of
+       symbol 5 into ``ERR_DROP``, and symbol 6 opens at tone 0. The first
+       section after the reset is symbol 6's subband 0 in bank 0 with
+       ``m_egress_tuser[3]`` = 1. The active slot and the mask stay, and a
+       pending swap is dropped.
+     - holds
+     - ``+test=soft_reset``
+   * - f. The ring flags are held in the core and carried with the write
+       pointer across the clk_div4 to clk_core crossing.
+     - Tones 0 to 3 of a frame are written to entries 62, 63, 0 and 1 on four
+       clk_div4 edges in a row. Each edge moves the pointer by one (63, 64,
+       65, 66 with the wrap bit) and loads the flags of the entry just
+       written beside it. The core captures both on every phase-0 edge, one
+       clk_div4 period apart, so it writes every entry's flags and starts the
+       group once the pointer covers entry 1. A flag array on the clk_div4
+       side would have been read at any address through a read mux that no
+       phase rule covers.
+     - holds, because the pointer moves at most one entry per clk_div4 period
+       and the capture runs every period
+     - ring crossing assertions, ``+test=workload``, ``+test=stalls``

@@ -1,0 +1,853 @@
+Cadair-FHTX specification
+=========================
+
+Cadair-FHTX is the transmit precoder of one 100 MHz carrier. For every tone it
+takes four layer samples from the grid stream, multiplies them by an 8x4
+complex precoder that is interpolated across tones, and sends eight
+antenna-port samples to the framer in antenna-port order. Precoders are set per
+8-PRB subband and arrive as small updates against stored reference beams. The
+block is one flat level, ``fhtx``, on ASAP7 with about 50,000 standard cells
+and nine SRAM macros, and its array runs at 1.0 GHz.
+
+What the ports and registers show is fixed by the interface page (Cadair-FHTX
+interface), and the RTL and the testbench follow it exactly. This page explains
+how the block meets it and derives the floorplan, the clocking and the budgets.
+Both macros have a typical Liberty view only, so every figure that rests on
+them is an estimate and carries a 10% derate.
+
+Data flow
+---------
+
+A tone enters on the grid port as one 128-bit beat on clk_div4 and is written
+into the ingress ring, two two-port 64x64 register files used side by side as
+one 64x128 ring. With the tone the grid port writes its flags (first tone,
+mute, end of symbol and the swap tag) into the register that launches the write
+pointer, so the flags and the pointer cross to clk_core together. The core
+keeps its own 64-entry flag array and fills the entry that each new pointer
+value covers. The grid port can write at most one entry per clk_div4 cycle and
+the core captures the pointer once per clk_div4 period, so the core sees every
+pointer value and the flags of every entry.
+
+The scheduler walks a symbol in groups of four tones. For each group it issues
+the four tones of port 0 in consecutive cycles, then those of port 1, and so on
+to port 7, so one section word (four tones of one port) is finished every four
+issues. Every issue reads the ring, which means a tone is read eight times, and
+the group's entries are freed after the port-7 reads. A group never straddles a
+subband centre, because the centres lie at tone 48 + 96 s.
+
+Ahead of the ring read, the interpolator reads subbands s and s+1 of the active
+slot in one cycle. The two always lie in different banks (even and odd), and
+the pair is read once per port and tone group. The interpolator forms the
+weight of each tone between the two centres, and the slot bit travels with the
+pair read so that weights and samples meet at the lanes in step.
+
+The multiply array has ``N_CMUL`` lanes. Each lane is a complex
+multiply-accumulate (16-bit sample by 12-bit weight) that takes one antenna
+sample's four layers over four cycles and then rounds and saturates the sum to
+16-bit I/Q. The lanes start one cycle apart, so the array makes ``N_CMUL`` / 4
+samples a cycle with the same structure at N = 3 and N = 4. The corner turn
+packs four consecutive samples of one port into a section word and writes it
+into one of two egress banks. A section is one subband (96 tones, 24 words a
+port, 192 words). The egress port reads a full bank port by port while the core
+fills the other one, and the section's length and flags cross with the bank.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Contents
+   * - ``u_grid_port``
+     - ``fhtx_grid_port``
+     - clk_div4
+     - AXI4-Stream slave, framing, ring write side, write pointer and flags,
+       swap tag on the first tone of a frame
+   * - ``u_core``
+     - ``fhtx_core``
+     - clk_core
+     - ring read, flag array, scheduler, interpolator, lanes, weight bank
+       control, corner turn, active slot and the configuration shadow
+   * - ``u_wt_rx``
+     - ``fhtx_wt_rx``
+     - clk_div2
+     - weight packet parser, beam bank control, reconstruct, next-slot mask,
+       swap arm and pending state, ``s_wt_tready``
+   * - ``u_egress``
+     - ``fhtx_egress``
+     - clk_div4
+     - egress bank muxing, AXI4-Stream master with skid buffer, abort beat
+   * - ``u_regfile``
+     - ``fhtx_regfile``
+     - clk_div2
+     - AXI4-Lite slave, registers and error counters
+   * - ``u_clocking``
+     - ``fhtx_clocking``
+     - clk_core, ungated
+     - root gate, dividers, test clock muxes, stop handshake
+   * - ``u_reset``
+     - ``fhtx_reset_seq``
+     - clk_core
+     - ``rst_n`` sequencing, soft resets, the port hold flag
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Clock
+     - Contents
+   * - ``u_ingress_rf0``, ``u_ingress_rf1``
+     - fakeregfile_64x64
+     - write clk_div4, read clk_core
+     - tone ring, layers 0-1 and 2-3
+   * - ``u_beam_bank``
+     - fakeram_256x128
+     - clk_div2
+     - 32 reference beams by 8 ports, one 96-bit row a word
+   * - ``u_wbank_a_even``, ``u_wbank_a_odd``, ``u_wbank_b_even``,
+       ``u_wbank_b_odd``
+     - fakeram_256x128
+     - clk_core
+     - slot A and slot B weights, word (subband / 2) x 8 + port
+   * - ``u_egress_bank0``, ``u_egress_bank1``
+     - fakeram_256x128
+     - clk_div4
+     - corner-turn sections, word port x 24 + word
+
+A read of fakeram_256x128 takes 218 ps at typical and 240 ps with the derate,
+so its read data go straight into a register beside the macro.
+
+Weights and the slot swap
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A beam load writes 12-bit rows into the beam bank. A subband update reads the
+stored beam row, adds each 6-bit difference shifted by the subband's exponent,
+saturates to 12 bits and sends one 96-bit row per port to the next slot of the
+weight banks. The reconstruct pipeline has a fixed length, so ``SWAP.FULL``
+rises exactly four clk_div2 cycles after the beat that completes the slot,
+when the last row has left reconstruct. Every configured subband must be
+rewritten in every slot, because the banks alternate and a subband skipped in
+one slot would come back two slots old. The next-slot mask enforces this.
+
+The swap follows rules 1 to 6 of the interface page. In short, the completing
+beat closes ``s_wt_tready`` until the flip (rule 1), ``SWAP.FULL`` follows four
+cycles later (rule 2), an armed strobe makes the swap pending only if the slot
+is full (rules 3 and 4), the grid port tags the first frame opened at least 4
+ns after the strobe's sampling edge (rule 5), and the scheduler flips the slot
+when it reaches tone 0 of that frame (rule 6).
+
+The swap tag goes through the grid port because that ties the swap to a frame.
+An earlier version of the architecture sent a token behind the last row through
+the weight crossing, and the scheduler flipped at the first tone 0 that it read
+after the token. The scheduler runs up to 64 tones behind the grid port,
+depending on the ring fill and on egress stalls, so the same strobe could land
+on symbol n with a full ring and on symbol n + 1 with an empty one. With the
+tag on the frame's first ring entry, the flip point depends only on when the
+grid port accepted that tone. The rows no longer need a token to stay ahead of
+the flip, because a swap can only be pending once ``SWAP.FULL`` is 1, and by
+then every row has left reconstruct.
+
+As an example, take ``NPRB`` = 273, so S = 35, with slot A active and a full
+ring at the end of symbol 13. Times are in ns, and a phase-0 core edge falls at
+10,200.
+
+.. list-table:: Swap example
+   :header-rows: 1
+
+   * - Time
+     - Event
+   * - 10,000
+     - The last beat of the update for subband 34, the last missing one, is
+       accepted. ``s_wt_tready`` is low from the next cycle.
+   * - 10,008
+     - ``SWAP.FULL`` rises. The last row is in the crossing and reaches
+       bank B-even (subband 34 is even) within 3 ns.
+   * - 10,100
+     - The host writes ``SWAP.ARM``.
+   * - 10,202
+     - A clk_div2 edge (after a phase-2 core edge) samples ``symbol_strobe``.
+       The swap is armed and the slot is full, so it becomes pending.
+   * - 10,204
+     - A tone 0 accepted on this clk_div4 edge would keep slot A, since it is
+       only 2 ns after the strobe.
+   * - 10,208
+     - The first clk_div4 edge at least 4 ns after the strobe. Symbol 14's
+       tone 0 is accepted here and its ring entry carries the swap tag.
+   * - about 10,720
+     - The array has finished symbol 13's last 64 tones (512 samples at N = 4)
+       with slot A and reaches the tagged entry. The slot flips to B, the mask
+       clears, ``SWAP.FULL`` and ``SWAP.PENDING`` fall and ``s_wt_tready``
+       rises.
+
+Every section of symbol 14 then carries ``m_egress_tuser[6]`` = 1. If symbol
+14's tone 0 had arrived at 10,204, it would have kept slot A and symbol 15
+would be the first on slot B, whatever the ring fill.
+
+Throughput
+~~~~~~~~~~
+
+A 273-PRB symbol has 3276 tones, which gives 26,208 antenna samples on eight
+ports. At 28,000 symbols a second (30 kHz subcarrier spacing) that is 734 M
+samples/s, the rate the block must sustain. The array makes N / 4 samples a
+core cycle, so N = 4 gives a peak of 1000 samples per 1000 core cycles and N =
+3 gives 750. The egress port moves one four-sample word per clk_div4 cycle,
+which also is 1000 per kcycle.
+
+A single symbol measured from its first grid beat reads lower than the array's
+rate. At N = 3 it takes about 35,700 cycles, which is 733.4 per kcycle, because
+the window also holds the ring and pipeline fill and the drain of the last
+section. The sustained-workload run therefore sends at least four back-to-back
+273-PRB symbols with both streams never stalled, and counts the samples
+delivered between the first egress beat of the second symbol and that of the
+last one. Both ends of that window fall at the same point of a symbol in
+steady state, so fill and drain cancel and the figure is the array's rate (750
+at N = 3, 1000 at N = 4). It is printed as ``FIGURE
+egress_samples_per_kcycle`` and must be at least 734. Latency is printed as a
+figure of its own.
+
+Clocks
+------
+
+All functional clocks come from the ``clk_core`` pin through one root gate, so
+the divided clocks are synchronous and edge-aligned with the core. The divider
+flops run on the gated core clock, and each of the three clocks then passes a
+test mux that selects ``scan_clk`` in mode shift.
+
+::
+
+   clk_core pin -- u_root_gate (ICGx2 SLVT) --+-- u_core_mux (AO22x2 SLVT) --> clk_core tree
+                                              +-- div2_q (DFF SLVT) -- u_div2_mux --> clk_div2 tree
+                                              +-- div4_q (DFF SLVT) -- u_div4_mux --> clk_div4 tree
+   scan_clk pin ------------------------------- second input of each test mux
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+   * - clk_core
+     - 1.0 ns
+     - array, scheduler, interpolator, weight banks, ring read side, phase
+       counter
+   * - clk_div2
+     - 2.0 ns
+     - weight receiver, reconstruct, beam bank, register file, strobe register
+   * - clk_div4
+     - 4.0 ns
+     - grid port, ring write side, egress banks, egress port
+   * - scan_clk
+     - 10 ns
+     - every flop and macro in mode shift
+
+The core edges are numbered by a phase 0 to 3, kept by a phase counter on the
+core tree that runs in lockstep with the dividers. A rising edge of clk_div2
+follows each core edge of phase 0 and 2, and one of clk_div4 follows each
+phase-0 edge, one divider clock-to-Q late.
+
+Crossings
+~~~~~~~~~
+
+Every path between clk_core, clk_div2 and clk_div4 is timed, and none is a
+false path. A register that launches into another clock is named ``xo_<what>``
+and a register that captures with a phase enable is named ``xi_<what>``. Only
+wires lie between them. Each rule has an assertion in the module that owns the
+register. Times below count from a phase-0 core edge at 0 ns. The hold relation
+is the time from the launch edge to the capture edge that must not see the new
+value, so a negative figure is margin.
+
+.. list-table:: Crossing rules
+   :header-rows: 1
+
+   * - From, to
+     - Launch
+     - Capture
+     - Setup
+     - Hold
+     - Latency
+     - Used for
+   * - clk_div2 to clk_core
+     - any clk_div2 edge (0 ns)
+     - core register enabled at phase 1 or 3, loading on the core edge that
+       coincides with the next clk_div2 edge (2 ns)
+     - 2 ns
+     - 0 ns
+     - 2 cycles
+     - weight rows, configuration, soft reset requests
+   * - clk_div4 to clk_core
+     - any clk_div4 edge (0 ns)
+     - core register enabled at phase 3, loading on the next phase-0 edge
+       (4 ns)
+     - 4 ns
+     - 0 ns
+     - 4 cycles
+     - ring write pointer and flags, drain toggles
+   * - clk_core to clk_div2
+     - core register enabled at phase 0 or 2, changing on phase-1 and phase-3
+       edges (1 ns)
+     - next clk_div2 edge (2 ns)
+     - 1 ns
+     - -1 ns
+     - 1 to 2 cycles
+     - active slot, flip toggle, status, resets
+   * - clk_core to clk_div4
+     - core register enabled at phase 1, changing on phase-2 edges (2 ns)
+     - next clk_div4 edge (4 ns)
+     - 2 ns
+     - -2 ns
+     - 2 to 5 cycles
+     - section word, fill toggles, bank words and flags, free pointer,
+       resets
+   * - clk_div2 and clk_div4
+     - any edge
+     - next edge of the other clock
+     - 2 ns
+     - 0 ns
+     - one edge
+     - swap pending and grid error events, as plain synchronous paths
+
+A signal into a divided clock changes half a divided period before the capture
+edge, so setup and hold each get half a divided period. A divided clock arrives
+later than clk_core, and a zero-cycle hold check in that direction would need
+hold buffers on every bit. Between clk_div2 and clk_div4 a one-cycle clk_div2
+pulse can be missed and a one-cycle clk_div4 pulse is seen twice, so events
+cross there as levels or toggles.
+
+Clock stop
+~~~~~~~~~~
+
+The root gate stops every clock of the block except the few flops on the
+ungated clock that run the stop: the gate control, ``clk_stop_ack``, a
+reference phase counter that never stops, and the flop that catches a strobe
+during a stop. A stop is a handshake. The example below starts with
+``clk_stop_req`` sampled high on ungated edge 0. The cycle counts other than
+the phase alignment depend on the traffic.
+
+.. list-table:: Stop example
+   :header-rows: 1
+
+   * - Ungated edge
+     - Phase
+     - Event
+   * - 0
+     - 0
+     - ``clk_stop_req`` sampled high. The core stop level rises and crosses to
+       the divided domains.
+   * - 1 to 5
+     -
+     - Every READY output falls at the next edge of its own clock. No new
+       transfer is accepted.
+   * - 6
+     -
+     - The host accepts the pending AXI4-Lite response.
+   * - 9
+     -
+     - The framer accepts the offered egress beat.
+   * - 12
+     - 0
+     - The quiesced flags of all ports have crossed back to the core.
+   * - 15
+     - 3
+     - Last edge to pass the gate. The gate closes after it.
+   * - 16
+     - 0
+     - ``clk_stop_ack`` rises.
+   * - 40
+     - 0
+     - ``clk_stop_req`` sampled low.
+   * - 44
+     - 0
+     - The gate opens so that this phase-0 edge of the reference counter is the
+       first to pass, and ``clk_stop_ack`` falls.
+
+The block missed edges 16 to 43, which is seven clk_div4 periods. A stop always
+lasts a whole number of clk_div4 periods, so the divided clocks resume in phase
+with the neighbours' copies. An open egress packet continues after the stop. A
+``symbol_strobe`` during the stop is caught by the ungated flop and counted in
+``ERR_STOP`` once the clocks run.
+
+Resets
+------
+
+``rst_n`` is the chip reset, synchronous to clk_core at the pin, and all four
+blocks release it on the same edge. Every flop with a reset has a synchronous
+one, because ASAP7 scan flops have no asynchronous reset. Only the dividers,
+the phase counter and the root-gate control follow ``rst_n`` directly. While
+``rst_n`` is low the gate is open and the dividers are held, so the divided
+clocks stand still. A reset sequencer then releases the core datapath and both
+divided domains together on one phase-0 edge, and a clk_core flag holds every
+VALID and READY output low until then.
+
+``rst_n`` must stay low for at least 4 core cycles. The root-gate control needs
+one ungated edge to reopen a gate that a stop had closed, and the dividers and
+the phase counter then need gated edges with ``rst_n`` still low. Four cycles
+give two such edges and equal one clk_div4 period.
+
+.. list-table:: Release after rst_n
+   :header-rows: 1
+
+   * - Core edge
+     - Phase
+     - Event
+   * - 0
+     - 0
+     - ``rst_n`` sampled high
+   * - 1
+     - 1
+     - dividers start
+   * - 2
+     - 2
+     - first clk_div2 edge, still in reset
+   * - 4
+     - 0
+     - first clk_div4 edge, still in reset
+   * - 8
+     - 0
+     - the core has captured the clk_div4 reset values of the ring pointer and
+       drain toggles
+   * - 12
+     - 0
+     - third clk_div4 edge in reset
+   * - 16
+     - 0
+     - release, and transfers can be accepted on the clk_div4 and clk_div2
+       edges that follow
+
+The 16-cycle release (``RESET_RELEASE_CYCLES``) is the first clk_div4 edge at
+cycle 4, two more clk_div4 periods so that every divided register has seen
+reset edges, and one clk_div4 to clk_core crossing for the reset values of the
+shared state to reach the core. By then each clk_div4 register has seen three
+reset edges and each clk_div2 register seven.
+
+Soft resets
+~~~~~~~~~~~
+
+The three soft resets of ``SOFT_RESET`` each last exactly 32 core cycles from
+the phase-0 edge after the write has crossed into the core. The interface page
+gives what each clears and keeps in its reset table. The length covers every
+clock, crossing and pipeline that a soft reset must clear:
+
+.. list-table:: Soft reset length
+   :header-rows: 1
+
+   * - Part
+     - Core cycles
+   * - clk_core to clk_div4 crossing, from the phase-0 start edge to the
+       clk_div4 edge after the next phase-2 edge
+     - 4
+   * - two clk_div4 periods, so every clk_div4 register, the ``xo_`` launch
+       registers included, is clocked twice in reset
+     - 8
+   * - clk_div4 to clk_core crossing of those reset values
+     - 4
+   * - one pass of the 11-cycle pipeline, so no value from before the reset
+       reaches the corner turn after it
+     - 11
+   * - total
+     - 27
+
+We round 27 up to whole clk_div4 periods with one period of margin, which gives
+32 cycles (eight clk_div4 periods). The clk_div2 crossings take 2 cycles each
+way and are covered too. A soft reset starts and ends on a phase-0 edge, so the
+divided domains see whole periods of it.
+
+The scope of each reset follows from what its clock domain shares with the
+others.
+
+- State that a crossing shares is reset at both ends whenever either end is
+  reset. These are the ring pointers and flags, the egress bank flags, and the
+  weight capture with the swap state. A core reset that cleared only the read
+  pointer would leave the write pointer at, say, 37, and the core would read 37
+  stale tones. For the same reason the core datapath reset also clears the
+  weight receiver and the next-slot mask, because a row caught in the weight
+  capture is lost, and a mask that counted it would let a slot with a missing
+  row be swapped in.
+- Every reset that clears the grid port also clears the core datapath. The
+  scheduler, interpolator, lanes and corner turn would otherwise stay in the
+  middle of a symbol while the ring and the egress banks start empty, so the
+  next tones would be taken as the wrong tone index, subband and section.
+  After the reset the grid port drops tones (counted in ``ERR_DROP``) until one
+  with ``s_grid_tuser[0]`` = 1 opens a new frame, which the core then starts at
+  tone 0 and section 0.
+- A weight path reset clears only the weight receiver, reconstruct, the weight
+  capture, the mask and a pending swap. Precoding goes on with the active slot,
+  and the sender rewrites the next slot.
+- Every soft reset clears a pending swap and drops the strobe that made it.
+  Its tag may have been lost with the ring, or its slot may no longer be full.
+- An egress beat that is already offered survives a soft reset with its data
+  unchanged, because an AXI4-Stream master must hold TVALID and TDATA until the
+  handshake (AMBA 4 AXI4-Stream Protocol Specification, section Handshake
+  process), and the framer keeps running through our soft reset. If the
+  packet was open, the port sends an abort beat before the next section, so the
+  framer never joins words of two sections into one packet.
+- The register file and the AXI4-Lite port are reset only by ``rst_n``, so the
+  write that starts a soft reset gets its response and ``SOFT_RESET`` can be
+  read back while the reset runs.
+
+Every READY stays low while any reset on its data path is active, so no port
+accepts a transfer while the logic behind it is in reset.
+
+Modes
+-----
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0. Mode ``shift`` holds
+both at 1. Every test mux then selects ``scan_clk``, the root gate and the
+dividers are bypassed, and the SRAM enables are held off. The scan ports are in
+the RTL with ``scan_out`` tied low, and the chains are stitched after placement
+into 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Clock gates sit behind
+the ``clock_gate`` wrapper (ICGx2) with ``scan_en`` as their test enable.
+
+Floorplan
+---------
+
+Die size
+~~~~~~~~
+
+The outline is a 3:2 rectangle, W = 1.5 H, less a south-west keep-out of W/4 by
+H/3 for the chip's process monitor. The keep-out has no rows, no cells and no
+metal below M7, so the usable core is 11/12 of W x H. The starting utilization
+of 53% counts standard cells, taps and macros over that area, on the placed
+netlist after scan insertion and before timing repair. The core and the die
+outline are the same rectangle, rounded up to whole rows (0.27 um) and sites
+(0.054 um). Then::
+
+   0.53 x (11/12) x 1.5 x H^2 = A_cells + A_taps + A_macros
+   H = sqrt((A_cells + A_taps + A_macros) / 0.7288)
+
+.. list-table:: Die area
+   :header-rows: 1
+
+   * - Term
+     - Area (um2)
+     - Source
+   * - A_macros
+     - 10,299.5
+     - 7 x 16.72 x 84 (fakeram_256x128) + 2 x 8.36 x 28 (fakeregfile_64x64),
+       from the kit LEFs
+   * - A_cells
+     - to be measured
+     - first synthesis, after scan insertion
+   * - A_taps
+     - to be measured
+     - TAPCELL_ASAP7_75t_R (0.108 x 0.27 um), about 0.2k um2 at a 25 um tap
+       distance
+   * - H, W
+     - to be measured
+     - from the formula above
+
+Our estimate before synthesis, 5,500 um2 for cells and taps, gives H = 147.2 um
+and W = 220.9 um, a keep-out of 55.2 x 49.1 um and 63.2 um of height below the
+north row. The east strip left by the north row is 0.8 W - 159 um, which stays
+within 15 to 20 um for cells and taps between 5,030 and 5,920 um2. A measured
+area outside that range moves the strip out of its band, and the row start at
+0.2 W must then be revisited.
+
+Macro row
+~~~~~~~~~
+
+The seven 256x128 macros stand in one row flush with the north edge, from x =
+0.2 W eastward. The beam bank comes first and stands R0 with its pins toward
+the west column. Three facing pairs follow, slot A even and odd, slot B even
+and odd, and egress 0 and 1. Backs abut and each pair shares one channel, so
+the row is 7 x 16.72 + 3 x 14 = 159 um long.
+
+The macro has every signal pin on one 84 um edge (west in R0), read data in the
+lower 37 um and address, enables and clock at the top. Every macro stands R0 or
+MY, so the read data stay at the south end of the pin edge, toward the array. A
+facing pair is one MY macro (pins east) and one R0 macro (pins west) across the
+channel. R180 or MX would put the read data at the die edge, 47 um further from
+the lanes. Each channel is at least 14 um wide, because shorter rows beside a
+macro get no taps, and it holds the read-data registers, the write registers
+and about five hold buffers for every macro input. The placer is kept out of
+the channel mouths by soft blockages.
+
+The egress pair is the third pair, at the east end of the row, with the egress
+port registers in the 15 to 20 um east strip and the corner-turn holding
+register in the pair's channel. Two west-facing egress banks in an east column
+would not fit, because below the 84 um row only 63 um of height is left and
+side by side they need 61 um of width where 51 um remain.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - Region
+     - Place
+     - Contents
+   * - west column
+     - x below 0.2 W, above the keep-out
+     - grid port registers, both ingress register files, ring write control,
+       and in the north part the weight receiver and reconstruct beside the
+       beam bank's pins
+   * - north row
+     - flush with the north edge, from x = 0.2 W
+     - the seven 256x128 macros
+   * - centre and south
+     - below the row, east of the keep-out
+     - scheduler, interpolator and lanes below the weight banks, register file
+       toward the east
+   * - east strip
+     - the last 15 to 20 um of the width
+     - egress port registers
+   * - mid-south
+     - x = W/2 on the south edge
+     - clock pin, root gate, dividers, test muxes, gate control, strobe
+       register
+
+Pins
+~~~~
+
+Pins are placed on M4 on the west and east edges and on M5 on the north and
+south edges. North pins that lie above a macro reach their logic on M5 to M7.
+No pin lies on the keep-out's part of the south or west edge.
+
+.. list-table:: Pins per edge
+   :header-rows: 1
+
+   * - Edge
+     - Interface
+     - Pins
+     - Span
+   * - west
+     - grid in
+     - 133
+     - from H/3 to the north edge, 98 um
+   * - east
+     - samples out
+     - 139
+     - east edge beside the east strip
+   * - north, west half
+     - weight updates
+     - 67
+     - west of W/2, near the weight receiver
+   * - north, east half
+     - AXI4-Lite
+     - 106
+     - east of W/2, over the macros toward the register file
+   * - south, mid
+     - ``clk_core``, ``rst_n``, ``clk_stop_req``, ``clk_stop_ack``,
+       ``symbol_strobe``
+     - 5
+     - at x = W/2
+   * - south, east of the clock
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 35
+     - east of x = W/2
+   * - total
+     -
+     - 485
+     -
+
+The grid count is 128 data, VALID, READY, LAST and two user bits. The egress
+count is the same with eight user bits. The AXI4-Lite count is 14 on the write
+address channel, 38 on write data, 4 on the response, 14 on read address and 36
+on read data.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that carry the
+block's supply pins, so the chip grid feeds the block at those pins. Over the
+keep-out only the M7 straps continue. Macro supply pins on M4 join the M5
+straps. The static IR drop limit is 3% of the supply on each rail. We take
+4 mW for each of the four weight banks on clk_core and 2 mW for each other
+macro, 26 mW in all. The sign-off configuration adds power by macro master, so
+it takes every 256x128 macro at 4 mW, which is 6 mW more.
+
+Budgets
+-------
+
+Latency
+~~~~~~~
+
+Every sample must reach its corner-turn register within 12 core cycles of its
+ring read edge. The chain takes 11, and an assertion checks every sample.
+
+.. list-table:: Ring read to corner turn
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - ring read
+     - 1
+   * - sample register
+     - 1
+   * - remaining three layers fed to the lane
+     - 3
+   * - complex multiply
+     - 3
+   * - accumulate
+     - 1
+   * - round and saturate
+     - 1
+   * - corner-turn register
+     - 1
+   * - total
+     - 11
+
+The weight pair read and the interpolation are issued ahead of the ring read,
+so they do not add to this chain.
+
+Core stage
+~~~~~~~~~~
+
+A core stage has about 700 ps of logic and wire at SS (0.63 V, 100 C). The flop
+figures are SDFHx1 RVT at 40 ps data and clock slew and 4 fF load.
+
+.. list-table:: Stage budget
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - period
+     - 1000
+   * - setup uncertainty, 3%
+     - -30
+   * - skew limit
+     - -80
+   * - SDFHx1 setup
+     - -33
+   * - SDFHx1 clock to QN
+     - -113
+   * - left
+     - 744
+   * - after 5% OCV on the logic (744 / 1.05)
+     - 709
+
+We pipeline to 700 ps. A stage cut to 800 ps misses by 55 to 100 ps at SS.
+
+Clock insertion and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is counted from the ``clk_core`` pin for all three clocks. The
+root gate and a test mux stand in every path, so the only cell that the
+divided clocks add is the divider flop. The delays below are from the ASAP7 SS
+Liberty at 40 ps input slew and 4 fF load for the root cells and
+10 fF for the tree buffers, as the range over rise, fall and input states.
+
+.. list-table:: Root and tree cells at SS (ps)
+   :header-rows: 1
+
+   * - Cell, arc
+     - SLVT
+     - LVT
+     - RVT
+   * - ICGx2, CLK to GCLK
+     - 24 to 26
+     - 30 to 31
+     - 40
+   * - DFFHQNx1, CLK to QN
+     - 63 to 66
+     - 81 to 82
+     - 110
+   * - AO22x2, A1 or B1 to Y
+     - 28 to 38
+     - 35 to 46
+     - 48 to 59
+   * - BUFx2, 10 fF
+     - 41
+     - 50 to 51
+     - 63 to 65
+   * - BUFx4, 10 fF
+     - 39 to 42
+     - 47 to 50
+     - 60 to 64
+   * - BUFx8, 10 fF
+     - 32 to 35
+     - 38 to 42
+     - 49 to 54
+   * - BUFx12f, 10 fF
+     - 22 to 25
+     - 27 to 30
+     - 36 to 39
+   * - BUFx16f, 10 fF
+     - 24 to 27
+     - 30 to 33
+     - 38 to 42
+
+The core head (gate and mux) is at most 64 ps with SLVT cells, and the divided
+head (gate, divider and mux) is at most 130 ps. We place core sinks at 320 to
+350 ps (limit 350) and divided sinks at 340 to 400 ps (limit 420). Any core
+sink and any divided sink are then at most 400 - 320 = 80 ps apart, which is
+the crossing skew limit.
+
+.. list-table:: Insertion budget at SS (ps)
+   :header-rows: 1
+
+   * - Path
+     - Head
+     - Sinks
+     - Left for the tree
+   * - clk_core
+     - 64
+     - 320 to 350
+     - 256 to 286
+   * - clk_div2, clk_div4
+     - 130
+     - 340 to 400
+     - 210 to 270
+
+The core tree has about five buffer levels, and the divided trees need about
+30 ps less, which is less than one level, so all three trees are built alike
+and differ by cells, not wire. The difference then scales between SS and FF
+(the SLVT divider flop takes 35 to 37 ps at FF). With an RVT divider and mux
+the divided head would be 209 ps, and a divided tree spanning the die in 131 to
+191 ps would have to differ from the core tree in wire. The target within each
+clock and across every crossing is 50 ps, against the 80 ps limit. Insertion
+and skew are measured at SS and FF after the clock tree and again on the routed
+layout.
+
+Size
+----
+
+The plan's estimate is about 50,000 cells at N = 4. At N = 3 the lanes and the
+interpolator's operand path shrink by a quarter. The measured figures come from
+the first synthesis at each N, after scan insertion.
+
+.. list-table:: Cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - Estimate, N = 4
+     - Measured, N = 3
+     - Measured, N = 4
+   * - multiply array
+     - 24k
+     - to be measured
+     - to be measured
+   * - interpolator
+     - 6k
+     - to be measured
+     - to be measured
+   * - scheduler and ring read
+     - 2k
+     - to be measured
+     - to be measured
+   * - weight bank control
+     - 3k
+     - to be measured
+     - to be measured
+   * - weight receiver and reconstruct
+     - 3k
+     - to be measured
+     - to be measured
+   * - corner turn and egress
+     - 3k
+     - to be measured
+     - to be measured
+   * - grid port and ingress
+     - 2k
+     - to be measured
+     - to be measured
+   * - register file
+     - 2k
+     - to be measured
+     - to be measured
+   * - clocking, reset and repair
+     - 5k
+     - to be measured
+     - to be measured
+   * - total
+     - 50k
+     - to be measured
+     - to be measured
