@@ -148,9 +148,10 @@ under ``rst_n`` every VALID and READY output is low at once. The AXI4-Lite port 
 file are reset only by ``rst_n``.
 
 Three soft resets are started by writing 1 to a bit of ``SOFT_RESET``. Each
-lasts exactly ``SOFT_RESET_CYCLES`` = 32 core cycles (eight clk_div4 periods)
-from the phase-0 edge after the write has crossed into the core, and ends on a
-phase-0 edge. Its bit reads 1 from the write's response until the reset has
+lasts exactly ``SOFT_RESET_CYCLES`` = 32 core cycles (eight clk_div4 periods).
+It starts on the first phase-0 edge at least 6 core cycles after the clk_div2
+edge that accepts the write, so every domain enters it on the same edge, and it
+ends on a phase-0 edge. Its bit reads 1 from the write's response until the reset has
 ended. Writing 1 to a bit that is already 1 has no effect. Writing 0 has no
 effect. Several bits may be written at once, and then start together.
 
@@ -269,7 +270,9 @@ slot is full when subbands 0 to ``S`` - 1 are all written.
    low until the next flip, so that no later update overwrites a full slot
    before it is used. Beam loads wait too.
 2. ``SWAP.FULL`` rises exactly four clk_div2 cycles after the completing beat is
-   accepted, when its last row has left the reconstruct pipeline.
+   accepted, when its last row has left the reconstruct pipeline. A strobe or a
+   read sees the value from before its own edge, so a strobe on the edge where
+   ``FULL`` rises still sees 0.
 3. A write of 1 to ``SWAP.ARM`` arms the swap. A ``symbol_strobe`` sampled on
    the same clk_div2 edge as the write is accepted does not see this arm.
 4. A ``symbol_strobe`` while armed clears the arm. If ``SWAP.FULL`` is 1 and no
@@ -283,7 +286,8 @@ slot is full when subbands 0 to ``S`` - 1 are all written.
    the frame, and none before it, uses the new slot. The mask then clears,
    ``SWAP.FULL`` and ``SWAP.PENDING`` fall and ``s_wt_tready`` rises again.
 
-A reset that clears a pending swap also drops the strobe that made it. The
+A reset that clears a pending swap also drops the strobe that made it and
+clears ``SWAP.ARMED``. The
 bits ``SWAP.PENDING`` and ``SWAP.ACTIVE`` show the state.
 
 Precoding
@@ -348,10 +352,12 @@ packet. ``m_egress_tuser`` is the same on every beat of a packet:
 Register file
 -------------
 
-Registers are 32 bits wide at word addresses. Write strobes are ignored: a
-write sets every bit of the register. A read of an address that the table does
-not list returns 0 with ``SLVERR``, and so does a write, which then changes
-nothing. Fields not listed read 0.
+Registers are 32 bits wide at word addresses, and all 12 address bits are
+decoded. Write strobes are ignored: a write sets every bit of the register. A
+read of an address that the table does not list, unaligned ones included,
+returns 0 with ``SLVERR``, and so does a write, which then changes nothing. A
+write to ``ID`` or ``STATUS`` returns ``OKAY`` and changes nothing. Fields not
+listed read 0.
 
 .. list-table::
    :header-rows: 1
@@ -391,7 +397,8 @@ nothing. Fields not listed read 0.
    * - 0x020
      - ``SYMBOLS``
      - RO, W clears
-     - ``[15:0]`` count of ``symbol_strobe`` pulses, wraps
+     - ``[15:0]`` count of ``symbol_strobe`` pulses, wraps; strobes during a
+       clock stop are added when the clocks resume
      - 0
    * - 0x024
      - ``ERR_SWAP``
@@ -476,7 +483,8 @@ VALID low, closes the gate after a phase-3 edge and then raises
 ``clk_stop_ack``. When ``clk_stop_req`` falls, the gate opens so that the first
 edge to pass is a phase-0 edge of a reference counter that never stops, and
 ``clk_stop_ack`` falls with it. A stop therefore lasts a whole number of clk_div4
-periods, and the divided clocks come back in phase with the neighbours'.
+periods, the divided clocks stand still low during it, and they come back in
+phase with the neighbours'.
 Traffic resumes where it stopped: an open egress packet continues.
 ``clk_stop_req`` must stay high until ``clk_stop_ack`` has risen, and low until
 it has fallen.
