@@ -24,23 +24,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "fhtx_tb",
-    "files": ["tb/fhtx_ref_pkg.sv", "tb/fhtx_tb.sv"],
+    "files": [
+      "tb/fhtx_ref_pkg.sv",
+      "tb/fhtx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stream +seed=1",
+      "+test=stream +seed=2",
+      "+test=swap",
+      "+test=softreset",
+      "+test=reset +seed=3",
+      "+test=stop",
+      "+test=regs",
+      "+test=errors"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fhtx_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/fhtx_func.sdc"]},
-  "goal": {"figure": "bench_egress_samples_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/fhtx_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_egress_samples_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

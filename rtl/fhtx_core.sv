@@ -3,7 +3,7 @@
 // Every sample moves through a fixed pipeline from the scheduler's issue register, so
 // the fields each unit needs travel in delay lines here and are tapped at the cycle
 // where that unit uses them. The pair read of the weight banks is issued with the
-// sample, the ring read four cycles later, so that the interpolated weights and the
+// sample, the ring read two cycles later, so that the interpolated weights and the
 // layer samples meet in the lanes. From its ring read edge a sample reaches the
 // corner-turn register in TURN_LATENCY core cycles.
 module fhtx_core #(
@@ -53,11 +53,12 @@ module fhtx_core #(
 );
 
   // Pipeline taps, in cycles after the issue register
-  localparam int ROW_TAP   = 3;   // pair read data in the bank registers
-  localparam int RING_TAP  = 4;   // ring read register loads; channel takes its fraction
-  localparam int ROUND_TAP = 11;  // layer 0 product enters the accumulator
-  localparam int OUT_TAP   = 15;  // shift, saturate and mute
-  localparam int TURN_TAP  = 16;  // corner-turn register loads
+  localparam int ROW_TAP      = 3;   // pair read data in the bank registers
+  localparam int FRACTION_TAP = 3;   // channel takes its fraction
+  localparam int RING_TAP     = 2;   // ring read register loads
+  localparam int ROUND_TAP    = 7;   // layer 0 product enters the accumulator
+  localparam int OUT_TAP      = 11;  // shift, saturate and mute
+  localparam int TURN_TAP     = 12;  // corner-turn register loads
 
   // Ring read edge to corner-turn register, against the specification's 12
   localparam int TURN_LATENCY = TURN_TAP - RING_TAP - 1;
@@ -134,14 +135,13 @@ module fhtx_core #(
 
   // Delay lines, stage d holds the fields of the sample issued d cycles ago
   logic [TURN_TAP:1]           valid_line;
-  logic [ROW_TAP:1]            row_read_line;
+  logic [ROW_TAP-1:1]          row_read_line;
   logic [ROW_TAP:1]            slot_line;
-  logic [ROW_TAP:1]            parity_line;
-  logic [RING_TAP:1][7:0]      frac_line;
+  logic [FRACTION_TAP:1][8:0]  fraction_line;
   logic [RING_TAP:1][5:0]      ring_addr_line;
   logic [RING_TAP:1]           free_line;
-  logic [OUT_TAP:1]            mute_line;
-  logic [OUT_TAP:1][3:0]       shift_line;
+  logic [OUT_TAP-1:1]          mute_line;
+  logic [OUT_TAP-1:1][3:0]     shift_line;
   logic [TURN_TAP:1][1:0]      tone_line;
   logic [TURN_TAP:1][7:0]      word_addr_line;
   logic [TURN_TAP:1]           bank_line;
@@ -155,23 +155,52 @@ module fhtx_core #(
       last_word_line <= '0;
     end else begin
       valid_line     <= {valid_line[TURN_TAP-1:1], issue_valid};
-      row_read_line  <= {row_read_line[ROW_TAP-1:1], issue_row_read};
+      row_read_line  <= {row_read_line[ROW_TAP-2:1], issue_row_read};
       free_line      <= {free_line[RING_TAP-1:1], issue_free};
       last_word_line <= {last_word_line[TURN_TAP-1:1], issue_last_word};
     end
   end
 
+  // The interpolator takes 256 - frac when the lower subband is in the odd bank, so
+  // that its pair register needs no parity select.
+  logic [8:0] issue_fraction;
+
+  assign issue_fraction = issue_parity ? (9'd256 - 9'(issue_frac)) : 9'(issue_frac);
+
   always_ff @(posedge clk) begin
     slot_line      <= {slot_line[ROW_TAP-1:1], issue_slot};
-    parity_line    <= {parity_line[ROW_TAP-1:1], issue_parity};
-    frac_line      <= {frac_line[RING_TAP-1:1], issue_frac};
+    fraction_line  <= {fraction_line[FRACTION_TAP-1:1], issue_fraction};
     ring_addr_line <= {ring_addr_line[RING_TAP-1:1], issue_ring_addr};
-    mute_line      <= {mute_line[OUT_TAP-1:1], issue_mute};
-    shift_line     <= {shift_line[OUT_TAP-1:1], issue_shift};
+    mute_line      <= {mute_line[OUT_TAP-2:1], issue_mute};
+    shift_line     <= {shift_line[OUT_TAP-2:1], issue_shift};
     tone_line      <= {tone_line[TURN_TAP-1:1], issue_tone};
     word_addr_line <= {word_addr_line[TURN_TAP-1:1], issue_word_addr};
     bank_line      <= {bank_line[TURN_TAP-1:1], issue_bank};
   end
+
+  // Pair register load, one copy per layer
+  // The copies differ in polarity and reset, so that synthesis does not merge them
+  // into one register with 200 loads.
+  logic [1:0] row_load_copy;
+  logic [1:0] row_hold_copy;
+  logic [3:0] row_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_load_copy[0] <= 1'b0;
+      row_hold_copy[0] <= 1'b1;
+    end else begin
+      row_load_copy[0] <= row_read_line[ROW_TAP-1];
+      row_hold_copy[0] <= !row_read_line[ROW_TAP-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_load_copy[1] <= row_read_line[ROW_TAP-1];
+    row_hold_copy[1] <= !row_read_line[ROW_TAP-1];
+  end
+
+  assign row_load = {!row_hold_copy[1], !row_hold_copy[0], row_load_copy[1], row_load_copy[0]};
 
   // Ring read
   always_ff @(posedge clk) begin
@@ -223,12 +252,12 @@ module fhtx_core #(
     .N_CMUL (N_CMUL)
   ) u_interp (
     .clk        (clk),
+    .rst        (rst),
     .lane_phase (lane_phase),
-    .row_load   (row_read_line[ROW_TAP]),
-    .row_parity (parity_line[ROW_TAP]),
+    .row_load   (row_load),
     .even_row   (even_row),
     .odd_row    (odd_row),
-    .frac       (frac_line[RING_TAP]),
+    .fraction   (fraction_line[FRACTION_TAP]),
     .weights    (weights)
   );
 
@@ -239,12 +268,13 @@ module fhtx_core #(
     .N_CMUL (N_CMUL)
   ) u_lane_array (
     .clk         (clk),
+    .rst         (rst),
     .lane_phase  (lane_phase),
     .ring_rdata  (ring_rdata),
     .weights     (weights),
-    .round_shift (shift_line[ROUND_TAP]),
-    .out_shift   (shift_line[OUT_TAP]),
-    .out_mute    (mute_line[OUT_TAP]),
+    .round_shift (shift_line[ROUND_TAP-1]),
+    .next_shift  (shift_line[OUT_TAP-1]),
+    .next_mute   (mute_line[OUT_TAP-1]),
     .out_sample  (out_sample)
   );
 

@@ -1,122 +1,244 @@
 // Weight interpolator
 //
 // The even and odd bank rows of one port arrive together, once per port and tone
-// group, and are ordered into the lower subband s and the upper subband s + 1 by the
-// parity of s. Layers 1 to 3 of that pair are delayed by one to three cycles, so lane
-// k finds the layer it works on at a fixed tap, exactly as in the lane array. Each
-// lane has its own three-stage channel that forms ws + ((w(s+1) - ws) * frac + 128)
-// >>> 8 for I and Q and hands the weight register straight to the lane multiplier.
+// group. One shared stage keeps the even weight and the difference odd - even of every
+// layer, and delays layers 1 to 3 by one to three cycles, so that lane k finds the
+// layer it works on at a fixed tap. The subband parity is folded into the fraction
+// (frac, or 256 - frac when s is odd), so each lane's channel forms
+// even + ((odd - even) * fraction + 128) >>> 8 for I and Q with one Booth tree each,
+// which equals the interpolation from ws toward w(s+1) bit for bit.
 module fhtx_interp #(
   parameter int N_CMUL = 4
 ) (
   input  logic                    clk,
+  input  logic                    rst,
   input  logic [1:0]              lane_phase,
-  input  logic                    row_load,    // pair read data are in the bank registers
-  input  logic                    row_parity,  // s is odd: the lower subband is in the odd bank
+  input  logic [3:0]              row_load,   // copies, one per layer: pair read data are in the bank registers
   input  logic [95:0]             even_row,
   input  logic [95:0]             odd_row,
-  input  logic [7:0]              frac,        // fraction of the sample starting its channel
+  input  logic [8:0]              fraction,   // 0 to 256, of the sample whose channel starts next cycle
   output logic [N_CMUL-1:0][23:0] weights
 );
 
-  // Pair register, lower subband in [23:0] and upper in [47:24] of each layer
-  logic [95:0] lower_row;
-  logic [95:0] upper_row;
+  // The channel sums are taken modulo 2^20, which holds the 20-bit result. Each
+  // Booth row has its sign bit inverted, and this constant adds the -2^14 that the
+  // inversion leaves for each of the four rows, and the rounding 128.
+  localparam logic [19:0] ROW_OFFSET = 20'(-(64'd85 << 14) + 128);
+
+  function automatic logic [19:0] csa_sum(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
+    return a ^ b ^ c;
+  endfunction
+
+  function automatic logic [19:0] csa_carry(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
+    return ~((~a & ~b) | (~a & ~c) | (~b & ~c)) << 1;
+  endfunction
+
+  // Ripple-carry sum, which is far smaller than a parallel-prefix adder and fits
+  // the stage at these widths
+  function automatic logic [19:0] ripple_sum(input logic [19:0] a, input logic [19:0] b, input logic carry_in);
+    logic [20:0] carry;
+    carry[0] = carry_in;
+    for (int i = 0; i < 20; i++) begin
+      carry[i+1] = (a[i] & b[i]) | ((a[i] ^ b[i]) & carry[i]);
+    end
+    return a ^ b ^ carry[19:0];
+  endfunction
+
+  // Booth digit {neg, two, one} of a bit triplet
+  function automatic logic [2:0] booth_digit(input logic [2:0] triplet);
+    logic one;
+    logic two;
+    one = triplet[1] ^ triplet[0];
+    two = (triplet[2] & !triplet[1] & !triplet[0]) | (!triplet[2] & triplet[1] & triplet[0]);
+    return {triplet[2], two, one};
+  endfunction
+
+  // Digit times difference, 15 bits with the sign inverted, placed at its weight
+  function automatic logic [19:0] booth_row(input logic [12:0] difference, input logic [2:0] digit, input int position);
+    logic [13:0] single;
+    logic [13:0] double;
+    logic [13:0] magnitude;
+    logic [14:0] row;
+    single    = {difference[12], difference};
+    double    = {difference, 1'b0};
+    magnitude = (single & {14{digit[0]}}) | (double & {14{digit[1]}});
+    row       = {!(magnitude[13] ^ digit[2]), magnitude ^ {14{digit[2]}}};
+    return 20'(row) << position;
+  endfunction
+
+  // Phase rings
+  // The layer selects come from one-hot copies of lane_phase, two for each channel and
+  // one for the fraction loads, so that no select register drives more than about 32
+  // loads. Each ring runs on its own feedback, so synthesis cannot merge the copies.
+  localparam int FRACTION_RING = 2 * N_CMUL;
+  localparam int RINGS         = 2 * N_CMUL + 1;
+
+  logic [RINGS-1:0][3:0] ring;
 
   always_ff @(posedge clk) begin
-    if (row_load) begin
-      lower_row <= row_parity ? odd_row : even_row;
-      upper_row <= row_parity ? even_row : odd_row;
+    for (int r = 0; r < RINGS; r++) begin
+      if (rst) begin
+        ring[r] <= 4'b0001;
+      end else begin
+        ring[r] <= {ring[r][2:0], ring[r][3]};
+      end
+    end
+  end
+
+  // The rings and the fraction hold valid values only once a reset has loaded them.
+  logic ring_loaded;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_loaded <= 1'b1;
+    end
+  end
+
+  for (genvar r = 0; r < RINGS; r++) begin : ring_check
+    assert property (@(posedge clk) disable iff (rst || !ring_loaded) ring[r] == (4'b0001 << lane_phase));
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !ring_loaded) fraction <= 9'd256);
+
+  // Pair register, per layer {odd_q - even_q, odd_i - even_i, even_q, even_i}
+  logic [3:0][49:0] pair;
+
+  for (genvar l = 0; l < 4; l++) begin : pair_layer
+    logic [11:0] even_i;
+    logic [11:0] even_q;
+    logic [11:0] odd_i;
+    logic [11:0] odd_q;
+    logic [12:0] difference_i;
+    logic [12:0] difference_q;
+
+    assign even_i       = even_row[24*l +: 12];
+    assign even_q       = even_row[24*l+12 +: 12];
+    assign odd_i        = odd_row[24*l +: 12];
+    assign odd_q        = odd_row[24*l+12 +: 12];
+    assign difference_i = 13'(ripple_sum(20'($signed(odd_i)), ~20'($signed(even_i)), 1'b1));
+    assign difference_q = 13'(ripple_sum(20'($signed(odd_q)), ~20'($signed(even_q)), 1'b1));
+
+    always_ff @(posedge clk) begin
+      if (row_load[l]) begin
+        pair[l] <= {difference_q, difference_i, even_q, even_i};
+      end
     end
   end
 
   // Layer delays
-  logic [47:0] layer1_delay;
-  logic [47:0] layer2_delay [2];
-  logic [47:0] layer3_delay [3];
+  logic [49:0] layer1_delay;
+  logic [49:0] layer2_delay [2];
+  logic [49:0] layer3_delay [3];
 
   always_ff @(posedge clk) begin
-    layer1_delay    <= {upper_row[47:24], lower_row[47:24]};
-    layer2_delay[0] <= {upper_row[71:48], lower_row[71:48]};
+    layer1_delay    <= pair[1];
+    layer2_delay[0] <= pair[2];
     layer2_delay[1] <= layer2_delay[0];
-    layer3_delay[0] <= {upper_row[95:72], lower_row[95:72]};
+    layer3_delay[0] <= pair[3];
     layer3_delay[1] <= layer3_delay[0];
     layer3_delay[2] <= layer3_delay[1];
   end
 
-  logic [3:0][47:0] layer_tap;
+  logic [3:0][49:0] layer_tap;
 
-  assign layer_tap[0] = {upper_row[23:0], lower_row[23:0]};
+  assign layer_tap[0] = pair[0];
   assign layer_tap[1] = layer1_delay;
   assign layer_tap[2] = layer2_delay[1];
   assign layer_tap[3] = layer3_delay[2];
 
+  // Booth digits of the fraction, shared by the channels
+  // Four digits cover bits 7 to 0 as a signed byte, and the top row adds 256 times
+  // bit 7 or bit 8, which are never both set.
+  logic [8:0]      fraction_bits;
+  logic [3:0][2:0] fraction_digit;
+  logic            fraction_top;
+
+  assign fraction_bits = {fraction[7:0], 1'b0};
+  assign fraction_top  = fraction[8] | fraction[7];
+
+  for (genvar d = 0; d < 4; d++) begin : fraction_recode
+    assign fraction_digit[d] = booth_digit(fraction_bits[2*d +: 3]);
+  end
+
   // Channels
-  // The pair of lane k's sample sits in the pair register when lane_phase is k.
+  // The pair of lane k's sample sits in the pair register when lane_phase is k, and
+  // its fraction is loaded one cycle earlier.
   for (genvar k = 0; k < N_CMUL; k++) begin : channel
-    logic [1:0] layer;
-
-    assign layer = lane_phase - 2'(k);
-
-    // Layer pair and fraction
-    logic [47:0] pair;
-    logic [7:0]  frac_start;
+    logic [3:0][2:0] digit;
+    logic            top;
 
     always_ff @(posedge clk) begin
-      pair <= layer_tap[layer];
-      if (lane_phase == 2'(k)) begin
-        frac_start <= frac;
+      if (ring[FRACTION_RING][(k + 3) % 4]) begin
+        digit <= fraction_digit;
+        top   <= fraction_top;
       end
     end
 
-    logic signed [11:0] lower_i;
-    logic signed [11:0] lower_q;
-    logic signed [11:0] upper_i;
-    logic signed [11:0] upper_q;
+    // Parts I and Q, each with its own layer select ring
+    logic [1:0][19:0] tree_sum;
+    logic [1:0][19:0] tree_carry;
 
-    assign lower_i = pair[11:0];
-    assign lower_q = pair[23:12];
-    assign upper_i = pair[35:24];
-    assign upper_q = pair[47:36];
+    for (genvar p = 0; p < 2; p++) begin : part
+      logic [3:0][24:0] picked;
+      logic [24:0]      tap;
+      logic [11:0]      base;
+      logic [12:0]      difference;
 
-    // Difference
-    logic signed [12:0] diff_i;
-    logic signed [12:0] diff_q;
-    logic [23:0]        base_diff;
-    logic [7:0]         frac_diff;
+      for (genvar l = 0; l < 4; l++) begin : layer
+        assign picked[l] = {layer_tap[l][24+13*p +: 13], layer_tap[l][12*p +: 12]} & {25{ring[2*k+p][(k + l) % 4]}};
+      end
 
-    always_ff @(posedge clk) begin
-      diff_i    <= 13'(upper_i) - 13'(lower_i);
-      diff_q    <= 13'(upper_q) - 13'(lower_q);
-      base_diff <= pair[23:0];
-      frac_diff <= frac_start;
+      assign tap        = picked[0] | picked[1] | picked[2] | picked[3];
+      assign base       = tap[11:0];
+      assign difference = tap[24:12];
+
+      // The negate bit of each row goes into a free column of the next row.
+      logic [6:0][19:0] row;
+
+      assign row[0] = booth_row(difference, digit[0], 0);
+
+      for (genvar d = 1; d < 4; d++) begin : booth
+        assign row[d] = booth_row(difference, digit[d], 2 * d) | (20'(digit[d-1][2]) << (2 * d - 2));
+      end
+
+      // The sign of the difference lands in column 20 of the top row, which is
+      // outside the modulus.
+      assign row[4] = (20'(difference[11:0] & {12{top}}) << 8) | (20'(digit[3][2]) << 6);
+      assign row[5] = 20'(base) << 8;
+      assign row[6] = ROW_OFFSET;
+
+      // Seven rows to five, four, three and two
+      logic [19:0] sum1 [2];
+      logic [19:0] carry1 [2];
+      logic [19:0] sum2;
+      logic [19:0] carry2;
+      logic [19:0] sum3;
+      logic [19:0] carry3;
+
+      assign sum1[0]   = csa_sum(row[0], row[1], row[2]);
+      assign carry1[0] = csa_carry(row[0], row[1], row[2]);
+      assign sum1[1]   = csa_sum(row[3], row[4], row[5]);
+      assign carry1[1] = csa_carry(row[3], row[4], row[5]);
+      assign sum2      = csa_sum(sum1[0], carry1[0], sum1[1]);
+      assign carry2    = csa_carry(sum1[0], carry1[0], sum1[1]);
+      assign sum3      = csa_sum(sum2, carry2, carry1[1]);
+      assign carry3    = csa_carry(sum2, carry2, carry1[1]);
+
+      always_ff @(posedge clk) begin
+        tree_sum[p]   <= csa_sum(sum3, carry3, row[6]);
+        tree_carry[p] <= csa_carry(sum3, carry3, row[6]);
+      end
     end
 
-    // Scaled difference in two halves of the fraction
-    logic signed [17:0] scaled_low_i;
-    logic signed [17:0] scaled_low_q;
-    logic signed [17:0] scaled_high_i;
-    logic signed [17:0] scaled_high_q;
-    logic [23:0]        base_scaled;
+    // Resolve and drop the fraction bits
+    logic [11:0] weight_i;
+    logic [11:0] weight_q;
+
+    assign weight_i = 12'(ripple_sum(tree_sum[0], tree_carry[0], 1'b0) >> 8);
+    assign weight_q = 12'(ripple_sum(tree_sum[1], tree_carry[1], 1'b0) >> 8);
 
     always_ff @(posedge clk) begin
-      scaled_low_i  <= diff_i * $signed({1'b0, frac_diff[3:0]});
-      scaled_low_q  <= diff_q * $signed({1'b0, frac_diff[3:0]});
-      scaled_high_i <= diff_i * $signed({1'b0, frac_diff[7:4]});
-      scaled_high_q <= diff_q * $signed({1'b0, frac_diff[7:4]});
-      base_scaled   <= base_diff;
-    end
-
-    // Sum, round and drop the fraction bits
-    // The result lies between the two subband weights, so 20 bits of the sum are enough.
-    logic signed [19:0] sum_i;
-    logic signed [19:0] sum_q;
-
-    assign sum_i = $signed({base_scaled[11:0], 8'd0}) + (20'(scaled_high_i) <<< 4) + 20'(scaled_low_i) + 20'sd128;
-    assign sum_q = $signed({base_scaled[23:12], 8'd0}) + (20'(scaled_high_q) <<< 4) + 20'(scaled_low_q) + 20'sd128;
-
-    always_ff @(posedge clk) begin
-      weights[k] <= {12'(sum_q >>> 8), 12'(sum_i >>> 8)};
+      weights[k] <= {weight_q, weight_i};
     end
   end
 
