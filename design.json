@@ -51,16 +51,19 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=stream +seed=1",
       "+test=stream +seed=2",
-      "+test=swap",
-      "+test=softreset",
-      "+test=reset +seed=3",
-      "+test=stop",
-      "+test=regs",
-      "+test=errors"
+      "+test=swap +seed=3",
+      "+test=softreset +seed=4",
+      "+test=softreset +seed=10",
+      "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=stop +seed=6",
+      "+test=regs +seed=7",
+      "+test=errors +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,333 @@
+"""Bit-exact reference model of the fhtx precoder, at the level of stream transfers."""
+
+PORTS = 8
+LAYERS = 4
+BEAMS = 32
+MAX_SUBBANDS = 36
+SECTION_TONES = 96
+FNV_BASIS = 0x811C9DC5
+FNV_PRIME = 0x01000193
+
+
+# fixed-point helpers
+
+def sext(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def sat(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return max(low, min(high, value))
+
+
+def subband_count(nprb):
+    return (nprb + 7) // 8
+
+
+def section_words(nprb, subband):
+    if subband == subband_count(nprb) - 1 and nprb % 8:
+        return 3 * (nprb % 8)
+    return 24
+
+
+def pack_weight(w):
+    return (w[0] & 0xFFF) | ((w[1] & 0xFFF) << 12)
+
+
+def unpack_weight(bits):
+    return (sext(bits, 12), sext(bits >> 12, 12))
+
+
+# weight reconstruct
+
+def reconstruct(beam_w, d_i, d_q, exponent):
+    return (sat(beam_w[0] + (sext(d_i, 6) << exponent), 12),
+            sat(beam_w[1] + (sext(d_q, 6) << exponent), 12))
+
+
+# interpolation between subband centres at tones 48 + 96 s
+
+def interpolate(slot, subbands, port, layer, tone):
+    if tone < 48:
+        return slot[0][port][layer]
+    s = (tone - 48) // 96
+    k = (tone - 48) % 96
+    if s + 1 > subbands - 1:
+        return slot[subbands - 1][port][layer]
+    frac = (256 * k + 48) // 96
+    low = slot[s][port][layer]
+    high = slot[s + 1][port][layer]
+    return tuple(low[c] + (((high[c] - low[c]) * frac + 128) >> 8) for c in range(2))
+
+
+# one antenna sample
+
+def precode(samples, weights, shift):
+    acc_i = 0
+    acc_q = 0
+    for (x_i, x_q), (w_i, w_q) in zip(samples, weights):
+        acc_i += x_i * w_i - x_q * w_q
+        acc_q += x_i * w_q + x_q * w_i
+    rounding = (1 << (shift - 1)) if shift > 0 else 0
+    return (sat((acc_i + rounding) >> shift, 16), sat((acc_q + rounding) >> shift, 16))
+
+
+# grid beats
+
+def tone_samples(tdata):
+    return [(sext(tdata >> (32 * l), 16), sext(tdata >> (32 * l + 16), 16)) for l in range(LAYERS)]
+
+
+def pack_tone(samples):
+    word = 0
+    for l, (x_i, x_q) in enumerate(samples):
+        word |= ((x_i & 0xFFFF) | ((x_q & 0xFFFF) << 16)) << (32 * l)
+    return word
+
+
+class ToneSource:
+    """Pseudo-random tones, the same sequence as the testbench's generator."""
+
+    def __init__(self, seed, amplitude_bits, mute_permille):
+        self.state = seed & 0xFFFFFFFF or 1
+        self.amplitude_bits = amplitude_bits
+        self.mute_permille = mute_permille
+
+    def draw(self):
+        x = self.state
+        x ^= (x << 13) & 0xFFFFFFFF
+        x ^= x >> 17
+        x ^= (x << 5) & 0xFFFFFFFF
+        self.state = x
+        return x
+
+    def tone(self):
+        drop = 16 - self.amplitude_bits
+        samples = []
+        for _ in range(LAYERS):
+            r = self.draw()
+            samples.append((sext(r, 16) >> drop, sext(r >> 16, 16) >> drop))
+        mute = (self.draw() % 1000) < self.mute_permille
+        return pack_tone(samples), mute
+
+
+# egress beats of one frame
+
+def abort_beat(port):
+    return (0, 1, 0x80 | port)
+
+
+def frame_beats(tones, mutes, nprb, shift, slot, slot_bit):
+    """Egress beats (data, last, user) of one complete frame, section by section."""
+    subbands = subband_count(nprb)
+    beats = []
+    for s in range(subbands):
+        words = section_words(nprb, s)
+        flags = (s == 0) << 3 | (s == subbands - 1) << 4 | (words < 24) << 5 | slot_bit << 6
+        for port in range(PORTS):
+            for g in range(words):
+                data = 0
+                for j in range(4):
+                    tone = SECTION_TONES * s + 4 * g + j
+                    if mutes[tone]:
+                        y = (0, 0)
+                    else:
+                        weights = [interpolate(slot, subbands, port, l, tone) for l in range(LAYERS)]
+                        y = precode(tone_samples(tones[tone]), weights, shift)
+                    data |= ((y[0] & 0xFFFF) | ((y[1] & 0xFFFF) << 16)) << (32 * j)
+                beats.append((data, int(g == words - 1), flags | port))
+    return beats
+
+
+def packet_digests(beats):
+    digests = []
+    h = FNV_BASIS
+    for data, last, user in beats:
+        for j in range(4):
+            h = ((h ^ ((data >> (32 * j)) & 0xFFFFFFFF)) * FNV_PRIME) & 0xFFFFFFFF
+        if last:
+            h = ((h ^ (user << 1 | last)) * FNV_PRIME) & 0xFFFFFFFF
+            digests.append(h)
+            h = FNV_BASIS
+    return digests
+
+
+# grid framing
+
+class GridPort:
+    """Frame parser of the grid port, with its error counters."""
+
+    def __init__(self):
+        self.open = False
+        self.length = 0
+        self.index = 0
+        self.err_grid = 0
+        self.err_drop = 0
+        self.frames = []
+
+    def accept(self, tdata, sos, mute, tlast, nprb):
+        if not self.open:
+            if not sos:
+                self.err_drop += 1
+                return
+            self.open = True
+            self.length = 12 * nprb
+            self.index = 0
+            self.frames.append({"nprb": nprb, "tones": [], "mutes": []})
+        elif sos:
+            self.err_grid += 1
+        if tlast != (self.index == self.length - 1):
+            self.err_grid += 1
+        frame = self.frames[-1]
+        frame["tones"].append(tdata)
+        frame["mutes"].append(bool(mute))
+        self.index += 1
+        if self.index == self.length:
+            self.open = False
+
+
+# weight stream
+
+class WeightPath:
+    """Packet parser, beam bank, both slots and the next-slot mask."""
+
+    def __init__(self):
+        self.beams = [[[(0, 0)] * LAYERS for _ in range(PORTS)] for _ in range(BEAMS)]
+        self.slots = [[[[(0, 0)] * LAYERS for _ in range(PORTS)] for _ in range(MAX_SUBBANDS)]
+                      for _ in range(2)]
+        self.active = 0
+        self.mask = set()
+        self.err_wt = 0
+        self.packet = None
+        self.dropping = False
+
+    def full(self, nprb):
+        return all(s in self.mask for s in range(subband_count(nprb)))
+
+    def flip(self):
+        self.active ^= 1
+        self.mask = set()
+
+    def accept(self, data, last, nprb):
+        """Takes one accepted beat; returns True when it completes the next slot."""
+        if self.dropping:
+            self.dropping = not last
+            return False
+        if self.packet is None:
+            kind = data >> 60
+            if kind == 1:
+                self.packet = {"kind": 1, "beam": data & 0x1F, "beats": 0, "half": None}
+            elif kind == 2 and (data & 0x3F) < subband_count(nprb):
+                self.packet = {"kind": 2, "subband": data & 0x3F, "beam": (data >> 8) & 0x1F,
+                               "exponent": (data >> 16) & 0xF, "beats": 0}
+            else:
+                self.err_wt += 1
+                self.dropping = not last
+                return False
+            if last:
+                self.err_wt += 1
+                self.packet = None
+            return False
+        packet = self.packet
+        index = packet["beats"]
+        packet["beats"] += 1
+        total = 16 if packet["kind"] == 1 else 8
+        if packet["kind"] == 1:
+            port, half = divmod(index, 2)
+            pair = [unpack_weight(data), unpack_weight(data >> 24)]
+            if half == 0:
+                packet["half"] = pair
+            else:
+                self.beams[packet["beam"]][port] = packet["half"] + pair
+        else:
+            port = index
+            beam = self.beams[packet["beam"]][port]
+            row = []
+            for l in range(LAYERS):
+                d_i = (data >> (12 * l)) & 0x3F
+                d_q = (data >> (12 * l + 6)) & 0x3F
+                row.append(reconstruct(beam[l], d_i, d_q, packet["exponent"]))
+            self.slots[self.active ^ 1][packet["subband"]][port] = row
+        complete = packet["beats"] == total
+        if last and not complete:
+            self.err_wt += 1
+            self.packet = None
+            return False
+        if not complete:
+            return False
+        self.packet = None
+        if not last:
+            self.err_wt += 1
+            self.dropping = True
+        if packet["kind"] == 2:
+            was_full = self.full(nprb)
+            self.mask.add(packet["subband"])
+            return not was_full and self.full(nprb)
+        return False
+
+
+def beam_load(beam, rows):
+    """Beats of a beam load: rows[port][layer] = (I, Q)."""
+    beats = [(1 << 60 | beam, 0)]
+    for port in range(PORTS):
+        for half in range(2):
+            low = pack_weight(rows[port][2 * half])
+            high = pack_weight(rows[port][2 * half + 1])
+            beats.append((low | high << 24, int(port == PORTS - 1 and half == 1)))
+    return beats
+
+
+def subband_update(subband, beam, exponent, diffs):
+    """Beats of a subband update: diffs[port][layer] = (dI, dQ), 6-bit signed."""
+    beats = [(2 << 60 | exponent << 16 | beam << 8 | subband, 0)]
+    for port in range(PORTS):
+        word = 0
+        for l in range(LAYERS):
+            d_i, d_q = diffs[port][l]
+            word |= ((d_i & 0x3F) | (d_q & 0x3F) << 6) << (12 * l)
+        beats.append((word, int(port == PORTS - 1)))
+    return beats
+
+
+# swap rules, on core edge numbers (1 ns each at the specified clock)
+
+class SwapControl:
+    """ARM, strobe, FULL and the choice of the first frame of a new slot."""
+
+    FULL_DELAY = 8
+    STROBE_TO_TONE = 4
+
+    def __init__(self):
+        self.arm_edge = None
+        self.pending_edge = None
+        self.full_edge = None
+        self.err_swap = 0
+
+    def arm(self, edge):
+        if self.arm_edge is None:
+            self.arm_edge = edge
+
+    def complete(self, edge):
+        self.full_edge = edge
+
+    def full(self, edge):
+        return self.full_edge is not None and edge > self.full_edge + self.FULL_DELAY
+
+    def strobe(self, edge):
+        if self.arm_edge is None or self.arm_edge >= edge:
+            return
+        self.arm_edge = None
+        if self.full(edge) and self.pending_edge is None:
+            self.pending_edge = edge
+        else:
+            self.err_swap += 1
+
+    def frame_open(self, edge):
+        """True when the frame opened at this div4 edge takes the new slot."""
+        if self.pending_edge is None or edge < self.pending_edge + self.STROBE_TO_TONE:
+            return False
+        self.pending_edge = None
+        self.full_edge = None
+        return True

@@ -1,0 +1,2921 @@
+// Self-checking top-level testbench of fhtx
+`timescale 1ns / 1ps
+
+module fhtx_tb;
+  import fhtx_ref_pkg::*;
+
+  // register map
+  localparam logic [11:0] AddrId = 12'h000;
+  localparam logic [11:0] AddrConfig = 12'h004;
+  localparam logic [11:0] AddrSwap = 12'h008;
+  localparam logic [11:0] AddrSoftReset = 12'h00C;
+  localparam logic [11:0] AddrStatus = 12'h010;
+  localparam logic [11:0] AddrSymbols = 12'h020;
+  localparam logic [11:0] AddrErrSwap = 12'h024;
+  localparam logic [11:0] AddrErrGrid = 12'h028;
+  localparam logic [11:0] AddrErrDrop = 12'h02C;
+  localparam logic [11:0] AddrErrWt = 12'h030;
+  localparam logic [11:0] AddrErrStop = 12'h034;
+  localparam logic [11:0] AddrErrAbort = 12'h038;
+
+  localparam int CntSymbols = 0;
+  localparam int CntSwap = 1;
+  localparam int CntGrid = 2;
+  localparam int CntDrop = 3;
+  localparam int CntWt = 4;
+  localparam int CntStop = 5;
+  localparam int CntAbort = 6;
+  localparam int Counters = 7;
+
+  localparam longint Never = -64'sd1000000000;
+  localparam int ResetRelease = 16;
+  localparam int SoftResetLength = 32;
+  localparam int SoftResetDelay = 6;
+  localparam int FullDelay = 8;
+  localparam int StopReadyLatency = 8;
+  localparam int RowFlight = 24;
+
+  // ports
+  logic clk_core;
+  logic rst_n;
+  logic clk_stop_req;
+  wire clk_stop_ack;
+  logic [127:0] s_grid_tdata;
+  logic s_grid_tvalid;
+  wire s_grid_tready;
+  logic s_grid_tlast;
+  logic [1:0] s_grid_tuser;
+  wire [127:0] m_egress_tdata;
+  wire m_egress_tvalid;
+  logic m_egress_tready;
+  wire m_egress_tlast;
+  wire [7:0] m_egress_tuser;
+  logic [63:0] s_wt_tdata;
+  logic s_wt_tvalid;
+  wire s_wt_tready;
+  logic s_wt_tlast;
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_awvalid;
+  wire s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_wvalid;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  logic s_axil_bready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_arvalid;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  logic s_axil_rready;
+  logic symbol_strobe;
+  logic scan_clk;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  fhtx dut (
+    .clk_core(clk_core),
+    .rst_n(rst_n),
+    .clk_stop_req(clk_stop_req),
+    .clk_stop_ack(clk_stop_ack),
+    .s_grid_tdata(s_grid_tdata),
+    .s_grid_tvalid(s_grid_tvalid),
+    .s_grid_tready(s_grid_tready),
+    .s_grid_tlast(s_grid_tlast),
+    .s_grid_tuser(s_grid_tuser),
+    .m_egress_tdata(m_egress_tdata),
+    .m_egress_tvalid(m_egress_tvalid),
+    .m_egress_tready(m_egress_tready),
+    .m_egress_tlast(m_egress_tlast),
+    .m_egress_tuser(m_egress_tuser),
+    .s_wt_tdata(s_wt_tdata),
+    .s_wt_tvalid(s_wt_tvalid),
+    .s_wt_tready(s_wt_tready),
+    .s_wt_tlast(s_wt_tlast),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .symbol_strobe(symbol_strobe),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Clocks and the sampling and driving points
+
+  // We sample every port shortly before a core edge and drive shortly after it,
+  // so the bench has no race with the design, also on a zero-delay netlist.
+  real period_ns;
+  real sample_ns;
+  real drive_ns;
+  longint cyc;
+  int ref_count;
+  logic clk_div2_nb;
+  logic clk_div4_nb;
+  bit div2_edge;
+  bit div4_edge;
+  bit next_div2;
+  bit next_div4;
+  longint se;
+  int se_ref;
+  event ev_sample;
+  event ev_drive;
+
+  initial begin : clock_gen
+    clk_core = 1'b0;
+    cyc = 0;
+    ref_count = -1;
+    clk_div2_nb = 1'b1;
+    clk_div4_nb = 1'b1;
+    div2_edge = 1'b0;
+    div4_edge = 1'b0;
+    next_div2 = 1'b0;
+    next_div4 = 1'b0;
+    se = 1;
+    se_ref = -1;
+    period_ns = 1.0;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+    end
+    sample_ns = period_ns * 0.1;
+    drive_ns = period_ns * 0.1;
+    forever begin
+      #(period_ns * 0.5 - sample_ns);
+      se = cyc + 1;
+      se_ref = rst_n === 1'b1 ? ref_count + 1 : -1;
+      next_div2 = se_ref >= 2 && se_ref % 2 == 0;
+      next_div4 = se_ref >= 4 && se_ref % 4 == 0;
+      ->ev_sample;
+      #(sample_ns);
+      clk_core = 1'b1;
+      cyc = cyc + 1;
+      ref_count = se_ref;
+      div2_edge = next_div2;
+      div4_edge = next_div4;
+      if (ref_count >= 1) clk_div2_nb = ref_count % 2 == 0;
+      else clk_div2_nb = 1'b1;
+      if (ref_count < 2) clk_div4_nb = 1'b1;
+      else if (ref_count % 4 == 0) clk_div4_nb = 1'b1;
+      else if (ref_count % 4 == 2) clk_div4_nb = 1'b0;
+      #(drive_ns);
+      ->ev_drive;
+      #(period_ns * 0.5 - drive_ns);
+      clk_core = 1'b0;
+    end
+  end
+
+
+  function automatic int phase_of(longint at);
+    int r;
+    r = ref_count + int'(at - cyc);
+    return r < 0 ? -1 : r % 4;
+  endfunction
+
+  task automatic wait_core();
+    @(ev_drive);
+  endtask
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(ev_drive);
+  endtask
+
+  task automatic wait_div2();
+    do @(ev_drive); while (!div2_edge);
+  endtask
+
+  task automatic wait_div4();
+    do @(ev_drive); while (!div4_edge);
+  endtask
+
+  task automatic wait_div2_sample();
+    do @(ev_sample); while (!next_div2);
+  endtask
+
+  task automatic wait_div4_sample();
+    do @(ev_sample); while (!next_div4);
+  endtask
+
+  task automatic wait_edge(longint at);
+    while (cyc < at) @(ev_drive);
+  endtask
+
+  // next div2 edge at least three core edges ahead, so that its drive point is still to come
+  function automatic longint div2_edge_ahead(int min_ahead);
+    longint e;
+    e = cyc + min_ahead;
+    while (phase_of(e) < 0 || phase_of(e) % 2 != 0 || ref_count + int'(e - cyc) < 2) e++;
+    return e;
+  endfunction
+
+  // a soft reset starts on the first phase-0 edge at least six core cycles after its write
+  function automatic longint soft_reset_start(longint write_edge);
+    longint e;
+    e = write_edge + SoftResetDelay;
+    while (phase_of(e) != 0) e++;
+    return e;
+  endfunction
+
+  function automatic longint div4_edge_ahead(int min_ahead);
+    longint e;
+    e = cyc + min_ahead;
+    while (phase_of(e) != 0 || ref_count + int'(e - cyc) < 4) e++;
+    return e;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Run control
+
+  string test_name;
+  int seed;
+  int errors;
+  logic [31:0] rng_state;
+  longint watchdog_cycles;
+  bit main_done;
+  int rst_entry_latency;
+  bit checks_on;
+  bit trace;
+  longint stat_beats;
+  longint stat_beats_data;
+  longint stat_reads;
+  longint stat_writes_timed;
+  longint stat_reads_timed;
+
+  function automatic logic [31:0] rand32();
+    rng_state = xorshift32(rng_state);
+    return rng_state;
+  endfunction
+
+  function automatic int rand_range(int low, int high);
+    return low + int'(rand32() % 32'(high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rand32() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40) $display("BENCH FAIL: %s (edge %0d, %0.1f ns)", message, se, $realtime);
+  endfunction
+
+  function automatic void note(string message);
+    $display("note: %s (edge %0d)", message, cyc);
+  endfunction
+
+  task automatic finish_bench();
+    $display("checked: %0d egress beats (%0d with data), %0d frames, %0d register reads, %0d writes and %0d reads timed",
+             stat_beats, stat_beats_data, frame_count, stat_reads, stat_writes_timed, stat_reads_timed);
+    if (errors == 0) begin
+      $display("test %s seed %0d: %0d core cycles", test_name, seed, cyc);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s seed %0d: %0d errors", test_name, seed, errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin : watchdog
+    watchdog_cycles = 400000;
+    @(ev_drive);
+    forever begin
+      @(ev_drive);
+      if (cyc > watchdog_cycles) begin
+        fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, cyc));
+        finish_bench();
+      end
+      if (errors > 40 || main_done) finish_bench();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register file model
+
+  int reg_nprb;
+  int reg_shift;
+  bit armed;
+  longint arm_edge;
+  longint arm_clear_edge;
+
+  // every counted event; a transfer on the first edge of a soft reset may or may not count
+  typedef struct {
+    int counter;
+    longint at;
+    bit maybe;
+  } count_t;
+  count_t cnt_events[$];
+  longint cnt_clear[Counters];
+  int cnt_lat[Counters];
+  int cnt_bias[Counters];
+
+  function automatic void count_event(int counter, longint at, bit maybe = 1'b0);
+    count_t c;
+    c.counter = counter;
+    c.at = at;
+    c.maybe = maybe;
+    cnt_events.push_back(c);
+  endfunction
+
+  function automatic void count_range(int counter, longint at, output int low, output int high);
+    low = 0;
+    high = 0;
+    foreach (cnt_events[i]) begin
+      longint t;
+      if (cnt_events[i].counter != counter) continue;
+      t = cnt_events[i].at;
+      if (!cnt_events[i].maybe && t > cnt_clear[counter] && t < at - cnt_lat[counter]) low++;
+      if (t > cnt_clear[counter] - cnt_lat[counter] && t < at) high++;
+    end
+  endfunction
+
+  function automatic void clear_counter(int counter, longint at);
+    count_t kept[$];
+    cnt_clear[counter] = at;
+    cnt_bias[counter] = 0;
+    foreach (cnt_events[i])
+      if (cnt_events[i].counter != counter || cnt_events[i].at >= at - 256) kept.push_back(cnt_events[i]);
+    cnt_events = kept;
+  endfunction
+
+  function automatic int counter_of(logic [11:0] addr);
+    case (addr)
+      AddrSymbols: return CntSymbols;
+      AddrErrSwap: return CntSwap;
+      AddrErrGrid: return CntGrid;
+      AddrErrDrop: return CntDrop;
+      AddrErrWt: return CntWt;
+      AddrErrStop: return CntStop;
+      AddrErrAbort: return CntAbort;
+      default: return -1;
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Weight path model: receiver, beam bank, both slots, mask and swap
+
+  int slot_active;
+  int flip_state;
+  int tag_frame;
+  bit swap_pending;
+  longint pending_edge;
+  logic [35:0] mask;
+  bit mask_full;
+  longint complete_edge;
+  logic [23:0] beam_w[Beams][Ports][Layers];
+  bit beam_known[Beams][Ports];
+  logic [23:0] slot_w[2][MaxSubbands][Ports][Layers];
+  bit slot_known[2][MaxSubbands][Ports];
+  bit beam_planned[Beams];
+
+  int rx_kind;
+  bit rx_dropping;
+  int rx_beats;
+  int rx_beam;
+  int rx_subband;
+  int rx_exponent;
+  logic [47:0] rx_half;
+
+  typedef struct {
+    longint at;
+    bit is_beam;
+    int index;
+    int port;
+    int slot;
+  } row_write_t;
+  row_write_t row_log[$];
+
+  function automatic bit full_visible(longint at);
+    return mask_full && at > complete_edge + FullDelay;
+  endfunction
+
+  function automatic void log_row(longint at, bit is_beam, int index, int port, int slot);
+    row_write_t r;
+    r.at = at;
+    r.is_beam = is_beam;
+    r.index = index;
+    r.port = port;
+    r.slot = slot;
+    row_log.push_back(r);
+    while (row_log.size() > 64 && row_log[0].at < at - 4 * RowFlight) void'(row_log.pop_front());
+  endfunction
+
+  function automatic void forget_rows_in_flight(longint at);
+    foreach (row_log[i]) begin
+      if (row_log[i].at > at - RowFlight) begin
+        if (row_log[i].is_beam) beam_known[row_log[i].index][row_log[i].port] = 1'b0;
+        else slot_known[row_log[i].slot][row_log[i].index][row_log[i].port] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic void wt_receiver_reset();
+    rx_kind = 0;
+    rx_dropping = 1'b0;
+    rx_beats = 0;
+  endfunction
+
+  function automatic void wt_accept(longint at, logic [63:0] data, logic last);
+    int subbands;
+    int next_slot;
+    subbands = subband_count(reg_nprb);
+    next_slot = slot_active ^ 1;
+    if (rx_dropping) begin
+      rx_dropping = !last;
+      return;
+    end
+    if (rx_kind == 0) begin
+      if (data[63:60] == 4'd1) begin
+        rx_kind = 1;
+        rx_beam = int'(data[4:0]);
+      end else if (data[63:60] == 4'd2 && int'(data[5:0]) < subbands) begin
+        rx_kind = 2;
+        rx_subband = int'(data[5:0]);
+        rx_beam = int'(data[12:8]);
+        rx_exponent = int'(data[19:16]);
+      end else begin
+        count_event(CntWt, at);
+        rx_dropping = !last;
+        return;
+      end
+      rx_beats = 0;
+      if (last) begin
+        count_event(CntWt, at);
+        rx_kind = 0;
+      end
+      if (trace) $display("trace %0d: weight packet type %0d", at, rx_kind);
+      return;
+    end
+    if (rx_kind == 1) begin
+      int port;
+      port = rx_beats / 2;
+      if (rx_beats % 2 == 0) begin
+        rx_half = data[47:0];
+        if (last) beam_known[rx_beam][port] = 1'b0;
+      end else begin
+        beam_w[rx_beam][port][0] = rx_half[23:0];
+        beam_w[rx_beam][port][1] = rx_half[47:24];
+        beam_w[rx_beam][port][2] = data[23:0];
+        beam_w[rx_beam][port][3] = data[47:24];
+        beam_known[rx_beam][port] = !(last && rx_beats != 15);
+        log_row(at, 1'b1, rx_beam, port, 0);
+      end
+    end else begin
+      int port;
+      port = rx_beats;
+      for (int l = 0; l < Layers; l++) begin
+        int w_i;
+        int w_q;
+        w_i = reconstruct(sext(longint'(beam_w[rx_beam][port][l][11:0]), 12),
+                          int'(data[12*l+:6]), rx_exponent);
+        w_q = reconstruct(sext(longint'(beam_w[rx_beam][port][l][23:12]), 12),
+                          int'(data[12*l+6+:6]), rx_exponent);
+        slot_w[next_slot][rx_subband][port][l] = {w_q[11:0], w_i[11:0]};
+      end
+      slot_known[next_slot][rx_subband][port] = beam_known[rx_beam][port] && !(last && rx_beats != 7);
+      log_row(at, 1'b0, rx_subband, port, next_slot);
+    end
+    rx_beats++;
+    if (last && rx_beats != (rx_kind == 1 ? 16 : 8)) begin
+      count_event(CntWt, at);
+      rx_kind = 0;
+      return;
+    end
+    if (rx_beats != (rx_kind == 1 ? 16 : 8)) return;
+    if (!last) begin
+      count_event(CntWt, at);
+      rx_dropping = 1'b1;
+    end
+    if (rx_kind == 2) begin
+      bit was_full;
+      logic [35:0] need;
+      was_full = mask_full;
+      mask[rx_subband] = 1'b1;
+      need = (36'd1 << subbands) - 1;
+      mask_full = (mask & need) == need;
+      if (mask_full && !was_full) complete_edge = at;
+    end
+    rx_kind = 0;
+  endfunction
+
+  // strobe sampled on a div2 edge while the block runs
+  function automatic void strobe_event(longint at);
+    count_event(CntSymbols, at);
+    if (!(armed && arm_edge < at)) return;
+    armed = 1'b0;
+    arm_clear_edge = at;
+    if (full_visible(at) && !swap_pending && flip_state == 0) begin
+      swap_pending = 1'b1;
+      pending_edge = at;
+    end else begin
+      count_event(CntSwap, at);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Grid port model and egress prediction
+
+  typedef struct {
+    logic [127:0] data;
+    logic last;
+    logic [7:0] user;
+    bit known;
+    int frame;
+  } beat_t;
+  beat_t exp_q[$];
+
+  bit gf_open;
+  int gf_len;
+  int gf_nprb;
+  int gf_shift;
+  int gf_subbands;
+  int gf_index;
+  int gf_slot;
+  int gf_id;
+  logic [127:0] sec_tone[SectionTones];
+  bit sec_mute[SectionTones];
+  int frame_count;
+  longint frame_grid_edge[int];
+  longint frame_egress_edge[int];
+  int frame_slot_of[int];
+  int frame_nprb_of[int];
+
+  function automatic void compute_section(int subband);
+    int words;
+    logic [7:0] flags;
+    words = section_words(gf_nprb, subband);
+    flags = {1'b0, 1'(gf_slot), 1'(words < 24), 1'(subband == gf_subbands - 1), 1'(subband == 0), 3'd0};
+    for (int port = 0; port < Ports; port++) begin
+      for (int g = 0; g < words; g++) begin
+        beat_t b;
+        b.data = '0;
+        b.known = 1'b1;
+        b.last = g == words - 1;
+        b.user = flags | 8'(port);
+        b.frame = gf_id;
+        for (int j = 0; j < 4; j++) begin
+          int tone;
+          int local_tone;
+          logic [3:0][23:0] w;
+          int low_sb;
+          int high_sb;
+          int frac;
+          tone = SectionTones * subband + 4 * g + j;
+          local_tone = 4 * g + j;
+          if (tone < 48) begin
+            low_sb = 0;
+            high_sb = 0;
+            frac = -1;
+          end else if ((tone - 48) / 96 + 1 > gf_subbands - 1) begin
+            low_sb = gf_subbands - 1;
+            high_sb = low_sb;
+            frac = -1;
+          end else begin
+            low_sb = (tone - 48) / 96;
+            high_sb = low_sb + 1;
+            frac = interp_frac((tone - 48) % 96);
+          end
+          if (!slot_known[gf_slot][low_sb][port] || !slot_known[gf_slot][high_sb][port]) b.known = 1'b0;
+          for (int l = 0; l < Layers; l++) begin
+            logic [23:0] lo;
+            logic [23:0] hi;
+            lo = slot_w[gf_slot][low_sb][port][l];
+            hi = slot_w[gf_slot][high_sb][port][l];
+            if (frac < 0) begin
+              w[l] = lo;
+            end else begin
+              int w_i;
+              int w_q;
+              w_i = interp(sext(longint'(lo[11:0]), 12), sext(longint'(hi[11:0]), 12), frac);
+              w_q = interp(sext(longint'(lo[23:12]), 12), sext(longint'(hi[23:12]), 12), frac);
+              w[l] = {w_q[11:0], w_i[11:0]};
+            end
+          end
+          if (!sec_mute[local_tone]) b.data[32*j+:32] = precode(sec_tone[local_tone], w, gf_shift);
+        end
+        exp_q.push_back(b);
+      end
+    end
+  endfunction
+
+  function automatic void grid_accept(longint at, logic [127:0] data, logic sos, logic mute, logic last);
+    if (!gf_open) begin
+      if (!sos) begin
+        if (trace) $display("trace %0d: tone dropped", at);
+        count_event(CntDrop, at);
+        return;
+      end
+      if (trace) $display("trace %0d: frame %0d opened", at, frame_count);
+      gf_open = 1'b1;
+      gf_nprb = reg_nprb;
+      gf_shift = reg_shift;
+      gf_len = 12 * gf_nprb;
+      gf_subbands = subband_count(gf_nprb);
+      gf_index = 0;
+      gf_id = frame_count;
+      frame_count++;
+      if (swap_pending && at >= pending_edge + 4) begin
+        swap_pending = 1'b0;
+        slot_active ^= 1;
+        flip_state = 1;
+        tag_frame = gf_id;
+        mask = '0;
+        mask_full = 1'b0;
+        complete_edge = Never;
+      end
+      gf_slot = slot_active;
+      frame_grid_edge[gf_id] = at;
+      frame_slot_of[gf_id] = gf_slot;
+      frame_nprb_of[gf_id] = gf_nprb;
+    end else if (sos) begin
+      count_event(CntGrid, at);
+    end
+    if (last != (gf_index == gf_len - 1)) count_event(CntGrid, at);
+    sec_tone[gf_index % SectionTones] = data;
+    sec_mute[gf_index % SectionTones] = mute;
+    gf_index++;
+    if (gf_index % SectionTones == 0 || gf_index == gf_len) compute_section((gf_index - 1) / SectionTones);
+    if (gf_index == gf_len) gf_open = 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Case data from the reference model
+
+  logic [31:0] case_cfg[0:255];
+  logic [64:0] case_wt[0:4095];
+  logic [31:0] case_digest[0:4095];
+  logic [139:0] case_words[0:255];
+  bit case_on;
+  int case_base;
+  int case_frames;
+  int case_digests;
+  int case_word_count;
+  int case_digest_index;
+  int case_word_index;
+  logic [31:0] case_hash;
+
+  // ---------------------------------------------------------------------------
+  // Sources and sink
+
+  typedef struct {
+    logic [127:0] data;
+    logic sos;
+    logic mute;
+    logic last;
+  } tone_t;
+  tone_t grid_q[$];
+  int grid_gap;
+  bit grid_hold;
+  longint grid_start_edge;
+  bit grid_fire;
+  bit grid_abandon;
+  logic [31:0] tone_state;
+
+  typedef struct {
+    logic [63:0] data;
+    logic last;
+  } wbeat_t;
+  wbeat_t wt_q[$];
+  int wt_gap;
+  bit wt_hold;
+  bit wt_fire;
+  bit wt_abandon;
+
+  int eg_ready_pct;
+  int eg_force;
+
+  bit strobe_plan[longint];
+
+  // the neighbours drive each port a little after the edge of its own clock
+  always @(posedge clk_div4_nb) begin : div4_drivers
+    #(drive_ns);
+    if (grid_fire && grid_q.size() > 0) void'(grid_q.pop_front());
+    if (grid_fire) s_grid_tvalid = 1'b0;
+    if (grid_abandon) begin
+      grid_q.delete();
+      s_grid_tvalid = 1'b0;
+      grid_abandon = 1'b0;
+    end
+    if (!s_grid_tvalid && !grid_hold && cyc >= grid_start_edge && grid_q.size() > 0 && !chance(grid_gap)) begin
+      s_grid_tvalid = 1'b1;
+      s_grid_tdata = grid_q[0].data;
+      s_grid_tuser = {grid_q[0].mute, grid_q[0].sos};
+      s_grid_tlast = grid_q[0].last;
+    end
+    grid_fire = 1'b0;
+    if (eg_force >= 0) m_egress_tready = 1'(eg_force);
+    else m_egress_tready = chance(eg_ready_pct);
+  end
+
+  always @(posedge clk_div2_nb) begin : div2_drivers
+    #(drive_ns);
+    if (wt_fire && wt_q.size() > 0) void'(wt_q.pop_front());
+    if (wt_fire) s_wt_tvalid = 1'b0;
+    if (wt_abandon) begin
+      wt_q.delete();
+      s_wt_tvalid = 1'b0;
+      wt_abandon = 1'b0;
+    end
+    if (!s_wt_tvalid && !wt_hold && wt_q.size() > 0 && !chance(wt_gap)) begin
+      s_wt_tvalid = 1'b1;
+      s_wt_tdata = wt_q[0].data;
+      s_wt_tlast = wt_q[0].last;
+    end
+    wt_fire = 1'b0;
+    symbol_strobe = strobe_plan.exists(cyc + 2);
+    if (strobe_plan.exists(cyc)) strobe_plan.delete(cyc);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reset, stop and egress state seen by the monitors
+
+  bit ever_reset;
+  bit rst_prev;
+  longint rst_assert_edge;
+  longint rst_release_edge;
+  int rst_count;
+  longint first_grid_fire;
+  longint first_wt_fire;
+  longint first_ar_fire;
+
+  bit sr_active;
+  logic [2:0] sr_bits;
+  longint sr_w;
+  bit sr_grid_wait;
+  bit sr_wt_wait;
+  int sr_grid_run;
+  int sr_wt_run;
+  longint sr_end;
+  longint sr_end_grid;
+  longint sr_end_wt;
+  bit sr_strict;
+  longint grid_low_since;
+  longint wt_low_since;
+  longint sr_first_grid;
+  longint sr_first_wt;
+  typedef struct {
+    logic [2:0] bits;
+    longint w;
+    longint end_edge;
+  } sr_record_t;
+  sr_record_t sr_history[$];
+
+  longint stop_req_edge;
+  longint stop_req_fall_edge;
+  longint ack_rise_edge;
+  longint ack_fall_edge;
+  bit ack_prev;
+  bit stop_req_prev;
+  bit stop_window;
+  int stop_strobes;
+
+  bit eg_pending;
+  longint eg_offer_start;
+  longint eg_new_offers[$];
+  logic [127:0] eg_prev_data;
+  logic eg_prev_last;
+  logic [7:0] eg_prev_user;
+  bit eg_packet_open;
+  int eg_open_port;
+  longint eg_words;
+  longint eg_beat_edges[$];
+
+  // previous sample of every output, for the clock-domain check
+  logic [127:0] prev_div4_bus;
+  logic [11:0] prev_div4_ctl;
+  logic [40:0] prev_div2_bus;
+
+  // AXI4-Lite monitor state
+  longint aw_both_since;
+  bit w_lenient;
+  bit aw_outstanding;
+  longint aw_fire_edge;
+  logic [1:0] exp_bresp;
+  logic [11:0] w_addr_seen;
+  longint ar_since;
+  bit r_lenient;
+  bit ar_outstanding;
+  longint ar_fire_edge;
+  logic [11:0] ar_addr_seen;
+  logic [31:0] snap_value;
+  logic [31:0] snap_care;
+  bit snap_swap_window;
+  int snap_old_active;
+  logic [31:0] status_expect;
+  logic [31:0] status_care;
+  bit last_b_valid;
+  logic [1:0] last_b_resp;
+  bit last_r_valid;
+  logic [31:0] last_r_data;
+  logic [1:0] last_r_resp;
+
+  function automatic void model_rst_n(longint at);
+    reg_nprb = 273;
+    reg_shift = 11;
+    armed = 1'b0;
+    arm_edge = Never;
+    arm_clear_edge = Never;
+    cnt_events.delete();
+    for (int c = 0; c < Counters; c++) begin
+      cnt_clear[c] = at;
+      cnt_bias[c] = 0;
+    end
+    slot_active = 0;
+    flip_state = 0;
+    swap_pending = 1'b0;
+    pending_edge = Never;
+    mask = '0;
+    mask_full = 1'b0;
+    complete_edge = Never;
+    forget_rows_in_flight(at);
+    wt_receiver_reset();
+    gf_open = 1'b0;
+    exp_q.delete();
+    eg_packet_open = 1'b0;
+    eg_pending = 1'b0;
+    sr_active = 1'b0;
+    sr_grid_wait = 1'b0;
+    sr_wt_wait = 1'b0;
+    aw_both_since = Never;
+    ar_since = Never;
+    aw_outstanding = 1'b0;
+    ar_outstanding = 1'b0;
+    w_lenient = 1'b1;
+    r_lenient = 1'b1;
+    stop_window = 1'b0;
+  endfunction
+
+  function automatic void forget_counts(int counter, longint from);
+    foreach (cnt_events[i]) if (cnt_events[i].counter == counter && cnt_events[i].at >= from) cnt_events[i].maybe = 1'b1;
+  endfunction
+
+  function automatic void apply_grid_reset(longint r_start, longint r_end);
+    forget_counts(CntDrop, r_start);
+    forget_counts(CntGrid, r_start);
+    foreach (eg_new_offers[i]) begin
+      if (eg_new_offers[i] >= r_start + 4 && eg_new_offers[i] <= r_end)
+        fail($sformatf("m_egress_tvalid rose at %0d inside soft reset %03b (%0d to %0d)", eg_new_offers[i], sr_bits,
+                       r_start, r_end));
+    end
+    gf_open = 1'b0;
+    if (eg_pending && eg_offer_start <= r_start && exp_q.size() > 0) begin
+      beat_t keep;
+      keep = exp_q[0];
+      exp_q.delete();
+      exp_q.push_back(keep);
+      if (!keep.last) begin
+        beat_t abort_beat;
+        abort_beat.data = '0;
+        abort_beat.last = 1'b1;
+        abort_beat.user = 8'h80 | 8'(keep.user[2:0]);
+        abort_beat.known = 1'b1;
+        abort_beat.frame = -1;
+        exp_q.push_back(abort_beat);
+      end
+    end else begin
+      exp_q.delete();
+      if (eg_packet_open) begin
+        beat_t abort_beat;
+        abort_beat.data = '0;
+        abort_beat.last = 1'b1;
+        abort_beat.user = 8'h80 | 8'(eg_open_port);
+        abort_beat.known = 1'b1;
+        abort_beat.frame = -1;
+        exp_q.push_back(abort_beat);
+      end
+    end
+    if (flip_state == 1) note("grid reset while a flip is still unconfirmed");
+    swap_pending = 1'b0;
+    armed = 1'b0;
+  endfunction
+
+  function automatic void apply_wt_reset(longint r_start);
+    forget_counts(CntWt, r_start);
+    wt_receiver_reset();
+    forget_rows_in_flight(r_start);
+    mask = '0;
+    mask_full = 1'b0;
+    complete_edge = Never;
+    swap_pending = 1'b0;
+    armed = 1'b0;
+  endfunction
+
+  function automatic void soft_reset_write(logic [2:0] bits, longint at);
+    logic [2:0] fresh;
+    fresh = bits & ~(sr_active ? sr_bits : 3'b000);
+    if (fresh == 3'b000) return;
+    if (sr_active) begin
+      fail("bench: a second soft reset was started while one is running");
+      return;
+    end
+    sr_active = 1'b1;
+    sr_bits = fresh;
+    sr_w = at;
+    if (trace) $display("trace %0d: SOFT_RESET %03b written", at, fresh);
+    sr_grid_wait = fresh[0] | fresh[2];
+    sr_wt_wait = fresh[0] | fresh[1];
+    sr_grid_run = 0;
+    sr_wt_run = 0;
+    sr_end = Never;
+    sr_end_grid = Never;
+    sr_end_wt = Never;
+  endfunction
+
+  function automatic void soft_reset_finish();
+    sr_record_t r;
+    if (sr_grid_wait || sr_wt_wait) return;
+    if (sr_end_grid != Never && sr_end_wt != Never && sr_end_grid != sr_end_wt)
+      fail($sformatf("soft reset ends at %0d on the grid port but at %0d on the weight port", sr_end_grid, sr_end_wt));
+    sr_end = sr_end_grid != Never ? sr_end_grid : sr_end_wt;
+    r.bits = sr_bits;
+    r.w = sr_w;
+    r.end_edge = sr_end;
+    sr_history.push_back(r);
+    sr_active = 1'b0;
+  endfunction
+
+  function automatic void reg_write(logic [11:0] addr, logic [31:0] data, longint at, output logic [1:0] resp);
+    int counter;
+    resp = 2'b00;
+    counter = counter_of(addr);
+    if (counter >= 0) begin
+      clear_counter(counter, at);
+      return;
+    end
+    case (addr)
+      AddrId, AddrStatus: ;
+      AddrConfig: begin
+        if (data[8:0] >= 9'd1 && data[8:0] <= 9'd288) begin
+          reg_nprb = int'(data[8:0]);
+          reg_shift = int'(data[19:16]);
+        end else begin
+          resp = 2'b10;
+        end
+      end
+      AddrSwap: begin
+        if (data[0] && !armed) begin
+          armed = 1'b1;
+          arm_edge = at;
+        end
+      end
+      AddrSoftReset: soft_reset_write(data[2:0], at);
+      default: resp = 2'b10;
+    endcase
+  endfunction
+
+  // values of state registers as the read sees them on its address edge
+  function automatic void snapshot_read(logic [11:0] addr, longint at);
+    snap_care = 32'hFFFF_FFFF;
+    snap_value = 32'h0;
+    snap_swap_window = 1'b0;
+    case (addr)
+      AddrConfig: snap_value = {12'd0, 4'(reg_shift), 7'd0, 9'(reg_nprb)};
+      AddrSwap: begin
+        bit armed_now;
+        bit pending_now;
+        bit full_now;
+        armed_now = armed && arm_edge < at;
+        pending_now = swap_pending || flip_state == 1;
+        full_now = full_visible(at) || flip_state == 1;
+        snap_value = {28'd0, 1'(full_now), 1'(slot_active), 1'(pending_now), 1'(armed_now)};
+        if (at - arm_clear_edge <= 4 && at >= arm_clear_edge) snap_care[0] = 1'b0;
+        if (swap_pending && at - pending_edge <= 4) snap_care[1] = 1'b0;
+        if (flip_state == 1) begin
+          snap_swap_window = 1'b1;
+          snap_old_active = slot_active ^ 1;
+          snap_care[3:1] = 3'b000;
+        end
+        if (sr_active || (sr_history.size() > 0 && at <= sr_history[$].end_edge + 12)) begin
+          snap_care[0] = 1'b0;
+          snap_care[1] = 1'b0;
+          snap_care[3] = 1'b0;
+        end
+      end
+      AddrStatus: begin
+        snap_value = status_expect;
+        snap_care = status_care | 32'hFFFF_FFF8;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void check_read(logic [11:0] addr, longint at, logic [31:0] value, logic [1:0] resp);
+    int counter;
+    counter = counter_of(addr);
+    if (counter >= 0) begin
+      int low;
+      int high;
+      bit ok;
+      count_range(counter, at, low, high);
+      low += cnt_bias[counter];
+      high += cnt_bias[counter];
+      if (resp != 2'b00) fail($sformatf("read of 0x%03x gave response %0d", addr, resp));
+      if (value[31:16] != 16'd0) fail($sformatf("read of 0x%03x has upper bits set: 0x%08x", addr, value));
+      if (counter == CntSymbols) begin
+        ok = int'((int'(value[15:0]) - low) & 32'hFFFF) <= high - low;
+      end else begin
+        if (low > 65535) low = 65535;
+        if (high > 65535) high = 65535;
+        ok = int'(value[15:0]) >= low && int'(value[15:0]) <= high;
+      end
+      // after a miss we follow the design's count, so that each miss is reported once
+      if (!ok) begin
+        fail($sformatf("counter 0x%03x reads %0d, expected %0d to %0d", addr, value[15:0], low, high));
+        cnt_bias[counter] += int'(value[15:0]) < low ? int'(value[15:0]) - low : int'(value[15:0]) - high;
+      end
+      return;
+    end
+    case (addr)
+      AddrId: begin
+        if (resp != 2'b00) fail("read of ID was not OKAY");
+        if ((value & 32'hFFFF_FF0F) != 32'h4658_0001 || !(value[7:4] == 4'd3 || value[7:4] == 4'd4))
+          fail($sformatf("ID reads 0x%08x", value));
+      end
+      AddrConfig, AddrStatus: begin
+        if (resp != 2'b00) fail($sformatf("read of 0x%03x was not OKAY", addr));
+        if ((value & snap_care) != (snap_value & snap_care))
+          fail($sformatf("register 0x%03x reads 0x%08x, expected 0x%08x (mask 0x%08x)", addr, value, snap_value, snap_care));
+      end
+      AddrSwap: begin
+        if (resp != 2'b00) fail("read of SWAP was not OKAY");
+        if ((value & snap_care) != (snap_value & snap_care))
+          fail($sformatf("SWAP reads 0x%x, expected 0x%x (mask 0x%x)", value, snap_value, snap_care));
+        if (snap_swap_window) begin
+          if (value[2] == 1'(snap_old_active)) begin
+            if (!value[3] || !value[1]) fail($sformatf("SWAP reads 0x%x before the flip", value));
+          end else begin
+            if (value[3] || value[1]) fail($sformatf("SWAP reads 0x%x after the flip", value));
+            if (flip_state == 1) flip_state = 0;
+          end
+        end
+      end
+      AddrSoftReset: begin
+        logic [2:0] expect_bits;
+        logic [2:0] care_bits;
+        if (resp != 2'b00) fail("read of SOFT_RESET was not OKAY");
+        if (value[31:3] != 0) fail($sformatf("SOFT_RESET reads 0x%08x", value));
+        expect_bits = 3'b000;
+        care_bits = 3'b111;
+        for (int b = 0; b < 3; b++) begin
+          longint w;
+          longint end_edge;
+          w = Never;
+          end_edge = Never;
+          foreach (sr_history[i]) if (sr_history[i].bits[b] && sr_history[i].w < at) begin
+            w = sr_history[i].w;
+            end_edge = sr_history[i].end_edge;
+          end
+          if (sr_active && sr_bits[b] && sr_w < at) begin
+            w = sr_w;
+            end_edge = Never;
+          end
+          if (w == Never) continue;
+          if (end_edge == Never) begin
+            if (at < w + 28) expect_bits[b] = 1'b1;
+            else care_bits[b] = 1'b0;
+          end else if (at <= end_edge - 4) begin
+            expect_bits[b] = 1'b1;
+          end else if (at < end_edge + 8) begin
+            care_bits[b] = 1'b0;
+          end
+        end
+        if ((value[2:0] & care_bits) != (expect_bits & care_bits))
+          fail($sformatf("SOFT_RESET reads %03b, expected %03b (mask %03b)", value[2:0], expect_bits, care_bits));
+      end
+      default: begin
+        if (resp != 2'b10) fail($sformatf("read of unmapped 0x%03x gave response %0d", addr, resp));
+        if (value != 32'd0) fail($sformatf("read of unmapped 0x%03x returned 0x%08x", addr, value));
+      end
+    endcase
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Monitors, sampled just before each core edge
+
+  function automatic bit in_rst_window(longint at);
+    if (!ever_reset) return 1'b0;
+    if (at <= rst_assert_edge) return 1'b0;
+    return rst_release_edge < rst_assert_edge || at <= rst_release_edge + ResetRelease;
+  endfunction
+
+  // From a random power-up state the outputs are judged once rst_n has been low for its
+  // minimum length; later they must fall on the core edge after the one that samples it.
+  function automatic bit rst_outputs_judged(longint at);
+    if (!in_rst_window(at)) return 1'b0;
+    if (at <= rst_assert_edge + rst_entry_latency) return 1'b0;
+    if (rst_count == 1 && (rst_release_edge < rst_assert_edge || at <= rst_release_edge)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void monitor_reset();
+    bit low;
+    low = rst_n !== 1'b1;
+    if (low && !rst_prev) begin
+      ever_reset = 1'b1;
+      rst_assert_edge = se;
+      rst_count++;
+      model_rst_n(se);
+    end
+    if (!low && rst_prev && ever_reset) begin
+      rst_release_edge = se;
+      first_grid_fire = Never;
+      first_wt_fire = Never;
+      first_ar_fire = Never;
+    end
+    rst_prev = low;
+    if (rst_outputs_judged(se)) begin
+      if (s_grid_tready !== 1'b0 || m_egress_tvalid !== 1'b0 || s_wt_tready !== 1'b0 ||
+          s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
+          s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0)
+        fail($sformatf("VALID or READY high during rst_n or its release (grid %b egress %b wt %b aw %b w %b b %b ar %b r %b)",
+                       s_grid_tready, m_egress_tvalid, s_wt_tready, s_axil_awready, s_axil_wready,
+                       s_axil_bvalid, s_axil_arready, s_axil_rvalid));
+    end
+  endfunction
+
+  function automatic void monitor_domains();
+    logic [127:0] div4_bus;
+    logic [11:0] div4_ctl;
+    logic [40:0] div2_bus;
+    div4_bus = m_egress_tdata;
+    div4_ctl = {s_grid_tready, m_egress_tvalid, m_egress_tlast, 1'b0, m_egress_tuser};
+    div2_bus = {s_wt_tready, s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_bresp, s_axil_arready,
+                s_axil_rvalid, s_axil_rresp, s_axil_rdata};
+    if (checks_on && ever_reset && !in_rst_window(se) && !in_rst_window(se - 1) && rst_n === 1'b1) begin
+      if (!div4_edge && (div4_bus !== prev_div4_bus || div4_ctl !== prev_div4_ctl))
+        fail("a clk_div4 output changed after a core edge that is no clk_div4 edge");
+      if (!div2_edge && div2_bus !== prev_div2_bus)
+        fail("a clk_div2 output changed after a core edge that is no clk_div2 edge");
+      if (ack_prev && clk_stop_ack === 1'b1 && (div4_bus !== prev_div4_bus || div4_ctl !== prev_div4_ctl || div2_bus !== prev_div2_bus))
+        fail("an output changed while the clocks are stopped");
+    end
+    prev_div4_bus = div4_bus;
+    prev_div4_ctl = div4_ctl;
+    prev_div2_bus = div2_bus;
+  endfunction
+
+  function automatic void monitor_stop();
+    bit req;
+    bit ack;
+    req = clk_stop_req === 1'b1;
+    ack = clk_stop_ack === 1'b1;
+    if (!ever_reset || rst_n !== 1'b1) begin
+      ack_prev = ack;
+      stop_req_prev = req;
+      return;
+    end
+    if (req && !stop_req_prev) begin
+      stop_req_edge = se;
+      stop_window = 1'b1;
+    end
+    if (!req && stop_req_prev) stop_req_fall_edge = se;
+    if (ack && !ack_prev) begin
+      ack_rise_edge = se - 1;
+      if (!req) fail("clk_stop_ack rose without a request");
+      if (m_egress_tvalid || s_axil_bvalid || s_axil_rvalid)
+        fail("clk_stop_ack rose while a VALID is still high");
+    end
+    if (!ack && ack_prev) begin
+      ack_fall_edge = se - 1;
+      if (req) fail("clk_stop_ack fell while the request is high");
+      if (phase_of(ack_fall_edge) != 0) fail($sformatf("clocks resumed on a phase-%0d edge", phase_of(ack_fall_edge)));
+      if (ack_fall_edge - stop_req_fall_edge > 12)
+        fail($sformatf("clk_stop_ack fell %0d core cycles after the request", ack_fall_edge - stop_req_fall_edge));
+      repeat (stop_strobes) begin
+        count_event(CntStop, ack_fall_edge);
+        count_event(CntSymbols, ack_fall_edge);
+      end
+      stop_strobes = 0;
+    end
+    if (stop_window && req && se > stop_req_edge + StopReadyLatency) begin
+      if (s_grid_tready || s_wt_tready || s_axil_awready || s_axil_wready || s_axil_arready)
+        fail("a READY is high during a clock stop");
+    end
+    if (ack) begin
+      if (m_egress_tvalid || s_axil_bvalid || s_axil_rvalid || s_grid_tready || s_wt_tready ||
+          s_axil_awready || s_axil_wready || s_axil_arready)
+        fail("a VALID or READY is high while the clocks are stopped");
+    end
+    if (stop_window && !req && !ack && se > ack_fall_edge + 12 && ack_fall_edge > stop_req_edge) stop_window = 1'b0;
+    ack_prev = ack;
+    stop_req_prev = req;
+  endfunction
+
+  function automatic void monitor_soft_reset_div4();
+    if (!(sr_active && sr_grid_wait) || se <= sr_w) return;
+    if (s_grid_tready !== 1'b1) begin
+      sr_grid_run++;
+    end else begin
+      if (sr_grid_run >= SoftResetLength / 4) begin
+        longint r_end;
+        longint r_start;
+        r_end = se - 4;
+        r_start = r_end - SoftResetLength;
+        if (sr_grid_run != SoftResetLength / 4) begin
+          if (sr_strict && grid_low_since > sr_w)
+            fail($sformatf("s_grid_tready low for %0d clk_div4 cycles in a soft reset, expected %0d",
+                           sr_grid_run, SoftResetLength / 4));
+          else
+            note($sformatf("s_grid_tready low for %0d clk_div4 cycles around a soft reset", sr_grid_run));
+        end
+        if (r_start != soft_reset_start(sr_w))
+          fail($sformatf("soft reset written at %0d ran from %0d to %0d on the grid port, expected from %0d",
+                         sr_w, r_start, r_end, soft_reset_start(sr_w)));
+        apply_grid_reset(r_start, r_end);
+        sr_first_grid = Never;
+        sr_end_grid = r_end;
+        sr_grid_wait = 1'b0;
+        soft_reset_finish();
+      end
+      sr_grid_run = 0;
+    end
+    if (sr_grid_wait && se > soft_reset_start(sr_w) + SoftResetLength + 12) begin
+      fail($sformatf("no end of the soft reset written at %0d seen on s_grid_tready", sr_w));
+      sr_grid_wait = 1'b0;
+      soft_reset_finish();
+    end
+  endfunction
+
+  function automatic void monitor_soft_reset_div2();
+    if (!(sr_active && sr_wt_wait) || se <= sr_w) return;
+    if (s_wt_tready !== 1'b1) begin
+      sr_wt_run++;
+    end else begin
+      if (sr_wt_run >= SoftResetLength / 2) begin
+        longint r_end;
+        longint r_start;
+        r_end = se - 2;
+        r_start = r_end - SoftResetLength;
+        if (phase_of(r_end) != 0) fail($sformatf("soft reset ended on a phase-%0d edge", phase_of(r_end)));
+        if (r_start != soft_reset_start(sr_w))
+          fail($sformatf("soft reset written at %0d ran from %0d to %0d on the weight port, expected from %0d",
+                         sr_w, r_start, r_end, soft_reset_start(sr_w)));
+        if (wt_low_since > sr_w && wt_low_since != r_start + 2)
+          note($sformatf("s_wt_tready fell at %0d, before the reset from %0d", wt_low_since, r_start));
+        apply_wt_reset(r_start);
+        sr_first_wt = Never;
+        if (sr_wt_run != SoftResetLength / 2)
+          note($sformatf("s_wt_tready low for %0d clk_div2 cycles around a soft reset", sr_wt_run));
+        sr_end_wt = r_end;
+        sr_wt_wait = 1'b0;
+        soft_reset_finish();
+      end
+      sr_wt_run = 0;
+    end
+    if (sr_wt_wait && se > soft_reset_start(sr_w) + SoftResetLength + 12) begin
+      fail($sformatf("no end of the soft reset written at %0d seen on s_wt_tready", sr_w));
+      sr_wt_wait = 1'b0;
+      soft_reset_finish();
+    end
+  endfunction
+
+  function automatic void egress_accept(longint at);
+    beat_t b;
+    if (exp_q.size() == 0) begin
+      fail($sformatf("unexpected egress beat: user 0x%02x last %b data 0x%032x", m_egress_tuser, m_egress_tlast,
+                     m_egress_tdata));
+      return;
+    end
+    b = exp_q.pop_front();
+    stat_beats++;
+    if (b.known) stat_beats_data++;
+    if (trace) $display("trace %0d: egress beat user %02x last %b frame %0d", at, m_egress_tuser, m_egress_tlast, b.frame);
+    if (m_egress_tuser !== b.user || m_egress_tlast !== b.last || (b.known && m_egress_tdata !== b.data)) begin
+      fail($sformatf("egress beat of frame %0d: got user 0x%02x last %b data 0x%032x, expected user 0x%02x last %b data 0x%032x%s",
+                     b.frame, m_egress_tuser, m_egress_tlast, m_egress_tdata, b.user, b.last, b.data,
+                     b.known ? "" : " (data not checked)"));
+    end
+    if (b.frame >= 0 && !frame_egress_edge.exists(b.frame)) frame_egress_edge[b.frame] = at;
+    if (b.frame >= 0 && flip_state == 1 && b.frame >= tag_frame) flip_state = 0;
+    if (b.user[7]) count_event(CntAbort, eg_offer_start - 4);
+    eg_packet_open = !m_egress_tlast;
+    eg_open_port = int'(m_egress_tuser[2:0]);
+    eg_words++;
+    eg_beat_edges.push_back(at);
+    if (case_on && b.frame >= case_base && b.frame < case_base + case_frames) begin
+      for (int j = 0; j < 4; j++) case_hash = fnv_step(case_hash, m_egress_tdata[32*j+:32]);
+      if (case_word_index < case_word_count) begin
+        if (case_words[case_word_index] !== {m_egress_tuser, 3'd0, m_egress_tlast, m_egress_tdata})
+          fail($sformatf("egress word %0d differs from the reference model: got %035x expected %035x",
+                         case_word_index, {m_egress_tuser, 3'd0, m_egress_tlast, m_egress_tdata},
+                         case_words[case_word_index]));
+        case_word_index++;
+      end
+      if (m_egress_tlast) begin
+        case_hash = fnv_step(case_hash, {23'd0, m_egress_tuser, m_egress_tlast});
+        if (case_digest_index >= case_digests) fail("more egress packets than the reference model sends");
+        else if (case_hash !== case_digest[case_digest_index])
+          fail($sformatf("egress packet %0d differs from the reference model (digest %08x, expected %08x)",
+                         case_digest_index, case_hash, case_digest[case_digest_index]));
+        case_digest_index++;
+        case_hash = FnvBasis;
+      end
+    end
+  endfunction
+
+  function automatic void monitor_egress();
+    bit valid;
+    bit fire;
+    valid = m_egress_tvalid === 1'b1;
+    fire = valid && m_egress_tready;
+    if (eg_pending && checks_on) begin
+      if (!valid) fail("m_egress_tvalid fell before the beat was accepted");
+      else if (m_egress_tdata !== eg_prev_data || m_egress_tlast !== eg_prev_last || m_egress_tuser !== eg_prev_user)
+        fail("egress beat changed before it was accepted");
+    end
+    if (valid && !eg_pending) begin
+      eg_offer_start = se;
+      eg_new_offers.push_back(se);
+      while (eg_new_offers.size() > 0 && eg_new_offers[0] < se - 512) void'(eg_new_offers.pop_front());
+    end
+    if (fire && checks_on) egress_accept(se);
+    eg_pending = valid && !fire;
+    eg_prev_data = m_egress_tdata;
+    eg_prev_last = m_egress_tlast;
+    eg_prev_user = m_egress_tuser;
+  endfunction
+
+  function automatic void monitor_grid();
+    grid_fire = s_grid_tvalid && s_grid_tready === 1'b1;
+    if (grid_fire && first_grid_fire == Never) first_grid_fire = se;
+    if (grid_fire && sr_first_grid == Never) sr_first_grid = se;
+    if (grid_fire && checks_on) grid_accept(se, s_grid_tdata, s_grid_tuser[0], s_grid_tuser[1], s_grid_tlast);
+  endfunction
+
+  function automatic void monitor_wt();
+    wt_fire = s_wt_tvalid && s_wt_tready === 1'b1;
+    if (wt_fire && first_wt_fire == Never) first_wt_fire = se;
+    if (wt_fire && sr_first_wt == Never) sr_first_wt = se;
+    if (!checks_on) return;
+    if (s_wt_tready === 1'b1 && mask_full && se > complete_edge && flip_state == 0)
+      fail("s_wt_tready is high while the next slot is full and not yet used");
+    if (s_wt_tready === 1'b1 && flip_state == 1) flip_state = 0;
+    if (wt_fire) wt_accept(se, s_wt_tdata, s_wt_tlast);
+  endfunction
+
+  function automatic void monitor_strobe();
+    if (symbol_strobe !== 1'b1 || !checks_on) return;
+    if (clk_stop_ack === 1'b1) begin
+      stop_strobes++;
+      return;
+    end
+    strobe_event(se);
+  endfunction
+
+  function automatic bit axil_timed();
+    return !stop_window && !in_rst_window(se) && !in_rst_window(se - 8);
+  endfunction
+
+  function automatic void monitor_axil_address();
+    bit ar_fire;
+    ar_fire = s_axil_arvalid && s_axil_arready === 1'b1;
+    if (!axil_timed()) r_lenient = 1'b1;
+    else if (!ar_outstanding && ar_since == Never && !s_axil_arvalid) r_lenient = 1'b0;
+    if (checks_on && !r_lenient && !ar_outstanding) begin
+      bit expected;
+      expected = ar_since != Never && se == ar_since + 2;
+      if (s_axil_arready !== expected)
+        fail($sformatf("s_axil_arready is %b, expected %b (ARVALID since %0d)", s_axil_arready, expected, ar_since));
+    end
+    if (ar_outstanding && s_axil_arready === 1'b1) fail("s_axil_arready high while a read is outstanding");
+    if (s_axil_arvalid && ar_since == Never) ar_since = se;
+    if (ar_fire) begin
+      if (first_ar_fire == Never) first_ar_fire = se;
+      ar_outstanding = 1'b1;
+      ar_fire_edge = se;
+      ar_addr_seen = s_axil_araddr;
+      snapshot_read(s_axil_araddr, se);
+      ar_since = Never;
+    end
+  endfunction
+
+  function automatic void monitor_axil_rest();
+    bit aw_fire;
+    bit w_fire;
+    aw_fire = s_axil_awvalid && s_axil_awready === 1'b1;
+    w_fire = s_axil_wvalid && s_axil_wready === 1'b1;
+    if (!axil_timed()) w_lenient = 1'b1;
+    else if (!aw_outstanding && aw_both_since == Never && !s_axil_awvalid && !s_axil_wvalid) w_lenient = 1'b0;
+    if (checks_on) begin
+      if (s_axil_awready !== s_axil_wready) fail("s_axil_awready and s_axil_wready differ");
+      if (!w_lenient && !aw_outstanding) begin
+        bit expected;
+        expected = aw_both_since != Never && se == aw_both_since + 2;
+        if (s_axil_awready !== expected)
+          fail($sformatf("s_axil_awready is %b, expected %b (both VALIDs since %0d)", s_axil_awready, expected,
+                         aw_both_since));
+      end
+      if (aw_outstanding && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1))
+        fail("write READY high while a write is outstanding");
+    end
+    if (s_axil_awvalid && s_axil_wvalid && aw_both_since == Never) aw_both_since = se;
+    if (aw_fire && w_fire) begin
+      reg_write(s_axil_awaddr, s_axil_wdata, se, exp_bresp);
+      w_addr_seen = s_axil_awaddr;
+      aw_outstanding = 1'b1;
+      aw_fire_edge = se;
+      aw_both_since = Never;
+    end else if (aw_fire || w_fire) begin
+      fail("write address and data accepted on different edges");
+    end
+    // write response
+    if (last_b_valid && checks_on && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== last_b_resp))
+      fail("write response changed before it was accepted");
+    if (s_axil_bvalid === 1'b1) begin
+      if (!aw_outstanding) fail("s_axil_bvalid without a write");
+    end else if (checks_on && aw_outstanding && !w_lenient && se == aw_fire_edge + 2) begin
+      fail("s_axil_bvalid did not follow in the cycle after the write was accepted");
+    end
+    last_b_valid = s_axil_bvalid === 1'b1 && !s_axil_bready;
+    last_b_resp = s_axil_bresp;
+    if (s_axil_bvalid === 1'b1 && s_axil_bready && aw_outstanding) begin
+      if (s_axil_bresp !== exp_bresp)
+        fail($sformatf("write of 0x%03x gave response %0d, expected %0d", w_addr_seen, s_axil_bresp, exp_bresp));
+      if (!w_lenient) stat_writes_timed++;
+      aw_outstanding = 1'b0;
+      w_lenient = 1'b0;
+    end
+    // read data
+    if (last_r_valid && checks_on && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== last_r_data || s_axil_rresp !== last_r_resp))
+      fail("read data changed before it was accepted");
+    if (s_axil_rvalid === 1'b1) begin
+      if (!ar_outstanding) fail("s_axil_rvalid without a read");
+    end else if (checks_on && ar_outstanding && !r_lenient && se == ar_fire_edge + 2) begin
+      fail("s_axil_rvalid did not follow in the cycle after the read address");
+    end
+    last_r_valid = s_axil_rvalid === 1'b1 && !s_axil_rready;
+    last_r_data = s_axil_rdata;
+    last_r_resp = s_axil_rresp;
+    if (s_axil_rvalid === 1'b1 && s_axil_rready && ar_outstanding) begin
+      if (checks_on) check_read(ar_addr_seen, ar_fire_edge, s_axil_rdata, s_axil_rresp);
+      stat_reads++;
+      if (!r_lenient) stat_reads_timed++;
+      ar_outstanding = 1'b0;
+      r_lenient = 1'b0;
+    end
+  endfunction
+
+  bit trace_grid_ready;
+  bit trace_wt_ready;
+  bit trace_eg_valid;
+
+  function automatic void trace_ports();
+    if (next_div4 && (s_grid_tready !== trace_grid_ready || m_egress_tvalid !== trace_eg_valid)) begin
+      $display("trace %0d ph%0d: grid_tready %b egress_tvalid %b tready %b user %02x last %b", se, se_ref % 4,
+               s_grid_tready, m_egress_tvalid, m_egress_tready, m_egress_tuser, m_egress_tlast);
+      trace_grid_ready = s_grid_tready;
+      trace_eg_valid = m_egress_tvalid;
+    end
+    if (next_div2 && s_wt_tready !== trace_wt_ready) begin
+      $display("trace %0d ph%0d: wt_tready %b", se, se_ref % 4, s_wt_tready);
+      trace_wt_ready = s_wt_tready;
+    end
+  endfunction
+
+  always @(ev_sample) begin : monitors
+    if (trace) trace_ports();
+    monitor_reset();
+    monitor_domains();
+    monitor_stop();
+    if (next_div4) begin
+      if (s_grid_tready !== 1'b1 && grid_low_since == Never) grid_low_since = se;
+      monitor_soft_reset_div4();
+      if (s_grid_tready === 1'b1) grid_low_since = Never;
+      monitor_egress();
+      monitor_grid();
+    end
+    if (next_div2) begin
+      if (s_wt_tready !== 1'b1 && wt_low_since == Never) wt_low_since = se;
+      monitor_soft_reset_div2();
+      if (s_wt_tready === 1'b1) wt_low_since = Never;
+      monitor_axil_address();
+      monitor_strobe();
+      monitor_wt();
+      monitor_axil_rest();
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AXI4-Lite master
+
+  bit axil_w_busy;
+  bit axil_r_busy;
+  int low_tmp;
+  int high_tmp;
+
+  task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp,
+                            input longint start_edge = 0, input int aw_lag = 0, input int w_lag = 0,
+                            input int b_lag = 0, input logic [3:0] strobes = 4'hF);
+    int n;
+    int accepted_n;
+    bit aw_done;
+    bit w_done;
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    int resets;
+    while (axil_w_busy) wait_div2();
+    axil_w_busy = 1'b1;
+    resets = rst_count;
+    do wait_div2(); while (cyc < start_edge);
+    n = 0;
+    accepted_n = -1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    resp = 2'b11;
+    s_axil_awaddr = addr;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobes;
+    forever begin
+      s_axil_awvalid = !aw_done && n >= aw_lag;
+      s_axil_wvalid = !w_done && n >= w_lag;
+      s_axil_bready = accepted_n >= 0 && n - accepted_n >= b_lag;
+      wait_div2_sample();
+      aw_fire = s_axil_awvalid && s_axil_awready === 1'b1;
+      w_fire = s_axil_wvalid && s_axil_wready === 1'b1;
+      b_fire = s_axil_bready && s_axil_bvalid === 1'b1;
+      if (b_fire) resp = s_axil_bresp;
+      wait_div2();
+      if (rst_count != resets) break;
+      if (aw_fire) aw_done = 1'b1;
+      if (w_fire) w_done = 1'b1;
+      if (aw_done && w_done && accepted_n < 0) accepted_n = n + 1;
+      if (b_fire) break;
+      n++;
+      if (n > 4000) begin
+        fail($sformatf("write of 0x%03x never completed", addr));
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    axil_w_busy = 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                           input longint start_edge = 0, input int r_lag = 0);
+    int n;
+    int accepted_n;
+    bit ar_fire;
+    bit r_fire;
+    int resets;
+    while (axil_r_busy) wait_div2();
+    axil_r_busy = 1'b1;
+    resets = rst_count;
+    do wait_div2(); while (cyc < start_edge);
+    n = 0;
+    accepted_n = -1;
+    data = 32'hDEAD_BEEF;
+    resp = 2'b11;
+    s_axil_araddr = addr;
+    forever begin
+      s_axil_arvalid = accepted_n < 0;
+      s_axil_rready = accepted_n >= 0 && n - accepted_n >= r_lag;
+      wait_div2_sample();
+      ar_fire = s_axil_arvalid && s_axil_arready === 1'b1;
+      r_fire = s_axil_rready && s_axil_rvalid === 1'b1;
+      if (r_fire) begin
+        data = s_axil_rdata;
+        resp = s_axil_rresp;
+      end
+      wait_div2();
+      if (rst_count != resets) break;
+      if (ar_fire) accepted_n = n + 1;
+      if (r_fire) break;
+      n++;
+      if (n > 4000) begin
+        fail($sformatf("read of 0x%03x never completed", addr));
+        break;
+      end
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    axil_r_busy = 1'b0;
+  endtask
+
+  task automatic reg_wr(logic [11:0] addr, logic [31:0] data);
+    logic [1:0] resp;
+    axil_write(addr, data, resp);
+  endtask
+
+  task automatic reg_rd(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axil_read(addr, data, resp);
+  endtask
+
+  task automatic expect_status(logic [2:0] value, logic [2:0] care);
+    logic [31:0] data;
+    status_expect = {29'd0, value};
+    status_care = {29'd0, care};
+    reg_rd(AddrStatus, data);
+    status_care = 32'd0;
+  endtask
+
+  task automatic check_counters();
+    logic [31:0] data;
+    for (int a = 32'h20; a <= 32'h38; a += 4) reg_rd(12'(a), data);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Stimulus helpers
+
+  function automatic logic [23:0] random_weight(bit extreme);
+    int w_i;
+    int w_q;
+    if (extreme && chance(50)) begin
+      w_i = chance(50) ? 2047 : -2048;
+      w_q = chance(50) ? (chance(50) ? 2047 : -2048) : rand_range(-2048, 2047);
+    end else begin
+      w_i = rand_range(-1600, 1600);
+      w_q = rand_range(-1600, 1600);
+    end
+    return {w_q[11:0], w_i[11:0]};
+  endfunction
+
+  function automatic void push_wt(logic [63:0] data, logic last);
+    wbeat_t b;
+    b.data = data;
+    b.last = last;
+    wt_q.push_back(b);
+  endfunction
+
+  wbeat_t scratch_q[$];
+
+  function automatic void build_beam_load(int beam, bit extreme = 1'b0);
+    wbeat_t b;
+    scratch_q.delete();
+    b.data = {4'h1, rand32(), 23'(rand32()), 5'(beam)};
+    b.last = 1'b0;
+    scratch_q.push_back(b);
+    for (int p = 0; p < Ports; p++) begin
+      for (int h = 0; h < 2; h++) begin
+        b.data = {16'(rand32()), random_weight(extreme), random_weight(extreme)};
+        b.last = p == Ports - 1 && h == 1;
+        scratch_q.push_back(b);
+      end
+    end
+  endfunction
+
+  function automatic void build_update(int subband, int beam, int exponent);
+    wbeat_t b;
+    scratch_q.delete();
+    b.data = {4'h2, 28'(rand32()), 12'(rand32()), 4'(exponent), 3'(rand32()), 5'(beam), 2'(rand32()), 6'(subband)};
+    b.last = 1'b0;
+    scratch_q.push_back(b);
+    for (int p = 0; p < Ports; p++) begin
+      b.data = {16'(rand32()), 48'({rand32(), rand32()})};
+      b.last = p == Ports - 1;
+      scratch_q.push_back(b);
+    end
+  endfunction
+
+  // cut below zero keeps the packet whole; a cut ends it early with TLAST on that beat
+  function automatic void push_scratch(int cut = -1, bit drop_last = 1'b0);
+    foreach (scratch_q[i]) begin
+      wbeat_t b;
+      b = scratch_q[i];
+      if (cut >= 0 && i > cut) break;
+      if (cut >= 0) b.last = i == cut;
+      if (drop_last) b.last = 1'b0;
+      wt_q.push_back(b);
+    end
+  endfunction
+
+  function automatic void push_beam_load(int beam, bit extreme = 1'b0);
+    build_beam_load(beam, extreme);
+    push_scratch();
+    beam_planned[beam] = 1'b1;
+  endfunction
+
+  function automatic void push_update(int subband, int beam, int exponent);
+    build_update(subband, beam, exponent);
+    push_scratch();
+  endfunction
+
+  function automatic int random_exponent();
+    int r;
+    r = rand_range(0, 9);
+    if (r < 6) return rand_range(0, 4);
+    if (r < 9) return rand_range(5, 10);
+    return rand_range(11, 15);
+  endfunction
+
+  function automatic int planned_beam();
+    int b;
+    for (int tries = 0; tries < 64; tries++) begin
+      b = rand_range(0, Beams - 1);
+      if (beam_planned[b]) return b;
+    end
+    return b;
+  endfunction
+
+  // one update of every configured subband, in random order
+  function automatic void push_fill(int skip = -1);
+    int order[$];
+    int subbands;
+    subbands = subband_count(reg_nprb);
+    for (int s = 0; s < subbands; s++) if (s != skip) order.push_back(s);
+    order.shuffle();
+    foreach (order[i]) push_update(order[i], planned_beam(), random_exponent());
+  endfunction
+
+  function automatic void push_all_beams(bit extreme = 1'b0);
+    for (int b = 0; b < Beams; b++) push_beam_load(b, extreme);
+  endfunction
+
+  function automatic void push_frame(int nprb, int amplitude = 14, int mute_permille = 30);
+    int length;
+    length = 12 * nprb;
+    for (int t = 0; t < length; t++) begin
+      tone_t tone;
+      next_tone(tone_state, amplitude, mute_permille, tone.data, tone.mute);
+      tone.sos = t == 0;
+      tone.last = t == length - 1;
+      grid_q.push_back(tone);
+    end
+  endfunction
+
+  function automatic void push_tone(bit sos, bit last, bit mute = 1'b0);
+    tone_t tone;
+    logic muted;
+    next_tone(tone_state, 14, 0, tone.data, muted);
+    tone.sos = sos;
+    tone.last = last;
+    tone.mute = mute;
+    grid_q.push_back(tone);
+  endfunction
+
+  function automatic bit weights_idle();
+    return wt_q.size() == 0 && !s_wt_tvalid && rx_kind == 0 && !rx_dropping;
+  endfunction
+
+  function automatic bit grid_idle();
+    return grid_q.size() == 0 && !s_grid_tvalid && !gf_open;
+  endfunction
+
+  task automatic wait_weights_done(int timeout = 100000);
+    longint start;
+    start = cyc;
+    while (!weights_idle()) begin
+      wait_core();
+      if (cyc - start > timeout) begin
+        fail($sformatf("weight stream stuck (%0d beats left, tready %b)", wt_q.size(), s_wt_tready));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int timeout = 200000);
+    longint start;
+    start = cyc;
+    while (!(grid_idle() && exp_q.size() == 0 && weights_idle() && !eg_pending)) begin
+      wait_core();
+      if (cyc - start > timeout) begin
+        fail($sformatf("no idle state: grid queue %0d frame open %b, %0d egress beats due, %0d weight beats left",
+                       grid_q.size(), gf_open, exp_q.size(), wt_q.size()));
+        return;
+      end
+    end
+    wait_cycles(64);
+  endtask
+
+  task automatic wait_full(int timeout = 100000);
+    longint start;
+    start = cyc;
+    while (!full_visible(cyc + 2)) begin
+      wait_core();
+      if (cyc - start > timeout) begin
+        fail("next slot never became full");
+        return;
+      end
+    end
+  endtask
+
+  // strobe sampled on a chosen div2 edge
+  task automatic strobe_at(longint at);
+    strobe_plan[at] = 1'b1;
+    wait_edge(at);
+  endtask
+
+  task automatic strobe_soon();
+    strobe_at(div2_edge_ahead(3));
+  endtask
+
+  task automatic arm();
+    reg_wr(AddrSwap, 32'h1);
+  endtask
+
+  // swap to the filled next slot; the next frame that opens uses it
+  task automatic swap_in();
+    wait_full();
+    if (!armed) arm();
+    strobe_soon();
+    wait_cycles(2);
+    if (!swap_pending) fail("swap was not taken");
+  endtask
+
+  task automatic set_config(int nprb, int shift);
+    wait_idle();
+    reg_wr(AddrConfig, {12'd0, 4'(shift), 7'd0, 9'(nprb)});
+    wait_cycles(32);
+  endtask
+
+  task automatic start_bench(int low_cycles = 8);
+    rst_n = 1'b0;
+    repeat (low_cycles) @(ev_drive);
+    rst_n = 1'b1;
+    wait_edge(rst_release_edge + ResetRelease);
+    checks_on = 1'b1;
+  endtask
+
+  task automatic load_and_swap(bit extreme = 1'b0);
+    push_all_beams(extreme);
+    push_fill();
+    swap_in();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Cases from the reference model
+
+  int case_groups;
+  longint case_group_start[8];
+  int case_group_use[8];
+  int case_group_end[8];
+  bit case_group_done[8];
+
+  task automatic case_send_group(int g);
+    int first;
+    first = g == 0 ? 0 : case_group_end[g - 1];
+    for (int i = first; i < case_group_end[g]; i++) push_wt(case_wt[i][63:0], case_wt[i][64]);
+  endtask
+
+  task automatic case_group_thread(int g, int nprb);
+    int use_frame;
+    use_frame = case_base + case_group_use[g];
+    while (frame_count <= case_base + int'(case_group_start[g])) wait_div4();
+    case_send_group(g);
+    wait_full();
+    arm();
+    while (!(frame_count > use_frame - 1 && (gf_id > use_frame - 1 || gf_index >= 6 * nprb))) wait_div2();
+    strobe_soon();
+    wait_cycles(2);
+    if (!swap_pending) fail($sformatf("case swap for frame %0d was not taken", case_group_use[g]));
+    case_group_done[g] = 1'b1;
+  endtask
+
+  task automatic run_case(string name);
+    int nprb;
+    int shift;
+    int amplitude;
+    int mute;
+    logic [31:0] state;
+    for (int i = 0; i < 256; i++) case_cfg[i] = 32'd0;
+    $readmemh({"tests/cases/", name, "_cfg.hex"}, case_cfg);
+    $readmemh({"tests/cases/", name, "_wt.hex"}, case_wt);
+    $readmemh({"tests/cases/", name, "_digest.hex"}, case_digest);
+    $readmemh({"tests/cases/", name, "_words.hex"}, case_words);
+    if (case_cfg[0] !== 32'h4648_0001) begin
+      fail($sformatf("case %s not found in tests/cases", name));
+      return;
+    end
+    nprb = int'(case_cfg[1]);
+    shift = int'(case_cfg[2]);
+    case_frames = int'(case_cfg[3]);
+    state = case_cfg[4];
+    amplitude = int'(case_cfg[5]);
+    mute = int'(case_cfg[6]);
+    case_groups = int'(case_cfg[7]);
+    case_digests = int'(case_cfg[9]);
+    case_word_count = int'(case_cfg[10]);
+    for (int g = 0; g < case_groups; g++) begin
+      case_group_start[g] = longint'(signed'(case_cfg[11 + 3 * g]));
+      case_group_use[g] = int'(case_cfg[12 + 3 * g]);
+      case_group_end[g] = int'(case_cfg[13 + 3 * g]);
+      case_group_done[g] = 1'b0;
+    end
+    set_config(nprb, shift);
+    case_base = frame_count;
+    case_digest_index = 0;
+    case_word_index = 0;
+    case_hash = FnvBasis;
+    case_on = 1'b1;
+    for (int g = 0; g < case_groups; g++) begin
+      automatic int gg = g;
+      if (case_group_start[g] < 0) begin
+        case_send_group(g);
+        swap_in();
+        case_group_done[g] = 1'b1;
+      end else begin
+        fork
+          case_group_thread(gg, nprb);
+        join_none
+      end
+    end
+    tone_state = state;
+    for (int f = 0; f < case_frames; f++) begin
+      for (int g = 0; g < case_groups; g++) begin
+        while (case_group_use[g] == f && !case_group_done[g]) wait_div4();
+      end
+      wait_div4();
+      push_frame(nprb, amplitude, mute);
+    end
+    wait_idle(400000);
+    for (int f = 0; f < case_frames; f++) begin
+      int expect_slot;
+      expect_slot = int'(case_cfg[11 + 3 * case_groups + f]);
+      if (frame_slot_of[case_base + f] != expect_slot)
+        fail($sformatf("case %s frame %0d used slot %0d, the reference model has %0d", name, f,
+                       frame_slot_of[case_base + f], expect_slot));
+    end
+    if (case_digest_index != case_digests)
+      fail($sformatf("case %s: %0d egress packets, the reference model has %0d", name, case_digest_index, case_digests));
+    note($sformatf("case %s: %0d frames, %0d packets matched the reference model", name, case_frames, case_digest_index));
+    case_on = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Tests
+
+  task automatic test_workload();
+    longint first_window;
+    longint last_window;
+    longint words;
+    longint samples_per_kcycle;
+    logic [31:0] data;
+    watchdog_cycles = 250000;
+    start_bench();
+    reg_rd(AddrId, data);
+    eg_force = 1;
+    grid_gap = 0;
+    wt_gap = 0;
+    run_case("workload");
+    first_window = frame_egress_edge[case_base + 1];
+    last_window = frame_egress_edge[case_base + case_frames - 1];
+    words = 0;
+    foreach (eg_beat_edges[i]) if (eg_beat_edges[i] >= first_window && eg_beat_edges[i] < last_window) words++;
+    samples_per_kcycle = (4 * words * 1000) / (last_window - first_window);
+    $display("FIGURE egress_samples_per_kcycle %0d", samples_per_kcycle);
+    $display("FIGURE latency_cycles %0d", frame_egress_edge[case_base] - frame_grid_edge[case_base]);
+    if (samples_per_kcycle < 734) fail($sformatf("sustained egress %0d samples per kcycle is below 734", samples_per_kcycle));
+    check_counters();
+  endtask
+
+  // background traffic for the stream tests
+  bit traffic_on;
+  int traffic_nprb;
+  int traffic_frames;
+
+  task automatic frame_feeder();
+    while (traffic_on) begin
+      if (grid_q.size() < 12 * traffic_nprb && traffic_frames > 0) begin
+        push_frame(traffic_nprb, rand_range(10, 16), rand_range(0, 80));
+        traffic_frames--;
+      end
+      wait_div4();
+    end
+  endtask
+
+  task automatic random_reads(int count);
+    logic [31:0] data;
+    logic [11:0] regs[12];
+    int resets;
+    regs = '{AddrId, AddrConfig, AddrSwap, AddrSoftReset, AddrStatus, AddrSymbols, AddrErrSwap, AddrErrGrid,
+             AddrErrDrop, AddrErrWt, AddrErrStop, AddrErrAbort};
+    resets = rst_count;
+    repeat (count) begin
+      logic [1:0] resp;
+      wait_cycles(rand_range(20, 400));
+      if (rst_count != resets) break;
+      axil_read(regs[rand_range(0, 11)], data, resp, 0, rand_range(0, 3));
+    end
+  endtask
+
+  task automatic test_stream();
+    int plan[$];
+    watchdog_cycles = 380000;
+    if (seed % 2 == 1) plan = '{20, 35, 1, 100, 8, 288};
+    else plan = '{57, 3, 97, 16, 44, 2};
+    start_bench();
+    foreach (plan[i]) begin
+      int nprb;
+      int frames;
+      nprb = plan[i];
+      frames = nprb >= 200 ? 1 : (nprb >= 50 ? 2 : 4);
+      grid_gap = 0;
+      wt_gap = 0;
+      eg_force = 1;
+      set_config(nprb, rand_range(9, 14));
+      if (i == 0) push_all_beams(seed % 4 == 1);
+      else for (int b = 0; b < 6; b++) push_beam_load(rand_range(0, Beams - 1), chance(30));
+      push_fill();
+      swap_in();
+      grid_gap = nprb >= 200 ? rand_range(0, 15) : rand_range(0, 60);
+      wt_gap = rand_range(0, 60);
+      eg_force = -1;
+      eg_ready_pct = nprb >= 200 ? rand_range(85, 100) : rand_range(30, 100);
+      traffic_nprb = nprb;
+      traffic_frames = frames;
+      traffic_on = 1'b1;
+      fork
+        frame_feeder();
+        random_reads(4);
+      join_none
+      // the following slot is sent while the frames flow, with beam loads between updates
+      for (int b = 0; b < 3; b++) push_beam_load(rand_range(0, Beams - 1));
+      push_fill();
+      arm();
+      wait_cycles(rand_range(50, 300));
+      strobe_soon();
+      if (!swap_pending) begin
+        wait_full();
+        arm();
+        wait_cycles(rand_range(10, 200));
+        strobe_soon();
+      end
+      // a swap still pending needs one more frame to be used
+      while (traffic_frames > 0 || grid_q.size() > 0) wait_div4();
+      if (swap_pending) push_frame(nprb);
+      wait_idle(300000);
+      traffic_on = 1'b0;
+      wait_cycles(8);
+      check_counters();
+    end
+  endtask
+
+  // swap rules and their limits
+  task automatic swap_limit(int strobe_phase, int tone_offset, bit expect_new);
+    longint strobe_edge;
+    int opened;
+    wait_idle();
+    push_fill();
+    wait_full();
+    arm();
+    strobe_edge = div4_edge_ahead(12) + strobe_phase;
+    grid_hold = 1'b1;
+    push_frame(reg_nprb);
+    grid_start_edge = strobe_edge + tone_offset - 4;
+    grid_hold = 1'b0;
+    opened = frame_count;
+    strobe_at(strobe_edge);
+    wait_edge(strobe_edge + tone_offset + 1);
+    if (frame_grid_edge[opened] != strobe_edge + tone_offset)
+      fail($sformatf("first tone accepted at %0d, planned %0d", frame_grid_edge[opened], strobe_edge + tone_offset));
+    if ((frame_slot_of[opened] != frame_slot_of[opened - 1]) != expect_new)
+      fail($sformatf("bench: tone %0d ns after the strobe %s the new slot", tone_offset,
+                     expect_new ? "did not get" : "got"));
+    grid_start_edge = 0;
+    if (!expect_new) push_frame(reg_nprb);
+    wait_idle();
+  endtask
+
+  task automatic test_swap();
+    longint complete;
+    logic [31:0] data;
+    logic [1:0] resp;
+    watchdog_cycles = 300000;
+    start_bench();
+    set_config(20, 12);
+    eg_force = -1;
+    eg_ready_pct = 80;
+    load_and_swap();
+    push_frame(20);
+    wait_idle();
+
+    // several swaps with beam loads between and after updates of the same beam
+    for (int round = 0; round < 3; round++) begin
+      int beam;
+      beam = rand_range(0, Beams - 1);
+      push_update(0, beam, random_exponent());
+      push_beam_load(beam);
+      push_update(1, beam, random_exponent());
+      push_beam_load(beam);
+      push_fill();
+      push_frame(20);
+      swap_in();
+      push_frame(20);
+      push_frame(20);
+      wait_idle();
+    end
+
+    // refused swap with one subband missing, then completed and armed again
+    push_fill(1);
+    wait_weights_done();
+    arm();
+    wait_cycles(8);
+    strobe_soon();
+    wait_cycles(8);
+    if (swap_pending) fail("bench: swap taken with a subband missing");
+    reg_rd(AddrSwap, data);
+    reg_rd(AddrErrSwap, data);
+    push_frame(20);
+    wait_idle();
+    push_update(1, planned_beam(), random_exponent());
+    swap_in();
+    push_frame(20);
+    wait_idle();
+
+    // swap with the ring full, rows in flight and egress stalled; FULL read on both sides of its edge
+    for (int variant = 0; variant < 2; variant++) begin
+      eg_force = 0;
+      push_frame(20);
+      push_frame(20);
+      wait_cycles(2000);
+      arm();
+      push_fill();
+      while (!mask_full) wait_div2();
+      complete = complete_edge;
+      fork
+        begin
+          logic [31:0] swap_value;
+          logic [1:0] swap_resp;
+          axil_read(AddrSwap, swap_value, swap_resp, complete + FullDelay + 2 * variant - 4);
+          if (ar_fire_edge != complete + FullDelay + 2 * variant)
+            fail($sformatf("SWAP read accepted at %0d, planned %0d", ar_fire_edge, complete + FullDelay + 2 * variant));
+          if (swap_value[3] != 1'(variant))
+            fail($sformatf("SWAP.FULL reads %0d %0d core cycles after the completing beat", swap_value[3],
+                           FullDelay + 2 * variant));
+        end
+      join_none
+      // updates for the following set wait until the flip
+      push_fill();
+      strobe_at(complete + FullDelay + 2);
+      wait_cycles(4);
+      if (!swap_pending) fail("swap on the first edge with SWAP.FULL set was not taken");
+      push_frame(20);
+      wait_cycles(400);
+      eg_force = -1;
+      wait_idle();
+      wait_full();
+      arm();
+      strobe_soon();
+      push_frame(20);
+      wait_idle();
+    end
+
+    // first tone just before and just at 4 ns after the strobe
+    eg_force = 1;
+    swap_limit(0, 0, 1'b0);
+    swap_limit(0, 4, 1'b1);
+    swap_limit(2, 2, 1'b0);
+    swap_limit(2, 6, 1'b1);
+
+    // ARM write and strobe on one edge, then a second armed strobe while pending
+    push_fill();
+    wait_full();
+    begin
+      longint at;
+      at = div2_edge_ahead(12);
+      fork
+        axil_write(AddrSwap, 32'h1, resp, at - 4);
+      join_none
+      strobe_at(at);
+      wait_cycles(8);
+      if (aw_fire_edge != at) fail($sformatf("ARM write accepted at %0d, planned %0d", aw_fire_edge, at));
+      if (swap_pending) fail("bench: strobe saw an arm written on its own edge");
+      reg_rd(AddrSwap, data);
+      if (data[1:0] != 2'b01) fail($sformatf("SWAP reads 0x%x after a strobe on the ARM edge", data));
+      strobe_soon();
+      wait_cycles(8);
+      if (!swap_pending) fail("swap after the ARM edge was not taken");
+      arm();
+      strobe_soon();
+      wait_cycles(8);
+      reg_rd(AddrSwap, data);
+      reg_rd(AddrErrSwap, data);
+    end
+    push_frame(20);
+    push_frame(20);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // soft resets
+
+  task automatic soft_traffic_feeder();
+    while (traffic_on) begin
+      if (grid_q.size() == 0) push_frame(20, 14, 40);
+      if (wt_q.size() < 8) begin
+        if (chance(30)) push_beam_load(rand_range(0, Beams - 1));
+        else push_update(rand_range(0, subband_count(reg_nprb) - 2), planned_beam(), random_exponent());
+      end
+      wait_div4();
+    end
+  endtask
+
+  task automatic soft_reset_once(logic [2:0] bits, int offset, bit restart_frame, bit stall, bit rewrite);
+    longint start;
+    logic [1:0] resp;
+    logic [31:0] data;
+    wait_cycles(rand_range(40, 120));
+    for (int i = 0; i < 4000 && m_egress_tvalid !== 1'b1; i++) wait_core();
+    wait_cycles(rand_range(0, 40));
+    if (stall) begin
+      eg_force = 0;
+      wait_cycles(rand_range(8, 40));
+    end
+    wait_div4();
+    start = cyc + 4 + 2 * offset;
+    axil_write(AddrSoftReset, {29'd0, bits}, resp, start);
+    grid_gap = 0;
+    wt_gap = 0;
+    if (aw_fire_edge != start + 4) note($sformatf("SOFT_RESET write accepted at %0d, planned %0d", aw_fire_edge, start + 4));
+    fork
+      begin
+        logic [31:0] value;
+        reg_rd(AddrSoftReset, value);
+        if (value[2:0] != bits) fail($sformatf("SOFT_RESET reads %03b just after writing %03b", value[2:0], bits));
+        if (rewrite) reg_wr(AddrSoftReset, {29'd0, bits});
+      end
+      if (bits[0] || bits[2]) begin
+        do wait_div4_sample(); while (s_grid_tready === 1'b1 && sr_active);
+        wait_div4();
+        if (restart_frame) grid_abandon = 1'b1;
+        wait_div4();
+        push_frame(20, 14, 40);
+      end
+      if (bits[0] || bits[1]) begin
+        int low;
+        low = 0;
+        while (low < 4 && sr_active) begin
+          wait_div2_sample();
+          low = s_wt_tready === 1'b1 ? 0 : low + 1;
+        end
+        wait_div2();
+        wt_abandon = 1'b1;
+        wait_div2();
+        if (offset % 2 == 0) push_beam_load(rand_range(0, Beams - 1));
+        else push_update(rand_range(0, subband_count(reg_nprb) - 2), planned_beam(), random_exponent());
+      end
+    join
+    while (sr_active) wait_div2();
+    wait_edge(sr_end + 8);
+    reg_rd(AddrSoftReset, data);
+    if ((bits[0] || bits[2]) && sr_first_grid != sr_end + 4)
+      fail($sformatf("first grid tone after the soft reset ending at %0d accepted at %0d", sr_end, sr_first_grid));
+    if ((bits[0] || bits[1]) && sr_first_wt != sr_end + 2)
+      fail($sformatf("first weight beat after the soft reset ending at %0d accepted at %0d", sr_end, sr_first_wt));
+    grid_gap = 65;
+    wt_gap = 20;
+    wait_cycles(rand_range(20, 80));
+    eg_force = 1;
+    reg_rd(AddrErrDrop, data);
+    reg_rd(AddrErrWt, data);
+    reg_rd(AddrErrGrid, data);
+  endtask
+
+  task automatic test_softreset();
+    logic [2:0] kinds[4];
+    logic [31:0] data;
+    watchdog_cycles = 380000;
+    kinds = '{3'b001, 3'b010, 3'b100, 3'b111};
+    start_bench();
+    sr_strict = 1'b1;
+    set_config(20, 11);
+    load_and_swap();
+    push_frame(20);
+    wait_idle();
+    grid_gap = 65;
+    wt_gap = 20;
+    eg_force = 1;
+    traffic_on = 1'b1;
+    fork
+      soft_traffic_feeder();
+    join_none
+    for (int k = 0; k < 4; k++) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        soft_reset_once(kinds[k], offset, offset % 2 == 0, offset % 3 != 2, offset == 5);
+      end
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+    grid_gap = 0;
+    wt_gap = 0;
+    eg_force = 1;
+
+    // a pending swap is dropped by the weight path reset, which also clears the mask
+    push_all_beams();
+    push_fill();
+    swap_in();
+    reg_wr(AddrSoftReset, 32'h2);
+    while (sr_active) wait_div2();
+    wait_edge(sr_end + 16);
+    reg_rd(AddrErrWt, data);
+    reg_rd(AddrSwap, data);
+    if (data[3] || data[1] || data[2] != 1'(slot_active))
+      fail($sformatf("SWAP reads 0x%x after a weight path reset", data));
+    push_frame(20);
+    wait_idle();
+    push_fill();
+    swap_in();
+    push_frame(20);
+    wait_idle();
+
+    // the grid and egress reset drops a pending swap but keeps the mask
+    push_fill();
+    swap_in();
+    reg_wr(AddrSoftReset, 32'h4);
+    while (sr_active) wait_div2();
+    wait_edge(sr_end + 16);
+    reg_rd(AddrSwap, data);
+    if (data[1] || !data[3] || data[2] != 1'(slot_active))
+      fail($sformatf("SWAP reads 0x%x after a grid and egress reset", data));
+    push_frame(20);
+    wait_idle();
+    arm();
+    strobe_soon();
+    wait_cycles(4);
+    if (!swap_pending) fail("swap after a grid and egress reset was not taken");
+    push_frame(20);
+    wait_idle();
+
+    // an update as the first packet after a weight path reset, then its slot in use
+    reg_wr(AddrSoftReset, 32'h2);
+    while (sr_active) wait_div2();
+    push_fill();
+    swap_in();
+    push_frame(20);
+    wait_idle();
+
+    // each soft reset also clears ARM
+    for (int k = 0; k < 3; k++) begin
+      arm();
+      reg_wr(AddrSoftReset, 32'(1 << k));
+      while (sr_active) wait_div2();
+      wait_edge(sr_end + 16);
+      reg_rd(AddrSwap, data);
+      if (data[0]) fail($sformatf("SWAP.ARMED still set after soft reset %0d", k));
+      strobe_soon();
+      wait_cycles(8);
+    end
+    check_counters();
+  endtask
+
+  task automatic pulse_rst_n(int phase);
+    while (phase_of(cyc + 1) != phase) wait_core();
+    rst_n = 1'b0;
+    s_grid_tvalid = 1'b0;
+    s_wt_tvalid = 1'b0;
+    grid_q.delete();
+    wt_q.delete();
+    symbol_strobe = 1'b0;
+    strobe_plan.delete();
+    repeat (4) @(ev_drive);
+    rst_n = 1'b1;
+    checks_on = 1'b1;
+  endtask
+
+  // accesses in the first cycle after the release
+  task automatic first_access_after_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    while (rst_n !== 1'b1 || rst_release_edge < rst_assert_edge || cyc < rst_release_edge) wait_core();
+    push_tone(1'b0, 1'b0);
+    push_beam_load(rand_range(0, Beams - 1));
+    axil_read(AddrConfig, data, resp, rst_release_edge + ResetRelease);
+    wait_edge(rst_release_edge + ResetRelease + 16);
+    if (first_grid_fire != rst_release_edge + ResetRelease + 4)
+      fail($sformatf("first grid tone after rst_n accepted at %0d, expected %0d", first_grid_fire,
+                     rst_release_edge + ResetRelease + 4));
+    if (first_wt_fire != rst_release_edge + ResetRelease + 2)
+      fail($sformatf("first weight beat after rst_n accepted at %0d, expected %0d", first_wt_fire,
+                     rst_release_edge + ResetRelease + 2));
+    if (first_ar_fire != rst_release_edge + ResetRelease + 4)
+      fail($sformatf("first read after rst_n accepted at %0d, expected %0d", first_ar_fire,
+                     rst_release_edge + ResetRelease + 4));
+  endtask
+
+  task automatic test_reset();
+    logic [31:0] data;
+    watchdog_cycles = 300000;
+    fork
+      start_bench(4);
+    join_none
+    first_access_after_reset();
+    reg_rd(AddrErrDrop, data);
+    set_config(20, 13);
+    push_all_beams();
+    push_frame(20);
+    push_fill();
+    swap_in();
+    push_frame(20);
+    wait_idle();
+    for (int round = 0; round < 6; round++) begin
+      eg_force = -1;
+      eg_ready_pct = 70;
+      grid_gap = 20;
+      push_frame(20);
+      push_frame(20);
+      for (int b = 0; b < 4; b++) push_beam_load(rand_range(0, Beams - 1));
+      push_fill();
+      fork
+        random_reads(3);
+      join_none
+      wait_cycles(rand_range(300, 1500));
+      pulse_rst_n(round % 4);
+      first_access_after_reset();
+      reg_rd(AddrSwap, data);
+      set_config(20, 13);
+      for (int b = 0; b < Beams; b++) begin
+        bit whole;
+        whole = 1'b1;
+        for (int p = 0; p < Ports; p++) if (!beam_known[b][p]) whole = 1'b0;
+        if (!whole) push_beam_load(b);
+      end
+      push_frame(20);
+      push_fill();
+      swap_in();
+      push_frame(20);
+      wait_idle();
+    end
+    check_counters();
+  endtask
+
+  task automatic stop_once(int variant);
+    logic [1:0] resp;
+    logic [31:0] data;
+    int hold;
+    hold = rand_range(4, 60);
+    wait_cycles(rand_range(100, 600));
+    case (variant)
+      1: begin
+        eg_force = 0;
+        while (!m_egress_tvalid) wait_div4();
+      end
+      2: begin
+        fork
+          axil_write(AddrErrGrid, 32'h0, resp, 0, 0, 0, 40);
+        join_none
+        while (!aw_outstanding) wait_div2();
+      end
+      3: begin
+        fork
+          axil_read(AddrConfig, data, resp, 0, 40);
+        join_none
+        while (!ar_outstanding) wait_div2();
+      end
+      4: arm();
+      default: ;
+    endcase
+    wait_core();
+    clk_stop_req = 1'b1;
+    if (variant == 1) begin
+      wait_cycles(rand_range(10, 40));
+      if (clk_stop_ack === 1'b1) fail("clk_stop_ack rose with an egress beat still offered");
+      eg_force = -1;
+    end
+    while (clk_stop_ack !== 1'b1) wait_core();
+    wait_cycles(hold);
+    if (variant == 4 || chance(30)) begin
+      strobe_soon();
+      wait_cycles(4);
+    end
+    clk_stop_req = 1'b0;
+    while (clk_stop_ack === 1'b1) wait_core();
+    wait_core();
+    note($sformatf("stop %0d: requested at %0d, stopped %0d to %0d", variant, stop_req_edge, ack_rise_edge,
+                   ack_fall_edge));
+    if (variant == 4) begin
+      reg_rd(AddrSwap, data);
+      if (!data[0]) fail("a strobe during a stop consumed the arm");
+      reg_rd(AddrErrStop, data);
+    end
+  endtask
+
+  task automatic test_stop();
+    logic [31:0] data;
+    watchdog_cycles = 300000;
+    start_bench();
+    set_config(20, 12);
+    load_and_swap();
+    grid_gap = 10;
+    wt_gap = 30;
+    eg_force = -1;
+    eg_ready_pct = 85;
+    traffic_nprb = 20;
+    traffic_frames = 1000;
+    traffic_on = 1'b1;
+    fork
+      frame_feeder();
+    join_none
+    for (int round = 0; round < 16; round++) begin
+      if (round == 6 || round == 12) begin
+        push_fill();
+        swap_in();
+      end
+      stop_once(round % 5);
+    end
+    traffic_frames = 0;
+    wait_idle();
+    traffic_on = 1'b0;
+    check_counters();
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic [11:0] mapped[13];
+    watchdog_cycles = 300000;
+    mapped = '{AddrId, AddrConfig, AddrSwap, AddrSoftReset, AddrStatus, AddrSymbols, AddrErrSwap,
+               AddrErrGrid, AddrErrDrop, AddrErrWt, AddrErrStop, AddrErrAbort, AddrErrAbort};
+    watchdog_cycles = 600000;
+    start_bench();
+
+    // reset values and every mapped register
+    expect_status(3'b101, 3'b111);
+    for (int i = 0; i < 12; i++) reg_rd(mapped[i], data);
+
+    // CONFIG: fields, strobes ignored, NPRB limits
+    axil_write(AddrConfig, 32'hFFF0_0120, resp, 0, 0, 0, 0, 4'h0);
+    reg_rd(AddrConfig, data);
+    axil_write(AddrConfig, 32'h0005_0001, resp, 0, 3, 0);
+    reg_rd(AddrConfig, data);
+    axil_write(AddrConfig, 32'h0007_0000, resp, 0, 0, 2);
+    axil_write(AddrConfig, 32'h0007_0121, resp);
+    axil_write(AddrConfig, 32'h0007_01FF, resp, 0, 0, 0, 5);
+    reg_rd(AddrConfig, data);
+    axil_write(AddrConfig, 32'h000C_0014, resp);
+
+    // read-only registers and unmapped addresses
+    reg_wr(AddrId, 32'hFFFF_FFFF);
+    reg_wr(AddrStatus, 32'hFFFF_FFFF);
+    for (int a = 0; a < 4096; a++) begin
+      bit listed;
+      listed = 1'b0;
+      foreach (mapped[i]) if (12'(a) == mapped[i]) listed = 1'b1;
+      if (!listed) begin
+        axil_read(12'(a), data, resp);
+        if (a < 64 || a % 256 == 20 || a > 4088) axil_write(12'(a), 32'hFFFF_FFFF, resp);
+      end
+    end
+    for (int i = 0; i < 12; i++) reg_rd(mapped[i], data);
+
+    // SWAP and SOFT_RESET ignore zeros
+    reg_wr(AddrSwap, 32'hFFFF_FFFE);
+    reg_rd(AddrSwap, data);
+    reg_wr(AddrSoftReset, 32'hFFFF_FFF8);
+    wait_cycles(64);
+    if (s_grid_tready !== 1'b1 || s_wt_tready !== 1'b1) fail("writing 0 to SOFT_RESET stopped a port");
+    reg_rd(AddrSoftReset, data);
+    reg_wr(AddrSwap, 32'h1);
+    reg_rd(AddrSwap, data);
+
+    // every counter counts and clears
+    push_wt({4'h7, 60'd0}, 1'b1);
+    push_all_beams();
+    push_fill();
+    wait_weights_done();
+    push_tone(1'b0, 1'b0);
+    push_tone(1'b0, 1'b1);
+    push_frame(20);
+    grid_q[5].sos = 1'b1;
+    grid_q[9].last = 1'b1;
+    wait_idle();
+    strobe_soon();
+    wait_cycles(8);
+    arm();
+    strobe_soon();
+    wait_cycles(8);
+    arm();
+    strobe_soon();
+    wait_cycles(8);
+    clk_stop_req = 1'b1;
+    while (clk_stop_ack !== 1'b1) wait_core();
+    strobe_soon();
+    clk_stop_req = 1'b0;
+    while (clk_stop_ack === 1'b1) wait_core();
+    push_frame(20);
+    wait_idle();
+    push_frame(20);
+    eg_force = 0;
+    while (m_egress_tvalid !== 1'b1) wait_div4();
+    wait_cycles(40);
+    reg_wr(AddrSoftReset, 32'h4);
+    while (sr_active) wait_div2();
+    eg_force = 1;
+    wait_idle();
+    check_counters();
+    for (int c = 0; c < Counters; c++) begin
+      count_range(c, cyc, low_tmp, high_tmp);
+      if (low_tmp == 0) fail($sformatf("bench: counter %0d saw no event", c));
+    end
+    for (int a = 32'h20; a <= 32'h38; a += 4) reg_wr(12'(a), rand32());
+    check_counters();
+
+    // STATUS with a frame open and paused on a tone group boundary, then idle
+    set_config(20, 12);
+    grid_gap = 0;
+    push_frame(20);
+    grid_q = grid_q[0:99];
+    wait_cycles(2000);
+    expect_status(3'b011, 3'b011);
+    for (int t = 100; t < 240; t++) push_tone(1'b0, t == 239);
+    wait_idle();
+    expect_status(3'b101, 3'b111);
+
+    // write and read of one register on the same edge
+    begin
+      longint at;
+      at = div2_edge_ahead(12);
+      fork
+        axil_write(AddrConfig, 32'h0009_0010, resp, at - 4);
+        axil_read(AddrConfig, data, resp, at - 4);
+      join
+      if (aw_fire_edge != at || ar_fire_edge != at) fail("same-edge write and read did not meet");
+      if (data[8:0] != 9'd20) fail("read on the write's edge did not return the old CONFIG");
+      reg_rd(AddrConfig, data);
+    end
+
+    // a counter cleared on the edge where it counts
+    for (int offset = -3; offset <= 3; offset++) begin
+      longint at;
+      at = div2_edge_ahead(16);
+      reg_wr(AddrSymbols, 0);
+      at = div2_edge_ahead(16);
+      fork
+        axil_write(AddrSymbols, 32'h0, resp, at - 4 + 2 * offset);
+      join_none
+      strobe_at(at);
+      wait_cycles(24);
+      reg_rd(AddrSymbols, data);
+    end
+
+    // SYMBOLS wraps and ERR_DROP stops at 0xFFFF
+    reg_wr(AddrSymbols, 0);
+    reg_wr(AddrErrDrop, 0);
+    grid_gap = 0;
+    for (int i = 0; i < 65540; i++) push_tone(1'b0, 1'b0);
+    for (longint i = 0; i < 65538; i++) strobe_plan[div2_edge_ahead(8) + 4 * i] = 1'b1;
+    while (grid_q.size() > 0 || strobe_plan.size() > 0) wait_cycles(256);
+    wait_cycles(64);
+    reg_rd(AddrSymbols, data);
+    if (data != 32'd2) fail($sformatf("SYMBOLS reads %0d after 65538 strobes", data));
+    reg_rd(AddrErrDrop, data);
+    if (data != 32'hFFFF) fail($sformatf("ERR_DROP reads %0d after 65540 drops", data));
+    check_counters();
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] data;
+    int subbands;
+    watchdog_cycles = 300000;
+    start_bench();
+    set_config(20, 12);
+    eg_force = -1;
+    eg_ready_pct = 70;
+    load_and_swap(1'b1);
+    subbands = subband_count(20);
+
+    // grid framing errors
+    push_tone(1'b0, 1'b0);
+    push_tone(1'b0, 1'b1);
+    push_frame(20);
+    grid_q[2 + 50].sos = 1'b1;
+    grid_q[2 + 100].last = 1'b1;
+    grid_q[2 + 101].last = 1'b1;
+    grid_q[2 + 239].last = 1'b0;
+    push_tone(1'b0, 1'b1);
+    push_frame(20, 16, 500);
+    for (int t = 0; t < 240; t++) grid_q[grid_q.size() - 240 + t].mute = t < 96 || t % 7 == 0;
+    push_frame(20);
+    grid_q[grid_q.size() - 240 + 239].last = 1'b0;
+    grid_q[grid_q.size() - 240 + 120].last = 1'b1;
+    grid_q[grid_q.size() - 240].last = 1'b1;
+    wait_idle();
+    check_counters();
+
+    // malformed weight packets of each kind, each followed by good ones
+    push_wt({4'h0, 60'h123}, 1'b0);
+    push_wt(64'h1, 1'b0);
+    push_wt(64'h2, 1'b1);
+    push_wt({4'h3, 60'h0}, 1'b1);
+    push_wt({4'hF, 60'h0}, 1'b0);
+    push_wt(64'h0, 1'b1);
+    push_update(subbands, planned_beam(), 3);
+    push_update(63, planned_beam(), 3);
+    push_wt({4'h2, 40'd0, 4'd2, 3'd0, 5'd3, 2'd0, 6'd1}, 1'b1);
+    push_wt({4'h1, 55'd0, 5'd9}, 1'b1);
+    build_beam_load(7);
+    push_scratch(6);
+    build_update(2, 7, 5);
+    push_scratch(3);
+    build_update(1, 5, 15);
+    push_scratch(8, 1'b1);
+    push_wt(64'h1234, 1'b0);
+    push_wt({4'h1, 60'd0}, 1'b1);
+    build_beam_load(4);
+    push_scratch(16, 1'b1);
+    push_wt({4'h2, 60'd0}, 1'b0);
+    push_wt(64'h5, 1'b1);
+    push_beam_load(7);
+    push_fill(1);
+    wait_weights_done();
+    check_counters();
+    swap_in();
+    push_frame(20);
+    wait_idle();
+    check_counters();
+
+    // cases from the reference model
+    eg_force = -1;
+    eg_ready_pct = 60;
+    grid_gap = 20;
+    run_case("corner_short");
+    run_case("corner_single");
+    run_case("corner_odd");
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Start
+
+  initial begin : main
+    errors = 0;
+    stat_beats = 0;
+    stat_beats_data = 0;
+    stat_reads = 0;
+    stat_writes_timed = 0;
+    stat_reads_timed = 0;
+    main_done = 1'b0;
+    checks_on = 1'b0;
+    seed = 1;
+    test_name = "workload";
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+    end
+    trace = $test$plusargs("trace");
+    // outputs may follow rst_n one core edge late, since the divided clocks already stand still
+    rst_entry_latency = 1;
+    if ($value$plusargs("rst_entry_latency=%d", rst_entry_latency)) begin
+    end
+    rng_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101);
+    if (rng_state == 0) rng_state = 1;
+    tone_state = 32'h1234_5678 ^ 32'(seed);
+    rst_n = 1'b0;
+    clk_stop_req = 1'b0;
+    s_grid_tdata = '0;
+    s_grid_tvalid = 1'b0;
+    s_grid_tlast = 1'b0;
+    s_grid_tuser = 2'b00;
+    m_egress_tready = 1'b0;
+    s_wt_tdata = '0;
+    s_wt_tvalid = 1'b0;
+    s_wt_tlast = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    symbol_strobe = 1'b0;
+    scan_clk = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    grid_gap = 0;
+    grid_hold = 1'b0;
+    grid_start_edge = 0;
+    grid_fire = 1'b0;
+    grid_abandon = 1'b0;
+    wt_gap = 0;
+    wt_hold = 1'b0;
+    wt_fire = 1'b0;
+    wt_abandon = 1'b0;
+    eg_ready_pct = 100;
+    eg_force = 1;
+    ever_reset = 1'b0;
+    rst_prev = 1'b0;
+    rst_assert_edge = Never;
+    rst_release_edge = Never;
+    rst_count = 0;
+    first_grid_fire = Never;
+    first_wt_fire = Never;
+    first_ar_fire = Never;
+    sr_active = 1'b0;
+    sr_bits = 3'b000;
+    sr_w = Never;
+    sr_grid_wait = 1'b0;
+    sr_wt_wait = 1'b0;
+    sr_grid_run = 0;
+    sr_wt_run = 0;
+    sr_end = Never;
+    sr_end_grid = Never;
+    sr_end_wt = Never;
+    sr_strict = 1'b0;
+    grid_low_since = Never;
+    wt_low_since = Never;
+    sr_first_grid = 0;
+    sr_first_wt = 0;
+    stop_req_edge = Never;
+    stop_req_fall_edge = Never;
+    ack_rise_edge = Never;
+    ack_fall_edge = Never;
+    ack_prev = 1'b0;
+    stop_req_prev = 1'b0;
+    stop_window = 1'b0;
+    stop_strobes = 0;
+    eg_pending = 1'b0;
+    eg_offer_start = Never;
+    eg_packet_open = 1'b0;
+    eg_open_port = 0;
+    eg_words = 0;
+    eg_prev_data = '0;
+    eg_prev_last = 1'b0;
+    eg_prev_user = '0;
+    prev_div4_bus = '0;
+    prev_div4_ctl = '0;
+    prev_div2_bus = '0;
+    aw_both_since = Never;
+    w_lenient = 1'b1;
+    aw_outstanding = 1'b0;
+    aw_fire_edge = Never;
+    exp_bresp = 2'b00;
+    w_addr_seen = '0;
+    ar_since = Never;
+    r_lenient = 1'b1;
+    ar_outstanding = 1'b0;
+    ar_fire_edge = Never;
+    ar_addr_seen = '0;
+    snap_value = '0;
+    snap_care = '0;
+    snap_swap_window = 1'b0;
+    snap_old_active = 0;
+    status_expect = '0;
+    status_care = '0;
+    last_b_valid = 1'b0;
+    last_b_resp = '0;
+    last_r_valid = 1'b0;
+    last_r_data = '0;
+    last_r_resp = '0;
+    axil_w_busy = 1'b0;
+    axil_r_busy = 1'b0;
+    case_on = 1'b0;
+    case_base = 0;
+    case_frames = 0;
+    frame_count = 0;
+    gf_open = 1'b0;
+    gf_id = -1;
+    gf_index = 0;
+    traffic_on = 1'b0;
+    traffic_nprb = 20;
+    traffic_frames = 0;
+    for (int c = 0; c < Counters; c++) cnt_lat[c] = 16;
+    cnt_lat[CntSymbols] = 4;
+    cnt_lat[CntSwap] = 4;
+    cnt_lat[CntWt] = 8;
+    cnt_lat[CntAbort] = 64;
+    for (int b = 0; b < Beams; b++) begin
+      beam_planned[b] = 1'b0;
+      for (int p = 0; p < Ports; p++) begin
+        beam_known[b][p] = 1'b0;
+        for (int l = 0; l < Layers; l++) beam_w[b][p][l] = '0;
+      end
+    end
+    for (int s = 0; s < 2; s++)
+      for (int sb = 0; sb < MaxSubbands; sb++)
+        for (int p = 0; p < Ports; p++) begin
+          slot_known[s][sb][p] = 1'b0;
+          for (int l = 0; l < Layers; l++) slot_w[s][sb][p][l] = '0;
+        end
+    model_rst_n(0);
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "stream": test_stream();
+      "swap": test_swap();
+      "softreset": test_softreset();
+      "reset": test_reset();
+      "stop": test_stop();
+      "regs": test_regs();
+      "errors": test_errors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    // the watchdog process ends the run, so that the summary reads the final counts
+    main_done = 1'b1;
+  end
+
+endmodule
