@@ -2,7 +2,7 @@ include = "signoff/fhtx.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/fhtx/base/1_synth.v"
+synth = "build/flow/results/asap7/fhtx/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/fhtx/base/6_final.odb"
 gds = "build/flow/results/asap7/fhtx/base/6_final.gds"
 

@@ -1,0 +1,143 @@
+# Cadair-FHTX build: implementation flow by stage and the landing checks
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := place
+
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+RTL_DIR      ?= rtl
+SDC_FILE     ?= constraints/fhtx_func.sdc
+
+BUILD   := build/flow
+RESULTS := $(BUILD)/results/asap7/fhtx/$(FLOW_VARIANT)
+LOGS    := $(BUILD)/logs/asap7/fhtx/$(FLOW_VARIANT)
+REPORTS := $(BUILD)/reports/asap7/fhtx/$(FLOW_VARIANT)
+STAMPS  := $(BUILD)/stamps/$(FLOW_VARIANT)
+
+# Cells kept from the netlist
+# The platform's list must be repeated here, because its config overwrites
+# the variable. DFFHQx4 has no scan twin, so synthesis must map to DFFHQN.
+# Synthesis also leaves SLVT out, so that only repair brings it in.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  RTL_DIR=$(abspath $(RTL_DIR)) \
+  SDC_FILE=$(abspath $(SDC_FILE))
+
+COMMON_INPUTS    := flow/config.mk flow/set_rc.tcl $(SDC_FILE)
+SYNTH_INPUTS      = $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/synth.mk flow/synth.tcl flow/synth_keep.tcl \
+                    flow/crossing_names.py flow/scan_replace.tcl
+FLOORPLAN_INPUTS  = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan.mk flow/floorplan.tcl \
+                    flow/keepout.tcl flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
+PLACE_INPUTS      = $(RESULTS)/2_floorplan.odb flow/place.mk flow/supply_connect.tcl
+CTS_INPUTS        = $(RESULTS)/3_place.odb
+ROUTE_INPUTS      = $(RESULTS)/4_cts.odb
+FINAL_INPUTS      = $(RESULTS)/5_route.odb
+
+# Stage keys
+# A key holds the hash of everything that a stage reads: the upstream
+# database, its own scripts and settings, the constraints and the cell list.
+# It is rewritten only when that hash changes, so make reruns a stage on a
+# change of content and never on a date alone. Comment lines of scripts and
+# settings are left out of the hash.
+define stage_key
+	@mkdir -p $(STAMPS)
+	@for file in $(1) $(COMMON_INPUTS); do \
+	  case $$file in \
+	    *.mk|*.tcl|*.sdc|*.py) sed -e '/^[[:space:]]*#/d' -e '/^[[:space:]]*$$/d' $$file ;; \
+	    *) cat $$file ;; \
+	  esac | sha256sum | sed "s|-|$$(basename $$file)|"; \
+	done > $@.new
+	@echo '$(2)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(STAMPS)/synth.key: FORCE
+	$(call stage_key,$(SYNTH_INPUTS),$(SYNTH_DONT_USE) $(RTL_DIR))
+$(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
+	$(call stage_key,$(FLOORPLAN_INPUTS),$(DONT_USE))
+$(STAMPS)/place.key: $(STAMPS)/floorplan.done FORCE
+	$(call stage_key,$(PLACE_INPUTS),$(DONT_USE))
+$(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
+	$(call stage_key,$(CTS_INPUTS),$(DONT_USE))
+$(STAMPS)/route.key: $(STAMPS)/cts.done FORCE
+	$(call stage_key,$(ROUTE_INPUTS),$(DONT_USE))
+$(STAMPS)/final.key: $(STAMPS)/route.done FORCE
+	$(call stage_key,$(FINAL_INPUTS),$(DONT_USE))
+
+# Stages
+$(STAMPS)/synth.done: $(STAMPS)/synth.key
+	@test -n "$(wildcard $(RTL_DIR)/*.sv)" || { echo "No RTL in $(RTL_DIR)"; exit 1; }
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys do-1_synth
+	SCAN_ODB=$(CURDIR)/$(RESULTS)/1_synth.odb $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run \
+	  RUN_SCRIPT=$(CURDIR)/flow/scan_replace.tcl RUN_LOG_NAME_STEM=1_3_scan_replace
+	@touch $@
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
+	@touch $@
+$(STAMPS)/place.done: $(STAMPS)/place.key
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
+	@touch $@
+$(STAMPS)/cts.done: $(STAMPS)/cts.key
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
+	@touch $@
+$(STAMPS)/route.done: $(STAMPS)/route.key
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+	@touch $@
+$(STAMPS)/final.done: $(STAMPS)/final.key
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
+	@touch $@
+
+.PHONY: synth floorplan place cts route final
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+
+# Floorplan and scan check on the placed design
+# The placed database is checked, except for the utilization, which the plan
+# defines before timing repair and which is read after global placement. The
+# fault run moves one macro in a copy and must fail.
+CHECK = UTIL_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb \
+  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
+
+.PHONY: check-floorplan check-floorplan-fault
+check-floorplan: place
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/3_place.odb $(CHECK) RUN_LOG_NAME_STEM=check_floorplan
+check-floorplan-fault: place
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/3_place.odb FAULT_ODB=$(CURDIR)/$(RESULTS)/check_fault.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/move_macro.tcl RUN_LOG_NAME_STEM=check_fault_copy > /dev/null
+	if CHECK_ODB=$(CURDIR)/$(RESULTS)/check_fault.odb \
+	  $(CHECK) RUN_LOG_NAME_STEM=check_floorplan_fault > /dev/null 2>&1; then \
+	  echo "The floorplan check passed a moved macro"; exit 1; fi
+	grep -q "FAIL: .*u_wbank_" $(LOGS)/check_floorplan_fault.log
+	@grep -h "FAIL" $(LOGS)/check_floorplan_fault.log
+	@echo "The floorplan check failed on the moved macro, as it must"
+
+# Placed figures and the layout picture
+.PHONY: place-report
+place-report: place
+	IMAGE_FILE=$(CURDIR)/runs/fhtx_place.png $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run \
+	  RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# Landing checks
+.PHONY: ci
+ci:
+	signoff run signoff/fhtx.toml --only lock,design,bench
+	$(MAKE) place check-floorplan check-floorplan-fault
+	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)/results/asap7/fhtx/$(FLOW_VARIANT) $(BUILD)/logs/asap7/fhtx/$(FLOW_VARIANT) \
+	  $(BUILD)/objects/asap7/fhtx/$(FLOW_VARIANT) $(BUILD)/reports/asap7/fhtx/$(FLOW_VARIANT) $(STAMPS)
