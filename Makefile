@@ -34,7 +34,8 @@ SYNTH_INPUTS      = $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/synth.mk flow/synth
                     flow/crossing_names.py flow/scan_replace.tcl
 FLOORPLAN_INPUTS  = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan.mk flow/floorplan.tcl \
                     flow/keepout.tcl flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
-PLACE_INPUTS      = $(RESULTS)/2_floorplan.odb flow/place.mk flow/supply_connect.tcl
+PLACE_INPUTS      = $(RESULTS)/2_floorplan.odb flow/place.mk flow/supply_connect.tcl flow/clock_root.tcl \
+                    flow/scan_stitch.tcl
 CTS_INPUTS        = $(RESULTS)/3_place.odb
 ROUTE_INPUTS      = $(RESULTS)/4_cts.odb
 FINAL_INPUTS      = $(RESULTS)/5_route.odb
@@ -130,12 +131,33 @@ place-report: place
 	IMAGE_FILE=$(CURDIR)/runs/fhtx_place.png $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run \
 	  RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
+# Crossing relations
+# The checker reads the synthesized netlist. The fault run changes the hold
+# multiplier of the clk_core to clk_div4 crossing in a copy of the SDC, which
+# must turn its hold relation from -2 ns to 0 and fail the check.
+CHECKS := build/checks
+
+.PHONY: check-relations check-relations-fault
+check-relations: synth
+	sta -no_init -exit constraints/check_relations.tcl | tee $(CHECKS)/relations.log | tail -12
+	grep -q "^RELATIONS PASS" $(CHECKS)/relations.log
+check-relations-fault: synth
+	@mkdir -p $(CHECKS)
+	sed 's/-hold 3 -start -from $$core_launch/-hold 1 -start -from $$core_launch/' constraints/fhtx_func.sdc > $(CHECKS)/bad_relations.sdc
+	! cmp -s constraints/fhtx_func.sdc $(CHECKS)/bad_relations.sdc
+	SDC=$(CHECKS)/bad_relations.sdc sta -no_init -exit constraints/check_relations.tcl > $(CHECKS)/relations_fault.log 2>&1 || true
+	grep -q "^RELATIONS FAIL" $(CHECKS)/relations_fault.log
+	@echo "The relation check failed on the changed multiplier, as it must"
+
 # Landing checks
+# Every signoff run gets its own output folder, since a run empties its folder.
 .PHONY: ci
 ci:
-	signoff run signoff/fhtx.toml --only lock,design,bench
-	$(MAKE) place check-floorplan check-floorplan-fault
-	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb
+	@mkdir -p $(CHECKS)
+	signoff run signoff/fhtx.toml --only lock,design,bench --out build/signoff/ci-function
+	$(MAKE) place check-floorplan check-floorplan-fault check-relations check-relations-fault
+	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
+	$(MAKE) -f tests/sim/Makefile clock-phase clock-phase-fault
 
 .PHONY: clean-flow
 clean-flow:

@@ -21,7 +21,7 @@ set plan {
     {clk_div2 clk_core port register} {2 0}
 }
 
-set netlist build/flow/results/asap7/fhtx/base/1_synth.v
+set netlist build/flow/results/asap7/fhtx/base/1_2_yosys.v
 set sdc constraints/fhtx_func.sdc
 if {[info exists ::env(NETLIST)]} {
     set netlist $::env(NETLIST)

@@ -47,7 +47,7 @@ Review of the plan
      - Only the dividers, phase counter and gate control follow ``rst_n``. One
        sequencer releases all domains on a phase-0 edge 16 cycles later, and a
        core flag holds every VALID and READY low meanwhile.
-     - ``+test=chip_reset``
+     - ``+test=reset``
    * - 4
      - A stop during traffic leaves ``s_grid_tready`` and ``m_egress_tvalid``
        high while the neighbours run. Tones are lost, egress words repeated, a
@@ -65,7 +65,7 @@ Review of the plan
      - high
      - Shared crossing state is reset at both ends, every READY stays low
        while its path is in reset, and each soft reset lasts 32 cycles.
-     - ``+test=soft_reset``
+     - ``+test=softreset``
    * - 6
      - At SS the gate, an RVT divider flop, a buffer and an AO22 mux take 210
        to 260 ps, so a 280 ps divided tree lands at 440 to 540 ps against 420,
@@ -113,7 +113,10 @@ Review of the plan
      - low
      - Core signals into a divided clock change half a divided period before
        the capture edge (phase 2 for clk_div4), which gives 2 ns of setup and
-       2 ns of hold margin.
+       2 ns of hold margin. In OpenSTA the plan's hold multiplier of 1 gives a
+       hold relation of 0 ns, not -2 ns, so the constraints use setup 2 and
+       hold 3, both -start, and constraints/check_relations.tcl holds every
+       crossing to its relation.
      - phase assertion on the holding register in every run, routed run hold
        at FF
    * - 12
@@ -167,14 +170,14 @@ Second review
        the symbol.
      - high
      - Fixed by change e and the reset table of the interface page.
-     - ``+test=soft_reset``
+     - ``+test=softreset``
    * - S5
      - A soft reset withdraws an offered egress beat, which AXI4-Stream does
        not allow, and leaves the framer with an open packet.
      - high
      - Fixed by change d and the section Resets and readiness of the interface
        page.
-     - ``+test=soft_reset``
+     - ``+test=softreset``
 
 Architecture changes since the plan
 -----------------------------------
@@ -209,7 +212,7 @@ Architecture changes since the plan
        keeps the full mask and ``s_wt_tready`` low, and the next armed strobe
        is accepted because ``SWAP.FULL`` is 1.
      - holds, no state leaves ``s_wt_tready`` low without a way out
-     - ``+test=swap``, ``+test=soft_reset``
+     - ``+test=swap``, ``+test=softreset``
    * - c. ``SWAP.FULL`` rises a fixed four clk_div2 cycles after the
        completing beat.
      - The completing beat is accepted at 10,000 ns and ``SWAP.FULL`` is set
@@ -233,7 +236,7 @@ Architecture changes since the plan
        would follow. If READY stays low past the reset, the abort beat
        follows the beat's acceptance.
      - holds, the framer sees a legal stream
-     - ``+test=soft_reset``
+     - ``+test=softreset``
    * - e. Every reset that clears the grid port also clears the core
        datapath, and the grid port drops tones until the next first-tone
        flag.
@@ -247,7 +250,7 @@ Architecture changes since the plan
        ``m_egress_tuser[3]`` = 1. The active slot and the mask stay, and a
        pending swap is dropped.
      - holds
-     - ``+test=soft_reset``
+     - ``+test=softreset``
    * - f. The ring flags are held in the core and carried with the write
        pointer across the clk_div4 to clk_core crossing.
      - Tones 0 to 3 of a frame are written to entries 62, 63, 0 and 1 on four
@@ -260,4 +263,18 @@ Architecture changes since the plan
        phase rule covers.
      - holds, because the pointer moves at most one entry per clk_div4 period
        and the capture runs every period
-     - ring crossing assertions, ``+test=workload``, ``+test=stalls``
+     - ring crossing assertions, ``+test=workload``, ``+test=stream``
+   * - g. A weight-path soft reset also clears the swap tags that have
+       already reached the ring's flag array.
+     - A swap is pending and its tag sits on tone 0 of symbol 8 in the ring
+       when software resets the weight path. The reset clears the mask and
+       the pending state, and the sender starts the next slot again from
+       subband 0. Without the change the core still flips at tone 0 of
+       symbol 8 and the receiver then writes rows into the slot being read.
+       With it, the tag is gone, symbol 8 keeps the old slot and the new rows
+       go to the next slot.
+     - holds, because the flag array's swap bits and the prepared flip both
+       clear with the core's weight reset, which overlaps the clk_div4 side's
+       by the whole 32 cycles
+     - no directed test yet: ``+test=softreset`` resets the weight path with
+       no tag in the ring, so this case is open

@@ -800,9 +800,11 @@ layout.
 Size
 ----
 
-The plan's estimate is about 50,000 cells at N = 4. At N = 3 the lanes and the
-interpolator's operand path shrink by a quarter. The measured figures come from
-the first synthesis at each N, after scan insertion.
+The plan's estimate is about 50,000 cells at N = 4. The measured figures are
+the cells of the synthesized netlist (``1_2_yosys.v``, hierarchical, before
+scan replacement, which swaps flops one for one) at each N, from the same RTL
+and flow settings, with the multiply array on radix-4 Booth trees. Repair and
+the clock tree add their buffers later, and are not in this table.
 
 .. list-table:: Cells by unit
    :header-rows: 1
@@ -813,41 +815,54 @@ the first synthesis at each N, after scan insertion.
      - Measured, N = 4
    * - multiply array
      - 24k
-     - to be measured
-     - to be measured
+     - 21,085
+     - 28,254
    * - interpolator
      - 6k
-     - to be measured
-     - to be measured
+     - 5,993
+     - 7,323
    * - scheduler and ring read
      - 2k
-     - to be measured
-     - to be measured
+     - 2,493
+     - 2,501
    * - weight bank control
      - 3k
-     - to be measured
-     - to be measured
+     - 1,783
+     - 1,783
    * - weight receiver and reconstruct
      - 3k
-     - to be measured
-     - to be measured
+     - 5,436
+     - 5,369
    * - corner turn and egress
      - 3k
-     - to be measured
-     - to be measured
+     - 6,270
+     - 6,270
    * - grid port and ingress
      - 2k
-     - to be measured
-     - to be measured
+     - 1,012
+     - 1,012
    * - register file
      - 2k
-     - to be measured
-     - to be measured
-   * - clocking, reset and repair
+     - 1,459
+     - 1,454
+   * - clocking and reset
      - 5k
-     - to be measured
-     - to be measured
+     - 620
+     - 620
+   * - top level and macro wrappers
+     - -
+     - 61
+     - 61
    * - total
      - 50k
-     - to be measured
-     - to be measured
+     - 46,218
+     - 54,653
+
+N = 3 comes 3,782 cells below the estimate and N = 4 comes 4,653 above it, so
+N = 3 is the nearer of the two by about 900 cells. We keep N = 4, as the plan
+does, because the workload run at N = 3 delivers 735 antenna samples per 1000
+core cycles against the required 734, a margin of one sample that any change to
+the scheduler would use up, while N = 4 delivers 958. Both counts lie within
+10% of the estimate, and the flow's two ABC scripts alone move the count by
+20% (see the first placement record in runs/). The first RTL, whose
+multipliers Yosys mapped as array multipliers, had 86,699 cells at N = 4.
