@@ -8,6 +8,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 RTL_DIR      ?= rtl
 SDC_FILE     ?= constraints/fhtx_func.sdc
+SHIFT_SDC_FILE ?= constraints/fhtx_shift.sdc
 
 BUILD   := build/flow
 RESULTS := $(BUILD)/results/asap7/fhtx/$(FLOW_VARIANT)
@@ -36,9 +37,10 @@ FLOORPLAN_INPUTS  = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan
                     flow/keepout.tcl flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
 PLACE_INPUTS      = $(RESULTS)/2_floorplan.odb flow/place.mk flow/supply_connect.tcl flow/clock_root.tcl \
                     flow/scan_stitch.tcl
-CTS_INPUTS        = $(RESULTS)/3_place.odb
-ROUTE_INPUTS      = $(RESULTS)/4_cts.odb
-FINAL_INPUTS      = $(RESULTS)/5_route.odb
+CTS_INPUTS        = $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl \
+                    $(SHIFT_SDC_FILE)
+ROUTE_INPUTS      = $(RESULTS)/4_cts.odb flow/route.mk flow/global_route.tcl
+FINAL_INPUTS      = $(RESULTS)/5_route.odb flow/final.mk
 
 # Stage keys
 # A key holds the hash of everything that a stage reads: the upstream
@@ -87,14 +89,19 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
 $(STAMPS)/place.done: $(STAMPS)/place.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
 	@touch $@
+# The tree stage ends with a hold repair in mode shift, in a session of its
+# own, because one session cannot hold both modes' constraints.
 $(STAMPS)/cts.done: $(STAMPS)/cts.key
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-4_1_cts
+	SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC_FILE)) $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run \
+	  RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
+	cp $(RESULTS)/4_2_cts_shift.odb $(RESULTS)/4_cts.odb
 	@touch $@
 $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
 	@touch $@
 $(STAMPS)/final.done: $(STAMPS)/final.key
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
 	@touch $@
 
 .PHONY: synth floorplan place cts route final
@@ -135,10 +142,11 @@ place-report: place
 # The checker reads the synthesized netlist. The fault run changes the hold
 # multiplier of the clk_core to clk_div4 crossing in a copy of the SDC, which
 # must turn its hold relation from -2 ns to 0 and fail the check.
-CHECKS := build/checks
+CHECKS := build/relations
 
 .PHONY: check-relations check-relations-fault
 check-relations: synth
+	@mkdir -p $(CHECKS)
 	sta -no_init -exit constraints/check_relations.tcl | tee $(CHECKS)/relations.log | tail -12
 	grep -q "^RELATIONS PASS" $(CHECKS)/relations.log
 check-relations-fault: synth

@@ -186,6 +186,7 @@ module fhtx #(
     .clk          (clk),
     .clk_div2     (clk_div2),
     .clk_div4     (clk_div4),
+    .rst_n        (rst_n),
     .rst_n_q      (rst_n_q),
     .phase        (phase),
     .soft_req     (soft_req),

@@ -64,6 +64,8 @@ module fhtx_clocking (
   logic        strobe_count_down;
   logic        xo_stop_event;
 
+  logic        reset_seen = 1'b0;
+
   // Chip reset sample
   always_ff @(posedge clk_core) begin
     rst_n_q <= rst_n;
@@ -254,36 +256,44 @@ module fhtx_clocking (
 
   assign stop_event = xo_stop_event;
 
+  // Checks start once the chip reset has acted. This register feeds only the
+  // assertions, and its start value holds them off after a random power-up.
+  always_ff @(posedge clk_core) begin
+    if (hold) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Crossing rules
-  a_stop_div2_phase : assert property (@(posedge clk) disable iff (hold || test_mode)
+  a_stop_div2_phase : assert property (@(posedge clk) disable iff (hold || test_mode || !reset_seen)
     phase[0] |=> $stable(xo_stop_div2));
 
-  a_stop_div4_phase : assert property (@(posedge clk) disable iff (hold || test_mode)
+  a_stop_div4_phase : assert property (@(posedge clk) disable iff (hold || test_mode || !reset_seen)
     (phase != 2'd1) |=> $stable(xo_stop_div4));
 
-  a_stop_event_phase : assert property (@(posedge clk) disable iff (hold || test_mode)
+  a_stop_event_phase : assert property (@(posedge clk) disable iff (hold || test_mode || !reset_seen)
     phase[0] |=> $stable(xo_stop_event));
 
-  a_quiet_div2_enable : assert property (@(posedge clk) disable iff (hold || test_mode)
+  a_quiet_div2_enable : assert property (@(posedge clk) disable iff (hold || test_mode || !reset_seen)
     !phase[0] |=> ($stable(xi_quiet_regfile) && $stable(xi_quiet_wt)));
 
-  a_quiet_div4_enable : assert property (@(posedge clk) disable iff (hold || test_mode)
+  a_quiet_div4_enable : assert property (@(posedge clk) disable iff (hold || test_mode || !reset_seen)
     (phase != 2'd3) |=> ($stable(xi_quiet_grid) && $stable(xi_quiet_egress)));
 
-  a_stop_strobe_enable : assert property (@(posedge clk_core) disable iff (hold || test_mode)
+  a_stop_strobe_enable : assert property (@(posedge clk_core) disable iff (hold || test_mode || !reset_seen)
     !blocked_div2_edge |=> $stable(xi_stop_strobe));
 
   // Gate timing and phase lockstep
-  a_phase_lockstep : assert property (@(posedge clk_core) disable iff (hold || test_mode)
+  a_phase_lockstep : assert property (@(posedge clk_core) disable iff (hold || test_mode || !reset_seen)
     gate_en |-> (phase == ref_phase));
 
-  a_gate_close_phase : assert property (@(posedge clk_core) disable iff (hold || test_mode)
+  a_gate_close_phase : assert property (@(posedge clk_core) disable iff (hold || test_mode || !reset_seen)
     $fell(gate_en) |-> (ref_phase == 2'd3));
 
-  a_gate_open_phase : assert property (@(posedge clk_core) disable iff (hold || test_mode)
+  a_gate_open_phase : assert property (@(posedge clk_core) disable iff (hold || test_mode || !reset_seen)
     $rose(gate_en) |-> (ref_phase == 2'd3));
 
-  a_ack_closed : assert property (@(posedge clk_core) disable iff (hold || test_mode)
+  a_ack_closed : assert property (@(posedge clk_core) disable iff (hold || test_mode || !reset_seen)
     $rose(clk_stop_ack) |-> !gate_en);
 
 endmodule

@@ -304,11 +304,21 @@ module fhtx_core #(
     .bank_flags    (bank_flags)
   );
 
+  // Checks start once a reset has acted. This register feeds only the
+  // assertions, and its start value holds them off after a random power-up.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Latency: every ring read is followed by a corner-turn load exactly TURN_LATENCY
   // cycles later and every corner-turn load has its ring read, so with both streams
   // in order no sample takes longer.
   // The look-back is split in two to keep each $past short.
-  assert property (@(posedge clk) disable iff (rst) $past($past(ring_ren, TURN_LATENCY - 6), 6) |-> turn_load);
-  assert property (@(posedge clk) disable iff (rst) turn_load |-> $past($past(ring_ren, TURN_LATENCY - 6), 6));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) $past($past(ring_ren, TURN_LATENCY - 6), 6) |-> turn_load);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) turn_load |-> $past($past(ring_ren, TURN_LATENCY - 6), 6));
 
 endmodule

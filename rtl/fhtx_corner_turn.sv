@@ -130,16 +130,26 @@ module fhtx_corner_turn (
   assign bank_words  = xo_bank_words;
   assign bank_flags  = xo_bank_flags;
 
+  // Checks start once a reset has acted. This register feeds only the
+  // assertions, and its start value holds them off after a random power-up.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A word is launched before the next one completes
-  assert property (@(posedge clk) disable iff (rst) !(word_done && word_pending && !launch));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !(word_done && word_pending && !launch));
 
   // Crossing rule: the holding register and the bank state change on phase-2 edges only
-  assert property (@(posedge clk) disable iff (rst) !launch |=> $stable(xo_sect_we));
-  assert property (@(posedge clk) disable iff (rst) !launch |=> $stable(xo_sect_bank));
-  assert property (@(posedge clk) disable iff (rst) !launch |=> $stable(xo_sect_addr));
-  assert property (@(posedge clk) disable iff (rst) !launch |=> $stable(xo_sect_data));
-  assert property (@(posedge clk) disable iff (rst) !launch |=> $stable(xo_fill_toggle));
-  assert property (@(posedge clk) disable iff (rst) !launch |=> $stable(xo_bank_words));
-  assert property (@(posedge clk) disable iff (rst) !launch |=> $stable(xo_bank_flags));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !launch |=> $stable(xo_sect_we));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !launch |=> $stable(xo_sect_bank));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !launch |=> $stable(xo_sect_addr));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !launch |=> $stable(xo_sect_data));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !launch |=> $stable(xo_fill_toggle));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !launch |=> $stable(xo_bank_words));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !launch |=> $stable(xo_bank_flags));
 
 endmodule

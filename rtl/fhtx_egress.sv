@@ -4,7 +4,8 @@
 // issued against a credit of four words, go through a register beside each macro and
 // queue in a four-word buffer whose head is the offered beat. A reset keeps a beat that is
 // already offered and drops the rest; if a packet was left open, an abort beat closes it
-// before any new section.
+// before any new section. The stream valid is masked from the edge on which a reset starts,
+// so that the port enters it together with the grid port.
 module fhtx_egress (
   input  logic               clk,
   input  logic               rst,
@@ -77,6 +78,8 @@ module fhtx_egress (
   logic [8:0]         push_tag;
   logic               pop;
   logic               valid_q;
+  logic               valid;
+  logic               kept;
   logic               offered;
   logic [8:0]         head_tag;
 
@@ -85,6 +88,8 @@ module fhtx_egress (
   logic [2:0]         packet_port;
   logic               after_reset;
   logic               abort_push;
+
+  logic               reset_seen = 1'b0;
 
   // Stop request and quiet report
   always_ff @(posedge clk) begin
@@ -207,8 +212,8 @@ module fhtx_egress (
   assign push_data = abort_push ? 128'd0 : capture[capture_bank];
   assign push_tag  = abort_push ? {1'b1, 1'b1, 4'd0, packet_port} : capture_tag;
   assign head_tag  = buffer_tag[read_ptr];
-  assign offered   = valid_q & ~m_egress_tready;
-  assign pop       = valid_q & m_egress_tready;
+  assign offered   = valid & ~m_egress_tready;
+  assign pop       = valid & m_egress_tready;
 
   assign count_next = count + {2'd0, push} - {2'd0, pop};
 
@@ -220,7 +225,7 @@ module fhtx_egress (
       valid_q   <= 1'b0;
     end else if (rst) begin
       read_ptr  <= read_ptr + {1'b0, pop};
-      write_ptr <= read_ptr + {1'b0, valid_q};
+      write_ptr <= read_ptr + {1'b0, valid};
       count     <= {2'd0, offered};
       valid_q   <= offered;
     end else begin
@@ -238,8 +243,20 @@ module fhtx_egress (
     end
   end
 
+  // The edge on which a reset starts still runs the buffer, and a beat that it brings to
+  // the head stays hidden. Only a beat that was offered before that edge shows in reset.
+  always_ff @(posedge clk) begin
+    if (rst_por) begin
+      kept <= 1'b0;
+    end else begin
+      kept <= offered;
+    end
+  end
+
+  assign valid = valid_q & (~rst | kept);
+
   // Offered beat: tag is {tlast, abort, slot, short, last section, first section, port}
-  assign m_egress_tvalid = valid_q;
+  assign m_egress_tvalid = valid;
   assign m_egress_tdata  = buffer_data[read_ptr];
   assign m_egress_tlast  = head_tag[8];
   assign m_egress_tuser  = head_tag[7:0];
@@ -259,14 +276,22 @@ module fhtx_egress (
     end
   end
 
+  // Checks start once the chip reset has acted. This register feeds only the
+  // assertions, and its start value holds them off after a random power-up.
+  always_ff @(posedge clk) begin
+    if (rst_por) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Stream rules: an offered beat stays until taken, nothing new is offered in reset
-  a_offer_held : assert property (@(posedge clk) disable iff (rst_por)
+  a_offer_held : assert property (@(posedge clk) disable iff (rst_por || !reset_seen)
     offered |=> (m_egress_tvalid && $stable(m_egress_tdata) && $stable(m_egress_tlast) && $stable(m_egress_tuser)));
 
-  a_no_offer_in_reset : assert property (@(posedge clk) disable iff (rst_por)
+  a_no_offer_in_reset : assert property (@(posedge clk) disable iff (rst_por || !reset_seen)
     (rst && !offered) |=> !m_egress_tvalid);
 
-  a_buffer_bound : assert property (@(posedge clk) disable iff (rst_por)
+  a_buffer_bound : assert property (@(posedge clk) disable iff (rst_por || !reset_seen)
     (outstanding <= 3'(DEPTH)) && !(push && (count == 3'(DEPTH)) && !pop));
 
 endmodule

@@ -63,6 +63,8 @@ module fhtx_grid_port (
   logic [6:0]   fptr_q;
   logic [7:0]   ring_used;
 
+  logic         reset_seen = 1'b0;
+
   // Stop request and quiet report
   always_ff @(posedge clk) begin
     if (rst_por) begin
@@ -201,11 +203,19 @@ module fhtx_grid_port (
     end
   end
 
+  // Checks start once a reset has acted. This register feeds only the
+  // assertions, and its start value holds them off after a random power-up.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No tone accepted in reset, and the ring never overflows
   a_no_accept_in_reset : assert property (@(posedge clk)
     rst |-> !s_grid_tready);
 
-  a_ring_bound : assert property (@(posedge clk) disable iff (rst)
+  a_ring_bound : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     ((xo_ring_wptr - fptr_q) <= 7'd64));
 
 endmodule

@@ -86,7 +86,7 @@ module fhtx_interp #(
   end
 
   // The rings and the fraction hold valid values only once a reset has loaded them.
-  logic ring_loaded;
+  logic ring_loaded = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -42,7 +42,7 @@ module fhtx_lane_array #(
   end
 
   // The rings hold their one-hot state only once a reset has loaded them.
-  logic ring_loaded;
+  logic ring_loaded = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin

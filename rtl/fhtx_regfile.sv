@@ -101,6 +101,8 @@ module fhtx_regfile
   logic [1:0]  grid_events;
   logic        nprb_valid;
 
+  logic        reset_seen = 1'b0;
+
   function automatic logic [15:0] count_up(input logic [15:0] value, input logic [1:0] events);
     logic [16:0] sum;
     sum = {1'b0, value} + {15'd0, events};
@@ -332,14 +334,22 @@ module fhtx_regfile
   assign s_axil_rresp   = rresp;
   assign s_axil_rdata   = rdata;
 
+  // Checks start once a reset has acted. This register feeds only the
+  // assertions, and its start value holds them off after a random power-up.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No transfer while in reset, one response outstanding
   a_no_accept_in_reset : assert property (@(posedge clk)
     rst |-> !(s_axil_awready || s_axil_wready || s_axil_arready));
 
-  a_bvalid_held : assert property (@(posedge clk) disable iff (rst)
+  a_bvalid_held : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (bvalid && !s_axil_bready) |=> (bvalid && $stable(bresp)));
 
-  a_rvalid_held : assert property (@(posedge clk) disable iff (rst)
+  a_rvalid_held : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (rvalid && !s_axil_rready) |=> (rvalid && $stable(rdata) && $stable(rresp)));
 
 endmodule

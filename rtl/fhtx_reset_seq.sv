@@ -3,15 +3,17 @@
 // ahead, by registers that obey the crossing phase rules, so that the core and both divided
 // domains enter and leave a reset on the same phase-0 edge. Each divided domain then takes
 // its reset through one register of its own clock. The chip reset ends
-// RESET_RELEASE_CYCLES after rst_n is sampled high. A soft reset starts on a phase-2 edge
-// after its request has crossed in, covers the core for SOFT_RESET_CYCLES from the next
-// phase-0 edge, and reports its end back to the register file.
+// RESET_RELEASE_CYCLES after rst_n is sampled high, and the flag that holds the port
+// handshakes low samples rst_n itself. A soft reset starts on a phase-2 edge after its
+// request has crossed in, covers the core for SOFT_RESET_CYCLES from the next phase-0 edge,
+// and reports its end back to the register file.
 module fhtx_reset_seq
   import fhtx_pkg::*;
 (
   input  logic       clk,
   input  logic       clk_div2,
   input  logic       clk_div4,
+  input  logic       rst_n,
   input  logic       rst_n_q,
   input  logic [1:0] phase,
   // soft reset requests and their ends, bit 0 core datapath, 1 weight path, 2 grid and egress
@@ -32,6 +34,7 @@ module fhtx_reset_seq
 );
 
   localparam int SOFT_END = SOFT_RESET_CYCLES + 1;
+  localparam int HISTORY  = SOFT_RESET_CYCLES + 2;
 
   // Soft reset bits that clear each reset's logic
   localparam logic [2:0] SCOPE_DATAPATH = 3'b101;
@@ -40,6 +43,7 @@ module fhtx_reset_seq
   localparam logic [2:0] SCOPE_PATH4    = 3'b101;
 
   logic       entry;
+  logic [5:0] reset_age = 6'd0;
   logic [4:0] release_count;
   logic       por_core;
   logic       por_div2;
@@ -93,10 +97,11 @@ module fhtx_reset_seq
   end
 
   // Soft reset timers. A reset starts on a phase-2 edge; the timer then counts the core
-  // edges since that start.
+  // edges since that start. No reset starts during the chip reset, because the request
+  // register in the register file holds its power-up value until its own reset has acted.
   for (genvar i = 0; i < 3; i++) begin : g_soft
 
-    assign soft_start[i] = div4_launch & xi_soft_req[i] & ~soft_run[i] & ~xo_soft_done[i];
+    assign soft_start[i] = div4_launch & ~por_core & xi_soft_req[i] & ~soft_run[i] & ~xo_soft_done[i];
 
     always_ff @(posedge clk) begin
       if (entry) begin
@@ -136,14 +141,23 @@ module fhtx_reset_seq
 
   assign soft_done = xo_soft_done;
 
+  // Port hold flag. It samples rst_n directly, so that the outputs fall on the edge that
+  // samples rst_n low. A divided clock can still give one last edge after it, which is
+  // harmless because every receiver of these outputs is under rst_n as well.
+  always_ff @(posedge clk) begin
+    if (!rst_n || entry) begin
+      port_hold <= 1'b1;
+    end else begin
+      port_hold <= por_core;
+    end
+  end
+
   // Core resets
   always_ff @(posedge clk) begin
     if (entry) begin
-      port_hold    <= 1'b1;
       rst_datapath <= 1'b1;
       rst_weights  <= 1'b1;
     end else begin
-      port_hold    <= por_core;
       rst_datapath <= por_core | (|(soft_core & SCOPE_DATAPATH));
       rst_weights  <= por_core | (|(soft_core & SCOPE_WEIGHTS));
     end
@@ -185,23 +199,34 @@ module fhtx_reset_seq
     rst_por4  <= xo_rst_por4;
   end
 
+  // Checks start once the chip reset has acted, and the soft reset length check once its
+  // look-back no longer reaches back before that. This counter feeds only the assertions,
+  // and its start value holds them off after a random power-up.
+  always_ff @(posedge clk) begin
+    if (entry) begin
+      reset_age <= 6'd1;
+    end else if ((reset_age != 6'd0) && (reset_age != 6'(HISTORY))) begin
+      reset_age <= reset_age + 6'd1;
+    end
+  end
+
   // Crossing rules
-  a_div2_launch_phase : assert property (@(posedge clk) disable iff (entry)
+  a_div2_launch_phase : assert property (@(posedge clk) disable iff (entry || (reset_age == 6'd0))
     phase[0] |=> ($stable(xo_rst_regfile) && $stable(xo_rst_wt) && $stable(xo_rst_swap) && $stable(xo_soft_done)));
 
-  a_div4_launch_phase : assert property (@(posedge clk) disable iff (entry)
+  a_div4_launch_phase : assert property (@(posedge clk) disable iff (entry || (reset_age == 6'd0))
     (phase != 2'd1) |=> ($stable(xo_rst_path4) && $stable(xo_rst_por4)));
 
-  a_soft_req_enable : assert property (@(posedge clk) disable iff (entry)
+  a_soft_req_enable : assert property (@(posedge clk) disable iff (entry || (reset_age == 6'd0))
     !phase[0] |=> $stable(xi_soft_req));
 
   // Release and soft reset timing
-  a_core_reset_phase : assert property (@(posedge clk) disable iff (entry)
+  a_core_reset_phase : assert property (@(posedge clk) disable iff (entry || (reset_age == 6'd0))
     ($changed(port_hold) || $changed(rst_datapath) || $changed(rst_weights)) |-> (phase == 2'd0));
 
   for (genvar i = 0; i < 3; i++) begin : g_soft_check
     /* verilator lint_off TICKCOUNT */
-    a_soft_length : assert property (@(posedge clk) disable iff (entry)
+    a_soft_length : assert property (@(posedge clk) disable iff (entry || (reset_age != 6'(HISTORY)))
       $past($rose(soft_core[i]), SOFT_RESET_CYCLES) == $fell(soft_core[i]));
     /* verilator lint_on TICKCOUNT */
   end

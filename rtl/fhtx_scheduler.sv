@@ -533,20 +533,30 @@ module fhtx_scheduler #(
   assign ring_empty  = xo_ring_empty;
   assign banks_empty = xo_banks_empty;
 
+  // Checks start once a reset has acted. This register feeds only the
+  // assertions, and its start value holds them off after a random power-up.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Crossing rules
-  assert property (@(posedge clk) disable iff (rst) (phase != 2'd3) |=> $stable(xi_ring_wptr));
-  assert property (@(posedge clk) disable iff (rst) (phase != 2'd3) |=> $stable(xi_ring_wflags));
-  assert property (@(posedge clk) disable iff (rst) (phase != 2'd3) |=> $stable(xi_drain_toggle));
-  assert property (@(posedge clk) disable iff (rst) ((phase == 2'd0) || (phase == 2'd2)) |=> $stable(xi_cfg_nprb));
-  assert property (@(posedge clk) disable iff (rst) ((phase == 2'd0) || (phase == 2'd2)) |=> $stable(xi_cfg_shift));
-  assert property (@(posedge clk) disable iff (rst) (phase != 2'd1) |=> $stable(xo_ring_fptr));
-  assert property (@(posedge clk) disable iff (rst_slot) !div2_launch |=> $stable(xo_active_slot));
-  assert property (@(posedge clk) disable iff (rst_weights) !div2_launch |=> $stable(xo_flip_toggle));
-  assert property (@(posedge clk) disable iff (rst) !div2_launch |=> $stable(xo_ring_empty));
-  assert property (@(posedge clk) disable iff (rst) !div2_launch |=> $stable(xo_banks_empty));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (phase != 2'd3) |=> $stable(xi_ring_wptr));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (phase != 2'd3) |=> $stable(xi_ring_wflags));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (phase != 2'd3) |=> $stable(xi_drain_toggle));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) ((phase == 2'd0) || (phase == 2'd2)) |=> $stable(xi_cfg_nprb));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) ((phase == 2'd0) || (phase == 2'd2)) |=> $stable(xi_cfg_shift));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (phase != 2'd1) |=> $stable(xo_ring_fptr));
+  assert property (@(posedge clk) disable iff (rst_slot || !reset_seen) !div2_launch |=> $stable(xo_active_slot));
+  assert property (@(posedge clk) disable iff (rst_weights || !reset_seen) !div2_launch |=> $stable(xo_flip_toggle));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !div2_launch |=> $stable(xo_ring_empty));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) !div2_launch |=> $stable(xo_banks_empty));
 
   // Ring bookkeeping
-  assert property (@(posedge clk) disable iff (rst) 7'(xi_ring_wptr - written_ptr) <= 7'd1);
-  assert property (@(posedge clk) disable iff (rst) 7'(written_ptr - free_ptr) <= 7'd64);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) 7'(xi_ring_wptr - written_ptr) <= 7'd1);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) 7'(written_ptr - free_ptr) <= 7'd64);
 
 endmodule

@@ -68,6 +68,16 @@ module fhtx_wbank_ctrl (
   logic [3:0] read_enable;
   logic [3:0] write_enable;
 
+  // Checks start once a reset has acted. This register feeds only the
+  // assertions, and its start value holds them off after a random power-up.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : bank
     localparam logic SLOT = 1'(b / 2);
     localparam logic ODD  = 1'(b % 2);
@@ -104,7 +114,7 @@ module fhtx_wbank_ctrl (
 
     // Reads and writes never meet on one bank, because a pair read only goes to the
     // active slot and a row only to the next slot.
-    assert property (@(posedge clk) disable iff (rst || rst_weights) !(read_hit && write_hit));
+    assert property (@(posedge clk) disable iff (rst || rst_weights || !reset_seen) !(read_hit && write_hit));
   end
 
   assign wbank_ce    = read_enable | write_enable;
@@ -129,9 +139,9 @@ module fhtx_wbank_ctrl (
   assign odd_row  = select_slot ? bank_row[3] : bank_row[1];
 
   // Crossing rule: xi_row loads only on the edges that coincide with clk_div2
-  assert property (@(posedge clk) disable iff (rst_weights) !capture |=> $stable(xi_row_valid));
-  assert property (@(posedge clk) disable iff (rst_weights) !capture |=> $stable(xi_row_data));
-  assert property (@(posedge clk) disable iff (rst_weights) !capture |=> $stable(xi_row_addr));
-  assert property (@(posedge clk) disable iff (rst_weights) !capture |=> $stable(xi_row_odd));
+  assert property (@(posedge clk) disable iff (rst_weights || !reset_seen) !capture |=> $stable(xi_row_valid));
+  assert property (@(posedge clk) disable iff (rst_weights || !reset_seen) !capture |=> $stable(xi_row_data));
+  assert property (@(posedge clk) disable iff (rst_weights || !reset_seen) !capture |=> $stable(xi_row_addr));
+  assert property (@(posedge clk) disable iff (rst_weights || !reset_seen) !capture |=> $stable(xi_row_odd));
 
 endmodule

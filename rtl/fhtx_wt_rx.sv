@@ -110,6 +110,8 @@ module fhtx_wt_rx (
   logic         flip;
   logic         strobe_take;
 
+  logic         reset_seen = 1'b0;
+
   // Stop request and quiet report
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,15 +129,11 @@ module fhtx_wt_rx (
   assign s_wt_tready = ~rst & ~stop_q & ~slot_full & (merge_step == 2'd0);
   assign take        = s_wt_tvalid & s_wt_tready;
 
-  // Configured subband count and its mask
+  // Configured subband count and its mask. These follow the register file through a
+  // reset, so that a header on the first edge after it is checked against the right count.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      subbands <= 6'd0;
-      needed   <= 36'd0;
-    end else begin
-      subbands <= 6'((10'(cfg_nprb) + 10'd7) >> 3);
-      needed   <= ~(36'hF_FFFF_FFFF << subbands);
-    end
+    subbands <= 6'((10'(cfg_nprb) + 10'd7) >> 3);
+    needed   <= ~(36'hF_FFFF_FFFF << subbands);
   end
 
   // Header fields
@@ -410,14 +408,22 @@ module fhtx_wt_rx (
   assign swap_pending = pending;
   assign swap_full    = full;
 
+  // Checks start once a reset has acted. This register feeds only the
+  // assertions, and its start value holds them off after a random power-up.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // No beat accepted in reset or while the next slot is full
   a_no_accept_in_reset : assert property (@(posedge clk)
     (rst || slot_full) |-> !s_wt_tready);
 
-  a_full_after_complete : assert property (@(posedge clk) disable iff (rst || flip)
+  a_full_after_complete : assert property (@(posedge clk) disable iff (rst || flip || !reset_seen)
     $past(completes, 5) |-> (full && !$past(full)));
 
-  a_beam_port_order : assert property (@(posedge clk) disable iff (rst)
+  a_beam_port_order : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (merge_step == 2'd2) |-> !take);
 
 endmodule

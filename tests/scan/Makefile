@@ -6,7 +6,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
-BUILD     ?= /var/cache/fhtx-build/scan
+BUILD     ?= build/scan
 PLACED    ?= build/flow/results/asap7/fhtx/base/3_place.odb
 
 TESTS   := tests/scan

@@ -12,7 +12,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
-BUILD     ?= /var/cache/fhtx-build/scan
+BUILD     ?= build/scan
 
 TESTS  := tests/sim
 SIM    := $(BUILD)/sim
