@@ -173,8 +173,9 @@ set port_hold [registers_named port_hold clk_core]
 set div4_handshakes [ports_out {s_grid_tready m_egress_tvalid}]
 set div2_handshakes [ports_out {s_wt_tready s_axil_*ready s_axil_*valid}]
 
-# The core flag that holds every VALID and READY low changes only when rst_n
-# is first sampled low, as the divided clocks stop, and on the release phase-0
+# The core flag that holds every VALID and READY low rises on the edge that
+# samples rst_n low, while the neighbours, which share rst_n, are in reset
+# too, so that edge carries no transfer. It falls only on the release phase-0
 # edge (a_core_reset_phase in the reset sequencer), so setup gets a whole
 # clk_div4 period
 set_multicycle_path -setup 4 -start -from $port_hold -to $div4_handshakes

@@ -43,6 +43,9 @@ export ASAP7_USE_VT = LVT RVT SLVT
 include $(FLOW_DIR)/synth.mk
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/final.mk
 
 # Parasitics
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M5

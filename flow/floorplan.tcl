@@ -24,9 +24,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The scan inputs share one tie cell, which the tie repair copies for each
-set tie_master [$db findMaster [lindex $::env(TIELO_CELL_AND_PORT) 0]]
-set tie_area [expr { $scan_flops * [master_area_um2 $tie_master] }]
+# The SI pins share one tie cell, which the tie repair copies for each. The
+# scan stitch after global placement frees every SI and removes the copies,
+# so they take no area in the placed netlist.
 
 # Taps stand about every 25 um along each row, with an endcap at both ends of
 # each row piece. The estimate takes one row piece per 40 um of row.
@@ -42,7 +42,7 @@ set target [expr { $::env(TARGET_UTILIZATION) / 100.0 }]
 # so the size is found by a few fixed-point steps.
 set tap_area 0.0
 for { set step 0 } { $step < 6 } { incr step } {
-  set needed [expr { ($cell_area + $tie_area + $tap_area + $macro_area) / $target }]
+  set needed [expr { ($cell_area + $tap_area + $macro_area) / $target }]
   # usable = (W - 2m)(H - 2m) - (W/4 - m)(H/3 - m), with W = aspect * H
   set a [expr { $aspect - $aspect / 12.0 }]
   set b [expr { -2 * $margin * ($aspect + 1) + $margin * ($aspect / 4.0 + 1 / 3.0) }]
@@ -69,6 +69,6 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
   [expr { $width - $margin }] [expr { $height - $margin }]]
 
-puts [format "Floorplan: cells %.1f um2 with %d scan flops, ties %.1f um2, taps %.1f um2, macros %.1f um2" \
-  $cell_area $scan_flops $tie_area $tap_area $macro_area]
+puts [format "Floorplan: cells %.1f um2 with %d scan flops, taps %.1f um2, macros %.1f um2" \
+  $cell_area $scan_flops $tap_area $macro_area]
 puts "Floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"

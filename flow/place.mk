@@ -14,3 +14,9 @@ export HOLD_SLACK_MARGIN  = 20
 
 # Buffers and ties added after the grid get their supply pins connected
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
+
+# Scan chains are stitched by location once the cells have their global places
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# The clocking unit moves to the clock pin ahead of repair and legalization
+export PRE_RESIZE_TCL = $(FLOW_DIR)/clock_root.tcl
