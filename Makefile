@@ -165,9 +165,40 @@ ci:
 	signoff run signoff/fhtx.toml --only lock,design,bench --out build/signoff/ci-function
 	$(MAKE) place check-floorplan check-floorplan-fault check-relations check-relations-fault
 	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
-	$(MAKE) -f tests/sim/Makefile clock-phase clock-phase-fault
+	$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault
 
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/results/asap7/fhtx/$(FLOW_VARIANT) $(BUILD)/logs/asap7/fhtx/$(FLOW_VARIANT) \
 	  $(BUILD)/objects/asap7/fhtx/$(FLOW_VARIANT) $(BUILD)/reports/asap7/fhtx/$(FLOW_VARIANT) $(STAMPS)
+
+# Hand-off views
+# GDS, abstract, netlist and parasitics of the routed block, a Liberty model
+# for each corner and the constraints of both modes, in build/views
+VIEWS := build/views
+VIEW_RUN = VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEW_SDC_FILE=$(CURDIR)/$(VIEWS)/model.sdc \
+  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run
+
+.PHONY: views
+views: final
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/fhtx.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/fhtx.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/fhtx.spef
+	cp $(SDC_FILE) $(VIEWS)/fhtx_func.sdc
+	cp $(SHIFT_SDC_FILE) $(VIEWS)/fhtx_shift.sdc
+	sed '/^set_driving_cell/d' $(SDC_FILE) > $(VIEWS)/model.sdc
+	VIEW_CORNER=slow $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow
+	VIEW_CORNER=fast $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast
+	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+	rm $(VIEWS)/model.sdc
+
+# Supply feed points for the sign-off configuration, from the chip's bump grid
+BUMP_PITCH ?= 45
+BUMP_PAD   ?= 16
+
+.PHONY: power-sources
+power-sources: final
+	POWER_ODB=$(CURDIR)/$(RESULTS)/6_final.odb BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
+	  | grep -E '^(#|sources)'

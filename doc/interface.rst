@@ -329,7 +329,8 @@ and so on to port 7. Word ``g`` of port ``p`` holds tones 96 ``s`` + 4 ``g`` to
 with I in the low half and Q in the high half.
 
 ``m_egress_tlast`` is 1 on word ``G`` - 1 of each port, so each port's run is one
-packet. ``m_egress_tuser`` is the same on every beat of a packet:
+packet. While ``m_egress_tvalid`` is 0, ``m_egress_tlast`` and
+``m_egress_tuser`` are 0. ``m_egress_tuser`` is the same on every beat of a packet:
 
 .. list-table::
    :header-rows: 1
@@ -440,7 +441,8 @@ subband count while its length follows the old.
 
 The write channel accepts an address and its data together: ``s_axil_awready``
 and ``s_axil_wready`` rise together, in the cycle after both VALIDs are high,
-and ``s_axil_bvalid`` follows in the next cycle. ``s_axil_arready`` rises in the
+and ``s_axil_bvalid`` follows in the next cycle. ``s_axil_bresp`` and
+``s_axil_rresp`` are 0 while their VALID is 0. ``s_axil_arready`` rises in the
 cycle after ``s_axil_arvalid``, and ``s_axil_rvalid`` follows. One write and one
 read may be outstanding at a time.
 

@@ -63,6 +63,10 @@ module fhtx #(
   logic       rst_n_q;
   logic [1:0] phase;
   logic       port_hold;
+  logic       egress_tlast;
+  logic [7:0] egress_tuser;
+  logic [1:0] axil_bresp;
+  logic [1:0] axil_rresp;
   logic       rst_datapath;
   logic       rst_weights;
   logic       rst_regfile;
@@ -212,14 +216,14 @@ module fhtx #(
     .s_axil_wdata     (s_axil_wdata),
     .s_axil_wvalid    (s_axil_wvalid),
     .s_axil_wready    (axil_wready),
-    .s_axil_bresp     (s_axil_bresp),
+    .s_axil_bresp     (axil_bresp),
     .s_axil_bvalid    (axil_bvalid),
     .s_axil_bready    (s_axil_bready),
     .s_axil_araddr    (s_axil_araddr),
     .s_axil_arvalid   (s_axil_arvalid),
     .s_axil_arready   (axil_arready),
     .s_axil_rdata     (s_axil_rdata),
-    .s_axil_rresp     (s_axil_rresp),
+    .s_axil_rresp     (axil_rresp),
     .s_axil_rvalid    (axil_rvalid),
     .s_axil_rready    (s_axil_rready),
     .symbol_strobe    (symbol_strobe),
@@ -434,8 +438,8 @@ module fhtx #(
     .m_egress_tdata   (m_egress_tdata),
     .m_egress_tvalid  (egress_tvalid),
     .m_egress_tready  (m_egress_tready),
-    .m_egress_tlast   (m_egress_tlast),
-    .m_egress_tuser   (m_egress_tuser),
+    .m_egress_tlast   (egress_tlast),
+    .m_egress_tuser   (egress_tuser),
     .err_abort_toggle (err_abort_toggle),
     .stop             (stop_div4),
     .quiet            (quiet_egress)
@@ -471,5 +475,13 @@ module fhtx #(
   assign s_axil_bvalid   = axil_bvalid & ~port_hold;
   assign s_axil_arready  = axil_arready & ~port_hold;
   assign s_axil_rvalid   = axil_rvalid & ~port_hold;
+
+  // Sidebands read 0 while their VALID is low, so that no control output is
+  // unknown after a reset: the egress tags and the AXI4-Lite responses sit in
+  // registers that have no reset or see it only at the first divided edge.
+  assign m_egress_tlast = egress_tlast & m_egress_tvalid;
+  assign m_egress_tuser = egress_tuser & {8{m_egress_tvalid}};
+  assign s_axil_bresp   = axil_bresp & {2{s_axil_bvalid}};
+  assign s_axil_rresp   = axil_rresp & {2{s_axil_rvalid}};
 
 endmodule

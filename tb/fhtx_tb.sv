@@ -1343,6 +1343,8 @@ module fhtx_tb;
       else if (m_egress_tdata !== eg_prev_data || m_egress_tlast !== eg_prev_last || m_egress_tuser !== eg_prev_user)
         fail("egress beat changed before it was accepted");
     end
+    if (!valid && checks_on && (m_egress_tlast !== 1'b0 || m_egress_tuser !== 8'd0))
+      fail("m_egress_tlast or m_egress_tuser is not 0 while m_egress_tvalid is low");
     if (valid && !eg_pending) begin
       eg_offer_start = se;
       eg_new_offers.push_back(se);
@@ -1438,6 +1440,11 @@ module fhtx_tb;
     end else if (aw_fire || w_fire) begin
       fail("write address and data accepted on different edges");
     end
+    // responses read 0 while their VALID is low
+    if (checks_on && s_axil_bvalid !== 1'b1 && s_axil_bresp !== 2'd0)
+      fail("s_axil_bresp is not 0 while s_axil_bvalid is low");
+    if (checks_on && s_axil_rvalid !== 1'b1 && s_axil_rresp !== 2'd0)
+      fail("s_axil_rresp is not 0 while s_axil_rvalid is low");
     // write response
     if (last_b_valid && checks_on && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== last_b_resp))
       fail("write response changed before it was accepted");
