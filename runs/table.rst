@@ -1,0 +1,45 @@
+Runs
+====
+
+One row a run that decided something. Slack at SS for setup and at FF for
+hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cell area
+   * - first placement (``first_placement.rst``)
+     - first RTL, array multipliers
+     - placement
+     - +154.1
+     - 0
+     - -18.5
+     - not routed
+     - not routed
+     - 10,522 um2
+   * - placement, ``ABC_AREA = 1`` (``first_placement.rst``)
+     - Booth lanes
+     - placement
+     - +78.0
+     - 0
+     - -18.4
+     - not routed
+     - not routed
+     - 6,898 um2
+   * - placement, ``ABC_AREA = 0`` (``first_placement.rst``)
+     - Booth lanes
+     - placement
+     - +66.4
+     - 0
+     - not read
+     - not routed
+     - not routed
+     - 6,105 um2
