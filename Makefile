@@ -37,7 +37,7 @@ FLOORPLAN_INPUTS  = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan
                     flow/keepout.tcl flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
 PLACE_INPUTS      = $(RESULTS)/2_floorplan.odb flow/place.mk flow/supply_connect.tcl flow/clock_root.tcl \
                     flow/scan_stitch.tcl
-CTS_INPUTS        = $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/shift_hold.tcl \
+CTS_INPUTS        = $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_repair.tcl \
                     $(SHIFT_SDC_FILE)
 ROUTE_INPUTS      = $(RESULTS)/4_cts.odb flow/route.mk flow/global_route.tcl
 FINAL_INPUTS      = $(RESULTS)/5_route.odb flow/final.mk
@@ -89,14 +89,23 @@ $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.key
 $(STAMPS)/place.done: $(STAMPS)/place.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
 	@touch $@
-# The tree stage ends with a hold repair in mode shift, in a session of its
-# own, because one session cannot hold both modes' constraints.
+
+# The tree stage ends with hold repair in sessions of their own: mode func
+# one corner at a time, then mode shift, because one session cannot hold both
+# modes' constraints.
+HOLD_RUN = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl
+
 $(STAMPS)/cts.done: $(STAMPS)/cts.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-4_1_cts
-	SHIFT_SDC_FILE=$(abspath $(SHIFT_SDC_FILE)) $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run \
-	  RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_shift
-	cp $(RESULTS)/4_2_cts_shift.odb $(RESULTS)/4_cts.odb
+	HOLD_CORNER=fast HOLD_SDC_FILE=$(abspath $(SDC_FILE)) HOLD_INPUT=4_1_cts.odb \
+	  HOLD_OUTPUT=4_2_hold_fast.odb $(HOLD_RUN) RUN_LOG_NAME_STEM=4_2_hold_fast
+	HOLD_CORNER=slow HOLD_SDC_FILE=$(abspath $(SDC_FILE)) HOLD_INPUT=4_2_hold_fast.odb \
+	  HOLD_OUTPUT=4_3_hold_slow.odb $(HOLD_RUN) RUN_LOG_NAME_STEM=4_3_hold_slow
+	HOLD_CORNER=both HOLD_SDC_FILE=$(abspath $(SHIFT_SDC_FILE)) HOLD_INPUT=4_3_hold_slow.odb \
+	  HOLD_OUTPUT=4_4_hold_shift.odb $(HOLD_RUN) RUN_LOG_NAME_STEM=4_4_hold_shift
+	cp $(RESULTS)/4_4_hold_shift.odb $(RESULTS)/4_cts.odb
 	@touch $@
+
 $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
 	@touch $@
@@ -162,7 +171,7 @@ check-relations-fault: synth
 .PHONY: ci
 ci:
 	@mkdir -p $(CHECKS)
-	signoff run signoff/fhtx.toml --only lock,design,bench --out build/signoff/ci-function
+	signoff run signoff/fhtx.toml --only lock,design,bench,mutants --out build/signoff/ci-function
 	$(MAKE) place check-floorplan check-floorplan-fault check-relations check-relations-fault
 	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
 	$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault
@@ -202,3 +211,24 @@ power-sources: final
 	POWER_ODB=$(CURDIR)/$(RESULTS)/6_final.odb BUMP_PITCH=$(BUMP_PITCH) BUMP_PAD=$(BUMP_PAD) \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/power_sources.tcl RUN_LOG_NAME_STEM=power_sources \
 	  | grep -E '^(#|sources)'
+
+# Timing, insertion and skew at each corner, in a session a corner: after the
+# tree (REPORT_STAGE = cts) or on the extracted final layout
+REPORT_STAGE ?= final
+REPORT_FILES_cts   = REPORT_ODB=$(CURDIR)/$(RESULTS)/4_cts.odb
+REPORT_FILES_final = REPORT_ODB=$(CURDIR)/$(RESULTS)/6_final.odb REPORT_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef
+
+.PHONY: timing-report
+timing-report:
+	for corner in slow fast; do \
+	  REPORT_CORNER=$$corner REPORT_SDC_FILE=$(abspath $(SDC_FILE)) $(REPORT_FILES_$(REPORT_STAGE)) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl \
+	    RUN_LOG_NAME_STEM=timing_$(REPORT_STAGE)_$$corner > /dev/null; \
+	  grep -h -E '^(SLACK|INSERTION|CROSSING|tns|worst)' $(LOGS)/timing_$(REPORT_STAGE)_$$corner.log; \
+	done
+
+# Picture of the routed layout
+.PHONY: route-image
+route-image: final
+	IMAGE_FILE=$(CURDIR)/runs/fhtx_route.png IMAGE_RESOLUTION=0.5 $(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/route_image.tcl RUN_LOG_NAME_STEM=route_image

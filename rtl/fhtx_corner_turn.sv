@@ -30,7 +30,7 @@ module fhtx_corner_turn (
 );
 
   // Corner-turn register
-  logic [95:0]  turn;
+  logic [31:0]  turn [3];
   logic [127:0] word;
   logic [7:0]   word_address;
   logic         word_bank;
@@ -43,11 +43,16 @@ module fhtx_corner_turn (
   assign launch    = (phase == 2'd1);
 
   always_ff @(posedge clk) begin
-    if (sample_valid && (tone != 2'd3)) begin
-      turn[32 * tone +: 32] <= sample;
+    if (sample_valid) begin
+      case (tone)
+        2'd0: turn[0] <= sample;
+        2'd1: turn[1] <= sample;
+        2'd2: turn[2] <= sample;
+        default: ;
+      endcase
     end
     if (word_done) begin
-      word         <= {sample, turn};
+      word         <= {sample, turn[2], turn[1], turn[0]};
       word_address <= word_addr;
       word_bank    <= bank;
       word_last    <= last_word;
