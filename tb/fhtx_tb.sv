@@ -1742,8 +1742,22 @@ module fhtx_tb;
     int order[$];
     int subbands;
     subbands = subband_count(reg_nprb);
-    for (int s = 0; s < subbands; s++) if (s != skip) order.push_back(s);
-    order.shuffle();
+
+    // An update behind the one that completes the slot is held until the flip, so subbands
+    // that the next slot already has are left out while the stream is idle.
+    for (int s = 0; s < subbands; s++) begin
+      if (s != skip && !(weights_idle() && !mask_full && mask[s])) order.push_back(s);
+    end
+
+    // Shuffled with the bench generator, because shuffle() follows the simulator seed
+    for (int i = order.size() - 1; i > 0; i--) begin
+      int j;
+      int held;
+      j = rand_range(0, i);
+      held = order[i];
+      order[i] = order[j];
+      order[j] = held;
+    end
     foreach (order[i]) push_update(order[i], planned_beam(), random_exponent());
   endfunction
 
@@ -2098,6 +2112,7 @@ module fhtx_tb;
 
   task automatic test_swap();
     longint complete;
+    int missing;
     logic [31:0] data;
     logic [1:0] resp;
     watchdog_cycles = 300000;
@@ -2126,7 +2141,11 @@ module fhtx_tb;
     end
 
     // refused swap with one subband missing, then completed and armed again
-    push_fill(1);
+    // Updates that followed the completing one in the last fill were held until the flip
+    // and then written into the new next slot. The missing subband must not be one of them.
+    missing = rand_range(0, subband_count(reg_nprb) - 1);
+    while (mask[missing]) missing = (missing + 1) % subband_count(reg_nprb);
+    push_fill(missing);
     wait_weights_done();
     arm();
     wait_cycles(8);
@@ -2137,7 +2156,7 @@ module fhtx_tb;
     reg_rd(AddrErrSwap, data);
     push_frame(20);
     wait_idle();
-    push_update(1, planned_beam(), random_exponent());
+    push_update(missing, planned_beam(), random_exponent());
     swap_in();
     push_frame(20);
     wait_idle();
@@ -2466,7 +2485,9 @@ module fhtx_tb;
     wait_cycles(rand_range(100, 600));
     case (variant)
       1: begin
+        // the READY driven before eg_force changed can still take the beat in view
         eg_force = 0;
+        repeat (2) wait_div4();
         while (!m_egress_tvalid) wait_div4();
       end
       2: begin
