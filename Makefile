@@ -36,7 +36,7 @@ SYNTH_INPUTS      = $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/synth.mk flow/synth
 FLOORPLAN_INPUTS  = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan.mk flow/floorplan.tcl \
                     flow/keepout.tcl flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
 PLACE_INPUTS      = $(RESULTS)/2_floorplan.odb flow/place.mk flow/supply_connect.tcl flow/clock_root.tcl \
-                    flow/scan_stitch.tcl
+                    flow/scan_stitch.tcl flow/test_ports.tcl flow/place_repair_pre.tcl
 CTS_INPUTS        = $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_repair.tcl \
                     $(SHIFT_SDC_FILE)
 ROUTE_INPUTS      = $(RESULTS)/4_cts.odb flow/route.mk flow/global_route.tcl

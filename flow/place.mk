@@ -18,5 +18,6 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 # Scan chains are stitched by location once the cells have their global places
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# The clocking unit moves to the clock pin ahead of repair and legalization
-export PRE_RESIZE_TCL = $(FLOW_DIR)/clock_root.tcl
+# Ahead of repair and legalization, the clocking unit moves to the clock pin
+# and the test ports get their input buffers and buffer trees
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_repair_pre.tcl
