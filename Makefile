@@ -176,6 +176,24 @@ ci:
 	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
 	$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault
 
+# Sign-off
+# The whole design from the committed files to GDS and the hand-off views,
+# then the signoff command and the project's own scripts. Every step runs even
+# when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_STEPS = \
+  "signoff run signoff/fhtx.toml --out build/signoff/fhtx" \
+  "$(MAKE) -f tests/scan/Makefile scan-shift NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt" \
+  "$(MAKE) -f tests/scan/Makefile scan-shift-fault" \
+  "$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault" \
+  "$(MAKE) -f signoff/checks/Makefile checks faults" \
+  "$(MAKE) check-floorplan check-floorplan-fault check-relations check-relations-fault"
+
+.PHONY: signoff
+signoff: final views
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
+	done; exit $$failed
+
 .PHONY: clean-flow
 clean-flow:
 	rm -rf $(BUILD)/results/asap7/fhtx/$(FLOW_VARIANT) $(BUILD)/logs/asap7/fhtx/$(FLOW_VARIANT) \
