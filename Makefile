@@ -171,7 +171,7 @@ check-relations-fault: synth
 .PHONY: ci
 ci:
 	@mkdir -p $(CHECKS)
-	signoff run signoff/fhtx.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/fhtx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 	$(MAKE) place check-floorplan check-floorplan-fault check-relations check-relations-fault
 	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
 	$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault

@@ -2559,6 +2559,30 @@ module fhtx_tb;
     check_counters();
   endtask
 
+  // CONFIG written on the last clk_div2 edge before a frame's first tone: the frame
+  // follows the new NPRB and SHIFT
+  task automatic config_before_open(int nprb, int shift);
+    longint open_edge;
+    int opened;
+    logic [1:0] resp;
+    wait_idle();
+    open_edge = div4_edge_ahead(16);
+    grid_hold = 1'b1;
+    push_frame(nprb);
+    grid_start_edge = open_edge - 4;
+    grid_hold = 1'b0;
+    opened = frame_count;
+    axil_write(AddrConfig, {12'd0, 4'(shift), 7'd0, 9'(nprb)}, resp, open_edge - 6);
+    wait_edge(open_edge + 1);
+    if (aw_fire_edge != open_edge - 2)
+      fail($sformatf("CONFIG write accepted at %0d, planned %0d", aw_fire_edge, open_edge - 2));
+    if (frame_grid_edge[opened] != open_edge)
+      fail($sformatf("first tone accepted at %0d, planned %0d", frame_grid_edge[opened], open_edge));
+    if (frame_nprb_of[opened] != nprb) fail("bench: the frame did not open with the new NPRB");
+    grid_start_edge = 0;
+    wait_idle();
+  endtask
+
   task automatic test_regs();
     logic [31:0] data;
     logic [1:0] resp;
@@ -2657,9 +2681,20 @@ module fhtx_tb;
     grid_q = grid_q[0:99];
     wait_cycles(2000);
     expect_status(3'b011, 3'b011);
+
+    // CONFIG written while that frame is open: it keeps its length and SHIFT, and the
+    // next frame takes the new ones. With 17 PRBs there are still three subbands, so the
+    // open frame is interpolated alike with the old count or the new one.
+    reg_wr(AddrConfig, 32'h000A_0011);
+    reg_rd(AddrConfig, data);
     for (int t = 100; t < 240; t++) push_tone(1'b0, t == 239);
     wait_idle();
     expect_status(3'b101, 3'b111);
+    push_frame(17);
+    wait_idle();
+    check_counters();
+    config_before_open(20, 12);
+    check_counters();
 
     // write and read of one register on the same edge
     begin
@@ -2673,6 +2708,30 @@ module fhtx_tb;
       if (data[8:0] != 9'd20) fail("read on the write's edge did not return the old CONFIG");
       reg_rd(AddrConfig, data);
     end
+
+    // a read accepted on the next clk_div2 edge sees the write
+    begin
+      longint at;
+      at = div2_edge_ahead(12);
+      fork
+        axil_write(AddrConfig, 32'h000B_0011, resp, at - 4);
+        axil_read(AddrConfig, data, resp, at - 2);
+      join
+      if (aw_fire_edge != at || ar_fire_edge != at + 2) fail("write and the read after it were not accepted as planned");
+      if (data != 32'h000B_0011) fail($sformatf("read on the edge after a CONFIG write returned 0x%08x", data));
+    end
+
+    // other write traffic leaves CONFIG as it is: a CONFIG-like value on the bus without
+    // VALID, then writes of it elsewhere, with the data ahead of the address or behind it
+    wait_div2();
+    s_axil_awaddr = AddrConfig;
+    s_axil_wdata = 32'h000E_0033;
+    wait_cycles(16);
+    axil_write(AddrStatus, 32'h000E_0033, resp, 0, 6, 0);
+    axil_write(12'h104, 32'h000E_0033, resp, 0, 0, 3);
+    axil_write(AddrErrGrid, 32'h000E_0033, resp);
+    reg_rd(AddrConfig, data);
+    if (data != 32'h000B_0011) fail($sformatf("CONFIG reads 0x%08x after writes to other registers", data));
 
     // a counter cleared on the edge where it counts
     for (int offset = -3; offset <= 3; offset++) begin
