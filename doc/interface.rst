@@ -474,6 +474,10 @@ Requests that meet
        ``clk_stop_ack``; no new transfer is accepted
    * - ``symbol_strobe`` during a stop
      - not seen by the swap logic; counted in ``ERR_STOP``
+   * - ``CONFIG`` write and a frame's first tone on the same edge
+     - the frame takes the old ``NPRB`` and ``SHIFT``; a write accepted on
+       the clk_div2 edge 2 core cycles before the first tone is taken by
+       that frame
 
 Clock stop
 ----------
