@@ -168,10 +168,11 @@ set_multicycle_path -setup 2 -start -from $core_launch -to [get_clocks clk_div4]
 # Hold moves to the clk_div4 edge 2 ns before the change
 set_multicycle_path -hold 3 -start -from $core_launch -to [get_clocks clk_div4]
 
-# Reset flag to the handshake outputs
+# Reset flag to the handshake outputs, and to the sidebands that their VALID
+# gates
 set port_hold [registers_named port_hold clk_core]
-set div4_handshakes [ports_out {s_grid_tready m_egress_tvalid}]
-set div2_handshakes [ports_out {s_wt_tready s_axil_*ready s_axil_*valid}]
+set div4_handshakes [ports_out {s_grid_tready m_egress_tvalid m_egress_tlast m_egress_tuser*}]
+set div2_handshakes [ports_out {s_wt_tready s_axil_*ready s_axil_*valid s_axil_bresp* s_axil_rresp*}]
 
 # The core flag that holds every VALID and READY low rises on the edge that
 # samples rst_n low, while the neighbours, which share rst_n, are in reset

@@ -88,9 +88,9 @@ proc mean_arrival { pins } {
 
 # Core and divided trees
 # The divided heads are longer by the divider and its inverter, and the three
-# trees differ in spread. The plan puts the divided sinks up to 50 ps after
-# the core sinks, so a buffer goes in at the root of whichever tree is short
-# until the divided means lie within that window behind the core mean.
+# trees differ in spread. The divided sinks belong up to 50 ps after the core
+# sinks, so a buffer goes in at the root of whichever tree is short until the
+# divided means lie within that window behind the core mean.
 proc root_pin { mux } {
   set root [[[ord::get_db_block] findITerm u_clocking/$mux/u_ao/Y] getNet]
   foreach iterm [$root getITerms] {

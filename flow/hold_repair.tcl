@@ -8,6 +8,8 @@
 # scan_en at 1, so the paths from QN to SI are repaired with the skew that
 # scan_clk sees, without the root gate and the dividers.
 
+source $::env(SCRIPTS_DIR)/load.tcl
+
 set corner $::env(HOLD_CORNER)
 if { $corner == "both" } {
   source $::env(SCRIPTS_DIR)/read_liberty.tcl

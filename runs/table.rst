@@ -43,3 +43,12 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - not routed
      - not routed
      - 6,105 um2
+   * - first layout (``first_layout.rst``)
+     - sidebands held by the reset flag
+     - GDS
+     - +30.7 (eleven sideband outputs -850)
+     - 0 (sideband outputs -8,662)
+     - +5.6
+     - 0
+     - 0
+     - 7,995 um2

@@ -55,3 +55,12 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+# Chip supply feed points: a 45 um checkerboard of bump sites over the whole
+# die, VDD and VSS interleaved, each 16 um pad feeding the M7 straps of its
+# rail under it; sites over the keep-out stay, since M7 continues there.
+# Printed by `make power-sources` (flow/power_sources.tcl) from the final
+# database.
+[power]
+sources.VDD = [["M7", 25.768, 33.435], ["M7", 122.968, 33.435], ["M7", 112.168, 33.435], ["M7", 209.368, 33.435], ["M7", 79.768, 78.435], ["M7", 68.968, 78.435], ["M7", 166.168, 78.435], ["M7", 155.368, 78.435], ["M7", 25.768, 123.435], ["M7", 122.968, 123.435], ["M7", 112.168, 123.435], ["M7", 209.368, 123.435]]
+sources.VSS = [["M7", 78.680, 33.435], ["M7", 67.880, 33.435], ["M7", 165.080, 33.435], ["M7", 35.480, 78.435], ["M7", 24.680, 78.435], ["M7", 121.880, 78.435], ["M7", 111.080, 78.435], ["M7", 208.280, 78.435], ["M7", 78.680, 123.435], ["M7", 67.880, 123.435], ["M7", 165.080, 123.435]]
