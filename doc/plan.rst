@@ -866,3 +866,13 @@ the scheduler would use up, while N = 4 delivers 958. Both counts lie within
 10% of the estimate, and the flow's two ABC scripts alone move the count by
 20% (see the first placement record in runs/). The first RTL, whose
 multipliers Yosys mapped as array multipliers, had 86,699 cells at N = 4.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit whose message begins "RTL freeze", made on
+2026-12-25 after the first full sign-off run. From then on an RTL change needs
+a reason from a report, a review or a failing test, and is recorded in runs/.
+The first routed layout predates the freeze by one working-tree snapshot (see
+the first sign-off record in runs/), so the next layout is the first one built
+from the frozen RTL.

@@ -52,3 +52,12 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0
      - 7,995 um2
+   * - first sign-off run (``first_signoff.rst``), on the first layout
+     - as the first layout
+     - sign-off
+     - +30.7, all clocks and modes met
+     - 0
+     - -0.27 (one shift endpoint at FF)
+     - 0
+     - 0 (router and deck)
+     - 7,845 um2
