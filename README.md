@@ -91,8 +91,11 @@ SIGNOFF PASS from `signoff run signoff/fhtx.toml` signs the design off.
 
     bash .ci/run
 
-It runs `make ci`: the lock, design and bench checks of `signoff`, the flow
-through placement with the floorplan check and its fault run, the crossing
-relation check and its fault run, `signoff run --early` on the placed
-database, and the four-state reset and clock-phase simulations with their
-fault runs. `make place` alone takes about seven minutes on eight threads.
+It runs `make ci`: the lock, design, bench, coverage and mutant checks of
+`signoff`, the flow through placement with the floorplan check and its fault
+run, the crossing relation check and its fault run, `signoff run --early` on
+the placed database, and the four-state reset and clock-phase simulations
+with their fault runs. It took 14 minutes in a clean clone on four threads.
+`make signoff` rebuilds everything to GDS and the views and runs the whole
+`signoff` and the project's own scripts; it takes hours, and has not yet been
+run end to end from a clean checkout.
