@@ -89,3 +89,13 @@ Own scripts on the same layout
 
 Not run on this layout: the hand-off Liberty views against a timing run of
 their own, and the tree2 variant beyond the tree.
+
+Second run, with the listed items
+---------------------------------
+
+After the ``[[allow]]`` entries and ``signoff/pending`` were written, the same
+layout ran again with ``--record``, which wrote ``runs/signoff.csv``::
+
+   SIGNOFF OPEN fhtx (not signed off): 24 passed; open: rtl, ir, slack, electrical
+
+Structure now passes, and every failing item is one of the pending rows.
