@@ -2,6 +2,7 @@
   "top": "fhtx",
   "files": [
     "rtl/fhtx_pkg.sv",
+    "rtl/fhtx_arith_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sram_256x128.sv",
@@ -13,6 +14,7 @@
     "rtl/fhtx_reconstruct.sv",
     "rtl/fhtx_wt_rx.sv",
     "rtl/fhtx_egress.sv",
+    "rtl/fhtx_phase_ring.sv",
     "rtl/fhtx_lane.sv",
     "rtl/fhtx_lane_array.sv",
     "rtl/fhtx_interp.sv",

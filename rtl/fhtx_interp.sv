@@ -7,7 +7,9 @@
 // (frac, or 256 - frac when s is odd), so each lane's channel forms
 // even + ((odd - even) * fraction + 128) >>> 8 for I and Q with one Booth tree each,
 // which equals the interpolation from ws toward w(s+1) bit for bit.
-module fhtx_interp #(
+module fhtx_interp
+  import fhtx_arith_pkg::*;
+#(
   parameter int N_CMUL = 4
 ) (
   input  logic                    clk,
@@ -25,80 +27,35 @@ module fhtx_interp #(
   // inversion leaves for each of the four rows, and the rounding 128.
   localparam logic [19:0] ROW_OFFSET = 20'(-(64'd85 << 14) + 128);
 
-  function automatic logic [19:0] csa_sum(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
-    return a ^ b ^ c;
-  endfunction
-
-  function automatic logic [19:0] csa_carry(input logic [19:0] a, input logic [19:0] b, input logic [19:0] c);
-    return ~((~a & ~b) | (~a & ~c) | (~b & ~c)) << 1;
-  endfunction
-
-  // Ripple-carry sum, which is far smaller than a parallel-prefix adder and fits
-  // the stage at these widths
-  function automatic logic [19:0] ripple_sum(input logic [19:0] a, input logic [19:0] b, input logic carry_in);
-    logic [20:0] carry;
-    carry[0] = carry_in;
-    for (int i = 0; i < 20; i++) begin
-      carry[i+1] = (a[i] & b[i]) | ((a[i] ^ b[i]) & carry[i]);
-    end
-    return a ^ b ^ carry[19:0];
-  endfunction
-
-  // Booth digit {neg, two, one} of a bit triplet
-  function automatic logic [2:0] booth_digit(input logic [2:0] triplet);
-    logic one;
-    logic two;
-    one = triplet[1] ^ triplet[0];
-    two = (triplet[2] & !triplet[1] & !triplet[0]) | (!triplet[2] & triplet[1] & triplet[0]);
-    return {triplet[2], two, one};
-  endfunction
-
-  // Digit times difference, 15 bits with the sign inverted, placed at its weight
-  function automatic logic [19:0] booth_row(input logic [12:0] difference, input logic [2:0] digit, input int position);
-    logic [13:0] single;
-    logic [13:0] double;
-    logic [13:0] magnitude;
-    logic [14:0] row;
-    single    = {difference[12], difference};
-    double    = {difference, 1'b0};
-    magnitude = (single & {14{digit[0]}}) | (double & {14{digit[1]}});
-    row       = {!(magnitude[13] ^ digit[2]), magnitude ^ {14{digit[2]}}};
-    return 20'(row) << position;
-  endfunction
-
   // Phase rings
   // The layer selects come from one-hot copies of lane_phase, two for each channel and
   // one for the fraction loads, so that no select register drives more than about 32
-  // loads. Each ring runs on its own feedback, so synthesis cannot merge the copies.
+  // loads.
   localparam int FRACTION_RING = 2 * N_CMUL;
   localparam int RINGS         = 2 * N_CMUL + 1;
 
   logic [RINGS-1:0][3:0] ring;
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < RINGS; r++) begin
-      if (rst) begin
-        ring[r] <= 4'b0001;
-      end else begin
-        ring[r] <= {ring[r][2:0], ring[r][3]};
-      end
-    end
-  end
+  fhtx_phase_ring #(
+    .RINGS (RINGS)
+  ) u_ring (
+    .clk   (clk),
+    .rst   (rst),
+    .phase (lane_phase),
+    .ring  (ring)
+  );
 
-  // The rings and the fraction hold valid values only once a reset has loaded them.
-  logic ring_loaded = 1'b0;
+  // The fraction holds a valid value only once a reset has acted. This register
+  // feeds only the check, and its start value holds it off after a random power-up.
+  logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_loaded <= 1'b1;
+      reset_seen <= 1'b1;
     end
   end
 
-  for (genvar r = 0; r < RINGS; r++) begin : ring_check
-    assert property (@(posedge clk) disable iff (rst || !ring_loaded) ring[r] == (4'b0001 << lane_phase));
-  end
-
-  assert property (@(posedge clk) disable iff (rst || !ring_loaded) fraction <= 9'd256);
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) fraction <= 9'd256);
 
   // Pair register, per layer {odd_q - even_q, odd_i - even_i, even_q, even_i}
   logic [3:0][49:0] pair;
@@ -115,8 +72,8 @@ module fhtx_interp #(
     assign even_q       = even_row[24*l+12 +: 12];
     assign odd_i        = odd_row[24*l +: 12];
     assign odd_q        = odd_row[24*l+12 +: 12];
-    assign difference_i = 13'(ripple_sum(20'($signed(odd_i)), ~20'($signed(even_i)), 1'b1));
-    assign difference_q = 13'(ripple_sum(20'($signed(odd_q)), ~20'($signed(even_q)), 1'b1));
+    assign difference_i = 13'(ripple_sum(ROW_BITS'($signed(odd_i)), ~ROW_BITS'($signed(even_i)), 1'b1));
+    assign difference_q = 13'(ripple_sum(ROW_BITS'($signed(odd_q)), ~ROW_BITS'($signed(even_q)), 1'b1));
 
     always_ff @(posedge clk) begin
       if (row_load[l]) begin
@@ -193,12 +150,14 @@ module fhtx_interp #(
       assign difference = tap[24:12];
 
       // The negate bit of each row goes into a free column of the next row.
+      logic [15:0]      operand;
       logic [6:0][19:0] row;
 
-      assign row[0] = booth_row(difference, digit[0], 0);
+      assign operand = 16'($signed(difference));
+      assign row[0]  = 20'(booth_row(operand, digit[0], $bits(difference), 0));
 
       for (genvar d = 1; d < 4; d++) begin : booth
-        assign row[d] = booth_row(difference, digit[d], 2 * d) | (20'(digit[d-1][2]) << (2 * d - 2));
+        assign row[d] = 20'(booth_row(operand, digit[d], $bits(difference), 2 * d)) | (20'(digit[d-1][2]) << (2 * d - 2));
       end
 
       // The sign of the difference lands in column 20 of the top row, which is
@@ -215,18 +174,18 @@ module fhtx_interp #(
       logic [19:0] sum3;
       logic [19:0] carry3;
 
-      assign sum1[0]   = csa_sum(row[0], row[1], row[2]);
-      assign carry1[0] = csa_carry(row[0], row[1], row[2]);
-      assign sum1[1]   = csa_sum(row[3], row[4], row[5]);
-      assign carry1[1] = csa_carry(row[3], row[4], row[5]);
-      assign sum2      = csa_sum(sum1[0], carry1[0], sum1[1]);
-      assign carry2    = csa_carry(sum1[0], carry1[0], sum1[1]);
-      assign sum3      = csa_sum(sum2, carry2, carry1[1]);
-      assign carry3    = csa_carry(sum2, carry2, carry1[1]);
+      assign sum1[0]   = 20'(csa_sum(row[0], row[1], row[2]));
+      assign carry1[0] = 20'(csa_carry(row[0], row[1], row[2]));
+      assign sum1[1]   = 20'(csa_sum(row[3], row[4], row[5]));
+      assign carry1[1] = 20'(csa_carry(row[3], row[4], row[5]));
+      assign sum2      = 20'(csa_sum(sum1[0], carry1[0], sum1[1]));
+      assign carry2    = 20'(csa_carry(sum1[0], carry1[0], sum1[1]));
+      assign sum3      = 20'(csa_sum(sum2, carry2, carry1[1]));
+      assign carry3    = 20'(csa_carry(sum2, carry2, carry1[1]));
 
       always_ff @(posedge clk) begin
-        tree_sum[p]   <= csa_sum(sum3, carry3, row[6]);
-        tree_carry[p] <= csa_carry(sum3, carry3, row[6]);
+        tree_sum[p]   <= 20'(csa_sum(sum3, carry3, row[6]));
+        tree_carry[p] <= 20'(csa_carry(sum3, carry3, row[6]));
       end
     end
 
@@ -234,8 +193,8 @@ module fhtx_interp #(
     logic [11:0] weight_i;
     logic [11:0] weight_q;
 
-    assign weight_i = 12'(ripple_sum(tree_sum[0], tree_carry[0], 1'b0) >> 8);
-    assign weight_q = 12'(ripple_sum(tree_sum[1], tree_carry[1], 1'b0) >> 8);
+    assign weight_i = 12'(20'(ripple_sum(tree_sum[0], tree_carry[0], 1'b0)) >> 8);
+    assign weight_q = 12'(20'(ripple_sum(tree_sum[1], tree_carry[1], 1'b0)) >> 8);
 
     always_ff @(posedge clk) begin
       weights[k] <= {weight_q, weight_i};

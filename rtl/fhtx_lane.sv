@@ -6,7 +6,9 @@
 // xI wQ + xQ wI, in one carry-save tree to a sum and a carry row. The second stage
 // adds both rows to the accumulator with one more carry-save level and a
 // carry-select adder, so each lane has two trees and two carry-propagate adders.
-module fhtx_lane (
+module fhtx_lane
+  import fhtx_arith_pkg::*;
+(
   input  logic        clk,
   input  logic [31:0] layer_sample,  // {Q, I}, layer selected by the lane array
   input  logic [23:0] weight,        // {Q, I}, registered in the interpolator
@@ -21,22 +23,9 @@ module fhtx_lane (
   // adds the -2^17 that the inversion leaves for each of the twelve rows of a tree.
   localparam logic [30:0] SIGN_OFFSET = 31'(-(64'd1365 << 18));
 
-  function automatic logic [30:0] csa_sum(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
-    return a ^ b ^ c;
-  endfunction
-
-  function automatic logic [30:0] csa_carry(input logic [30:0] a, input logic [30:0] b, input logic [30:0] c);
-    return ((a & b) | (a & c) | (b & c)) << 1;
-  endfunction
-
-  // Ripple-carry sum of one block
+  // Ripple-carry sum of one block, whose carry out is bit 8 of the zero-extended sum
   function automatic logic [8:0] block_sum(input logic [7:0] a, input logic [7:0] b, input logic carry_in);
-    logic [8:0] carry;
-    carry[0] = carry_in;
-    for (int i = 0; i < 8; i++) begin
-      carry[i+1] = (a[i] & b[i]) | ((a[i] ^ b[i]) & carry[i]);
-    end
-    return {carry[8], a ^ b ^ carry[7:0]};
+    return 9'(ripple_sum(ROW_BITS'(a), ROW_BITS'(b), carry_in));
   endfunction
 
   // Carry-select sum in blocks of eight bits, each upper block formed for both carries
@@ -64,28 +53,6 @@ module fhtx_lane (
     high       = block_sum(a_wide[31:24], b_wide[31:24], 1'b1);
     sum[30:24] = carry ? high[6:0] : low[6:0];
     return sum;
-  endfunction
-
-  // Booth digit {neg, two, one} of a bit triplet
-  function automatic logic [2:0] booth_digit(input logic [2:0] triplet);
-    logic one;
-    logic two;
-    one = triplet[1] ^ triplet[0];
-    two = (triplet[2] & !triplet[1] & !triplet[0]) | (!triplet[2] & triplet[1] & triplet[0]);
-    return {triplet[2], two, one};
-  endfunction
-
-  // Digit times sample, 18 bits with the sign inverted, placed at its weight
-  function automatic logic [30:0] booth_row(input logic [15:0] x, input logic [2:0] digit, input int position);
-    logic [16:0] single;
-    logic [16:0] double;
-    logic [16:0] magnitude;
-    logic [17:0] row;
-    single    = {x[15], x};
-    double    = {x, 1'b0};
-    magnitude = (single & {17{digit[0]}}) | (double & {17{digit[1]}});
-    row       = {!(magnitude[16] ^ digit[2]), magnitude ^ {17{digit[2]}}};
-    return 31'(row) << position;
   endfunction
 
   // Operand register
@@ -133,12 +100,12 @@ module fhtx_lane (
     end
 
     // The negate bit of each row goes into a free column of the next row.
-    assign row_a[0] = booth_row(x_i, digit_a[0], 0);
-    assign row_b[0] = booth_row(x_q, digit_b[0], 0);
+    assign row_a[0] = booth_row(x_i, digit_a[0], $bits(x_i), 0);
+    assign row_b[0] = booth_row(x_q, digit_b[0], $bits(x_q), 0);
 
     for (genvar d = 1; d < 6; d++) begin : row
-      assign row_a[d] = booth_row(x_i, digit_a[d], 2 * d) | (31'(digit_a[d-1][2]) << (2 * d - 2));
-      assign row_b[d] = booth_row(x_q, digit_b[d], 2 * d) | (31'(digit_b[d-1][2]) << (2 * d - 2));
+      assign row_a[d] = booth_row(x_i, digit_a[d], $bits(x_i), 2 * d) | (31'(digit_a[d-1][2]) << (2 * d - 2));
+      assign row_b[d] = booth_row(x_q, digit_b[d], $bits(x_q), 2 * d) | (31'(digit_b[d-1][2]) << (2 * d - 2));
     end
 
     // Both negate bits of the last digit meet in column 10 of the constant row

@@ -22,8 +22,8 @@ module fhtx_lane_array #(
 
   // Phase rings
   // Every select below comes from a one-hot copy of lane_phase, so that no select
-  // register drives more than about 32 loads. Each ring runs on its own feedback, so
-  // synthesis cannot merge the copies, and it resets with the scheduler's counter.
+  // register drives more than about 32 loads. The rings reset with the scheduler's
+  // counter.
   localparam int OPERAND_RING = 0;
   localparam int FIRST_RING   = N_CMUL;
   localparam int FINISH_RING  = N_CMUL + 2;
@@ -31,28 +31,14 @@ module fhtx_lane_array #(
 
   logic [RINGS-1:0][3:0] ring;
 
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < RINGS; r++) begin
-      if (rst) begin
-        ring[r] <= 4'b0001;
-      end else begin
-        ring[r] <= {ring[r][2:0], ring[r][3]};
-      end
-    end
-  end
-
-  // The rings hold their one-hot state only once a reset has loaded them.
-  logic ring_loaded = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      ring_loaded <= 1'b1;
-    end
-  end
-
-  for (genvar r = 0; r < RINGS; r++) begin : ring_check
-    assert property (@(posedge clk) disable iff (rst || !ring_loaded) ring[r] == (4'b0001 << lane_phase));
-  end
+  fhtx_phase_ring #(
+    .RINGS (RINGS)
+  ) u_ring (
+    .clk   (clk),
+    .rst   (rst),
+    .phase (lane_phase),
+    .ring  (ring)
+  );
 
   // Sample register and layer delays
   logic [127:0] sample;
