@@ -6,8 +6,8 @@ takes four layer samples from the grid stream, multiplies them by an 8x4
 complex precoder that is interpolated across tones, and sends eight
 antenna-port samples to the framer in antenna-port order. Precoders are set per
 8-PRB subband and arrive as small updates against stored reference beams. The
-block is one flat level, ``fhtx``, on ASAP7 with about 50,000 standard cells
-and nine SRAM macros, and its array runs at 1.0 GHz.
+block is one flat level, ``fhtx``, on ASAP7 with about 55,000 standard cells
+at N = 4 and nine SRAM macros, and its array runs at 1.0 GHz.
 
 What the ports and registers show is fixed by the interface page (Cadair-FHTX
 interface), and the RTL and the testbench follow it exactly. This page explains
@@ -508,14 +508,19 @@ The outline is a 3:2 rectangle, W = 1.5 H, less a south-west keep-out of W/4 by
 H/3 for the chip's process monitor. The keep-out has no rows, no cells and no
 metal below M7, so the usable core is 11/12 of W x H. The starting utilization
 of 53% counts standard cells, taps and macros over that area, on the placed
-netlist after scan insertion and before timing repair. The core and the die
-outline are the same rectangle, rounded up to whole rows (0.27 um) and sites
-(0.054 um). Then::
+netlist after scan insertion and before timing repair. The core lies four rows
+(1.08 um) inside the die on every side. Leaving that margin aside for the
+moment::
 
    0.53 x (11/12) x 1.5 x H^2 = A_cells + A_taps + A_macros
    H = sqrt((A_cells + A_taps + A_macros) / 0.7288)
 
-.. list-table:: Die area
+The outline was computed once, on the netlist at RTL freeze, and is fixed from
+then on. The floorplan script sets it directly, so a later netlist moves only
+the utilization, which the floorplan check reports and holds within one point
+of 53%.
+
+.. list-table:: Die area at RTL freeze
    :header-rows: 1
 
    * - Term
@@ -526,22 +531,21 @@ outline are the same rectangle, rounded up to whole rows (0.27 um) and sites
      - 7 x 16.72 x 84 (fakeram_256x128) + 2 x 8.36 x 28 (fakeregfile_64x64),
        from the kit LEFs
    * - A_cells
-     - to be measured
-     - first synthesis, after scan insertion
+     - 7,003.7
+     - synthesized netlist after scan replacement (5,699 scan flops)
    * - A_taps
-     - to be measured
-     - TAPCELL_ASAP7_75t_R (0.108 x 0.27 um), about 0.2k um2 at a 25 um tap
-       distance
+     - 221.3
+     - TAPCELL_ASAP7_75t_R (0.108 x 0.27 um), estimated at a 25 um tap
+       distance with two end caps per 40 um of row
    * - H, W
-     - to be measured
-     - from the formula above
+     - 156.87 um, 235.17 um
+     - the formula above with the 1.08 um core margin, H rounded up to whole
+       rows (0.27 um) and W to whole sites (0.054 um)
 
-Our estimate before synthesis, 5,500 um2 for cells and taps, gives H = 147.2 um
-and W = 220.9 um, a keep-out of 55.2 x 49.1 um and 63.2 um of height below the
-north row. The east strip left by the north row is 0.8 W - 159 um, which stays
-within 15 to 20 um for cells and taps between 5,030 and 5,920 um2. A measured
-area outside that range moves the strip out of its band, and the row start at
-0.2 W must then be revisited.
+The die is therefore 235.17 x 156.87 um, 36,891 um2, and the keep-out is
+58.8 x 52.3 um. Our estimate before synthesis, 5,500 um2 for cells and taps,
+had given H = 147.2 um. The east strip left by the north row is 0.8 W - 159 um
+= 29 um, which leaves the row start at 0.2 W with room to spare.
 
 Macro row
 ~~~~~~~~~
@@ -800,7 +804,8 @@ layout.
 Size
 ----
 
-The plan's estimate is about 50,000 cells at N = 4. The measured figures are
+The block has about 55,000 cells at N = 4, against the 50,000 that the plan
+estimated before synthesis. The measured figures are
 the cells of the synthesized netlist (``1_2_yosys.v``, hierarchical, before
 scan replacement, which swaps flops one for one) at each N, from the same RTL
 and flow settings, with the multiply array on radix-4 Booth trees. Repair and
@@ -859,7 +864,8 @@ the clock tree add their buffers later, and are not in this table.
      - 54,653
 
 N = 3 comes 3,782 cells below the estimate and N = 4 comes 4,653 above it, so
-N = 3 is the nearer of the two by about 900 cells. We keep N = 4, as the plan
+N = 3 is the nearer of the two by 871 cells, which is well inside what the
+synthesis settings alone move. We keep N = 4, as the plan
 does, because the workload run at N = 3 delivers 735 antenna samples per 1000
 core cycles against the required 734, a margin of one sample that any change to
 the scheduler would use up, while N = 4 delivers 958. Both counts lie within
@@ -876,3 +882,11 @@ a reason from a report, a review or a failing test, and is recorded in runs/.
 The first routed layout predates the freeze by one working-tree snapshot (see
 the first sign-off record in runs/), so the next layout is the first one built
 from the frozen RTL.
+
+One change has been made since. The interpolator and the lane array carried
+the same one-hot phase rings, and the interpolator and the lanes the same
+Booth digit, row and adder functions. The rings are now one module
+(``fhtx_phase_ring``) and the functions one package (``fhtx_arith_pkg``).
+Yosys proves each changed module equal to its frozen version (equiv_make,
+equiv_simple and equiv_induct, every cell proven, at N = 3 and 4), and the
+testbench, coverage and mutant runs give the figures of the freeze run.

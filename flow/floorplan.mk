@@ -1,8 +1,8 @@
 # Floorplan settings
 
-# Die and core come from the target utilization, computed on the synthesized
-# netlist before initialization. The keep-out, scan replacement, pins, macros,
-# channel blockages and grid are the project's own hooks.
+# Die and core are the fixed outline of the plan, set before initialization.
+# The keep-out, scan replacement, pins, macros, channel blockages and grid are
+# the project's own hooks.
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/keepout.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
@@ -11,9 +11,8 @@ export POST_TAPCELL_TCL    = $(FLOW_DIR)/channels.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # Starting utilization as the plan counts it: cells, taps and macros over the
-# core less the keep-out, on a 3:2 outline
+# core less the keep-out. The floorplan check holds the placed netlist to it.
 export TARGET_UTILIZATION = 53
-export DIE_ASPECT_RATIO   = 1.5
 
 # The macro script sets every spacing itself, so the macro halo only keeps
 # rows off the macro edges. Rows in a 14 um channel stay long enough for taps.

@@ -83,3 +83,8 @@ load_ff = 5
 [[goal]]
 figure = "bench_egress_samples_per_kcycle"
 min = 734
+
+# outline at RTL freeze: the 3:2 die of 235.17 x 156.87 um that 53% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 36900
