@@ -36,8 +36,9 @@ SYNTH_INPUTS      = $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/synth.mk flow/synth
 FLOORPLAN_INPUTS  = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan.mk flow/floorplan.tcl \
                     flow/keepout.tcl flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
 PLACE_INPUTS      = $(RESULTS)/2_floorplan.odb flow/place.mk flow/supply_connect.tcl flow/clock_root.tcl \
-                    flow/scan_stitch.tcl flow/test_ports.tcl flow/place_repair_pre.tcl
-CTS_INPUTS        = $(RESULTS)/3_place.odb flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_repair.tcl \
+                    flow/scan_stitch.tcl flow/scan_chain.tcl flow/test_ports.tcl flow/place_repair_pre.tcl
+CTS_INPUTS        = $(RESULTS)/3_place.odb flow/cts.mk flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_repair.tcl \
+                    flow/scan_chain.tcl flow/scan_order.tcl flow/clock_balance.tcl flow/shift_clock.tcl \
                     $(SHIFT_SDC_FILE)
 ROUTE_INPUTS      = $(RESULTS)/4_cts.odb flow/route.mk flow/global_route.tcl
 FINAL_INPUTS      = $(RESULTS)/5_route.odb flow/final.mk
@@ -90,20 +91,36 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
 	@touch $@
 
-# The tree stage ends with hold repair in sessions of their own: mode func
-# one corner at a time, then mode shift, because one session cannot hold both
-# modes' constraints.
+# The tree stage ends with sessions of their own: the trees' balance and setup
+# repair at SS, the shift clock's balance, and hold repair, because one
+# session cannot hold both modes' constraints. Mode shift goes first, so the
+# shift paths from QN to SI are padded against the skew that the shift clock
+# sees. Mode func follows, one corner at a time.
 HOLD_RUN = $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl
+
+# Nearly every shift path runs from QN to SI between neighbours on one leaf,
+# with no skew and a few microns of wire, so the estimate before routing
+# holds there. With the functional margin of 20 ps, each of them took a
+# buffer (5,823 in all); the ECO stage after routing catches what the small
+# margin misses.
+SHIFT_HOLD_MARGIN := 5
 
 $(STAMPS)/cts.done: $(STAMPS)/cts.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-4_1_cts
-	HOLD_CORNER=fast HOLD_SDC_FILE=$(abspath $(SDC_FILE)) HOLD_INPUT=4_1_cts.odb \
-	  HOLD_OUTPUT=4_2_hold_fast.odb $(HOLD_RUN) RUN_LOG_NAME_STEM=4_2_hold_fast
-	HOLD_CORNER=slow HOLD_SDC_FILE=$(abspath $(SDC_FILE)) HOLD_INPUT=4_2_hold_fast.odb \
-	  HOLD_OUTPUT=4_3_hold_slow.odb $(HOLD_RUN) RUN_LOG_NAME_STEM=4_3_hold_slow
-	HOLD_CORNER=both HOLD_SDC_FILE=$(abspath $(SHIFT_SDC_FILE)) HOLD_INPUT=4_3_hold_slow.odb \
-	  HOLD_OUTPUT=4_4_hold_shift.odb $(HOLD_RUN) RUN_LOG_NAME_STEM=4_4_hold_shift
-	cp $(RESULTS)/4_4_hold_shift.odb $(RESULTS)/4_cts.odb
+	HOLD_SDC_FILE=$(abspath $(SDC_FILE)) HOLD_INPUT=4_1_cts.odb HOLD_OUTPUT=4_2_clock_balance.odb \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/clock_balance.tcl \
+	  RUN_LOG_NAME_STEM=4_2_clock_balance
+	HOLD_SDC_FILE=$(abspath $(SHIFT_SDC_FILE)) HOLD_INPUT=4_2_clock_balance.odb HOLD_OUTPUT=4_3_shift_clock.odb \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/shift_clock.tcl \
+	  RUN_LOG_NAME_STEM=4_3_shift_clock
+	HOLD_CORNER=both HOLD_SDC_FILE=$(abspath $(SHIFT_SDC_FILE)) HOLD_INPUT=4_3_shift_clock.odb \
+	  HOLD_OUTPUT=4_4_hold_shift.odb $(HOLD_RUN) HOLD_SLACK_MARGIN=$(SHIFT_HOLD_MARGIN) \
+	  RUN_LOG_NAME_STEM=4_4_hold_shift
+	HOLD_CORNER=fast HOLD_SDC_FILE=$(abspath $(SDC_FILE)) HOLD_INPUT=4_4_hold_shift.odb \
+	  HOLD_OUTPUT=4_5_hold_fast.odb $(HOLD_RUN) RUN_LOG_NAME_STEM=4_5_hold_fast
+	HOLD_CORNER=slow HOLD_SDC_FILE=$(abspath $(SDC_FILE)) HOLD_INPUT=4_5_hold_fast.odb \
+	  HOLD_OUTPUT=4_6_hold_slow.odb $(HOLD_RUN) RUN_LOG_NAME_STEM=4_6_hold_slow
+	cp $(RESULTS)/4_6_hold_slow.odb $(RESULTS)/4_cts.odb
 	@touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.key
@@ -185,11 +202,13 @@ SIGNOFF_STEPS = \
   "$(MAKE) -f tests/scan/Makefile scan-shift NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt" \
   "$(MAKE) -f tests/scan/Makefile scan-shift-fault" \
   "$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault" \
+  "$(MAKE) -f tests/sim/Makefile clock-phase-netlist clock-phase-netlist-fault RESULTS=$(RESULTS)" \
   "$(MAKE) -f signoff/checks/Makefile checks faults" \
-  "$(MAKE) check-floorplan check-floorplan-fault check-relations check-relations-fault"
+  "$(MAKE) check-floorplan check-floorplan-fault check-relations check-relations-fault" \
+  "$(MAKE) check-views check-views-fault"
 
 .PHONY: signoff
-signoff: final views
+signoff: final views sdf
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed
@@ -200,25 +219,105 @@ clean-flow:
 	  $(BUILD)/objects/asap7/fhtx/$(FLOW_VARIANT) $(BUILD)/reports/asap7/fhtx/$(FLOW_VARIANT) $(STAMPS)
 
 # Hand-off views
-# GDS, abstract, netlist and parasitics of the routed block, a Liberty model
-# for each corner and the constraints of both modes, in build/views
-VIEWS := build/views
-VIEW_RUN = VIEWS_DIR=$(CURDIR)/$(VIEWS) VIEW_SDC_FILE=$(CURDIR)/$(VIEWS)/model.sdc \
-  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run
+# GDS, abstract, netlist, a Liberty model and parasitics for each corner and
+# the constraints of both modes, in build/views. VIEW_RESULTS names the routed
+# results to build them from.
+VIEWS        ?= build/views
+VIEW_RESULTS ?= $(RESULTS)
+VIEW_RUN = VIEW_RESULTS=$(abspath $(VIEW_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) \
+  VIEW_SDC_FILE=$(abspath $(VIEWS))/model.sdc \
+  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=2 run
 
 .PHONY: views
 views: final
 	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/fhtx.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/fhtx.v
-	cp $(RESULTS)/6_final.spef $(VIEWS)/fhtx.spef
+	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/fhtx.gds
+	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/fhtx.v
 	cp $(SDC_FILE) $(VIEWS)/fhtx_func.sdc
 	cp $(SHIFT_SDC_FILE) $(VIEWS)/fhtx_shift.sdc
 	sed '/^set_driving_cell/d' $(SDC_FILE) > $(VIEWS)/model.sdc
-	VIEW_CORNER=slow $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_slow
-	VIEW_CORNER=fast $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_fast
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/extract_corner.tcl \
+	    RUN_LOG_NAME_STEM=views_extract_$$corner; \
+	  VIEW_CORNER=$$corner $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner; \
+	done
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_abstract
 	rm $(VIEWS)/model.sdc
+
+# View checks, on the views that make views built
+# Each Liberty view against the block timed at its own corner on the netlist
+# and the SPEF, and the abstract against the database and the pin order. The
+# fault run raises one setup value in a copy of the slow view and puts an M3
+# obstruction into the keep-out in a copy of the abstract, and both checks
+# must fail on them.
+VIEW_CHECKS := build/views_check
+VIEW_LIBS_slow = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
+VIEW_LIBS_fast = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
+CHECK_ABSTRACT = CHECK_ODB=$(abspath $(VIEW_RESULTS))/6_final.odb \
+  $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/tests/views/check_abstract.tcl
+
+# Liberty check: corner, view, log
+define check_liberty
+CHECK_CORNER=$(1) CHECK_VIEW=$(2) CHECK_LIBERTY_FILES='$(VIEW_LIBS_$(1))' \
+  CHECK_NETLIST=$(VIEWS)/fhtx.v CHECK_SPEF=$(VIEWS)/fhtx_$(1).spef CHECK_SDC=$(SDC_FILE) \
+  CHECK_DIR=$(VIEW_CHECKS) sta -no_init -exit tests/views/check_liberty.tcl > $(3) 2>&1
+endef
+VIEW_SUMMARY = grep -E '^(FAIL|View|setup|hold|clock-to-output|check|Capture|Not compared|VIEWS)'
+VIEW_FILES = $(addprefix $(VIEWS)/,fhtx.lef fhtx.v fhtx_slow.lib fhtx_fast.lib fhtx_slow.spef fhtx_fast.spef)
+
+.PHONY: view-files
+view-files:
+	@for file in $(VIEW_FILES); do \
+	  test -f $$file || { echo "$$file is missing: run make views first"; exit 1; }; \
+	done
+
+.PHONY: check-views check-views-fault
+check-views: view-files
+	@mkdir -p $(VIEW_CHECKS)
+	@failed=0; \
+	$(call check_liberty,slow,$(VIEWS)/fhtx_slow.lib,$(VIEW_CHECKS)/liberty_slow.log) || failed=1; \
+	$(VIEW_SUMMARY) $(VIEW_CHECKS)/liberty_slow.log; \
+	$(call check_liberty,fast,$(VIEWS)/fhtx_fast.lib,$(VIEW_CHECKS)/liberty_fast.log) || failed=1; \
+	$(VIEW_SUMMARY) $(VIEW_CHECKS)/liberty_fast.log; \
+	CHECK_LEF=$(abspath $(VIEWS))/fhtx.lef $(CHECK_ABSTRACT) RUN_LOG_NAME_STEM=check_abstract > /dev/null 2>&1 || failed=1; \
+	grep -E '^(FAIL|Abstract|ABSTRACT)' $(LOGS)/check_abstract.log; \
+	grep -q '^VIEWS PASS' $(VIEW_CHECKS)/liberty_slow.log || failed=1; \
+	grep -q '^VIEWS PASS' $(VIEW_CHECKS)/liberty_fast.log || failed=1; \
+	grep -q '^ABSTRACT PASS' $(LOGS)/check_abstract.log || failed=1; \
+	exit $$failed
+
+check-views-fault: view-files
+	@mkdir -p $(VIEW_CHECKS)
+	awk '/pin\("s_wt_tdata\[0\]"\)/ { port = 1 } \
+	  port && /values\(/ { match($$0, /-?[0-9.]+/); \
+	    $$0 = substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH) + 20) substr($$0, RSTART + RLENGTH); port = 0 } \
+	  { print }' $(VIEWS)/fhtx_slow.lib > $(VIEW_CHECKS)/damaged_slow.lib
+	! cmp -s $(VIEWS)/fhtx_slow.lib $(VIEW_CHECKS)/damaged_slow.lib
+	if $(call check_liberty,slow,$(VIEW_CHECKS)/damaged_slow.lib,$(VIEW_CHECKS)/liberty_fault.log); then \
+	  echo "The Liberty check passed a damaged view"; exit 1; fi
+	grep -q '^FAIL: s_wt_tdata\[0\] setup rise' $(VIEW_CHECKS)/liberty_fault.log
+	@grep '^FAIL' $(VIEW_CHECKS)/liberty_fault.log
+	@echo "The Liberty check failed on the damaged view, as it must"
+	awk '{ print } obstruction && /^ *LAYER M3 ;/ { print "     RECT  1.000 1.000 2.000 2.000 ;" } \
+	  /^ *OBS/ { obstruction = 1 }' $(VIEWS)/fhtx.lef > $(VIEW_CHECKS)/damaged.lef
+	! cmp -s $(VIEWS)/fhtx.lef $(VIEW_CHECKS)/damaged.lef
+	if CHECK_LEF=$(abspath $(VIEW_CHECKS))/damaged.lef $(CHECK_ABSTRACT) \
+	  RUN_LOG_NAME_STEM=check_abstract_fault > /dev/null 2>&1; then \
+	  echo "The abstract check passed a damaged abstract"; exit 1; fi
+	grep -q '^FAIL: obstruction on M3 .* reaches into the keep-out' $(LOGS)/check_abstract_fault.log
+	@grep '^FAIL' $(LOGS)/check_abstract_fault.log
+	@echo "The abstract check failed on the damaged abstract, as it must"
+
+# SDF of the routed block at each corner, in a session a corner, for the
+# gate-level clock phase simulation
+SDF_RUN = SDF_RESULTS=$(CURDIR)/$(RESULTS) SDF_SDC_FILE=$(abspath $(SDC_FILE)) \
+  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/write_sdf.tcl
+
+.PHONY: sdf
+sdf: final
+	SDF_CORNER=slow SDF_FILE=$(CURDIR)/$(RESULTS)/6_final_slow.sdf $(SDF_RUN) RUN_LOG_NAME_STEM=sdf_slow > /dev/null
+	SDF_CORNER=fast SDF_FILE=$(CURDIR)/$(RESULTS)/6_final_fast.sdf $(SDF_RUN) RUN_LOG_NAME_STEM=sdf_fast > /dev/null
 
 # Supply feed points for the sign-off configuration, from the chip's bump grid
 BUMP_PITCH ?= 45

@@ -44,6 +44,21 @@ set_case_analysis 0 [get_ports scan_clk]
 # scan_in is read only with scan_en at 1, so its level does not matter here
 set_case_analysis 0 [get_ports scan_in*]
 
+# Scan inputs of the scan flops
+# With scan_en at 0 the mux inside every scan flop passes D, so no value on SI
+# reaches a flop in this mode, and its SI checks are false. The loop proves
+# the premise on the netlist: it stops the constraints if the case analysis
+# leaves any scan flop's SE pin other than 0.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+foreach pin [get_pins -quiet -of_objects $scan_flops -filter "name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] ne "0"} {
+        error "[get_full_name $pin] is not held at 0 in mode func"
+    }
+}
+if {[llength $scan_flops] > 0} {
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "name == SI"]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

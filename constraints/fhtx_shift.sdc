@@ -20,6 +20,22 @@ set_case_analysis 1 [get_ports test_mode]
 # Mode shift holds scan_en at 1: scan flops take SI and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
+# Data inputs of the scan flops
+# With scan_en at 1 the mux inside every scan flop passes SI, so no value on D
+# reaches a flop while the chains shift, and its D checks are false. The
+# flops that stay on no chain keep theirs. The loop proves the premise on the
+# netlist: it stops the constraints if the case analysis leaves any scan
+# flop's SE pin other than 1.
+set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"]
+foreach pin [get_pins -quiet -of_objects $scan_flops -filter "name == SE"] {
+    if {[sta::pin_sim_logic_value $pin] ne "1"} {
+        error "[get_full_name $pin] is not held at 1 in mode shift"
+    }
+}
+if {[llength $scan_flops] > 0} {
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -4,7 +4,7 @@
 # process monitor in the keep-out and wires it on M1 to M6, so every layer
 # but M7 gets its obstruction cut back to the outline less the keep-out.
 
-read_db $::env(RESULTS_DIR)/6_final.odb
+read_db $::env(VIEW_RESULTS)/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

@@ -15,3 +15,4 @@ export FUNC_SDC_FILE          = $(SDC_FILE)
 # put its latest sinks at 370 ps and the latest clk_div4 sinks at 432 ps at SS,
 # over the 350 and 420 ps limits.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+

@@ -80,6 +80,33 @@ foreach entry $::macro_clock_pins {
   puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] off [$root getName]"
 }
 
+# Divided root drivers
+# A divided tree's first buffer stands at the middle of its sinks, far north
+# of the mux, and at SS the mux took 75 ps to drive that wire against 43 ps
+# for the core mux. Each divided mux gets a strong buffer beside it, which
+# drives the wire instead and becomes the root of its tree.
+set roots [lreplace $roots 1 2]
+foreach mux {u_div2_mux u_div4_mux} {
+  set mux_output [$block findITerm u_clocking/$mux/u_ao/Y]
+  set root [$mux_output getNet]
+  set driver [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] u_clocking/${mux}_driver]
+  set driven [odb::dbNet_create $block [$root getName]_driven]
+  $driven setSigType CLOCK
+  foreach iterm [$root getITerms] {
+    if { [[$iterm getMTerm] getIoType] == "INPUT" } {
+      $iterm disconnect
+      $iterm connect $driven
+    }
+  }
+  [$driver findITerm A] connect $root
+  [$driver findITerm Y] connect $driven
+  $driver setLocation {*}[[$mux_output getInst] getLocation]
+  $driver setPlacementStatus PLACED
+  lappend roots [$driven getName]
+  puts "Clock tree: [$driver getName] drives [$driven getName]"
+}
+detailed_placement
+
 # Nets to build
 # Only the three roots after the test muxes get a tree. Left to itself, the
 # builder also buffers the clock pin's net and the gated net ahead of the

@@ -1,7 +1,9 @@
 # Global and detailed routing settings
 
-# The clock wires are estimated on M5 until extraction, so the router keeps
-# the clock nets on M5 to M7, where that estimate holds.
+# The tree routes on M5 to M7. M6 and M7 alone would take 20 ps off the
+# divided trees' insertion, but the grid takes most of M7 and all of it west
+# of the keep-out's edge. The estimates before extraction take the lowest
+# layer's values.
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Layers and capacity for the global router

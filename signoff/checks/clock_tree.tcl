@@ -141,6 +141,16 @@ if { $spef ne "" } {
   finish
 } else {
   set ::env(PLATFORM_DIR) $platform_dir
+  if { ![info exists ::env(MIN_CLK_ROUTING_LAYER)] } {
+    set channel [open [file join $project flow route.mk]]
+    set found [regexp -line {^export MIN_CLK_ROUTING_LAYER *= *(\S+)} [read $channel] -> layer]
+    close $channel
+    if { !$found } {
+      fail "no MIN_CLK_ROUTING_LAYER in flow/route.mk"
+      finish
+    }
+    set ::env(MIN_CLK_ROUTING_LAYER) $layer
+  }
   source [file join $project flow set_rc.tcl]
   estimate_parasitics -placement
   set parasitics "placement estimate"
