@@ -36,6 +36,34 @@ if {[llength $scan_flops] > 0} {
     set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]
 }
 
+# Macro inputs
+# With test_mode at 1 the wrappers hold every macro's chip enable, or its
+# read and write enables, at 0, so no macro takes an input while the chains
+# shift, and the checks at its other inputs are false. The loop proves the
+# premise on the netlist: it stops the constraints if a macro has no enable
+# or one that does not simulate to 0.
+set macro_inputs {}
+foreach macro [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"] {
+    set enables 0
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        set name [get_property $pin lib_pin_name]
+        if {$name in {ce_in ren_in wen_in}} {
+            if {[sta::pin_sim_logic_value $pin] ne "0"} {
+                error "[get_full_name $pin] is not held at 0 in mode shift"
+            }
+            incr enables
+        } elseif {![string match "*clk" $name]} {
+            lappend macro_inputs $pin
+        }
+    }
+    if {$enables == 0} {
+        error "[get_full_name $macro] has no enable held in mode shift"
+    }
+}
+if {[llength $macro_inputs] > 0} {
+    set_false_path -to $macro_inputs
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
