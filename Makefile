@@ -41,7 +41,8 @@ CTS_INPUTS        = $(RESULTS)/3_place.odb flow/cts.mk flow/route.mk flow/cts_pr
                     flow/scan_chain.tcl flow/scan_order.tcl flow/clock_balance.tcl flow/shift_clock.tcl \
                     $(SHIFT_SDC_FILE)
 ROUTE_INPUTS      = $(RESULTS)/4_cts.odb flow/route.mk flow/global_route.tcl
-FINAL_INPUTS      = $(RESULTS)/5_route.odb flow/final.mk
+FINAL_INPUTS      = $(RESULTS)/5_route.odb flow/final.mk flow/eco.mk flow/eco.tcl flow/eco_check.tcl \
+                    flow/eco_extract.tcl flow/eco_route.tcl flow/eco_report.tcl
 
 # Stage keys
 # A key holds the hash of everything that a stage reads: the upstream
@@ -126,8 +127,11 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.key
 $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
 	@touch $@
+# The final stage starts with the timing ECO on the routed database
+# (flow/eco.mk), which writes the database that the final report reads.
 $(STAMPS)/final.done: $(STAMPS)/final.key
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish do-gds
+	$(MAKE) --no-print-directory eco-run
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds
 	@touch $@
 
 .PHONY: synth floorplan place cts route final
@@ -137,6 +141,8 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done
 final:     $(STAMPS)/final.done
+
+include flow/eco.mk
 
 # Floorplan and scan check on the placed design
 # The placed database is checked, except for the utilization, which the plan

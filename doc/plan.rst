@@ -334,23 +334,23 @@ the phase alignment depend on the traffic.
      - 0
      - ``clk_stop_req`` sampled high. The core stop level rises and crosses to
        the divided domains.
-   * - 1 to 5
+   * - 1 to 8
      -
-     - Every READY output falls at the next edge of its own clock. No new
-       transfer is accepted.
+     - Every READY output falls at the next edge of its own clock, the
+       clk_div4 ones by edge 8. No new transfer is accepted.
    * - 6
      -
      - The host accepts the pending AXI4-Lite response.
    * - 9
      -
      - The framer accepts the offered egress beat.
-   * - 12
+   * - 16
      - 0
      - The quiesced flags of all ports have crossed back to the core.
-   * - 15
+   * - 19
      - 3
      - Last edge to pass the gate. The gate closes after it.
-   * - 16
+   * - 20
      - 0
      - ``clk_stop_ack`` rises.
    * - 40
@@ -361,7 +361,10 @@ the phase alignment depend on the traffic.
      - The gate opens so that this phase-0 edge of the reference counter is the
        first to pass, and ``clk_stop_ack`` falls.
 
-The block missed edges 16 to 43, which is seven clk_div4 periods. A stop always
+The block missed edges 20 to 43, which is six clk_div4 periods. Traffic does
+not shorten the handshake: with no traffic the clock-phase simulation samples
+the request on a phase-3 edge, closes the gate after the phase-3 edge 16
+edges later and raises ``clk_stop_ack`` on the next one. A stop always
 lasts a whole number of clk_div4 periods, so the divided clocks resume in phase
 with the neighbours' copies. An open egress packet continues after the stop. A
 ``symbol_strobe`` during the stop is caught by the ungated flop and counted in
@@ -498,6 +501,19 @@ the RTL with ``scan_out`` tied low, and the chains are stitched after placement
 into 16 chains, ``scan_in[15:0]`` to ``scan_out[15:0]``. Clock gates sit behind
 the ``clock_gate`` wrapper (ICGx2) with ``scan_en`` as their test enable.
 
+Each chain stays inside one clock domain: ten chains hold the clk_core flops
+and three each the clk_div2 and clk_div4 flops, and after the clock tree each
+chain visits its flops leaf by leaf. In mode shift the tester drives
+``clk_core`` with the shift clock as well, so the ungated stop and reset
+flops, which are on no chain, run in step with the chains.
+
+The kit's scan flops check SI and D against the clock whatever SE holds, so
+each mode declares the input false that its case analysis shuts off: SI in
+mode func and D in mode shift. In mode shift the wrappers also hold every
+macro enable at 0, so the other macro inputs are false there too. The
+constraints check each premise on the netlist and stop if the case analysis
+leaves an SE pin or a macro enable at another value.
+
 Floorplan
 ---------
 
@@ -544,8 +560,9 @@ of 53%.
 
 The die is therefore 235.17 x 156.87 um, 36,891 um2, and the keep-out is
 58.8 x 52.3 um. Our estimate before synthesis, 5,500 um2 for cells and taps,
-had given H = 147.2 um. The east strip left by the north row is 0.8 W - 159 um
-= 29 um, which leaves the row start at 0.2 W with room to spare.
+had given H = 147.2 um. The north row starting at 0.2 W leaves 29 um east of
+its narrowest form, which the macro script shares out between the channels
+and the east strip (Macro row).
 
 Macro row
 ~~~~~~~~~
@@ -554,7 +571,10 @@ The seven 256x128 macros stand in one row flush with the north edge, from x =
 0.2 W eastward. The beam bank comes first and stands R0 with its pins toward
 the west column. Three facing pairs follow, slot A even and odd, slot B even
 and odd, and egress 0 and 1. Backs abut and each pair shares one channel, so
-the row is 7 x 16.72 + 3 x 14 = 159 um long.
+the row is 7 x 16.72 + 3 x 14 = 159 um long at the narrowest channels. The
+macro script widens the three channels evenly while the east strip keeps
+20 um, which on the fixed outline gives channels of 16.6 um and an east strip
+of 20.2 um.
 
 The macro has every signal pin on one 84 um edge (west in R0), read data in the
 lower 37 um and address, enables and clock at the top. Every macro stands R0 or
@@ -615,7 +635,7 @@ No pin lies on the keep-out's part of the south or west edge.
    * - west
      - grid in
      - 133
-     - from H/3 to the north edge, 98 um
+     - from H/3 to the north edge, 100.6 um
    * - east
      - samples out
      - 139

@@ -1,0 +1,87 @@
+# Timing ECO on the routed database, read by the top Makefile
+
+# Margins in ps over sign-off's zero, and the most endpoints that an ECO
+# takes on before the flow's own repair has to do the work
+ECO_HOLD_MARGIN   ?= 5
+ECO_SETUP_MARGIN  ?= 5
+ECO_MAX_ENDPOINTS ?= 100
+
+ECO_RUN = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run
+ECO_SDC_func  = $(abspath $(SDC_FILE))
+ECO_SDC_shift = $(abspath $(SHIFT_SDC_FILE))
+ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# One mode at one corner: state, database, mode, corner
+define eco_check
+	ECO_STATE=$(1) ECO_ODB=$(2) ECO_SPEF=5_eco_$(1).spef ECO_MODE=$(3) ECO_CORNER=$(4) \
+	  ECO_SDC_FILE=$(ECO_SDC_$(3)) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(3)_$(4) > /dev/null
+	@grep -h '^ECO $(1)' $(LOGS)/5_4_eco_$(1)_$(3)_$(4).log
+
+endef
+
+# Extraction and the four checks of a database: state, database
+define eco_checks
+	ECO_ODB=$(2) ECO_SPEF=5_eco_$(1).spef $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_4_eco_$(1)_extract > /dev/null
+	$(call eco_check,$(1),$(2),func,slow)
+	$(call eco_check,$(1),$(2),func,fast)
+	$(call eco_check,$(1),$(2),shift,slow)
+	$(call eco_check,$(1),$(2),shift,fast)
+endef
+
+# Repair of one mode at one corner: mode, corner, input database
+define eco_repair
+	ECO_MODE=$(1) ECO_CORNER=$(2) ECO_SDC_FILE=$(ECO_SDC_$(1)) ECO_INPUT=$(3) \
+	  ECO_OUTPUT=5_5_eco_$(1)_$(2).odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_repair_$(1)_$(2)
+
+endef
+
+.PHONY: eco-run eco-before eco-repair eco-route eco-after eco-report
+eco-before:
+	rm -f $(REPORTS)/5_eco_*.txt $(REPORTS)/5_eco.rpt $(RESULTS)/5_6_eco_route.odb
+	$(call eco_checks,before,5_route.odb)
+
+# Hold buffers go in at the fast corner first. The slow sessions come last,
+# so that their setup repair sees every buffer.
+eco-repair:
+	$(call eco_repair,shift,fast,5_route.odb)
+	$(call eco_repair,func,fast,5_5_eco_shift_fast.odb)
+	$(call eco_repair,shift,slow,5_5_eco_func_fast.odb)
+	$(call eco_repair,func,slow,5_5_eco_shift_slow.odb)
+
+# Up to three route sessions, each of which routes the nets that the one
+# before left open
+eco-route:
+	rm -f $(RESULTS)/5_6_eco_retry*.odb
+	input=5_5_eco_func_slow.odb; \
+	for attempt in 1 2 3; do \
+	  ECO_INPUT=$$input ECO_OUTPUT=5_6_eco_route.odb ECO_RETRY=5_6_eco_retry$$attempt.odb \
+	    ECO_ATTEMPT=$$attempt $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_6_eco_route$$attempt && exit 0; \
+	  input=5_6_eco_retry$$attempt.odb; \
+	  test -f $(RESULTS)/$$input || exit 1; \
+	done; \
+	exit 1
+
+eco-after:
+	$(call eco_checks,after,5_6_eco_route.odb)
+
+eco-report:
+	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_7_eco_report
+
+# The whole stage. With nothing under the margins the routed database goes
+# on unchanged. The final stage reads 6_1_fill.odb, which is written only
+# once the report has passed.
+eco-run:
+	$(ECO_MAKE) eco-before
+	if grep -qs '^miss' $(REPORTS)/5_eco_before_*.txt; then \
+	  $(ECO_MAKE) eco-repair eco-route eco-after; \
+	else \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_6_eco_route.odb; \
+	fi
+	$(ECO_MAKE) eco-report
+	cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc

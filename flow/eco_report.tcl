@@ -1,0 +1,145 @@
+# ECO report: slack before and after by mode and corner, endpoints fixed and
+# cells added. It fails where a check is missing or a miss remains.
+
+set reports $::env(REPORTS_DIR)
+set sessions {func_slow func_fast shift_slow shift_fast}
+
+proc read_lines { file } {
+  if { ![file exists $file] } {
+    utl::error FLW 831 "ECO report: [file tail $file] is missing, so a mode or corner was not read"
+  }
+  set channel [open $file]
+  set lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  return $lines
+}
+
+# Checks
+set repaired 0
+foreach session $sessions {
+  foreach line [read_lines $reports/5_eco_before_$session.txt] {
+    switch [lindex $line 0] {
+      worst {
+        set worst(before,$session,[lindex $line 1]) [lindex $line 2]
+      }
+      miss {
+        lappend misses(before,$session) [lrange $line 1 end]
+        set repaired 1
+      }
+    }
+  }
+}
+if { $repaired } {
+  foreach session $sessions {
+    foreach line [read_lines $reports/5_eco_after_$session.txt] {
+      switch [lindex $line 0] {
+        worst {
+          set worst(after,$session,[lindex $line 1]) [lindex $line 2]
+        }
+        miss {
+          lappend misses(after,$session) [lrange $line 1 end]
+        }
+        endpoint {
+          set endpoint($session,[lindex $line 1],[lindex $line 3]) [lindex $line 2]
+        }
+      }
+    }
+  }
+}
+
+set text {}
+lappend text "ECO on 5_route.odb with margins of $::env(ECO_HOLD_MARGIN) ps (hold)\
+  and $::env(ECO_SETUP_MARGIN) ps (setup)" ""
+
+# Slack table
+lappend text [format "%-6s %-6s %-6s %12s %12s %8s %8s %6s" mode corner check "before (ps)" \
+  "after (ps)" "misses" "left" "fixed"]
+set remaining {}
+foreach session $sessions {
+  lassign [split $session _] mode corner
+  foreach check [expr { $corner == "slow" ? {setup hold} : {hold} }] {
+    set margin [expr { $check == "setup" ? $::env(ECO_SETUP_MARGIN) : $::env(ECO_HOLD_MARGIN) }]
+    set before_count 0
+    set after_count 0
+    set fixed 0
+    if { [info exists misses(before,$session)] } {
+      foreach miss $misses(before,$session) {
+        lassign $miss kind slack name
+        if { $kind == $check } {
+          incr before_count
+          if { $repaired && $endpoint($session,$check,$name) >= $margin } {
+            incr fixed
+          }
+        }
+      }
+    }
+    if { $repaired } {
+      set after $worst(after,$session,$check)
+      if { [info exists misses(after,$session)] } {
+        foreach miss $misses(after,$session) {
+          if { [lindex $miss 0] == $check } {
+            incr after_count
+            lappend remaining "$mode $corner $miss"
+          }
+        }
+      }
+    } else {
+      set after "-"
+    }
+    lappend text [format "%-6s %-6s %-6s %12.2f %12s %8d %8d %6d" $mode $corner $check \
+      $worst(before,$session,$check) $after $before_count $after_count $fixed]
+  }
+}
+lappend text ""
+
+if { !$repaired } {
+  lappend text "Nothing is under the margins: the routed database goes on to the final stage unchanged."
+} else {
+  # Endpoints
+  lappend text "Endpoints under the margin before the ECO:"
+  foreach session $sessions {
+    lassign [split $session _] mode corner
+    if { ![info exists misses(before,$session)] } {
+      continue
+    }
+    foreach miss $misses(before,$session) {
+      lassign $miss check slack name
+      lappend text [format "  %-6s %-5s %-5s %8.2f -> %8.2f ps  %s" $mode $corner $check $slack \
+        $endpoint($session,$check,$name) $name]
+    }
+  }
+  lappend text ""
+
+  # Cells and routing
+  set total 0
+  foreach session {shift_fast func_fast shift_slow func_slow} {
+    array unset summary
+    foreach line [read_lines $reports/5_eco_repair_$session.txt] {
+      set summary([lindex $line 0]) [lrange $line 1 end]
+    }
+    incr total $summary(buffers)
+    lappend text [format "Repair %-10s %3d buffers, %3d resized, %3d moved, %3d nets to reroute" \
+      $session $summary(buffers) $summary(resized) $summary(moved) $summary(nets)]
+  }
+  lappend text "Buffers added: $total"
+  set done 0
+  foreach line [read_lines $reports/5_eco_route.txt] {
+    lassign $line - attempt - nets
+    lappend text [format "Route attempt %d: %d nets, %s" $attempt $nets [lrange $line 4 end]]
+    set done [expr { [lindex $line end] == "done" }]
+  }
+  if { !$done } {
+    utl::error FLW 833 "ECO report: the detailed route did not finish"
+  }
+}
+
+set text [join $text "\n"]
+puts $text
+set file [open $reports/5_eco.rpt w]
+puts $file $text
+close $file
+
+if { [llength $remaining] > 0 } {
+  utl::error FLW 832 "ECO report: [llength $remaining] endpoints are still under the margin,\
+    the first: [lindex $remaining 0]"
+}
