@@ -94,11 +94,19 @@ if { $hold_before < $hold_margin } {
 }
 
 # Endpoints that repair_timing left (RSZ-0064) get buffers in front of the
-# pin itself, up to four each.
-set extra 0
+# pin itself, up to four each. Their names are taken first, because a new
+# buffer makes the timer's paths invalid.
+set left {}
 foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set pin [get_property $path endpoint]
+  lappend left [get_full_name [get_property $path endpoint]]
+}
+set extra 0
+foreach name $left {
+  set pin [sta::find_pin $name]
+  if { $pin == "NULL" } {
+    set pin [get_ports $name]
+  }
   set count 0
   while { [get_property $pin slack_min] < $hold_margin && $count < 4 } {
     insert_buffer -buffer_cell $::env(HOLD_BUF_CELL) -load_pins $pin -buffer_name eco_hold \
