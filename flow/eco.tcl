@@ -1,6 +1,7 @@
 # ECO repair of one mode at one corner on the routed database
 #
-# Hold misses get buffers and, at the slow corner, setup misses get sizing.
+# Hold misses get buffers and, at the slow corner, slew and capacitance
+# misses get repair and setup misses sizing.
 # Only the new and resized cells are legalized, and every net that they touch
 # loses its wire, so the route session redraws just those nets.
 
@@ -116,6 +117,11 @@ foreach name $left {
   puts [format "ECO repair %s %s: %d buffers at %s, hold slack %.2f ps" $mode $corner $count \
     [get_full_name $pin] [get_property $pin slack_min]]
   incr extra $count
+}
+
+# Slew and capacitance at the slow corner, on the extracted wires
+if { $corner == "slow" } {
+  repair_design -verbose
 }
 
 # Setup by sizing only, at the slow corner
