@@ -5,8 +5,9 @@ The plan was reviewed before any design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. A second review then checked the specification
 and the interface page, and the architecture changes made since the plan were
-reviewed the same way. Rule numbers refer to the slot and swap rules of the
-interface page (Cadair-FHTX interface).
+reviewed the same way. The first full pass through layout and sign-off was
+reviewed once more, and its findings close this page. Rule numbers refer to
+the slot and swap rules of the interface page (Cadair-FHTX interface).
 
 Review of the plan
 ------------------
@@ -278,3 +279,101 @@ Architecture changes since the plan
        by the whole 32 cycles
      - no directed test yet: ``+test=softreset`` resets the weight path with
        no tag in the ring, so this case is open
+
+Review of the first full pass
+-----------------------------
+
+Each row names the failing case on the first routed layout, the fix at its
+cause and the run that shows it. Runs are recorded in runs/ under the names
+given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Static IR drop 10.7% on VDD and 6.1% on VSS against 3%, at the
+       ingress register files. A single 0.544 um M7 strap under the keep-out's
+       bump carried its current 19 um across the keep-out and lost 50 mV,
+       and the 8.36 um register files had one or two M5 straps per net.
+     - high
+     - Dense M7 across the keep-out's width, wider M6, M5 straps of their own
+       over the narrow macros; the feed-point model is unchanged.
+     - ``ir_drop.rst``; sign-off ``ir`` on the rebuilt layout
+   * - R2
+     - 7,659 hold buffers in mode func at FF, nearly all on QN to SI paths,
+       which mode func cannot use. Chains crossed clock domains and tree
+       branches, the cells' SI checks do not depend on SE, and the 20 ps
+       margin padded even zero-skew links.
+     - medium
+     - Chains inside one clock domain, ordered along the leaves after the
+       tree; SI false in func and D false in shift, each proved from the case
+       analysis in the constraints; shift pass first with a 5 ps margin.
+     - ``hold_buffers.rst``; ``signoff --early`` exceptions
+   * - R3
+     - clk_core insertion 356.7 ps at an ungated stop-control flop, and
+       scan_clk skew 137 ps in mode shift, from a delay chain balanced for
+       mode func only.
+     - medium
+     - Ungated flops stop 25 ps ahead of the core mean; the shift clock's
+       branches are balanced so mode shift keeps mode func's relations; macro
+       pins on buffers of their own; trees balanced at SS alone.
+     - ``clock_tree.rst``; ``signoff/checks/clock_tree.tcl``
+   * - R4
+     - scan_en and test_mode drove about 5,700 pins straight from their
+       ports (5,719 slew misses); scan_clk and scan_in[0] met logic without
+       a buffer.
+     - medium
+     - Every test input gets an input buffer in the placement session, and
+       the case analysis is lifted there so repair builds the enable trees.
+     - sign-off ``electrical`` on the rebuilt layout
+   * - R5
+     - Hold -0.27 ps in mode shift at FF, symbol_strobe to
+       u_clocking/xi_stop_strobe, because the ungated flops saw scan_clk
+       40 ps late.
+     - low
+     - The shift clock's balance (R3), and the ECO stage after routing for
+       what is left.
+     - sign-off ``slack`` on the rebuilt layout
+   * - R6
+     - The interpolator's and the lane array's phase rings were the same
+       24 lines twice, and the Booth and adder functions were written twice.
+     - low
+     - One ring module and one arithmetic package. Yosys proves each
+       changed module equal to its frozen version.
+     - bench, coverage and mutants; the RTL freeze section of the plan
+   * - R7
+     - The Liberty views had arcs only for ports that meet clk_core
+       registers (40 ports), 25 ps optimistic, with output tables from
+       clk_core paths alone; ``set_clock_latency -source 0`` dropped the
+       divided clocks' source latency, and the load was set before the SPEF.
+     - high
+     - Arcs for every port from the block's own paths, counted from the
+       clk_core edge on which the port's divided clock rises, with the
+       multicycles the top needs written in the view; one corner a session.
+     - ``make check-views`` and its fault run
+
+   * - R8
+     - Sign-off's comparison of netlist and RTL failed on ``s_wt_tready``
+       and 383 registers of the weight receiver. Synthesis had recoded two
+       state registers (``merge_step``, ``state``) to one-hot, so their bits
+       had no partner in the RTL. The first sign-off record took this for a
+       working-tree snapshot, which was wrong.
+     - high
+     - Synthesis keeps every state register's RTL encoding
+       (``flow/synth_keep.tcl``).
+     - sign-off ``rtl`` on the rebuilt layout
+   * - R9
+     - In mode shift the macro inputs kept their hold checks against the
+       macros' 50 ps hold time, although the wrappers hold every macro
+       enable at 0 there. The shift pass spent about 1,950 buffers on them.
+     - medium
+     - The other macro inputs are false in mode shift, and the constraints
+       prove that each macro's enables simulate to 0 under the case
+       analysis.
+     - ``hold_buffers.rst``; ``signoff --early`` exceptions

@@ -80,6 +80,18 @@ Buffers by pass
      - 5,823 (5,114 endpoints), margin 20 ps
      - 1,290 (732 endpoints)
      - 0
+   * - ``base``, tree at 12:31
+     - by domain, leaf order
+     - SI in func, D in shift
+     - 1,954 (651 endpoints), margin 5 ps
+     - 1,404 (966 endpoints)
+     - 1
+   * - ``base``, tree at 13:41 (routed)
+     - by domain, leaf order
+     - as above, and macro inputs in shift
+     - 120 (81 endpoints), margin 5 ps
+     - 2,733 (1,072 endpoints)
+     - 1
 
 In ``c1`` the shift clock's new balance (``flow/shift_clock.tcl``) aligned the
 divided trees with the core tree in mode shift, so every functional path
@@ -87,3 +99,16 @@ between the clocks, which mode func relaxes with its multicycles, became a
 same-edge hold check on D in mode shift. That is what the D exception of mode
 shift removes. The 11:42 run still took a buffer for nearly every chain link
 because of the 20 ps margin, which led to the 5 ps shift margin.
+
+In the 12:31 tree most of the shift pass went to macro inputs, which have a
+hold time of 50 ps in the kit's views::
+
+   u_beam_bank/u_macro/addr_in[0] (fakeram_256x128)  329.4  272.3  -57.1 (VIOLATED)
+   u_beam_bank/u_macro/wd_in[10] (fakeram_256x128)   332.1  276.5  -55.7 (VIOLATED)
+
+In mode shift the wrappers hold every macro enable at 0, so those checks are
+false there, and mode shift now declares them so, with the premise proved in
+the constraints like the others. The same paths are real in mode func, so
+the func pass at FF now pays for them instead (2,733 buffers against 1,404).
+The routed tree took 2,854 hold buffers in all, against 9,288 in ``tree2``.
+

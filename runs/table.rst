@@ -61,3 +61,22 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 (router and deck)
      - 7,845 um2
+   * - ``c1``, ``c2``, ``c3`` (``clock_tree.rst``, ``hold_buffers.rst``)
+     - frozen RTL
+     - clock tree
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not read
+   * - second layout (``closure.rst``), frozen RTL, new grid, tree of 12:26
+     - frozen RTL with one ring module and one arithmetic package; state
+       registers recoded by synthesis
+     - sign-off
+     - +31.1, all clocks and modes met
+     - 0
+     - -18.5 (25 endpoints at ports and scan inputs, SS to FF)
+     - 0
+     - 0 (router and deck)
+     - 7,419 um2
