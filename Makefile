@@ -77,7 +77,7 @@ $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
 $(STAMPS)/route.key: $(STAMPS)/cts.done FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(DONT_USE))
 $(STAMPS)/final.key: $(STAMPS)/route.done FORCE
-	$(call stage_key,$(FINAL_INPUTS),$(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_MAX_ENDPOINTS))
+	$(call stage_key,$(FINAL_INPUTS),$(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_MAX_ENDPOINTS) $(ECO_REPAIR))
 
 # Stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.key
@@ -129,7 +129,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
 	@touch $@
 # The final stage starts with the timing ECO on the routed database
-# (flow/eco.mk), which writes the database that the final report reads.
+# (flow/eco.mk), which writes the database that the final report reads. Its
+# repair is off (see flow/eco.mk), so it reports the slacks of every mode and
+# corner and passes the routed database on.
 $(STAMPS)/final.done: $(STAMPS)/final.key
 	$(MAKE) --no-print-directory eco-run
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds

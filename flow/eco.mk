@@ -6,6 +6,12 @@ ECO_HOLD_MARGIN   ?= 5
 ECO_SETUP_MARGIN  ?= 5
 ECO_MAX_ENDPOINTS ?= 100
 
+# Repair is off. On the third layout its incremental route left thousands of
+# corner-spacing and via-enclosure faults outside the rerouted nets (sign-off
+# routing and drc), and seven M2 shapes that the GDS lost. The stage then
+# reads and reports every mode and corner and passes the routed database on.
+ECO_REPAIR ?= 0
+
 ECO_RUN = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run
 ECO_SDC_func  = $(abspath $(SDC_FILE))
@@ -77,11 +83,11 @@ eco-report:
 # once the report has passed.
 eco-run:
 	$(ECO_MAKE) eco-before
-	if grep -qs '^miss' $(REPORTS)/5_eco_before_*.txt; then \
-	  $(ECO_MAKE) eco-repair eco-route eco-after; \
+	if [ "$(ECO_REPAIR)" = 1 ] && grep -qs '^miss' $(REPORTS)/5_eco_before_*.txt; then \
+	  $(ECO_MAKE) eco-repair eco-route eco-after eco-report; \
+	  cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/6_1_fill.odb; \
 	else \
-	  cp $(RESULTS)/5_route.odb $(RESULTS)/5_6_eco_route.odb; \
+	  grep -h '^miss' $(REPORTS)/5_eco_before_*.txt || true; \
+	  cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb; \
 	fi
-	$(ECO_MAKE) eco-report
-	cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
