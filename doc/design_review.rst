@@ -337,8 +337,8 @@ given.
        u_clocking/xi_stop_strobe, because the ungated flops saw scan_clk
        40 ps late.
      - low
-     - The shift clock's balance (R3), and the ECO stage after routing for
-       what is left.
+     - The shift clock's balance (R3). On the third layout mode shift holds
+       at FF with 1.5 ps to spare before any ECO.
      - sign-off ``slack`` on the rebuilt layout
    * - R6
      - The interpolator's and the lane array's phase rings were the same
@@ -377,3 +377,13 @@ given.
        prove that each macro's enables simulate to 0 under the case
        analysis.
      - ``hold_buffers.rst``; ``signoff --early`` exceptions
+   * - R10
+     - The ECO stage's incremental route, which held every other net as
+       special wiring, left 270 to 2,606 corner-spacing faults a layer,
+       23,735 V1 enclosure faults and seven M2 shapes missing from the GDS
+       on the third layout, while its own router check read 0.
+     - high
+     - ECO repair is off; the stage reads and reports every mode and corner.
+       The few hold misses it would have fixed stay open.
+     - sign-off ``routing``, ``drc``, ``lvs``; ``closure.rst``
+

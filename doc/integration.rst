@@ -353,7 +353,7 @@ Being in phase is not enough for timing. The port budgets count from the
 mean arrival of the port's clock at our registers, so the chip's tree must
 bring the neighbour's divided clock to its registers at that time. Any offset
 comes out of the setup budget on one side and out of the 0 ns hold bound on
-the other. Our port registers lie within |FIG:port-register-spread| of that
+the other. Our port registers lie within 41.7 ps of that
 mean at every corner.
 
 Port budgets
@@ -640,23 +640,24 @@ inside it.
      - Worst place
    * - VDD
      - 3%
-     - |FIG:ir-vdd|
-     - |FIG:ir-vdd-place|
+     - 2.26% (15.8 mV)
+     - u_ingress_rf0, at (19.26, 68.21)
    * - VSS
      - 3%
-     - |FIG:ir-vss|
-     - |FIG:ir-vss-place|
+     - 1.79% (12.5 mV)
+     - a clk_core tree buffer at (146.02, 108.00)
 
-The block's power in the sign-off analysis is |FIG:power-total| at TT.
+The block's power in the sign-off analysis is 83.3 mW at TT.
 
 Hold margin at the top
 ----------------------
 
-The block closes hold at SS and FF with 10 ps of hold uncertainty on every
-clock and with the 0 ns minimum delays of the port budgets. On its port paths
-it keeps |FIG:port-hold-func| of hold slack at FF in mode func and
-|FIG:port-hold-shift| in mode shift. That margin belongs to the block's own
-budget, and the top should not count on it.
+The block is timed for hold at SS and FF with 10 ps of hold uncertainty on
+every clock and with the 0 ns minimum delays of the port budgets. At FF the
+worst hold slack is -2.2 ps in mode func, at two grid inputs
+(``s_grid_tdata[39]`` and ``[41]``, listed as open), and +1.5 ps in mode
+shift. The uncertainty belongs to the block's own budget, and the top should
+not count on it.
 
 We have not timed the block flat inside a top. The Liberty models carry the
 block's own clock tree as ideal arcs from the clock pin, and the top's tree
@@ -782,7 +783,7 @@ A model holds one clock-to-output table for each edge, which the top uses for
 both setup and hold. The slow model gives the latest arrival, for setup at
 SS, and the fast model the earliest, for hold at FF. The header of each file
 states how far the other extreme lies from it. At SS the earliest output
-arrives up to |FIG:lib-spread-ss| before the latest, so hold at SS across
+arrives up to 564.4 ps before the latest, so hold at SS across
 the boundary must be timed flat on ``fhtx.v`` and ``fhtx_slow.spef``.
 
 The clock tree arcs of ``clk_core`` (``min_clock_tree_path`` and
@@ -799,8 +800,8 @@ whichever is larger. It also fails where a path of a port is not captured
 exactly one period of the port's budget clock after launch for setup, or on
 the launch edge for hold, because the model would then mean something else.
 On the current layout both models agree with the block to
-|FIG:lib-check-worst| over |FIG:lib-check-arcs| arcs, and the capture edge
-held on every one of |FIG:lib-check-paths| paths. The same target checks the
+0.00 ps over 1,306 arcs, and the capture edge
+held on every one of 5,636 paths. The same target checks the
 abstract against the database: every pin on its edge and layer as in the
 pin order, the M7 straps of VDD and VSS as pin shapes, each metal obstructed
 and nothing but M7 in the keep-out. ``make check-views-fault`` damages one
@@ -809,27 +810,18 @@ setup value and one obstruction in copies and must see both checks fail.
 Open items
 ----------
 
-The block is not signed off. The figures above come from the layout that is
-built from the frozen RTL, which replaces the first routed layout.
+The block is not signed off. The open items stand in ``signoff/pending`` and
+in the README with their figures.
 
-- The Liberty models that ``make views`` wrote from the first routed layout
-  carry arcs only where a port meets a register on ``clk_core``. These are
-  the reset, stop and strobe inputs, the VALID and READY outputs with their
-  sidebands through the reset flag, and 14 of the scan outputs. The data and
-  control paths of the ports on clk_div2 and clk_div4 have no arc, most
-  likely because both divided clocks are generated inside the block. Until
-  the models carry them, the chip must time those ports flat on ``fhtx.v``
-  and ``fhtx.spef``.
-- The Liberty models have not been checked against a timing run on the
-  netlist and SPEF.
-- On the first routed layout the first full sign-off run read a static drop
-  of 10.7% on VDD and 6.1% on VSS, worst at the two ingress register files
-  in the west column, with 82.7 mW at TT. The grid has not been reworked.
-- The ungated stop-control flops sit behind a delay chain balanced for mode
-  func. On the first routed layout they gave the only hold miss, 0.27 ps in
-  mode shift at FF, and a ``clk_core`` insertion of 356.7 ps at SS against
-  350 ps (first full sign-off run).
+- At SS the latest clk_core sink is at 362.9 ps against the 350 ps limit,
+  and scan_clk skews by 91.1 ps in mode shift against 80 ps. The chip sees
+  the first as a later core clock inside the block, which the Liberty models
+  carry, and the second only on the tester.
+- Hold at FF in mode func misses by a few ps at grid input registers, which
+  the ECO stage would have fixed if its incremental route did not break the
+  rest of the routing. The figure is in the README.
 - The scan chain order is not among the views, and the tester takes it from
   ``scan_chains.txt`` of the same build.
+- There is no timing model of mode shift.
 - A weight-path soft reset with a swap tag already in the ring has no
   directed test yet.

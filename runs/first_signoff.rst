@@ -99,3 +99,7 @@ layout ran again with ``--record``, which wrote ``runs/signoff.csv``::
    SIGNOFF OPEN fhtx (not signed off): 24 passed; open: rtl, ir, slack, electrical
 
 Structure now passes, and every failing item is one of the pending rows.
+
+A later run showed that the ``rtl`` failure of this record was not caused by
+the working-tree snapshot. Synthesis had recoded two state registers of the
+weight receiver to one-hot; see the closure record (``closure.rst``).

@@ -80,3 +80,23 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 (router and deck)
      - 7,419 um2
+   * - third layout with ECO repair (``closure.rst``)
+     - as the second, state registers in their RTL encoding
+     - sign-off
+     - +17.2
+     - 0
+     - +5.2 after the ECO
+     - 0
+     - 0 from the router; sign-off routing 3,279 and deck 23,735 V1
+       enclosure faults from the ECO's route
+     - 7,367 um2
+   * - third layout, ECO repair off (``closure.rst``, ``release_1_0.rst``)
+     - as above
+     - sign-off
+     - +17.2, all clocks and modes met
+     - 0
+     - -2.2 (two grid inputs at FF in mode func)
+     - 0
+     - 0 (router and deck)
+     - 7,363 um2
+

@@ -6,66 +6,84 @@ interpolated across tones from per-subband weights, and sends eight
 antenna-port samples to the framer in antenna-port order. It is one flat
 block, `fhtx`, on ASAP7: about 55,000 cells and nine SRAM macros, with its
 array on clk_core at 1.0 GHz and clk_div2 and clk_div4 divided on the block.
+This is version 1.0; its layout figures come from the build of commit
+c36deaf.
+
+**Version 1.0 is not signed off.** The signoff command reads SIGNOFF OPEN: every check passes but two, hold at FF in mode func (-2.2 ps at two endpoints) and slew (three pins), and the project's clock tree check misses the clk_core insertion and the shift skew. The open items, each
+with its figure, are listed below and in `signoff/pending`.
 
 ![routed layout](runs/fhtx_route.png)
 
-The design is **not signed off**. The block is routed and streamed with no
-router violation, LVS and equivalence pass, and setup passes at every corner
-in both modes. The open items are listed below and in `signoff/pending`;
-the RTL is frozen at the commit that the section RTL freeze names.
-
 ## Targets and results
 
-Figures on the routed layout come from the first routed run
-(`runs/first_layout.rst`) and the first full sign-off run on it
-(`runs/first_signoff.rst`); bench figures from `signoff run --only bench`.
+Layout figures come from the layout that `make signoff` builds from commit
+c36deaf and from the sign-off run on it (`signoff run signoff/fhtx.toml` of 15:40,
+`runs/closure.rst`); clock figures from `signoff/checks/clock_tree.tcl` on
+the same layout at SS without the OCV derates; bench figures from
+`signoff run --only bench`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | throughput, back-to-back 273-PRB symbols | at least 734 samples per kcycle | 958 | bench `+test=workload` |
 | ring read to corner-turn register | at most 12 core cycles | 9, asserted on every sample | every bench run |
-| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes | met; clk_core +30.7 ps in func | first sign-off run |
-| hold at SS and FF | slack at least 0 | func met; shift misses by 0.27 ps at one endpoint at FF | first sign-off run |
-| skew within each clock | at most 80 ps | 74.9, 34.1, 69.8 ps at SS (clk_core, clk_div2, clk_div4); scan_clk 137 ps in shift | `signoff/checks` clock tree |
-| skew between launch and capture of every crossing | at most 80 ps | at most 62.6 ps at SS, 55.1 at TT, 51.6 at FF | `signoff/checks` clock tree |
-| insertion delay | 350 ps clk_core, 420 ps divided | clk_core 356.7 ps at SS (one ungated stop-control flop), clk_div2 377 ps, clk_div4 389 ps | `signoff/checks` clock tree |
-| SLVT share | at most 35% of cells | 0.20% | `signoff/checks` vt share |
-| starting utilization | 53% | 52.4% | `make check-floorplan` |
-| routing layers | M1 to M7 | signals on M2 to M7, supply straps to M7 | sign-off routing check |
-| static IR drop | 3% per rail | VDD 10.7%, VSS 6.1% at the ingress register files (82.7 mW at TT) | first sign-off run |
-| cells | about 50,000 | 54,653 synthesized at N_CMUL = 4 (46,218 at N = 3) | `runs/size_n3_n4.rst` |
+| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes | met: clk_core +17.2 ps in func, +5,979 ps in shift | sign-off |
+| hold at SS and FF | slack at least 0 in both modes | SS met (+17.3 ps func, +5.5 ps shift); FF shift +1.5 ps; **FF func -2.2 ps at 2 of 6,648 endpoints** | sign-off |
+| skew within each clock | at most 80 ps | 41.4, 45.4, 34.3 ps at SS (clk_core, clk_div2, clk_div4); **scan_clk 91.1 ps in shift** | clock tree check |
+| skew between launch and capture of every crossing | at most 80 ps | at most 38.1 ps at SS | clock tree check |
+| insertion delay | 350 ps clk_core, 420 ps divided | **clk_core 362.9 ps** at SS (mean 348.8); clk_div2 382.3, clk_div4 386.0 ps | clock tree check |
+| slew, capacitance, fanout | no miss | **3 pins over the slew limit** at SS; capacitance and fanout met | sign-off |
+| input and output budgets | as specified, on clk_div2 | met (port registers within 41.7 ps of the mean arrival) | sign-off |
+| SLVT share | at most 35% of cells | 2.14% | Vt share check |
+| starting utilization | 53% | 52.4% at the fixed outline | `make check-floorplan` |
+| die area (lock goal) | at most 36,900 um2 | 36,891 um2 (235.17 x 156.87 um) | sign-off goals |
+| routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing |
+| static IR drop | 3% per rail | VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.79% (83.3 mW at TT, macros at the lock's power) | sign-off |
+| DRC, LVS, equivalence, RTL match | clean | 0 router and deck violations; LVS, equivalence and RTL comparison pass | sign-off |
+| cells | about 50,000 | 54,289 synthesized at N_CMUL = 4 | sign-off size |
 
 ## Open items
 
-Each stands in `signoff/pending` with its figure, and `runs/first_signoff.rst`
-gives the diagnosis.
+Each stands in `signoff/pending` with its figure.
 
-- The routed layout was synthesized from a working-tree snapshot between two
-  RTL commits, so `rtl` fails on the weight receiver. `make signoff` rebuilds
-  the layout from the frozen RTL; that rebuild has not been run.
-- Static IR drop is 10.7% on VDD and 6.1% on VSS against 3%, at the ingress
-  register files. The grid has not been reworked.
-- `scan_en` has no buffer tree in this layout (5,719 slew misses), and
-  `scan_clk` and `scan_in[0]` have no port buffer. The flow now adds both; the
-  run that has them (`tree2`) is built through the clock tree only.
-- One shift-mode hold miss of 0.27 ps and a clk_core insertion of 356.7 ps
-  (limit 350), both at the ungated stop-control flops, and scan_clk skew of
-  137 ps in mode shift.
+- **clk_core insertion 362.9 ps** at SS against 350 ps, and **scan_clk skew
+  91.1 ps** in mode shift against 80 ps. The divided heads (divider flop,
+  inverter and mux) start 140 ps behind the core tree at SS, so the core tree
+  carries root delay to keep the crossing pairs within 80 ps, and that sets
+  its insertion. Three attempts are recorded in `runs/clock_tree.rst`.
+- **Hold -2.2 ps at FF in mode func** at two grid inputs
+  (`s_grid_tdata[39]`, `[41]`), and **three pins over the slew limit** at SS.
+  The ECO stage fixed both on the third layout, but its incremental route
+  left thousands of spacing and enclosure faults elsewhere, so its repair is
+  off and the stage only reports (`runs/closure.rst`).
 - Two mutants survive in control logic, both reasoned to be unobservable at
-  the ports within the specification: an inverted `group_swap` register whose
-  inversions cancel at its only use, and the phase of the configuration
-  capture, which the core reads 16 cycles later.
-- The interpolator's and the lane array's one-hot phase rings are the same
-  24 lines twice, and the lane and interpolator share one adder function
-  written twice; `duplicates` lists both.
+  the ports: an inverted `group_swap` register whose inversions cancel at its
+  only use, and the phase of the configuration capture, which the core reads
+  16 cycles later.
 - The lock takes all seven 256x128 macros at 4 mW, 6 mW above the
-  specification's 2 mW for the three that are not on clk_core, so the IR
-  figure is pessimistic by that much.
+  specification's 2 mW for the three that are not on clk_core; the IR figure
+  is pessimistic by that much, and the grid closes against it.
+- A weight-path soft reset with a swap tag already in the ring has no
+  directed test.
+- `make signoff` was not run as one command from an empty build folder. Its
+  steps ran one by one on the build whose stage keys match the commit
+  (`runs/release_1_0.rst`).
+
+## Hand-off views
+
+`make views` builds them from the final database into `build/views`:
+`fhtx.gds`, the abstract `fhtx.lef`, Liberty models `fhtx_slow.lib` (SS) and
+`fhtx_fast.lib` (FF), the netlist `fhtx.v`, SPEF at each corner and the
+constraints of both modes. The LEF, both Liberty models and both SDC files
+are committed in `views/`, and sign-off compares them with the ones just
+built. `make check-views` compares every port's setup, hold and
+clock-to-output in the models with timing of the routed block, and checks
+the abstract. `doc/integration.rst` says how to read them.
 
 ## RTL freeze
 
-The RTL is frozen at the commit whose message starts "RTL freeze". After it an
-RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at the commit whose message starts "RTL freeze". One change
+has been made since, with its reason in the plan's RTL freeze section: the
+phase rings and the Booth and adder functions each stand in one place.
 
 ## Layout of the repository
 
@@ -74,10 +92,11 @@ RTL change needs a reason from a report, a review or a failing test.
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the register-file macro's simulation model |
 | `tb/`, `model/`, `tests/cases/` | self-checking testbench, bit-exact Python model, and the vectors that `model/gen_cases.py` generates |
 | `constraints/` | SDC for modes func and shift, and the crossing-relation check |
-| `flow/`, `Makefile` | OpenROAD-flow-scripts settings and the project's hook scripts, one make target per stage |
-| `tests/scan/`, `tests/sim/` | scan shift simulation, four-state reset and clock-phase simulations |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
-| `doc/` | specification (`plan.rst`), interface, design review |
+| `flow/`, `Makefile` | OpenROAD-flow-scripts settings and the project's hook scripts, one make target per stage, the ECO stage and the views |
+| `tests/scan/`, `tests/sim/`, `tests/views/` | scan shift simulation, four-state reset and clock-phase simulations, view checks |
+| `signoff/` | sign-off configuration, the locked limits, the open items and the project's own checks |
+| `views/` | the committed hand-off views |
+| `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run records and layout pictures |
 
 ## Tools
@@ -95,7 +114,11 @@ It runs `make ci`: the lock, design, bench, coverage and mutant checks of
 `signoff`, the flow through placement with the floorplan check and its fault
 run, the crossing relation check and its fault run, `signoff run --early` on
 the placed database, and the four-state reset and clock-phase simulations
-with their fault runs. It took 14 minutes in a clean clone on four threads.
-`make signoff` rebuilds everything to GDS and the views and runs the whole
-`signoff` and the project's own scripts; it takes hours, and has not yet been
-run end to end from a clean checkout.
+with their fault runs. It took 15 minutes in a clean clone on four threads.
+
+`make signoff` builds everything to GDS, the ECO and the views, then runs the
+`signoff` command and the project's own scripts: scan shift through every
+chain, four-state reset, clock phase on the RTL and on the netlist with SDF
+at SS and FF, clock tree, Vt share, floorplan, crossing relations and the
+view checks, each with its fault run. It takes about two hours on eight
+threads.
