@@ -6,11 +6,13 @@ interpolated across tones from per-subband weights, and sends eight
 antenna-port samples to the framer in antenna-port order. It is one flat
 block, `fhtx`, on ASAP7: about 55,000 cells and nine SRAM macros, with its
 array on clk_core at 1.0 GHz and clk_div2 and clk_div4 divided on the block.
-This is version 1.0; its layout figures come from the build of commit
-c36deaf.
-
-**Version 1.0 is not signed off.** The signoff command reads SIGNOFF OPEN: every check passes but two, hold at FF in mode func (-2.2 ps at two endpoints) and slew (three pins), and the project's clock tree check misses the clk_core insertion and the shift skew. The open items, each
-with its figure, are listed below and in `signoff/pending`.
+This is version 1.0, and it is **not signed off**: the signoff command reads
+SIGNOFF OPEN, with every check passing but hold at FF in mode func (-2.2 ps
+at two endpoints) and slew (three pins), and the project's clock tree check
+misses the clk_core insertion (362.9 ps against 350) and the scan_clk skew in
+mode shift (91.1 ps against 80). Its layout figures come from the build of
+commit c36deaf. The open items, each with its figure, are listed below and
+in `signoff/pending`.
 
 ![routed layout](runs/fhtx_route.png)
 
