@@ -129,9 +129,8 @@ $(STAMPS)/route.done: $(STAMPS)/route.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
 	@touch $@
 # The final stage starts with the timing ECO on the routed database
-# (flow/eco.mk), which writes the database that the final report reads. Its
-# repair is off (see flow/eco.mk), so it reports the slacks of every mode and
-# corner and passes the routed database on.
+# (flow/eco.mk), which writes the database that the final report reads. With
+# nothing under its margins it passes the routed database on unchanged.
 $(STAMPS)/final.done: $(STAMPS)/final.key
 	$(MAKE) --no-print-directory eco-run
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds

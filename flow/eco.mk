@@ -6,11 +6,11 @@ ECO_HOLD_MARGIN   ?= 5
 ECO_SETUP_MARGIN  ?= 5
 ECO_MAX_ENDPOINTS ?= 100
 
-# Repair is off. On the third layout its incremental route left thousands of
-# corner-spacing and via-enclosure faults outside the rerouted nets (sign-off
-# routing and drc), and seven M2 shapes that the GDS lost. The stage then
-# reads and reports every mode and corner and passes the routed database on.
-ECO_REPAIR ?= 0
+# Repair is on. Its route session draws the whole block again on the kept
+# global route guides (flow/eco_route.tcl): routing only the changed nets
+# around the others held as special wiring had left thousands of spacing and
+# enclosure faults outside them on the third layout.
+ECO_REPAIR ?= 1
 
 ECO_RUN = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run
@@ -58,19 +58,10 @@ eco-repair:
 	$(call eco_repair,shift,slow,5_5_eco_func_fast.odb)
 	$(call eco_repair,func,slow,5_5_eco_shift_slow.odb)
 
-# Up to three route sessions, each of which routes the nets that the one
-# before left open
+# One route session for the whole block
 eco-route:
-	rm -f $(RESULTS)/5_6_eco_retry*.odb
-	input=5_5_eco_func_slow.odb; \
-	for attempt in 1 2 3; do \
-	  ECO_INPUT=$$input ECO_OUTPUT=5_6_eco_route.odb ECO_RETRY=5_6_eco_retry$$attempt.odb \
-	    ECO_ATTEMPT=$$attempt $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=5_6_eco_route$$attempt && exit 0; \
-	  input=5_6_eco_retry$$attempt.odb; \
-	  test -f $(RESULTS)/$$input || exit 1; \
-	done; \
-	exit 1
+	ECO_INPUT=5_5_eco_func_slow.odb ECO_OUTPUT=5_6_eco_route.odb $(ECO_RUN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
 
 eco-after:
 	$(call eco_checks,after,5_6_eco_route.odb)
@@ -83,11 +74,11 @@ eco-report:
 # once the report has passed.
 eco-run:
 	$(ECO_MAKE) eco-before
-	if [ "$(ECO_REPAIR)" = 1 ] && grep -qs '^miss' $(REPORTS)/5_eco_before_*.txt; then \
+	if [ "$(ECO_REPAIR)" = 1 ] && grep -qsE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_before_*.txt; then \
 	  $(ECO_MAKE) eco-repair eco-route eco-after eco-report; \
 	  cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/6_1_fill.odb; \
 	else \
-	  grep -h '^miss' $(REPORTS)/5_eco_before_*.txt || true; \
+	  grep -hE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_before_*.txt || true; \
 	  cp $(RESULTS)/5_route.odb $(RESULTS)/6_1_fill.odb; \
 	fi
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc

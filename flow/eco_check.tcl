@@ -71,6 +71,19 @@ foreach check $checks {
     -format full_clock_expanded
 }
 
+# Slew and capacitance limits, counted as sign-off counts its electrical
+# misses. Fanout is left out: its count stops this OpenSTA with a segmentation
+# fault (in sta::CheckFanouts::check), and repair_design handles it with the
+# other two.
+foreach check {slew capacitance} {
+  set count [sta::max_${check}_violation_count]
+  lappend lines "electrical $check $count"
+  puts "ECO $state $mode $corner: $count pins over the $check limit"
+  if { $count > 0 } {
+    report_check_types -max_$check -violators
+  }
+}
+
 # Endpoints that were under the margin before the ECO, as they are now
 if { $state == "after" } {
   set channel [open $::env(REPORTS_DIR)/5_eco_before_${mode}_${corner}.txt]

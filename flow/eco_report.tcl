@@ -26,6 +26,12 @@ foreach session $sessions {
         lappend misses(before,$session) [lrange $line 1 end]
         set repaired 1
       }
+      electrical {
+        set electrical(before,$session,[lindex $line 1]) [lindex $line 2]
+        if { [lindex $line 2] > 0 } {
+          set repaired 1
+        }
+      }
     }
   }
 }
@@ -42,6 +48,9 @@ if { $repaired } {
         endpoint {
           set endpoint($session,[lindex $line 1],[lindex $line 3]) [lindex $line 2]
         }
+        electrical {
+          set electrical(after,$session,[lindex $line 1]) [lindex $line 2]
+        }
       }
     }
   }
@@ -52,9 +61,15 @@ lappend text "ECO on 5_route.odb with margins of $::env(ECO_HOLD_MARGIN) ps (hol
   and $::env(ECO_SETUP_MARGIN) ps (setup)" ""
 
 # Slack table
-lappend text [format "%-6s %-6s %-6s %12s %12s %8s %8s %6s" mode corner check "before (ps)" \
-  "after (ps)" "misses" "left" "fixed"]
+lappend text [format "%-6s %-6s %-6s %25s %17s %6s" "" "" "" "worst slack (ps)" "under the margin" ""]
+lappend text [format "%-6s %-6s %-6s %12s %12s %8s %8s %6s" mode corner check before after before \
+  after fixed]
+# The repair aims at the margins, so that the new route, which moves every
+# slack by a few ps, leaves them at or above sign-off's zero. The stage fails
+# on a slack under zero after the route; endpoints under the margin but not
+# under zero are listed.
 set remaining {}
+set near {}
 foreach session $sessions {
   lassign [split $session _] mode corner
   foreach check [expr { $corner == "slow" ? {setup hold} : {hold} }] {
@@ -79,7 +94,10 @@ foreach session $sessions {
         foreach miss $misses(after,$session) {
           if { [lindex $miss 0] == $check } {
             incr after_count
-            lappend remaining "$mode $corner $miss"
+            lappend near "$mode $corner $miss"
+            if { [lindex $miss 1] < 0 } {
+              lappend remaining "$mode $corner $miss"
+            }
           }
         }
       }
@@ -88,6 +106,30 @@ foreach session $sessions {
     }
     lappend text [format "%-6s %-6s %-6s %12.2f %12s %8d %8d %6d" $mode $corner $check \
       $worst(before,$session,$check) $after $before_count $after_count $fixed]
+  }
+}
+lappend text ""
+
+# Electrical table
+lappend text [format "%-6s %-6s %-12s %8s %8s" mode corner limit before after]
+foreach session $sessions {
+  lassign [split $session _] mode corner
+  foreach check {slew capacitance} {
+    if { ![info exists electrical(before,$session,$check)] } {
+      utl::error FLW 834 "ECO report: no $check count before the ECO in $session"
+    }
+    set after "-"
+    if { $repaired } {
+      if { ![info exists electrical(after,$session,$check)] } {
+        utl::error FLW 835 "ECO report: no $check count after the ECO in $session"
+      }
+      set after $electrical(after,$session,$check)
+      if { $after > 0 } {
+        lappend remaining "$mode $corner $after pins over the $check limit"
+      }
+    }
+    lappend text [format "%-6s %-6s %-12s %8d %8s" $mode $corner $check \
+      $electrical(before,$session,$check) $after]
   }
 }
 lappend text ""
@@ -110,6 +152,15 @@ if { !$repaired } {
   }
   lappend text ""
 
+  lappend text "Endpoints under the margin after the ECO, each at or above zero unless listed as a miss:"
+  foreach entry $near {
+    lappend text "  $entry"
+  }
+  if { [llength $near] == 0 } {
+    lappend text "  none"
+  }
+  lappend text ""
+
   # Cells and routing
   set total 0
   foreach session {shift_fast func_fast shift_slow func_slow} {
@@ -124,8 +175,9 @@ if { !$repaired } {
   lappend text "Buffers added: $total"
   set done 0
   foreach line [read_lines $reports/5_eco_route.txt] {
-    lassign $line - attempt - nets
-    lappend text [format "Route attempt %d: %d nets, %s" $attempt $nets [lrange $line 4 end]]
+    lassign $line - nets - wires
+    lappend text [format "Route: %d nets changed, %d wires drawn again, %s" $nets $wires \
+      [lrange $line 4 end]]
     set done [expr { [lindex $line end] == "done" }]
   }
   if { !$done } {
@@ -140,6 +192,6 @@ puts $file $text
 close $file
 
 if { [llength $remaining] > 0 } {
-  utl::error FLW 832 "ECO report: [llength $remaining] endpoints are still under the margin,\
+  utl::error FLW 832 "ECO report: [llength $remaining] misses are left,\
     the first: [lindex $remaining 0]"
 }
