@@ -42,6 +42,7 @@ CTS_INPUTS        = $(RESULTS)/3_place.odb flow/cts.mk flow/route.mk flow/cts_pr
                     $(SHIFT_SDC_FILE)
 ROUTE_INPUTS      = $(RESULTS)/4_cts.odb flow/route.mk flow/global_route.tcl
 FINAL_INPUTS      = $(RESULTS)/5_route.odb flow/final.mk flow/eco.mk flow/eco.tcl flow/eco_check.tcl \
+                    flow/eco_clock.tcl flow/eco_clock_procs.tcl flow/eco_clock_measure.tcl flow/scan_chain.tcl \
                     flow/eco_extract.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \
                     $(SHIFT_SDC_FILE)
 
@@ -77,7 +78,7 @@ $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
 $(STAMPS)/route.key: $(STAMPS)/cts.done FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(DONT_USE))
 $(STAMPS)/final.key: $(STAMPS)/route.done FORCE
-	$(call stage_key,$(FINAL_INPUTS),$(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_MAX_ENDPOINTS) $(ECO_REPAIR))
+	$(call stage_key,$(FINAL_INPUTS),$(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_MAX_ENDPOINTS) $(ECO_ELECTRICAL_MARGIN) $(ECO_REPAIR) $(ECO_CLOCK))
 
 # Stages
 $(STAMPS)/synth.done: $(STAMPS)/synth.key

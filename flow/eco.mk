@@ -5,6 +5,8 @@
 ECO_HOLD_MARGIN   ?= 5
 ECO_SETUP_MARGIN  ?= 5
 ECO_MAX_ENDPOINTS ?= 100
+# Margin to the slew and capacitance limits in percent
+ECO_ELECTRICAL_MARGIN ?= 5
 
 # Repair is on. Its route session draws the whole block again on the kept
 # global route guides (flow/eco_route.tcl): routing only the changed nets
@@ -12,8 +14,11 @@ ECO_MAX_ENDPOINTS ?= 100
 # enclosure faults outside them on the third layout.
 ECO_REPAIR ?= 1
 
+# The clock trim (flow/eco_clock.tcl) runs with the repair, ahead of it
+ECO_CLOCK ?= 1
+
 ECO_RUN = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run
+  ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run
 ECO_SDC_func  = $(abspath $(SDC_FILE))
 ECO_SDC_shift = $(abspath $(SHIFT_SDC_FILE))
 ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
@@ -50,10 +55,20 @@ eco-before:
 	rm -f $(REPORTS)/5_eco_*.txt $(REPORTS)/5_eco.rpt $(RESULTS)/5_6_eco_route.odb
 	$(call eco_checks,before,5_route.odb)
 
+# Clock trim: the trees in mode shift are read first, then the session of
+# mode func at SS takes out or adds delay stages
+.PHONY: eco-clock
+eco-clock:
+	ECO_ODB=5_route.odb ECO_SPEF=5_eco_before.spef ECO_SDC_FILE=$(ECO_SDC_shift) $(ECO_RUN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_clock_measure.tcl RUN_LOG_NAME_STEM=5_5_eco_clock_measure
+	ECO_TASK=clock ECO_MODE=func ECO_CORNER=slow ECO_SDC_FILE=$(ECO_SDC_func) ECO_INPUT=5_route.odb \
+	  ECO_OUTPUT=5_5_eco_clock.odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_clock
+
 # Hold buffers go in at the fast corner first. The slow sessions come last,
 # so that their setup repair sees every buffer.
 eco-repair:
-	$(call eco_repair,shift,fast,5_route.odb)
+	$(call eco_repair,shift,fast,$(if $(filter 1,$(ECO_CLOCK)),5_5_eco_clock.odb,5_route.odb))
 	$(call eco_repair,func,fast,5_5_eco_shift_fast.odb)
 	$(call eco_repair,shift,slow,5_5_eco_func_fast.odb)
 	$(call eco_repair,func,slow,5_5_eco_shift_slow.odb)
@@ -74,7 +89,9 @@ eco-report:
 # once the report has passed.
 eco-run:
 	$(ECO_MAKE) eco-before
-	if [ "$(ECO_REPAIR)" = 1 ] && grep -qsE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_before_*.txt; then \
+	if [ "$(ECO_REPAIR)" = 1 ] && [ "$(ECO_CLOCK)" = 1 ]; then $(ECO_MAKE) eco-clock; fi
+	if [ "$(ECO_REPAIR)" = 1 ] && { grep -qsE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_before_*.txt \
+	    || grep -qsE '^changes [1-9]' $(REPORTS)/5_eco_repair_clock.txt; }; then \
 	  $(ECO_MAKE) eco-repair eco-route eco-after eco-report; \
 	  cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/6_1_fill.odb; \
 	else \

@@ -7,7 +7,8 @@
 
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
-set session ${mode}_$corner
+set task [expr { [info exists ::env(ECO_TASK)] ? $::env(ECO_TASK) : "timing" }]
+set session [expr { $task == "clock" ? "clock" : "${mode}_$corner" }]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set input $::env(RESULTS_DIR)/$::env(ECO_INPUT)
@@ -41,9 +42,17 @@ if { [llength $listed] > $::env(ECO_MAX_ENDPOINTS) } {
 }
 
 # A fast session only adds hold buffers, so without misses of its own it
-# passes the database on. The slow sessions always run, because a buffer from
-# a fast session can take setup slack there.
-if { $corner == "fast" && $own == 0 } {
+# passes the database on, unless the clock trim changed a tree. The slow
+# sessions always run, because a buffer from a fast session can take setup
+# slack there.
+set clock_changes 0
+set clock_file $::env(REPORTS_DIR)/5_eco_repair_clock.txt
+if { $task != "clock" && [file exists $clock_file] } {
+  set channel [open $clock_file]
+  regexp -line {^changes (\d+)$} [read $channel] -> clock_changes
+  close $channel
+}
+if { $task == "timing" && $corner == "fast" && $own == 0 && $clock_changes == 0 } {
   puts "ECO repair $mode $corner: no endpoint under the margin, database passed on"
   file copy -force $input $output
   write_summary [list "session $session" "endpoints 0" "buffers 0" "resized 0" "moved 0" "nets 0"]
@@ -87,6 +96,9 @@ foreach inst [$block getInsts] {
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
+if { $task == "clock" } {
+  source [file join [file dirname [info script]] eco_clock.tcl]
+} else {
 # Hold
 set hold_before [worst min]
 puts [format "ECO repair %s %s: worst hold %.2f ps before" $mode $corner $hold_before]
@@ -119,9 +131,13 @@ foreach name $left {
   incr extra $count
 }
 
-# Slew and capacitance at the slow corner, on the extracted wires
+# Slew and capacitance at the slow corner, on the extracted wires, with a
+# margin in percent of each limit, because the route after the ECO moves every
+# slew a little: on the third layout a pin 2 ps under its limit came out
+# 1 ps over it.
 if { $corner == "slow" } {
-  repair_design -verbose
+  repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) \
+    -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -verbose
 }
 
 # Setup by sizing only, at the slow corner
@@ -132,6 +148,8 @@ if { $corner == "slow" } {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
       -skip_buffering -skip_buffer_removal -verbose
   }
+}
+
 }
 
 # Legalization
@@ -183,6 +201,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if { [info exists ::eco_extra_nets] } {
+  set changed [concat $changed $::eco_extra_nets]
+}
 set changed [lsort -unique $changed]
 foreach net $changed {
   set wire [$net getWire]
@@ -192,6 +213,9 @@ foreach net $changed {
 }
 global_route -end_incremental
 
+if { $task == "clock" } {
+  write_summary [concat $::eco_clock_summary [list "buffers $buffers" "nets [llength $changed]"]]
+} else {
 set hold_after [worst min]
 set lines [list "session $session" "endpoints $own" "buffers $buffers" "resized $resized" \
   "moved $moved" "nets [llength $changed]" [format "hold %.2f %.2f" $hold_before $hold_after]]
@@ -204,5 +228,6 @@ if { $corner == "slow" } {
   puts [format "ECO repair %s %s: worst setup %.2f ps" $mode $corner $setup_after]
 }
 write_summary $lines
+}
 
 write_db $output

@@ -35,6 +35,14 @@ foreach session $sessions {
     }
   }
 }
+# A clock trim that changed a tree starts the repair and the route as well
+if { [file exists $reports/5_eco_repair_clock.txt] } {
+  foreach line [read_lines $reports/5_eco_repair_clock.txt] {
+    if { [lindex $line 0] == "changes" && [lindex $line 1] > 0 } {
+      set repaired 1
+    }
+  }
+}
 if { $repaired } {
   foreach session $sessions {
     foreach line [read_lines $reports/5_eco_after_$session.txt] {
@@ -173,6 +181,12 @@ if { !$repaired } {
       $session $summary(buffers) $summary(resized) $summary(moved) $summary(nets)]
   }
   lappend text "Buffers added: $total"
+  if { [file exists $reports/5_eco_repair_clock.txt] } {
+    lappend text "" "Clock trim (predicted figures at SS, without the OCV derates):"
+    foreach line [read_lines $reports/5_eco_repair_clock.txt] {
+      lappend text "  $line"
+    }
+  }
   set done 0
   foreach line [read_lines $reports/5_eco_route.txt] {
     lassign $line - nets - wires
