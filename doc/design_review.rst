@@ -383,7 +383,23 @@ given.
        23,735 V1 enclosure faults and seven M2 shapes missing from the GDS
        on the third layout, while its own router check read 0.
      - high
-     - ECO repair is off; the stage reads and reports every mode and corner.
-       The few hold misses it would have fixed stay open.
-     - sign-off ``routing``, ``drc``, ``lvs``; ``closure.rst``
+     - The ECO's route session draws the whole block again on the kept
+       global route guides. Repair is on again, with a 5% margin to the slew
+       and capacitance limits, and the stage fails on any slack under zero
+       or electrical miss after its route.
+     - sign-off ``routing``, ``drc``, ``lvs``, ``slack``, ``electrical``;
+       ``closure.rst``
+   * - R11
+     - The clock trees are balanced on the placement estimate, which read
+       the divided trees' means 45.6 and 19.1 ps behind the core mean where
+       extraction found 14.6 and 12.8 ps. The core root got seven delay
+       stages where fewer were needed (clk_core insertion 362.9 ps), and
+       the scan_clk branches were set on the same estimate (shift spread
+       91.1 ps).
+     - high
+     - The ECO stage trims the core root, ungated and scan_clk branch chains
+       on the extracted trees, for the largest smallest margin to the
+       insertion, skew and crossing limits and the smallest shift spread.
+     - ``signoff/checks/clock_tree.tcl`` on the rebuilt layout;
+       ``clock_tree.rst``
 

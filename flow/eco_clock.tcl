@@ -1,10 +1,10 @@
 # Clock trim on the extracted routed database, sourced by flow/eco.tcl in a
 # session of mode func at SS
 #
-# The trees are balanced at CTS on the placement estimate, which put the
-# divided trees 31 and 6 ps further behind the core tree than extraction
-# found on the third layout, and so gave the core root seven delay buffers
-# where the routed trees needed fewer. This trim reads the extracted trees
+# The trees are balanced at CTS on the placement estimate. On the third
+# layout it read the divided trees' means 45.6 and 19.1 ps behind the core
+# mean where extraction found 14.6 and 12.8 ps, and so gave the core root
+# seven delay buffers where the routed trees needed fewer. This trim reads the extracted trees
 # and takes delay buffers out of the chains that the CTS stage built, or adds
 # them on a scan_clk branch:
 #

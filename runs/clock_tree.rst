@@ -102,3 +102,62 @@ stays within 80 ps, hold at every corner after the tree (at most 73.1 ps at
 SS). The insertion limits do not: at SS the latest clk_core sink is 393 ps and
 the latest clk_div2 sink 441 ps. The figures of the routed layout are in the
 sign-off record.
+
+Fourth attempt: trim on the extracted trees
+-------------------------------------------
+
+The routed third layout showed where the balance went wrong. Read at SS
+without the derates, one database against three sources of wire parasitics
+(5% late derate on, so the figures are higher than the check's)::
+
+   mean arrival (ps)        clk_core   clk_div2   clk_div4
+   placement estimate          388.1      428.7      405.2
+   global-route estimate       392.8      422.2      409.3
+   extracted (routed)          366.1      381.5      379.7
+
+Both estimates put the divided trees further behind the core tree than
+extraction did: their leads on the core mean are 40.6 and 17.1 ps on the
+placement estimate, 29.4 and 16.5 ps on the global-route estimate, and 15.4
+and 13.6 ps extracted. The routed clock nets run on M2 to M6 with 0.139 fF/um
+of wire and coupling capacitance on average, where the estimate takes M5's
+0.172 fF/um for all of them. The CTS balance, which works on the placement
+estimate, read leads of 45.6 and 19.1 ps when it stopped, against 14.6 and
+12.8 ps on the routed layout. It therefore gave the core root seven delay
+stages (15 ps each at SS) where the routed trees needed fewer, and the
+ungated flops, meant to lead the core mean by 15 to 25 ps, came 6.5 ps after
+it. In mode shift the div2 branch ended 35 ps early and the div4 branch 7 ps
+late against their func positions.
+
+The fix is in the ECO stage, where the extracted trees are known
+(``flow/eco_clock.tcl``, ``eco_clock_measure.tcl``). One session reads the
+trees in mode shift; a session of mode func at SS then measures each delay
+stage of the core root chain, the ungated chain and the three scan_clk
+branches, and every register pair across the functional clocks, as the clock
+tree check pairs them (846 pairs). It takes out the numbers of core root and
+ungated stages that leave the largest smallest margin to the clk_core
+insertion limit, the skew limit and the crossing limit, and takes out or adds
+branch stages until the spread of all sinks in mode shift is smallest. It
+changes nothing where every figure keeps 15 ps to its limit. The removed
+stages' nets and the new ones are routed with the rest of the ECO.
+
+On the third layout (ECO run of 17:38 on the development build, the ECO without
+its later slew margin) it took out two core root stages (31.5 ps), two
+ungated stages (40.7 ps) and two div4 shift stages. Predicted and measured
+by ``signoff/checks/clock_tree.tcl`` on the routed result::
+
+   figure (SS, no derate)          before   predicted   routed
+   clk_core latest sink             362.9       331.3    331.1
+   clk_core skew                     41.4        41.4     41.5
+   crossing pairs, largest           38.1        69.7     68.4
+   scan_clk spread in mode shift     91.1        49.8     60.8
+
+clk_div2 and clk_div4 reached 380.8 and 382.7 ps (limit 420), and scan_clk in
+mode shift 47.2 ps at TT and 59.9 ps at FF. The clock tree check passed at
+every corner in both modes. The shift figure came out 11 ps over the
+prediction: the ungated flops, now the earliest sinks in mode shift, moved
+further than their chain's stage delays said.
+
+The trade is visible in the crossings: the core tree now leads the divided
+trees by 45 ps on the mean, so the pairs reach 68 ps of the 80 ps limit,
+against 38 ps before. Both the insertion and the crossing figures keep at
+least 11 ps to their limits.

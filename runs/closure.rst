@@ -90,6 +90,51 @@ Every other check passes, among them rtl (the state registers now match),
 ir, drc, lvs, routing, equiv, gatesim, clocks and rebuilt. The clock tree
 check gives the same figures as above, because the ECO changed no clock net.
 
+ECO with the block routed again
+------------------------------
+
+The ECO's route session now draws the whole block again on the kept global
+route guides, as the trap list of the signoff command's closing help
+(section asap7, at 20,000 cells and more) reports for an ECO on a routed
+block: every signal and clock wire is destroyed, the guides stay, the changed
+nets take the guides of the incremental global route, and the detailed
+router runs with the route stage's arguments. The checks also count slew and
+capacitance misses now, and the report fails on any slack under zero or any
+electrical miss after the route.
+
+On the third layout (commit 1d4c317, development build, ECO run of 16:33) the
+same 47 buffers as before went in, and the route took 26 minutes with 0
+violations::
+
+   mode   corner check        before        after   under the margin
+   func   slow   setup         17.23        23.24      0 -> 0
+   func   slow   hold          17.30        17.18      0 -> 0
+   func   fast   hold          -2.20         4.69     39 -> 3
+   shift  slow   hold           5.59         9.49      0 -> 0
+   shift  fast   hold           1.52         4.94      5 -> 2
+   slew misses at SS, both modes     3 -> 0
+
+Sign-off on it (run of 17:40, ``build/signoff/eco_full``) passed drc,
+routing and lvs, which the held-net route had failed, and slack (setup
++23.2 ps, hold +4.7 ps) and electrical; it failed only on the two pending
+rows that nothing failed under any more, and on the committed views, which
+the ECO had changed. The five endpoints between 0 and 5 ps show that the
+route moves slack by up to about 5 ps, which the margins cover.
+
+Clock trim in the ECO
+---------------------
+
+The ECO stage then took on the clock tree's two misses at their cause (see
+``clock_tree.rst``, fourth attempt): it trims the delay chains that the CTS
+stage built on the placement estimate, using the extracted trees. On the
+third layout (ECO run of 17:38, clock tree check of 18:25) the trim and the
+repair ended with every slack at or above zero (setup +22.7 ps, hold +5.1 ps
+in mode func and +4.6 ps in mode shift at FF), and the clock tree check
+passed at every corner in both modes. One pin, ``u_reset/_272_/A``, came out
+of the route 0.98 ps over the slew limit, having been under it before;
+``repair_design`` in the ECO now keeps a 5% margin to the slew and
+capacitance limits, as the hold repair keeps 5 ps.
+
 .. list-table:: First and third layouts
    :header-rows: 1
 

@@ -100,3 +100,23 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0 (router and deck)
      - 7,363 um2
 
+   * - third layout, ECO with the whole block routed again (``closure.rst``),
+       development build of commit 1d4c317
+     - as above
+     - sign-off
+     - +23.2, all clocks and modes met
+     - 0
+     - +4.7
+     - 0
+     - 0 (router and deck)
+     - 7,367 um2
+   * - third layout, ECO with the clock trim (``clock_tree.rst``),
+       development build, trim without its slew margin
+     - as above
+     - ECO route and clock tree check
+     - +22.7
+     - 0
+     - +4.6 (mode shift at FF)
+     - 0
+     - 0 from the router; one pin 0.98 ps over the slew limit
+     - not read
