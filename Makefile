@@ -5,6 +5,7 @@ SHELL := bash
 .DEFAULT_GOAL := place
 
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_VARIANT ?= base
 RTL_DIR      ?= rtl
 SDC_FILE     ?= constraints/fhtx_func.sdc
