@@ -210,7 +210,7 @@ ci:
 SIGNOFF_STEPS = \
   "signoff run signoff/fhtx.toml --out build/signoff/fhtx" \
   "$(MAKE) -f tests/scan/Makefile scan-shift NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt" \
-  "$(MAKE) -f tests/scan/Makefile scan-shift-fault" \
+  "$(MAKE) -f tests/scan/Makefile scan-shift-fault NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt" \
   "$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault" \
   "$(MAKE) -f tests/sim/Makefile clock-phase-netlist clock-phase-netlist-fault RESULTS=$(RESULTS)" \
   "$(MAKE) -f signoff/checks/Makefile checks faults" \
