@@ -298,35 +298,37 @@ ours (see Divided clocks and neighbours).
    * - clk_core
      - 1.0 ns
      - 350 ps
-     - 362.9
-     - 348.8
-     - 215.3
-     - 41.4
+     - 331.3
+     - 317.4
+     - 196.4
+     - 41.3
    * - clk_div2
      - 2.0 ns
      - 420 ps
-     - 382.3
-     - 363.4
-     - 225.6
-     - 45.4
+     - 380.0
+     - 362.1
+     - 225.0
+     - 45.3
    * - clk_div4
      - 4.0 ns
      - 420 ps
-     - 386.0
-     - 361.6
-     - 218.4
-     - 34.3
+     - 384.0
+     - 360.6
+     - 218.2
+     - 33.3
    * - scan_clk, mode shift
      - 10 ns
      - none
-     -
-     -
-     -
-     - 91.1
+     - 352.8
+     - 322.0
+     - 204.0
+     - 61.8
 
 Skew is limited to 80 ps within each clock and between the launch and
 capture registers of every crossing. The worst crossing pair on the routed
-layout is 38.1 ps at SS.
+layout is 67.5 ps at SS (clk_core to clk_div2); the core tree's mean leads
+the divided trees' by about 45 ps. The figures come from
+``signoff/checks/clock_tree.tcl`` on the layout of release 1.1.
 
 Divided clocks and neighbours
 -----------------------------
@@ -810,16 +812,14 @@ setup value and one obstruction in copies and must see both checks fail.
 Open items
 ----------
 
-The block is not signed off. The open items stand in ``signoff/pending`` and
-in the README with their figures.
+The block is signed off (release 1.1, ``runs/release_1_1.rst``); nothing
+stands in ``signoff/pending``. What the chip should know:
 
-- At SS the latest clk_core sink is at 362.9 ps against the 350 ps limit,
-  and scan_clk skews by 91.1 ps in mode shift against 80 ps. The chip sees
-  the first as a later core clock inside the block, which the Liberty models
-  carry, and the second only on the tester.
-- Hold at FF in mode func misses by a few ps at grid input registers, which
-  the ECO stage would have fixed if its incremental route did not break the
-  rest of the routing. The figure is in the README.
+- The clock figures above hold after the ECO stage's clock trim, which took
+  two delay stages out of the core root and two out of the ungated flops'
+  chain. A new layout of the block gets its own trim, so its insertion and
+  crossing figures move by up to the trim's stage delays (about 15 ps for a
+  core root stage at SS).
 - The scan chain order is not among the views, and the tester takes it from
   ``scan_chains.txt`` of the same build.
 - There is no timing model of mode shift.

@@ -135,39 +135,59 @@ of the route 0.98 ps over the slew limit, having been under it before;
 ``repair_design`` in the ECO now keeps a 5% margin to the slew and
 capacitance limits, as the hold repair keeps 5 ps.
 
-.. list-table:: First and third layouts
+Release 1.1
+-----------
+
+``make signoff`` in a clean checkout rebuilt the third layout byte for byte
+to the routed database and ran the ECO with the clock trim, the repair with
+its slew margin and the full route. Sign-off reads SIGNOFF PASS on it, and
+every project script passes (``release_1_1.rst``). Figures of the table
+below for the release are those of that build.
+
+.. list-table:: First layout, third layout and release 1.1
    :header-rows: 1
 
    * - Figure
      - first layout
      - third layout, repair off
+     - release 1.1
    * - setup, clk_core at SS
      - +30.7 ps
      - +17.2 ps
+     - +20.5 ps
    * - hold at FF, func / shift
      - +5.6 / -0.27 ps
      - -2.2 / +1.5 ps
+     - +5.4 / +5.2 ps
    * - static drop, worst rail
      - 10.7%
+     - 2.26% (VDD)
      - 2.26% (VDD)
    * - slew misses
      - 5,719
      - 3
+     - 0
    * - clk_core insertion at SS
      - 356.7 ps
      - 362.9 ps
+     - 331.3 ps
    * - scan_clk skew in shift
      - 137.3 ps
      - 91.1 ps
+     - 61.8 ps
    * - crossing pairs at SS
      - 62.6 ps
      - 38.1 ps
+     - 67.5 ps
    * - hold buffers
      - about 1,500
      - 2,854
+     - 2,897 (43 in the ECO)
    * - cell area
      - 7,845 um2
      - 7,363 um2
+     - 7,367 um2
    * - rtl
      - fail
+     - pass
      - pass

@@ -112,3 +112,8 @@ the constraints like the others. The same paths are real in mode func, so
 the func pass at FF now pays for them instead (2,733 buffers against 1,404).
 The routed tree took 2,854 hold buffers in all, against 9,288 in ``tree2``.
 
+
+After routing, the ECO stage of release 1.1 added 43 hold buffers (39 in mode
+func at FF, at grid input registers; 4 in mode shift at FF, at scan inputs)
+and 7 buffers for slew, on top of the 2,854 of the CTS stage
+(``release_1_1.rst``).

@@ -120,3 +120,13 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 from the router; one pin 0.98 ps over the slew limit
      - not read
+   * - release 1.1 (``release_1_1.rst``), ``make signoff`` in a clean
+       checkout: third layout, ECO with clock trim, repair and full route
+     - as above
+     - sign-off
+     - +20.5, all clocks and modes met
+     - 0
+     - +5.2 (mode shift at FF; +5.4 in mode func)
+     - 0
+     - 0 (router and deck)
+     - 7,367 um2

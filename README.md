@@ -6,35 +6,34 @@ interpolated across tones from per-subband weights, and sends eight
 antenna-port samples to the framer in antenna-port order. It is one flat
 block, `fhtx`, on ASAP7: about 55,000 cells and nine SRAM macros, with its
 array on clk_core at 1.0 GHz and clk_div2 and clk_div4 divided on the block.
-This is version 1.0, and it is **not signed off**: the signoff command reads
-SIGNOFF OPEN, with every check passing but hold at FF in mode func (-2.2 ps
-at two endpoints) and slew (three pins), and the project's clock tree check
-misses the clk_core insertion (362.9 ps against 350) and the scan_clk skew in
-mode shift (91.1 ps against 80). Its layout figures come from the build of
-commit c36deaf. The open items, each with its figure, are listed below and
-in `signoff/pending`.
+This is version 1.1. `make signoff` in a clean checkout (commit 1ea2939)
+builds it, and the signoff command reads **SIGNOFF PASS** on that layout
+(run of 20:13 with `--record`, `runs/release_1_1.rst`); every project script
+passes. No item
+is open in `signoff/pending`; the weaknesses that remain are listed below.
 
 ![routed layout](runs/fhtx_route.png)
 
 ## Targets and results
 
-Layout figures come from the layout that `make signoff` builds from commit
-c36deaf and from the sign-off run on it (`signoff run signoff/fhtx.toml` of 15:40,
-`runs/closure.rst`); clock figures from `signoff/checks/clock_tree.tcl` on
-the same layout at SS without the OCV derates; bench figures from
-`signoff run --only bench`.
+Layout figures come from the layout that `make signoff` built in a clean
+checkout of commit 1ea2939 (its routed database byte for byte the same as
+that of the development build, `runs/release_1_1.rst`) and from the sign-off
+run on it (`signoff run signoff/fhtx.toml --record`, run of 20:13); clock figures
+from `signoff/checks/clock_tree.tcl` on the same layout at SS without the OCV
+derates; bench figures from `signoff run --only bench`.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | throughput, back-to-back 273-PRB symbols | at least 734 samples per kcycle | 958 | bench `+test=workload` |
 | ring read to corner-turn register | at most 12 core cycles | 9, asserted on every sample | every bench run |
-| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes | met: clk_core +17.2 ps in func, +5,979 ps in shift | sign-off |
-| hold at SS and FF | slack at least 0 in both modes | SS met (+17.3 ps func, +5.5 ps shift); FF shift +1.5 ps; **FF func -2.2 ps at 2 of 6,648 endpoints** | sign-off |
-| skew within each clock | at most 80 ps | 41.4, 45.4, 34.3 ps at SS (clk_core, clk_div2, clk_div4); **scan_clk 91.1 ps in shift** | clock tree check |
-| skew between launch and capture of every crossing | at most 80 ps | at most 38.1 ps at SS | clock tree check |
-| insertion delay | 350 ps clk_core, 420 ps divided | **clk_core 362.9 ps** at SS (mean 348.8); clk_div2 382.3, clk_div4 386.0 ps | clock tree check |
-| slew, capacitance, fanout | no miss | **3 pins over the slew limit** at SS; capacitance and fanout met | sign-off |
-| input and output budgets | as specified, on clk_div2 | met (port registers within 41.7 ps of the mean arrival) | sign-off |
+| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes | clk_core +20.5 ps in func, +5,985 ps in shift | sign-off |
+| hold at SS and FF | slack at least 0 in both modes | SS +27.6 ps func, +17.2 ps shift; FF +5.4 ps func, +5.2 ps shift | sign-off |
+| skew within each clock | at most 80 ps | 41.3, 45.3, 33.3 ps at SS (clk_core, clk_div2, clk_div4); scan_clk 61.8 ps in shift (48.4 TT, 58.1 FF) | clock tree check |
+| skew between launch and capture of every crossing | at most 80 ps | at most 67.5 ps at SS (846 register pairs) | clock tree check |
+| insertion delay | 350 ps clk_core, 420 ps divided | clk_core 331.3 ps at SS (mean 317.4); clk_div2 380.0, clk_div4 384.0 ps | clock tree check |
+| slew, capacitance, fanout | no miss | none at any corner or mode | sign-off |
+| input and output budgets | as specified, on clk_div2 | met | sign-off |
 | SLVT share | at most 35% of cells | 2.14% | Vt share check |
 | starting utilization | 53% | 52.4% at the fixed outline | `make check-floorplan` |
 | die area (lock goal) | at most 36,900 um2 | 36,891 um2 (235.17 x 156.87 um) | sign-off goals |
@@ -43,20 +42,19 @@ the same layout at SS without the OCV derates; bench figures from
 | DRC, LVS, equivalence, RTL match | clean | 0 router and deck violations; LVS, equivalence and RTL comparison pass | sign-off |
 | cells | about 50,000 | 54,289 synthesized at N_CMUL = 4 | sign-off size |
 
-## Open items
+## Open items and weaknesses
 
-Each stands in `signoff/pending` with its figure.
+Nothing stands in `signoff/pending`. What follows is known and not closed.
 
-- **clk_core insertion 362.9 ps** at SS against 350 ps, and **scan_clk skew
-  91.1 ps** in mode shift against 80 ps. The divided heads (divider flop,
-  inverter and mux) start 140 ps behind the core tree at SS, so the core tree
-  carries root delay to keep the crossing pairs within 80 ps, and that sets
-  its insertion. Three attempts are recorded in `runs/clock_tree.rst`.
-- **Hold -2.2 ps at FF in mode func** at two grid inputs
-  (`s_grid_tdata[39]`, `[41]`), and **three pins over the slew limit** at SS.
-  The ECO stage fixed both on the third layout, but its incremental route
-  left thousands of spacing and enclosure faults elsewhere, so its repair is
-  off and the stage only reports (`runs/closure.rst`).
+- The clock tree meets its limits through the ECO stage's trim
+  (`flow/eco_clock.tcl`, `runs/clock_tree.rst`), which takes delay stages
+  out of the chains that the CTS stage built on the placement estimate. The
+  CTS balance itself still works on that estimate, which reads the divided
+  trees up to 31 ps further behind the core tree than extraction. The trim
+  trades crossing margin for insertion margin: the crossing pairs reach
+  67.5 ps of 80 and the latest clk_core sink 331.3 ps of 350.
+- Hold at FF keeps about 5 ps in both modes; the ECO repairs to a 5 ps margin
+  and its route moves slack by up to about 5 ps.
 - Two mutants survive in control logic, both reasoned to be unobservable at
   the ports: an inverted `group_swap` register whose inversions cancel at its
   only use, and the phase of the configuration capture, which the core reads
@@ -66,9 +64,12 @@ Each stands in `signoff/pending` with its figure.
   is pessimistic by that much, and the grid closes against it.
 - A weight-path soft reset with a swap tag already in the ring has no
   directed test.
-- `make signoff` was not run as one command from an empty build folder. Its
-  steps ran one by one on the build whose stage keys match the commit
-  (`runs/release_1_0.rst`).
+- The crossing pairs of the clock tree check are computed a second time by
+  the ECO's trim to predict them (`flow/eco_clock_procs.tcl`); the two
+  loops over the fan-in of each crossing endpoint repeat seven lines.
+- Flow session headers (libraries, database, legalization) repeat in the
+  CTS-stage scripts; they were not merged, because that would change the
+  stage keys of the released layout.
 
 ## Hand-off views
 
@@ -122,5 +123,5 @@ with their fault runs. It took 15 minutes in a clean clone on four threads.
 `signoff` command and the project's own scripts: scan shift through every
 chain, four-state reset, clock phase on the RTL and on the netlist with SDF
 at SS and FF, clock tree, Vt share, floorplan, crossing relations and the
-view checks, each with its fault run. It takes about two hours on eight
+view checks, each with its fault run. In a clean checkout it took about three hours on eight
 threads.
