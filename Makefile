@@ -147,6 +147,7 @@ route:     $(STAMPS)/route.done
 final:     $(STAMPS)/final.done
 
 include flow/eco.mk
+include flow/eco_function.mk
 
 # Floorplan and scan check on the placed design
 # The placed database is checked, except for the utilization, which the plan
@@ -195,30 +196,38 @@ check-relations-fault: synth
 
 # Landing checks
 # Every signoff run gets its own output folder, since a run empties its folder.
+# The 1.1 configuration's bench runs on the frozen sources, and mutants and
+# coverage on the patched copy of release 1.2.
 .PHONY: ci
 ci:
 	@mkdir -p $(CHECKS)
-	signoff run signoff/fhtx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	signoff run signoff/fhtx.toml --only lock,design,bench --out build/signoff/ci-function
+	$(MAKE) eco-source
+	signoff run signoff/fhtx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
 	$(MAKE) place check-floorplan check-floorplan-fault check-relations check-relations-fault
 	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
 	$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault
 
 # Sign-off
-# The whole design from the committed files to GDS and the hand-off views,
-# then the signoff command and the project's own scripts. Every step runs even
-# when an earlier one fails, and the target fails if any of them did.
+# Both configurations, from the committed files to GDS, the ECO of release 1.2
+# and the hand-off views of its layout, then the signoff command on each and
+# the project's own scripts on the ECO's netlist and layout. Every step runs
+# even when an earlier one fails, and the target fails if any of them did.
+ECO_SIM = DESIGN=eco/design.json BUILD=build/eco/sim
 SIGNOFF_STEPS = \
   "signoff run signoff/fhtx.toml --out build/signoff/fhtx" \
-  "$(MAKE) -f tests/scan/Makefile scan-shift NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt" \
-  "$(MAKE) -f tests/scan/Makefile scan-shift-fault NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt" \
-  "$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault" \
-  "$(MAKE) -f tests/sim/Makefile clock-phase-netlist clock-phase-netlist-fault RESULTS=$(RESULTS)" \
-  "$(MAKE) -f signoff/checks/Makefile checks faults" \
-  "$(MAKE) check-floorplan check-floorplan-fault check-relations check-relations-fault" \
+  "signoff run signoff/fhtx_eco.toml --out build/signoff/fhtx-eco" \
+  "$(MAKE) -f tests/scan/Makefile scan-shift NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(ECO_RESULTS)/scan_chains.txt" \
+  "$(MAKE) -f tests/scan/Makefile scan-shift-fault NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(ECO_RESULTS)/scan_chains.txt" \
+  "$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault $(ECO_SIM)" \
+  "$(MAKE) -f tests/sim/Makefile clock-phase-netlist clock-phase-netlist-fault RESULTS=$(ECO_RESULTS) $(ECO_SIM)" \
+  "$(MAKE) -f signoff/checks/Makefile checks faults RESULTS=$(ECO_RESULTS) BUILD=build/eco/checks \
+     PLACED=$(BASE_RESULTS)/3_place.odb GLOBAL_PLACED=$(BASE_RESULTS)/3_3_place_gp.odb" \
+  "$(MAKE) eco-check-floorplan eco-check-relations" \
   "$(MAKE) check-views check-views-fault"
 
 .PHONY: signoff
-signoff: final views sdf
+signoff: final eco-final views
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed
@@ -229,43 +238,52 @@ clean-flow:
 	  $(BUILD)/objects/asap7/fhtx/$(FLOW_VARIANT) $(BUILD)/reports/asap7/fhtx/$(FLOW_VARIANT) $(STAMPS)
 
 # Hand-off views
-# GDS, abstract, netlist, a Liberty model and parasitics for each corner and
-# the constraints of both modes, in build/views. VIEW_RESULTS names the routed
-# results to build them from.
+# GDS, abstract, netlist, and a Liberty model, parasitics and the constraints
+# of both modes for each corner, in build/views. VIEW_RESULTS names the routed
+# results to build them from, by default those of the release 1.2 ECO.
 VIEWS        ?= build/views
-VIEW_RESULTS ?= $(RESULTS)
+VIEW_RESULTS ?= $(ECO_RESULTS)
 VIEW_RUN = VIEW_RESULTS=$(abspath $(VIEW_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) \
   VIEW_SDC_FILE=$(abspath $(VIEWS))/model.sdc \
   $(ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=2 run
 
+# SDC of one mode at the corner of the loop, from the frozen constraints and
+# the corner's SPEF. Each budget's reference register is the one nearest the
+# mean clock arrival at that corner, so every mode gets a file a corner.
+VIEW_SDC_func  = $(SDC_FILE)
+VIEW_SDC_shift = $(SHIFT_SDC_FILE)
+view_sdc = VIEW_MODE=$(1) VIEW_MODE_SDC=$(abspath $(VIEW_SDC_$(1))) $(VIEW_RUN) \
+  RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$(1)_$$corner
+
 .PHONY: views
-views: final
+views: eco-final
 	mkdir -p $(VIEWS)
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/fhtx.gds
 	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/fhtx.v
-	cp $(SDC_FILE) $(VIEWS)/fhtx_func.sdc
-	cp $(SHIFT_SDC_FILE) $(VIEWS)/fhtx_shift.sdc
 	sed '/^set_driving_cell/d' $(SDC_FILE) > $(VIEWS)/model.sdc
 	for corner in slow fast; do \
 	  VIEW_CORNER=$$corner $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/extract_corner.tcl \
 	    RUN_LOG_NAME_STEM=views_extract_$$corner; \
 	  VIEW_CORNER=$$corner $(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/views.tcl \
 	    RUN_LOG_NAME_STEM=views_$$corner; \
+	  VIEW_CORNER=$$corner $(call view_sdc,func); \
+	  VIEW_CORNER=$$corner $(call view_sdc,shift); \
 	done
 	$(VIEW_RUN) RUN_SCRIPT=$(CURDIR)/flow/abstract.tcl RUN_LOG_NAME_STEM=views_abstract
 	rm $(VIEWS)/model.sdc
 
 # View checks, on the views that make views built
 # Each Liberty view against the block timed at its own corner on the netlist
-# and the SPEF, and the abstract against the database and the pin order. The
-# fault run raises one setup value in a copy of the slow view and puts an M3
-# obstruction into the keep-out in a copy of the abstract, and both checks
-# must fail on them.
-VIEW_CHECKS := build/views_check
+# and the SPEF, the abstract against the database and the pin order, and each
+# SDC against the frozen constraints of its mode at its corner. The fault run
+# raises one setup value in a copy of the slow view, puts an M3 obstruction
+# into the keep-out in a copy of the abstract and delays symbol_strobe by
+# 20 ps in a copy of the slow func SDC, and each check must fail on its copy.
+VIEW_CHECKS ?= build/views_check
 VIEW_LIBS_slow = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 VIEW_LIBS_fast = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
 CHECK_ABSTRACT = CHECK_ODB=$(abspath $(VIEW_RESULTS))/6_final.odb \
-  $(ORFS) NUM_CORES=2 run RUN_SCRIPT=$(CURDIR)/tests/views/check_abstract.tcl
+  $(ORFS) NUM_CORES=2 LOG_DIR=$(abspath $(VIEW_CHECKS)) run RUN_SCRIPT=$(CURDIR)/tests/views/check_abstract.tcl
 
 # Liberty check: corner, view, log
 define check_liberty
@@ -274,7 +292,34 @@ CHECK_CORNER=$(1) CHECK_VIEW=$(2) CHECK_LIBERTY_FILES='$(VIEW_LIBS_$(1))' \
   CHECK_DIR=$(VIEW_CHECKS) sta -no_init -exit tests/views/check_liberty.tcl > $(3) 2>&1
 endef
 VIEW_SUMMARY = grep -E '^(FAIL|View|setup|hold|clock-to-output|check|Capture|Not compared|VIEWS)'
-VIEW_FILES = $(addprefix $(VIEWS)/,fhtx.lef fhtx.v fhtx_slow.lib fhtx_fast.lib fhtx_slow.spef fhtx_fast.spef)
+
+# SDC check: mode, corner, SDC, log
+# The frozen constraints are timed first, in openroad on the routed database,
+# and leave a table. The SDC is then timed in plain sta on the netlist, with
+# the sign-off install hidden under an empty mount so that it must read
+# without it, and compared with the table.
+SIGNOFF_INSTALL := /opt/signoff
+define check_sdc
+rm -f $(4); \
+( export CHECK_CORNER=$(2) CHECK_LIBERTY_FILES='$(VIEW_LIBS_$(2))' CHECK_SPEF=$(VIEWS)/fhtx_$(2).spef \
+    CHECK_TABLE=$(VIEW_CHECKS)/sdc_$(1)_$(2)_frozen.tcl; \
+  CHECK_ROLE=frozen CHECK_SDC=$(VIEW_SDC_$(1)) CHECK_DATABASE=$(VIEW_RESULTS)/6_final.odb \
+    openroad -no_init -no_splash -threads 2 -exit tests/views/check_sdc.tcl > $(4) 2>&1 && \
+  CHECK_ROLE=handoff CHECK_SDC=$(3) CHECK_NETLIST=$(VIEWS)/fhtx.v CHECK_HIDDEN=$(SIGNOFF_INSTALL) \
+    unshare --mount --propagation private sh -c \
+    'mount -t tmpfs tmpfs $(SIGNOFF_INSTALL) && exec sta -no_init -exit tests/views/check_sdc.tcl' >> $(4) 2>&1 )
+endef
+SDC_SUMMARY = grep -E '^(FAIL|Frozen|SDC|compared|port|Hand-off)'
+SDC_VIEWS = fhtx_func_slow.sdc fhtx_func_fast.sdc fhtx_shift_slow.sdc fhtx_shift_fast.sdc
+
+# SDC check with its summary and verdict: mode, corner
+define check_sdc_view
+$(call check_sdc,$(1),$(2),$(VIEWS)/fhtx_$(1)_$(2).sdc,$(VIEW_CHECKS)/sdc_$(1)_$(2).log) || failed=1; \
+$(SDC_SUMMARY) $(VIEW_CHECKS)/sdc_$(1)_$(2).log; \
+grep -q '^SDC PASS' $(VIEW_CHECKS)/sdc_$(1)_$(2).log || failed=1
+endef
+
+VIEW_FILES = $(addprefix $(VIEWS)/,fhtx.lef fhtx.v fhtx_slow.lib fhtx_fast.lib fhtx_slow.spef fhtx_fast.spef $(SDC_VIEWS))
 
 .PHONY: view-files
 view-files:
@@ -291,10 +336,14 @@ check-views: view-files
 	$(call check_liberty,fast,$(VIEWS)/fhtx_fast.lib,$(VIEW_CHECKS)/liberty_fast.log) || failed=1; \
 	$(VIEW_SUMMARY) $(VIEW_CHECKS)/liberty_fast.log; \
 	CHECK_LEF=$(abspath $(VIEWS))/fhtx.lef $(CHECK_ABSTRACT) RUN_LOG_NAME_STEM=check_abstract > /dev/null 2>&1 || failed=1; \
-	grep -E '^(FAIL|Abstract|ABSTRACT)' $(LOGS)/check_abstract.log; \
+	grep -E '^(FAIL|Abstract|ABSTRACT)' $(VIEW_CHECKS)/check_abstract.log; \
 	grep -q '^VIEWS PASS' $(VIEW_CHECKS)/liberty_slow.log || failed=1; \
 	grep -q '^VIEWS PASS' $(VIEW_CHECKS)/liberty_fast.log || failed=1; \
-	grep -q '^ABSTRACT PASS' $(LOGS)/check_abstract.log || failed=1; \
+	grep -q '^ABSTRACT PASS' $(VIEW_CHECKS)/check_abstract.log || failed=1; \
+	$(call check_sdc_view,func,slow); \
+	$(call check_sdc_view,func,fast); \
+	$(call check_sdc_view,shift,slow); \
+	$(call check_sdc_view,shift,fast); \
 	exit $$failed
 
 check-views-fault: view-files
@@ -315,9 +364,18 @@ check-views-fault: view-files
 	if CHECK_LEF=$(abspath $(VIEW_CHECKS))/damaged.lef $(CHECK_ABSTRACT) \
 	  RUN_LOG_NAME_STEM=check_abstract_fault > /dev/null 2>&1; then \
 	  echo "The abstract check passed a damaged abstract"; exit 1; fi
-	grep -q '^FAIL: obstruction on M3 .* reaches into the keep-out' $(LOGS)/check_abstract_fault.log
-	@grep '^FAIL' $(LOGS)/check_abstract_fault.log
+	grep -q '^FAIL: obstruction on M3 .* reaches into the keep-out' $(VIEW_CHECKS)/check_abstract_fault.log
+	@grep '^FAIL' $(VIEW_CHECKS)/check_abstract_fault.log
 	@echo "The abstract check failed on the damaged abstract, as it must"
+	sed 's/-max 900 \[get_ports symbol_strobe\]/-max 920 [get_ports symbol_strobe]/' \
+	  $(VIEWS)/fhtx_func_slow.sdc > $(VIEW_CHECKS)/damaged_func_slow.sdc
+	! cmp -s $(VIEWS)/fhtx_func_slow.sdc $(VIEW_CHECKS)/damaged_func_slow.sdc
+	if $(call check_sdc,func,slow,$(VIEW_CHECKS)/damaged_func_slow.sdc,$(VIEW_CHECKS)/sdc_fault.log); then \
+	  echo "The SDC check passed a damaged SDC"; exit 1; fi
+	grep -q '^FAIL: input symbol_strobe max rise: hand-off SDC' $(VIEW_CHECKS)/sdc_fault.log
+	grep -q '^FAIL: symbol_strobe setup rise slack: hand-off SDC' $(VIEW_CHECKS)/sdc_fault.log
+	@grep '^FAIL' $(VIEW_CHECKS)/sdc_fault.log
+	@echo "The SDC check failed on the damaged SDC, as it must"
 
 # SDF of the routed block at each corner, in a session a corner, for the
 # gate-level clock phase simulation

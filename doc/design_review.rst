@@ -403,3 +403,82 @@ given.
      - ``signoff/checks/clock_tree.tcl`` on the rebuilt layout;
        ``clock_tree.rst``
 
+
+Release 1.2 change
+------------------
+
+The clipped-sample counter of release 1.2 changes the architecture (a new
+crossing from clk_core to clk_div2), so the plan's new section, the RTL patch
+and the interface page's rules for ``ERR_SAT`` were reviewed the same way, by
+a reviewer who had only those and the requirements. Every other case it
+worked (single and paired loads on each phase, saturation at 0xFFFE plus 2, a
+clock stop with a count in flight, each soft reset, the crossing's setup,
+hold and skew, the claim that no constraint changes) passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R12
+     - The phase-rule assertion of ``xo_sat_events`` was written against
+       its own load enable. With the enable taken from the wrong phase the
+       register changes on the clk_div2 capture edge, a hold race in silicon
+       that STA does not see behind the multicycle, while the assertion
+       follows the changed enable and never fires.
+     - medium
+     - The assertion states the rule against the phase:
+       ``phase[0] |=> $stable(xo_sat_events)``.
+     - every bench run; mutants on the patched design
+   * - R13
+     - A clear or a read of ``ERR_SAT`` during traffic had its outcome only
+       in internal events. With the datapath up to 64 tones behind the grid
+       port, a testbench could only check that the count lies between 0 and
+       the frame's total.
+     - medium
+     - The interface page gives bounds from the ports: a clear counts every
+       clipped sample of tones accepted after it and none of words sent
+       before it, and loses at most two on its own edge.
+     - ``+test=regs`` (read and clear on one edge in a clipping frame, two
+       samples lost); the bound check after every frame of every run
+   * - R14
+     - The cut-frame bound named ``rst_n``, which clears ``ERR_SAT``: a
+       frame cut after its first egress word would have to read at least 4
+       after release, while the register reads 0.
+     - medium
+     - The cut-frame rule covers soft resets 0 and 2 only; after ``rst_n``
+       the counter reads 0.
+     - ``+test=reset`` (reads 0 on the first edge after every ``rst_n``)
+   * - R15
+     - The ECO estimate's added cells summed to 902, not the 900 stated,
+       and the bound of 1,800 was not twice it.
+     - medium
+     - The estimate was made again after R16's change, from the patch that
+       the ECO computes: 500 cells, bound 1,000.
+     - sign-off ``goals`` on the ECO configuration
+   * - R16
+     - The clip flag's cone copied the finishing-lane select and both
+       shifters (366 cells), doubling the load on the accumulator outputs,
+       although the 1.1 saturate logic already decides whether I and Q fit.
+     - low
+     - The ECO reuses every database net whose function a proof shows equal
+       to a net of the new cone. The clip flag then takes the saturate
+       logic's two nets and adds four cells.
+     - ``runs/eco_err_sat.rst``; sign-off ``equiv`` and ``slack``
+   * - R17
+     - The plan gave a latency of 4 core cycles from a load to the counter,
+       where the phases give 1 or 2, as the crossing table says.
+     - low
+     - The plan states 1 or 2 cycles.
+     - plan, Release 1.2
+   * - R18
+     - The plan said only wires lie between a crossing's registers, while
+       ``xo_sat_events`` (like ``xo_stop_event``) feeds a saturating add.
+     - low
+     - The plan names the two event counts, whose add fits in the 1 ns of
+       setup.
+     - sign-off ``slack``

@@ -674,7 +674,7 @@ Hand-off views
 
 ``make views`` builds the views from the routed database into
 ``build/views``. ``make signoff`` builds them too. The LEF abstract, both
-Liberty models and both constraint files are also committed, and sign-off
+Liberty models and the four constraint files are also committed, and sign-off
 compares the committed copies with the ones just built.
 
 .. list-table:: Views
@@ -705,14 +705,33 @@ compares the committed copies with the ones just built.
        with the platform's rules
      - The kit's rule file holds a single process model, so the two files
        carry the same values.
-   * - ``fhtx_func.sdc``, ``fhtx_shift.sdc``
-     - the block's constraints of both modes
-     - They source ``/opt/signoff/sdc.tcl`` for the mean clock arrival, find
-       the crossing registers and the test muxes by name, and read against
-       ``fhtx.v`` with its SPEF in the scope of the block instance.
+   * - ``fhtx_func_slow.sdc``, ``fhtx_func_fast.sdc``,
+       ``fhtx_shift_slow.sdc``, ``fhtx_shift_fast.sdc``
+     - the block's constraints of each mode at SS and at FF
+     - They find the crossing registers and the test muxes by name, and read
+       against ``fhtx.v`` with the SPEF of their own corner in the scope of
+       the block instance.
 
 There is no model of mode shift, so the top times shift on ``fhtx.v`` with
-``fhtx_shift.sdc`` and the SPEF of each corner.
+``fhtx_shift_slow.sdc`` and ``fhtx_shift_fast.sdc`` and the SPEF of the same
+corner.
+
+Every port budget counts from the mean arrival of its clock at the block's
+registers. Our constraints in ``constraints/`` find that mean with a helper of
+the sign-off install, which the chip does not have. ``make views`` therefore
+reads them on the routed database with the SPEF of each corner, as sign-off
+does, and writes every mode again for that corner with the register nearest
+the mean as the ``-reference_pin`` of its delays. On the current layout, for
+example, the grid stream's delays at SS count from the arrival of clk_div4 at
+``u_egress/capture[111]``. The nearest register is not the same at both
+corners, and a file read at the other corner would be up to about 2.7 ps
+off, so the top must read the file of the corner that it times. The files
+propagate the clocks themselves and need no variable or file of ours.
+
+``make check-views`` reads each file in plain OpenSTA with the sign-off
+install out of reach, and compares every port delay and the setup and hold
+slack at every port with our constraints read as sign-off reads them. They
+must agree within 0.5 ps, and on the current layout they agree exactly.
 
 Timing models
 ~~~~~~~~~~~~~

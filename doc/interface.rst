@@ -287,7 +287,10 @@ slot is full when subbands 0 to ``S`` - 1 are all written.
    ``SWAP.FULL`` and ``SWAP.PENDING`` fall and ``s_wt_tready`` rises again.
 
 A reset that clears a pending swap also drops the strobe that made it and
-clears ``SWAP.ARMED``. The
+clears ``SWAP.ARMED``. A swap stays pending until the array reaches tone 0 of
+the tagged frame, so a weight path reset in that time clears it even when the
+tagged frame is already in the ring: that frame and the ones after it use the
+old slot. The
 bits ``SWAP.PENDING`` and ``SWAP.ACTIVE`` show the state.
 
 Precoding
@@ -302,6 +305,46 @@ I/Q), the block sends::
 where ``round`` is 2 to the power ``SHIFT`` - 1 when ``SHIFT`` > 0 and 0 when
 ``SHIFT`` = 0, ``>>>`` is an arithmetic shift, and ``sat16`` clips to -32768 and
 32767. The complex product is ``(xI wI - xQ wQ) + j (xI wQ + xQ wI)``.
+
+Clipped samples
+~~~~~~~~~~~~~~~
+
+``ERR_SAT`` counts the antenna samples that ``sat16`` clips, that is those
+for which ``(acc + round) >>> SHIFT`` lies outside -32768 to 32767 for I, for
+Q or for both. A sample counts once, however many of its parts clip. The
+samples of a muted tone are 0 and never count. For example, a tone whose
+layers all hold I = Q = 32767, with every weight 2047 + j0 and ``SHIFT`` = 0,
+clips in I and Q on every port and adds 8.
+
+A sample counts when it enters the corner turn, which happens for every
+sample of every tone that a frame accepts, before the first word of the
+sample's section leaves the egress port. The counted samples are added to
+``ERR_SAT`` on clk_div2 edges, at most two on one edge. Once the egress port
+has sent the last word of a frame, a read that is accepted after that
+handshake returns a count that includes every clipped sample of the frame,
+unless a clear was accepted while the frame was in flight.
+
+How far the datapath runs behind the grid port depends on the ring fill, so
+the outcome of a clear or a read during traffic is given as bounds. After a
+clear accepted on a clk_div2 edge, the count includes every clipped sample of
+the tones that the grid port accepts after that edge, and none of the samples
+of words that the egress port sent before it. Where the other samples fall is
+free, except that a clear loses at most two samples that were on their way to
+the counter on its own edge. A read returns the count from before its edge,
+which likewise includes the samples of every word sent before that edge and
+none of the tones accepted after it.
+
+A soft reset that clears the core datapath or the grid and egress path
+(``SOFT_RESET`` bit 0 or bit 2) cuts the frame in flight. Its samples that
+entered the corner turn before the reset took hold have counted, and the rest
+never count, even though the reset discards them. For a cut frame, the count
+therefore lies between the clipped samples of the words that the egress port
+sent for it and the clipped samples of all tones that the grid port accepted
+for it. An abort beat changes nothing, since its packet's samples have already
+counted. Soft resets never clear ``ERR_SAT`` and lose no count already made,
+and the weight path reset (bit 1) does not touch it. Only ``rst_n`` and a
+write clear it: after ``rst_n`` it reads 0, whatever the frame in flight had
+counted.
 
 The weight ``w[p][l](t)`` is interpolated between the subband centres at
 tones 48 + 96 ``s``. With ``S`` subbands and ``ws`` the active slot's weight of
@@ -371,7 +414,7 @@ listed read 0.
    * - 0x000
      - ``ID``
      - RO
-     - ``[31:16]`` 0x4658, ``[7:4]`` ``N_CMUL``, ``[3:0]`` 1
+     - ``[31:16]`` 0x4658, ``[7:4]`` ``N_CMUL``, ``[3:0]`` ``VERSION``
      - .
    * - 0x004
      - ``CONFIG``
@@ -431,6 +474,15 @@ listed read 0.
      - RO, W clears
      - ``[15:0]`` abort beats sent
      - 0
+   * - 0x03C
+     - ``ERR_SAT``
+     - RO, W clears
+     - ``[15:0]`` antenna samples clipped by ``sat16`` (version 2)
+     - 0
+
+``VERSION`` is 1 in releases 1.0 and 1.1 and 2 from release 1.2, which adds
+``ERR_SAT``. A driver reads ``ERR_SAT`` only where ``VERSION`` is 2 or more:
+at version 1 the address 0x03C returns 0 with ``SLVERR``.
 
 Error counters stop at 0xFFFF. A write of any value to a counter clears it. A
 write of ``CONFIG`` with ``NPRB`` outside 1 to 288 returns ``SLVERR`` and
@@ -457,7 +509,10 @@ Requests that meet
    * - write and read of one register accepted on the same edge
      - the read returns the value from before the write
    * - write to a counter on the edge where it counts
-     - the counter reads 0 afterwards, and that event is lost
+     - the counter reads 0 afterwards, and that event is lost; for
+       ``ERR_SAT`` every sample added on that edge (at most two) is lost
+   * - read of a counter accepted on the edge where it counts
+     - the read returns the value from before the edge
    * - beam load after an update of the same beam, or the reverse
      - stream order: each packet sees every earlier packet's rows
    * - ``SWAP.ARM`` write and ``symbol_strobe`` on one edge
@@ -474,6 +529,8 @@ Requests that meet
        ``clk_stop_ack``; no new transfer is accepted
    * - ``symbol_strobe`` during a stop
      - not seen by the swap logic; counted in ``ERR_STOP``
+   * - clipped samples on their way to ``ERR_SAT`` when the clocks stop
+     - added after the clocks resume; a stop loses none
    * - ``CONFIG`` write and a frame's first tone on the same edge
      - the frame takes the old ``NPRB`` and ``SHIFT``; a write accepted on
        the clk_div2 edge 2 core cycles before the first tone is taken by

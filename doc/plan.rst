@@ -252,7 +252,8 @@ Crossings
 Every path between clk_core, clk_div2 and clk_div4 is timed, and none is a
 false path. A register that launches into another clock is named ``xo_<what>``
 and a register that captures with a phase enable is named ``xi_<what>``. Only
-wires lie between them. Each rule has an assertion in the module that owns the
+wires lie between them, except where an event count is added to a counter
+within the setup that the rule gives (``xo_stop_event``, ``xo_sat_events``). Each rule has an assertion in the module that owns the
 register. Times below count from a phase-0 core edge at 0 ns. The hold relation
 is the time from the launch edge to the capture edge that must not see the new
 value, so a negative figure is margin.
@@ -290,7 +291,7 @@ value, so a negative figure is margin.
      - 1 ns
      - -1 ns
      - 1 to 2 cycles
-     - active slot, flip toggle, status, resets
+     - active slot, flip toggle, status, resets, clipped samples
    * - clk_core to clk_div4
      - core register enabled at phase 1, changing on phase-2 edges (2 ns)
      - next clk_div4 edge (4 ns)
@@ -910,3 +911,101 @@ Booth digit, row and adder functions. The rings are now one module
 Yosys proves each changed module equal to its frozen version (equiv_make,
 equiv_simple and equiv_induct, every cell proven, at N = 3 and 4), and the
 testbench, coverage and mutant runs give the figures of the freeze run.
+
+Release 1.2: clipped-sample counter
+-----------------------------------
+
+Release 1.2 adds ``ERR_SAT``, which counts the antenna samples that ``sat16``
+clips, so that the chip's gain control can set ``SHIFT`` per carrier. The
+interface page gives the rule (Precoding, Clipped samples). The change is made
+as an ECO on the signed-off 1.1 database: ``rtl/`` stays frozen, and the RTL,
+model and testbench changes are patches in ``eco/`` that the build applies to
+a copy under ``build/eco/src``.
+
+Datapath
+~~~~~~~~
+
+The lane array's output stage registers a clip flag (``out_clipped``) beside
+each sample. It comes from the same fits-in-16-bits test that ``saturate``
+makes on the shifted sum, for I and Q, and is 0 for a muted tone. The corner
+turn counts a flagged sample on the edge where it loads, which is the edge on
+which the sample becomes part of a section word. Every sample of an accepted
+tone loads there, and it does so before the first word of its section leaves
+the egress port, since that word waits for the section's fill toggle and a
+clk_div4 bank write.
+
+Crossing
+~~~~~~~~
+
+The count crosses to the register file as the other clk_core to clk_div2
+signals do. ``sat_window`` holds the flag of a load on a phase-0 or phase-2
+edge, and ``xo_sat_events`` (0 to 2) loads on the next phase-1 or phase-3
+edge with the window plus the load of that edge. The clk_div2 edge 1 ns later
+adds it to ``ERR_SAT`` through a 16-bit saturating add, as the register file
+adds ``xo_stop_event`` to ``SYMBOLS``. Unlike most crossings this capture has
+logic behind the launch register, which its 1 ns of setup covers. An assertion in the corner turn holds the phase rule, and the
+constraints apply their clk_core to clk_div2 multicycle to the register by its
+``xo_`` name, so no constraint changes. A clear write wins over the samples
+that arrive on its edge, as it does for every counter.
+
+The window and ``xo_sat_events`` take the chip reset of the core
+(``port_hold``, which reaches the core as ``rst_slot`` and already resets
+``xo_active_slot``), so a soft reset loses no sample that has loaded. ``ERR_SAT`` resets with the register file. The
+root gate closes after a phase-3 edge, on which ``xo_sat_events`` has just
+loaded, and the first clk_div2 edge after the clocks resume takes that value.
+A stop therefore loses no sample and counts none twice.
+
+A clipped sample reaches ``ERR_SAT`` 1 or 2 core cycles after its load (the
+crossing table's latency), while the last word of a frame leaves the egress
+port at least 24 clk_div4 cycles after the frame's last load, since the
+shortest last section has 3 words a port. A read accepted after that word therefore
+includes the whole frame. ``ID`` reads ``VERSION`` 2, so that a driver can
+tell the two releases apart.
+
+ECO size
+~~~~~~~~
+
+Twenty flops are new: the clip flag, the window, the two bits of
+``xo_sat_events`` and the 16 bits of ``ERR_SAT``. Each becomes a scan flop on
+a chain of its own clock, next to the nearest flop of that clock: four on
+clk_core chains and 16 on a clk_div2 chain. The changed cones are those
+of ``s_axil_rdata[15:0]`` (the read multiplexer gains the counter and
+``rdata[1:0]`` the new version), of ``s_axil_rresp[1]`` and
+``s_axil_bresp[1]`` (0x03C is now decoded) and of the new flops. The ECO
+copies each changed cone from the resynthesized netlist, but keeps every net
+whose function the 1.1 database already has. Such a net is found by structure
+where synthesis kept it, and otherwise by function: random simulation of both
+netlists proposes a database net for each net of the cone, and Yosys proves
+the pair equal before it is used. The clip flag then takes the two
+fits-in-16-bits nets of the 1.1 saturate logic and adds three gates and its
+flop. The register file's read multiplexer is rebuilt, since synthesis split
+it differently around the new input.
+
+.. list-table:: ECO estimate
+   :header-rows: 1
+
+   * - Part
+     - Cells added
+     - Cells removed
+   * - clip flag (lane array)
+     - 4
+     - 0
+   * - count and crossing (corner turn)
+     - 16
+     - 0
+   * - counter, read and write decode (register file)
+     - 404
+     - 235
+   * - hold and slew repair after the patch
+     - 76
+     - 1
+   * - total
+     - 500
+     - 236
+
+The first three rows are the patch that ``flow/eco_patch.py`` computes from
+the resynthesized netlist, before placement. The repair row is a margin: the
+1.1 ECO needed 50 buffers for the whole block. The sign-off configuration of
+the ECO (``signoff/fhtx_eco.toml``) bounds ``cells_added`` at twice the
+estimate, 1,000, and ``cells_moved`` at the cells that its ``[frozen]``
+exception list names.

@@ -377,6 +377,7 @@ module fhtx_tb;
   int slot_active;
   int flip_state;
   int tag_frame;
+  bit tag_held;
   bit swap_pending;
   longint pending_edge;
   logic [35:0] mask;
@@ -910,6 +911,17 @@ module fhtx_tb;
   endfunction
 
   function automatic void apply_wt_reset(longint r_start);
+    // A swap whose tag is still in the ring is pending until the array reaches its frame, so this
+    // reset drops it and the tagged frame keeps the old slot. The test sets tag_held only while it
+    // holds the array off that frame.
+    if (flip_state == 1 && tag_held) begin
+      slot_active ^= 1;
+      flip_state = 0;
+      frame_slot_of[tag_frame] = slot_active;
+      if (gf_open && gf_id == tag_frame) gf_slot = slot_active;
+    end else if (flip_state == 1) begin
+      note("weight path reset while a flip is still unconfirmed");
+    end
     forget_counts(CntWt, r_start);
     wt_receiver_reset();
     forget_rows_in_flight(r_start);
@@ -2397,6 +2409,112 @@ module fhtx_tb;
     check_counters();
   endtask
 
+  // weight path reset while the swap tag of an accepted frame waits in the ring
+  task automatic swap_tag_reset();
+    int old_slot;
+    int tag_id;
+    int blocked;
+    logic [31:0] data;
+
+    // next slot full and armed
+    wait_idle();
+    old_slot = slot_active;
+    push_fill();
+    wait_full();
+    arm();
+
+    // a frame opens on the old slot, the strobe follows, then the first tone of the tagged frame alone
+    eg_force = 0;
+    grid_gap = 0;
+    push_frame(20);
+    while (!gf_open) wait_div4();
+    strobe_soon();
+    wait_cycles(2);
+    if (!swap_pending) fail("swap was not taken while the frame before the tagged one is open");
+    tag_id = frame_count;
+    push_tone(1'b1, 1'b0);
+
+    // The egress port takes a beat only while the grid port is blocked, so the array
+    // stays behind and the banks stay full when the tagged frame's first tone is accepted.
+    blocked = 0;
+    while (!frame_grid_edge.exists(tag_id)) begin
+      wait_div4();
+      eg_force = 0;
+      blocked = s_grid_tvalid && s_grid_tready !== 1'b1 ? blocked + 1 : 0;
+      if (blocked >= 16) begin
+        eg_force = 1;
+        blocked = 0;
+      end
+    end
+    eg_force = 0;
+    wait_cycles(1000);
+
+    // the tagged frame is open with its first tone still in the ring, and the swap pending
+    reg_rd(AddrStatus, data);
+    if (data[1:0] != 2'b10)
+      fail($sformatf("STATUS reads 0x%x with tone 0 of frame %0d held, expected frame open and ring not empty", data,
+                     tag_id));
+    reg_rd(AddrSwap, data);
+    if (data[3:0] != {1'b1, 1'(old_slot), 2'b10})
+      fail($sformatf("SWAP reads 0x%x with the tag_id frame in the ring, expected 0x%x", data,
+                     {1'b1, 1'(old_slot), 2'b10}));
+    if (s_wt_tready !== 1'b0) fail("s_wt_tready is high before the flip");
+    if (flip_state != 1 || tag_frame != tag_id || frame_slot_of[tag_id] == old_slot)
+      fail($sformatf("bench: frame %0d does not carry the swap tag", tag_id));
+
+    // weight path reset; a beam load waits for its end
+    tag_held = 1'b1;
+    reg_wr(AddrSoftReset, 32'h2);
+    push_beam_load(rand_range(0, Beams - 1));
+    while (sr_active) wait_div2();
+    tag_held = 1'b0;
+    wait_edge(sr_end + 16);
+    if (sr_first_wt != sr_end + 2)
+      fail($sformatf("first weight beat after the reset ending at %0d accepted at %0d", sr_end, sr_first_wt));
+    if (frame_slot_of[tag_id] != old_slot) fail($sformatf("bench: the dropped swap still moves frame %0d", tag_id));
+
+    // the grid path kept the tagged frame, and the swap is gone
+    reg_rd(AddrStatus, data);
+    if (data[1:0] != 2'b10)
+      fail($sformatf("STATUS reads 0x%x after the weight path reset, expected frame open and ring not empty", data));
+    reg_rd(AddrSwap, data);
+    if (data[3:0] != {1'b0, 1'(old_slot), 2'b00})
+      fail($sformatf("SWAP reads 0x%x after the weight path reset, expected 0x%x", data, {1'b0, 1'(old_slot), 2'b00}));
+
+    // rest of the tagged frame and one more, both on the old slot
+    for (int t = 1; t < 240; t++) push_tone(1'b0, t == 239, t % 37 == 5);
+    push_frame(20);
+    eg_force = 1;
+    wait_idle();
+    if (frame_count != tag_id + 2) fail("bench: the frames after the tagged one were not counted");
+    reg_rd(AddrSwap, data);
+    if (data[3:0] != {1'b0, 1'(old_slot), 2'b00})
+      fail($sformatf("SWAP reads 0x%x after the frames that follow the reset", data));
+
+    // the slot is filled again and taken by the next frame
+    push_fill();
+    swap_in();
+    push_frame(20);
+    wait_idle();
+    if (slot_active == old_slot) fail("bench: no flip after the slot was filled again");
+    reg_rd(AddrSwap, data);
+    if (data[3:0] != {1'b0, 1'(slot_active), 2'b00})
+      fail($sformatf("SWAP reads 0x%x after the flip that follows the reset", data));
+  endtask
+
+  task automatic test_swapreset();
+    watchdog_cycles = 200000;
+    start_bench();
+    sr_strict = 1'b1;
+    set_config(20, 11);
+    load_and_swap();
+    push_frame(20);
+    wait_idle();
+    swap_tag_reset();
+    swap_tag_reset();
+    check_counters();
+  endtask
+
   task automatic pulse_rst_n(int phase);
     while (phase_of(cyc + 1) != phase) wait_core();
     rst_n = 1'b0;
@@ -2913,6 +3031,7 @@ module fhtx_tb;
     sr_end_grid = Never;
     sr_end_wt = Never;
     sr_strict = 1'b0;
+    tag_held = 1'b0;
     grid_low_since = Never;
     wt_low_since = Never;
     sr_first_grid = 0;
@@ -2995,6 +3114,7 @@ module fhtx_tb;
       "stream": test_stream();
       "swap": test_swap();
       "softreset": test_softreset();
+      "swapreset": test_swapreset();
       "reset": test_reset();
       "stop": test_stop();
       "regs": test_regs();

@@ -22,7 +22,10 @@ SIM    := $(BUILD)/sim
 MODELS := $(BUILD)/models
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+DESIGN       ?= design.json
+RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+REGFILE_RTL  := $(filter %/fhtx_regfile.sv,$(RTL_FILES))
+CLOCKING_RTL := $(filter %/fhtx_clocking.sv,$(RTL_FILES))
 MACRO_LIBS   := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 MODEL_FILES   = $(MODELS)/cells.v tests/scan/clock_gate_cells.v \
   $(TESTS)/fakeram_256x128.v rtl/macros/fakeregfile_64x64.sv
@@ -52,16 +55,16 @@ define simulate
 	sed -E '/$(EDGE_LINE)/d' $(3)/sim.log
 endef
 
-$(SIM)/fhtx_rtl.v: $(RTL_FILES) design.json $(MODELS)/cells.v
+$(SIM)/fhtx_rtl.v: $(RTL_FILES) $(DESIGN) $(MODELS)/cells.v
 	$(call elaborate,$@,$(RTL_FILES))
 
 # A register file whose bvalid has no reset, which the reset bench must catch
-$(SIM)/fault/fhtx_regfile.sv: rtl/fhtx_regfile.sv $(TESTS)/remove_reset.py
+$(SIM)/fault/fhtx_regfile.sv: $(REGFILE_RTL) $(TESTS)/remove_reset.py
 	mkdir -p $(dir $@)
 	python3 $(TESTS)/remove_reset.py $< $@ bvalid
 
 $(SIM)/fault/fhtx_rtl.v: $(SIM)/fault/fhtx_regfile.sv $(RTL_FILES) $(MODELS)/cells.v
-	$(call elaborate,$@,$(patsubst rtl/fhtx_regfile.sv,$<,$(RTL_FILES)))
+	$(call elaborate,$@,$(patsubst $(REGFILE_RTL),$<,$(RTL_FILES)))
 
 .PHONY: reset-x reset-x-fault
 reset-x: $(SIM)/fhtx_rtl.v
@@ -84,12 +87,12 @@ clock-phase: $(SIM)/fhtx_rtl.v
 clock-phase-fault: clock-phase-late-divider clock-phase-late-reference
 
 # Dividers that leave reset one core cycle late, which the clock bench must catch
-$(SIM)/late/fhtx_clocking.sv: rtl/fhtx_clocking.sv $(TESTS)/late_divider.py
+$(SIM)/late/fhtx_clocking.sv: $(CLOCKING_RTL) $(TESTS)/late_divider.py
 	mkdir -p $(dir $@)
 	python3 $(TESTS)/late_divider.py $< $@
 
 $(SIM)/late/fhtx_rtl.v: $(SIM)/late/fhtx_clocking.sv $(RTL_FILES) $(MODELS)/cells.v
-	$(call elaborate,$@,$(patsubst rtl/fhtx_clocking.sv,$<,$(RTL_FILES)))
+	$(call elaborate,$@,$(patsubst $(CLOCKING_RTL),$<,$(RTL_FILES)))
 
 clock-phase-late-divider: $(SIM)/late/fhtx_rtl.v
 	$(call simulate,$(TESTS)/clock_phase_tb.sv,$<,$(SIM)/clock_phase_late)

@@ -1,0 +1,2 @@
+err_sat_rtl.patch
+err_sat_bench.patch

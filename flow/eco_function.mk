@@ -1,0 +1,113 @@
+# Functional ECO on the release 1.1 database, read by the top Makefile
+#
+# make eco-final lays out the patched copy of the sources (eco/series applied
+# to rtl/, tb/, model/ and tests/ under build/eco/src), synthesizes its RTL
+# with the release's settings as FLOW_VARIANT eco, patches the 1.1 final
+# database with the changed cones (flow/eco_patch.py, flow/eco_function.tcl),
+# routes the touched nets, runs the timing ECO of the release on the result
+# and writes the final database of the variant eco.
+
+ECO_SRC       := build/eco/src
+ECO_VARIANT   := eco
+BASE_RESULTS  := $(BUILD)/results/asap7/fhtx/base
+ECO_RESULTS   := $(BUILD)/results/asap7/fhtx/$(ECO_VARIANT)
+ECO_SOURCES    = $(shell cat eco/series)
+
+.PHONY: eco-source eco-synth eco-final
+eco-source:
+	rm -rf $(ECO_SRC).new
+	mkdir -p $(ECO_SRC).new
+	cp -r rtl tb model tests design.json $(ECO_SRC).new/
+	for patch in $(ECO_SOURCES); do \
+	  patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).new < eco/$$patch; \
+	done
+	if [ -x eco/cases.sh ]; then eco/cases.sh $(ECO_SRC).new; fi
+	rm -rf $(ECO_SRC)
+	mv $(ECO_SRC).new $(ECO_SRC)
+
+eco-synth: eco-source
+	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(ECO_SRC)/rtl
+
+eco-final: eco-synth final
+	$(MAKE) --no-print-directory eco-function FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(ECO_SRC)/rtl
+
+# Inside the variant eco
+FUNCTION_INPUTS = $(RESULTS)/1_synth.odb $(BASE_RESULTS)/6_final.odb flow/eco_function.mk flow/eco_patch.py \
+  flow/eco_dump.tcl flow/eco_function.tcl flow/eco_function_route.tcl flow/eco.mk flow/eco.tcl \
+  flow/eco_check.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/global_route.tcl $(SHIFT_SDC_FILE)
+
+$(STAMPS)/function.key: $(STAMPS)/synth.done FORCE
+	$(call stage_key,$(FUNCTION_INPUTS),$(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_MAX_ENDPOINTS) $(ECO_ELECTRICAL_MARGIN))
+
+# Route of the nets without wires: input, output, name. An attempt that stops
+# on pins without access points (DRT-1231) is repeated with those nets'
+# wires destroyed as well, twice at most.
+define eco_function_route
+	rm -f $(RESULTS)/$(3)_release.txt
+	for attempt in 1 2 3; do \
+	  if ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_ROUTE_REPORT=$(3).txt ECO_RELEASE_NETS=$(CURDIR)/$(RESULTS)/$(3)_release.txt \
+	      $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_function_route.tcl \
+	      RUN_LOG_NAME_STEM=$(3)_$$attempt; then break; fi; \
+	  grep -q 'DRT-1231' $(LOGS)/$(3)_$$attempt.log && [ $$attempt -lt 3 ] || exit 1; \
+	  grep 'DRT-1231' $(LOGS)/$(3)_$$attempt.log >> $(RESULTS)/$(3)_release.txt; \
+	done
+
+endef
+
+ECO_DUMP = openroad -no_init -exit $(CURDIR)/flow/eco_dump.tcl
+
+$(STAMPS)/function.done: $(STAMPS)/function.key
+	mkdir -p $(REPORTS) $(LOGS)
+	DUMP_ODB=$(BASE_RESULTS)/6_final.odb DUMP_FILE=$(RESULTS)/eco_start.txt $(ECO_DUMP) > $(LOGS)/5_0_dump_start.log
+	DUMP_ODB=$(RESULTS)/1_synth.odb DUMP_FILE=$(RESULTS)/eco_synth.txt $(ECO_DUMP) > $(LOGS)/5_0_dump_synth.log
+	python3 flow/eco_patch.py $(RESULTS)/eco_start.txt $(RESULTS)/eco_synth.txt $(BASE_RESULTS)/scan_chains.txt \
+	  $(RESULTS)/eco_patch.txt $(RESULTS)/scan_chains.txt $(REPORTS)/5_eco_patch.txt $(RESULTS) \
+	  $(filter-out %fakeram_256x128.lib %fakeregfile_64x64.lib,$(VIEW_LIBS_slow))
+	head -6 $(REPORTS)/5_eco_patch.txt
+	ECO_START=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(CURDIR)/$(RESULTS)/eco_patch.txt \
+	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl \
+	  RUN_LOG_NAME_STEM=5_0_eco_function
+	$(call eco_function_route,5_0_function.odb,5_route.odb,5_0_eco_function_route)
+	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory eco-before
+	$(MAKE) --no-print-directory eco-repair ECO_CLOCK=0
+	$(call eco_function_route,5_5_eco_func_slow.odb,5_6_eco_route.odb,5_6_eco_function_route)
+	$(MAKE) --no-print-directory eco-after eco-report
+	cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds
+	@touch $@
+
+.PHONY: eco-function
+eco-function: $(STAMPS)/function.done
+
+# Project checks on the ECO's netlist and layout
+# The floorplan check reads the ECO's final database. Starting utilization
+# belongs to the 1.1 placement, which the ECO keeps, so it is read there.
+ECO_CHECKS := build/eco/checks
+ECO_FLOORPLAN_CHECK = UTIL_ODB=$(CURDIR)/$(BASE_RESULTS)/3_3_place_gp.odb \
+  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
+
+.PHONY: eco-check-floorplan eco-check-relations eco-checks
+eco-check-floorplan:
+	CHECK_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb $(ECO_FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan_eco
+	CHECK_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb FAULT_ODB=$(CURDIR)/$(ECO_RESULTS)/check_fault.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/move_macro.tcl RUN_LOG_NAME_STEM=check_fault_copy_eco > /dev/null
+	if CHECK_ODB=$(CURDIR)/$(ECO_RESULTS)/check_fault.odb $(ECO_FLOORPLAN_CHECK) \
+	  RUN_LOG_NAME_STEM=check_floorplan_eco_fault > /dev/null 2>&1; then \
+	  echo "The floorplan check passed a moved macro"; exit 1; fi
+	grep -q "FAIL: .*u_wbank_" $(LOGS)/check_floorplan_eco_fault.log
+	@grep -h "FAIL" $(LOGS)/check_floorplan_eco_fault.log
+	@echo "The floorplan check failed on the moved macro, as it must"
+
+eco-check-relations:
+	@mkdir -p $(ECO_CHECKS)
+	NETLIST=$(ECO_RESULTS)/1_2_yosys.v sta -no_init -exit constraints/check_relations.tcl \
+	  | tee $(ECO_CHECKS)/relations.log | tail -12
+	grep -q "^RELATIONS PASS" $(ECO_CHECKS)/relations.log
+	sed 's/-hold 3 -start -from $$core_launch/-hold 1 -start -from $$core_launch/' constraints/fhtx_func.sdc \
+	  > $(ECO_CHECKS)/bad_relations.sdc
+	NETLIST=$(ECO_RESULTS)/1_2_yosys.v SDC=$(ECO_CHECKS)/bad_relations.sdc \
+	  sta -no_init -exit constraints/check_relations.tcl > $(ECO_CHECKS)/relations_fault.log 2>&1 || true
+	grep -q "^RELATIONS FAIL" $(ECO_CHECKS)/relations_fault.log
+	@echo "The relation check failed on the changed multiplier, as it must"
