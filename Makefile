@@ -258,6 +258,7 @@ view_sdc = VIEW_MODE=$(1) VIEW_MODE_SDC=$(abspath $(VIEW_SDC_$(1))) $(VIEW_RUN) 
 .PHONY: views
 views: eco-final
 	mkdir -p $(VIEWS)
+	rm -f $(VIEWS)/fhtx_*.sdc
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/fhtx.gds
 	cp $(VIEW_RESULTS)/6_final.v $(VIEWS)/fhtx.v
 	sed '/^set_driving_cell/d' $(SDC_FILE) > $(VIEWS)/model.sdc
@@ -413,7 +414,13 @@ timing-report:
 	done
 
 # Picture of the routed layout
-.PHONY: route-image
+.PHONY: route-image eco-route-image layout-image
 route-image: final
+	$(MAKE) --no-print-directory layout-image
+
+eco-route-image: eco-final
+	$(MAKE) --no-print-directory layout-image FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(ECO_SRC)/rtl
+
+layout-image:
 	IMAGE_FILE=$(CURDIR)/runs/fhtx_route.png IMAGE_RESOLUTION=0.5 $(ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/route_image.tcl RUN_LOG_NAME_STEM=route_image

@@ -16,6 +16,19 @@ Figures on this page come from the routed layout. Both SRAM masters have a
 typical Liberty view only, so every timing and power figure that passes
 through a macro is an estimate.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the register ``ERR_SAT`` at 0x03C, which counts the antenna
+samples that ``sat16`` clips, and sets the ``VERSION`` field of ``ID`` to 2.
+A driver that reads ``VERSION`` 1 must not read 0x03C, which answers
+``SLVERR`` there. The interface page gives the counting rule (Precoding,
+Clipped samples). Ports, pins, outline, keep-out, supply and the clock
+structure are those of release 1.1: the change was made as an ECO on the 1.1
+layout, which moved no cell of it, so the abstract is unchanged. The Liberty
+models, the netlist and the SDC files are those of the ECO's layout, and the
+clock figures below are measured on it.
+
 Outline and keep-out
 --------------------
 

@@ -32,18 +32,26 @@ eco-final: eco-synth final
 	$(MAKE) --no-print-directory eco-function FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(ECO_SRC)/rtl
 
 # Inside the variant eco
-FUNCTION_INPUTS = $(RESULTS)/1_synth.odb $(BASE_RESULTS)/6_final.odb flow/eco_function.mk flow/eco_patch.py \
-  flow/eco_dump.tcl flow/eco_function.tcl flow/eco_function_route.tcl flow/eco.mk flow/eco.tcl \
-  flow/eco_check.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/global_route.tcl $(SHIFT_SDC_FILE)
+# The stage is split in two: the patch with its first route, and the repair
+# with its route and the final database, each keyed on its own inputs.
+PATCH_INPUTS = $(RESULTS)/1_synth.odb $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/scan_chains.txt \
+  flow/eco_patch.py flow/eco_dump.tcl flow/eco_function.tcl flow/eco_function_route.tcl \
+  flow/eco_release_nets.txt flow/global_route.tcl
+REPAIR_INPUTS = $(RESULTS)/5_route.odb flow/eco_function_repair.tcl flow/eco_function_route.tcl \
+  flow/eco_check.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/eco.mk flow/global_route.tcl \
+  $(SHIFT_SDC_FILE)
 
-$(STAMPS)/function.key: $(STAMPS)/synth.done FORCE
-	$(call stage_key,$(FUNCTION_INPUTS),$(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_MAX_ENDPOINTS) $(ECO_ELECTRICAL_MARGIN))
+$(STAMPS)/patch.key: $(STAMPS)/synth.done FORCE
+	$(call stage_key,$(PATCH_INPUTS),$(DONT_USE))
+$(STAMPS)/repair.key: $(STAMPS)/patch.done FORCE
+	$(call stage_key,$(REPAIR_INPUTS),$(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN))
 
-# Route of the nets without wires: input, output, name. An attempt that stops
-# on pins without access points (DRT-1231) is repeated with those nets'
-# wires destroyed as well, twice at most.
+# Route of the nets without wires: input, output, name, pins known to lack
+# access points. An attempt that stops on pins without access points
+# (DRT-1231) is repeated with those nets' wires destroyed as well, twice at
+# most.
 define eco_function_route
-	rm -f $(RESULTS)/$(3)_release.txt
+	cat $(4) /dev/null > $(RESULTS)/$(3)_release.txt
 	for attempt in 1 2 3; do \
 	  if ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_ROUTE_REPORT=$(3).txt ECO_RELEASE_NETS=$(CURDIR)/$(RESULTS)/$(3)_release.txt \
 	      $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_function_route.tcl \
@@ -56,22 +64,38 @@ endef
 
 ECO_DUMP = openroad -no_init -exit $(CURDIR)/flow/eco_dump.tcl
 
-$(STAMPS)/function.done: $(STAMPS)/function.key
+$(STAMPS)/patch.done: $(STAMPS)/patch.key
 	mkdir -p $(REPORTS) $(LOGS)
 	DUMP_ODB=$(BASE_RESULTS)/6_final.odb DUMP_FILE=$(RESULTS)/eco_start.txt $(ECO_DUMP) > $(LOGS)/5_0_dump_start.log
 	DUMP_ODB=$(RESULTS)/1_synth.odb DUMP_FILE=$(RESULTS)/eco_synth.txt $(ECO_DUMP) > $(LOGS)/5_0_dump_synth.log
 	python3 flow/eco_patch.py $(RESULTS)/eco_start.txt $(RESULTS)/eco_synth.txt $(BASE_RESULTS)/scan_chains.txt \
-	  $(RESULTS)/eco_patch.txt $(RESULTS)/scan_chains.txt $(REPORTS)/5_eco_patch.txt $(RESULTS) \
+	  $(RESULTS)/eco_patch.txt $(RESULTS)/scan_chains.txt $(REPORTS)/5_0_patch.txt $(RESULTS) \
 	  $(filter-out %fakeram_256x128.lib %fakeregfile_64x64.lib,$(VIEW_LIBS_slow))
-	head -6 $(REPORTS)/5_eco_patch.txt
+	head -6 $(REPORTS)/5_0_patch.txt
 	ECO_START=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(CURDIR)/$(RESULTS)/eco_patch.txt \
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl \
 	  RUN_LOG_NAME_STEM=5_0_eco_function
-	$(call eco_function_route,5_0_function.odb,5_route.odb,5_0_eco_function_route)
+	$(call eco_function_route,5_0_function.odb,5_route.odb,5_0_eco_function_route,flow/eco_release_nets.txt)
 	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	@touch $@
+
+# Repair of one mode at one corner: mode, corner, input database
+define eco_function_repair
+	ECO_MODE=$(1) ECO_CORNER=$(2) ECO_SDC_FILE=$(ECO_SDC_$(1)) ECO_INPUT=$(3) ECO_OUTPUT=5_5_function_$(1)_$(2).odb \
+	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_function_repair.tcl RUN_LOG_NAME_STEM=5_5_function_repair_$(1)_$(2)
+
+endef
+
+# The release's checks before and after (flow/eco.mk), the repair sessions
+# with hold first, the second route, and the final database. The report
+# fails on any slack under zero or electrical miss after the route.
+$(STAMPS)/repair.done: $(STAMPS)/repair.key
 	$(MAKE) --no-print-directory eco-before
-	$(MAKE) --no-print-directory eco-repair ECO_CLOCK=0
-	$(call eco_function_route,5_5_eco_func_slow.odb,5_6_eco_route.odb,5_6_eco_function_route)
+	$(call eco_function_repair,shift,fast,5_route.odb)
+	$(call eco_function_repair,func,fast,5_5_function_shift_fast.odb)
+	$(call eco_function_repair,shift,slow,5_5_function_func_fast.odb)
+	$(call eco_function_repair,func,slow,5_5_function_shift_slow.odb)
+	$(call eco_function_route,5_5_function_func_slow.odb,5_6_eco_route.odb,5_6_eco_function_route)
 	$(MAKE) --no-print-directory eco-after eco-report
 	cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
@@ -79,7 +103,7 @@ $(STAMPS)/function.done: $(STAMPS)/function.key
 	@touch $@
 
 .PHONY: eco-function
-eco-function: $(STAMPS)/function.done
+eco-function: $(STAMPS)/repair.done
 
 # Project checks on the ECO's netlist and layout
 # The floorplan check reads the ECO's final database. Starting utilization

@@ -139,7 +139,7 @@ foreach inst $created {
 }
 global_route -end_incremental
 
-set report [open $::env(REPORTS_DIR)/5_eco_function.txt w]
+set report [open $::env(REPORTS_DIR)/5_0_function.txt w]
 puts $report "cells_added [llength $created]"
 puts $report "cells_removed $removed"
 puts $report "cells_moved $moved"

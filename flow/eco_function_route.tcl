@@ -24,6 +24,9 @@ if { [info exists ::env(ECO_RELEASE_NETS)] && [file exists $::env(ECO_RELEASE_NE
   set lines [split [read $channel] "\n"]
   close $channel
   foreach line $lines {
+    if { [string match "#*" $line] } {
+      continue
+    }
     foreach word [regexp -all -inline {[^\s()]+} $line] {
       set word [string trimright $word ".,:"]
       set net [$block findNet $word]

@@ -240,6 +240,13 @@ def main():
         if key not in by_key or rank < by_key[key][0] or (rank == by_key[key][0] and net < by_key[key][1]):
             by_key[key] = (rank, net)
     by_key = {key: net for key, (rank, net) in by_key.items()}
+    equivalents = {}
+    for net, key in db_keys.items():
+        driver = db.nets[net]["driver"]
+        if key in by_key and driver is not None and driver[0] != "port" \
+                and kind_of(db.insts[driver[0]]) in ("gate", "buffer", "inverter", "register") \
+                and not driver[0].rpartition("/")[2].startswith(("hold", "eco_hold")):
+            equivalents.setdefault(key, []).append(net)
 
     # Registers that the new netlist drops are not handled
     for name, inst in db.insts.items():
@@ -279,6 +286,8 @@ def main():
             work.extend(sorted(other for other in new_ends if other[0] == name))
     new_registers = sorted(patch.registers)
     patch.attach_clocks_and_scan(new_registers, chains_path, chains_out)
+    patch.place()
+    patch.nearest_copies(equivalents)
     patch.place()
     patch.sweep()
     patch.write(patch_path)
@@ -555,10 +564,11 @@ class Patch:
         self.fresh_registers = []
 
     def unique(self, name):
+        """The name, or with the prefix on its last part until it is free."""
         candidate = name
         while candidate in self.db.insts or candidate in self.created_insts \
                 or candidate in self.db.nets or candidate in self.created_nets:
-            candidate = PREFIX + candidate
+            candidate = copy_name(candidate)
         return candidate
 
     def new_net(self, name):
@@ -719,6 +729,22 @@ class Patch:
                 for index, member in enumerate(chains[chain]):
                     out.write(f"{chain} {index} {member}\n")
         self.scan_inserted = inserted
+
+    def nearest_copies(self, equivalents):
+        """Inputs of new cells move to the nearest buffered copy of their database net."""
+        for name, data in self.created_insts.items():
+            for pin, net in list(data["pins"].items()):
+                if pin in CLOCK_PINS or pin in SCAN_PINS or net not in self.db_keys:
+                    continue
+                if self.new_output(name, pin):
+                    continue
+                copies = equivalents.get(self.db_keys[net], [])
+                if len(copies) < 2:
+                    continue
+                position = (data["x"], data["y"])
+                best = self.nearest_net(copies, position)
+                if best != net:
+                    self.connect(name, pin, best)
 
     def nearest_net(self, nets, position):
         def distance(net):

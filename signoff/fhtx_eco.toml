@@ -96,3 +96,14 @@ built = "build/views/fhtx_*.lib"
 [[rebuilt]]
 committed = "views/fhtx_*.sdc"
 built = "build/views/fhtx_*.sdc"
+
+# The ECO's own targets (plan, Release 1.2, ECO size): cells added at most
+# twice the estimate of 500, and no start cell moved beyond those that the
+# frozen exception list names
+[[goal]]
+figure = "cells_added"
+max = 1000
+
+[[goal]]
+figure = "cells_moved"
+max = 0
