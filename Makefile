@@ -226,8 +226,11 @@ SIGNOFF_STEPS = \
   "$(MAKE) eco-check-floorplan eco-check-relations" \
   "$(MAKE) check-views check-views-fault"
 
-.PHONY: signoff
+.PHONY: signoff signoff-steps
 signoff: final eco-final views
+	$(MAKE) --no-print-directory signoff-steps
+
+signoff-steps:
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed

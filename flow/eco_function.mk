@@ -32,13 +32,13 @@ eco-final: eco-synth final
 	$(MAKE) --no-print-directory eco-function FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(ECO_SRC)/rtl
 
 # Inside the variant eco
-# The stage is split in two: the patch with its first route, and the repair
-# with its route and the final database, each keyed on its own inputs.
+# The stage is split in two, each keyed on its own inputs: the patch, and the
+# repair with the route and the final database.
 PATCH_INPUTS = $(RESULTS)/1_synth.odb $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/scan_chains.txt \
-  flow/eco_patch.py flow/eco_dump.tcl flow/eco_function.tcl flow/eco_function_route.tcl \
-  flow/eco_release_nets.txt flow/global_route.tcl
-REPAIR_INPUTS = $(RESULTS)/5_route.odb flow/eco_function_repair.tcl flow/eco_function_route.tcl \
-  flow/eco_check.tcl flow/eco_extract.tcl flow/eco_report.tcl flow/eco.mk flow/global_route.tcl \
+  flow/eco_patch.py flow/eco_dump.tcl flow/eco_function.tcl \
+  flow/global_route.tcl
+REPAIR_INPUTS = $(RESULTS)/5_0_function.odb flow/eco_function_repair.tcl flow/eco_function_route.tcl \
+  flow/eco_release_nets.txt flow/eco_check.tcl flow/eco_extract.tcl flow/eco.mk flow/global_route.tcl \
   $(SHIFT_SDC_FILE)
 
 $(STAMPS)/patch.key: $(STAMPS)/synth.done FORCE
@@ -75,28 +75,32 @@ $(STAMPS)/patch.done: $(STAMPS)/patch.key
 	ECO_START=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_PATCH=$(CURDIR)/$(RESULTS)/eco_patch.txt \
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/eco_function.tcl \
 	  RUN_LOG_NAME_STEM=5_0_eco_function
-	$(call eco_function_route,5_0_function.odb,5_route.odb,5_0_eco_function_route,flow/eco_release_nets.txt)
-	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
 	@touch $@
 
 # Repair of one mode at one corner: mode, corner, input database
 define eco_function_repair
 	ECO_MODE=$(1) ECO_CORNER=$(2) ECO_SDC_FILE=$(ECO_SDC_$(1)) ECO_INPUT=$(3) ECO_OUTPUT=5_5_function_$(1)_$(2).odb \
+	  ECO_SPEF=5_5_function.spef \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_function_repair.tcl RUN_LOG_NAME_STEM=5_5_function_repair_$(1)_$(2)
 
 endef
 
-# The release's checks before and after (flow/eco.mk), the repair sessions
-# with hold first, the second route, and the final database. The report
-# fails on any slack under zero or electrical miss after the route.
+# Repair sessions with hold first, the one route of the ECO, the release's
+# checks of every mode and corner on the routed database (flow/eco.mk), and
+# the final database. The stage fails on any slack under zero or any slew or
+# capacitance miss after the route.
 $(STAMPS)/repair.done: $(STAMPS)/repair.key
-	$(MAKE) --no-print-directory eco-before
-	$(call eco_function_repair,shift,fast,5_route.odb)
+	ECO_ODB=5_0_function.odb ECO_SPEF=5_5_function.spef $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_5_function_extract > /dev/null
+	$(call eco_function_repair,shift,fast,5_0_function.odb)
 	$(call eco_function_repair,func,fast,5_5_function_shift_fast.odb)
 	$(call eco_function_repair,shift,slow,5_5_function_func_fast.odb)
 	$(call eco_function_repair,func,slow,5_5_function_shift_slow.odb)
-	$(call eco_function_route,5_5_function_func_slow.odb,5_6_eco_route.odb,5_6_eco_function_route)
-	$(MAKE) --no-print-directory eco-after eco-report
+	$(call eco_function_route,5_5_function_func_slow.odb,5_6_eco_route.odb,5_6_eco_function_route,flow/eco_release_nets.txt)
+	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	$(MAKE) --no-print-directory eco-after
+	awk '$$1 == "worst" && $$3 < 0 || $$1 == "electrical" && $$3 > 0 { print FILENAME ": " $$0; bad = 1 } \
+	  END { exit bad }' $(REPORTS)/5_eco_after_*.txt
 	cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/6_1_fill.odb
 	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds

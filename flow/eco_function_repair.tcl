@@ -1,12 +1,11 @@
-# Repair after the functional ECO's first route, at one corner of one mode
+# Repair of the patched database at one corner of one mode, before its route
 #
-# This is the release's ECO repair (flow/eco.tcl) with one difference: the
-# parasitics come from extraction alone. On a database that an in-session
-# detailed route wrote, repair_timing after estimate_parasitics -placement
-# stops with EST-0104 (inconsistent parasitics state), on the 1.1 final
-# database as on the ECO's. A net that an earlier session changed has no wire
-# and therefore no parasitics here, so each session sees it with its pin
-# loads alone, and the checks after the second route judge the result.
+# The release's repair (flow/eco.tcl) reads the miss lists of checks that
+# need a routed database; this one repairs every endpoint under the margins.
+# All repair comes before the one detailed route of the ECO: on a database
+# that an in-session detailed route wrote, repair_timing after
+# estimate_parasitics stops with EST-0104 (inconsistent parasitics state),
+# and a second incremental route stops on the first one's wires.
 
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
@@ -20,15 +19,15 @@ foreach library $libraries {
 }
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 
-# Parasitics of the routed nets
+# Parasitics
+# A net that the patch or an earlier session changed has no wire yet and
+# keeps its placement estimate. Every other net takes its values from the
+# extraction of the patched database, made in a session of its own: a
+# database that the extractor has run on comes back with wires that the
+# detailed router cannot start from.
 source $::env(LAYER_PARASITICS_FILE)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_5_function_$session.spef
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
-read_spef $spef
-file delete $spef
+estimate_parasitics -placement
+read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FILE)
@@ -53,10 +52,12 @@ if { $corner == "fast" && $hold_before < $hold_margin } {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
-# Slew, capacitance and setup at the slow corner, with the release's margins
+# Slew and capacitance at each corner, with the release's margin
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) \
+  -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -verbose
+
+# Setup at the slow corner, by sizing
 if { $corner == "slow" } {
-  repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) \
-    -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -verbose
   set setup_before [worst max]
   puts [format "ECO repair %s: worst setup %.2f ps before" $session $setup_before]
   if { $setup_before < $setup_margin } {

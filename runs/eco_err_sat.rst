@@ -42,11 +42,14 @@ Flow
 
 ``flow/eco_function.tcl`` applies the patch to the 1.1 final database, locks
 every start cell while the new ones are legalized, destroys the wires of the
-touched nets and runs the incremental global route.
-``flow/eco_function_route.tcl`` routes the nets without wires around the
-routed block. The release's timing ECO (``flow/eco.mk``, with the clock trim
-off) then checks every mode and corner, repairs, and the same route script
-draws what the repair changed.
+touched nets and runs the incremental global route. Four repair sessions
+(``flow/eco_function_repair.tcl``: hold at FF in modes shift and func, then
+slew, capacitance and setup at SS) work on that database, whose changed nets
+keep their placement estimate and all others their extracted values.
+``flow/eco_function_route.tcl`` then routes the nets without wires around the
+routed block, once, and the release's checks (``flow/eco.mk``, ``eco-after``)
+time every mode and corner on the extracted result. The stage fails on any
+slack under zero or any slew or capacitance miss.
 
 What failed on the way
 ----------------------
@@ -65,10 +68,22 @@ What failed on the way
   the ECO had not touched. The retry destroyed that net's wire as well and
   routed. The pin now stands in ``flow/eco_release_nets.txt``, so that the
   first route runs once.
-- On that layout, the first repair session stopped with ``EST-0104``
-  (inconsistent parasitics state). New nets whose names had the prefix in
-  front of the hierarchy (``eco_u_core/...``) were written into the SPEF and
-  not found when it was read back. The prefix now goes on the last part of a
-  name. The same layout read 86 input pins over the slew limit at SS, all on
-  new cells fed by a register output without its buffer tree, which is why
-  new inputs now take the nearest buffered copy.
+- On that layout the release's repair (``flow/eco.tcl``) stopped in its
+  first session with ``EST-0104`` (inconsistent parasitics state). A small
+  session reproduced it: ``repair_timing -hold`` after
+  ``estimate_parasitics -placement`` stops on the 1.1 final database and on
+  the ECO's routed one, and runs on the 1.1 routed database of the route
+  stage and on the patched database before its route. Taking the
+  parasitics from extraction alone avoided it. The same layout read 86
+  input pins over the slew limit at SS, all on new cells fed by a register
+  output without its buffer tree, which is why new inputs now take the
+  nearest buffered copy, and one pin over the capacitance limit at FF.
+- With the repair on extracted parasitics (1 hold buffer, 3 buffers and one
+  resized cell for slew), the second route of 8 nets stopped three times in
+  its pin access with a segmentation fault, after ``Error2: bp.y() >=
+  ep.y()`` on zero-length segments of the first route's wires and
+  ``pin not visited`` on nets that neither step had touched
+  (``u_wt_rx/beam_q[77]``, ``active_slot``). The detailed router does not
+  take wires that it wrote in an earlier session as its start. All repair
+  therefore now comes before the ECO's one route, on the patched database
+  with placement estimates for the changed nets, where the repair runs.

@@ -130,3 +130,34 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 (router and deck)
      - 7,367 um2
+   * - ECO trial with ``VERSION`` only (``eco_err_sat.rst``), patch of 11
+       cells on the 1.1 database, incremental route of 30 nets
+     - 1.1 with ``ID_VERSION`` 2
+     - route, sign-off ``drc``, ``routing``, ``lvs``
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 (router and deck)
+     - not read
+   * - release 1.2 ECO, first layout: 424 cells added, 718 nets routed,
+       release repair (``eco_err_sat.rst``)
+     - 1.1 with ``eco/``
+     - route; repair stopped (EST-0104)
+     - +20.8
+     - 0
+     - +3.1 (mode shift at FF)
+     - 0
+     - 0 from the router; 71 pins over the slew limit at SS, one over the
+       capacitance limit at FF
+     - not read
+   * - release 1.2 ECO, repair on extracted parasitics and a second route
+       of 8 nets (``eco_err_sat.rst``)
+     - 1.1 with ``eco/``
+     - second route stopped (segmentation fault in pin access)
+     - +20.8 (before the second route)
+     - 0
+     - +5.2 (before the second route)
+     - 0
+     - not routed
+     - not read

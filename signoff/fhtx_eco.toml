@@ -11,8 +11,253 @@ gds = "build/flow/results/asap7/fhtx/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/fhtx/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be filled from the first ECO run"
+# The new flops join the clock tree, and the gates that the patch left without
+# a load are removed: the "removed" lines of the patch report
+# (build/flow/reports/asap7/fhtx/eco/5_0_patch.txt, from flow/eco_patch.py).
+except = [
+  "u_core.u_lane_array.out_clipped$_SDFF_PP0_",
+  "u_core.u_corner_turn.sat_window$_SDFFE_PP0P_",
+  "u_core.u_corner_turn.xo_sat_events[0]$_SDFFE_PP0N_",
+  "u_core.u_corner_turn.xo_sat_events[1]$_SDFFE_PP0N_",
+  "u_regfile.err_sat_count*",
+  "hold11792",
+  "u_regfile._2238_",
+  "u_regfile._2240_",
+  "u_regfile._2241_",
+  "u_regfile._2244_",
+  "u_regfile._2246_",
+  "u_regfile._2247_",
+  "u_regfile._2256_",
+  "u_regfile._2262_",
+  "u_regfile._2263_",
+  "u_regfile._2269_",
+  "u_regfile._2273_",
+  "u_regfile._2274_",
+  "u_regfile._2275_",
+  "u_regfile._2277_",
+  "u_regfile._2278_",
+  "u_regfile._2280_",
+  "u_regfile._2281_",
+  "u_regfile._2282_",
+  "u_regfile._2283_",
+  "u_regfile._2284_",
+  "u_regfile._2285_",
+  "u_regfile._2286_",
+  "u_regfile._2287_",
+  "u_regfile._2290_",
+  "u_regfile._2291_",
+  "u_regfile._2293_",
+  "u_regfile._2294_",
+  "u_regfile._2295_",
+  "u_regfile._2296_",
+  "u_regfile._2297_",
+  "u_regfile._2298_",
+  "u_regfile._2300_",
+  "u_regfile._2301_",
+  "u_regfile._2302_",
+  "u_regfile._2303_",
+  "u_regfile._2304_",
+  "u_regfile._2305_",
+  "u_regfile._2306_",
+  "u_regfile._2308_",
+  "u_regfile._2311_",
+  "u_regfile._2312_",
+  "u_regfile._2314_",
+  "u_regfile._2315_",
+  "u_regfile._2316_",
+  "u_regfile._2317_",
+  "u_regfile._2318_",
+  "u_regfile._2319_",
+  "u_regfile._2321_",
+  "u_regfile._2322_",
+  "u_regfile._2324_",
+  "u_regfile._2325_",
+  "u_regfile._2326_",
+  "u_regfile._2327_",
+  "u_regfile._2328_",
+  "u_regfile._2329_",
+  "u_regfile._2331_",
+  "u_regfile._2332_",
+  "u_regfile._2333_",
+  "u_regfile._2334_",
+  "u_regfile._2335_",
+  "u_regfile._2336_",
+  "u_regfile._2337_",
+  "u_regfile._2338_",
+  "u_regfile._2339_",
+  "u_regfile._2342_",
+  "u_regfile._2343_",
+  "u_regfile._2344_",
+  "u_regfile._2346_",
+  "u_regfile._2347_",
+  "u_regfile._2348_",
+  "u_regfile._2349_",
+  "u_regfile._2350_",
+  "u_regfile._2351_",
+  "u_regfile._2352_",
+  "u_regfile._2353_",
+  "u_regfile._2355_",
+  "u_regfile._2356_",
+  "u_regfile._2357_",
+  "u_regfile._2358_",
+  "u_regfile._2359_",
+  "u_regfile._2360_",
+  "u_regfile._2361_",
+  "u_regfile._2362_",
+  "u_regfile._2363_",
+  "u_regfile._2364_",
+  "u_regfile._2366_",
+  "u_regfile._2367_",
+  "u_regfile._2368_",
+  "u_regfile._2369_",
+  "u_regfile._2370_",
+  "u_regfile._2371_",
+  "u_regfile._2372_",
+  "u_regfile._2373_",
+  "u_regfile._2374_",
+  "u_regfile._2375_",
+  "u_regfile._2376_",
+  "u_regfile._2378_",
+  "u_regfile._2379_",
+  "u_regfile._2380_",
+  "u_regfile._2381_",
+  "u_regfile._2383_",
+  "u_regfile._2384_",
+  "u_regfile._2385_",
+  "u_regfile._2386_",
+  "u_regfile._2388_",
+  "u_regfile._2389_",
+  "u_regfile._2390_",
+  "u_regfile._2391_",
+  "u_regfile._2392_",
+  "u_regfile._2394_",
+  "u_regfile._2397_",
+  "u_regfile._2398_",
+  "u_regfile._2399_",
+  "u_regfile._2401_",
+  "u_regfile._2402_",
+  "u_regfile._2403_",
+  "u_regfile._2404_",
+  "u_regfile._2405_",
+  "u_regfile._2406_",
+  "u_regfile._2409_",
+  "u_regfile._2411_",
+  "u_regfile._2412_",
+  "u_regfile._2413_",
+  "u_regfile._2415_",
+  "u_regfile._2416_",
+  "u_regfile._2417_",
+  "u_regfile._2418_",
+  "u_regfile._2420_",
+  "u_regfile._2421_",
+  "u_regfile._2422_",
+  "u_regfile._2423_",
+  "u_regfile._2425_",
+  "u_regfile._2426_",
+  "u_regfile._2427_",
+  "u_regfile._2428_",
+  "u_regfile._2430_",
+  "u_regfile._2431_",
+  "u_regfile._2432_",
+  "u_regfile._2433_",
+  "u_regfile._2434_",
+  "u_regfile._2435_",
+  "u_regfile._2436_",
+  "u_regfile._2437_",
+  "u_regfile._2438_",
+  "u_regfile._2440_",
+  "u_regfile._2441_",
+  "u_regfile._2442_",
+  "u_regfile._2443_",
+  "u_regfile._2444_",
+  "u_regfile._2445_",
+  "u_regfile._2446_",
+  "u_regfile._2449_",
+  "u_regfile._2450_",
+  "u_regfile._2451_",
+  "u_regfile._2452_",
+  "u_regfile._2453_",
+  "u_regfile._2454_",
+  "u_regfile._2455_",
+  "u_regfile._2456_",
+  "u_regfile._2457_",
+  "u_regfile._2458_",
+  "u_regfile._2459_",
+  "u_regfile._2460_",
+  "u_regfile._2462_",
+  "u_regfile._2465_",
+  "u_regfile._2466_",
+  "u_regfile._2467_",
+  "u_regfile._2468_",
+  "u_regfile._2469_",
+  "u_regfile._2471_",
+  "u_regfile._2472_",
+  "u_regfile._2473_",
+  "u_regfile._2474_",
+  "u_regfile._2475_",
+  "u_regfile._2476_",
+  "u_regfile._2478_",
+  "u_regfile._2479_",
+  "u_regfile._2480_",
+  "u_regfile._2481_",
+  "u_regfile._2482_",
+  "u_regfile._2483_",
+  "u_regfile._2484_",
+  "u_regfile._2485_",
+  "u_regfile._2486_",
+  "u_regfile._2487_",
+  "u_regfile._2488_",
+  "u_regfile._2489_",
+  "u_regfile._2490_",
+  "u_regfile._2491_",
+  "u_regfile._2492_",
+  "u_regfile._2493_",
+  "u_regfile._2494_",
+  "u_regfile._2495_",
+  "u_regfile._2496_",
+  "u_regfile._2497_",
+  "u_regfile._2498_",
+  "u_regfile._2500_",
+  "u_regfile._2501_",
+  "u_regfile._2502_",
+  "u_regfile._2504_",
+  "u_regfile._2505_",
+  "u_regfile._2506_",
+  "u_regfile._2508_",
+  "u_regfile._2510_",
+  "u_regfile._2511_",
+  "u_regfile._2512_",
+  "u_regfile._2514_",
+  "u_regfile._2515_",
+  "u_regfile._2516_",
+  "u_regfile._2518_",
+  "u_regfile._2519_",
+  "u_regfile._2520_",
+  "u_regfile._2521_",
+  "u_regfile._2522_",
+  "u_regfile._2523_",
+  "u_regfile._2524_",
+  "u_regfile._2525_",
+  "u_regfile._2527_",
+  "u_regfile._2528_",
+  "u_regfile._2529_",
+  "u_regfile._2530_",
+  "u_regfile._2532_",
+  "u_regfile._2533_",
+  "u_regfile._2534_",
+  "u_regfile._2535_",
+  "u_regfile._2536_",
+  "u_regfile._2537_",
+  "u_regfile._2538_",
+  "u_regfile._2553_",
+  "u_regfile.hold11791",
+  "u_regfile.hold11799",
+  "u_regfile.hold11800",
+  "u_regfile.hold11801",
+  "u_regfile.hold11802",
+  "u_regfile.place10414"
+]
+reason = "the 20 flops of ERR_SAT are new sinks of the clk_core and clk_div2 trees, and 236 gates of the 1.1 read multiplexer and two hold buffers lost every load when the changed cones replaced them"
 [[mode]]
 name = "func"
 sdc = ["constraints/fhtx_func.sdc"]
