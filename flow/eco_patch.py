@@ -617,7 +617,7 @@ class Patch:
         for pin, net in inst["pins"].items():
             if inst["dirs"][pin] == "OUTPUT":
                 created = self.new_net(name_of_net(net, name, pin))
-                self.created_insts[name]["pins"][pin] = created
+                self.connect(name, pin, created)
                 self.net_map[net] = created
 
     def resolve(self, net, load):

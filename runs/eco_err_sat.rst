@@ -83,7 +83,18 @@ What failed on the way
   its pin access with a segmentation fault, after ``Error2: bp.y() >=
   ep.y()`` on zero-length segments of the first route's wires and
   ``pin not visited`` on nets that neither step had touched
-  (``u_wt_rx/beam_q[77]``, ``active_slot``). The detailed router does not
-  take wires that it wrote in an earlier session as its start. All repair
-  therefore now comes before the ECO's one route, on the patched database
-  with placement estimates for the changed nets, where the repair runs.
+  (``u_wt_rx/beam_q[77]``, ``active_slot``). Moving the repair ahead of the
+  one route did not help while the repair sessions ran the extractor
+  themselves: the route stopped the same way. A database that the extractor
+  has run on comes back with wires that the router cannot start from (the
+  1.1 ECO met the same when it kept the old wires, see ``closure.rst``). The
+  repair sessions now read a SPEF that a session of its own extracted, and
+  all repair comes before the ECO's one route.
+- That layout routed (720 nets, 0 violations) and met every check of the
+  ECO stage, but the scan shift of its netlist found chains 5, 6, 7 and 12
+  broken: ``scan_out[5] follows no scan input through up to 758 flops``.
+  The patch made the new flops' output nets without connecting the flops to
+  them, so the 20 new registers drove nothing and their loads, the scan
+  successors among them, hung on undriven nets. Timing did not see it,
+  since an undriven input starts no path. The patch now connects them, and
+  the layout was made again.

@@ -161,3 +161,23 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - not routed
      - not read
+   * - release 1.2 ECO, repair before the one route with the extractor in
+       the repair sessions (``eco_err_sat.rst``)
+     - 1.1 with ``eco/``
+     - route stopped (segmentation fault in pin access)
+     - +20.6 (estimate before the route)
+     - 0
+     - +5.2 (estimate before the route)
+     - 0
+     - not routed
+     - not read
+   * - release 1.2 ECO, repair on a separately extracted SPEF, one route
+       of 720 nets (``eco_err_sat.rst``)
+     - 1.1 with ``eco/``
+     - final; scan shift broken on 4 chains (new flops' outputs unconnected)
+     - +20.8
+     - 0
+     - +3.4 (mode shift at FF)
+     - 0
+     - 0 from the router
+     - not read
