@@ -25,9 +25,10 @@ A driver that reads ``VERSION`` 1 must not read 0x03C, which answers
 ``SLVERR`` there. The interface page gives the counting rule (Precoding,
 Clipped samples). Ports, pins, outline, keep-out, supply and the clock
 structure are those of release 1.1: the change was made as an ECO on the 1.1
-layout, which moved no cell of it, so the abstract is unchanged. The Liberty
-models, the netlist and the SDC files are those of the ECO's layout, and the
-clock figures below are measured on it.
+layout, which moved no cell of it, so the abstract is unchanged. Release 1.2
+is not signed off yet, and the committed Liberty models are still those of
+the 1.1 layout, as are the clock figures below. The SDC files are now written
+per mode and corner (see Hand-off views).
 
 Outline and keep-out
 --------------------

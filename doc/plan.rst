@@ -1007,5 +1007,6 @@ The first three rows are the patch that ``flow/eco_patch.py`` computes from
 the resynthesized netlist, before placement. The repair row is a margin: the
 1.1 ECO needed 50 buffers for the whole block. The sign-off configuration of
 the ECO (``signoff/fhtx_eco.toml``) bounds ``cells_added`` at twice the
-estimate, 1,000, and ``cells_moved`` at the cells that its ``[frozen]``
-exception list names.
+estimate, 1,000, and ``cells_moved`` at 0, since its ``[frozen]`` exception
+list names only removed gates and new clock sinks. The first complete ECO
+layout added 426 cells and removed 236 (runs, ECO record).

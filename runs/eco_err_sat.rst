@@ -98,3 +98,87 @@ What failed on the way
   successors among them, hung on undriven nets. Timing did not see it,
   since an undriven input starts no path. The patch now connects them, and
   the layout was made again.
+
+Results on the first complete ECO layout
+----------------------------------------
+
+The patch (``build/flow/reports/asap7/fhtx/eco/5_0_patch.txt``)::
+
+   endpoints_restructured 661
+   endpoints_proven_equal 659
+   endpoints_changed 18
+   nets_to_copy 802 functional_candidates 413 functional_proven 366
+   registers_new 20
+   cells_added 424
+   cells_removed 236
+
+The repair added two buffers for a capacitance miss at FF, and the route
+drew 718 nets with 0 violations. Sign-off ran on a copy of that layout
+(variant ``ecosnap``, run of 03:42, ``build/signoff/ecosnap``) with the ECO
+configuration less its committed views::
+
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 236 changes
+           note: clock_tree: frozen.except allows 20 changes
+   FAIL  electrical   11 of 13 items passed
+           fail slew/func/SS: 11 pins over; worst u_regfile/_2217_/C 0.3303 ns (at most 0.32)
+   PASS  goals        4 of 4 items passed
+   ERROR record       0 of 1 items passed
+   SIGNOFF FAIL fhtx-eco (not signed off): 28 passed; failed: electrical, record
+
+Its frozen figures are 426 cells added, 236 removed, 0 resized, 0 moved and
+1,000 nets rerouted. Equivalence with the resynthesized netlist, RTL,
+gate-level simulation, DRC, LVS, routing, crossings, coverage and mutants
+passed. The scan shift of its netlist passed on all 16 chains.
+
+.. list-table:: Worst slack in ps, release 1.1 (run of 23:52) and the ECO (run of 03:42)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - 1.1
+     - ECO
+   * - func
+     - SS
+     - setup
+     - +20.5
+     - +20.8
+   * - func
+     - SS
+     - hold
+     - +27.6
+     - +28.0
+   * - func
+     - FF
+     - hold
+     - +5.4
+     - +5.3
+   * - shift
+     - SS
+     - hold
+     - +17.2
+     - +16.4
+   * - shift
+     - FF
+     - hold
+     - +5.2
+     - +1.2
+
+The worst shift hold path at FF runs from ``scan_in[12]`` to
+``u_regfile/err_swap_count[2]``, the flop after which the chain takes the
+new counter bits. The clock tree check was not run on an ECO layout; the
+ECO adds 20 sinks to existing leaf nets and changes no tree cell (the
+frozen check's clock tree item lists only the 20 new sinks).
+
+What is open
+------------
+
+The eleven slew misses belong to one read-decode net of the register file
+whose loads the copied read multiplexer added. The repair saw it by its
+placement estimate and left it with a 5% margin and again with 15%. The
+repair now scales the estimate's wire resistance and capacitance by 1.5 for
+the changed nets only (the others keep their extracted values); in mode
+shift at SS it then buffered eight nets (16 buffers). That layout was being
+routed when work stopped, so the views, the clock tree check, ``make
+signoff`` and ``signoff run --release`` on a final ECO layout are not done.

@@ -181,3 +181,23 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 from the router
      - not read
+   * - release 1.2 ECO with the new flops connected, one route of 718 nets
+       (``eco_err_sat.rst``), sign-off of 03:42 on a copy
+     - 1.1 with ``eco/``
+     - sign-off
+     - +20.8
+     - 0
+     - +1.2 (mode shift at FF; +5.3 in mode func)
+     - 0
+     - 0 (router and deck); 11 pins over the slew limit at SS
+     - 7,392 um2
+   * - release 1.2 ECO, repair on a 1.5 times wire estimate for the changed
+       nets (``eco_err_sat.rst``)
+     - 1.1 with ``eco/``
+     - route, not finished when work stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read

@@ -9,7 +9,15 @@ array on clk_core at 1.0 GHz and clk_div2 and clk_div4 divided on the block.
 
 This is version 1.2. It adds the clipped-sample counter `ERR_SAT` as a
 functional ECO on the signed-off 1.1 database, whose RTL and scripts stay
-frozen. SIGNOFF_STATE_LINE
+frozen. The 1.1 configuration reads SIGNOFF PASS again on the 1.1 database
+(`signoff run signoff/fhtx.toml`, run of 23:52). **Release 1.2 is not signed
+off yet.** On its first complete ECO layout the sign-off run (03:42) passed 28
+checks, among them equivalence with the resynthesized netlist, RTL,
+gate-level simulation, DRC, LVS, slack in every mode and corner and the
+frozen check, and failed on 11 pins up to 10.3 ps over the slew limit at SS
+and on the missing record. The layout with the repair that answers the slew
+was not finished and signed off in time. `signoff/pending` lists what is
+open.
 
 ![routed layout](runs/fhtx_route.png)
 
@@ -42,25 +50,54 @@ frozen. SIGNOFF_STATE_LINE
 
 ## Targets and results
 
-TARGETS_INTRO
+Figures of the ECO come from its first complete layout: the sign-off run of
+03:42 on a copy of it (commit f95b8e0) and the project scripts named in the
+table. Figures of release 1.1 are marked 1.1. Slack, power and IR drop rest
+on the SRAM macros' typical-only timing views and on the lock's assumed
+macro power, so they are estimates (marked *est.*).
 
-TARGETS_TABLE
+| Target | Requirement | Measured | Run |
+|---|---|---|---|
+| throughput, back-to-back 273-PRB symbols | at least 734 samples per kcycle | 958 | bench `+test=workload`, both configurations |
+| ring read to corner-turn register | at most 12 core cycles | 9, asserted on every sample | every bench run |
+| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes | *est.* clk_core +20.8 ps in func, +5,985 ps in shift | sign-off, 03:42 |
+| hold at SS and FF | slack at least 0 in both modes | *est.* SS +28.0 ps func, +16.4 ps shift; FF +5.3 ps func, +1.2 ps shift | sign-off, 03:42 |
+| slew, capacitance, fanout | no miss | 11 pins up to 10.3 ps over the slew limit at SS (open) | sign-off, 03:42 |
+| skew, insertion, crossing pairs | 80 ps; 350 and 420 ps | 1.1: skew 41.3, 45.3, 33.3 ps; clk_core 331.3 ps, divided 380.0 and 384.0 ps; crossing pairs at most 67.5 ps; the ECO hangs its 20 new flops on existing leaf nets | clock tree check, 1.1 |
+| input and output budgets | as specified, on clk_div2 | met | sign-off, 03:42 |
+| SLVT share | at most 35% of cells | 1.1: 2.14% | Vt share check, 1.1 |
+| starting utilization | 53% | 52.4% at the fixed outline, kept by the ECO | `make check-floorplan` |
+| die area (lock goal) | at most 36,900 um2 | 36,891 um2 (235.17 x 156.87 um) | sign-off goals, 03:42 |
+| ECO cells added (plan estimate 500) | at most 1,000 | 426 | sign-off goals, 03:42 |
+| ECO start cells moved | 0 | 0; 236 gates removed and 20 new clock sinks, listed under the `[frozen]` exceptions | sign-off frozen and goals, 03:42 |
+| nets rerouted by the ECO | as few as the change needs | 1,000 of about 58,000 | sign-off frozen, 03:42 |
+| scan chains | every chain shifts | all 16 chains, 854 cycles | scan shift of the ECO netlist |
+| routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing, 03:42 |
+| static IR drop | 3% per rail | *est.* VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.79% | sign-off, 03:42 |
+| power | none | *est.* 83.4 mW at TT on the workload | sign-off, 03:42 |
+| DRC, LVS, equivalence, RTL match | clean | pass | sign-off, 03:42 |
+| cells | about 50,000 | 54,415 synthesized from the patched RTL (1.1: 54,289) | sign-off size, 03:42 |
 
 ## Open items and weaknesses
 
 Nothing stands in `signoff/pending`. What follows is known and not closed.
 
-- `make signoff` of release 1.2 was not run as one command in a clean clone.
-  Its parts ran in the development checkout on the build that the stage
-  keys carried over from the 1.1 release build: `make eco-final` and
-  `make views`, both sign-off runs, and every project script on the ECO's
-  netlist and layout (`runs/release_1_2.rst` says which run gave what).
+- Release 1.2 is not signed off. The first complete ECO layout left 11 pins
+  of one new read-decode net of the register file up to 10.3 ps over the
+  slew limit at SS: the repair saw that net by its placement estimate, with
+  a 5% margin and again with 15%. The repair now scales the estimate's wire
+  resistance and capacitance by 1.5 for the changed nets; the layout with it
+  was being routed when work stopped. Neither `make signoff` nor
+  `signoff run --release` has run on an ECO layout, and the committed
+  Liberty models and abstract are still those of the 1.1 layout (the SDC
+  files are now written per mode and corner).
 - Slack, power and IR drop rest on the SRAM macros' typical-only timing
   views (with a 10% derate) and on the lock's assumed macro power, so they
   are estimates; the table marks them.
 - The ECO's repair runs before its one route, on placement estimates for the
-  changed nets. Hold in mode shift at FF keeps 3.4 ps after the route, under
-  the ECO's 5 ps margin but above sign-off's zero. A second incremental
+  changed nets. Hold in mode shift at FF kept 1.2 ps after the route
+  (`scan_in[12]` to `u_regfile/err_swap_count[2]`), under the ECO's 5 ps
+  margin but above sign-off's zero. A second incremental
   route on a database whose wires the extractor or the router had written
   stopped in pin access, so the flow routes once (`runs/eco_err_sat.rst`).
 - The functional matching of `flow/eco_patch.py` takes a database net only
@@ -85,10 +122,15 @@ Nothing stands in `signoff/pending`. What follows is known and not closed.
   database, because on the netlist alone their mean-arrival helper counts the
   macros' clock pins among the registers. Its plain-STA session hides the
   sign-off install under an empty mount, which needs mount-namespace rights.
-- The crossing pairs of the clock tree check are computed a second time by
-  the ECO's trim (`flow/eco_clock_procs.tcl`), and flow session headers
-  repeat in the CTS-stage scripts; merging them would change the stage keys
-  of the released layout.
+- `duplicates` lists repeated code: the functional ECO's scripts repeat the
+  legalization and changed-net steps of the frozen `flow/eco.tcl`, and
+  `flow/eco_function.tcl` and `flow/eco_function_repair.tcl` share one such
+  block; the SDC view check repeats the Liberty check's session header; two
+  six-line stretches of the testbench repeat; the crossing pairs of the
+  clock tree check are computed a second time by the 1.1 ECO's trim
+  (`flow/eco_clock_procs.tcl`), and flow session headers repeat in the
+  CTS-stage scripts. Merging the flow scripts would change the stage keys of
+  the released layout or of the ECO.
 
 ## Hand-off views
 
@@ -142,7 +184,7 @@ configurations, coverage and mutants on the patched sources of release 1.2,
 the flow through placement with the floorplan check and its fault run, the
 crossing relation check and its fault run, `signoff run --early` on the
 placed database, and the four-state reset and clock-phase simulations with
-their fault runs. CI_TIME_LINE
+their fault runs. It took 18 minutes in a clean clone of commit f95b8e0 with an empty HOME, with a layout run beside it.
 
 `make signoff` builds both databases to GDS, the ECO and the views, then runs
 the `signoff` command on both configurations and the project's own scripts
