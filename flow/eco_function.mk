@@ -44,7 +44,7 @@ REPAIR_INPUTS = $(RESULTS)/5_0_function.odb flow/eco_function_repair.tcl flow/ec
 $(STAMPS)/patch.key: $(STAMPS)/synth.done FORCE
 	$(call stage_key,$(PATCH_INPUTS),$(DONT_USE))
 $(STAMPS)/repair.key: $(STAMPS)/patch.done FORCE
-	$(call stage_key,$(REPAIR_INPUTS),$(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ELECTRICAL_MARGIN))
+	$(call stage_key,$(REPAIR_INPUTS),$(DONT_USE) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_FUNCTION_ELECTRICAL_MARGIN) $(ECO_ESTIMATE_SCALE))
 
 # Route of the nets without wires: input, output, name, pins known to lack
 # access points. An attempt that stops on pins without access points
@@ -78,9 +78,18 @@ $(STAMPS)/patch.done: $(STAMPS)/patch.key
 	@touch $@
 
 # Repair of one mode at one corner: mode, corner, input database
+# The repair sees the changed nets by their placement estimate. With the
+# release's 5% margin, and with 15%, it left a new read-decode net of the
+# register file whose eleven loads extraction then put at 330 ps against the
+# 320 ps slew limit at SS, so the estimate's wire resistance and capacitance
+# are scaled by 1.5 for those nets.
+ECO_FUNCTION_ELECTRICAL_MARGIN ?= 5
+ECO_ESTIMATE_SCALE ?= 1.5
+
 define eco_function_repair
 	ECO_MODE=$(1) ECO_CORNER=$(2) ECO_SDC_FILE=$(ECO_SDC_$(1)) ECO_INPUT=$(3) ECO_OUTPUT=5_5_function_$(1)_$(2).odb \
-	  ECO_SPEF=5_5_function.spef \
+	  ECO_SPEF=5_5_function.spef ECO_ELECTRICAL_MARGIN=$(ECO_FUNCTION_ELECTRICAL_MARGIN) \
+	  ECO_ESTIMATE_SCALE=$(ECO_ESTIMATE_SCALE) \
 	  $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_function_repair.tcl RUN_LOG_NAME_STEM=5_5_function_repair_$(1)_$(2)
 
 endef

@@ -26,6 +26,17 @@ read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 # database that the extractor has run on comes back with wires that the
 # detailed router cannot start from.
 source $::env(LAYER_PARASITICS_FILE)
+
+# The placement estimate read a new read-decode net of the register file
+# under 272 ps where extraction found 330 ps after the route, so the changed
+# nets are estimated with the signal wire's resistance and capacitance
+# scaled up. The extracted nets are not affected.
+set corner [sta::cmd_scene]
+set resistance [expr { [est::wire_signal_resistance $corner] * $::env(ECO_ESTIMATE_SCALE) }]
+set capacitance [expr { [est::wire_signal_capacitance $corner] * $::env(ECO_ESTIMATE_SCALE) }]
+est::set_h_wire_signal_rc_cmd $corner $resistance $capacitance
+est::set_v_wire_signal_rc_cmd $corner $resistance $capacitance
+puts "ECO repair: estimate with signal wire $resistance ohm/m, $capacitance F/m"
 estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 
@@ -52,7 +63,7 @@ if { $corner == "fast" && $hold_before < $hold_margin } {
   repair_timing -hold -hold_margin $hold_margin -verbose
 }
 
-# Slew and capacitance at each corner, with the release's margin
+# Slew and capacitance at each corner
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) \
   -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -verbose
 
