@@ -179,6 +179,17 @@ whose loads the copied read multiplexer added. The repair saw it by its
 placement estimate and left it with a 5% margin and again with 15%. The
 repair now scales the estimate's wire resistance and capacitance by 1.5 for
 the changed nets only (the others keep their extracted values); in mode
-shift at SS it then buffered eight nets (16 buffers). That layout was being
-routed when work stopped, so the views, the clock tree check, ``make
-signoff`` and ``signoff run --release`` on a final ECO layout are not done.
+shift at SS it then buffered eight nets (16 buffers), and at FF three
+buffers went in for a slew and a capacitance miss. The route drew 735 nets
+with 0 violations, and the ECO stage's checks on the extracted layout (run
+of 04:23) read::
+
+   ECO after func slow: worst setup slack 20.77 ps, 0 endpoints under the margin of 5 ps
+   ECO after func slow: 0 pins over the slew limit
+   ECO after func fast: worst hold slack 5.28 ps, 0 endpoints under the margin of 5 ps
+   ECO after shift slow: worst hold slack 16.30 ps, 0 endpoints under the margin of 5 ps
+   ECO after shift fast: worst hold slack 1.36 ps, 1 endpoints under the margin of 5 ps
+   ECO after shift fast: 0 pins over the capacitance limit
+
+No sign-off run has read that layout yet, and the views, the clock tree
+check, ``make signoff`` and ``signoff run --release`` on it are not done.

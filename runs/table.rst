@@ -192,12 +192,13 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0 (router and deck); 11 pins over the slew limit at SS
      - 7,392 um2
    * - release 1.2 ECO, repair on a 1.5 times wire estimate for the changed
-       nets (``eco_err_sat.rst``)
+       nets, one route of 735 nets (``eco_err_sat.rst``), ECO stage checks
+       of 04:23
      - 1.1 with ``eco/``
-     - route, not finished when work stopped
-     - not read
-     - not read
-     - not read
-     - not read
-     - not read
+     - final; no sign-off run yet
+     - +20.8
+     - 0
+     - +1.4 (mode shift at FF; +5.3 in mode func)
+     - 0
+     - 0 from the router; no slew or capacitance miss
      - not read

@@ -15,9 +15,10 @@ off yet.** On its first complete ECO layout the sign-off run (03:42) passed 28
 checks, among them equivalence with the resynthesized netlist, RTL,
 gate-level simulation, DRC, LVS, slack in every mode and corner and the
 frozen check, and failed on 11 pins up to 10.3 ps over the slew limit at SS
-and on the missing record. The layout with the repair that answers the slew
-was not finished and signed off in time. `signoff/pending` lists what is
-open.
+and on the missing record. The layout made again with the repair that
+answers the slew (ECO run of 04:23) reads no slew or capacitance miss and
+no negative slack in the ECO stage's own checks, but it has no sign-off run
+yet. `signoff/pending` lists what is open.
 
 ![routed layout](runs/fhtx_route.png)
 
@@ -86,8 +87,10 @@ Nothing stands in `signoff/pending`. What follows is known and not closed.
   of one new read-decode net of the register file up to 10.3 ps over the
   slew limit at SS: the repair saw that net by its placement estimate, with
   a 5% margin and again with 15%. The repair now scales the estimate's wire
-  resistance and capacitance by 1.5 for the changed nets; the layout with it
-  was being routed when work stopped. Neither `make signoff` nor
+  resistance and capacitance by 1.5 for the changed nets; the layout made
+  with it (ECO run of 04:23) reads 0 slew and capacitance misses, setup
+  +20.8 ps and hold +1.4 ps (mode shift at FF) in the ECO stage's checks,
+  and has had no sign-off run. Neither `make signoff` nor
   `signoff run --release` has run on an ECO layout, and the committed
   Liberty models and abstract are still those of the 1.1 layout (the SDC
   files are now written per mode and corner).
