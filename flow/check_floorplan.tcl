@@ -1,4 +1,4 @@
-# Floorplan and scan targets, held against a placed database
+# Floorplan and scan targets, held against a placed or a routed database
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -285,11 +285,35 @@ if { $::env(MAX_ROUTING_LAYER) != "M7" } {
 
 # Scan flops
 # Plain flops may remain only on the ungated clock and the root gate output.
-set root_nets [list [[$block findBTerm clk_core] getNet]]
-foreach iterm [[lindex $root_nets 0] getITerms] {
-  if { [string match "ICG*" [[[$iterm getInst] getMaster] getName]] } {
-    lappend root_nets [[[$iterm getInst] findITerm GCLK] getNet]
+# On a database with its clock tree built, both reach their flops through the
+# tree's buffers, so each is followed through buffers to its leaf nets.
+proc buffered_nets { net } {
+  set nets [list $net]
+  for { set i 0 } { $i < [llength $nets] } { incr i } {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [string match "BUF*" [[$inst getMaster] getName]] } {
+        set output [[$inst findITerm Y] getNet]
+        if { $output != "NULL" && [lsearch -exact $nets $output] < 0 } {
+          lappend nets $output
+        }
+      }
+    }
   }
+  return $nets
+}
+
+set root_nets [buffered_nets [[$block findBTerm clk_core] getNet]]
+set gate_nets {}
+foreach net $root_nets {
+  foreach iterm [$net getITerms] {
+    if { [string match "ICG*" [[[$iterm getInst] getMaster] getName]] } {
+      lappend gate_nets [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+  }
+}
+foreach net $gate_nets {
+  lappend root_nets {*}[buffered_nets $net]
 }
 
 proc driven_from_port { net port } {

@@ -120,7 +120,9 @@ eco-function: $(STAMPS)/repair.done
 
 # Project checks on the ECO's netlist and layout
 # The floorplan check reads the ECO's final database. Starting utilization
-# belongs to the 1.1 placement, which the ECO keeps, so it is read there.
+# belongs to the 1.1 placement, which the ECO keeps, so it is read there. Its
+# fault run moves a weight bank and hangs a plain flop of the clock stop
+# control on a clk_div2 leaf net, and the check must name both.
 ECO_CHECKS := build/eco/checks
 ECO_FLOORPLAN_CHECK = UTIL_ODB=$(CURDIR)/$(BASE_RESULTS)/3_3_place_gp.odb \
   $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
@@ -128,14 +130,18 @@ ECO_FLOORPLAN_CHECK = UTIL_ODB=$(CURDIR)/$(BASE_RESULTS)/3_3_place_gp.odb \
 .PHONY: eco-check-floorplan eco-check-relations eco-checks
 eco-check-floorplan:
 	CHECK_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb $(ECO_FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan_eco
-	CHECK_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb FAULT_ODB=$(CURDIR)/$(ECO_RESULTS)/check_fault.odb \
+	CHECK_ODB=$(CURDIR)/$(ECO_RESULTS)/6_final.odb FAULT_ODB=$(CURDIR)/$(ECO_RESULTS)/check_fault_macro.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/move_macro.tcl RUN_LOG_NAME_STEM=check_fault_copy_eco > /dev/null
+	CHECK_ODB=$(CURDIR)/$(ECO_RESULTS)/check_fault_macro.odb FAULT_ODB=$(CURDIR)/$(ECO_RESULTS)/check_fault.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/move_clock_pin.tcl RUN_LOG_NAME_STEM=check_fault_clock_eco > /dev/null
+	rm $(ECO_RESULTS)/check_fault_macro.odb
 	if CHECK_ODB=$(CURDIR)/$(ECO_RESULTS)/check_fault.odb $(ECO_FLOORPLAN_CHECK) \
 	  RUN_LOG_NAME_STEM=check_floorplan_eco_fault > /dev/null 2>&1; then \
-	  echo "The floorplan check passed a moved macro"; exit 1; fi
+	  echo "The floorplan check passed a moved macro and a plain flop on clk_div2"; exit 1; fi
 	grep -q "FAIL: .*u_wbank_" $(LOGS)/check_floorplan_eco_fault.log
+	grep -q "FAIL: u_clocking/stop_state.*0.* is a plain flop .* off the root clock" $(LOGS)/check_floorplan_eco_fault.log
 	@grep -h "FAIL" $(LOGS)/check_floorplan_eco_fault.log
-	@echo "The floorplan check failed on the moved macro, as it must"
+	@echo "The floorplan check failed on the moved macro and on the plain flop off the root clock, as it must"
 
 eco-check-relations:
 	@mkdir -p $(ECO_CHECKS)
