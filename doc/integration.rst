@@ -25,10 +25,13 @@ A driver that reads ``VERSION`` 1 must not read 0x03C, which answers
 ``SLVERR`` there. The interface page gives the counting rule (Precoding,
 Clipped samples). Ports, pins, outline, keep-out, supply and the clock
 structure are those of release 1.1: the change was made as an ECO on the 1.1
-layout, which moved no cell of it, so the abstract is unchanged. Release 1.2
-is not signed off yet, and the committed Liberty models are still those of
-the 1.1 layout, as are the clock figures below. The SDC files are now written
-per mode and corner (see Hand-off views).
+layout, which moved no cell of it, so the abstract is unchanged. The Liberty
+models, the SDC files and the clock figures below are those of the 1.2
+layout. Its 20 new flops hang on existing leaf nets of clk_div2 (16) and
+clk_core (4), which moved the latest clk_div2 sink and so the clocks' mean
+arrivals by up to 2.3 ps, and the reference registers that the SDC files
+name for the port budgets changed with them. The SDC files are written per
+mode and corner (see Hand-off views).
 
 Outline and keep-out
 --------------------
@@ -312,37 +315,39 @@ ours (see Divided clocks and neighbours).
    * - clk_core
      - 1.0 ns
      - 350 ps
-     - 331.3
-     - 317.4
-     - 196.4
+     - 331.8
+     - 317.9
+     - 196.5
      - 41.3
    * - clk_div2
      - 2.0 ns
      - 420 ps
-     - 380.0
-     - 362.1
-     - 225.0
-     - 45.3
+     - 395.7
+     - 364.4
+     - 226.9
+     - 60.7
    * - clk_div4
      - 4.0 ns
      - 420 ps
-     - 384.0
-     - 360.6
-     - 218.2
-     - 33.3
+     - 384.4
+     - 361.2
+     - 218.7
+     - 33.1
    * - scan_clk, mode shift
      - 10 ns
      - none
-     - 352.8
-     - 322.0
-     - 204.0
-     - 61.8
+     - 361.9
+     - 322.6
+     - 204.4
+     - 70.6
 
 Skew is limited to 80 ps within each clock and between the launch and
 capture registers of every crossing. The worst crossing pair on the routed
-layout is 67.5 ps at SS (clk_core to clk_div2); the core tree's mean leads
-the divided trees' by about 45 ps. The figures come from
-``signoff/checks/clock_tree.tcl`` on the layout of release 1.1.
+layout is 77.4 ps at SS (clk_core to clk_div2; 67.5 ps in release 1.1,
+before the new clk_div2 flops); the core tree's mean leads the divided
+trees' by about 45 ps. The figures come from
+``signoff/checks/clock_tree.tcl`` on the layout of release 1.2
+(``runs/eco_err_sat.rst``, Clock tree).
 
 Divided clocks and neighbours
 -----------------------------
@@ -818,7 +823,7 @@ A model holds one clock-to-output table for each edge, which the top uses for
 both setup and hold. The slow model gives the latest arrival, for setup at
 SS, and the fast model the earliest, for hold at FF. The header of each file
 states how far the other extreme lies from it. At SS the earliest output
-arrives up to 564.4 ps before the latest, so hold at SS across
+arrives up to 563.1 ps before the latest, so hold at SS across
 the boundary must be timed flat on ``fhtx.v`` and ``fhtx_slow.spef``.
 
 The clock tree arcs of ``clk_core`` (``min_clock_tree_path`` and
@@ -829,14 +834,16 @@ across the boundary must be judged with propagated clocks.
 
 ``make check-views`` holds both models against the block timed on ``fhtx.v``
 and the SPEF of the same corner, with the functional constraints, one corner
-a session. It fails where a setup, hold or clock-to-output value (at the
+a session, each model written in a session of its own with only its
+corner's libraries loaded and from constraints without ``set_driving_cell``.
+It fails where a setup, hold or clock-to-output value (at the
 constraints' 5 fF load) differs from the block's by more than 1% or 2 ps,
 whichever is larger. It also fails where a path of a port is not captured
 exactly one period of the port's budget clock after launch for setup, or on
 the launch edge for hold, because the model would then mean something else.
 On the current layout both models agree with the block to
-0.00 ps over 1,306 arcs, and the capture edge
-held on every one of 5,636 paths. The same target checks the
+0.00 ps over 1,306 arcs (view check of 05:03 on the 1.2 layout), and the capture edge
+held on every one of 5,764 paths. The same target checks the
 abstract against the database: every pin on its edge and layer as in the
 pin order, the M7 straps of VDD and VSS as pin shapes, each metal obstructed
 and nothing but M7 in the keep-out. ``make check-views-fault`` damages one
@@ -845,7 +852,7 @@ setup value and one obstruction in copies and must see both checks fail.
 Open items
 ----------
 
-The block is signed off (release 1.1, ``runs/release_1_1.rst``); nothing
+The block is signed off (release 1.2, ``runs/release_1_2.rst``); nothing
 stands in ``signoff/pending``. What the chip should know:
 
 - The clock figures above hold after the ECO stage's clock trim, which took
@@ -856,5 +863,7 @@ stands in ``signoff/pending``. What the chip should know:
 - The scan chain order is not among the views, and the tester takes it from
   ``scan_chains.txt`` of the same build.
 - There is no timing model of mode shift.
-- A weight-path soft reset with a swap tag already in the ring has no
-  directed test yet.
+- Hold inside the block keeps 1.1 ps in mode shift at FF (a scan input into
+  the register file's chain) and 5.3 ps in mode func at FF. A flat top
+  that reads the block's netlist and SPEF may see hold inside it a few
+  picoseconds worse than the block alone.

@@ -171,18 +171,18 @@ new counter bits. The clock tree check was not run on an ECO layout; the
 ECO adds 20 sinks to existing leaf nets and changes no tree cell (the
 frozen check's clock tree item lists only the 20 new sinks).
 
-What is open
-------------
+Results on the released ECO layout
+----------------------------------
 
-The eleven slew misses belong to one read-decode net of the register file
-whose loads the copied read multiplexer added. The repair saw it by its
+The eleven slew misses above belonged to one read-decode net of the register
+file whose loads the copied read multiplexer added. The repair saw it by its
 placement estimate and left it with a 5% margin and again with 15%. The
 repair now scales the estimate's wire resistance and capacitance by 1.5 for
 the changed nets only (the others keep their extracted values); in mode
 shift at SS it then buffered eight nets (16 buffers), and at FF three
 buffers went in for a slew and a capacitance miss. The route drew 735 nets
-with 0 violations, and the ECO stage's checks on the extracted layout (run
-of 04:23) read::
+with 0 violations, and the ECO stage's checks on the extracted layout (ECO
+run of 04:16, ``make eco-final``) read::
 
    ECO after func slow: worst setup slack 20.77 ps, 0 endpoints under the margin of 5 ps
    ECO after func slow: 0 pins over the slew limit
@@ -191,5 +191,137 @@ of 04:23) read::
    ECO after shift fast: worst hold slack 1.36 ps, 1 endpoints under the margin of 5 ps
    ECO after shift fast: 0 pins over the capacitance limit
 
-No sign-off run has read that layout yet, and the views, the clock tree
-check, ``make signoff`` and ``signoff run --release`` on it are not done.
+Sign-off of the ECO configuration on that layout, with the views built from
+it (``signoff run signoff/fhtx_eco.toml --record``, 05:09 to 05:22,
+``build/signoff/fhtx-eco``)::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  frozen       7 of 7 items passed
+           note: placement: frozen.except allows 236 changes
+           note: clock_tree: frozen.except allows 20 changes
+   PASS  goals        4 of 4 items passed
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fhtx-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+Its frozen figures are 443 cells added (424 by the patch, 19 by the
+repair), 236 removed, 0 resized, 0 moved and 1,018 nets rerouted. The worst
+slew is 294.1 ps at SS (limit 320 ps), the worst capacitance 16.0 fF
+(limit 23.0 fF). Equivalence, RTL, gate-level simulation of the synthesized
+and final netlists (24 runs), DRC, LVS, routing, crossings, coverage (99.7%
+of lines) and mutants (30 of 30, control 18 of 20, the two known survivors)
+passed.
+
+.. list-table:: Worst slack in ps, release 1.1 (sign-off run of 04:41) and the ECO (sign-off run of 05:09)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - 1.1
+     - ECO
+   * - func
+     - SS
+     - setup
+     - +20.5
+     - +20.8
+   * - func
+     - SS
+     - hold
+     - +27.6
+     - +27.7
+   * - func
+     - FF
+     - hold
+     - +5.4
+     - +5.3
+   * - shift
+     - SS
+     - hold
+     - +17.2
+     - +16.2
+   * - shift
+     - FF
+     - hold
+     - +5.2
+     - +1.1
+
+The worst shift hold path at FF runs from ``scan_in[12]`` to
+``u_regfile/err_swap_count[2]``, the flop after which the chain takes the
+new counter bits; it keeps 1.1 ps, under the ECO stage's own margin of 5 ps
+and above sign-off's zero.
+
+Clock tree
+----------
+
+``signoff/checks/clock_tree.tcl`` on the 1.1 layout (``make signoff`` of
+release 1.1) and on the ECO's (``build/eco/checks``, 04:50), at SS:
+
+.. list-table:: Clock figures at SS in ps (insertion from the clk_core pin)
+   :header-rows: 1
+
+   * - Clock
+     - Sinks 1.1
+     - Sinks ECO
+     - Latest 1.1
+     - Latest ECO
+     - Skew 1.1
+     - Skew ECO
+   * - clk_core
+     - 3,802
+     - 3,806
+     - 331.3
+     - 331.8
+     - 41.3
+     - 41.3
+   * - clk_div2
+     - 865
+     - 881
+     - 380.0
+     - 395.7
+     - 45.3
+     - 60.7
+   * - clk_div4
+     - 1,060
+     - 1,060
+     - 384.0
+     - 384.4
+     - 33.3
+     - 33.1
+   * - scan_clk, mode shift
+     - 5,727
+     - 5,747
+     - 352.8
+     - 361.9
+     - 61.8
+     - 70.6
+
+The 20 new flops hang on existing leaf nets (16 on clk_div2, 4 on clk_core)
+and no tree cell changed. The latest clk_div2 sink is now a new one,
+``u_regfile/err_sat_count[7]``, which raised that clock's skew by 15.4 ps and
+the worst crossing pair (clk_core to clk_div2) from 67.5 to 77.4 ps, against
+the limit of 80 ps. Insertion stays under its limits (350 ps and 420 ps).
+Sign-off's port skew of clk_div2 is 30.1 ps at SS, also at that flop
+(limit 100 ps).
+
+Project scripts on the ECO
+--------------------------
+
+Run on the ECO's final netlist and database (04:41 to 05:12, and the floorplan
+check again at 05:12 after its change): scan shift through all 16 chains
+passed and its fault run named the broken chains; four-state reset and clock
+phase on the patched RTL and clock phase on the final netlist with SDF at SS
+and FF passed, each fault run failing as it must; clock tree, Vt share
+(2.13% SLVT) and utilization passed with their fault runs; the crossing
+relation check passed on the resynthesized netlist with its fault run; the
+view checks passed for both Liberty models, the abstract and the four SDC
+files, with their fault runs.
+
+The floorplan check first failed on the ECO's database: it allowed plain
+flops only on the ``clk_core`` net itself and the root gate's output, which
+holds on a placed database but not behind a built clock tree, and named the
+28 plain flops of the clock stop control. The check now follows both nets
+through the tree's buffers; on the ECO's database it reads 5,712 scan flops
+and 28 plain flops on the root clock and passes, and on the 1.1 placed
+database its figures are unchanged. Its fault run on the ECO also hangs one
+plain flop on a clk_div2 leaf net, and the check names it.

@@ -193,12 +193,22 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 7,392 um2
    * - release 1.2 ECO, repair on a 1.5 times wire estimate for the changed
        nets, one route of 735 nets (``eco_err_sat.rst``), ECO stage checks
-       of 04:23
+       of the run that ended at 04:16
      - 1.1 with ``eco/``
-     - final; no sign-off run yet
+     - final
      - +20.8
      - 0
      - +1.4 (mode shift at FF; +5.3 in mode func)
      - 0
      - 0 from the router; no slew or capacitance miss
      - not read
+   * - the same layout, sign-off of 05:09 with its views (release 1.2,
+       ``release_1_2.rst``)
+     - 1.1 with ``eco/``
+     - sign-off: SIGNOFF PASS
+     - +20.8
+     - 0
+     - +1.1 (mode shift at FF; +5.3 in mode func)
+     - 0
+     - 0 (router and deck); no slew or capacitance miss
+     - 7,395 um2

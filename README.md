@@ -9,16 +9,13 @@ array on clk_core at 1.0 GHz and clk_div2 and clk_div4 divided on the block.
 
 This is version 1.2. It adds the clipped-sample counter `ERR_SAT` as a
 functional ECO on the signed-off 1.1 database, whose RTL and scripts stay
-frozen. The 1.1 configuration reads SIGNOFF PASS again on the 1.1 database
-(`signoff run signoff/fhtx.toml`, run of 23:52). **Release 1.2 is not signed
-off yet.** On its first complete ECO layout the sign-off run (03:42) passed 28
-checks, among them equivalence with the resynthesized netlist, RTL,
-gate-level simulation, DRC, LVS, slack in every mode and corner and the
-frozen check, and failed on 11 pins up to 10.3 ps over the slew limit at SS
-and on the missing record. The layout made again with the repair that
-answers the slew (ECO run of 04:23) reads no slew or capacitance miss and
-no negative slack in the ECO stage's own checks, but it has no sign-off run
-yet. `signoff/pending` lists what is open.
+frozen. Both configurations read SIGNOFF PASS: the ECO's
+(`signoff run signoff/fhtx_eco.toml`, run of 05:09 on commit 051cb25, 30
+checks) and 1.1's on the 1.1 database (`signoff run signoff/fhtx.toml`, run
+of 04:41, 29 checks), and the release run of the ECO configuration
+(`signoff run signoff/fhtx_eco.toml --release`, 05:23, 31 checks) read
+SIGNOFF PASS with nothing open. Nothing stands in `signoff/pending`;
+`runs/release_1_2.rst` has the runs and what is open.
 
 ![routed layout](runs/fhtx_route.png)
 
@@ -44,6 +41,12 @@ yet. `signoff/pending` lists what is open.
   increment and a read and a clear at the end of each reset. The main bench
   gained the missing test of a weight-path soft reset with a swap tag in the
   ring (`+test=swapreset`), which passes on the 1.1 RTL.
+- The floorplan check follows the clock tree's buffers from `clk_core` and
+  the root gate, so that it reads a routed database too; `make signoff`
+  runs it on the ECO's, with a fault run that also hangs a plain flop on
+  clk_div2.
+- The hand-off views are built from the ECO's database; the abstract is
+  unchanged, the Liberty models and SDC files follow the new clock arrivals.
 - The hand-off SDC files read in a plain STA session: `make views` writes
   them per mode and corner from the routed database, with each port budget's
   reference register written out (`flow/views_sdc.tcl`), and the view check
@@ -51,9 +54,9 @@ yet. `signoff/pending` lists what is open.
 
 ## Targets and results
 
-Figures of the ECO come from its first complete layout: the sign-off run of
-03:42 on a copy of it (commit f95b8e0) and the project scripts named in the
-table. Figures of release 1.1 are marked 1.1. Slack, power and IR drop rest
+Figures of release 1.2 come from the ECO's layout: the sign-off run of 05:09
+(commit 051cb25) and the project scripts named in the table, run on the same
+layout. Figures of release 1.1 are marked 1.1. Slack, power and IR drop rest
 on the SRAM macros' typical-only timing views and on the lock's assumed
 macro power, so they are estimates (marked *est.*).
 
@@ -61,48 +64,41 @@ macro power, so they are estimates (marked *est.*).
 |---|---|---|---|
 | throughput, back-to-back 273-PRB symbols | at least 734 samples per kcycle | 958 | bench `+test=workload`, both configurations |
 | ring read to corner-turn register | at most 12 core cycles | 9, asserted on every sample | every bench run |
-| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes | *est.* clk_core +20.8 ps in func, +5,985 ps in shift | sign-off, 03:42 |
-| hold at SS and FF | slack at least 0 in both modes | *est.* SS +28.0 ps func, +16.4 ps shift; FF +5.3 ps func, +1.2 ps shift | sign-off, 03:42 |
-| slew, capacitance, fanout | no miss | 11 pins up to 10.3 ps over the slew limit at SS (open) | sign-off, 03:42 |
-| skew, insertion, crossing pairs | 80 ps; 350 and 420 ps | 1.1: skew 41.3, 45.3, 33.3 ps; clk_core 331.3 ps, divided 380.0 and 384.0 ps; crossing pairs at most 67.5 ps; the ECO hangs its 20 new flops on existing leaf nets | clock tree check, 1.1 |
-| input and output budgets | as specified, on clk_div2 | met | sign-off, 03:42 |
-| SLVT share | at most 35% of cells | 1.1: 2.14% | Vt share check, 1.1 |
+| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes | *est.* clk_core +20.8 ps in func, +5,985 ps in shift | sign-off, 05:09 |
+| hold at SS and FF | slack at least 0 in both modes | *est.* SS +27.7 ps func, +16.2 ps shift; FF +5.3 ps func, +1.1 ps shift | sign-off, 05:09 |
+| slew, capacitance, fanout | no miss | 0 misses; worst slew 294.1 ps (limit 320), capacitance 16.0 fF (limit 23.0) | sign-off, 05:09 |
+| skew, insertion, crossing pairs | 80 ps; 350 and 420 ps | skew 41.3, 60.7, 33.1 ps at SS; latest sinks clk_core 331.8 ps, clk_div2 395.7 ps, clk_div4 384.4 ps; crossing pairs at most 77.4 ps | clock tree check on the ECO, 04:50 |
+| input and output budgets | as specified, on clk_div2 | met; port skew at most 30.1 ps (clk_div2, limit 100) | sign-off, 05:09 |
+| SLVT share | at most 35% of cells | 2.13% | Vt share check on the ECO, 04:50 |
 | starting utilization | 53% | 52.4% at the fixed outline, kept by the ECO | `make check-floorplan` |
-| die area (lock goal) | at most 36,900 um2 | 36,891 um2 (235.17 x 156.87 um) | sign-off goals, 03:42 |
-| ECO cells added (plan estimate 500) | at most 1,000 | 426 | sign-off goals, 03:42 |
-| ECO start cells moved | 0 | 0; 236 gates removed and 20 new clock sinks, listed under the `[frozen]` exceptions | sign-off frozen and goals, 03:42 |
-| nets rerouted by the ECO | as few as the change needs | 1,000 of about 58,000 | sign-off frozen, 03:42 |
-| scan chains | every chain shifts | all 16 chains, 854 cycles | scan shift of the ECO netlist |
-| routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing, 03:42 |
-| static IR drop | 3% per rail | *est.* VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.79% | sign-off, 03:42 |
-| power | none | *est.* 83.4 mW at TT on the workload | sign-off, 03:42 |
-| DRC, LVS, equivalence, RTL match | clean | pass | sign-off, 03:42 |
-| cells | about 50,000 | 54,415 synthesized from the patched RTL (1.1: 54,289) | sign-off size, 03:42 |
+| die area (lock goal) | at most 36,900 um2 | 36,891 um2 (235.17 x 156.87 um) | sign-off goals, 05:09 |
+| ECO cells added (plan estimate 500) | at most 1,000 | 443 (424 patch, 19 repair) | sign-off goals, 05:09 |
+| ECO start cells moved | 0 | 0; 236 gates removed and 20 new clock sinks, listed under the `[frozen]` exceptions | sign-off frozen and goals, 05:09 |
+| nets rerouted by the ECO | as few as the change needs | 1,018 of 58,753 | sign-off frozen, 05:09 |
+| scan chains | every chain shifts | all 16 chains | scan shift of the ECO netlist, 04:41 |
+| routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing, 05:09 |
+| static IR drop | 3% per rail | *est.* VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.79% | sign-off, 05:09 |
+| power | none | *est.* 83.4 mW at TT on the workload | sign-off, 05:09 |
+| DRC, LVS, equivalence, RTL match | clean | pass | sign-off, 05:09 |
+| cells | about 50,000 | 54,415 synthesized from the patched RTL (1.1: 54,289) | sign-off size, 05:09 |
 
 ## Open items and weaknesses
 
 Nothing stands in `signoff/pending`. What follows is known and not closed.
 
-- Release 1.2 is not signed off. The first complete ECO layout left 11 pins
-  of one new read-decode net of the register file up to 10.3 ps over the
-  slew limit at SS: the repair saw that net by its placement estimate, with
-  a 5% margin and again with 15%. The repair now scales the estimate's wire
-  resistance and capacitance by 1.5 for the changed nets; the layout made
-  with it (ECO run of 04:23) reads 0 slew and capacitance misses, setup
-  +20.8 ps and hold +1.4 ps (mode shift at FF) in the ECO stage's checks,
-  and has had no sign-off run. Neither `make signoff` nor
-  `signoff run --release` has run on an ECO layout, and the committed
-  Liberty models and abstract are still those of the 1.1 layout (the SDC
-  files are now written per mode and corner).
+- Hold in mode shift at FF keeps 1.1 ps (`scan_in[12]` to
+  `u_regfile/err_swap_count[2]`, the flop after which the chain takes the
+  new counter bits), under the ECO stage's own margin of 5 ps and above
+  sign-off's zero. The ECO's repair runs before its one route, on placement
+  estimates for the changed nets; a second incremental route on a database
+  whose wires the extractor or the router had written stopped in pin
+  access, so the flow routes once (`runs/eco_err_sat.rst`).
+- The new counter's flops hang on existing leaf nets: the latest clk_div2
+  sink is now one of them, and the worst crossing pair rose from 67.5 to
+  77.4 ps against the limit of 80 ps.
 - Slack, power and IR drop rest on the SRAM macros' typical-only timing
   views (with a 10% derate) and on the lock's assumed macro power, so they
   are estimates; the table marks them.
-- The ECO's repair runs before its one route, on placement estimates for the
-  changed nets. Hold in mode shift at FF kept 1.2 ps after the route
-  (`scan_in[12]` to `u_regfile/err_swap_count[2]`), under the ECO's 5 ps
-  margin but above sign-off's zero. A second incremental
-  route on a database whose wires the extractor or the router had written
-  stopped in pin access, so the flow routes once (`runs/eco_err_sat.rst`).
 - The functional matching of `flow/eco_patch.py` takes a database net only
   after a Yosys proof; nets that no proof covers are copied. The register
   file's read multiplexer was rebuilt (404 cells added, 235 removed), since
@@ -147,7 +143,9 @@ the sign-off run of the ECO configuration compares them with the ones just
 built. `make check-views` compares every port's setup, hold and
 clock-to-output in the models with timing of the routed block, checks the
 abstract, and times each SDC file in a plain `sta` session against the
-frozen constraints. `doc/integration.rst` says how to read them.
+frozen constraints. Each Liberty model is written in a session of its own
+with only its corner's libraries loaded, from constraints without
+`set_driving_cell`. `doc/integration.rst` says how to read them.
 
 ## RTL freeze
 
