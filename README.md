@@ -185,7 +185,8 @@ configurations, coverage and mutants on the patched sources of release 1.2,
 the flow through placement with the floorplan check and its fault run, the
 crossing relation check and its fault run, `signoff run --early` on the
 placed database, and the four-state reset and clock-phase simulations with
-their fault runs. It took 18 minutes in a clean clone of commit f95b8e0 with an empty HOME, with a layout run beside it.
+their fault runs. It took 19 minutes in a clean clone of commit 3efa9e5 with an empty
+HOME, with a layout run beside it.
 
 `make signoff` builds both databases to GDS, the ECO and the views, then runs
 the `signoff` command on both configurations and the project's own scripts
