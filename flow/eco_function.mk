@@ -94,6 +94,18 @@ define eco_function_repair
 
 endef
 
+# The release's checks of every mode and corner (flow/eco.mk) on the patched
+# database before its repair, with its extracted parasitics. The checks after
+# the route list again the endpoints that these found under the margins.
+define eco_function_before
+	rm -f $(REPORTS)/5_eco_*.txt
+	cp $(RESULTS)/5_5_function.spef $(RESULTS)/5_eco_before.spef
+	$(call eco_check,before,5_0_function.odb,func,slow)
+	$(call eco_check,before,5_0_function.odb,func,fast)
+	$(call eco_check,before,5_0_function.odb,shift,slow)
+	$(call eco_check,before,5_0_function.odb,shift,fast)
+endef
+
 # Repair sessions with hold first, the one route of the ECO, the release's
 # checks of every mode and corner on the routed database (flow/eco.mk), and
 # the final database. The stage fails on any slack under zero or any slew or
@@ -101,6 +113,7 @@ endef
 $(STAMPS)/repair.done: $(STAMPS)/repair.key
 	ECO_ODB=5_0_function.odb ECO_SPEF=5_5_function.spef $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_5_function_extract > /dev/null
+	$(eco_function_before)
 	$(call eco_function_repair,shift,fast,5_0_function.odb)
 	$(call eco_function_repair,func,fast,5_5_function_shift_fast.odb)
 	$(call eco_function_repair,shift,slow,5_5_function_func_fast.odb)
