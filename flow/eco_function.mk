@@ -94,16 +94,17 @@ define eco_function_repair
 
 endef
 
-# The release's checks of every mode and corner (flow/eco.mk) on the patched
-# database before its repair, with its extracted parasitics. The checks after
-# the route list again the endpoints that these found under the margins.
+# The release's checks of every mode and corner (flow/eco.mk) on the ECO's
+# start, the 1.1 final database with its parasitics, since the patched
+# database has nets without wires. The checks after the route list again the
+# endpoints that these found under the margins.
 define eco_function_before
 	rm -f $(REPORTS)/5_eco_*.txt
-	cp $(RESULTS)/5_5_function.spef $(RESULTS)/5_eco_before.spef
-	$(call eco_check,before,5_0_function.odb,func,slow)
-	$(call eco_check,before,5_0_function.odb,func,fast)
-	$(call eco_check,before,5_0_function.odb,shift,slow)
-	$(call eco_check,before,5_0_function.odb,shift,fast)
+	cp $(BASE_RESULTS)/6_final.spef $(RESULTS)/5_eco_before.spef
+	$(call eco_check,before,../base/6_final.odb,func,slow)
+	$(call eco_check,before,../base/6_final.odb,func,fast)
+	$(call eco_check,before,../base/6_final.odb,shift,slow)
+	$(call eco_check,before,../base/6_final.odb,shift,fast)
 endef
 
 # Repair sessions with hold first, the one route of the ECO, the release's
