@@ -99,6 +99,18 @@ What failed on the way
   since an undriven input starts no path. The patch now connects them, and
   the layout was made again.
 
+- ``make signoff`` in a clean clone with an empty build folder (commit
+  051cb25) rebuilt the 1.1 database byte for byte (``5_route.odb``, SHA-1
+  0b8d510c..., and the same final netlist and DEF) and the ECO up to its
+  route, then stopped in the checks after the route: they read the checks
+  before the ECO of the same variant, which the development build held from
+  an earlier trial and the clean build did not have. Written from the
+  patched database they stopped too (``FLW-0801``: 715 loaded drivers
+  without parasitics, the nets that the route had not drawn yet). The
+  repair stage now writes them first from the ECO's start, the 1.1 final
+  database with its parasitics (commit 0af9715); the repair sessions and
+  the route are unchanged.
+
 Results on the first complete ECO layout
 ----------------------------------------
 

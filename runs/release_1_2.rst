@@ -84,7 +84,40 @@ and the lock's assumed macro power, so they are estimates.
 Clean build
 -----------
 
-CLEAN_BUILD
+``make signoff`` ran in a clean clone of the repository, with an empty
+build folder and eight threads, in three invocations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Invocation
+     - Outcome
+   * - commit 051cb25, 05:27 to 07:37
+     - built the 1.1 database (its routed database byte for byte the
+       released one, SHA-1 0b8d510c..., final netlist and DEF equal), then
+       the ECO's synthesis, patch, repair and route, whose checks after the
+       route read the same figures as the development build; then stopped:
+       those checks open the before reports of the variant, which the
+       development build held from an earlier trial and a clean build does
+       not have
+   * - commit 440b2aa, 07:40 to 07:47
+     - stopped again: the before checks, written from the patched database,
+       refused it (``FLW-0801``, 715 loaded drivers without parasitics on
+       nets that the route had not drawn yet)
+   * - commit 0af9715, 07:47 to 09:16 (88 minutes)
+     - passed (exit 0, no step failed). Every 1.1 stage key and the ECO's
+       synthesis and patch keys were unchanged and reused; the repair stage
+       ran again with its before checks read from the 1.1 final database.
+       The ECO's final netlist and DEF, the abstract, both Liberty models
+       and the SDC files are byte for byte those of the development build.
+       ``signoff run signoff/fhtx.toml``: SIGNOFF PASS, 28 checks;
+       ``signoff run signoff/fhtx_eco.toml``: SIGNOFF PASS, 30 checks with
+       the record compared (``lock`` is not applicable in the clone, whose
+       parent folder holds no lock). Scan shift: all 16 chains shift 854
+       cycles, and the fault run names chains 3 and 12. Four-state reset,
+       clock phase on the RTL and on the netlist with SDF at SS and FF,
+       clock tree, Vt share, utilization, floorplan, crossing relations
+       and the view checks passed, and each fault run failed as it must.
 
 What is open
 ------------

@@ -185,7 +185,7 @@ configurations, coverage and mutants on the patched sources of release 1.2,
 the flow through placement with the floorplan check and its fault run, the
 crossing relation check and its fault run, `signoff run --early` on the
 placed database, and the four-state reset and clock-phase simulations with
-their fault runs. It took 19 minutes in a clean clone of commit 3efa9e5 with an empty
+their fault runs. It took 18 minutes in a clean clone of commit 0af9715 with an empty
 HOME, with a layout run beside it.
 
 `make signoff` builds both databases to GDS, the ECO and the views, then runs
@@ -194,3 +194,6 @@ on the ECO's netlist and layout: scan shift through every chain, four-state
 reset, clock phase on the RTL and on the netlist with SDF at SS and FF,
 clock tree in both modes, Vt share, floorplan, crossing relations and the
 view checks, each with its fault run.
+In a clean clone with an empty build folder it passed (commit 0af9715, 88
+minutes for its last invocation, which reused the 1.1 stages and the ECO's
+synthesis and patch built by the first; `runs/release_1_2.rst`).
