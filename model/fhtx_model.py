@@ -64,14 +64,21 @@ def interpolate(slot, subbands, port, layer, tone):
 
 # one antenna sample
 
-def precode(samples, weights, shift):
+def precode_clipped(samples, weights, shift):
+    """The sample and whether sat16 clipped its I, its Q or both."""
     acc_i = 0
     acc_q = 0
     for (x_i, x_q), (w_i, w_q) in zip(samples, weights):
         acc_i += x_i * w_i - x_q * w_q
         acc_q += x_i * w_q + x_q * w_i
     rounding = (1 << (shift - 1)) if shift > 0 else 0
-    return (sat((acc_i + rounding) >> shift, 16), sat((acc_q + rounding) >> shift, 16))
+    wide = ((acc_i + rounding) >> shift, (acc_q + rounding) >> shift)
+    y = (sat(wide[0], 16), sat(wide[1], 16))
+    return y, y != wide
+
+
+def precode(samples, weights, shift):
+    return precode_clipped(samples, weights, shift)[0]
 
 
 # grid beats
@@ -139,6 +146,20 @@ def frame_beats(tones, mutes, nprb, shift, slot, slot_bit):
                     data |= ((y[0] & 0xFFFF) | ((y[1] & 0xFFFF) << 16)) << (32 * j)
                 beats.append((data, int(g == words - 1), flags | port))
     return beats
+
+
+def frame_clipped(tones, mutes, nprb, shift, slot):
+    """Samples of one complete frame that sat16 clips, as ERR_SAT counts them."""
+    subbands = subband_count(nprb)
+    count = 0
+    for tone in range(12 * nprb):
+        if mutes[tone]:
+            continue
+        samples = tone_samples(tones[tone])
+        for port in range(PORTS):
+            weights = [interpolate(slot, subbands, port, l, tone) for l in range(LAYERS)]
+            count += precode_clipped(samples, weights, shift)[1]
+    return count
 
 
 def packet_digests(beats):

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fhtx_model as m
 
-CFG_MAGIC = 0x46480001
+CFG_MAGIC = 0x46480002
 SAVED_WORDS = 256
 
 # name, NPRB, SHIFT, frames, tone seed, amplitude bits, mute per mille, weight style,
@@ -20,6 +20,7 @@ CASES = [
     ("corner_short", 20, 0, 2, 0x00C0FFEE, 16, 50, "extreme", [(-1, 0), (0, 1)]),
     ("corner_single", 1, 15, 3, 0x13572468, 16, 100, "extreme", [(-1, 0), (1, 2)]),
     ("corner_odd", 97, 13, 2, 0x0BADCAFE, 15, 300, "normal", [(-1, 0), (0, 1)]),
+    ("corner_clip", 12, 9, 2, 0x5A7C11F0, 15, 60, "normal", [(-1, 0), (0, 1)]),
 ]
 
 
@@ -87,6 +88,7 @@ def build(case, how):
         slot_of_frame.append((weights.active, [row[:] for row in weights.slots[weights.active]]))
 
     beats = []
+    clipped = []
     for frame in range(frames):
         tones = []
         mutes = []
@@ -96,6 +98,7 @@ def build(case, how):
             mutes.append(muted)
         slot_bit, slot = slot_of_frame[frame]
         beats += m.frame_beats(tones, mutes, nprb, shift, slot, slot_bit)
+        clipped.append(m.frame_clipped(tones, mutes, nprb, shift, slot))
     digests = m.packet_digests(beats)
 
     cfg = [CFG_MAGIC, nprb, shift, frames, seed, amplitude, mute, len(groups),
@@ -103,6 +106,7 @@ def build(case, how):
     for (start, use), end in zip(groups, group_ends):
         cfg += [start & 0xFFFFFFFF, use, end]
     cfg += [slot for slot, _ in slot_of_frame]
+    cfg += clipped
 
     files = {
         "cfg": [f"{word:08x}" for word in cfg],

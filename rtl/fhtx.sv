@@ -99,6 +99,7 @@ module fhtx #(
   logic [1:0] err_grid_toggle;
   logic       err_drop_toggle;
   logic       err_abort_toggle;
+  logic [1:0] sat_events;
   logic       frame_open;
 
   // Port handshakes ahead of the reset hold
@@ -246,6 +247,7 @@ module fhtx #(
     .err_grid_toggle  (err_grid_toggle),
     .err_drop_toggle  (err_drop_toggle),
     .err_abort_toggle (err_abort_toggle),
+    .sat_events       (sat_events),
     .stop             (stop_div2),
     .quiet            (quiet_regfile)
   );
@@ -374,7 +376,8 @@ module fhtx #(
     .bank_flags   (bank_flags),
     .drain_toggle (drain_toggle),
     .ring_empty   (ring_empty),
-    .banks_empty  (banks_empty)
+    .banks_empty  (banks_empty),
+    .sat_events   (sat_events)
   );
 
   // Weight banks: index 0 slot A even, 1 slot A odd, 2 slot B even, 3 slot B odd

@@ -49,7 +49,9 @@ module fhtx_core #(
   input  logic [1:0]        drain_toggle,
   // status
   output logic              ring_empty,
-  output logic              banks_empty
+  output logic              banks_empty,
+  // clipped samples
+  output logic [1:0]        sat_events
 );
 
   // Pipeline taps, in cycles after the issue register
@@ -263,6 +265,7 @@ module fhtx_core #(
 
   // Lanes
   logic [31:0] out_sample;
+  logic        out_clipped;
 
   fhtx_lane_array #(
     .N_CMUL (N_CMUL)
@@ -275,7 +278,8 @@ module fhtx_core #(
     .round_shift (shift_line[ROUND_TAP-1]),
     .next_shift  (shift_line[OUT_TAP-1]),
     .next_mute   (mute_line[OUT_TAP-1]),
-    .out_sample  (out_sample)
+    .out_sample  (out_sample),
+    .out_clipped (out_clipped)
   );
 
   // Corner turn
@@ -286,9 +290,11 @@ module fhtx_core #(
   fhtx_corner_turn u_corner_turn (
     .clk           (clk),
     .rst           (rst),
+    .rst_count     (rst_slot),
     .phase         (phase),
     .sample_valid  (turn_load),
     .sample        (out_sample),
+    .clipped       (out_clipped),
     .tone          (tone_line[TURN_TAP]),
     .word_addr     (word_addr_line[TURN_TAP]),
     .bank          (bank_line[TURN_TAP]),
@@ -301,7 +307,8 @@ module fhtx_core #(
     .sect_data     (sect_data),
     .fill_toggle   (fill_toggle),
     .bank_words    (bank_words),
-    .bank_flags    (bank_flags)
+    .bank_flags    (bank_flags),
+    .sat_events    (sat_events)
   );
 
   // Checks start once a reset has acted. This register feeds only the

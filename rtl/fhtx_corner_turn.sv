@@ -5,14 +5,17 @@
 // The xo_sect holding register changes only on phase-2 edges, so the clk_div4 bank
 // takes each word two core cycles after it changes. One phase-2 edge after the
 // section's last word has been offered, the bank's length and flags are set and its
-// fill toggle changes.
+// fill toggle changes. Clipped samples are counted as they load, and the count leaves
+// for the register file once a clk_div2 period.
 module fhtx_corner_turn (
   input  logic            clk,
   input  logic            rst,
+  input  logic            rst_count,
   input  logic [1:0]      phase,
   // samples from the lane array
   input  logic            sample_valid,
   input  logic [31:0]     sample,
+  input  logic            clipped,
   input  logic [1:0]      tone,
   input  logic [7:0]      word_addr,
   input  logic            bank,
@@ -26,7 +29,9 @@ module fhtx_corner_turn (
   output logic [127:0]    sect_data,
   output logic [1:0]      fill_toggle,
   output logic [1:0][4:0] bank_words,
-  output logic [1:0][3:0] bank_flags
+  output logic [1:0][3:0] bank_flags,
+  // clipped samples toward the register file
+  output logic [1:0]      sat_events
 );
 
   // Corner-turn register
@@ -135,6 +140,31 @@ module fhtx_corner_turn (
   assign bank_words  = xo_bank_words;
   assign bank_flags  = xo_bank_flags;
 
+  // Clipped samples, clk_core to clk_div2
+  // These registers take only the chip reset, so that a soft reset loses no sample
+  // that has already loaded. xo_sat_events holds the clipped samples loaded on the
+  // two core edges up to its own phase-1 or phase-3 load edge.
+  logic       sat_load;
+  logic       sat_launch;
+  logic       sat_window;
+  logic [1:0] xo_sat_events;
+
+  assign sat_load   = sample_valid && clipped;
+  assign sat_launch = !phase[0];
+
+  always_ff @(posedge clk) begin
+    if (rst_count) begin
+      sat_window    <= 1'b0;
+      xo_sat_events <= 2'd0;
+    end else if (sat_launch) begin
+      xo_sat_events <= {1'b0, sat_window} + {1'b0, sat_load};
+    end else begin
+      sat_window <= sat_load;
+    end
+  end
+
+  assign sat_events = xo_sat_events;
+
   // Checks start once a reset has acted. This register feeds only the
   // assertions, and its start value holds them off after a random power-up.
   logic reset_seen = 1'b0;
@@ -156,5 +186,8 @@ module fhtx_corner_turn (
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !launch |=> $stable(xo_fill_toggle));
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !launch |=> $stable(xo_bank_words));
   assert property (@(posedge clk) disable iff (rst || !reset_seen) !launch |=> $stable(xo_bank_flags));
+
+  // Crossing rule: the clipped sample count changes on phase-1 and phase-3 edges only
+  assert property (@(posedge clk) disable iff (rst_count || !reset_seen) phase[0] |=> $stable(xo_sat_events));
 
 endmodule

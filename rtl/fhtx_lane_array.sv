@@ -5,7 +5,7 @@
 // ring read data go into one shared sample register, and layers 1 to 3 are delayed
 // by one to three cycles so that each lane picks the layer it needs from a fixed
 // tap. The lanes finish one a cycle, so one output stage takes the sum of the
-// finishing lane and shifts, saturates and mutes it.
+// finishing lane and shifts, saturates and mutes it, and flags a clipped sample.
 module fhtx_lane_array #(
   parameter int N_CMUL = 4
 ) (
@@ -17,7 +17,8 @@ module fhtx_lane_array #(
   input  logic [3:0]              round_shift,  // shift of the sample whose layer 0 enters an accumulator next
   input  logic [3:0]              next_shift,   // shift of the sample that reaches the output stage next
   input  logic                    next_mute,
-  output logic [31:0]             out_sample    // {Q, I}
+  output logic [31:0]             out_sample,   // {Q, I}
+  output logic                    out_clipped   // saturate clipped I, Q or both
 );
 
   // Phase rings
@@ -153,11 +154,20 @@ module fhtx_lane_array #(
     return value[30] ? 16'h8000 : 16'h7fff;
   endfunction
 
+  // Clip flag, from the same test as saturate
+  logic fits_i;
+  logic fits_q;
+
+  assign fits_i = (shifted_i[30:15] == {16{shifted_i[30]}});
+  assign fits_q = (shifted_q[30:15] == {16{shifted_q[30]}});
+
   always_ff @(posedge clk) begin
     if (mute) begin
-      out_sample <= 32'd0;
+      out_sample  <= 32'd0;
+      out_clipped <= 1'b0;
     end else begin
-      out_sample <= {saturate(shifted_q), saturate(shifted_i)};
+      out_sample  <= {saturate(shifted_q), saturate(shifted_i)};
+      out_clipped <= !(fits_i && fits_q);
     end
   end
 

@@ -18,10 +18,11 @@ package fhtx_pkg;
   localparam logic [11:0] ADDR_ERR_WT     = 12'h030;
   localparam logic [11:0] ADDR_ERR_STOP   = 12'h034;
   localparam logic [11:0] ADDR_ERR_ABORT  = 12'h038;
+  localparam logic [11:0] ADDR_ERR_SAT    = 12'h03C;
 
   // Register contents
   localparam logic [15:0] ID_MAGIC       = 16'h4658;
-  localparam logic [3:0]  ID_VERSION     = 4'd1;
+  localparam logic [3:0]  ID_VERSION     = 4'd2;
   localparam logic [8:0]  NPRB_RESET     = 9'd273;
   localparam logic [8:0]  NPRB_MAX       = 9'd288;
   localparam logic [3:0]  SHIFT_RESET    = 4'd11;

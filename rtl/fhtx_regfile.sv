@@ -53,6 +53,7 @@ module fhtx_regfile
   input  logic [1:0]  err_grid_toggle,
   input  logic        err_drop_toggle,
   input  logic        err_abort_toggle,
+  input  logic [1:0]  sat_events,
   // clock stop
   input  logic        stop,
   output logic        quiet
@@ -91,6 +92,7 @@ module fhtx_regfile
   logic [15:0] err_wt_count;
   logic [15:0] err_stop_count;
   logic [15:0] err_abort_count;
+  logic [15:0] err_sat_count;
 
   // event inputs
   logic        strobe_q;
@@ -169,7 +171,8 @@ module fhtx_regfile
       ADDR_ERR_DROP,
       ADDR_ERR_WT,
       ADDR_ERR_STOP,
-      ADDR_ERR_ABORT: write_error = 1'b0;
+      ADDR_ERR_ABORT,
+      ADDR_ERR_SAT:   write_error = 1'b0;
       ADDR_CONFIG:    write_error = !nprb_valid;
       default:        write_error = 1'b1;
     endcase
@@ -236,6 +239,7 @@ module fhtx_regfile
       err_wt_count    <= 16'd0;
       err_stop_count  <= 16'd0;
       err_abort_count <= 16'd0;
+      err_sat_count   <= 16'd0;
     end else begin
       if (write_fire && (write_addr == ADDR_SYMBOLS)) begin
         symbols <= 16'd0;
@@ -278,6 +282,12 @@ module fhtx_regfile
       end else begin
         err_abort_count <= count_up(err_abort_count, {1'b0, abort_seen ^ err_abort_toggle});
       end
+
+      if (write_fire && (write_addr == ADDR_ERR_SAT)) begin
+        err_sat_count <= 16'd0;
+      end else begin
+        err_sat_count <= count_up(err_sat_count, sat_events);
+      end
     end
   end
 
@@ -298,6 +308,7 @@ module fhtx_regfile
       ADDR_ERR_WT:     read_value = {16'd0, err_wt_count};
       ADDR_ERR_STOP:   read_value = {16'd0, err_stop_count};
       ADDR_ERR_ABORT:  read_value = {16'd0, err_abort_count};
+      ADDR_ERR_SAT:    read_value = {16'd0, err_sat_count};
       default:         read_known = 1'b0;
     endcase
   end

@@ -48,11 +48,13 @@ package fhtx_ref_pkg;
     return low + (((high - low) * frac + 128) >>> 8);
   endfunction
 
-  // one antenna sample from four layers: x and w as {Q, I}
-  function automatic logic [31:0] precode(logic [3:0][31:0] x, logic [3:0][23:0] w, int shift);
+  // one antenna sample from four layers: x and w as {Q, I}; clipped when sat16 changes I or Q
+  function automatic logic [31:0] precode(logic [3:0][31:0] x, logic [3:0][23:0] w, int shift, output bit clipped);
     longint acc_i;
     longint acc_q;
     longint rounding;
+    longint wide_i;
+    longint wide_q;
     int y_i;
     int y_q;
     acc_i = 0;
@@ -70,8 +72,11 @@ package fhtx_ref_pkg;
       acc_q += x_i * w_q + x_q * w_i;
     end
     rounding = shift > 0 ? longint'(1) <<< (shift - 1) : 0;
-    y_i = sat((acc_i + rounding) >>> shift, 16);
-    y_q = sat((acc_q + rounding) >>> shift, 16);
+    wide_i = (acc_i + rounding) >>> shift;
+    wide_q = (acc_q + rounding) >>> shift;
+    y_i = sat(wide_i, 16);
+    y_q = sat(wide_q, 16);
+    clipped = longint'(y_i) != wide_i || longint'(y_q) != wide_q;
     return {y_q[15:0], y_i[15:0]};
   endfunction
 

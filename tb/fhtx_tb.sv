@@ -17,6 +17,7 @@ module fhtx_tb;
   localparam logic [11:0] AddrErrWt = 12'h030;
   localparam logic [11:0] AddrErrStop = 12'h034;
   localparam logic [11:0] AddrErrAbort = 12'h038;
+  localparam logic [11:0] AddrErrSat = 12'h03C;
 
   localparam int CntSymbols = 0;
   localparam int CntSwap = 1;
@@ -28,6 +29,8 @@ module fhtx_tb;
   localparam int Counters = 7;
 
   localparam longint Never = -64'sd1000000000;
+  localparam longint Forever = 64'sd1000000000000;
+  localparam int CounterMax = 65535;
   localparam int ResetRelease = 16;
   localparam int SoftResetLength = 32;
   localparam int SoftResetDelay = 6;
@@ -286,6 +289,8 @@ module fhtx_tb;
   task automatic finish_bench();
     $display("checked: %0d egress beats (%0d with data), %0d frames, %0d register reads, %0d writes and %0d reads timed",
              stat_beats, stat_beats_data, frame_count, stat_reads, stat_writes_timed, stat_reads_timed);
+    $display("checked: ERR_SAT read after %0d frame ends in %0d reads, %0d clipped samples in the reference",
+             sat_frames_checked, sat_frame_reads, sat_reference_total);
     if (errors == 0) begin
       $display("test %s seed %0d: %0d core cycles", test_name, seed, cyc);
       $display("BENCH PASS");
@@ -542,6 +547,7 @@ module fhtx_tb;
     logic [7:0] user;
     bit known;
     int frame;
+    int section;
   } beat_t;
   beat_t exp_q[$];
 
@@ -561,6 +567,42 @@ module fhtx_tb;
   int frame_slot_of[int];
   int frame_nprb_of[int];
 
+  // weights of one tone and port in the open frame's slot; 0 when a row is not known
+  function automatic bit tone_weights(int tone, int port, output logic [3:0][23:0] w);
+    int low_sb;
+    int high_sb;
+    int frac;
+    if (tone < 48) begin
+      low_sb = 0;
+      high_sb = 0;
+      frac = -1;
+    end else if ((tone - 48) / 96 + 1 > gf_subbands - 1) begin
+      low_sb = gf_subbands - 1;
+      high_sb = low_sb;
+      frac = -1;
+    end else begin
+      low_sb = (tone - 48) / 96;
+      high_sb = low_sb + 1;
+      frac = interp_frac((tone - 48) % 96);
+    end
+    for (int l = 0; l < Layers; l++) begin
+      logic [23:0] lo;
+      logic [23:0] hi;
+      lo = slot_w[gf_slot][low_sb][port][l];
+      hi = slot_w[gf_slot][high_sb][port][l];
+      if (frac < 0) begin
+        w[l] = lo;
+      end else begin
+        int w_i;
+        int w_q;
+        w_i = interp(sext(longint'(lo[11:0]), 12), sext(longint'(hi[11:0]), 12), frac);
+        w_q = interp(sext(longint'(lo[23:12]), 12), sext(longint'(hi[23:12]), 12), frac);
+        w[l] = {w_q[11:0], w_i[11:0]};
+      end
+    end
+    return slot_known[gf_slot][low_sb][port] && slot_known[gf_slot][high_sb][port];
+  endfunction
+
   function automatic void compute_section(int subband);
     int words;
     logic [7:0] flags;
@@ -574,49 +616,164 @@ module fhtx_tb;
         b.last = g == words - 1;
         b.user = flags | 8'(port);
         b.frame = gf_id;
+        b.section = subband;
         for (int j = 0; j < 4; j++) begin
-          int tone;
           int local_tone;
           logic [3:0][23:0] w;
-          int low_sb;
-          int high_sb;
-          int frac;
-          tone = SectionTones * subband + 4 * g + j;
+          bit clipped;
           local_tone = 4 * g + j;
-          if (tone < 48) begin
-            low_sb = 0;
-            high_sb = 0;
-            frac = -1;
-          end else if ((tone - 48) / 96 + 1 > gf_subbands - 1) begin
-            low_sb = gf_subbands - 1;
-            high_sb = low_sb;
-            frac = -1;
-          end else begin
-            low_sb = (tone - 48) / 96;
-            high_sb = low_sb + 1;
-            frac = interp_frac((tone - 48) % 96);
-          end
-          if (!slot_known[gf_slot][low_sb][port] || !slot_known[gf_slot][high_sb][port]) b.known = 1'b0;
-          for (int l = 0; l < Layers; l++) begin
-            logic [23:0] lo;
-            logic [23:0] hi;
-            lo = slot_w[gf_slot][low_sb][port][l];
-            hi = slot_w[gf_slot][high_sb][port][l];
-            if (frac < 0) begin
-              w[l] = lo;
-            end else begin
-              int w_i;
-              int w_q;
-              w_i = interp(sext(longint'(lo[11:0]), 12), sext(longint'(hi[11:0]), 12), frac);
-              w_q = interp(sext(longint'(lo[23:12]), 12), sext(longint'(hi[23:12]), 12), frac);
-              w[l] = {w_q[11:0], w_i[11:0]};
-            end
-          end
-          if (!sec_mute[local_tone]) b.data[32*j+:32] = precode(sec_tone[local_tone], w, gf_shift);
+          if (!tone_weights(SectionTones * subband + local_tone, port, w)) b.known = 1'b0;
+          if (!sec_mute[local_tone]) b.data[32*j+:32] = precode(sec_tone[local_tone], w, gf_shift, clipped);
         end
         exp_q.push_back(b);
       end
     end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // ERR_SAT model
+
+  // A tone's clipped samples count on some edge after it is accepted and before the first word
+  // of its section leaves, or not at all when a reset cuts the frame first. A read at edge e sees
+  // sat_base plus the samples counted on edges from sat_base_edge up to e - 1.
+  typedef struct {
+    longint accepted;
+    int frame;
+    int section;
+    int tone;
+    int low;
+    int high;
+  } sat_tone_t;
+  sat_tone_t sat_tones[$];
+  int sat_base;
+  longint sat_base_edge;
+  int sat_folded_low;
+  int sat_folded_high;
+  bit sat_resync;
+  longint sat_resync_after;
+  longint sat_sure[longint];
+  longint sat_cut[int];
+  int frame_clip_low[int];
+  int frame_clip_high[int];
+  longint sat_reference_total;
+  int sat_frame_ends;
+  int sat_frames_checked;
+  int sat_frame_reads;
+  int snap_sat_low;
+  int snap_sat_high;
+
+  function automatic longint sat_key(int frame, int section);
+    return longint'(frame) * 64 + longint'(section);
+  endfunction
+
+  // samples of one tone that sat16 clips; a port with unknown weights may clip or not
+  function automatic void tone_clips(logic [127:0] data, int tone, output int low, output int high);
+    low = 0;
+    high = 0;
+    for (int port = 0; port < Ports; port++) begin
+      logic [3:0][23:0] w;
+      logic [31:0] y;
+      bit known;
+      bit clipped;
+      known = tone_weights(tone, port, w);
+      y = precode(data, w, gf_shift, clipped);
+      if (!known) high++;
+      else if (clipped) begin
+        low++;
+        high++;
+      end
+    end
+  endfunction
+
+  function automatic void sat_accept_tone(longint at, logic [127:0] data, int tone);
+    sat_tone_t e;
+    tone_clips(data, tone, e.low, e.high);
+    frame_clip_low[gf_id] += e.low;
+    frame_clip_high[gf_id] += e.high;
+    sat_reference_total += e.low;
+    if (e.high == 0) return;
+    e.accepted = at;
+    e.frame = gf_id;
+    e.section = tone / SectionTones;
+    e.tone = tone % SectionTones;
+    sat_tones.push_back(e);
+  endfunction
+
+  // the open section counted again after its slot changed
+  function automatic void sat_recount_open_section();
+    int section;
+    section = gf_index / SectionTones;
+    foreach (sat_tones[i]) begin
+      if (sat_tones[i].frame == gf_id && sat_tones[i].section == section) begin
+        frame_clip_low[gf_id] -= sat_tones[i].low;
+        frame_clip_high[gf_id] -= sat_tones[i].high;
+        sat_reference_total -= sat_tones[i].low;
+        tone_clips(sec_tone[sat_tones[i].tone], SectionTones * section + sat_tones[i].tone, sat_tones[i].low,
+                   sat_tones[i].high);
+        frame_clip_low[gf_id] += sat_tones[i].low;
+        frame_clip_high[gf_id] += sat_tones[i].high;
+        sat_reference_total += sat_tones[i].low;
+      end
+    end
+  endfunction
+
+  // last edge on which the tone's samples can count
+  function automatic longint sat_window_end(sat_tone_t e);
+    longint key;
+    longint last;
+    key = sat_key(e.frame, e.section);
+    last = Forever;
+    if (sat_sure.exists(key)) last = sat_sure[key] - 1;
+    if (sat_cut.exists(e.frame) && sat_cut[e.frame] < last) last = sat_cut[e.frame];
+    return last;
+  endfunction
+
+  function automatic void sat_bounds(longint at, output int low, output int high);
+    low = sat_base + sat_folded_low;
+    high = sat_base + sat_folded_high;
+    foreach (sat_tones[i]) begin
+      longint key;
+      bit sure;
+      key = sat_key(sat_tones[i].frame, sat_tones[i].section);
+      sure = sat_sure.exists(key) && sat_sure[key] <= at;
+      if (sure && sat_tones[i].accepted >= sat_base_edge - 1) low += sat_tones[i].low;
+      if (sat_tones[i].accepted < at - 1 && sat_window_end(sat_tones[i]) >= sat_base_edge) high += sat_tones[i].high;
+    end
+    if (low > CounterMax) low = CounterMax;
+    if (high > CounterMax) high = CounterMax;
+  endfunction
+
+  // tones that every later read must include are summed up, and tones that none can see dropped
+  function automatic void sat_fold(longint at);
+    sat_tone_t kept[$];
+    foreach (sat_tones[i]) begin
+      longint key;
+      key = sat_key(sat_tones[i].frame, sat_tones[i].section);
+      if (sat_sure.exists(key) && sat_sure[key] <= at && sat_tones[i].accepted >= sat_base_edge - 1) begin
+        sat_folded_low += sat_tones[i].low;
+        sat_folded_high += sat_tones[i].high;
+      end else if (sat_window_end(sat_tones[i]) >= sat_base_edge) begin
+        kept.push_back(sat_tones[i]);
+      end
+    end
+    sat_tones = kept;
+    if (sat_folded_low > CounterMax) sat_folded_low = CounterMax;
+    if (sat_folded_high > CounterMax) sat_folded_high = CounterMax;
+  endfunction
+
+  function automatic void sat_rebase(int value, longint from_edge);
+    sat_base = value;
+    sat_base_edge = from_edge;
+    sat_folded_low = 0;
+    sat_folded_high = 0;
+    sat_fold(from_edge);
+  endfunction
+
+  // every frame in flight when a reset begins is cut
+  function automatic void sat_cut_in_flight(longint r_start);
+    foreach (sat_tones[i]) if (!sat_cut.exists(sat_tones[i].frame)) sat_cut[sat_tones[i].frame] = r_start;
+    sat_resync = 1'b1;
+    sat_resync_after = r_start;
   endfunction
 
   function automatic void grid_accept(longint at, logic [127:0] data, logic sos, logic mute, logic last);
@@ -648,12 +805,15 @@ module fhtx_tb;
       frame_grid_edge[gf_id] = at;
       frame_slot_of[gf_id] = gf_slot;
       frame_nprb_of[gf_id] = gf_nprb;
+      frame_clip_low[gf_id] = 0;
+      frame_clip_high[gf_id] = 0;
     end else if (sos) begin
       count_event(CntGrid, at);
     end
     if (last != (gf_index == gf_len - 1)) count_event(CntGrid, at);
     sec_tone[gf_index % SectionTones] = data;
     sec_mute[gf_index % SectionTones] = mute;
+    if (!mute) sat_accept_tone(at, data, gf_index);
     gf_index++;
     if (gf_index % SectionTones == 0 || gf_index == gf_len) compute_section((gf_index - 1) / SectionTones);
     if (gf_index == gf_len) gf_open = 1'b0;
@@ -666,6 +826,7 @@ module fhtx_tb;
   logic [64:0] case_wt[0:4095];
   logic [31:0] case_digest[0:4095];
   logic [139:0] case_words[0:255];
+  string case_dir;
   bit case_on;
   int case_base;
   int case_frames;
@@ -852,6 +1013,10 @@ module fhtx_tb;
     wt_receiver_reset();
     gf_open = 1'b0;
     exp_q.delete();
+    sat_tones.delete();
+    sat_rebase(0, at);
+    sat_resync = 1'b0;
+    sat_frame_ends = 0;
     eg_packet_open = 1'b0;
     eg_pending = 1'b0;
     sr_active = 1'b0;
@@ -891,6 +1056,7 @@ module fhtx_tb;
         abort_beat.user = 8'h80 | 8'(keep.user[2:0]);
         abort_beat.known = 1'b1;
         abort_beat.frame = -1;
+        abort_beat.section = -1;
         exp_q.push_back(abort_beat);
       end
     end else begin
@@ -902,9 +1068,11 @@ module fhtx_tb;
         abort_beat.user = 8'h80 | 8'(eg_open_port);
         abort_beat.known = 1'b1;
         abort_beat.frame = -1;
+        abort_beat.section = -1;
         exp_q.push_back(abort_beat);
       end
     end
+    sat_cut_in_flight(r_start);
     if (flip_state == 1) note("grid reset while a flip is still unconfirmed");
     swap_pending = 1'b0;
     armed = 1'b0;
@@ -918,7 +1086,10 @@ module fhtx_tb;
       slot_active ^= 1;
       flip_state = 0;
       frame_slot_of[tag_frame] = slot_active;
-      if (gf_open && gf_id == tag_frame) gf_slot = slot_active;
+      if (gf_open && gf_id == tag_frame) begin
+        gf_slot = slot_active;
+        sat_recount_open_section();
+      end
     end else if (flip_state == 1) begin
       note("weight path reset while a flip is still unconfirmed");
     end
@@ -969,6 +1140,11 @@ module fhtx_tb;
   function automatic void reg_write(logic [11:0] addr, logic [31:0] data, longint at, output logic [1:0] resp);
     int counter;
     resp = 2'b00;
+    // samples added on the clear's own edge are lost
+    if (addr == AddrErrSat) begin
+      sat_rebase(0, at + 1);
+      return;
+    end
     counter = counter_of(addr);
     if (counter >= 0) begin
       clear_counter(counter, at);
@@ -1027,12 +1203,30 @@ module fhtx_tb;
         snap_value = status_expect;
         snap_care = status_care | 32'hFFFF_FFF8;
       end
+      AddrErrSat: begin
+        sat_bounds(at, snap_sat_low, snap_sat_high);
+        sat_fold(at);
+      end
       default: ;
     endcase
   endfunction
 
   function automatic void check_read(logic [11:0] addr, longint at, logic [31:0] value, logic [1:0] resp);
     int counter;
+    if (addr == AddrErrSat) begin
+      if (resp != 2'b00) fail($sformatf("read of ERR_SAT gave response %0d", resp));
+      if (value[31:16] != 16'd0) fail($sformatf("ERR_SAT has upper bits set: 0x%08x", value));
+      if (trace) $display("trace %0d: ERR_SAT reads %0d, expected %0d to %0d", at, value[15:0], snap_sat_low, snap_sat_high);
+      // after a miss, or a read after a cut frame, the count read becomes the new base
+      if (int'(value[15:0]) < snap_sat_low || int'(value[15:0]) > snap_sat_high) begin
+        fail($sformatf("ERR_SAT reads %0d, expected %0d to %0d", value[15:0], snap_sat_low, snap_sat_high));
+        if (sat_base_edge <= at) sat_rebase(int'(value[15:0]), at);
+      end else if (sat_resync && at > sat_resync_after && sat_base_edge <= at) begin
+        sat_rebase(int'(value[15:0]), at);
+        sat_resync = 1'b0;
+      end
+      return;
+    end
     counter = counter_of(addr);
     if (counter >= 0) begin
       int low;
@@ -1060,7 +1254,7 @@ module fhtx_tb;
     case (addr)
       AddrId: begin
         if (resp != 2'b00) fail("read of ID was not OKAY");
-        if ((value & 32'hFFFF_FF0F) != 32'h4658_0001 || !(value[7:4] == 4'd3 || value[7:4] == 4'd4))
+        if ((value & 32'hFFFF_FF0F) != 32'h4658_0002 || !(value[7:4] == 4'd3 || value[7:4] == 4'd4))
           fail($sformatf("ID reads 0x%08x", value));
       end
       AddrConfig, AddrStatus: begin
@@ -1318,6 +1512,8 @@ module fhtx_tb;
                      b.known ? "" : " (data not checked)"));
     end
     if (b.frame >= 0 && !frame_egress_edge.exists(b.frame)) frame_egress_edge[b.frame] = at;
+    if (b.frame >= 0 && !sat_sure.exists(sat_key(b.frame, b.section))) sat_sure[sat_key(b.frame, b.section)] = at;
+    if (b.frame >= 0 && b.last && b.user[4] && b.user[2:0] == 3'd7) sat_frame_ends++;
     if (b.frame >= 0 && flip_state == 1 && b.frame >= tag_frame) flip_state = 0;
     if (b.user[7]) count_event(CntAbort, eg_offer_start - 4);
     eg_packet_open = !m_egress_tlast;
@@ -1643,6 +1839,57 @@ module fhtx_tb;
     axil_read(addr, data, resp);
   endtask
 
+  // A read whose response waits with RREADY low for a number of clk_div2 cycles. On every
+  // cycle with RVALID high, data and response must be those first offered.
+  task automatic held_read(input logic [11:0] addr, input int hold, output logic [31:0] data,
+                           input longint start_edge = 0);
+    logic [31:0] offered_data;
+    logic [1:0] offered_resp;
+    bit offered;
+    bit accepted;
+    bit ar_fire;
+    int held;
+    while (axil_r_busy) wait_div2();
+    axil_r_busy = 1'b1;
+    do wait_div2(); while (cyc < start_edge);
+    data = 32'hDEAD_BEEF;
+    offered = 1'b0;
+    accepted = 1'b0;
+    held = 0;
+    s_axil_araddr = addr;
+    s_axil_arvalid = 1'b1;
+    for (int n = 0; n < 4000 && !accepted; n++) begin
+      s_axil_rready = offered && held >= hold;
+      wait_div2_sample();
+      ar_fire = s_axil_arvalid && s_axil_arready === 1'b1;
+      if (s_axil_rvalid === 1'b1) begin
+        if (!offered) begin
+          offered = 1'b1;
+          offered_data = s_axil_rdata;
+          offered_resp = s_axil_rresp;
+        end
+        if (s_axil_rdata !== offered_data || s_axil_rresp !== offered_resp)
+          fail($sformatf("read of 0x%03x held %0d cycles: s_axil_rdata 0x%08x s_axil_rresp %0d, offered 0x%08x and %0d",
+                         addr, held, s_axil_rdata, s_axil_rresp, offered_data, offered_resp));
+        if (s_axil_rready) begin
+          data = s_axil_rdata;
+          accepted = 1'b1;
+        end else begin
+          held++;
+        end
+      end else if (offered) begin
+        fail($sformatf("s_axil_rvalid fell after %0d cycles of a held read of 0x%03x", held, addr));
+        accepted = 1'b1;
+      end
+      wait_div2();
+      if (ar_fire) s_axil_arvalid = 1'b0;
+    end
+    if (!accepted) fail($sformatf("held read of 0x%03x never completed", addr));
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+    axil_r_busy = 1'b0;
+  endtask
+
   task automatic expect_status(logic [2:0] value, logic [2:0] care);
     logic [31:0] data;
     status_expect = {29'd0, value};
@@ -1653,7 +1900,31 @@ module fhtx_tb;
 
   task automatic check_counters();
     logic [31:0] data;
-    for (int a = 32'h20; a <= 32'h38; a += 4) reg_rd(12'(a), data);
+    for (int a = 32'h20; a <= 32'h3C; a += 4) reg_rd(12'(a), data);
+  endtask
+
+  // ERR_SAT read at idle, where every frame has left and the expected count is exact
+  task automatic check_err_sat_exact(string where);
+    logic [31:0] data;
+    reg_rd(AddrErrSat, data);
+    if (snap_sat_low != snap_sat_high)
+      fail($sformatf("bench: ERR_SAT expected %0d to %0d %s, not one value", snap_sat_low, snap_sat_high, where));
+    note($sformatf("ERR_SAT reads %0d %s", data, where));
+  endtask
+
+  // frames that have left the egress port are followed by an ERR_SAT read
+  task automatic err_sat_frame_reader();
+    logic [31:0] data;
+    forever begin
+      int ends;
+      wait_div2();
+      if (sat_frame_ends == 0 || !checks_on || axil_r_busy || rst_n !== 1'b1 || in_rst_window(cyc)) continue;
+      ends = sat_frame_ends;
+      sat_frame_ends = 0;
+      reg_rd(AddrErrSat, data);
+      sat_frames_checked += ends;
+      sat_frame_reads++;
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1799,6 +2070,47 @@ module fhtx_tb;
     grid_q.push_back(tone);
   endfunction
 
+  // A full-scale tone on full-scale weights clips in I and Q on every port. Beam 0 holds
+  // 2047 + j0 for every port and layer, and each subband is rebuilt from it unchanged. Subbands
+  // the next slot already has go first, so that none of them waits behind the completing one.
+  function automatic void push_full_scale_weights();
+    wbeat_t b;
+    int order[$];
+    if (mask_full) fail("bench: the next slot is already full");
+    b.data = {4'h1, 55'd0, 5'd0};
+    b.last = 1'b0;
+    wt_q.push_back(b);
+    for (int i = 0; i < 16; i++) begin
+      b.data = {16'd0, 12'd0, 12'd2047, 12'd0, 12'd2047};
+      b.last = i == 15;
+      wt_q.push_back(b);
+    end
+    beam_planned[0] = 1'b1;
+    for (int sb = 0; sb < subband_count(reg_nprb); sb++) if (mask[sb]) order.push_back(sb);
+    for (int sb = 0; sb < subband_count(reg_nprb); sb++) if (!mask[sb]) order.push_back(sb);
+    foreach (order[i]) begin
+      b.data = {4'h2, 40'd0, 4'd0, 3'd0, 5'd0, 2'd0, 6'(order[i])};
+      b.last = 1'b0;
+      wt_q.push_back(b);
+      for (int p = 0; p < Ports; p++) begin
+        b.data = 64'd0;
+        b.last = p == Ports - 1;
+        wt_q.push_back(b);
+      end
+    end
+  endfunction
+
+  function automatic void push_full_scale_frame(int nprb);
+    for (int t = 0; t < 12 * nprb; t++) begin
+      tone_t tone;
+      tone.data = {8{16'h7FFF}};
+      tone.sos = t == 0;
+      tone.last = t == 12 * nprb - 1;
+      tone.mute = 1'b0;
+      grid_q.push_back(tone);
+    end
+  endfunction
+
   function automatic bit weights_idle();
     return wt_q.size() == 0 && !s_wt_tvalid && rx_kind == 0 && !rx_dropping;
   endfunction
@@ -1923,13 +2235,16 @@ module fhtx_tb;
     int amplitude;
     int mute;
     logic [31:0] state;
+    logic [31:0] sat_before;
+    logic [31:0] sat_after;
+    int sat_model;
     for (int i = 0; i < 256; i++) case_cfg[i] = 32'd0;
-    $readmemh({"tests/cases/", name, "_cfg.hex"}, case_cfg);
-    $readmemh({"tests/cases/", name, "_wt.hex"}, case_wt);
-    $readmemh({"tests/cases/", name, "_digest.hex"}, case_digest);
-    $readmemh({"tests/cases/", name, "_words.hex"}, case_words);
-    if (case_cfg[0] !== 32'h4648_0001) begin
-      fail($sformatf("case %s not found in tests/cases", name));
+    $readmemh({case_dir, "/", name, "_cfg.hex"}, case_cfg);
+    $readmemh({case_dir, "/", name, "_wt.hex"}, case_wt);
+    $readmemh({case_dir, "/", name, "_digest.hex"}, case_digest);
+    $readmemh({case_dir, "/", name, "_words.hex"}, case_words);
+    if (case_cfg[0] !== 32'h4648_0002) begin
+      fail($sformatf("case %s not found in %s", name, case_dir));
       return;
     end
     nprb = int'(case_cfg[1]);
@@ -1948,6 +2263,7 @@ module fhtx_tb;
       case_group_done[g] = 1'b0;
     end
     set_config(nprb, shift);
+    reg_rd(AddrErrSat, sat_before);
     case_base = frame_count;
     case_digest_index = 0;
     case_word_index = 0;
@@ -1983,6 +2299,21 @@ module fhtx_tb;
     end
     if (case_digest_index != case_digests)
       fail($sformatf("case %s: %0d egress packets, the reference model has %0d", name, case_digest_index, case_digests));
+
+    // clipped samples: the bench's own count against the model's, and ERR_SAT against both
+    sat_model = 0;
+    for (int f = 0; f < case_frames; f++) begin
+      int expect_clipped;
+      expect_clipped = int'(case_cfg[11 + 3 * case_groups + case_frames + f]);
+      sat_model += expect_clipped;
+      if (frame_clip_low[case_base + f] != expect_clipped || frame_clip_high[case_base + f] != expect_clipped)
+        fail($sformatf("case %s frame %0d: the bench counts %0d to %0d clipped samples, the reference model %0d", name,
+                       f, frame_clip_low[case_base + f], frame_clip_high[case_base + f], expect_clipped));
+    end
+    reg_rd(AddrErrSat, sat_after);
+    if (int'(sat_after) != (int'(sat_before) + sat_model > CounterMax ? CounterMax : int'(sat_before) + sat_model))
+      fail($sformatf("case %s: ERR_SAT went from %0d to %0d, the reference model clips %0d samples", name, sat_before,
+                     sat_after, sat_model));
     note($sformatf("case %s: %0d frames, %0d packets matched the reference model", name, case_frames, case_digest_index));
     case_on = 1'b0;
   endtask
@@ -2252,7 +2583,7 @@ module fhtx_tb;
 
   task automatic soft_traffic_feeder();
     while (traffic_on) begin
-      if (grid_q.size() == 0) push_frame(20, 14, 40);
+      if (grid_q.size() == 0) push_frame(20, 16, 40);
       if (wt_q.size() < 8) begin
         if (chance(30)) push_beam_load(rand_range(0, Beams - 1));
         else push_update(rand_range(0, subband_count(reg_nprb) - 2), planned_beam(), random_exponent());
@@ -2285,12 +2616,36 @@ module fhtx_tb;
         if (value[2:0] != bits) fail($sformatf("SOFT_RESET reads %03b just after writing %03b", value[2:0], bits));
         if (rewrite) reg_wr(AddrSoftReset, {29'd0, bits});
       end
+      // ERR_SAT read inside the reset, then read and cleared on the first edge after it
+      begin
+        longint r_start;
+        longint r_end;
+        logic [31:0] inside_value;
+        logic [31:0] end_value;
+        logic [1:0] sat_resp;
+        logic [1:0] clear_resp;
+        r_start = soft_reset_start(aw_fire_edge);
+        r_end = r_start + SoftResetLength;
+        axil_read(AddrErrSat, inside_value, sat_resp, r_start);
+        if (ar_fire_edge <= r_start || ar_fire_edge > r_end)
+          fail($sformatf("ERR_SAT read planned inside the soft reset from %0d accepted at %0d", r_start, ar_fire_edge));
+        fork
+          axil_write(AddrErrSat, 32'd0, clear_resp, r_end - 2);
+        join_none
+        axil_read(AddrErrSat, end_value, sat_resp, r_end - 2);
+        if (ar_fire_edge != r_end + 2 || aw_fire_edge != r_end + 2)
+          fail($sformatf("ERR_SAT read and clear after the soft reset ending at %0d accepted at %0d and %0d", r_end,
+                         ar_fire_edge, aw_fire_edge));
+        if ((bits[0] || bits[2]) && end_value != inside_value)
+          fail($sformatf("ERR_SAT reads %0d after soft reset %03b but %0d inside it", end_value, bits, inside_value));
+        while (axil_w_busy) wait_div2();
+      end
       if (bits[0] || bits[2]) begin
         do wait_div4_sample(); while (s_grid_tready === 1'b1 && sr_active);
         wait_div4();
         if (restart_frame) grid_abandon = 1'b1;
         wait_div4();
-        push_frame(20, 14, 40);
+        push_frame(20, 16, 40);
       end
       if (bits[0] || bits[1]) begin
         int low;
@@ -2530,14 +2885,23 @@ module fhtx_tb;
   endtask
 
   // accesses in the first cycle after the release
-  task automatic first_access_after_reset();
+  task automatic first_access_after_reset(logic [11:0] first_read = AddrConfig);
     logic [31:0] data;
     logic [1:0] resp;
+    logic [1:0] write_resp;
     while (rst_n !== 1'b1 || rst_release_edge < rst_assert_edge || cyc < rst_release_edge) wait_core();
     push_tone(1'b0, 1'b0);
     push_beam_load(rand_range(0, Beams - 1));
-    axil_read(AddrConfig, data, resp, rst_release_edge + ResetRelease);
+    // an ERR_SAT clear on the edge of the first read
+    fork
+      axil_write(AddrErrSat, 32'd0, write_resp, rst_release_edge + ResetRelease);
+    join_none
+    axil_read(first_read, data, resp, rst_release_edge + ResetRelease);
     wait_edge(rst_release_edge + ResetRelease + 16);
+    if (first_read == AddrErrSat && data != 32'd0) fail($sformatf("ERR_SAT reads %0d in the first cycle after rst_n", data));
+    if (aw_fire_edge != rst_release_edge + ResetRelease + 4)
+      fail($sformatf("first write after rst_n accepted at %0d, expected %0d", aw_fire_edge,
+                     rst_release_edge + ResetRelease + 4));
     if (first_grid_fire != rst_release_edge + ResetRelease + 4)
       fail($sformatf("first grid tone after rst_n accepted at %0d, expected %0d", first_grid_fire,
                      rst_release_edge + ResetRelease + 4));
@@ -2557,7 +2921,7 @@ module fhtx_tb;
     join_none
     first_access_after_reset();
     reg_rd(AddrErrDrop, data);
-    set_config(20, 13);
+    set_config(20, 9);
     push_all_beams();
     push_frame(20);
     push_fill();
@@ -2577,9 +2941,9 @@ module fhtx_tb;
       join_none
       wait_cycles(rand_range(300, 1500));
       pulse_rst_n(round % 4);
-      first_access_after_reset();
+      first_access_after_reset(round % 2 == 0 ? AddrErrSat : AddrConfig);
       reg_rd(AddrSwap, data);
-      set_config(20, 13);
+      set_config(20, 9);
       for (int b = 0; b < Beams; b++) begin
         bit whole;
         whole = 1'b1;
@@ -2652,7 +3016,7 @@ module fhtx_tb;
     logic [31:0] data;
     watchdog_cycles = 300000;
     start_bench();
-    set_config(20, 12);
+    set_config(20, 10);
     load_and_swap();
     grid_gap = 10;
     wt_gap = 30;
@@ -2675,6 +3039,7 @@ module fhtx_tb;
     wait_idle();
     traffic_on = 1'b0;
     check_counters();
+    check_err_sat_exact("after clock stops in mid-frame");
   endtask
 
   // CONFIG written on the last clk_div2 edge before a frame's first tone: the frame
@@ -2705,15 +3070,17 @@ module fhtx_tb;
     logic [31:0] data;
     logic [1:0] resp;
     logic [11:0] mapped[13];
+    int holds[3];
     watchdog_cycles = 300000;
     mapped = '{AddrId, AddrConfig, AddrSwap, AddrSoftReset, AddrStatus, AddrSymbols, AddrErrSwap,
-               AddrErrGrid, AddrErrDrop, AddrErrWt, AddrErrStop, AddrErrAbort, AddrErrAbort};
+               AddrErrGrid, AddrErrDrop, AddrErrWt, AddrErrStop, AddrErrAbort, AddrErrSat};
+    holds = '{2, 5, 12};
     watchdog_cycles = 600000;
     start_bench();
 
     // reset values and every mapped register
     expect_status(3'b101, 3'b111);
-    for (int i = 0; i < 12; i++) reg_rd(mapped[i], data);
+    for (int i = 0; i < 13; i++) reg_rd(mapped[i], data);
 
     // CONFIG: fields, strobes ignored, NPRB limits
     axil_write(AddrConfig, 32'hFFF0_0120, resp, 0, 0, 0, 0, 4'h0);
@@ -2738,7 +3105,7 @@ module fhtx_tb;
         if (a < 64 || a % 256 == 20 || a > 4088) axil_write(12'(a), 32'hFFFF_FFFF, resp);
       end
     end
-    for (int i = 0; i < 12; i++) reg_rd(mapped[i], data);
+    for (int i = 0; i < 13; i++) reg_rd(mapped[i], data);
 
     // SWAP and SOFT_RESET ignore zeros
     reg_wr(AddrSwap, 32'hFFFF_FFFE);
@@ -2790,6 +3157,7 @@ module fhtx_tb;
       if (low_tmp == 0) fail($sformatf("bench: counter %0d saw no event", c));
     end
     for (int a = 32'h20; a <= 32'h38; a += 4) reg_wr(12'(a), rand32());
+    reg_wr(AddrErrSat, 32'hFFFF_FFFF);
     check_counters();
 
     // STATUS with a frame open and paused on a tone group boundary, then idle
@@ -2865,6 +3233,28 @@ module fhtx_tb;
       reg_rd(AddrSymbols, data);
     end
 
+    // SYMBOLS read with its response held while strobes arrive. The value accepted is the
+    // count from before the read's edge. No strobe is sampled on the two clk_div2 edges
+    // just before that edge, where the count may or may not include it.
+    foreach (holds[i]) begin
+      longint at;
+      int counted;
+      logic [31:0] held_value;
+      logic [31:0] after_value;
+      reg_wr(AddrSymbols, 0);
+      at = div2_edge_ahead(40);
+      counted = rand_range(1, 5);
+      for (int k = 0; k < counted; k++) strobe_plan[at - 8 - 4 * k] = 1'b1;
+      for (int k = 0; 4 * k <= 2 * holds[i]; k++) strobe_plan[at + 4 * k] = 1'b1;
+      held_read(AddrSymbols, holds[i], held_value, at - 4);
+      if (ar_fire_edge != at) fail($sformatf("held read of SYMBOLS accepted at %0d, planned %0d", ar_fire_edge, at));
+      if (held_value != 32'(counted))
+        fail($sformatf("SYMBOLS held %0d cycles reads %0d, expected %0d", holds[i], held_value, counted));
+      reg_rd(AddrSymbols, after_value);
+      note($sformatf("SYMBOLS held %0d cycles reads %0d, the next read %0d", holds[i], held_value, after_value));
+      if (after_value <= held_value) fail("bench: SYMBOLS did not count during the held read");
+    end
+
     // SYMBOLS wraps and ERR_DROP stops at 0xFFFF
     reg_wr(AddrSymbols, 0);
     reg_wr(AddrErrDrop, 0);
@@ -2877,6 +3267,71 @@ module fhtx_tb;
     if (data != 32'd2) fail($sformatf("SYMBOLS reads %0d after 65538 strobes", data));
     reg_rd(AddrErrDrop, data);
     if (data != 32'hFFFF) fail($sformatf("ERR_DROP reads %0d after 65540 drops", data));
+    check_counters();
+
+    // ERR_SAT stops at 0xFFFF with every sample clipped, and a clear starts it again from 0
+    set_config(273, 0);
+    push_full_scale_weights();
+    swap_in();
+    reg_wr(AddrErrSat, 0);
+    repeat (3) push_full_scale_frame(273);
+    wait_idle();
+    reg_rd(AddrErrSat, data);
+    if (data != 32'hFFFF) fail($sformatf("ERR_SAT reads %0d after %0d clipped samples", data, 3 * 12 * 273 * Ports));
+    reg_wr(AddrErrSat, 0);
+    reg_rd(AddrErrSat, data);
+    if (data != 32'd0) fail($sformatf("ERR_SAT reads %0d after a clear at 0xFFFF", data));
+    set_config(20, 0);
+    push_full_scale_frame(20);
+    wait_idle();
+    reg_rd(AddrErrSat, data);
+    if (data != 32'(12 * 20 * Ports)) fail($sformatf("ERR_SAT reads %0d after one clipped 20-PRB frame", data));
+
+    // A read and a clear of ERR_SAT accepted on one clk_div2 edge while the array adds samples.
+    // The read returns the count from before the edge and the samples added on that edge are
+    // lost, two at most, so with T clipped samples in the frame, R read and F counted after
+    // it, the loss T - R - F lies between 0 and 2.
+    for (int offset = 0; offset < 4; offset++) begin
+      longint at;
+      int opened;
+      int lost;
+      logic [31:0] read_value;
+      logic [31:0] final_value;
+      reg_wr(AddrErrSat, 0);
+      opened = frame_count;
+      push_full_scale_frame(20);
+      while (!frame_egress_edge.exists(opened)) wait_div4();
+      at = div2_edge_ahead(12) + 2 * offset;
+      fork
+        axil_write(AddrErrSat, 32'd0, resp, at - 4);
+        axil_read(AddrErrSat, read_value, resp, at - 4);
+      join
+      if (aw_fire_edge != at || ar_fire_edge != at) fail("ERR_SAT read and clear were not accepted on one edge");
+      wait_idle();
+      reg_rd(AddrErrSat, final_value);
+      if (frame_clip_low[opened] != 12 * 20 * Ports) fail("bench: a full-scale frame does not clip every sample");
+      lost = frame_clip_low[opened] - int'(read_value) - int'(final_value);
+      note($sformatf("ERR_SAT read and cleared at edge %0d: read %0d, then %0d, of %0d, so %0d lost", at, read_value,
+                     final_value, frame_clip_low[opened], lost));
+      if (lost < 0 || lost > 2) fail($sformatf("ERR_SAT lost %0d samples to a clear on the edge of a read", lost));
+    end
+
+    // ERR_SAT read with its response held while a full-scale frame is counted
+    foreach (holds[i]) begin
+      int opened;
+      logic [31:0] held_value;
+      logic [31:0] after_value;
+      reg_wr(AddrErrSat, 0);
+      opened = frame_count;
+      push_full_scale_frame(20);
+      while (!frame_egress_edge.exists(opened)) wait_div4();
+      held_read(AddrErrSat, holds[i], held_value);
+      reg_rd(AddrErrSat, after_value);
+      note($sformatf("ERR_SAT held %0d cycles reads %0d, the next read %0d", holds[i], held_value, after_value));
+      if (after_value <= held_value) fail("bench: ERR_SAT did not count during the held read");
+      wait_idle();
+      check_err_sat_exact("after a held read");
+    end
     check_counters();
   endtask
 
@@ -2948,6 +3403,7 @@ module fhtx_tb;
     run_case("corner_short");
     run_case("corner_single");
     run_case("corner_odd");
+    run_case("corner_clip");
     check_counters();
   endtask
 
@@ -2970,6 +3426,9 @@ module fhtx_tb;
     if ($value$plusargs("seed=%d", seed)) begin
     end
     trace = $test$plusargs("trace");
+    case_dir = "tests/cases";
+    if ($value$plusargs("cases=%s", case_dir)) begin
+    end
     // outputs may follow rst_n one core edge late, since the divided clocks already stand still
     rst_entry_latency = 1;
     if ($value$plusargs("rst_entry_latency=%d", rst_entry_latency)) begin
@@ -3032,6 +3491,19 @@ module fhtx_tb;
     sr_end_wt = Never;
     sr_strict = 1'b0;
     tag_held = 1'b0;
+    sat_tones.delete();
+    sat_base = 0;
+    sat_base_edge = 0;
+    sat_folded_low = 0;
+    sat_folded_high = 0;
+    sat_resync = 1'b0;
+    sat_resync_after = Never;
+    sat_reference_total = 0;
+    sat_frame_ends = 0;
+    sat_frames_checked = 0;
+    sat_frame_reads = 0;
+    snap_sat_low = 0;
+    snap_sat_high = 0;
     grid_low_since = Never;
     wt_low_since = Never;
     sr_first_grid = 0;
@@ -3109,6 +3581,9 @@ module fhtx_tb;
         end
     model_rst_n(0);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    fork
+      err_sat_frame_reader();
+    join_none
     case (test_name)
       "workload": test_workload();
       "stream": test_stream();
@@ -3121,6 +3596,14 @@ module fhtx_tb;
       "errors": test_errors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    if (sat_frame_ends > 0) begin
+      logic [31:0] data;
+      while (axil_r_busy) wait_div2();
+      sat_frames_checked += sat_frame_ends;
+      sat_frame_ends = 0;
+      reg_rd(AddrErrSat, data);
+      sat_frame_reads++;
+    end
     // the watchdog process ends the run, so that the summary reads the final counts
     main_done = 1'b1;
   end
