@@ -37,13 +37,16 @@ SYNTH_INPUTS      = $(sort $(wildcard $(RTL_DIR)/*.sv)) flow/synth.mk flow/synth
 FLOORPLAN_INPUTS  = $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/floorplan.mk flow/floorplan.tcl \
                     flow/keepout.tcl flow/pins.tcl flow/macros.tcl flow/channels.tcl flow/pdn.tcl
 PLACE_INPUTS      = $(RESULTS)/2_floorplan.odb flow/place.mk flow/supply_connect.tcl flow/clock_root.tcl \
-                    flow/scan_stitch.tcl flow/scan_chain.tcl flow/test_ports.tcl flow/place_repair_pre.tcl
+                    flow/scan_stitch.tcl flow/scan_chain.tcl flow/test_ports.tcl flow/place_repair_pre.tcl \
+                    flow/global_place_post.tcl flow/spare_cells.tcl
 CTS_INPUTS        = $(RESULTS)/3_place.odb flow/cts.mk flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_repair.tcl \
-                    flow/scan_chain.tcl flow/scan_order.tcl flow/clock_balance.tcl flow/shift_clock.tcl \
+                    flow/scan_chain.tcl flow/scan_order.tcl flow/clock_balance.tcl flow/clock_tree_procs.tcl \
+                    flow/shift_clock.tcl \
                     $(SHIFT_SDC_FILE)
 ROUTE_INPUTS      = $(RESULTS)/4_cts.odb flow/route.mk flow/global_route.tcl
 FINAL_INPUTS      = $(RESULTS)/5_route.odb flow/final.mk flow/eco.mk flow/eco.tcl flow/eco_check.tcl \
-                    flow/eco_clock.tcl flow/eco_clock_procs.tcl flow/eco_clock_measure.tcl flow/scan_chain.tcl \
+                    flow/eco_clock.tcl flow/eco_clock_procs.tcl flow/eco_clock_measure.tcl flow/clock_tree_procs.tcl \
+                    flow/scan_chain.tcl \
                     flow/eco_extract.tcl flow/eco_route.tcl flow/eco_report.tcl flow/global_route.tcl \
                     $(SHIFT_SDC_FILE)
 
@@ -147,12 +150,13 @@ route:     $(STAMPS)/route.done
 final:     $(STAMPS)/final.done
 
 include flow/eco.mk
-include flow/eco_function.mk
 
 # Floorplan and scan check on the placed design
 # The placed database is checked, except for the utilization, which the plan
 # defines before timing repair and which is read after global placement. The
-# fault run moves one macro in a copy and must fail.
+# fault run moves one macro in a copy and must fail. The spare fault run
+# removes the spares of the north 3 region in one copy and every spare in
+# another, and the check must name each fault.
 CHECK = UTIL_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb \
   $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
 
@@ -168,6 +172,22 @@ check-floorplan-fault: place
 	grep -q "FAIL: .*u_wbank_" $(LOGS)/check_floorplan_fault.log
 	@grep -h "FAIL" $(LOGS)/check_floorplan_fault.log
 	@echo "The floorplan check failed on the moved macro, as it must"
+
+.PHONY: check-floorplan-spares-fault
+check-floorplan-spares-fault: place
+	for fault in region all; do \
+	  CHECK_ODB=$(CURDIR)/$(RESULTS)/3_place.odb FAULT_ODB=$(CURDIR)/$(RESULTS)/check_fault_spares.odb \
+	    SPARE_FAULT=$$fault $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/remove_spares.tcl \
+	    RUN_LOG_NAME_STEM=check_fault_spares_$$fault > /dev/null; \
+	  if CHECK_ODB=$(CURDIR)/$(RESULTS)/check_fault_spares.odb \
+	    $(CHECK) RUN_LOG_NAME_STEM=check_floorplan_spares_$$fault > /dev/null 2>&1; then \
+	    echo "The floorplan check passed a copy with spares removed ($$fault)"; exit 1; fi; \
+	done
+	grep -q "FAIL: region north 3 has no free spare" $(LOGS)/check_floorplan_spares_region.log
+	grep -q "FAIL: no spare cells" $(LOGS)/check_floorplan_spares_all.log
+	@grep -h "FAIL: region north 3\|FAIL: no spare" $(LOGS)/check_floorplan_spares_region.log \
+	  $(LOGS)/check_floorplan_spares_all.log
+	@echo "The floorplan check failed on both copies without spares, as it must"
 
 # Placed figures and the layout picture
 .PHONY: place-report
@@ -196,44 +216,63 @@ check-relations-fault: synth
 
 # Landing checks
 # Every signoff run gets its own output folder, since a run empties its folder.
-# The 1.1 configuration's bench runs on the frozen sources, and mutants and
-# coverage on the patched copy of release 1.2.
 .PHONY: ci
 ci:
 	@mkdir -p $(CHECKS)
-	signoff run signoff/fhtx.toml --only lock,design,bench --out build/signoff/ci-function
-	$(MAKE) eco-source
-	signoff run signoff/fhtx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
-	$(MAKE) place check-floorplan check-floorplan-fault check-relations check-relations-fault
+	signoff run signoff/fhtx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
+	$(MAKE) place check-floorplan check-floorplan-fault check-floorplan-spares-fault check-relations check-relations-fault
 	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
 	$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault
 
 # Sign-off
-# Both configurations, from the committed files to GDS, the ECO of release 1.2
-# and the hand-off views of its layout, then the signoff command on each and
-# the project's own scripts on the ECO's netlist and layout. Every step runs
-# even when an earlier one fails, and the target fails if any of them did.
-ECO_SIM = DESIGN=eco/design.json BUILD=build/eco/sim
+# The design from the committed files to GDS and the hand-off views, then the
+# signoff command and the project's own scripts on the final netlist and
+# layout. Every step runs even when an earlier one fails, and the target fails
+# if any of them did.
 SIGNOFF_STEPS = \
   "signoff run signoff/fhtx.toml --out build/signoff/fhtx" \
-  "signoff run signoff/fhtx_eco.toml --out build/signoff/fhtx-eco" \
-  "$(MAKE) -f tests/scan/Makefile scan-shift NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(ECO_RESULTS)/scan_chains.txt" \
-  "$(MAKE) -f tests/scan/Makefile scan-shift-fault NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(ECO_RESULTS)/scan_chains.txt" \
-  "$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault $(ECO_SIM)" \
-  "$(MAKE) -f tests/sim/Makefile clock-phase-netlist clock-phase-netlist-fault RESULTS=$(ECO_RESULTS) $(ECO_SIM)" \
-  "$(MAKE) -f signoff/checks/Makefile checks faults RESULTS=$(ECO_RESULTS) BUILD=build/eco/checks \
-     PLACED=$(BASE_RESULTS)/3_place.odb GLOBAL_PLACED=$(BASE_RESULTS)/3_3_place_gp.odb" \
-  "$(MAKE) eco-check-floorplan eco-check-relations" \
+  "$(MAKE) -f tests/scan/Makefile scan-shift NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt" \
+  "$(MAKE) -f tests/scan/Makefile scan-shift-fault NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt" \
+  "$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault" \
+  "$(MAKE) -f tests/sim/Makefile clock-phase-netlist clock-phase-netlist-fault RESULTS=$(RESULTS)" \
+  "$(MAKE) -f signoff/checks/Makefile checks faults RESULTS=$(RESULTS)" \
+  "$(MAKE) check-floorplan check-floorplan-fault check-floorplan-spares-fault check-floorplan-final check-floorplan-final-fault" \
+  "$(MAKE) check-relations check-relations-fault" \
   "$(MAKE) check-views check-views-fault"
 
 .PHONY: signoff signoff-steps
-signoff: final eco-final views
+signoff: final views sdf
 	$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
 	@failed=0; for step in $(SIGNOFF_STEPS); do \
 	  echo "== $$step"; bash -c "$$step" || { echo "FAILED: $$step"; failed=1; }; \
 	done; exit $$failed
+
+# Floorplan check on the final database
+# Starting utilization belongs to the placement and is read there. The fault
+# run moves a weight bank and hangs a plain flop of the clock stop control on
+# a clk_div2 leaf net in a copy, and the check must name both.
+FINAL_FLOORPLAN_CHECK = UTIL_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb \
+  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
+
+.PHONY: check-floorplan-final check-floorplan-final-fault
+check-floorplan-final: final
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb $(FINAL_FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan_final
+
+check-floorplan-final-fault: final
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb FAULT_ODB=$(CURDIR)/$(RESULTS)/check_fault_macro.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/move_macro.tcl RUN_LOG_NAME_STEM=check_fault_copy_final > /dev/null
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/check_fault_macro.odb FAULT_ODB=$(CURDIR)/$(RESULTS)/check_fault_final.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/move_clock_pin.tcl RUN_LOG_NAME_STEM=check_fault_clock_final > /dev/null
+	rm $(RESULTS)/check_fault_macro.odb
+	if CHECK_ODB=$(CURDIR)/$(RESULTS)/check_fault_final.odb $(FINAL_FLOORPLAN_CHECK) \
+	  RUN_LOG_NAME_STEM=check_floorplan_final_fault > /dev/null 2>&1; then \
+	  echo "The floorplan check passed a moved macro and a plain flop on clk_div2"; exit 1; fi
+	grep -q "FAIL: .*u_wbank_" $(LOGS)/check_floorplan_final_fault.log
+	grep -q "FAIL: u_clocking/stop_state.*0.* is a plain flop .* off the root clock" $(LOGS)/check_floorplan_final_fault.log
+	@grep -h "FAIL" $(LOGS)/check_floorplan_final_fault.log
+	@echo "The floorplan check failed on the moved macro and on the plain flop off the root clock, as it must"
 
 .PHONY: clean-flow
 clean-flow:
@@ -243,9 +282,9 @@ clean-flow:
 # Hand-off views
 # GDS, abstract, netlist, and a Liberty model, parasitics and the constraints
 # of both modes for each corner, in build/views. VIEW_RESULTS names the routed
-# results to build them from, by default those of the release 1.2 ECO.
+# results to build them from.
 VIEWS        ?= build/views
-VIEW_RESULTS ?= $(ECO_RESULTS)
+VIEW_RESULTS ?= $(RESULTS)
 VIEW_RUN = VIEW_RESULTS=$(abspath $(VIEW_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) \
   VIEW_SDC_FILE=$(abspath $(VIEWS))/model.sdc \
   $(ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=2 run
@@ -259,7 +298,7 @@ view_sdc = VIEW_MODE=$(1) VIEW_MODE_SDC=$(abspath $(VIEW_SDC_$(1))) $(VIEW_RUN) 
   RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$(1)_$$corner
 
 .PHONY: views
-views: eco-final
+views: final
 	mkdir -p $(VIEWS)
 	rm -f $(VIEWS)/fhtx_*.sdc
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/fhtx.gds
@@ -278,15 +317,18 @@ views: eco-final
 
 # View checks, on the views that make views built
 # Each Liberty view against the block timed at its own corner on the netlist
-# and the SPEF, the abstract against the database and the pin order, and each
-# SDC against the frozen constraints of its mode at its corner. The fault run
-# raises one setup value in a copy of the slow view, puts an M3 obstruction
-# into the keep-out in a copy of the abstract and delays symbol_strobe by
-# 20 ps in a copy of the slow func SDC, and each check must fail on its copy.
+# and the SPEF, the abstract against the database, the pin order and the
+# abstract of release 1.2, and each SDC against the frozen constraints of its
+# mode at its corner. The fault run raises one setup value in a copy of the
+# slow view, puts an M3 obstruction into the keep-out in a copy of the
+# abstract, moves symbol_strobe by three tracks in another, and delays
+# symbol_strobe by 20 ps in a copy of the slow func SDC, and each check must
+# fail on its copy.
 VIEW_CHECKS ?= build/views_check
 VIEW_LIBS_slow = $(shell $(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')
 VIEW_LIBS_fast = $(shell $(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
-CHECK_ABSTRACT = CHECK_ODB=$(abspath $(VIEW_RESULTS))/6_final.odb \
+RELEASE_LEF := tests/cases/fhtx_release_1_2.lef
+CHECK_ABSTRACT = CHECK_ODB=$(abspath $(VIEW_RESULTS))/6_final.odb CHECK_RELEASE_LEF=$(abspath $(RELEASE_LEF)) \
   $(ORFS) NUM_CORES=2 LOG_DIR=$(abspath $(VIEW_CHECKS)) run RUN_SCRIPT=$(CURDIR)/tests/views/check_abstract.tcl
 
 # Liberty check: corner, view, log
@@ -371,6 +413,15 @@ check-views-fault: view-files
 	grep -q '^FAIL: obstruction on M3 .* reaches into the keep-out' $(VIEW_CHECKS)/check_abstract_fault.log
 	@grep '^FAIL' $(VIEW_CHECKS)/check_abstract_fault.log
 	@echo "The abstract check failed on the damaged abstract, as it must"
+	awk '/^ *PIN symbol_strobe$$/ { pin = 1 } \
+	  pin && /^ *RECT / { $$2 += 0.144; $$4 += 0.144; pin = 0 } { print }' $(VIEWS)/fhtx.lef > $(VIEW_CHECKS)/moved_pin.lef
+	! cmp -s $(VIEWS)/fhtx.lef $(VIEW_CHECKS)/moved_pin.lef
+	if CHECK_LEF=$(abspath $(VIEW_CHECKS))/moved_pin.lef $(CHECK_ABSTRACT) \
+	  RUN_LOG_NAME_STEM=check_abstract_moved_pin > /dev/null 2>&1; then \
+	  echo "The abstract check passed a moved pin"; exit 1; fi
+	grep -q '^FAIL: pin symbol_strobe differs from release 1.2' $(VIEW_CHECKS)/check_abstract_moved_pin.log
+	@grep '^FAIL' $(VIEW_CHECKS)/check_abstract_moved_pin.log
+	@echo "The abstract check failed on the moved pin, as it must"
 	sed 's/-max 900 \[get_ports symbol_strobe\]/-max 920 [get_ports symbol_strobe]/' \
 	  $(VIEWS)/fhtx_func_slow.sdc > $(VIEW_CHECKS)/damaged_func_slow.sdc
 	! cmp -s $(VIEWS)/fhtx_func_slow.sdc $(VIEW_CHECKS)/damaged_func_slow.sdc
@@ -416,14 +467,26 @@ timing-report:
 	  grep -h -E '^(SLACK|INSERTION|CROSSING|tns|worst)' $(LOGS)/timing_$(REPORT_STAGE)_$$corner.log; \
 	done
 
+# Clock wire model
+# The extracted resistance and capacitance per micron of the routed clock
+# nets of a final layout, then the tree arrivals of its routed database
+# before the ECO on a list of estimates and on extraction
+CLOCK_RESULTS ?= $(RESULTS)
+CLOCK_MODELS  ?= {19.3 0.172} {15.0 0.142} {12.0 0.142} {19.3 0.142}
+
+.PHONY: clock-wire-model
+clock-wire-model:
+	CLOCK_ODB=$(abspath $(CLOCK_RESULTS))/6_final.odb CLOCK_SPEF=$(abspath $(CLOCK_RESULTS))/6_final.spef \
+	  openroad -python -no_init -no_splash $(CURDIR)/flow/clock_wire_model.py
+	CLOCK_ODB=$(abspath $(CLOCK_RESULTS))/5_route.odb CLOCK_SPEF=$(abspath $(CLOCK_RESULTS))/5_eco_before.spef \
+	  CLOCK_SDC_FILE=$(abspath $(SDC_FILE)) CLOCK_MODELS='$(CLOCK_MODELS)' $(ORFS) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/clock_wire_fit.tcl RUN_LOG_NAME_STEM=clock_wire_fit > /dev/null
+	grep -E '^(estimate|extracted)' $(LOGS)/clock_wire_fit.log
+
 # Picture of the routed layout
-.PHONY: route-image eco-route-image layout-image
+.PHONY: route-image
 route-image: final
-	$(MAKE) --no-print-directory layout-image
-
-eco-route-image: eco-final
-	$(MAKE) --no-print-directory layout-image FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(ECO_SRC)/rtl
-
-layout-image:
 	IMAGE_FILE=$(CURDIR)/runs/fhtx_route.png IMAGE_RESOLUTION=0.5 $(ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/route_image.tcl RUN_LOG_NAME_STEM=route_image
+
+include flow/release.mk

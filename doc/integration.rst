@@ -601,6 +601,221 @@ their edges to the block together. The hold slack of the ungated flops in
 mode shift, at least 5.2 ps (the worst hold slack of mode shift at FF after the ECO) at FF, is all the skew between the two
 pins that the block can take.
 
+Spare cells
+-----------
+
+From release 2.0 the block carries spare cells for fixes in the metal layers
+alone. They stand in 44 clusters on a 24 um grid, each with two inverters,
+two buffers, two NAND2, two NOR2, one each of AOI21, AOI22, OAI21 and OAI22,
+an XOR2, an AO22 (the library has no multiplexer, so a 2:1 multiplexer is the
+AO22 and a spare inverter), two TIELO cells that tie every spare input low
+and a free TIEHI. Up to five spare flops (DFFHQNx1) join a cluster, each a
+leaf of the clock tree of clk_core, clk_div2 or clk_div4. They are on no scan
+chain, so a fix that uses one adds a flop that the tester cannot reach.
+Every spare has a name that begins with ``spare_``. The specification gives
+the rules (Cadair-FHTX specification, Spare cells).
+
+Regions are the block's columns of 58.79 um, numbered 1 to 4 from the west,
+and its rows of 52.29 um (south, middle, north). Region south 1 is the
+keep-out and holds none. The table counts the spares by kind and region, as
+the floorplan check printed them on the placed database (``3_place.odb``) of
+a placement of the release 1.1 netlist with the release 2.0 placement
+scripts. The release 2.0 layout gives its own figures, which the floorplan
+check prints for every database that it reads (``make check-floorplan``).
+
+.. list-table:: Spare cells by region
+   :header-rows: 1
+
+   * - Region
+     - INV
+     - BUF
+     - NAND2
+     - NOR2
+     - AOI
+     - OAI
+     - XOR2
+     - AO22
+     - TIELO
+     - TIEHI
+     - Flops clk_core
+     - Flops clk_div2
+     - Flops clk_div4
+   * - south 2
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+     - 6
+     - 6
+     - 12
+     - 6
+     - 5
+     - 0
+     - 0
+   * - south 3
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 4
+     - 4
+     - 8
+     - 4
+     - 4
+     - 0
+     - 0
+   * - south 4
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+     - 12
+     - 6
+     - 6
+     - 12
+     - 6
+     - 1
+     - 0
+     - 0
+   * - middle 1
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 4
+     - 4
+     - 8
+     - 4
+     - 5
+     - 1
+     - 3
+   * - middle 2
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 4
+     - 4
+     - 8
+     - 4
+     - 11
+     - 0
+     - 0
+   * - middle 3
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 6
+     - 3
+     - 3
+     - 6
+     - 3
+     - 9
+     - 0
+     - 0
+   * - middle 4
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+     - 10
+     - 5
+     - 5
+     - 10
+     - 5
+     - 1
+     - 0
+     - 7
+   * - north 1
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 4
+     - 4
+     - 8
+     - 4
+     - 1
+     - 8
+     - 0
+   * - north 2
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 4
+     - 2
+     - 6
+     - 0
+     - 1
+   * - north 3
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 4
+     - 2
+     - 2
+     - 4
+     - 2
+     - 8
+     - 2
+     - 0
+   * - north 4
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 8
+     - 4
+     - 4
+     - 8
+     - 4
+     - 6
+     - 2
+     - 5
+   * - total
+     - 88
+     - 88
+     - 88
+     - 88
+     - 88
+     - 88
+     - 44
+     - 44
+     - 88
+     - 44
+     - 57
+     - 13
+     - 16
+
+That is 834 spare cells, 1.57% of the logic cells, in 94 um2. Beside the
+macro row the spares stand in the three channels between the macro pairs, in
+the west column and in the east strip. Every spare gate, tie and tie net is
+dont_touch, and so is every spare flop once the tree is built. A fix clears
+that on the cells and nets that it uses. A spare input that a fix leaves on
+its tie stays low.
+
 Supply
 ------
 

@@ -679,6 +679,186 @@ straps. The static IR drop limit is 3% of the supply on each rail. We take
 macro, 26 mW in all. The sign-off configuration adds power by macro master, so
 it takes every 256x128 macro at 4 mW, which is 6 mW more.
 
+Spare cells
+-----------
+
+From release 2.0 the base layout carries spare cells, so that a later fix can
+be made in the metal layers alone. They are added right after global
+placement, once the scan chains are stitched, and stand in clusters on a
+regular grid. Every spare has a name that begins with ``spare_`` and carries
+its cluster number and kind (``spare_17_nand2_0``, ``spare_29_dff_core_1``),
+and the flow, the floorplan check and a later fix find them by that prefix.
+The figures given below for the 1.1 placement come from the release 1.1
+netlist placed with the release 2.0 placement scripts.
+
+Count and mix
+~~~~~~~~~~~~~
+
+A cluster holds the gates that a small logic fix needs, and the ties for
+their inputs. Every spare is LVT, like the block's flops.
+
+.. list-table:: Cells of a cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+   * - inverter
+     - INVx2
+     - 2
+   * - buffer
+     - BUFx2
+     - 2
+   * - NAND
+     - NAND2x1
+     - 2
+   * - NOR
+     - NOR2x1
+     - 2
+   * - AOI
+     - AOI21x1, AOI22x1
+     - 1 each
+   * - OAI
+     - OAI21x1, OAI22x1
+     - 1 each
+   * - XOR
+     - XOR2x1
+     - 1
+   * - multiplexer
+     - AO22x1
+     - 1
+   * - tie low
+     - TIELOx1
+     - 2
+   * - tie high
+     - TIEHIx1
+     - 1
+   * - flop
+     - DFFHQNx1
+     - 0 to 5, by clock
+
+The ASAP7 library has no multiplexer. A 2:1 multiplexer is the AO22 with a
+spare inverter on the select, which is how our clock test muxes are built, and
+an XNOR is the XOR with an inverter. The sizes are the smallest that the flow
+allows (the ``xp`` sizes are on its dont-use list).
+
+Every spare input is tied low, spread evenly over the two TIELO cells of its
+cluster. The TIEHI has no load and is there for a fix that needs a constant 1.
+The kit sets no load limit on the tie cells. With two of them in each
+cluster, every tie net stays below the 23 fF limit of the smallest inverter
+(INVxp33). On the 1.1 placement the busiest drives 19 inputs and 17.7 fF.
+
+We aim at 1 to 2% of the cells. The clusters must be close to every part of
+the logic, because a fix in metal can only reach spares that are already
+nearby. On the other hand a fix that needs more than a few clusters' gates is
+not a metal fix at all. The counter of release 1.2, for example, took 426 new
+cells and was placed as an ECO. We take a grid pitch of 24 um. On the 1.1 placement that
+gives 44 clusters with 834 spares, 1.57% of the 53,011 logic cells and
+94 um2, and the utilization as the floorplan check counts it goes from 52.4%
+to 52.7%. Half of the logic cells then lie within 11.5 um (Manhattan) of a
+cluster centre, 99% within 25 um and every one within 38 um.
+
+Each clock gets 1.5% of its own flops as spare flops, and at least eight. They
+are shared between the clusters in proportion to that clock's flops lying
+nearest each cluster, so the spares of a clock sit where its registers are.
+A cluster in the multiply array, which has few flops, can get none.
+
+.. list-table:: Spare flops on the 1.1 placement
+   :header-rows: 1
+
+   * - Clock
+     - Flops
+     - Spare flops
+   * - clk_core
+     - 3,770
+     - 57
+   * - clk_div2
+     - 864
+     - 13
+   * - clk_div4
+     - 1,058
+     - 16
+
+Placement
+~~~~~~~~~
+
+The grid starts half a pitch inside the south-west corner of the core. A
+cluster takes a box of 4 um by five rows around its grid point. That box must
+stay 2 um clear of the keep-out and of every macro, off the soft blockages at
+the channel mouths, and out of a strip of 30 by 5 um at the clock pin, where
+the clock root cells are put. A grid point whose box does not fit moves to the
+nearest place within half a pitch where it does, which puts clusters into the
+three channels and the west column. A point with no such place is dropped, and
+so is one that would come within half a pitch of a cluster already placed.
+Detailed placement then legalizes the spares with the other cells. The 2 um
+margin keeps every spare out of the keep-out and out of the 1 um macro halo
+(``MACRO_PLACE_HALO``).
+
+Spares are counted in twelve regions, the die's columns of W/4 numbered 1 to 4
+from the west and its rows of H/3. Region south 1 is the keep-out, so eleven
+regions hold spares.
+
+.. list-table:: Spare regions (um)
+   :header-rows: 1
+
+   * - Row
+     - y
+     - Regions
+   * - north
+     - 104.58 to 156.87
+     - north 1 to north 4
+   * - middle
+     - 52.29 to 104.58
+     - middle 1 to middle 4
+   * - south
+     - 0 to 52.29
+     - south 2 to south 4
+
+Columns 1 to 4 start at x = 0, 58.79, 117.59 and 176.38 um.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+A spare flop's clock pin is connected to the root net of its clock when the
+flop is added. That is the output net of the test mux in ``u_clocking``
+(``clk``, ``clk_div2`` and ``clk_div4``). The block has no clock gates below
+the test muxes, so at this point every functional register hangs directly on
+one of these three nets. The tree script moves the divided roots' loads behind
+their root drivers and builds exactly these three nets, so the tree builder
+takes the spare flops as sinks and makes them leaves of their clock's tree,
+balanced with the other registers. We hang them on the tree from the start
+because a fix in metal alone cannot add a balanced clock branch later. D is
+tied low and QN is left open. On the 1.1 placement the tree builder counted
+all 86 spare flops among its sinks and put each one on a leaf net.
+
+The spare flops are plain DFFHQNx1 cells and are on no scan chain. An unused
+spare with a tied input has no function to test, and a chain through the
+spares would change the chain lengths that the scan check and the test
+program rely on. A spare flop that a fix puts to use is therefore not
+scanned, and the fix must list it as such.
+
+The spare gates, the ties and the tie nets are set dont_touch when they are
+added, so that repair never resizes, removes or buffers them. Their supply pins
+are connected first, because ``global_connect`` skips a dont_touch cell
+(ODB-0383). The spare flops stay free until the tree is built, since the tree
+builder stops on a dont_touch sink (ODB-0370), and the post-tree script sets
+them dont_touch before anything else. A fix that uses a spare must clear
+dont_touch on the cell and on its tie net, because odb refuses to take a pin
+off a dont_touch net (ODB-0372).
+
+Checking the spares
+~~~~~~~~~~~~~~~~~~~
+
+The floorplan check counts the free spares by kind and region, a spare being
+free while every input is still on a tie of its cluster. It fails where a
+region lacks a free spare of any gate or tie kind, where a clock has no free
+spare flop, where a spare flop is on no functional clock, where a spare lies
+in a macro halo, and where a spare is not dont_touch (a flop only once the tree
+is built). It also fails when it finds no spares at all, as on a release 1.x
+database. Its fault run (``make check-floorplan-spares-fault``) removes the
+spares of region north 3 in one copy and every spare in another, and the
+check must name both faults.
+
 Budgets
 -------
 
@@ -917,10 +1097,12 @@ Release 1.2: clipped-sample counter
 
 Release 1.2 adds ``ERR_SAT``, which counts the antenna samples that ``sat16``
 clips, so that the chip's gain control can set ``SHIFT`` per carrier. The
-interface page gives the rule (Precoding, Clipped samples). The change is made
-as an ECO on the signed-off 1.1 database: ``rtl/`` stays frozen, and the RTL,
-model and testbench changes are patches in ``eco/`` that the build applies to
-a copy under ``build/eco/src``.
+interface page gives the rule (Precoding, Clipped samples). Release 1.2 made
+the change as an ECO on the signed-off 1.1 database, with the RTL, model and
+testbench changes as patches that its build applied to a copy of the frozen
+sources. Release 2.0 takes the patched sources as its RTL freeze and lays the
+block out again (Release 2.0 below). The ECO's build, its patches and its
+sign-off configuration stay in the release 1.2 commit.
 
 Datapath
 ~~~~~~~~
@@ -1006,7 +1188,113 @@ it differently around the new input.
 The first three rows are the patch that ``flow/eco_patch.py`` computes from
 the resynthesized netlist, before placement. The repair row is a margin: the
 1.1 ECO needed 50 buffers for the whole block. The sign-off configuration of
-the ECO (``signoff/fhtx_eco.toml``) bounds ``cells_added`` at twice the
+the ECO (``signoff/fhtx_eco.toml`` of release 1.2) bounds ``cells_added`` at twice the
 estimate, 1,000, and ``cells_moved`` at 0, since its ``[frozen]`` exception
 list names only removed gates and new clock sinks. The first complete ECO
 layout added 426 cells and removed 236 (runs, ECO record).
+
+Release 2.0: tape-out base
+--------------------------
+
+Release 2.0 lays the block out again from the RTL of release 1.2, with spare
+cells in the base, a clock tree that is balanced on an estimate that matches
+its routed wires, and a timing ECO that reroutes only the nets it changes. The
+function, the ports and the register map are those of release 1.2, and so are
+the outline, the keep-out, the pin shapes and the pin order. The view check
+compares the new abstract with the committed abstract of release 1.2 and fails
+on any difference in pins or outline.
+
+Clock wire model
+~~~~~~~~~~~~~~~~
+
+Before extraction, the flow estimates every clock net from its Steiner tree
+and one resistance and capacitance per micron. Release 1.1 took M5's values
+(19.3 ohm/um, 0.172 fF/um), because the tree is guided on M5 to M7. The
+routed tree of release 1.1 does not look like that. ``flow/clock_wire_model.py``
+reads its 844 clock nets (14,670 um of wire) from the final database and
+extraction::
+
+   layer M2 3777.3 um (25.7%)     layer M5 3148.2 um (21.5%)
+   layer M3 3531.4 um (24.1%)     layer M6 3040.6 um (20.7%)
+   layer M4 1104.9 um (7.5%)      layer M7   67.5 um (0.5%)
+   capacitance 0.1422 fF/um
+   resistance 51.67 ohm/um
+
+Half the wire is on M2 and M3, where the router takes the leaf ends down to
+the pins, and the resistance includes every via of those stacks. The mean
+resistance is therefore no use for a trunk: with it, the estimate put the
+clk_div2 tree 119 ps late. We keep the extracted capacitance and take the
+resistance at which the estimated arrivals of the release 1.1 routed database
+come closest to its extracted ones (``flow/clock_wire_fit.tcl``, mean
+arrivals at SS without derates, ps)::
+
+   model (ohm/um, fF/um)   clk_core   clk_div2   clk_div4
+   19.3, 0.172 (1.1)          384.2      424.9      401.9
+   51.7, 0.142                394.6      500.6      439.4
+   19.3, 0.142                376.0      402.4      383.9
+   15.0, 0.142                373.6      389.3      376.7
+   12.0, 0.142                371.8      380.2      371.7
+   extracted                  366.1      381.5      379.7
+
+At 15 ohm/um the clk_div2 lead on the core tree, which carries the worst
+crossing pairs, is 15.7 ps against 15.4 ps extracted, and every tree mean is
+within 8 ps. ``flow/set_rc.tcl`` sets that model for every clock net, and
+``make clock-wire-model`` repeats both measurements on a routed layout.
+
+Clock balance
+~~~~~~~~~~~~~
+
+The trees are balanced after they are built, on that estimate, at SS with
+the slow corner alone (``flow/clock_balance.tcl``). A divided tree that comes
+out ahead of the core tree gets a buffer at its root. The core root then
+gets small SLVT delay stages, each of which takes about 15 ps of insertion
+margin on clk_core and gives the same to the crossing pairs. Stages go in
+while the smaller of the two margins grows, with each crossing pair measured
+as the clock tree check measures it, so the balance stops where the two
+margins meet. No later stage adds or removes clock delay stages: the trim
+on the extracted trees (``flow/eco_clock.tcl``) is off and stays in the flow
+only as a fallback.
+
+Margins
+~~~~~~~
+
+The flow aims at the margins below. They are not sign-off limits, and the
+records report each figure against its aim, so a miss is seen.
+
+.. list-table:: Flow margins
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Aim
+   * - clk_core latest sink at SS
+     - 350 ps
+     - 340 ps
+   * - clk_div2 and clk_div4 latest sink at SS
+     - 420 ps
+     - 410 ps
+   * - skew within each clock at SS
+     - 80 ps
+     - 70 ps
+   * - skew of each crossing pair at SS
+     - 80 ps
+     - 70 ps
+   * - hold at FF in modes func and shift
+     - 0 ps
+     - 5 ps
+   * - setup at SS
+     - 0 ps
+     - 5 ps
+
+The hold and setup aims are the margins of the timing ECO after routing
+(``flow/eco.mk``). Release 1.2 kept 2.6 ps on the crossing limit and 1.1 ps
+of shift hold at FF, both under these aims.
+
+Timing ECO
+~~~~~~~~~~
+
+The ECO after routing repairs what extraction shows under its margins and
+reroutes only the nets whose pins changed or moved. Its repair sessions read
+parasitics from a SPEF that a session of its own extracted, and never write a
+database that the extractor has run on, because the router cannot start from
+such wires (runs, ECO route record). The stage records the rerouted nets.

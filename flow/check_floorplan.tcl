@@ -284,8 +284,9 @@ if { $::env(MAX_ROUTING_LAYER) != "M7" } {
 }
 
 # Scan flops
-# Plain flops may remain only on the ungated clock and the root gate output.
-# On a database with its clock tree built, both reach their flops through the
+# Plain flops may remain only on the ungated clock and the root gate output,
+# apart from the spare flops, which the spare check below takes. On a
+# database with its clock tree built, both reach their flops through the
 # tree's buffers, so each is followed through buffers to its leaf nets.
 proc buffered_nets { net } {
   set nets [list $net]
@@ -352,7 +353,7 @@ foreach inst [$block getInsts] {
         fail "[$inst getName] has its scan enable on [$net getName], not on scan_en"
       }
     }
-  } elseif { [string match "DFF*" $master] } {
+  } elseif { [string match "DFF*" $master] && ![string match "spare_*" [$inst getName]] } {
     if { [lsearch -exact $root_nets [[$inst findITerm CLK] getNet]] < 0 } {
       fail "[$inst getName] is a plain flop ($master) off the root clock"
     }
@@ -362,6 +363,140 @@ foreach inst [$block getInsts] {
 puts "Scan: $scan_flops scan flops, $plain_flops plain flops on the root clock"
 if { $scan_flops == 0 } {
   fail "no scan flops"
+}
+
+# Spare cells
+# Regions are the die's columns of W/4, numbered 1 to 4 from the west, and
+# rows of H/3 (south, middle, north). South 1 is the keep-out. A spare counts
+# as free while every input is on a tie of its own cluster.
+set domain_nets [dict create]
+foreach {domain mux} {core u_core_mux div2 u_div2_mux div4 u_div4_mux} {
+  foreach net [buffered_nets [[$block findITerm u_clocking/$mux/u_ao/Y] getNet]] {
+    dict set domain_nets [$net getName] $domain
+  }
+}
+# The divided root drivers come with the clock tree
+set tree_built [expr { [$block findInst u_clocking/u_div2_mux_driver] != "NULL" }]
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set halos {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getType] == "BLOCK" } {
+    set box [$inst getBBox]
+    lappend halos [list [$inst getName] [expr { [$box xMin] - round($halo_x * $dbu) }] \
+      [expr { [$box yMin] - round($halo_y * $dbu) }] [expr { [$box xMax] + round($halo_x * $dbu) }] \
+      [expr { [$box yMax] + round($halo_y * $dbu) }]]
+  }
+}
+
+set kinds {inverter buffer nand2 nor2 aoi oai xor2 ao22 tielo tiehi}
+set domains {core div2 div4}
+set regions {}
+foreach row {south middle north} {
+  foreach column {1 2 3 4} {
+    if { "$row $column" != "south 1" } {
+      lappend regions "$row $column"
+    }
+  }
+}
+set spare_counts [dict create]
+set spare_total 0
+set spare_used 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![string match "spare_*" $name] } {
+    continue
+  }
+  incr spare_total
+  set master [[$inst getMaster] getName]
+  switch -glob $master {
+    INV* { set kind inverter }
+    BUF* { set kind buffer }
+    NAND2* { set kind nand2 }
+    NOR2* { set kind nor2 }
+    AOI* { set kind aoi }
+    OAI* { set kind oai }
+    XOR2* { set kind xor2 }
+    AO22* { set kind ao22 }
+    TIELO* { set kind tielo }
+    TIEHI* { set kind tiehi }
+    DFF* { set kind flop }
+    default {
+      fail "spare $name is a $master, which is no spare kind"
+      continue
+    }
+  }
+
+  set box [$inst getBBox]
+  set x [expr { ([$box xMin] + [$box xMax]) / 2 - [$die xMin] }]
+  set y [expr { ([$box yMin] + [$box yMax]) / 2 - [$die yMin] }]
+  set column [expr { min(3, 4 * $x / [$die dx]) + 1 }]
+  set row [lindex {south middle north} [expr { min(2, 3 * $y / [$die dy]) }]]
+  set region "$row $column"
+  foreach halo $halos {
+    if { [overlap $box {*}[lrange $halo 1 4]] } {
+      fail "spare $name lies in the halo of [lindex $halo 0]"
+    }
+  }
+
+  if { $kind == "flop" } {
+    set clock [[$inst findITerm CLK] getNet]
+    if { $clock == "NULL" || ![dict exists $domain_nets [$clock getName]] } {
+      fail "spare flop $name is on no functional clock"
+      continue
+    }
+    set kind [dict get $domain_nets [$clock getName]]
+    if { $tree_built && ![$inst isDoNotTouch] } {
+      fail "spare flop $name is not dont_touch after the clock tree"
+    }
+  } elseif { ![$inst isDoNotTouch] } {
+    fail "spare $name is not dont_touch"
+  }
+
+  regexp {^spare_[0-9]+} $name cluster
+  set free 1
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] == "CLK" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || ![string match "${cluster}_low_*" [$net getName]] } {
+      set free 0
+    }
+  }
+  if { $free } {
+    dict incr spare_counts "$region $kind"
+  } else {
+    incr spare_used
+  }
+}
+
+puts [format "Spares: %-9s %s" region [join [concat $kinds $domains] " "]]
+set totals [dict create]
+foreach region $regions {
+  set line [format "Spares: %-9s" $region]
+  foreach kind [concat $kinds $domains] {
+    set count [expr { [dict exists $spare_counts "$region $kind"] ? [dict get $spare_counts "$region $kind"] : 0 }]
+    append line [format " %*d" [string length $kind] $count]
+    dict incr totals $kind $count
+    if { $count == 0 && $kind in $kinds } {
+      fail "region $region has no free spare of kind $kind"
+    }
+  }
+  puts $line
+}
+set line [format "Spares: %-9s" total]
+foreach kind [concat $kinds $domains] {
+  append line [format " %*d" [string length $kind] [dict get $totals $kind]]
+}
+puts $line
+puts "Spares: $spare_total spare cells, $spare_used in use"
+if { $spare_total == 0 } {
+  fail "no spare cells"
+}
+foreach domain $domains {
+  if { [dict get $totals $domain] == 0 } {
+    fail "no free spare flop on $domain"
+  }
 }
 
 if { $::failures > 0 } {

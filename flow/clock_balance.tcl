@@ -26,13 +26,40 @@ proc mean_arrival { pins } {
   return [expr { $sum / [llength $pins] }]
 }
 
+# Ungated flops
+# The stop, reset and reference flops run on the clock pin's own net, ahead
+# of the root gate, so they would be clocked a whole tree earlier than the
+# core registers that they exchange data with. A buffer takes them off the
+# pin's net first, which speeds up the root gate and every tree behind it by
+# about 30 ps, so it goes in before the trees are balanced.
+set port_net [[$block findBTerm clk_core] getNet]
+set ungated {}
+foreach iterm [$port_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if { [[$iterm getMTerm] getIoType] == "INPUT" && ![string match "ICG*" [$master getName]] } {
+    lappend ungated [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+}
+set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $ungated -buffer_name ungated_delay \
+  -net_name ungated_clock]
+set loads [get_pins -of_objects $buffer -filter "direction == input"]
+estimate_parasitics -placement
+
 # Core and divided trees
-# The divided heads are longer by the divider and its inverter, and the three
-# trees differ in spread. The divided sinks belong after the core sinks, and
-# the crossing pairs within 80 ps of each other. A divided tree that comes
-# early gets a buffer at its root, and the core tree gets small ones while
-# the later divided tree is over 60 ps behind and the earlier one over 15 ps.
-# Every core buffer adds to the core insertion, so the steps are small.
+# The divided heads are longer by the divider and its inverter, so a divided
+# tree that still comes out ahead of the core tree gets a buffer at its root.
+# The core tree then gets small delay stages at its root: each one takes
+# insertion margin on clk_core and gives margin on the crossing pairs, which
+# carry the skew limit across the clocks. Stages go in while the smaller of
+# the two margins grows, read without the OCV derates as the clock tree check
+# reads them. Pairs with the ungated flops are left out here, since those
+# flops are placed against the core mean below.
+source [file join [file dirname [info script]] scan_chain.tcl]
+source [file join [file dirname [info script]] clock_tree_procs.tcl]
+
+set core_limit 350.0
+set skew_limit 80.0
+
 proc root_pin { mux } {
   set root [[[ord::get_db_block] findITerm u_clocking/$mux/u_ao/Y] getNet]
   foreach iterm [$root getITerms] {
@@ -43,64 +70,82 @@ proc root_pin { mux } {
 }
 
 proc delay_root { mux } {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [root_pin $mux] \
-    -buffer_name ${mux}_delay -net_name ${mux}_root
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [root_pin $mux] \
+    -buffer_name ${mux}_delay -net_name ${mux}_root]
   estimate_parasitics -placement
+  return [get_name $buffer]
 }
 
+proc balance_margins { register_pairs } {
+  upvar core_limit core_limit skew_limit skew_limit
+  array set tree [tree_arrivals]
+  set core_latest [lindex $tree(core) 3]
+  set worst 0.0
+  foreach pair [crossing_pairs $register_pairs] {
+    lassign $pair launch capture skew
+    if { $launch ne "ungated" && $capture ne "ungated" } {
+      set worst [expr { max($worst, abs($skew)) }]
+    }
+  }
+  return [list [expr { min($core_limit - $core_latest, $skew_limit - $worst) }] $core_latest $worst]
+}
+
+unset_timing_derate
+set register_pairs [crossing_register_pairs]
 set core_sinks [all_registers -clock_pins -clock clk_core]
 set div2_sinks [all_registers -clock_pins -clock clk_div2]
 set div4_sinks [all_registers -clock_pins -clock clk_div4]
 set root_buffers {}
-for { set step 0 } { $step < 10 } { incr step } {
+set margins [balance_margins $register_pairs]
+for { set step 0 } { $step < 12 } { incr step } {
   set core_mean [mean_arrival $core_sinks]
   set div2_lead [expr { [mean_arrival $div2_sinks] - $core_mean }]
   set div4_lead [expr { [mean_arrival $div4_sinks] - $core_mean }]
   if { $div2_lead < 0 } {
     delay_root u_div2_mux
     lappend root_buffers u_div2_mux
-  } elseif { $div4_lead < 0 } {
+    set margins [balance_margins $register_pairs]
+    continue
+  }
+  if { $div4_lead < 0 } {
     delay_root u_div4_mux
     lappend root_buffers u_div4_mux
-  } elseif { max($div2_lead, $div4_lead) > 60 && min($div2_lead, $div4_lead) > 15 } {
-    delay_root u_core_mux
-    lappend root_buffers u_core_mux
-  } else {
+    set margins [balance_margins $register_pairs]
+    continue
+  }
+  set buffer [delay_root u_core_mux]
+  set trial [balance_margins $register_pairs]
+  puts [format "Clock tree: core stage %d, smallest margin %.1f -> %.1f ps" \
+    [llength [lsearch -all $root_buffers u_core_mux]] [lindex $margins 0] [lindex $trial 0]]
+  if { [lindex $trial 0] <= [lindex $margins 0] } {
+    remove_chain_buffer $buffer
+    estimate_parasitics -placement
     break
   }
+  lappend root_buffers u_core_mux
+  set margins $trial
 }
+set margins [balance_margins $register_pairs]
+set core_mean [mean_arrival $core_sinks]
 puts [format "Clock tree: root buffers {%s}, divided means %.1f and %.1f ps after the core's %.1f ps" \
-  $root_buffers $div2_lead $div4_lead $core_mean]
+  $root_buffers [expr { [mean_arrival $div2_sinks] - $core_mean }] \
+  [expr { [mean_arrival $div4_sinks] - $core_mean }] $core_mean]
+puts [format "Clock tree: clk_core latest %.1f ps (limit %.0f), worst crossing pair %.1f ps (limit %.0f)" \
+  [lindex $margins 1] $core_limit [lindex $margins 2] $skew_limit]
 
-# Ungated flops
-# The stop, reset and reference flops run on the clock pin's own net, ahead
-# of the root gate, so they would be clocked a whole tree earlier than the
-# core registers that they exchange data with. A chain of buffers in front of
-# them brings their arrival to within 25 ps of the core tree's mean, so their
-# skew stays within the clock's limit while their insertion stays below the
-# core tree's latest sinks.
-set port_net [[$block findBTerm clk_core] getNet]
-set ungated {}
-foreach iterm [$port_net getITerms] {
-  set master [[$iterm getInst] getMaster]
-  if { [[$iterm getMTerm] getIoType] == "INPUT" && ![string match "ICG*" [$master getName]] } {
-    lappend ungated [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  }
-}
+# Ungated delay chain
+# Further buffers bring the ungated flops to within 25 ps of the core tree's
+# mean, so their skew stays within the clock's limit while their insertion
+# stays below the core tree's latest sinks.
 set core_pins {}
 foreach pin [all_registers -clock_pins -clock clk_core] {
   if { [lsearch -exact $ungated $pin] < 0 } {
     lappend core_pins $pin
   }
 }
-
-# The chain starts with a buffer that takes the flops off the pin's net, which
-# speeds up the root gate, so the core mean is measured again at every stage.
-set loads $ungated
-set stages 0
+set stages 1
 while { [mean_arrival $ungated] < [mean_arrival $core_pins] - 25 && $stages < 24 } {
-  set cell [expr { $stages == 0 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L" }]
-  set buffer [insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ungated_delay \
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads -buffer_name ungated_delay \
     -net_name ungated_clock]
   set loads [get_pins -of_objects $buffer -filter "direction == input"]
   incr stages

@@ -5,6 +5,15 @@
 
 set block [ord::get_db_block]
 
+# Spare flops held from here on
+# The tree builder stops on a dont_touch sink (ODB-0370), so they were left
+# free until now.
+foreach inst [$block getInsts] {
+  if { [string match "spare_*" [$inst getName]] } {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Leaves of a tree
 # A leaf is a net of the tree whose loads include a clock sink rather than
 # another tree buffer.

@@ -8,14 +8,12 @@ ECO_MAX_ENDPOINTS ?= 100
 # Margin to the slew and capacitance limits in percent
 ECO_ELECTRICAL_MARGIN ?= 5
 
-# Repair is on. Its route session draws the whole block again on the kept
-# global route guides (flow/eco_route.tcl): routing only the changed nets
-# around the others held as special wiring had left thousands of spacing and
-# enclosure faults outside them on the third layout.
+# Repair is on. Its route session draws only the nets that the repair left
+# without wires and keeps every other wire (flow/eco_route.tcl).
 ECO_REPAIR ?= 1
 
-# The clock trim (flow/eco_clock.tcl) runs with the repair, ahead of it
-ECO_CLOCK ?= 1
+# The clock trim (flow/eco_clock.tcl) runs ahead of the repair when set to 1
+ECO_CLOCK ?= 0
 
 ECO_RUN = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run
@@ -43,10 +41,15 @@ define eco_checks
 endef
 
 # Repair of one mode at one corner: mode, corner, input database
+# The input is extracted in a session that writes only the SPEF. A database
+# that the extractor has run on keeps wires that the detailed router cannot
+# start from, and the route reads what the repair sessions write.
 define eco_repair
+	ECO_ODB=$(3) ECO_SPEF=5_5_eco_$(1)_$(2).spef $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
+	  RUN_LOG_NAME_STEM=5_5_eco_extract_$(1)_$(2) > /dev/null
 	ECO_MODE=$(1) ECO_CORNER=$(2) ECO_SDC_FILE=$(ECO_SDC_$(1)) ECO_INPUT=$(3) \
-	  ECO_OUTPUT=5_5_eco_$(1)_$(2).odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_5_eco_repair_$(1)_$(2)
+	  ECO_SPEF=5_5_eco_$(1)_$(2).spef ECO_OUTPUT=5_5_eco_$(1)_$(2).odb $(ECO_RUN) \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_repair_$(1)_$(2)
 
 endef
 
@@ -62,7 +65,7 @@ eco-clock:
 	ECO_ODB=5_route.odb ECO_SPEF=5_eco_before.spef ECO_SDC_FILE=$(ECO_SDC_shift) $(ECO_RUN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_clock_measure.tcl RUN_LOG_NAME_STEM=5_5_eco_clock_measure
 	ECO_TASK=clock ECO_MODE=func ECO_CORNER=slow ECO_SDC_FILE=$(ECO_SDC_func) ECO_INPUT=5_route.odb \
-	  ECO_OUTPUT=5_5_eco_clock.odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  ECO_SPEF=5_eco_before.spef ECO_OUTPUT=5_5_eco_clock.odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco_clock
 
 # Hold buffers go in at the fast corner first. The slow sessions come last,
@@ -73,10 +76,19 @@ eco-repair:
 	$(call eco_repair,shift,slow,5_5_eco_func_fast.odb)
 	$(call eco_repair,func,slow,5_5_eco_shift_slow.odb)
 
-# One route session for the whole block
+# One route session for the nets without wires. An attempt that stops on
+# pins without access points (DRT-1231) is repeated with those nets' wires
+# destroyed as well, twice at most.
+ECO_ROUTE_RELEASE = $(RESULTS)/5_6_eco_route_release.txt
 eco-route:
-	ECO_INPUT=5_5_eco_func_slow.odb ECO_OUTPUT=5_6_eco_route.odb $(ECO_RUN) \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route
+	rm -f $(ECO_ROUTE_RELEASE)
+	for attempt in 1 2 3; do \
+	  if ECO_INPUT=5_5_eco_func_slow.odb ECO_OUTPUT=5_6_eco_route.odb ECO_RELEASE_NETS=$(CURDIR)/$(ECO_ROUTE_RELEASE) \
+	      $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_6_eco_route_$$attempt; then break; fi; \
+	  grep -q 'DRT-1231' $(LOGS)/5_6_eco_route_$$attempt.log && [ $$attempt -lt 3 ] || exit 1; \
+	  grep 'DRT-1231' $(LOGS)/5_6_eco_route_$$attempt.log >> $(ECO_ROUTE_RELEASE); \
+	done
+	grep -H '^nets_' $(REPORTS)/5_eco_route.txt
 
 eco-after:
 	$(call eco_checks,after,5_6_eco_route.odb)

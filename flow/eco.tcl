@@ -67,16 +67,14 @@ read_db $input
 
 # Parasitics
 # A net that an earlier session changed has no wire yet and keeps its
-# placement estimate. Every other net takes its extracted values.
+# placement estimate. Every other net takes its values from a SPEF that
+# flow/eco_extract.tcl wrote in a session of its own. The extractor must not
+# run here, because it rewrites every wire that this session saves: it drops
+# the router's patches and leaves stacked vias without a segment between
+# them, and the detailed router cannot start from such wires.
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/5_5_eco_$session.spef
-write_spef $spef
-file delete $::env(DESIGN_NAME).totCap
-read_spef $spef
-file delete $spef
+read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FILE)

@@ -1,7 +1,9 @@
-# Parasitics of a routed database for the ECO's timing checks
+# Parasitics of a routed database for the ECO's checks and repair sessions
 #
 # The platform has one set of extraction rules, so one SPEF serves the slow
-# and the fast corner alike, as in sign-off.
+# and the fast corner alike, as in sign-off. The database is never written
+# here: the extractor rewrites its wires in a form that the detailed router
+# cannot start from.
 
 read_db $::env(RESULTS_DIR)/$::env(ECO_ODB)
 

@@ -187,16 +187,16 @@ if { !$repaired } {
       lappend text "  $line"
     }
   }
-  set done 0
+  array unset route
   foreach line [read_lines $reports/5_eco_route.txt] {
-    lassign $line - nets - wires
-    lappend text [format "Route: %d nets changed, %d wires drawn again, %s" $nets $wires \
-      [lrange $line 4 end]]
-    set done [expr { [lindex $line end] == "done" }]
+    set route([lindex $line 0]) [lindex $line 1]
   }
-  if { !$done } {
+  if { ![info exists route(done)] } {
     utl::error FLW 833 "ECO report: the detailed route did not finish"
   }
+  lappend text [format "Route: %d nets rerouted (%d released after DRT-1231), %d other nets\
+    with new wires, %d violations, %d antenna rounds" $route(nets_rerouted) \
+    $route(nets_released) $route(nets_disturbed) $route(violations) $route(antenna_rounds)]
 }
 
 set text [join $text "\n"]

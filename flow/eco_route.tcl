@@ -1,18 +1,9 @@
-# Detailed route of the block after the ECO repair, then fill and supply
-# connections
+# Detailed route of the nets that the ECO repair left without wires, around
+# the routed block as it stands, then antennas, fill and supply connections
 
-foreach library $::env(SLOW_LIB_FILES) {
-  read_liberty $library
-}
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set block [ord::get_db_block]
-
-proc record { line } {
-  set file [open $::env(REPORTS_DIR)/5_eco_route.txt w]
-  puts $file $line
-  close $file
-}
 
 proc open_nets { block } {
   set nets {}
@@ -25,53 +16,102 @@ proc open_nets { block } {
   return $nets
 }
 
+# Wire of every routed net as its decoded items, and the via stacks that
+# have no segment between their vias
+proc read_wires { block } {
+  set decoder [odb::dbWireDecoder]
+  set stacks 0
+  set wires [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { $wire == "NULL" } {
+      continue
+    }
+    $decoder begin $wire
+    set items {}
+    set previous ""
+    while { [set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      if { $code == $odb::dbWireDecoder_POINT } {
+        lappend items [$decoder getPoint]
+      } elseif { $code == $odb::dbWireDecoder_TECH_VIA } {
+        lappend items [[$decoder getTechVia] getName]
+        if { $previous == $code } {
+          incr stacks
+        }
+      } else {
+        lappend items $code
+      }
+      if { $code != $odb::dbWireDecoder_ITERM && $code != $odb::dbWireDecoder_BTERM } {
+        set previous $code
+      }
+    }
+    dict set wires [$net getName] $items
+  }
+  return [list $stacks $wires]
+}
+
+# Extracted database
+# The extractor rewrites every wire of the database that it runs on. It
+# drops the router's patch rectangles and puts stacked vias straight on one
+# another, which the router reads as segments of zero length (Error2:
+# bp.y() >= ep.y()) before it stops. The detailed router's own wires never
+# have such a stack, so one is enough to refuse the database.
+lassign [read_wires $block] stacks wires_before
+if { $stacks > 0 } {
+  utl::error FLW 827 "ECO route: $::env(ECO_INPUT) has $stacks via stacks without a segment\
+    between them, so it has been through the extractor and cannot be routed incrementally"
+}
+
+# Nets that an earlier attempt reported without access points (DRT-1231)
+# lose their wires too, as the signoff command's closing help advises
+set released {}
+if { [info exists ::env(ECO_RELEASE_NETS)] && [file exists $::env(ECO_RELEASE_NETS)] } {
+  set channel [open $::env(ECO_RELEASE_NETS)]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach line $lines {
+    foreach word [regexp -all -inline {[^\s()]+} $line] {
+      set word [string trimright $word ".,:"]
+      set net [$block findNet $word]
+      if { $net == "NULL" } {
+        set iterm [$block findITerm $word]
+        set net [expr { $iterm == "NULL" ? "NULL" : [$iterm getNet] }]
+      }
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        puts "ECO route: [$net getName] released"
+        odb::dbWire_destroy [$net getWire]
+        lappend released [$net getName]
+      }
+    }
+  }
+}
+
 set open [open_nets $block]
-puts "ECO route: [llength $open] nets without wires"
+puts "ECO route: [llength $open] nets without wires, [llength $released] of them released after\
+  DRT-1231"
+set unguided 0
+foreach net $open {
+  if { [llength [$net getGuides]] == 0 } {
+    incr unguided
+    puts "ECO route: no guide on [$net getName]"
+  }
+}
+if { $unguided > 0 } {
+  utl::error FLW 825 "ECO route: $unguided nets without wires have no global route guides"
+}
+
+proc record { lines } {
+  set file [open $::env(REPORTS_DIR)/5_eco_route.txt w]
+  puts $file [join $lines "\n"]
+  close $file
+}
+
 if { [llength $open] == 0 } {
   puts "ECO route: nothing changed, database passed on"
   file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-  record "nets 0 done"
+  record {"nets_rerouted 0" "nets_released 0" "nets_disturbed 0" "violations 0" "antenna_rounds 0"
+    "done"}
   exit
-}
-
-# Full detailed route on the kept guides
-# The detailed router does not take a routed block as it stands: with the
-# old wires in place, its first pass over the block reported 1.3 million
-# violations and then crashed, and holding the other nets as special wiring
-# left thousands of spacing and enclosure faults outside the rerouted nets.
-# So every signal and clock net loses its wire and keeps its global route
-# guides, the changed nets carry the guides of the incremental global route,
-# and the router draws the whole block again, as in the route stage.
-set unguided {}
-set destroyed 0
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
-    continue
-  }
-  if { [llength [$net getGuides]] == 0 } {
-    lappend unguided [$net getName]
-  }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-if { [llength $unguided] > 0 } {
-  utl::error FLW 825 "ECO route: [llength $unguided] nets have no global route guides,\
-    first [lindex $unguided 0]"
-}
-puts "ECO route: $destroyed wires destroyed, [llength $open] nets changed by the repair"
-
-# Access points that the first route stored make the router crash when it
-# writes its own (in dbITerm::setAccessPoint), so they are cleared.
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    $iterm clearPrefAccessPoints
-  }
-}
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
 }
 
 # The route stage's arguments
@@ -113,6 +153,23 @@ if { $unrouted > 0 } {
   utl::error FLW 822 "ECO route: $unrouted nets are left without wires"
 }
 
+# Nets that kept their wires into the route and left it with other ones.
+# The router may move a neighbour's wire, so these are counted, not refused.
+lassign [read_wires $block] stacks wires_after
+set disturbed {}
+dict for { name items } $wires_before {
+  if { $name in $released } {
+    continue
+  }
+  if { ![dict exists $wires_after $name] || [dict get $wires_after $name] != $items } {
+    lappend disturbed $name
+  }
+}
+puts "ECO route: [llength $disturbed] nets that the repair did not touch have new wires"
+foreach name [lrange $disturbed 0 19] {
+  puts "ECO route: wire changed on $name"
+}
+
 # Fill as in the route and final stages
 filler_placement $::env(FILL_CELLS)
 check_placement
@@ -121,5 +178,6 @@ if { $::env(USE_FILL) } {
 }
 global_connect
 
-record "nets [llength $open] wires $destroyed antenna_rounds $rounds done"
+record [list "nets_rerouted [llength $open]" "nets_released [llength $released]" \
+  "nets_disturbed [llength $disturbed]" "violations $violations" "antenna_rounds $rounds" "done"]
 write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)

@@ -15,8 +15,9 @@ export HOLD_SLACK_MARGIN  = 20
 # Buffers and ties added after the grid get their supply pins connected
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 
-# Scan chains are stitched by location once the cells have their global places
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# Scan chains are stitched by location once the cells have their global places,
+# and the spare cells are added after them, off the chains
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_post.tcl
 
 # Ahead of repair and legalization, the clocking unit moves to the clock pin
 # and the test ports get their input buffers and buffer trees

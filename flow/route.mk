@@ -1,9 +1,10 @@
 # Global and detailed routing settings
 
-# The tree routes on M5 to M7. M6 and M7 alone would take 20 ps off the
+# The tree is guided on M5 to M7. M6 and M7 alone would take 20 ps off the
 # divided trees' insertion, but the grid takes most of M7 and all of it west
-# of the keep-out's edge. The estimates before extraction take the lowest
-# layer's values.
+# of the keep-out's edge. The router still takes the leaf ends down to M2 and
+# M3, which is why the estimates before extraction use the calibrated clock
+# wire model of flow/set_rc.tcl and not M5's values.
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Layers and capacity for the global router

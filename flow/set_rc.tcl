@@ -2,6 +2,10 @@
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# The router keeps the tree on its own layers, so the estimate takes the
-# lowest of them instead of the platform's mean of 51 ohm/um.
-set_wire_rc -clock -layer $::env(MIN_CLK_ROUTING_LAYER)
+# Clock wires
+# The routed trees run on M2 to M6, so no one layer's values fit them. The
+# capacitance is the extracted mean of the release 1.1 clock nets, and the
+# resistance the value at which the estimated tree arrivals of that layout
+# came closest to the extracted ones (make clock-wire-model, plan section
+# "Clock wire model").
+set_wire_rc -clock -resistance 0.015 -capacitance 0.142

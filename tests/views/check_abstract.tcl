@@ -1,4 +1,5 @@
-# LEF abstract against the routed database and the floorplan's pin order
+# LEF abstract against the routed database, the floorplan's pin order and the
+# abstract of release 1.2
 
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
@@ -57,45 +58,76 @@ proc overlaps { box x0 y0 x1 y1 } {
 
 # Abstract, read by OpenROAD and counted in its text
 # Every PIN and RECT of the file must arrive in the library, so that nothing
-# the reader passed over goes unchecked.
-set lef $::env(CHECK_LEF)
-set handle [open $lef]
-set text [read $handle]
-close $handle
-set text_pins [regexp -all -line {^\s*PIN\s} $text]
-set text_rects [regexp -all -line {^\s*RECT\s} $text]
+# the reader passed over goes unchecked. Each file gets a library of its own,
+# found as the one that the read adds.
+proc read_abstract { lef } {
+  set handle [open $lef]
+  set text [read $handle]
+  close $handle
+  set text_pins [regexp -all -line {^\s*PIN\s} $text]
+  set text_rects [regexp -all -line {^\s*RECT\s} $text]
 
-read_lef -library $lef
-set master [[ord::get_db] findMaster fhtx]
-if { $master == "NULL" } {
-  puts "FAIL: $lef has no macro fhtx"
-  puts "ABSTRACT FAIL"
-  exit 1
-}
-
-set pin_boxes [dict create]
-set read_rects 0
-foreach mterm [$master getMTerms] {
-  foreach mpin [$mterm getMPins] {
-    foreach geometry [$mpin getGeometry] {
-      dict lappend pin_boxes [$mterm getName] [list [[$geometry getTechLayer] getName] \
-        [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]]
-      incr read_rects
+  set db [ord::get_db]
+  set libraries [$db getLibs]
+  read_lef -library $lef
+  set master NULL
+  foreach library [$db getLibs] {
+    if { $library ni $libraries } {
+      set master [$library findMaster fhtx]
     }
   }
+  if { $master == "NULL" } {
+    puts "FAIL: $lef has no macro fhtx"
+    puts "ABSTRACT FAIL"
+    exit 1
+  }
+
+  set read_rects [llength [$master getObstructions]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      incr read_rects [llength [$mpin getGeometry]]
+    }
+  }
+  if { $text_pins != [llength [$master getMTerms]] } {
+    fail "$lef has $text_pins PIN statements, the reader found [llength [$master getMTerms]]"
+  }
+  if { $text_rects != $read_rects } {
+    fail "$lef has $text_rects RECT statements, the reader found $read_rects"
+  }
+  return $master
 }
-set obstruction_boxes [dict create]
-foreach obstruction [$master getObstructions] {
-  dict lappend obstruction_boxes [[$obstruction getTechLayer] getName] \
-    [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
-  incr read_rects
+
+# Shapes of one pin as {layer {x0 y0 x1 y1}}, sorted
+proc pin_shapes { mterm } {
+  set shapes {}
+  foreach mpin [$mterm getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      lappend shapes [list [[$geometry getTechLayer] getName] \
+        [list [$geometry xMin] [$geometry yMin] [$geometry xMax] [$geometry yMax]]]
+    }
+  }
+  return [lsort $shapes]
 }
-if { $text_pins != [llength [$master getMTerms]] } {
-  fail "$lef has $text_pins PIN statements, the reader found [llength [$master getMTerms]]"
+
+# Obstruction boxes by layer
+proc obstruction_boxes { master } {
+  set boxes [dict create]
+  foreach obstruction [$master getObstructions] {
+    dict lappend boxes [[$obstruction getTechLayer] getName] \
+      [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]]
+  }
+  return $boxes
 }
-if { $text_rects != $read_rects } {
-  fail "$lef has $text_rects RECT statements, the reader found $read_rects"
+
+set lef $::env(CHECK_LEF)
+set master [read_abstract $lef]
+set pin_boxes [dict create]
+set read_rects [llength [$master getObstructions]]
+foreach mterm [$master getMTerms] {
+  dict set pin_boxes [$mterm getName] [pin_shapes $mterm]
+  incr read_rects [llength [dict get $pin_boxes [$mterm getName]]]
 }
+set obstruction_boxes [obstruction_boxes $master]
 
 # Outline and class
 if { [$master getType] != "BLOCK" } {
@@ -238,9 +270,86 @@ dict for {layer boxes} $obstruction_boxes {
   }
 }
 
+# Release 1.2 abstract
+# The chip's floorplan and top-level routing were drawn around release 1.2,
+# so every pin, the outline and the obstructions that leave the keep-out free
+# must be exactly as in that abstract.
+set release_lef $::env(CHECK_RELEASE_LEF)
+set release [read_abstract $release_lef]
+
+if { [$master getWidth] != [$release getWidth] || [$master getHeight] != [$release getHeight] } {
+  fail "size [um [$master getWidth]] by [um [$master getHeight]],\
+    release 1.2 [um [$release getWidth]] by [um [$release getHeight]]"
+}
+if { [$master getOrigin] != [$release getOrigin] } {
+  fail "origin [lmap value [$master getOrigin] { um $value }],\
+    release 1.2 [lmap value [$release getOrigin] { um $value }]"
+}
+
+foreach release_term [$release getMTerms] {
+  set name [$release_term getName]
+  set mterm [$master findMTerm $name]
+  if { $mterm == "NULL" } {
+    fail "pin $name of release 1.2 is not in the abstract"
+    continue
+  }
+  if { [$mterm getIoType] != [$release_term getIoType] } {
+    fail "pin $name is [$mterm getIoType], release 1.2 has [$release_term getIoType]"
+  }
+  if { [$mterm getSigType] != [$release_term getSigType] } {
+    fail "pin $name has use [$mterm getSigType], release 1.2 has [$release_term getSigType]"
+  }
+
+  set shapes [pin_shapes $mterm]
+  set release_shapes [pin_shapes $release_term]
+  if { $shapes == $release_shapes } {
+    continue
+  }
+  set added [lmap shape $shapes { if { $shape in $release_shapes } continue; box_text {*}$shape }]
+  set missing [lmap shape $release_shapes { if { $shape in $shapes } continue; box_text {*}$shape }]
+  set differences {}
+  foreach {label boxes} [list new $added gone $missing] {
+    if { $boxes == {} } {
+      continue
+    }
+    set difference "$label [lindex $boxes 0]"
+    if { [llength $boxes] > 1 } {
+      append difference " and [expr { [llength $boxes] - 1 }] more"
+    }
+    lappend differences $difference
+  }
+  if { $differences == {} } {
+    lappend differences "the same shapes repeated another number of times"
+  }
+  fail "pin $name differs from release 1.2: [join $differences {, }]"
+}
+foreach mterm [$master getMTerms] {
+  if { [$release findMTerm [$mterm getName]] == "NULL" } {
+    fail "pin [$mterm getName] is not in release 1.2"
+  }
+}
+
+# Each layer's obstruction must cover the same area, and all of it in common
+set release_obstructions [obstruction_boxes $release]
+set layers [lsort -unique [concat [dict keys $obstruction_boxes] [dict keys $release_obstructions]]]
+foreach layer $layers {
+  set boxes [expr { [dict exists $obstruction_boxes $layer] ? [dict get $obstruction_boxes $layer] : {} }]
+  set release_boxes [expr { [dict exists $release_obstructions $layer] ? [dict get $release_obstructions $layer] : {} }]
+  set area [union_area $boxes]
+  set release_area [union_area $release_boxes]
+  set common [expr { $area + $release_area - [union_area [concat $boxes $release_boxes]] }]
+  if { $area != $common || $release_area != $common } {
+    fail [format "obstruction on %s covers %.1f um2, release 1.2 %.1f um2, %.1f um2 of it in common" $layer \
+      [expr { double($area) / $dbu / $dbu }] [expr { double($release_area) / $dbu / $dbu }] \
+      [expr { double($common) / $dbu / $dbu }]]
+  }
+}
+
 puts [format "Abstract %s: %d pins, %d shapes, obstructions on %s, keep-out %s by %s um" \
   $lef [llength [$master getMTerms]] $read_rects [join [lsort [dict keys $obstruction_boxes]] " "] \
   [um [expr { $keep_x - [$die xMin] }]] [um [expr { $keep_y - [$die yMin] }]]]
+puts [format "Abstract against release 1.2 %s: %d pins, obstructions on %d layers" \
+  $release_lef [llength [$release getMTerms]] [llength $layers]]
 if { $failures > 0 } {
   puts "ABSTRACT FAIL ($failures)"
   exit 1

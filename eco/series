@@ -1,2 +1,0 @@
-err_sat_rtl.patch
-err_sat_bench.patch
