@@ -251,8 +251,9 @@ signoff-steps:
 
 # Floorplan check on the final database
 # Starting utilization belongs to the placement and is read there. The fault
-# run moves a weight bank and hangs a plain flop of the clock stop control on
-# a clk_div2 leaf net in a copy, and the check must name both.
+# run moves a weight bank, hangs a plain flop of the clock stop control on a
+# clk_div2 leaf net and a spare flop on the clk_core root net in a copy, and
+# the check must name all three.
 FINAL_FLOORPLAN_CHECK = UTIL_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb \
   $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
 
@@ -271,8 +272,10 @@ check-floorplan-final-fault: final
 	  echo "The floorplan check passed a moved macro and a plain flop on clk_div2"; exit 1; fi
 	grep -q "FAIL: .*u_wbank_" $(LOGS)/check_floorplan_final_fault.log
 	grep -q "FAIL: u_clocking/stop_state.*0.* is a plain flop .* off the root clock" $(LOGS)/check_floorplan_final_fault.log
+	grep -q "FAIL: spare flop spare_.*_dff_core_.* is on .*, which is no leaf net of its tree" \
+	  $(LOGS)/check_floorplan_final_fault.log
 	@grep -h "FAIL" $(LOGS)/check_floorplan_final_fault.log
-	@echo "The floorplan check failed on the moved macro and on the plain flop off the root clock, as it must"
+	@echo "The floorplan check failed on the moved macro, the plain flop off the root clock and the spare flop off its leaf, as it must"
 
 .PHONY: clean-flow
 clean-flow:
@@ -472,7 +475,7 @@ timing-report:
 # nets of a final layout, then the tree arrivals of its routed database
 # before the ECO on a list of estimates and on extraction
 CLOCK_RESULTS ?= $(RESULTS)
-CLOCK_MODELS  ?= {19.3 0.172} {15.0 0.142} {12.0 0.142} {19.3 0.142}
+CLOCK_MODELS  ?= {19.3 0.172} {19.3 0.142} {15.0 0.142} {12.0 0.142}
 
 .PHONY: clock-wire-model
 clock-wire-model:
@@ -481,7 +484,7 @@ clock-wire-model:
 	CLOCK_ODB=$(abspath $(CLOCK_RESULTS))/5_route.odb CLOCK_SPEF=$(abspath $(CLOCK_RESULTS))/5_eco_before.spef \
 	  CLOCK_SDC_FILE=$(abspath $(SDC_FILE)) CLOCK_MODELS='$(CLOCK_MODELS)' $(ORFS) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/clock_wire_fit.tcl RUN_LOG_NAME_STEM=clock_wire_fit > /dev/null
-	grep -E '^(estimate|extracted)' $(LOGS)/clock_wire_fit.log
+	grep -E '^(estimate|extracted|  pairs)' $(LOGS)/clock_wire_fit.log
 
 # Picture of the routed layout
 .PHONY: route-image

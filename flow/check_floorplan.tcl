@@ -448,6 +448,23 @@ foreach inst [$block getInsts] {
     if { $tree_built && ![$inst isDoNotTouch] } {
       fail "spare flop $name is not dont_touch after the clock tree"
     }
+
+    # A flop left on a root or trunk net is clocked ahead of its tree
+    if { $tree_built } {
+      set leaf 1
+      foreach iterm [$clock getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if { [$iterm isOutputSignal] && ![string match "BUF*" $master] } {
+          set leaf 0
+        }
+        if { [$iterm isInputSignal] && [string match "BUF*" $master] } {
+          set leaf 0
+        }
+      }
+      if { !$leaf } {
+        fail "spare flop $name is on [$clock getName], which is no leaf net of its tree"
+      }
+    }
   } elseif { ![$inst isDoNotTouch] } {
     fail "spare $name is not dont_touch"
   }

@@ -48,8 +48,8 @@ include $(FLOW_DIR)/route.mk
 include $(FLOW_DIR)/final.mk
 
 # Parasitics
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5
-# and above, so its estimate takes the M5 values.
+# The clock estimate takes a model fitted to an extracted layout, in place of
+# the platform's 51 ohm/um (flow/set_rc.tcl).
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # Routing
