@@ -52,10 +52,10 @@ proc read_wires { block } {
 
 # Extracted database
 # The extractor rewrites every wire of the database that it runs on. It
-# drops the router's patch rectangles and puts stacked vias straight on one
-# another, which the router reads as segments of zero length (Error2:
-# bp.y() >= ep.y()) before it stops. The detailed router's own wires never
-# have such a stack, so one is enough to refuse the database.
+# drops the router's patch rectangles, puts stacked vias straight on one
+# another and repeats some pin points as segments of zero length, on which
+# the router stops (Error2: bp.y() >= ep.y()). The detailed router's own
+# wires have no such via stack, so one is enough to refuse the database.
 lassign [read_wires $block] stacks wires_before
 if { $stacks > 0 } {
   utl::error FLW 827 "ECO route: $::env(ECO_INPUT) has $stacks via stacks without a segment\
