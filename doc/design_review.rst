@@ -386,7 +386,9 @@ given.
      - The ECO's route session draws the whole block again on the kept
        global route guides. Repair is on again, with a 5% margin to the slew
        and capacitance limits, and the stage fails on any slack under zero
-       or electrical miss after its route.
+       or electrical miss after its route. From release 2.0 the session
+       routes only the changed nets again, since the faults came from
+       wires that the extractor had rewritten (``eco_route.rst``).
      - sign-off ``routing``, ``drc``, ``lvs``, ``slack``, ``electrical``;
        ``closure.rst``
    * - R11
@@ -482,3 +484,103 @@ hold and skew, the claim that no constraint changes) passed.
      - The plan names the two event counts, whose add fits in the 1 ns of
        setup.
      - sign-off ``slack``
+
+
+Release 2.0 change
+------------------
+
+Release 2.0 adds spare cells, a clock wire model fitted to a routed layout
+with a new balance rule, and an ECO route that keeps the routed wires. The
+plan's sections on these and the flow change were reviewed by a reviewer who
+had only those and the requirements. We placed the spares with the release
+2.0 script on the release 1.1 global placement, which gave the plan's 44
+clusters and 834 cells, at most five flops and six rows to a cluster, and
+every cluster box 2 um clear of the keep-out and the macros. The tie loads,
+the region counts, the check's fault run and the comparison of the abstract
+with release 1.2 held as well. The clock figures below were read on the
+routed release 1.1 database with the extraction that its ECO read, at SS
+without derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The clock wire model reaches less than half of the clock wire. With
+       the settings of ``flow/set_rc.tcl``, the estimate gives the clock
+       values only to the 151 upper nets of the trees. The 676 leaf nets,
+       nine of the eleven macro clock nets and the root gate's output keep
+       the platform's signal values (32.3 ohm/um, 0.173 fF/um), and they
+       carry 7,900 of the 14,557 um of routed clock wire. The fit of
+       15 ohm/um therefore moved only the trunks and took up the leaf error
+       in their resistance.
+     - medium
+     - Fit the model with the leaf nets on the values that they really get,
+       or estimate the clock nets from their global route in the balance.
+       The model run should print the wire length that each set of values
+       covers.
+     - ``make clock-wire-model``; the plan and ``flow/set_rc.tcl`` now
+       say that the fitted values reach the upper nets only
+   * - R20
+     - The fit was judged on tree means, but the balance acts on the core's
+       latest sink and on the worst pair of each crossing. At 15 ohm/um the
+       core to clk_div4 pairs read 19.4 ps against 30.4 ps extracted,
+       clk_div4 to core 14.5 against 25.1 and clk_div2 to clk_div4 11.7
+       against 20.5, while clk_div4 to clk_div2 reads 43.3 against 26.7.
+       The plan's own table puts the clk_div4 lead at 3.1 ps against 13.6
+       extracted. An optimistic error of 11 ps is more than the 10 ps aim,
+       and with the trim off no later stage corrects the trees.
+     - medium
+     - Fit and report on the balance's own figures, one for each pair of
+       clocks. The ECO stage fails, or runs the trim, when the extracted
+       trees miss an aim.
+     - ``make clock-wire-model`` prints the latest sinks and the worst
+       pair of each clock pair for every model; the routed figures go into
+       the release record. A stage that fails on a missed aim is open
+   * - R21
+     - A divided root buffer goes in without a margin test. On the estimate
+       of the release 1.1 trees the clk_div2 mean leads the core mean by
+       14.8 ps, less than one core stage of about 15 ps. Once a core stage
+       is kept the lead turns negative, and the next pass buffers the
+       clk_div2 root. Every clk_div2 sink then moves about 15 ps later
+       (latest 408.4 ps to about 423 ps against 420) and the crossing gain
+       is lost. The margin function has no divided insertion limit, so the
+       miss goes unseen.
+     - medium
+     - Divided root buffers go in before the first core stage only, every
+       change is tested with the margin function, and that function also
+       takes 420 ps less the latest divided sink.
+     - open; the release 2.0 balance added no divided root buffer
+       (tree stage log, ``release_2_0.rst``)
+   * - R22
+     - A spare flop that the tree builder left on its clock's root net
+       passes the floorplan check, because the check's nets for each clock
+       start at the test mux output. Such a flop is clocked about one
+       insertion delay ahead of its tree, and a fix that used it would fail
+       hold.
+     - low
+     - Once the tree is built, the check requires each spare flop's clock
+       net to be a leaf net, as ``flow/cts_post.tcl`` defines one.
+     - ``make check-floorplan-final-fault`` (a spare flop moved onto the
+       clk_core root net must fail)
+   * - R23
+     - The retry after DRT-1231 releases only nets that still have a wire.
+       When the reported pin is on a net that the repair has already opened,
+       such as the input of a new hold buffer, the second and third attempts
+       start from the same database and fail in the same way.
+     - low
+     - Also release the nets whose wires cross the reported instance, and
+       stop when an attempt releases no net.
+     - open
+   * - R24
+     - ``flow/config.mk`` still says that the clock estimate takes M5's
+       values, and the plan says that every clock net is estimated with the
+       fitted model, which R19 shows is not so.
+     - low
+     - Both are corrected with the fix of R19.
+     - comments corrected (stage keys unchanged)

@@ -1197,7 +1197,7 @@ Release 2.0: tape-out base
 --------------------------
 
 Release 2.0 lays the block out again from the RTL of release 1.2, with spare
-cells in the base, a clock tree that is balanced on an estimate that matches
+cells in the base (Spare cells above), a clock tree that is balanced on an estimate that matches
 its routed wires, and a timing ECO that reroutes only the nets it changes. The
 function, the ports and the register map are those of release 1.2, and so are
 the outline, the keep-out, the pin shapes and the pin order. The view check
@@ -1207,7 +1207,7 @@ on any difference in pins or outline.
 Clock wire model
 ~~~~~~~~~~~~~~~~
 
-Before extraction, the flow estimates every clock net from its Steiner tree
+Before extraction, the flow estimates the clock nets from their Steiner trees
 and one resistance and capacitance per micron. Release 1.1 took M5's values
 (19.3 ohm/um, 0.172 fF/um), because the tree is guided on M5 to M7. The
 routed tree of release 1.1 does not look like that. ``flow/clock_wire_model.py``
@@ -1222,24 +1222,30 @@ extraction::
 
 Half the wire is on M2 and M3, where the router takes the leaf ends down to
 the pins, and the resistance includes every via of those stacks. The mean
-resistance is therefore no use for a trunk: with it, the estimate put the
-clk_div2 tree 119 ps late. We keep the extracted capacitance and take the
-resistance at which the estimated arrivals of the release 1.1 routed database
-come closest to its extracted ones (``flow/clock_wire_fit.tcl``, mean
-arrivals at SS without derates, ps)::
+resistance is therefore no use for a trunk. We keep the extracted
+capacitance and take the resistance at which the estimate of the release 1.1
+routed database (before its ECO) comes closest to its extraction on the
+figures that the balance acts on, the latest core sink and the worst crossing
+pair (``flow/clock_wire_fit.tcl``, SS without derates, ps)::
 
-   model (ohm/um, fF/um)   clk_core   clk_div2   clk_div4
-   19.3, 0.172 (1.1)          384.2      424.9      401.9
-   51.7, 0.142                394.6      500.6      439.4
-   19.3, 0.142                376.0      402.4      383.9
-   15.0, 0.142                373.6      389.3      376.7
-   12.0, 0.142                371.8      380.2      371.7
-   extracted                  366.1      381.5      379.7
+   model (ohm/um, fF/um)   core mean  core latest  div2 mean  div4 mean  worst pair
+   19.3, 0.172 (1.1)           366.3        382.5      405.0      383.0        78.0
+   19.3, 0.142                 358.3        372.9      383.1      365.5        60.1
+   15.0, 0.142                 355.9        369.7      370.7      358.6        43.5
+   12.0, 0.142                 354.2        368.1      362.0      353.9        34.4
+   extracted                   348.8        362.9      363.4      361.6        38.1
 
-At 15 ohm/um the clk_div2 lead on the core tree, which carries the worst
-crossing pairs, is 15.7 ps against 15.4 ps extracted, and every tree mean is
-within 8 ps. ``flow/set_rc.tcl`` sets that model for every clock net, and
-``make clock-wire-model`` repeats both measurements on a routed layout.
+At 15 ohm/um the estimate reads the latest core sink 6.8 ps and the worst
+pair 5.4 ps above extraction, so both margins that the balance weighs come
+out slightly pessimistic, where release 1.1's values overstated the worst
+pair by 40 ps. Single clock pairs still err both ways: core to clk_div4 reads
+19.4 ps against 30.4 ps, and clk_div4 to clk_div2 43.3 against 26.7. Note
+that the estimator gives the clock values only to the nets that it takes as
+clock nets, which are the trees' upper nets. The leaf nets keep the signal
+values, so 15 ohm/um is an effective figure for that mix and not a property
+of any layer. ``flow/set_rc.tcl`` sets it, and ``make clock-wire-model``
+repeats both measurements on a routed layout, with the worst pair of each
+pair of clocks.
 
 Clock balance
 ~~~~~~~~~~~~~

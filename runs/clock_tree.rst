@@ -161,3 +161,65 @@ The trade is visible in the crossings: the core tree now leads the divided
 trees by 45 ps on the mean, so the pairs reach 68 ps of the 80 ps limit,
 against 38 ps before. Both the insertion and the crossing figures keep at
 least 11 ps to their limits.
+
+Release 2.0: balance on a calibrated estimate
+---------------------------------------------
+
+Why the 1.1 balance was wrong
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree stage of release 1.1 balanced the trees on the placement estimate,
+which took M5's wire values (19.3 ohm/um, 0.172 fF/um) for the clock nets.
+``flow/clock_wire_model.py`` on the 1.1 final layout shows what the router
+made of the tree: 844 clock nets and 14,670 um of wire, 25.7% of it on M2,
+24.1% on M3, 7.5% on M4, 21.5% on M5, 20.7% on M6 and 0.5% on M7, with
+0.142 fF/um of wire and coupling capacitance and 51.7 ohm/um of resistance,
+vias included. (The section above gives 0.139 fF/um from an earlier count;
+the difference does not change the conclusion.) The estimate therefore put
+too much capacitance on the trees, and the most delay on the long wires of
+the divided trees, which run 100 to 150 um north from the root at mid-south.
+
+``flow/clock_wire_fit.tcl`` reads the 1.1 routed database before its ECO
+with a list of wire models and with its extracted SPEF, at SS without
+derates (``make clock-wire-model``, run of 10:57 on the release 1.1 build)::
+
+   model (ohm/um, fF/um)   core mean  core latest  div2 lead  div4 lead  worst pair
+   19.3, 0.172 (1.1)           366.3        382.5       38.7       16.8        78.0
+   19.3, 0.142                 358.3        372.9       24.9        7.2        60.1
+   15.0, 0.142                 355.9        369.7       14.8        2.7        43.5
+   12.0, 0.142                 354.2        368.1        7.7       -0.4        34.4
+   extracted                   348.8        362.9       14.6       12.8        38.1
+
+On the 1.1 estimate the worst crossing pair read 78.0 ps where extraction
+found 38.1 ps. The balance added core root stages until the later divided
+tree was within 60 ps of the core mean on that estimate, which took seven.
+The routed core tree then reached 362.9 ps at its latest sink, over the
+350 ps limit, while its worst pair kept 42 ps to the 80 ps limit. The trim
+after routing took two core stages out again. That brought the core tree to
+331 ps, but the 31 ps it gave back to insertion it took from the crossing
+pairs, which rose from 38 to 68 ps.
+
+The estimate and the balance in release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean resistance of 51.7 ohm/um is dominated by the via stacks at the
+leaf ends and is no use for a trunk. We took 15 ohm/um and 0.142 fF/um
+(``flow/set_rc.tcl``). With it the estimate reads the latest core sink
+6.8 ps and the worst pair 5.4 ps above extraction, so the two figures that
+the balance weighs come out slightly pessimistic. Single clock pairs still
+err both ways (core to clk_div4 19.4 ps against 30.4 ps, clk_div4 to
+clk_div2 43.3 ps against 26.7 ps), and the estimator gives the clock values
+only to the trees' upper nets, so the figure is an effective one (design
+review, findings R19 and R20).
+
+The core root now gets delay stages while the smaller of two margins grows,
+that of the latest core sink to 350 ps and that of the worst crossing pair to
+80 ps, each pair measured as the clock tree check measures it
+(``flow/clock_balance.tcl``). A first trial on the development build (tree
+stage of 10:29) stopped at four stages with both margins negative on the
+estimate, the latest core sink at 357.2 ps and the worst pair at 77.9 ps. The
+ungated flops were still on the clock pin's net while the stages were
+chosen, and the buffer that later took them off sped the root gate, and so
+every tree behind it, up by 31 ps. The ungated flops now get their first
+buffer before the balance. The same tree balanced that way (session of
+10:33) stopped at five stages, at 338.1 ps and 63.0 ps.
