@@ -69,9 +69,11 @@ eco-clock:
 	  RUN_LOG_NAME_STEM=5_5_eco_clock
 
 # Hold buffers go in at the fast corner first. The slow sessions come last,
-# so that their setup repair sees every buffer.
+# so that their setup repair sees every buffer. A later round starts from the
+# routed database of the round before.
+ECO_START ?= $(if $(filter 1,$(ECO_CLOCK)),5_5_eco_clock.odb,5_route.odb)
 eco-repair:
-	$(call eco_repair,shift,fast,$(if $(filter 1,$(ECO_CLOCK)),5_5_eco_clock.odb,5_route.odb))
+	$(call eco_repair,shift,fast,$(ECO_START))
 	$(call eco_repair,func,fast,5_5_eco_shift_fast.odb)
 	$(call eco_repair,shift,slow,5_5_eco_func_fast.odb)
 	$(call eco_repair,func,slow,5_5_eco_shift_slow.odb)
@@ -96,15 +98,48 @@ eco-after:
 eco-report:
 	$(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_7_eco_report
 
+# Rounds
+# The setup sizing at SS comes after the hold repair at FF and can take hold
+# slack there, and the route moves slack a little, so what the checks after
+# the route still find under a margin gets another round on the routed ECO
+# database, which the extractor never wrote, up to ECO_ROUNDS in all. Each
+# round keeps its checks, repair summaries and report in eco_round<N>, and
+# the next one reads its checks after the route as its own before.
+ECO_ROUNDS ?= 3
+ECO_LEFT = grep -qsE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_after_*.txt
+
+.PHONY: eco-rounds
+eco-rounds:
+	round=1; start=$(ECO_START); \
+	while :; do \
+	  $(ECO_MAKE) eco-repair eco-route eco-after ECO_START=$$start; \
+	  rm -rf $(REPORTS)/eco_round$$round; mkdir -p $(REPORTS)/eco_round$$round; \
+	  cp $(REPORTS)/5_eco_before_*.txt $(REPORTS)/5_eco_after_*.txt $(REPORTS)/5_eco_repair_*.txt \
+	    $(REPORTS)/5_eco_route.txt $(REPORTS)/eco_round$$round/; \
+	  if ! $(ECO_LEFT) || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
+	  ECO_REPORT_DIR=$(CURDIR)/$(REPORTS)/eco_round$$round ECO_NEXT_ROUND=1 $(ECO_RUN) \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_7_eco_report_round$$round > /dev/null; \
+	  cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/5_6_eco_round$$round.odb; \
+	  for session in func_slow func_fast shift_slow shift_fast; do \
+	    cp $(REPORTS)/5_eco_after_$$session.txt $(REPORTS)/5_eco_before_$$session.txt; \
+	  done; \
+	  rm -f $(REPORTS)/5_eco_repair_*.txt; \
+	  start=5_6_eco_round$$round.odb; \
+	  round=$$((round + 1)); \
+	done; \
+	cp $(REPORTS)/eco_round1/5_eco_before_*.txt $(REPORTS)/; \
+	echo "ECO: $$round rounds"
+
 # The whole stage. With nothing under the margins the routed database goes
 # on unchanged. The final stage reads 6_1_fill.odb, which is written only
 # once the report has passed.
 eco-run:
 	$(ECO_MAKE) eco-before
+	rm -rf $(REPORTS)/eco_round*
 	if [ "$(ECO_REPAIR)" = 1 ] && [ "$(ECO_CLOCK)" = 1 ]; then $(ECO_MAKE) eco-clock; fi
 	if [ "$(ECO_REPAIR)" = 1 ] && { grep -qsE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_before_*.txt \
 	    || grep -qsE '^changes [1-9]' $(REPORTS)/5_eco_repair_clock.txt; }; then \
-	  $(ECO_MAKE) eco-repair eco-route eco-after eco-report; \
+	  $(ECO_MAKE) eco-rounds eco-report; \
 	  cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/6_1_fill.odb; \
 	else \
 	  grep -hE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_before_*.txt || true; \

@@ -1,7 +1,7 @@
 # ECO repair of one mode at one corner on the routed database
 #
 # Hold misses get buffers and, at the slow corner, slew and capacitance
-# misses get repair and setup misses sizing.
+# misses get repair and setup misses sizing and buffers.
 # Only the new and resized cells are legalized, and every net that they touch
 # loses its wire, so the route session redraws just those nets.
 
@@ -138,13 +138,15 @@ if { $corner == "slow" } {
     -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -verbose
 }
 
-# Setup by sizing only, at the slow corner
+# Setup at the slow corner, by sizing and buffering
+# Sizing alone took the first 2.0 layout's worst path from -34.7 to only
+# -12.5 ps after the route, on a net of 16 fF behind a NAND2x1.
 if { $corner == "slow" } {
   set setup_before [worst max]
   puts [format "ECO repair %s %s: worst setup %.2f ps before" $mode $corner $setup_before]
   if { $setup_before < $setup_margin } {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning \
-      -skip_buffering -skip_buffer_removal -verbose
+      -skip_buffer_removal -verbose
   }
 }
 

@@ -2,7 +2,17 @@
 # cells added. It fails where a check is missing or a miss remains.
 
 set reports $::env(REPORTS_DIR)
+if { [info exists ::env(ECO_REPORT_DIR)] } {
+  set reports $::env(ECO_REPORT_DIR)
+}
 set sessions {func_slow func_fast shift_slow shift_fast}
+
+# The stage's report sums the rounds that eco-rounds kept; a round's own
+# report reads only its folder
+set rounds [lsort -dictionary [glob -nocomplain -type d $reports/eco_round*]]
+if { [info exists ::env(ECO_REPORT_DIR)] || [llength $rounds] == 0 } {
+  set rounds [list $reports]
+}
 
 proc read_lines { file } {
   if { ![file exists $file] } {
@@ -171,32 +181,42 @@ if { !$repaired } {
 
   # Cells and routing
   set total 0
-  foreach session {shift_fast func_fast shift_slow func_slow} {
-    array unset summary
-    foreach line [read_lines $reports/5_eco_repair_$session.txt] {
-      set summary([lindex $line 0]) [lrange $line 1 end]
+  set rerouted 0
+  set round_number 0
+  foreach round $rounds {
+    incr round_number
+    if { [llength $rounds] > 1 } {
+      lappend text "Round $round_number:"
     }
-    incr total $summary(buffers)
-    lappend text [format "Repair %-10s %3d buffers, %3d resized, %3d moved, %3d nets to reroute" \
-      $session $summary(buffers) $summary(resized) $summary(moved) $summary(nets)]
+    foreach session {shift_fast func_fast shift_slow func_slow} {
+      array unset summary
+      foreach line [read_lines $round/5_eco_repair_$session.txt] {
+        set summary([lindex $line 0]) [lrange $line 1 end]
+      }
+      incr total $summary(buffers)
+      lappend text [format "Repair %-10s %3d buffers, %3d resized, %3d moved, %3d nets to reroute" \
+        $session $summary(buffers) $summary(resized) $summary(moved) $summary(nets)]
+    }
+    array unset route
+    foreach line [read_lines $round/5_eco_route.txt] {
+      set route([lindex $line 0]) [lindex $line 1]
+    }
+    if { ![info exists route(done)] } {
+      utl::error FLW 833 "ECO report: the detailed route did not finish"
+    }
+    incr rerouted $route(nets_rerouted)
+    lappend text [format "Route: %d nets rerouted (%d released after DRT-1231), %d other nets\
+      with new wires, %d violations, %d antenna rounds" $route(nets_rerouted) \
+      $route(nets_released) $route(nets_disturbed) $route(violations) $route(antenna_rounds)]
   }
   lappend text "Buffers added: $total"
+  lappend text "Nets rerouted: $rerouted in [llength $rounds] rounds"
   if { [file exists $reports/5_eco_repair_clock.txt] } {
     lappend text "" "Clock trim (predicted figures at SS, without the OCV derates):"
     foreach line [read_lines $reports/5_eco_repair_clock.txt] {
       lappend text "  $line"
     }
   }
-  array unset route
-  foreach line [read_lines $reports/5_eco_route.txt] {
-    set route([lindex $line 0]) [lindex $line 1]
-  }
-  if { ![info exists route(done)] } {
-    utl::error FLW 833 "ECO report: the detailed route did not finish"
-  }
-  lappend text [format "Route: %d nets rerouted (%d released after DRT-1231), %d other nets\
-    with new wires, %d violations, %d antenna rounds" $route(nets_rerouted) \
-    $route(nets_released) $route(nets_disturbed) $route(violations) $route(antenna_rounds)]
 }
 
 set text [join $text "\n"]
@@ -205,7 +225,7 @@ set file [open $reports/5_eco.rpt w]
 puts $file $text
 close $file
 
-if { [llength $remaining] > 0 } {
+if { [llength $remaining] > 0 && ![info exists ::env(ECO_NEXT_ROUND)] } {
   utl::error FLW 832 "ECO report: [llength $remaining] misses are left,\
     the first: [lindex $remaining 0]"
 }
