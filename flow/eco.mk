@@ -47,7 +47,7 @@ endef
 define eco_repair
 	ECO_ODB=$(3) ECO_SPEF=5_5_eco_$(1)_$(2).spef $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_extract.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco_extract_$(1)_$(2) > /dev/null
-	ECO_MODE=$(1) ECO_CORNER=$(2) ECO_SDC_FILE=$(ECO_SDC_$(1)) ECO_INPUT=$(3) \
+	ECO_MODE=$(1) ECO_CORNER=$(2) ECO_SDC_FILE=$(ECO_SDC_$(1)) ECO_INPUT=$(3) ECO_ROUND=$(ECO_ROUND) \
 	  ECO_SPEF=5_5_eco_$(1)_$(2).spef ECO_OUTPUT=5_5_eco_$(1)_$(2).odb $(ECO_RUN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_repair_$(1)_$(2)
 
@@ -64,7 +64,7 @@ eco-before:
 eco-clock:
 	ECO_ODB=5_route.odb ECO_SPEF=5_eco_before.spef ECO_SDC_FILE=$(ECO_SDC_shift) $(ECO_RUN) \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_clock_measure.tcl RUN_LOG_NAME_STEM=5_5_eco_clock_measure
-	ECO_TASK=clock ECO_MODE=func ECO_CORNER=slow ECO_SDC_FILE=$(ECO_SDC_func) ECO_INPUT=5_route.odb \
+	ECO_TASK=clock ECO_ROUND=1 ECO_MODE=func ECO_CORNER=slow ECO_SDC_FILE=$(ECO_SDC_func) ECO_INPUT=5_route.odb \
 	  ECO_SPEF=5_eco_before.spef ECO_OUTPUT=5_5_eco_clock.odb $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=5_5_eco_clock
 
@@ -72,6 +72,7 @@ eco-clock:
 # so that their setup repair sees every buffer. A later round starts from the
 # routed database of the round before.
 ECO_START ?= $(if $(filter 1,$(ECO_CLOCK)),5_5_eco_clock.odb,5_route.odb)
+ECO_ROUND ?= 1
 eco-repair:
 	$(call eco_repair,shift,fast,$(ECO_START))
 	$(call eco_repair,func,fast,5_5_eco_shift_fast.odb)
@@ -112,7 +113,7 @@ ECO_LEFT = grep -qsE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_after_*.t
 eco-rounds:
 	round=1; start=$(ECO_START); \
 	while :; do \
-	  $(ECO_MAKE) eco-repair eco-route eco-after ECO_START=$$start; \
+	  $(ECO_MAKE) eco-repair eco-route eco-after ECO_START=$$start ECO_ROUND=$$round; \
 	  rm -rf $(REPORTS)/eco_round$$round; mkdir -p $(REPORTS)/eco_round$$round; \
 	  cp $(REPORTS)/5_eco_before_*.txt $(REPORTS)/5_eco_after_*.txt $(REPORTS)/5_eco_repair_*.txt \
 	    $(REPORTS)/5_eco_route.txt $(REPORTS)/eco_round$$round/; \

@@ -66,14 +66,19 @@ foreach library $libraries {
 read_db $input
 
 # Parasitics
-# A net that an earlier session changed has no wire yet and keeps its
-# placement estimate. Every other net takes its values from a SPEF that
-# flow/eco_extract.tcl wrote in a session of its own. The extractor must not
-# run here, because it rewrites every wire that this session saves: it drops
-# the router's patches and leaves stacked vias without a segment between
-# them, and the detailed router cannot start from such wires.
+# Every net with a wire takes its values from a SPEF that flow/eco_extract.tcl
+# wrote in a session of its own. The extractor must not run here, because it
+# rewrites every wire that this session saves: it drops the router's patches
+# and leaves stacked vias without a segment between them, and the detailed
+# router cannot start from such wires. In the first round a net that an
+# earlier session changed has no wire yet and keeps its placement estimate.
+# A later round starts from the database that the ECO's own route wrote, on
+# which repair_timing stops with EST-0104 after estimate_parasitics, so there
+# such a net counts only its pins' load until the checks after the route.
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if { $::env(ECO_ROUND) == 1 } {
+  estimate_parasitics -placement
+}
 read_spef $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 
 set ::clock_tree_built 1
