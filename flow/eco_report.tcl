@@ -74,6 +74,24 @@ if { $repaired } {
   }
 }
 
+# An endpoint that a round before the last one fixed is not among the last
+# checks' endpoints, so it takes its slack from the last round that listed it.
+# It is at or above the margin now, or the last checks would name it.
+foreach round [lreverse $rounds] {
+  if { $round eq $reports || !$repaired } {
+    continue
+  }
+  foreach session $sessions {
+    foreach line [read_lines $round/5_eco_after_$session.txt] {
+      set key $session,[lindex $line 1],[lindex $line 3]
+      if { [lindex $line 0] == "endpoint" && ![info exists endpoint($key)] } {
+        set endpoint($key) [lindex $line 2]
+        set endpoint_round($key) [string map {eco_round {}} [file tail $round]]
+      }
+    }
+  }
+}
+
 set text {}
 lappend text "ECO on 5_route.odb with margins of $::env(ECO_HOLD_MARGIN) ps (hold)\
   and $::env(ECO_SETUP_MARGIN) ps (setup)" ""
@@ -164,8 +182,12 @@ if { !$repaired } {
     }
     foreach miss $misses(before,$session) {
       lassign $miss check slack name
-      lappend text [format "  %-6s %-5s %-5s %8.2f -> %8.2f ps  %s" $mode $corner $check $slack \
+      set line [format "  %-6s %-5s %-5s %8.2f -> %8.2f ps  %s" $mode $corner $check $slack \
         $endpoint($session,$check,$name) $name]
+      if { [info exists endpoint_round($session,$check,$name)] } {
+        append line " (after round $endpoint_round($session,$check,$name))"
+      }
+      lappend text $line
     }
   }
   lappend text ""
