@@ -449,16 +449,22 @@ foreach inst [$block getInsts] {
       fail "spare flop $name is not dont_touch after the clock tree"
     }
 
-    # A flop left on a root or trunk net is clocked ahead of its tree
+    # A flop left on a root or trunk net is clocked ahead of its tree. The
+    # tree builder hangs load buffers without outputs (clkload*) on leaf nets
+    # for balance, so only a buffer that drives a net makes a trunk.
     if { $tree_built } {
       set leaf 1
-      foreach iterm [$clock getITerms] {
-        set master [[[$iterm getInst] getMaster] getName]
-        if { [$iterm isOutputSignal] && ![string match "BUF*" $master] } {
+      foreach pin [$clock getITerms] {
+        set cell [$pin getInst]
+        set cell_master [[$cell getMaster] getName]
+        if { [$pin isOutputSignal] && ![string match "BUF*" $cell_master] } {
           set leaf 0
         }
-        if { [$iterm isInputSignal] && [string match "BUF*" $master] } {
-          set leaf 0
+        if { [$pin isInputSignal] && [string match "BUF*" $cell_master] } {
+          set output [[$cell findITerm Y] getNet]
+          if { $output != "NULL" && [llength [$output getITerms]] > 1 } {
+            set leaf 0
+          }
         }
       }
       if { !$leaf } {
