@@ -16,22 +16,19 @@ Figures on this page come from the routed layout. Both SRAM masters have a
 typical Liberty view only, so every timing and power figure that passes
 through a macro is an estimate.
 
-Release 1.2
+Release 2.0
 -----------
 
-Release 1.2 adds the register ``ERR_SAT`` at 0x03C, which counts the antenna
-samples that ``sat16`` clips, and sets the ``VERSION`` field of ``ID`` to 2.
-A driver that reads ``VERSION`` 1 must not read 0x03C, which answers
-``SLVERR`` there. The interface page gives the counting rule (Precoding,
-Clipped samples). Ports, pins, outline, keep-out, supply and the clock
-structure are those of release 1.1: the change was made as an ECO on the 1.1
-layout, which moved no cell of it, so the abstract is unchanged. The Liberty
-models, the SDC files and the clock figures below are those of the 1.2
-layout. Its 20 new flops hang on existing leaf nets of clk_div2 (16) and
-clk_core (4), which moved the latest clk_div2 sink and so the clocks' mean
-arrivals by up to 2.3 ps, and the reference registers that the SDC files
-name for the port budgets changed with them. The SDC files are written per
-mode and corner (see Hand-off views).
+Release 2.0 is the block laid out again from the RTL of release 1.2, with
+spare cells (see Spare cells). What the chip sees at the boundary is that of
+release 1.2. The register map, ``ERR_SAT`` at 0x03C and ``VERSION`` 2 in
+``ID`` are unchanged, and a driver that reads ``VERSION`` 1 must not read
+0x03C, which answers ``SLVERR`` there. Ports, pin shapes, pin order,
+outline, keep-out and supply straps are those of release 1.2, and the view
+check compares the new abstract with the 1.2 one
+(``tests/cases/fhtx_release_1_2.lef``). The Liberty models, the SDC files and
+the clock figures below come from the 2.0 layout, so the reference
+registers that the SDC files name for the port budgets differ from 1.2's.
 
 Outline and keep-out
 --------------------
@@ -618,10 +615,10 @@ the rules (Cadair-FHTX specification, Spare cells).
 Regions are the block's columns of 58.79 um, numbered 1 to 4 from the west,
 and its rows of 52.29 um (south, middle, north). Region south 1 is the
 keep-out and holds none. The table counts the spares by kind and region, as
-the floorplan check printed them on the placed database (``3_place.odb``) of
-a placement of the release 1.1 netlist with the release 2.0 placement
-scripts. The release 2.0 layout gives its own figures, which the floorplan
-check prints for every database that it reads (``make check-floorplan``).
+the floorplan check printed them on the placed database of release 2.0
+(``3_place.odb`` of the clean build of commit bb24d02, 10:55). The check
+prints the same table for every database that it reads
+(``make check-floorplan``).
 
 .. list-table:: Spare cells by region
    :header-rows: 1
@@ -651,7 +648,7 @@ check prints for every database that it reads (``make check-floorplan``).
      - 6
      - 12
      - 6
-     - 5
+     - 4
      - 0
      - 0
    * - south 3
@@ -665,7 +662,7 @@ check prints for every database that it reads (``make check-floorplan``).
      - 4
      - 8
      - 4
-     - 4
+     - 5
      - 0
      - 0
    * - south 4
@@ -695,7 +692,7 @@ check prints for every database that it reads (``make check-floorplan``).
      - 4
      - 5
      - 1
-     - 3
+     - 2
    * - middle 2
      - 8
      - 8
@@ -735,7 +732,7 @@ check prints for every database that it reads (``make check-floorplan``).
      - 5
      - 10
      - 5
-     - 1
+     - 0
      - 0
      - 7
    * - north 1
@@ -749,7 +746,7 @@ check prints for every database that it reads (``make check-floorplan``).
      - 4
      - 8
      - 4
-     - 1
+     - 2
      - 8
      - 0
    * - north 2
@@ -793,7 +790,7 @@ check prints for every database that it reads (``make check-floorplan``).
      - 4
      - 6
      - 2
-     - 5
+     - 6
    * - total
      - 88
      - 88

@@ -223,3 +223,44 @@ chosen, and the buffer that later took them off sped the root gate, and so
 every tree behind it, up by 31 ps. The ungated flops now get their first
 buffer before the balance. The same tree balanced that way (session of
 10:33) stopped at five stages, at 338.1 ps and 63.0 ps.
+
+The 2.0 layout, at CTS and routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the 2.0 placement the balance stopped at five core stages again, with the
+latest core sink at 340.4 ps and the worst pair at 62.7 ps on the estimate
+(tree stage of the clean build of commit bb24d02, 10:58 to 11:00). The clock tree
+check read the tree stage's database on the estimate and the final layout on
+its extraction (``signoff/checks/clock_tree.tcl``, SS without derates, ps;
+the final layout is the first 2.0 layout after its two ECO rounds, check of 13:40)::
+
+   figure                          aim    limit    at CTS    routed
+   clk_core latest sink            340      350     341.8     342.0
+   clk_div2 latest sink            410      420     406.0     388.1
+   clk_div4 latest sink            410      420     393.2     393.0
+   clk_core skew                    70       80      29.4      43.5
+   clk_div2 skew                    70       80      59.2      50.9
+   clk_div4 skew                    70       80      38.7      45.9
+   worst crossing pair              70       80      62.6      65.1
+   scan_clk skew, mode shift, SS    70       80      61.5      54.9
+   scan_clk skew, mode shift, FF    70       80      92.4      66.4
+
+The estimate that the balance worked on predicted the latest core sink
+within 0.2 ps and the worst crossing pair within 2.5 ps of the routed layout,
+where release 1.1's estimate had been 40 ps off on the pair. No stage after
+routing added or removed a clock buffer; the ECO's two rounds added only
+data-path buffers, so the routed tree is the tree that the balance built.
+
+The core tree misses its aim by 2.0 ps: it keeps 8.0 ps to the 350 ps limit,
+while the crossing pairs keep 14.9 ps. The root stages come in steps of
+about 15 ps, and the fifth stage was the best that the step allows. Four
+stages would have put the worst pair over 77 ps on the estimate, five put the
+core tree at 340.4 ps. A finer last stage (a faster cell in place of the
+fifth BUFx2) would share the 23 ps between the two margins. It is not in
+this release.
+
+The estimate was furthest off for the clk_div2 tree's latest sink (18 ps
+high) and for the scan_clk spread in mode shift at FF, which read 92.4 ps on
+the estimate, over the 80 ps limit, where the routed tree has 66.4 ps. The
+check at the tree stage is a forecast, and only the routed figures are
+judged.

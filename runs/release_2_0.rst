@@ -1,0 +1,256 @@
+Release 2.0
+===========
+
+Release 2.0 is the tape-out base of the block: the RTL of release 1.2 laid
+out again, with spare cells, a clock tree balanced on a clock wire model
+fitted to an extracted layout, and a timing ECO that reroutes only the nets
+that it changes. The function, ports, register map, outline, keep-out, pin
+shapes and pin order are those of release 1.2.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Where
+     - Record
+   * - RTL freeze 2.0: the ``ERR_SAT`` patches of 1.2 applied to ``rtl/``,
+       the model, the cases and the testbench
+     - commit c739ce4
+     - lock, design, bench, coverage and mutants pass on it (10:15, as in
+       1.2: 958 samples per kcycle, 30 of 30 mutants, control 18 of 20)
+   * - spare cells after global placement, dont_touch, spare flops on their
+       trees and off the scan chains; the floorplan check counts them
+     - ``flow/spare_cells.tcl``, ``flow/check_floorplan.tcl``
+     - plan, Spare cells; ``doc/integration.rst``
+   * - clock wire model 15 ohm/um and 0.142 fF/um, fitted to the 1.1
+       extraction; core root stages chosen for the largest smallest margin;
+       the ungated flops' first buffer ahead of the balance; no trim
+     - ``flow/set_rc.tcl``, ``flow/clock_balance.tcl``
+     - ``clock_tree.rst``, Release 2.0
+   * - timing ECO on a SPEF from a session of its own, incremental route of
+       the changed nets, in rounds
+     - ``flow/eco.mk``, ``flow/eco.tcl``, ``flow/eco_route.tcl``
+     - ``eco_route.rst``
+   * - abstract compared with the release 1.2 abstract
+     - ``tests/views/check_abstract.tcl``
+     - fault run moves ``symbol_strobe`` by three tracks
+   * - ``make release-1.2``
+     - ``flow/release.mk``
+     - worktree step and dry run only
+
+Runs that decided it
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+   * - RTL 2.0 function checks (``signoff run --only
+       lock,design,bench,coverage,mutants``, 10:15)
+     - PASS, the figures of 1.2
+   * - first trial, development build (tree stage of 10:29)
+     - the balance chose four core root stages with the ungated flops still
+       on the clock pin's net, which slowed the root gate by 31 ps; stopped
+       after its route had started, since the choice was stale
+   * - the same tree balanced again with the ungated buffer first (10:33)
+     - five stages, latest core sink 338.1 ps and worst pair 63.0 ps on the
+       estimate; the rule went into the flow
+   * - ECO route on the 1.1 routed database (``eco_route.rst``, 10:18 to
+       11:10)
+     - 98 nets rerouted, 0 violations, 44 hold misses cleared; the
+       incremental route went into the flow
+   * - first 2.0 layout, ``make signoff`` in a clean clone of commit
+       bb24d02 (10:46 to 11:57)
+     - stopped in the ECO stage. After its one round the checks read
+       -12.46 ps of setup at SS (``lane[3]`` tree registers, sizing only)
+       and -12.32 ps of hold at FF at ``u_wbank_b_odd/u_macro/addr_in[1]``,
+       which the setup sizing had made. The ECO now runs in rounds and may
+       buffer for setup (commit af44a8b)
+   * - second invocation on the same build (commit af44a8b, 11:58 to 12:33)
+     - round 1 as before; round 2 stopped at once with ``EST-0104``
+       (inconsistent parasitics state) in ``repair_timing -hold`` after
+       ``estimate_parasitics -placement`` on the round-1 database. A
+       session with the SPEF alone ran on it (12:37), so later rounds read
+       the SPEF alone (commit 1fcb152)
+   * - third invocation on the same build (commit 1fcb152, 12:40 to 13:32)
+     - two ECO rounds met every margin (below), but the stage's report
+       stopped on an endpoint that round 1 had fixed and round 2 did not
+       list. The report was fixed (commit e0fa7ab), run again by hand on the
+       same report files, and the rest of the final stage (final report,
+       GDS) was run by hand on the round-2 database, 13:32 to 13:36
+   * - the same build, ``make signoff`` continued (views, SDF, project
+       scripts; commit e0fa7ab)
+     - views built; the floorplan check on the final database failed on all
+       86 spare flops, a fault of the check's new leaf rule (it took the tree
+       builder's ``clkload`` buffers for trunk buffers, and overwrote the
+       spare loop's instance). Fixed (commit ddd5e69); the check then passed
+       and its fault run named all three faults
+   * - ``signoff run signoff/fhtx.toml --record`` on that layout, with its
+       views committed (commit 30c66e7), 13:49 to 14:03
+     - SIGNOFF PASS, 28 checks pass; not applicable: lock (the run's
+       checkout had no lock folder beside it), frozen, antenna, levels,
+       faults, record (15 figures written, commit b79bf1e)
+
+The clean clone's build repeated byte for byte: the databases of the tree
+and route stages of a second clean build (below) have the SHA-1 of the
+first one's (``4_cts.odb`` 2109e58f..., ``5_route.odb`` cde4839b...).
+
+Timing ECO of the first 2.0 layout
+----------------------------------
+
+``5_eco.rpt`` (both rounds), SS and FF, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Check
+     - Before
+     - After round 1
+     - After round 2
+   * - func
+     - SS
+     - setup
+     - -34.71
+     - -12.46
+     - +12.80
+   * - func
+     - SS
+     - hold
+     - +16.33
+     - +27.54
+     - +26.96
+   * - func
+     - FF
+     - hold
+     - -12.37
+     - -12.32
+     - +5.81
+   * - shift
+     - SS
+     - hold
+     - -2.05
+     - +20.16
+     - +18.48
+   * - shift
+     - FF
+     - hold
+     - -5.87
+     - +4.74
+     - +5.14
+
+Round 1 added 74 buffers (40 for hold in mode shift and 28 in mode func at
+FF, 6 in mode shift at SS) and resized five cells for setup, and rerouted 160 nets with 0
+violations. The setup path at SS runs from ``u_core/u_interp/weights[90]``
+to ``lane[3].u_lane/tree_carry[45]``, through a NAND2x1 that drives
+15.9 fF at a slew of 139 ps, and it launches 52 ps after its capture
+register's clock. Round 1's sizing read +21.2 ps on the estimate and -12.5 ps after the
+route, and it had taken 12 ps of FF hold at ``u_wbank_b_odd/u_macro/
+addr_in[1]``. Round 2 added five hold buffers, resized 18 cells, and
+rerouted 53 nets with 0 violations. In all, 79 buffers, 23 resized cells
+and 213 rerouted nets; 24 and 16 other nets got new wires in the two
+routes, the clock trunks with non-default rules among them. Seven pins over
+the slew limit at SS in each mode before the ECO were 0 after it.
+
+Setup and hold (sign-off, 13:49)
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - +12.8
+     - +27.0
+   * - func
+     - TT
+     - +230.5
+     - +18.5
+   * - func
+     - FF
+     - +270.0
+     - +5.8
+   * - shift
+     - SS
+     - +5,939.8
+     - +19.0
+   * - shift
+     - TT
+     - +6,168.4
+     - +11.1
+   * - shift
+     - FF
+     - +6,296.2
+     - +5.1
+
+Both modes keep the 5 ps hold aim at FF, where release 1.2 kept 1.1 ps in
+mode shift. Every slack rests on the macros' typical-only views, so these
+are estimates.
+
+Clock tree, at CTS and routed
+-----------------------------
+
+From ``clock_tree.rst`` (Release 2.0), SS without derates, ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Aim
+     - Limit
+     - At CTS
+     - Routed
+   * - clk_core latest sink
+     - 340
+     - 350
+     - 341.8
+     - 342.0
+   * - clk_div2 latest sink
+     - 410
+     - 420
+     - 406.0
+     - 388.1
+   * - clk_div4 latest sink
+     - 410
+     - 420
+     - 393.2
+     - 393.0
+   * - skew clk_core, clk_div2, clk_div4
+     - 70
+     - 80
+     - 29.4, 59.2, 38.7
+     - 43.5, 50.9, 45.9
+   * - worst crossing pair
+     - 70
+     - 80
+     - 62.6
+     - 65.1
+   * - scan_clk, mode shift, SS and FF
+     - 70
+     - 80
+     - 61.5, 92.4
+     - 54.9, 66.4
+
+The clock tree check passed at every corner in both modes on the final
+layout. The clk_core aim is missed by 2.0 ps (see ``clock_tree.rst``). No
+stage after the tree stage added or removed a clock delay stage.
+
+Spare cells
+-----------
+
+834 cells in 44 clusters, 1.57% of the 53,053 logic cells at global
+placement and 94.4 um2 (``3_3_place_gp.log``): 88 each of inverters,
+buffers, NAND2, NOR2, AOI and OAI and TIELO, 44 each of XOR2, AO22 and
+TIEHI, and 86 flops (57 on clk_core, 13 on clk_div2, 16 on clk_div4). Every
+gate and tie kind stands in each of the 11 regions, and the table by region
+is in ``doc/integration.rst``. On the final database all 834 are free and
+dont_touch, and every spare flop sits on a leaf net of its clock's tree.

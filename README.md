@@ -7,113 +7,114 @@ antenna-port samples to the framer in antenna-port order. It is one flat
 block, `fhtx`, on ASAP7: about 55,000 cells and nine SRAM macros, with its
 array on clk_core at 1.0 GHz and clk_div2 and clk_div4 divided on the block.
 
-This is version 1.2. It adds the clipped-sample counter `ERR_SAT` as a
-functional ECO on the signed-off 1.1 database, whose RTL and scripts stay
-frozen. Both configurations read SIGNOFF PASS: the ECO's
-(`signoff run signoff/fhtx_eco.toml`, run of 05:09 on commit 051cb25, 30
-checks) and 1.1's on the 1.1 database (`signoff run signoff/fhtx.toml`, run
-of 04:41, 29 checks), and the release run of the ECO configuration
-(`signoff run signoff/fhtx_eco.toml --release`, 05:23, 31 checks) read
-SIGNOFF PASS with nothing open. Nothing stands in `signoff/pending`;
-`runs/release_1_2.rst` has the runs and what is open.
+This is version 2.0, the tape-out base, and it is in progress: release 1.2
+(commit 04fbdcf, `runs/release_1_2.rst`) is the signed-off release. Version
+2.0 lays the block out again from the RTL of 1.2, with spare cells, a clock
+tree balanced on a clock wire model fitted to an extracted layout, and a
+timing ECO that reroutes only the nets it changes. Its first layout reads
+SIGNOFF PASS (`signoff run signoff/fhtx.toml --record`, 13:49 to 14:03, on a
+clean build of commit bb24d02 whose final stage was run again on the ECO
+scripts of e0fa7ab; 28 checks). `runs/release_2_0.rst` has the runs, what
+failed on the way, and what is still to run before 2.0 is signed off.
+Nothing stands in `signoff/pending`.
 
 ![routed layout](runs/fhtx_route.png)
 
-## What changed since 1.1
+## What changed since 1.2
 
-- `ERR_SAT` (0x03C) counts antenna samples that `sat16` clips, and `ID`
-  reads `VERSION` 2 (`doc/interface.rst`, Clipped samples; plan section
-  Release 1.2). The count crosses from clk_core to the register file with
-  the project's `xo_` scheme and its phase-rule assertion, so the frozen
-  constraints apply to it unchanged.
-- The change is three patches in `eco/` (RTL, then model, cases and
-  testbench), applied by `make eco-source` to a copy under `build/eco/src`.
-  `rtl/` and the flow scripts of 1.1 are untouched, and `make` still builds
-  the 1.1 database.
-- `make eco-final` synthesizes the patched RTL with the release's settings
-  and patches the 1.1 final database with the changed cones
-  (`flow/eco_patch.py`): nets that the database already has are found by
-  structure, or by function with a Yosys proof, and only the rest is copied.
-  New cells are legalized with every start cell locked, and only the touched
-  nets are routed. `runs/eco_err_sat.rst` has the figures.
-- The testbench compares `ERR_SAT` with the model after every frame of every
-  run, with directed runs for saturation at 0xFFFF, a clear meeting an
-  increment and a read and a clear at the end of each reset. The main bench
-  gained the missing test of a weight-path soft reset with a swap tag in the
-  ring (`+test=swapreset`), which passes on the 1.1 RTL.
-- The floorplan check follows the clock tree's buffers from `clk_core` and
-  the root gate, so that it reads a routed database too; `make signoff`
-  runs it on the ECO's, with a fault run that also hangs a plain flop on
-  clk_div2.
-- The hand-off views are built from the ECO's database; the abstract is
-  unchanged, the Liberty models and SDC files follow the new clock arrivals.
-- The hand-off SDC files read in a plain STA session: `make views` writes
-  them per mode and corner from the routed database, with each port budget's
-  reference register written out (`flow/views_sdc.tcl`), and the view check
-  times them against the frozen constraints.
+- The RTL of release 1.2 is the RTL freeze of 2.0: the `ERR_SAT` patches
+  are applied to `rtl/`, the model, the cases and the testbench as ordinary
+  changes. The function, the ports and the register map (with `ID`) are
+  those of 1.2, and so are the outline, the keep-out, the pin shapes and the
+  pin order. The view check compares the new abstract with the 1.2 abstract
+  (`tests/cases/fhtx_release_1_2.lef`) and fails on any difference in pins,
+  outline or obstructions.
+- Spare cells for metal-only fixes: 834 cells in 44 clusters on a 24 um
+  grid (1.57% of the logic cells), inserted after global placement by
+  `flow/spare_cells.tcl` and found by the prefix `spare_`. Gates and ties
+  are dont_touch, the 86 spare flops are leaves of their clock's tree and
+  on no scan chain. The floorplan check counts them by kind and region and
+  fails where a region has none (plan, Spare cells; `doc/integration.rst`).
+- The clock tree is balanced on a clock wire model fitted to the extracted
+  1.1 layout (15 ohm/um, 0.142 fF/um, in place of M5's 19.3 ohm/um and
+  0.172 fF/um), and the core root's delay stages are chosen for the largest
+  smallest margin to the insertion and crossing limits. No stage after
+  routing adds or removes clock delay stages; the trim of 1.1 is off
+  (plan, Release 2.0; `runs/clock_tree.rst`).
+- The timing ECO after routing reroutes only the nets whose pins changed.
+  The router had failed on earlier ECOs because the repair sessions ran the
+  extractor on the database that it then read, and the extractor rewrites
+  every wire; the repair now reads a SPEF extracted in a session of its own,
+  and the route refuses an extracted database (`runs/eco_route.rst`).
+- The ECO configuration of 1.2 (`signoff/fhtx_eco.toml`, `eco/`) stays in
+  the release 1.2 commit. `make release-1.2` rebuilds that release.
 
 ## Targets and results
 
-Figures of release 1.2 come from the ECO's layout: the sign-off run of 05:09
-(commit 051cb25) and the project scripts named in the table, run on the same
-layout. Figures of release 1.1 are marked 1.1. Slack, power and IR drop rest
-on the SRAM macros' typical-only timing views and on the lock's assumed
-macro power, so they are estimates (marked *est.*).
+Figures come from the first 2.0 layout: the sign-off run of 13:49 (on the
+committed views and record of commit 30c66e7) and the project scripts named
+in the table, run on the same layout. Slack, power and IR drop rest on the
+SRAM macros' typical-only timing views and on the lock's assumed macro
+power, so they are estimates (marked *est.*). The flow's own aims (plan,
+Release 2.0, Margins) are given where they differ from the limit.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| throughput, back-to-back 273-PRB symbols | at least 734 samples per kcycle | 958 | bench `+test=workload`, both configurations |
+| throughput, back-to-back 273-PRB symbols | at least 734 samples per kcycle | 958 | bench `+test=workload` |
 | ring read to corner-turn register | at most 12 core cycles | 9, asserted on every sample | every bench run |
-| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes | *est.* clk_core +20.8 ps in func, +5,985 ps in shift | sign-off, 05:09 |
-| hold at SS and FF | slack at least 0 in both modes | *est.* SS +27.7 ps func, +16.2 ps shift; FF +5.3 ps func, +1.1 ps shift | sign-off, 05:09 |
-| slew, capacitance, fanout | no miss | 0 misses; worst slew 294.1 ps (limit 320), capacitance 16.0 fF (limit 23.0) | sign-off, 05:09 |
-| skew, insertion, crossing pairs | 80 ps; 350 and 420 ps | skew 41.3, 60.7, 33.1 ps at SS; latest sinks clk_core 331.8 ps, clk_div2 395.7 ps, clk_div4 384.4 ps; crossing pairs at most 77.4 ps | clock tree check on the ECO, 04:50 |
-| input and output budgets | as specified, on clk_div2 | met; port skew at most 30.1 ps (clk_div2, limit 100) | sign-off, 05:09 |
-| SLVT share | at most 35% of cells | 2.13% | Vt share check on the ECO, 04:50 |
-| starting utilization | 53% | 52.4% at the fixed outline, kept by the ECO | `make check-floorplan` |
-| die area (lock goal) | at most 36,900 um2 | 36,891 um2 (235.17 x 156.87 um) | sign-off goals, 05:09 |
-| ECO cells added (plan estimate 500) | at most 1,000 | 443 (424 patch, 19 repair) | sign-off goals, 05:09 |
-| ECO start cells moved | 0 | 0; 236 gates removed and 20 new clock sinks, listed under the `[frozen]` exceptions | sign-off frozen and goals, 05:09 |
-| nets rerouted by the ECO | as few as the change needs | 1,018 of 58,753 | sign-off frozen, 05:09 |
-| scan chains | every chain shifts | all 16 chains | scan shift of the ECO netlist, 04:41 |
-| routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing, 05:09 |
-| static IR drop | 3% per rail | *est.* VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.79% | sign-off, 05:09 |
-| power | none | *est.* 83.4 mW at TT on the workload | sign-off, 05:09 |
-| DRC, LVS, equivalence, RTL match | clean | pass | sign-off, 05:09 |
-| cells | about 50,000 | 54,415 synthesized from the patched RTL (1.1: 54,289) | sign-off size, 05:09 |
+| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes (aim 5 ps) | *est.* clk_core +12.8 ps in func, +5,939.8 ps in shift | sign-off, 13:49 |
+| hold at SS and FF | slack at least 0 in both modes (aim 5 ps at FF) | *est.* SS +27.0 ps func, +19.0 ps shift; FF +5.8 ps func, +5.1 ps shift | sign-off, 13:49 |
+| slew, capacitance, fanout | no miss | 0 misses; worst slew 302.7 ps (limit 320), capacitance 16.2 fF (limit 23.0) | sign-off, 13:49 |
+| insertion at SS | 350 ps clk_core, 420 ps divided (aim 10 ps less) | latest sinks clk_core 342.0 ps (aim missed by 2.0 ps), clk_div2 388.1 ps, clk_div4 393.0 ps | clock tree check, 13:40 |
+| skew within each clock and across crossings | 80 ps (aim 70 ps) | 43.5, 50.9, 45.9 ps at SS; crossing pairs at most 65.1 ps; scan_clk 54.9 ps at SS, 66.4 ps at FF | clock tree check, 13:40 |
+| clock delay stages after routing | none added or removed | none; the ECO added data-path buffers only | `5_eco.rpt` |
+| input and output budgets | as specified, on clk_div2 | met; port skew at most 44.0 ps (limit 100) | sign-off, 13:49 |
+| SLVT share | at most 35% of cells | 2.10% | Vt share check, `make signoff` steps |
+| starting utilization | 53% | 52.7% at the fixed outline, spares included | `make check-floorplan` |
+| spare cells | 1 to 2% of the cells, in every region | 834 (1.57%), 44 clusters, every gate and tie kind in each of the 11 regions, 86 flops on the three clock trees | floorplan check |
+| die area (lock goal) | at most 36,900 um2 | 36,891 um2 (235.17 x 156.87 um), pins and outline those of 1.2 | sign-off goals; view check |
+| timing ECO | reroute only changed nets | 2 rounds: 79 buffers, 23 resized cells, 213 nets rerouted, 0 router violations | `5_eco.rpt` |
+| scan chains | every chain shifts | all 16 chains | scan shift of the final netlist |
+| routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing, 13:49 |
+| static IR drop | 3% per rail | *est.* VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.98% | sign-off, 13:49 |
+| power | none | *est.* 83.3 mW at TT on the workload | sign-off, 13:49 |
+| DRC, LVS, equivalence, RTL match | clean | pass | sign-off, 13:49 |
+| cells | about 50,000 | 54,415 synthesized (51,190 logic cells) | sign-off size, 13:49 |
 
 ## Open items and weaknesses
 
 Nothing stands in `signoff/pending`. What follows is known and not closed.
 
-- Hold in mode shift at FF keeps 1.1 ps (`scan_in[12]` to
-  `u_regfile/err_swap_count[2]`, the flop after which the chain takes the
-  new counter bits), under the ECO stage's own margin of 5 ps and above
-  sign-off's zero. The ECO's repair runs before its one route, on placement
-  estimates for the changed nets; a second incremental route on a database
-  whose wires the extractor or the router had written stopped in pin
-  access, so the flow routes once (`runs/eco_err_sat.rst`).
-- The new counter's flops hang on existing leaf nets: the latest clk_div2
-  sink is now one of them, and the worst crossing pair rose from 67.5 to
-  77.4 ps against the limit of 80 ps.
+- 2.0 is not yet signed off by the project's own rule: `make signoff` in a
+  clean clone with an empty build folder is running on commit 1fcb152 and
+  later (`runs/release_2_0.rst` says which steps it has reached), and
+  `signoff run --release` has not been run on 2.0.
+- The first 2.0 layout's ECO ran in two invocations and its report was
+  written again by hand on the same databases, because the two-round ECO's
+  report stopped on a missing entry after the route (fixed in e0fa7ab).
+- The latest clk_core sink at SS is 342.0 ps, 2.0 ps over the flow's aim of
+  340 ps and 8.0 ps under the limit. The core root's delay stages come in
+  steps of about 15 ps, and the balance took the step with the larger
+  smallest margin; a finer last stage is not in the flow.
+- The clock estimate is fitted to release 1.1's routed trees and reaches
+  the trees' upper nets only (design review R19, R20). It predicted the
+  routed latest core sink within 0.2 ps and the worst crossing pair within
+  2.5 ps, but single clock pairs and the scan_clk spread at FF in mode
+  shift (92.4 ps on the estimate, 66.4 ps routed) err more.
+- A divided root buffer goes into the balance without a margin test (R21),
+  and the DRT-1231 retry releases only nets that still have a wire (R23).
+  Neither occurred on this layout.
+- Spare flops are on no scan chain, so a fix that uses one adds a flop that
+  the tester cannot reach and must list it.
+- The ECO's route keeps every other wire, but the router still passes over
+  the whole die: a round's route took 13 to 16 minutes on eight threads.
 - Slack, power and IR drop rest on the SRAM macros' typical-only timing
   views (with a 10% derate) and on the lock's assumed macro power, so they
   are estimates; the table marks them.
-- The functional matching of `flow/eco_patch.py` takes a database net only
-  after a Yosys proof; nets that no proof covers are copied. The register
-  file's read multiplexer was rebuilt (404 cells added, 235 removed), since
-  synthesis split it differently around the new input.
-- `flow/eco_release_nets.txt` names the one pin of the 1.1 database that the
-  router reports without an access point; another start database may need
-  another list, which the route script's retry finds.
-- The clock tree meets its limits through the 1.1 ECO stage's trim, which
-  takes delay stages out of the chains that the CTS stage built on the
-  placement estimate; the trim trades crossing margin for insertion margin.
 - Two mutants survive in control logic, both reasoned to be unobservable at
   the ports: an inverted `group_swap` register whose inversions cancel at
   its only use, and the phase of the configuration capture, which the core
-  reads 16 cycles later. A third, the read data register loading on every
-  cycle, is now caught by a held read of a counting register.
+  reads 16 cycles later.
 - The lock takes all seven 256x128 macros at 4 mW, 6 mW above the
   specification's 2 mW for the three that are not on clk_core; the IR figure
   is pessimistic by that much.
@@ -121,50 +122,54 @@ Nothing stands in `signoff/pending`. What follows is known and not closed.
   database, because on the netlist alone their mean-arrival helper counts the
   macros' clock pins among the registers. Its plain-STA session hides the
   sign-off install under an empty mount, which needs mount-namespace rights.
-- `duplicates` lists repeated code: the functional ECO's scripts repeat the
-  legalization and changed-net steps of the frozen `flow/eco.tcl`, and
-  `flow/eco_function.tcl` and `flow/eco_function_repair.tcl` share one such
-  block; the SDC view check repeats the Liberty check's session header; two
-  six-line stretches of the testbench repeat; the crossing pairs of the
-  clock tree check are computed a second time by the 1.1 ECO's trim
-  (`flow/eco_clock_procs.tcl`), and flow session headers repeat in the
-  CTS-stage scripts. Merging the flow scripts would change the stage keys of
-  the released layout or of the ECO.
+- `make release-1.2` was run only as far as its worktree and a dry run of
+  the release's `make signoff`.
 
 ## Hand-off views
 
-`make views` builds them from the ECO's final database into `build/views`:
+`make views` builds them from the final database into `build/views`:
 `fhtx.gds`, the abstract `fhtx.lef`, Liberty models `fhtx_slow.lib` (SS) and
 `fhtx_fast.lib` (FF), the netlist `fhtx.v`, SPEF at each corner and the
 constraints of both modes at each corner (`fhtx_func_slow.sdc`,
 `fhtx_func_fast.sdc`, `fhtx_shift_slow.sdc`, `fhtx_shift_fast.sdc`). The LEF,
 both Liberty models and the four SDC files are committed in `views/`, and
-the sign-off run of the ECO configuration compares them with the ones just
-built. `make check-views` compares every port's setup, hold and
-clock-to-output in the models with timing of the routed block, checks the
-abstract, and times each SDC file in a plain `sta` session against the
-frozen constraints. Each Liberty model is written in a session of its own
-with only its corner's libraries loaded, from constraints without
-`set_driving_cell`. `doc/integration.rst` says how to read them.
+the sign-off run compares them with the ones just built. The 2.0 abstract is
+byte for byte that of release 1.2. `make check-views` compares every port's
+setup, hold and clock-to-output in the models with timing of the routed
+block, checks the abstract against the database and against the release
+1.2 abstract (`tests/cases/fhtx_release_1_2.lef`), and times each SDC file
+in a plain `sta` session against the frozen constraints. Each Liberty model
+is written in a session of its own with only its corner's libraries loaded,
+from constraints without `set_driving_cell`. `doc/integration.rst` says how
+to read them.
 
 ## RTL freeze
 
-The RTL is frozen at the commit whose message starts "RTL freeze". One change
-has been made since in `rtl/`, with its reason in the plan's RTL freeze
-section: the phase rings and the Booth and adder functions each stand in one
-place. Release 1.2's change is made only as patches in `eco/`.
+The RTL is frozen at the commit whose message starts "RTL freeze 2.0", which
+applied release 1.2's patches. Before it, one change was made after the
+first freeze, with its reason in the plan's RTL freeze section: the phase
+rings and the Booth and adder functions each stand in one place.
+
+## Release 1.2
+
+Release 1.2 was signed off at commit 04fbdcf. `make release-1.2` checks that
+commit out as a git worktree in `build/release-1.2`, or reuses one already
+there at that commit, and runs the commit's own `make signoff` inside it,
+which rebuilds the 1.1 database, the `ERR_SAT` ECO and the views and signs
+both of its configurations off. It takes several hours and is not part of
+CI. It was not run for this release: only the worktree step and a dry run
+of the commit's `make signoff` were.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.1, one module per file; `rtl/macros/` holds the register-file macro's simulation model |
-| `eco/` | the patches of release 1.2, in the order of `eco/series`, and the design file of the patched copy |
-| `tb/`, `model/`, `tests/cases/` | self-checking testbench, bit-exact Python model, and the vectors that `model/gen_cases.py` generates |
+| `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the register-file macro's simulation model |
+| `tb/`, `model/`, `tests/cases/` | self-checking testbench, bit-exact Python model, the vectors that `model/gen_cases.py` generates, and the release 1.2 abstract that the view check compares with |
 | `constraints/` | SDC for modes func and shift, and the crossing-relation check |
-| `flow/`, `Makefile` | OpenROAD-flow-scripts settings and the project's hook scripts, one make target per stage, the ECO stages and the views |
+| `flow/`, `Makefile` | OpenROAD-flow-scripts settings and the project's hook scripts, one make target per stage, the timing ECO, the views, and `make release-1.2` |
 | `tests/scan/`, `tests/sim/`, `tests/views/` | scan shift simulation, four-state reset and clock-phase simulations, view checks |
-| `signoff/` | sign-off configurations of 1.1 (`fhtx.toml`) and of the ECO (`fhtx_eco.toml`), the locked limits, the project's own checks |
+| `signoff/` | the sign-off configuration (`fhtx.toml`), the locked limits, the project's own checks |
 | `views/` | the committed hand-off views |
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review |
 | `runs/` | run records and layout pictures |
@@ -173,27 +178,26 @@ place. Release 1.2's change is made only as patches in `eco/`.
 
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with OpenROAD, Yosys (with read_slang), Verilator,
-Icarus Verilog, GNU patch and Python 3, all as installed on the build
+Icarus Verilog, Python 3 and, for `make release-1.2`, GNU patch, all as installed on the build
 machine. Only SIGNOFF PASS from `signoff run` signs a configuration off.
 
 ## Test command
 
     bash .ci/run
 
-It runs `make ci`: the lock, design and bench checks of `signoff` on both
-configurations, coverage and mutants on the patched sources of release 1.2,
-the flow through placement with the floorplan check and its fault run, the
-crossing relation check and its fault run, `signoff run --early` on the
-placed database, and the four-state reset and clock-phase simulations with
-their fault runs. It took 18 minutes in a clean clone of commit 0af9715 with an empty
-HOME, with a layout run beside it.
+It runs `make ci`: the lock, design, bench, coverage and mutant checks of
+`signoff`, the flow through placement with the floorplan check and its two
+fault runs (a moved macro, spares removed), the crossing relation check and
+its fault run, `signoff run --early` on the placed database, and the
+four-state reset and clock-phase simulations with their fault runs. It took
+17.5 minutes in a clean clone of commit 9a25a3d with an empty HOME, with a
+layout run beside it.
 
-`make signoff` builds both databases to GDS, the ECO and the views, then runs
-the `signoff` command on both configurations and the project's own scripts
-on the ECO's netlist and layout: scan shift through every chain, four-state
-reset, clock phase on the RTL and on the netlist with SDF at SS and FF,
-clock tree in both modes, Vt share, floorplan, crossing relations and the
-view checks, each with its fault run.
-In a clean clone with an empty build folder it passed (commit 0af9715, 88
-minutes for its last invocation, which reused the 1.1 stages and the ECO's
-synthesis and patch built by the first; `runs/release_1_2.rst`).
+`make signoff` builds the design to GDS, the timing ECO and the views, then
+runs the `signoff` command and the project's own scripts on the final
+netlist and layout: scan shift through every chain, four-state reset, clock
+phase on the RTL and on the netlist with SDF at SS and FF, clock tree in
+both modes, Vt share, floorplan and spare cells on the placed and the final
+database, crossing relations and the view checks, each with its fault run.
+`make clock-wire-model` repeats the clock wire measurement and fit on a
+routed layout.
