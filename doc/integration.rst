@@ -312,39 +312,39 @@ ours (see Divided clocks and neighbours).
    * - clk_core
      - 1.0 ns
      - 350 ps
-     - 331.8
-     - 317.9
-     - 196.5
-     - 41.3
+     - 342.0
+     - 326.3
+     - 204.0
+     - 43.5
    * - clk_div2
      - 2.0 ns
      - 420 ps
-     - 395.7
-     - 364.4
+     - 388.1
+     - 362.2
      - 226.9
-     - 60.7
+     - 50.9
    * - clk_div4
      - 4.0 ns
      - 420 ps
-     - 384.4
-     - 361.2
-     - 218.7
-     - 33.1
+     - 393.0
+     - 369.4
+     - 221.7
+     - 45.9
    * - scan_clk, mode shift
      - 10 ns
      - none
-     - 361.9
-     - 322.6
-     - 204.4
-     - 70.6
+     - 364.3
+     - 338.7
+     - 217.8
+     - 54.9
 
 Skew is limited to 80 ps within each clock and between the launch and
 capture registers of every crossing. The worst crossing pair on the routed
-layout is 77.4 ps at SS (clk_core to clk_div2; 67.5 ps in release 1.1,
-before the new clk_div2 flops); the core tree's mean leads the divided
-trees' by about 45 ps. The figures come from
-``signoff/checks/clock_tree.tcl`` on the layout of release 1.2
-(``runs/eco_err_sat.rst``, Clock tree).
+layout is 65.1 ps at SS (clk_core to clk_div4), and the core tree's mean
+leads the divided trees' by 36 to 43 ps. The trees are balanced when they
+are built, and no stage after routing changes them. The figures come from
+``signoff/checks/clock_tree.tcl`` on the first 2.0 layout (check of 13:40,
+``runs/clock_tree.rst``, Release 2.0).
 
 Divided clocks and neighbours
 -----------------------------
@@ -595,8 +595,9 @@ constraint times.
 
 Because the two pins are one clock in the constraints, the chip must bring
 their edges to the block together. The hold slack of the ungated flops in
-mode shift, at least 5.2 ps (the worst hold slack of mode shift at FF after the ECO) at FF, is all the skew between the two
-pins that the block can take.
+mode shift at FF, at least 5.1 ps (the worst hold slack of mode shift at FF
+on the 2.0 layout), is all the skew between the two pins that the block can
+take.
 
 Spare cells
 -----------
@@ -1054,28 +1055,28 @@ whichever is larger. It also fails where a path of a port is not captured
 exactly one period of the port's budget clock after launch for setup, or on
 the launch edge for hold, because the model would then mean something else.
 On the current layout both models agree with the block to
-0.00 ps over 1,306 arcs (view check of 05:03 on the 1.2 layout), and the capture edge
+0.00 ps over 1,306 arcs (view check of 14:03 on the first 2.0 layout), and the capture edge
 held on every one of 5,764 paths. The same target checks the
 abstract against the database: every pin on its edge and layer as in the
 pin order, the M7 straps of VDD and VSS as pin shapes, each metal obstructed
-and nothing but M7 in the keep-out. ``make check-views-fault`` damages one
-setup value and one obstruction in copies and must see both checks fail.
+and nothing but M7 in the keep-out. It also compares the abstract with the
+release 1.2 abstract, pin by pin and shape by shape, with its outline and
+obstructions, so that the chip's floorplan and top-level routing stay valid.
+``make check-views-fault`` damages one setup value, one obstruction and one
+pin in copies and must see each check fail.
 
 Open items
 ----------
 
-The block is signed off (release 1.2, ``runs/release_1_2.rst``); nothing
-stands in ``signoff/pending``. What the chip should know:
+Release 1.2 is the signed-off release (``runs/release_1_2.rst``). The first
+2.0 layout reads SIGNOFF PASS and a clean rebuild of it is being signed off
+(``runs/release_2_0.rst``); nothing stands in ``signoff/pending``. What the
+chip should know:
 
-- The clock figures above hold after the ECO stage's clock trim, which took
-  two delay stages out of the core root and two out of the ungated flops'
-  chain. A new layout of the block gets its own trim, so its insertion and
-  crossing figures move by up to the trim's stage delays (about 15 ps for a
-  core root stage at SS).
 - The scan chain order is not among the views, and the tester takes it from
   ``scan_chains.txt`` of the same build.
 - There is no timing model of mode shift.
-- Hold inside the block keeps 1.1 ps in mode shift at FF (a scan input into
-  the register file's chain) and 5.3 ps in mode func at FF. A flat top
-  that reads the block's netlist and SPEF may see hold inside it a few
-  picoseconds worse than the block alone.
+- Hold inside the block keeps 5.1 ps in mode shift at FF and 5.8 ps in mode
+  func at FF. A flat top that reads the block's netlist and SPEF may see hold
+  inside it a few picoseconds worse than the block alone.
+- A fix that uses a spare flop adds a register that is on no scan chain.
