@@ -1303,4 +1303,8 @@ The ECO after routing repairs what extraction shows under its margins and
 reroutes only the nets whose pins changed or moved. Its repair sessions read
 parasitics from a SPEF that a session of its own extracted, and never write a
 database that the extractor has run on, because the router cannot start from
-such wires (runs, ECO route record). The stage records the rerouted nets.
+such wires (runs, ECO route record). The setup sizing at SS comes after the
+hold repair at FF and can take hold slack there, so what the checks after
+the route still find under a margin gets another round on the routed ECO
+database, up to three rounds. The stage records the rerouted nets of each
+round.

@@ -199,3 +199,62 @@ What was not checked
   still passes over the whole die in every iteration, and took 25:44 on four
   threads against the 26 minutes of the full route of release 1.1 on
   eight.
+
+Rounds, on the first 2.0 layout
+-------------------------------
+
+On the first 2.0 layout (clean build of commit bb24d02) one round was not
+enough. After its route the checks read -12.46 ps of setup at SS, where the
+repair's estimate for the resized cells' nets had read +21.2 ps, and
+-12.32 ps of hold at FF at ``u_wbank_b_odd/u_macro/addr_in[1]``, which the
+setup sizing at SS had taken after the hold sessions at FF. The stage now
+runs in rounds (``eco-rounds`` in ``flow/eco.mk``, at most three). A round
+starts from the routed database of the round before, which only the router
+wrote, reads that round's checks after the route as its own list, and keeps
+its reports in ``eco_round<N>``. The stage's report sums the rounds.
+
+The first second round stopped at once::
+
+   ECO repair shift fast: worst hold 4.74 ps before
+   [ERROR EST-0104] inconsistent parasitics state
+
+in ``repair_timing -hold`` after ``estimate_parasitics -placement`` and
+``read_spef`` on the round-1 database, as release 1.2 had met on its ECO's
+routed database. Three sessions on that database (12:37) told the cases
+apart: with the placement estimate, the failure came with
+``global_route -start_incremental`` before or after the estimate; with the
+SPEF alone the repair ran. Rounds after the first therefore read the SPEF
+alone, and a net that an earlier session of the round changed counts only
+its pins' load until the checks after the route. We did not find why the
+estimate fails on a database that the ECO's route wrote and not on the
+route stage's.
+
+The two rounds of the first 2.0 layout (``5_eco.rpt``, 13:32):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Buffers
+     - Resized
+     - Nets rerouted
+     - Other nets with new wires
+     - Router violations
+   * - 1
+     - 74
+     - 5
+     - 160
+     - 24
+     - 0
+   * - 2
+     - 5
+     - 18
+     - 53
+     - 16
+     - 0
+
+After round 2 every mode and corner kept its margin of 5 ps (setup at SS
++12.80 ps, hold at FF +5.81 ps in mode func and +5.14 ps in mode shift),
+and no pin was over a slew or capacitance limit. Sign-off (13:49) passed
+``drc``, ``routing``, ``lvs`` and ``rebuilt`` on that layout, and the clock
+tree check passed in both modes at every corner.
