@@ -212,3 +212,44 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 (router and deck); no slew or capacitance miss
      - 7,395 um2
+   * - release 2.0 first trial, development build: tree balanced before the
+       ungated flops left the clock pin's net (``clock_tree.rst``,
+       Release 2.0), stopped in detailed route
+     - 2.0
+     - global route
+     - not read (the tree stage's balance was stale)
+     - not read
+     - not read
+     - 0
+     - not routed
+     - not read
+   * - timing ECO with the incremental route on the 1.1 routed database
+       (``eco_route.rst``)
+     - 1.1
+     - ECO stage
+     - +17.5
+     - 0
+     - +5.3 (mode shift at FF)
+     - 0
+     - 0 from the router; drc not run
+     - not read
+   * - first 2.0 layout, clean build of bb24d02, ECO in one round
+       (``release_2_0.rst``)
+     - 2.0
+     - ECO stage, stopped on its checks
+     - -12.5
+     - not read
+     - -12.3 (mode func at FF, a bank address pin)
+     - 0
+     - 0 from the router
+     - not read
+   * - the same layout after a second ECO round, sign-off of 13:49
+       (``release_2_0.rst``)
+     - 2.0
+     - sign-off: SIGNOFF PASS
+     - +12.8
+     - 0
+     - +5.1 (mode shift at FF; +5.8 in mode func)
+     - 0
+     - 0 (router and deck); no slew or capacitance miss
+     - 7,449 um2
