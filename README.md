@@ -124,6 +124,13 @@ Nothing stands in `signoff/pending`. What follows is known and not closed.
   sign-off install under an empty mount, which needs mount-namespace rights.
 - `make release-1.2` was run only as far as its worktree and a dry run of
   the release's `make signoff`.
+- `duplicates` lists repeated code: the flow's balance
+  (`flow/clock_tree_procs.tcl`) finds the crossing register pairs as the
+  clock tree check (`signoff/checks/clock_tree.tcl`) does, kept apart so
+  that the check shares no code with the flow that it judges; the view
+  check's fault runs repeat one recipe shape, and so do its two pin loops
+  over the database and the release 1.2 abstract; two stretches of the
+  testbench repeat, as in 1.2.
 
 ## Hand-off views
 
