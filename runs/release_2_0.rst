@@ -254,3 +254,40 @@ TIEHI, and 86 flops (57 on clk_core, 13 on clk_div2, 16 on clk_div4). Every
 gate and tie kind stands in each of the 11 regions, and the table by region
 is in ``doc/integration.rst``. On the final database all 834 are free and
 dont_touch, and every spare flop sits on a leaf net of its clock's tree.
+
+Project scripts on the first 2.0 layout
+---------------------------------------
+
+``make signoff``'s steps on that build (13:49 to 14:12, commit e0fa7ab in
+its checkout; its own ``signoff run`` step was stopped, since the record run
+above replaced it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Outcome
+   * - scan shift of the final netlist, and its fault run
+     - PASS: all 16 chains shift 852 cycles; the fault run names chains 3
+       and 12
+   * - four-state reset and clock phase on the RTL, clock phase on the
+       netlist with SDF at SS and FF, each with its fault run
+     - PASS; every fault run fails as it must
+   * - clock tree (both modes, every corner), Vt share, utilization, with
+       their fault runs
+     - PASS (SLVT 2.10%, utilization 52.7%)
+   * - floorplan and spares on the placed database, with both fault runs
+     - PASS; the fault runs name the moved macro, region north 3 and the
+       copy without spares
+   * - floorplan on the final database, with its fault run
+     - first FAIL on every spare flop, a fault of the check (see above);
+       after the fix (commit ddd5e69) PASS, and the fault run names the
+       moved macro, the plain flop on clk_div2 and the spare flop on the
+       clk_core root net
+   * - crossing relations, with its fault run
+     - PASS; the fault run fails as it must
+   * - view checks, with their fault runs
+     - PASS: both Liberty models agree with the block to 0.00 ps over 1,306
+       arcs, the abstract passes against the database and against the 1.2
+       abstract, the four SDC files pass; each fault run fails as it must,
+       the moved ``symbol_strobe`` pin among them
