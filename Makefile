@@ -252,8 +252,8 @@ signoff-steps:
 # Floorplan check on the final database
 # Starting utilization belongs to the placement and is read there. The fault
 # run moves a weight bank, hangs a plain flop of the clock stop control on a
-# clk_div2 leaf net and a spare flop on the clk_core root net in a copy, and
-# the check must name all three.
+# clk_div2 leaf net and two spare flops on the clk_core root and first trunk
+# nets in a copy, and the check must name all four.
 FINAL_FLOORPLAN_CHECK = UTIL_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb \
   $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
 
@@ -272,10 +272,12 @@ check-floorplan-final-fault: final
 	  echo "The floorplan check passed a moved macro and a plain flop on clk_div2"; exit 1; fi
 	grep -q "FAIL: .*u_wbank_" $(LOGS)/check_floorplan_final_fault.log
 	grep -q "FAIL: u_clocking/stop_state.*0.* is a plain flop .* off the root clock" $(LOGS)/check_floorplan_final_fault.log
-	grep -q "FAIL: spare flop spare_.*_dff_core_.* is on .*, which is no leaf net of its tree" \
+	grep -q "FAIL: spare flop spare_.*_dff_core_.* is on clk, which is no leaf net of its tree" \
+	  $(LOGS)/check_floorplan_final_fault.log
+	grep -q "FAIL: spare flop spare_.*_dff_core_.* is on clknet_0_clk, which is no leaf net of its tree" \
 	  $(LOGS)/check_floorplan_final_fault.log
 	@grep -h "FAIL" $(LOGS)/check_floorplan_final_fault.log
-	@echo "The floorplan check failed on the moved macro, the plain flop off the root clock and the spare flop off its leaf, as it must"
+	@echo "The floorplan check failed on the moved macro, the plain flop off the root clock and the spare flops off their leaves, as it must"
 
 .PHONY: clean-flow
 clean-flow:

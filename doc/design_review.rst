@@ -584,3 +584,111 @@ without derates.
      - low
      - Both are corrected with the fix of R19.
      - comments corrected (stage keys unchanged)
+
+Release 2.0 timing ECO rounds
+-----------------------------
+
+The timing ECO after routing now runs in up to three rounds, each on the
+routed database of the round before. Rounds after the first read parasitics
+from the SPEF alone, setup repair may buffer as well as size, the stage's
+report sums the rounds, and the floorplan check requires a spare flop to sit
+on a leaf net once the tree is built. The plan's sections on the ECO and on
+the spare check and the change to the flow were reviewed by a reviewer who
+had only those and the requirements. We worked the cases through the scripts
+and read the figures below with OpenROAD from the release 2.0 layout, whose
+ECO took two rounds, at SS with the extraction that each session read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - From the second round on, a net that an earlier session of the same
+       round changed has no wire and no estimate, and it is timed on its
+       pins' load alone. In round 2 the func slow session read nine such
+       nets. The output of ``u_core/u_wbank_ctrl/wbank_addr[25]`` carried
+       1.67 fF against 3.88 fF after the route, and the setup path through
+       the new hold buffers to ``u_wbank_b_odd/u_macro/addr_in[1]`` read
+       183.6 ps of data delay (slack 721.5 ps) against 211.3 ps (693.8 ps)
+       after the route. The session is 27.7 ps optimistic on that path.
+       A setup miss that the hold buffers of a fast session create, the
+       nets of a new setup buffer and the slew of a changed driver can all
+       look repaired in the session, and in the last round such an endpoint
+       stays under the margin.
+     - medium
+     - Give every net without a wire an estimate in later rounds, for
+       example a load and resistance from its Steiner length with the
+       values of ``flow/set_rc.tcl``, or the global route estimate after
+       the incremental global route. Where neither works, route and
+       extract between the fast and the slow sessions.
+     - The ECO stage's report fails on a slack under zero after the route.
+       A slack between zero and the margin is open.
+   * - R26
+     - With ``ECO_CLOCK=1`` the loop deletes ``5_eco_repair_clock.txt``
+       before round 2 together with the session summaries. When the trim
+       alone started the ECO (no miss in the first checks), the stage's
+       report then finds neither a miss before nor a clock change, reads no
+       check after the route, writes that the routed database goes on
+       unchanged and passes. A hold miss under zero left by the last round
+       goes on to the final stage, and the trim's figures are missing from
+       the report in any case.
+     - medium
+     - Delete only the four session summaries between rounds, and let the
+       report count the stage as repaired whenever a round folder exists.
+     - open
+   * - R27
+     - A round that changes no net hands on a database without fillers.
+       Every slow session removes the fillers, and ``flow/eco_route.tcl``
+       copies its input when no net is open, without filler placement,
+       density fill or supply connection. Round 2 or 3 reaches this for a
+       setup or slew miss above zero that sizing and buffering cannot
+       improve, and the copy becomes ``6_1_fill.odb``. In the release 2.0
+       run the func slow output held no filler cell against 97,608 after
+       the route.
+     - medium
+     - Run the fill and the supply connection on the unchanged path as
+       well, and end the loop when a round changes no net.
+     - open
+   * - R28
+     - The stage's report takes its endpoints from the first round's
+       checks only. It never names ``u_wbank_b_odd/u_macro/addr_in[1]``,
+       which was at -12.32 ps of FF hold after round 1 and got four buffers
+       in round 2, and its table counts 27 func fast hold endpoints fixed
+       where 29 were. The first round's endpoints show their slack after
+       round 1, although round 2 rerouted 53 nets and moved 16 other wires.
+       One that fell under the margin in round 2 would be counted as fixed
+       and listed under the margin at once.
+     - low
+     - List the misses of every round with their round, and let each check
+       after the route time the endpoints of all earlier rounds, so that
+       every figure in the table is the final one.
+     - open (each round's own report stays in ``eco_round<N>/5_eco.rpt``)
+   * - R29
+     - Only ``eco-run`` removes the round folders. A ``make eco-rounds
+       eco-report`` that stops at round 2 after an earlier three-round run
+       sums the old round 3 as well and takes endpoint slacks from it
+       first.
+     - low
+     - Remove the round folders at the start of ``eco-rounds``.
+     - open
+   * - R30
+     - The fault run moves a spare flop onto the clk_core root net, whose
+       driver is the mux's AO22 cell, so only the driver test of the leaf
+       rule is exercised. The test for a buffer that drives further tree
+       nets could be lost without the fault run noticing. The check's
+       comment also calls the dummy loads buffers, but all 558 ``clkload``
+       cells of the final database are inverters (INVx and CKINVDCx) with a
+       free output, and ``tree_leaves`` in ``flow/cts_post.tcl``, which R22
+       names as the definition, counts them as sinks.
+     - low
+     - Move a second spare flop onto a trunk net driven by a tree buffer
+       (``clknet_0_clk``) in the fault copy and require that failure too.
+       Correct the comment and the reference to ``flow/cts_post.tcl``.
+     - ``make check-floorplan-final-fault``, which now moves a second
+       spare flop onto ``clknet_0_clk`` and requires that failure too (run
+       of 14:22 on the first 2.0 layout); the comment names dummy loads

@@ -450,8 +450,8 @@ foreach inst [$block getInsts] {
     }
 
     # A flop left on a root or trunk net is clocked ahead of its tree. The
-    # tree builder hangs load buffers without outputs (clkload*) on leaf nets
-    # for balance, so only a buffer that drives a net makes a trunk.
+    # tree builder hangs dummy loads (clkload*) on leaf nets for balance, so
+    # only a buffer that drives a net makes a trunk.
     if { $tree_built } {
       set leaf 1
       foreach pin [$clock getITerms] {
