@@ -291,3 +291,12 @@ above replaced it):
        arcs, the abstract passes against the database and against the 1.2
        abstract, the four SDC files pass; each fault run fails as it must,
        the moved ``symbol_strobe`` pin among them
+
+Release run
+-----------
+
+``signoff run signoff/fhtx.toml --release`` in the project's checkout
+(commit 0f0f9bd, with the lock folder beside it) on the first 2.0 layout,
+14:10 to 14:24: SIGNOFF PASS, 30 checks pass, among them lock (2 of 2),
+rebuilt (7 of 7) and record (17 of 17 figures within 2% of
+``runs/signoff.csv``); not applicable: frozen, antenna, levels, faults.
