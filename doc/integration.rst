@@ -1068,10 +1068,10 @@ pin in copies and must see each check fail.
 Open items
 ----------
 
-Release 1.2 is the signed-off release (``runs/release_1_2.rst``). The first
-2.0 layout reads SIGNOFF PASS and a clean rebuild of it is being signed off
-(``runs/release_2_0.rst``); nothing stands in ``signoff/pending``. What the
-chip should know:
+Release 2.0 reads SIGNOFF PASS on its first layout and on a clean rebuild of
+it, and its release run passes (``runs/release_2_0.rst``, which also says
+what is still to run); nothing stands in ``signoff/pending``. What the chip
+should know:
 
 - The scan chain order is not among the views, and the tester takes it from
   ``scan_chains.txt`` of the same build.

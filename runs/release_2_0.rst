@@ -300,3 +300,94 @@ Release run
 14:10 to 14:24: SIGNOFF PASS, 30 checks pass, among them lock (2 of 2),
 rebuilt (7 of 7) and record (17 of 17 figures within 2% of
 ``runs/signoff.csv``); not applicable: frozen, antenna, levels, faults.
+
+Clean build
+-----------
+
+``make signoff`` in a clean clone with an empty build folder, one
+invocation from 12:21 to 15:28. It started at commit af44a8b. While it ran, its checkout was brought
+forward five times, each time before the step that reads the changed files,
+so that the build ran on the fixes above as they were made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Brought to
+     - When, and where the build was
+     - What the commits changed
+   * - 1fcb152
+     - 12:40, global route
+     - ECO rounds after the first read the SPEF alone
+   * - e0fa7ab
+     - 13:35, the ECO's checks before repair
+     - the ECO report's entry for an endpoint that an earlier round fixed
+   * - b79bf1e
+     - 14:06, the ECO's second round
+     - committed views and sign-off record of the first 2.0 layout
+   * - ddd5e69
+     - 14:07, the same
+     - the floorplan check's leaf rule
+   * - 8524580
+     - 14:23, the final report
+     - the final floorplan fault run's trunk case
+
+Stages up to the route read none of those files, and their stage keys and
+databases equal the first build's (``4_cts.odb`` and ``5_route.odb`` have
+the same SHA-1). The final stage's key was written at 13:30 with the report
+script of 1fcb152. Its layout equals the first build's: ``6_final.def`` and
+``6_final.v`` are byte for byte the same, and the ECO report read the same.
+A ``make signoff`` on the final commit alone, in one invocation from an
+empty build folder, was not run in the time left.
+
+The stale key then bit once. The floorplan step's targets on the final
+database depend on the final stage, which found its key changed and started
+the ECO again at 15:05. It was stopped at 15:18 in the ECO's first route,
+before it had written a final database, so that the step failed in the run
+and the later steps ran on the build's final database and views. The
+floorplan checks and their fault runs were then run by hand in the same
+build with the final stage held (``make -o .../final.done``, 15:18 to
+15:19): PASS on the placed and the final database, and every fault run
+failed as it must. The ECO's reports of the clean build were deleted by the
+restart, so its ``5_eco.rpt`` survives only in the first build, where the
+clean build had read the same before the restart.
+
+The sign-off run of the clean build (14:38 to 14:50) read SIGNOFF PASS, 29
+checks pass, rebuilt 7 of 7 (its views equal the committed ones) and record
+17 of 17; not applicable: lock (no lock folder beside the clone), frozen,
+antenna, levels, faults. Its figures equal the first build's.
+
+What was not run
+----------------
+
+- ``make signoff`` on the final commit alone, in one invocation from an
+  empty build folder (above).
+- ``make release-1.2`` beyond its worktree step and a dry run of the
+  release's ``make signoff``.
+- The clock trim (``ECO_CLOCK=1``) and the DRT-1231 retry after the changes
+  to the ECO, and the ECO with a round that changes no net (design review,
+  R26 and R27).
+- A finer last core root stage, which the missed clk_core aim asks for.
+
+Project scripts of the clean build, on its netlist and layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Outcome
+   * - scan shift and its fault run
+     - PASS on all 16 chains; the fault run names chains 3 and 12
+   * - four-state reset and clock phase (RTL, and netlist with SDF at SS
+       and FF), with their fault runs
+     - PASS; every fault run fails as it must
+   * - clock tree, Vt share, utilization, with their fault runs
+     - PASS
+   * - floorplan and spares, placed and final database, with fault runs
+     - stopped in the run (the stale key, above); by hand PASS, and every
+       fault run failed as it must
+   * - crossing relations, with its fault run
+     - PASS
+   * - view checks, with their fault runs
+     - PASS: both Liberty models, the abstract against the database and
+       against the 1.2 abstract, the four SDC files; each fault run failed
+       as it must

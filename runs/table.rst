@@ -253,3 +253,14 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 (router and deck); no slew or capacitance miss
      - 7,449 um2
+   * - release 2.0, ``make signoff`` in a clean clone from an empty build
+       folder, checkout brought forward during the run
+       (``release_2_0.rst``, Clean build)
+     - 2.0
+     - sign-off: SIGNOFF PASS; scripts pass (floorplan by hand)
+     - +12.8
+     - 0
+     - +5.1 (mode shift at FF; +5.8 in mode func)
+     - 0
+     - 0 (router and deck); no slew or capacitance miss
+     - 7,449 um2

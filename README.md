@@ -7,16 +7,21 @@ antenna-port samples to the framer in antenna-port order. It is one flat
 block, `fhtx`, on ASAP7: about 55,000 cells and nine SRAM macros, with its
 array on clk_core at 1.0 GHz and clk_div2 and clk_div4 divided on the block.
 
-This is version 2.0, the tape-out base, and it is in progress: release 1.2
-(commit 04fbdcf, `runs/release_1_2.rst`) is the signed-off release. Version
-2.0 lays the block out again from the RTL of 1.2, with spare cells, a clock
-tree balanced on a clock wire model fitted to an extracted layout, and a
-timing ECO that reroutes only the nets it changes. Its first layout reads
-SIGNOFF PASS (`signoff run signoff/fhtx.toml --record`, 13:49 to 14:03, on a
-clean build of commit bb24d02 whose final stage was run again on the ECO
-scripts of e0fa7ab; 28 checks). `runs/release_2_0.rst` has the runs, what
-failed on the way, and what is still to run before 2.0 is signed off.
-Nothing stands in `signoff/pending`.
+This is version 2.0, the tape-out base, in progress. It lays the block out
+again from the RTL of release 1.2, with spare cells, a clock tree balanced on a clock
+wire model fitted to an extracted layout, and a timing ECO that reroutes
+only the nets it changes. `make signoff` in a clean clone with an empty build
+folder read SIGNOFF PASS (29 checks) in one invocation from 12:21 to 15:28,
+whose checkout was brought forward five times during the run by the fixes
+that the first build found (the ECO's later rounds and its report, the
+floorplan check, the committed views and record; `runs/release_2_0.rst`
+lists them). Every project script passed, the floorplan checks by hand in
+the same build after a stale stage key had made the run stop them. The release run
+(`signoff run signoff/fhtx.toml --release`, 14:10 to 14:24, 30 checks) read
+SIGNOFF PASS with nothing open, and nothing stands in `signoff/pending`.
+Release 1.2 (commit 04fbdcf, `runs/release_1_2.rst`) remains the signed-off
+release, and 2.0 is in progress until `make signoff` on its final commit
+passes in one invocation from an empty build folder, which has not been run.
 
 ![routed layout](runs/fhtx_route.png)
 
@@ -53,7 +58,9 @@ Nothing stands in `signoff/pending`.
 
 Figures come from the first 2.0 layout: the sign-off run of 13:49 (on the
 committed views and record of commit 30c66e7) and the project scripts named
-in the table, run on the same layout. Slack, power and IR drop rest on the
+in the table, run on the same layout. The clean build's sign-off run
+(14:38) and scripts gave the same figures on a layout that is byte for byte
+the same. Slack, power and IR drop rest on the
 SRAM macros' typical-only timing views and on the lock's assumed macro
 power, so they are estimates (marked *est.*). The flow's own aims (plan,
 Release 2.0, Margins) are given where they differ from the limit.
@@ -85,10 +92,12 @@ Release 2.0, Margins) are given where they differ from the limit.
 
 Nothing stands in `signoff/pending`. What follows is known and not closed.
 
-- 2.0 is not yet signed off by the project's own rule: `make signoff` in a
-  clean clone with an empty build folder is running on commit 1fcb152 and
-  later (`runs/release_2_0.rst` says which steps it has reached), and
-  `signoff run --release` has not been run on 2.0.
+- The clean `make signoff` ran with its checkout brought forward during the
+  run (above). Its stages up to the route read none of the changed files and
+  equal the first build byte for byte, and its layout equals the first
+  build's, but its final stage key was written before the ECO report's fix,
+  so a later `make` in that build folder would run the final stage again. A
+  single invocation on the final commit is still to run.
 - The first 2.0 layout's ECO ran in two invocations and its report was
   written again by hand on the same databases, because the two-round ECO's
   report stopped on a missing entry after the route (fixed in e0fa7ab).
