@@ -7,6 +7,12 @@ fitted to an extracted layout, and a timing ECO that reroutes only the nets
 that it changes. The function, ports, register map, outline, keep-out, pin
 shapes and pin order are those of release 1.2.
 
+The first 2.0 layout reads SIGNOFF PASS, its release run passes, and a clean
+rebuild gave the same layout and SIGNOFF PASS. That rebuild's checkout was
+brought forward during the run, so a ``make signoff`` on the final commit in
+one invocation from an empty build folder is still to run, and release 1.2
+stays the signed-off release until it has (Clean build, What was not run).
+
 What changed
 ------------
 
