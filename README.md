@@ -213,8 +213,7 @@ It runs `make ci`: the lock, design, bench, coverage and mutant checks of
 fault runs (a moved macro, spares removed), the crossing relation check and
 its fault run, `signoff run --early` on the placed database, and the
 four-state reset and clock-phase simulations with their fault runs. It took
-17.5 minutes in a clean clone of commit 9a25a3d with an empty HOME, with a
-layout run beside it.
+14.6 minutes in a clean clone of commit 86539e8 with an empty HOME.
 
 `make signoff` builds the design to GDS, the timing ECO and the views, then
 runs the `signoff` command and the project's own scripts on the final
