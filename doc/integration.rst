@@ -344,7 +344,8 @@ layout is 65.1 ps at SS (clk_core to clk_div4), and the core tree's mean
 leads the divided trees' by 36 to 43 ps. The trees are balanced when they
 are built, and no stage after routing changes them. The figures come from
 ``signoff/checks/clock_tree.tcl`` on the first 2.0 layout (check of 13:40,
-``runs/clock_tree.rst``, Release 2.0).
+``runs/clock_tree.rst``, Release 2.0); the clean build of the release read
+the same (check of 18:58, ``runs/release_2_0.rst``).
 
 Divided clocks and neighbours
 -----------------------------

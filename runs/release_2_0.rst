@@ -7,11 +7,12 @@ fitted to an extracted layout, and a timing ECO that reroutes only the nets
 that it changes. The function, ports, register map, outline, keep-out, pin
 shapes and pin order are those of release 1.2.
 
-The first 2.0 layout reads SIGNOFF PASS, its release run passes, and a clean
-rebuild gave the same layout and SIGNOFF PASS. That rebuild's checkout was
-brought forward during the run, so a ``make signoff`` on the final commit in
-one invocation from an empty build folder is still to run, and release 1.2
-stays the signed-off release until it has (Clean build, What was not run).
+Release 2.0 is signed off. ``make signoff`` in a clean clone of commit
+0073238 with an empty build folder passed in one invocation (16:02 to
+19:13, exit 0), with SIGNOFF PASS (29 checks) and every project script
+passing, and the release run on that build read SIGNOFF PASS (30 checks,
+lock compared); see Clean build of the release. Its layout is byte for byte
+that of the first 2.0 layout, on which the figures below were first read.
 
 What changed
 ------------
@@ -100,6 +101,11 @@ Runs that decided it
      - SIGNOFF PASS, 28 checks pass; not applicable: lock (the run's
        checkout had no lock folder beside it), frozen, antenna, levels,
        faults, record (15 figures written, commit b79bf1e)
+   * - ``make signoff`` in a clean clone of commit 0073238 from an empty
+       build folder, one invocation (16:02 to 19:13), and the release run on
+       it (19:17 to 19:29)
+     - SIGNOFF PASS (29 checks; release run 30, lock compared), every
+       project script passes; the release (Clean build of the release)
 
 The clean clone's build repeated byte for byte: the databases of the tree
 and route stages of a second clean build (below) have the SHA-1 of the
@@ -307,8 +313,87 @@ Release run
 rebuilt (7 of 7) and record (17 of 17 figures within 2% of
 ``runs/signoff.csv``); not applicable: frozen, antenna, levels, faults.
 
-Clean build
------------
+The release run was repeated on the clean build of the release (Clean
+build of the release): 19:17 to 19:29, SIGNOFF PASS, 30 checks pass, lock
+2 of 2, rebuilt 7 of 7, record 17 of 17; not applicable: frozen, antenna,
+levels, faults.
+
+Clean build of the release
+--------------------------
+
+``make signoff`` in a clean clone of commit 0073238 (``git clone`` of the
+repository, an empty build folder, ``env -i`` with only ``HOME``, ``PATH``,
+``PDK_ROOT``, ``FLOW_HOME`` and ``PYTHON_EXE``), one invocation, 16:02 to
+19:13, exit 0, at the flow's eight threads. Nothing in the checkout changed
+during the run. A second build (``make release-1.2``, below) ran beside it
+at a lower priority, and a guard outside the repository let one detailed
+route run at a time, so that the two builds never held two routes in
+memory (about 22 GB each). The build's routes waited 41.5 minutes in all:
+16:21 to 16:28 (a fault of the guard, which took the route's wrapper
+process for a second route), and 17:00 to 17:17 and 17:42 to 17:59 for the
+other build's routes. A waiting route was stopped and continued, which
+changes none of its results (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+     - Outcome
+   * - synthesis to detailed route
+     - 16:02 to 16:53
+     - ``4_cts.odb`` 2109e58f... and ``5_route.odb`` cde4839b..., the
+       SHA-1 of the first 2.0 layout's
+   * - timing ECO
+     - 16:53 to 18:17
+     - 2 rounds; 160 and 53 nets rerouted (213), 0 router violations, 0
+       released after DRT-1231; ``5_eco.rpt`` equal to the first layout's
+   * - final stage, views, SDF
+     - 18:17 to 18:36
+     - ``6_final.def`` and ``6_final.v`` byte for byte the first layout's;
+       the abstract and both Liberty models byte for byte the committed
+       ones
+   * - ``signoff run signoff/fhtx.toml``
+     - 18:36 to 18:49
+     - SIGNOFF PASS, 29 checks pass, rebuilt 7 of 7, record 17 of 17; not
+       applicable: lock (no lock folder beside the clone), frozen, antenna,
+       levels, faults
+   * - project scripts and their fault runs
+     - 18:49 to 19:13
+     - all pass, every fault run fails as it must (below)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Outcome
+   * - scan shift and its fault run
+     - PASS on all 16 chains; the fault run names chains 3 and 12
+   * - four-state reset and clock phase (RTL, and netlist with SDF at SS
+       and FF), with their fault runs
+     - PASS; every fault run fails
+   * - clock tree, clock slew, Vt share, with their fault runs
+     - PASS: clk_core latest 342.0 ps, clk_div2 388.1 ps, clk_div4 393.0
+       ps, skew 43.5, 50.9 and 45.9 ps, crossing pairs at most 65.1 ps
+       (func, SS); SLVT 2.10%
+   * - floorplan and spares on the placed and the final database, with
+       their fault runs
+     - PASS; the fault runs name the moved macro, region north 3 without
+       spares, all spares removed, the plain flop off the root clock and the
+       spare flops on ``clk`` and ``clknet_0_clk``
+   * - crossing relations, with its fault run
+     - PASS; the fault run reads RELATIONS FAIL
+   * - view checks, with their fault runs
+     - PASS: both Liberty models, the abstract against the database and
+       against the 1.2 abstract, the four SDC files; the fault runs name the
+       Liberty arc shifted by 20 ps, the obstruction in the keep-out, the moved
+       ``symbol_strobe`` pin and the damaged SDC
+
+The release run in the project's checkout at commit 0073238, with its
+build folder on this build, is under Release run.
+
+Clean build with its checkout brought forward
+---------------------------------------------
 
 ``make signoff`` in a clean clone with an empty build folder, one
 invocation from 12:21 to 15:28. It started at commit af44a8b. While it ran, its checkout was brought
@@ -343,7 +428,7 @@ the same SHA-1). The final stage's key was written at 13:30 with the report
 script of 1fcb152. Its layout equals the first build's: ``6_final.def`` and
 ``6_final.v`` are byte for byte the same, and the ECO report read the same.
 A ``make signoff`` on the final commit alone, in one invocation from an
-empty build folder, was not run in the time left.
+empty build folder, was run afterwards (Clean build of the release).
 
 The stale key then bit once. The floorplan step's targets on the final
 database depend on the final stage, which found its key changed and started
@@ -362,19 +447,8 @@ checks pass, rebuilt 7 of 7 (its views equal the committed ones) and record
 17 of 17; not applicable: lock (no lock folder beside the clone), frozen,
 antenna, levels, faults. Its figures equal the first build's.
 
-What was not run
-----------------
-
-- ``make signoff`` on the final commit alone, in one invocation from an
-  empty build folder (above).
-- ``make release-1.2`` beyond its worktree step and a dry run of the
-  release's ``make signoff``.
-- The clock trim (``ECO_CLOCK=1``) and the DRT-1231 retry after the changes
-  to the ECO, and the ECO with a round that changes no net (design review,
-  R26 and R27).
-- A finer last core root stage, which the missed clk_core aim asks for.
-
-Project scripts of the clean build, on its netlist and layout:
+Project scripts of the build with its checkout brought forward, on its
+netlist and layout:
 
 .. list-table::
    :header-rows: 1
@@ -397,3 +471,13 @@ Project scripts of the clean build, on its netlist and layout:
      - PASS: both Liberty models, the abstract against the database and
        against the 1.2 abstract, the four SDC files; each fault run failed
        as it must
+
+What was not run
+----------------
+
+- ``make release-1.2`` beyond its worktree step and a dry run of the
+  release's ``make signoff``.
+- The clock trim (``ECO_CLOCK=1``) and the DRT-1231 retry after the changes
+  to the ECO, and the ECO with a round that changes no net (design review,
+  R26 and R27).
+- A finer last core root stage, which the missed clk_core aim asks for.

@@ -264,3 +264,15 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 (router and deck); no slew or capacitance miss
      - 7,449 um2
+   * - release 2.0, ``make signoff`` in a clean clone of commit 0073238
+       from an empty build folder, one invocation; release run on it
+       (``release_2_0.rst``, Clean build of the release)
+     - 2.0
+     - sign-off: SIGNOFF PASS (29 checks; release run 30); every script
+       passes
+     - +12.8
+     - 0
+     - +5.1 (mode shift at FF; +5.8 in mode func)
+     - 0
+     - 0 (router and deck); no slew or capacitance miss
+     - 7,449 um2

@@ -7,21 +7,17 @@ antenna-port samples to the framer in antenna-port order. It is one flat
 block, `fhtx`, on ASAP7: about 55,000 cells and nine SRAM macros, with its
 array on clk_core at 1.0 GHz and clk_div2 and clk_div4 divided on the block.
 
-This is version 2.0, the tape-out base, in progress. It lays the block out
-again from the RTL of release 1.2, with spare cells, a clock tree balanced on a clock
-wire model fitted to an extracted layout, and a timing ECO that reroutes
-only the nets it changes. `make signoff` in a clean clone with an empty build
-folder read SIGNOFF PASS (29 checks) in one invocation from 12:21 to 15:28,
-whose checkout was brought forward five times during the run by the fixes
-that the first build found (the ECO's later rounds and its report, the
-floorplan check, the committed views and record; `runs/release_2_0.rst`
-lists them). Every project script passed, the floorplan checks by hand in
-the same build after a stale stage key had made the run stop them. The release run
-(`signoff run signoff/fhtx.toml --release`, 14:10 to 14:24, 30 checks) read
-SIGNOFF PASS with nothing open, and nothing stands in `signoff/pending`.
-Release 1.2 (commit 04fbdcf, `runs/release_1_2.rst`) remains the signed-off
-release, and 2.0 is in progress until `make signoff` on its final commit
-passes in one invocation from an empty build folder, which has not been run.
+This is version 2.0, the tape-out base, signed off. It lays the block out
+again from the RTL of release 1.2, with spare cells, a clock tree balanced
+on a clock wire model fitted to an extracted layout, and a timing ECO that
+reroutes only the nets it changes. `make signoff` in a clean clone of
+commit 0073238 with an empty build folder passed in one invocation (16:02
+to 19:13, exit 0): its sign-off run read SIGNOFF PASS (29 checks) and every
+project script and fault run passed. The release run on that build
+(`signoff run signoff/fhtx.toml --release`, 19:17 to 19:29, lock compared)
+read SIGNOFF PASS (30 checks), and nothing stands in `signoff/pending`.
+Release 1.2 (commit 04fbdcf, `runs/release_1_2.rst`) is the release before
+it. `runs/release_2_0.rst` records the runs that decided 2.0.
 
 ![routed layout](runs/fhtx_route.png)
 
@@ -56,51 +52,42 @@ passes in one invocation from an empty build folder, which has not been run.
 
 ## Targets and results
 
-Figures come from the first 2.0 layout: the sign-off run of 13:49 (on the
-committed views and record of commit 30c66e7) and the project scripts named
-in the table, run on the same layout. The clean build's sign-off run
-(14:38) and scripts gave the same figures on a layout that is byte for byte
-the same. Slack, power and IR drop rest on the
-SRAM macros' typical-only timing views and on the lock's assumed macro
-power, so they are estimates (marked *est.*). The flow's own aims (plan,
-Release 2.0, Margins) are given where they differ from the limit.
+Figures come from the clean build of commit 0073238 that signed 2.0 off:
+its sign-off run of 18:36 and the project scripts of the same `make
+signoff`, named in the table. The first 2.0 layout (sign-off of 13:49) gave
+the same figures on a layout that is byte for byte the same. Slack, power
+and IR drop rest on the SRAM macros' typical-only timing views and on the
+lock's assumed macro power, so they are estimates (marked *est.*). The
+flow's own aims (plan, Release 2.0, Margins) are given where they differ
+from the limit.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | throughput, back-to-back 273-PRB symbols | at least 734 samples per kcycle | 958 | bench `+test=workload` |
 | ring read to corner-turn register | at most 12 core cycles | 9, asserted on every sample | every bench run |
-| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes (aim 5 ps) | *est.* clk_core +12.8 ps in func, +5,939.8 ps in shift | sign-off, 13:49 |
-| hold at SS and FF | slack at least 0 in both modes (aim 5 ps at FF) | *est.* SS +27.0 ps func, +19.0 ps shift; FF +5.8 ps func, +5.1 ps shift | sign-off, 13:49 |
-| slew, capacitance, fanout | no miss | 0 misses; worst slew 302.7 ps (limit 320), capacitance 16.2 fF (limit 23.0) | sign-off, 13:49 |
-| insertion at SS | 350 ps clk_core, 420 ps divided (aim 10 ps less) | latest sinks clk_core 342.0 ps (aim missed by 2.0 ps), clk_div2 388.1 ps, clk_div4 393.0 ps | clock tree check, 13:40 |
-| skew within each clock and across crossings | 80 ps (aim 70 ps) | 43.5, 50.9, 45.9 ps at SS; crossing pairs at most 65.1 ps; scan_clk 54.9 ps at SS, 66.4 ps at FF | clock tree check, 13:40 |
+| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes (aim 5 ps) | *est.* clk_core +12.8 ps in func, +5,939.8 ps in shift | sign-off, 18:36 |
+| hold at SS and FF | slack at least 0 in both modes (aim 5 ps at FF) | *est.* SS +27.0 ps func, +19.0 ps shift; FF +5.8 ps func, +5.1 ps shift | sign-off, 18:36 |
+| slew, capacitance, fanout | no miss | 0 misses; worst slew 302.7 ps (limit 320), capacitance 16.2 fF (limit 23.0) | sign-off, 18:36 |
+| insertion at SS | 350 ps clk_core, 420 ps divided (aim 10 ps less) | latest sinks clk_core 342.0 ps (aim missed by 2.0 ps), clk_div2 388.1 ps, clk_div4 393.0 ps | clock tree check, 18:58 |
+| skew within each clock and across crossings | 80 ps (aim 70 ps) | 43.5, 50.9, 45.9 ps at SS; crossing pairs at most 65.1 ps; scan_clk 54.9 ps at SS, 66.4 ps at FF | clock tree check, 18:58 |
 | clock delay stages after routing | none added or removed | none; the ECO added data-path buffers only | `5_eco.rpt` |
-| input and output budgets | as specified, on clk_div2 | met; port skew at most 44.0 ps (limit 100) | sign-off, 13:49 |
+| input and output budgets | as specified, on clk_div2 | met; port skew at most 44.0 ps (limit 100) | sign-off, 18:36 |
 | SLVT share | at most 35% of cells | 2.10% | Vt share check, `make signoff` steps |
 | starting utilization | 53% | 52.7% at the fixed outline, spares included | `make check-floorplan` |
 | spare cells | 1 to 2% of the cells, in every region | 834 (1.57%), 44 clusters, every gate and tie kind in each of the 11 regions, 86 flops on the three clock trees | floorplan check |
 | die area (lock goal) | at most 36,900 um2 | 36,891 um2 (235.17 x 156.87 um), pins and outline those of 1.2 | sign-off goals; view check |
 | timing ECO | reroute only changed nets | 2 rounds: 79 buffers, 23 resized cells, 213 nets rerouted, 0 router violations | `5_eco.rpt` |
 | scan chains | every chain shifts | all 16 chains | scan shift of the final netlist |
-| routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing, 13:49 |
-| static IR drop | 3% per rail | *est.* VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.98% | sign-off, 13:49 |
-| power | none | *est.* 83.3 mW at TT on the workload | sign-off, 13:49 |
-| DRC, LVS, equivalence, RTL match | clean | pass | sign-off, 13:49 |
-| cells | about 50,000 | 54,415 synthesized (51,190 logic cells) | sign-off size, 13:49 |
+| routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing, 18:36 |
+| static IR drop | 3% per rail | *est.* VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.98% | sign-off, 18:36 |
+| power | none | *est.* 83.3 mW at TT on the workload | sign-off, 18:36 |
+| DRC, LVS, equivalence, RTL match | clean | pass | sign-off, 18:36 |
+| cells | about 50,000 | 54,415 synthesized (51,190 logic cells) | sign-off size, 18:36 |
 
 ## Open items and weaknesses
 
 Nothing stands in `signoff/pending`. What follows is known and not closed.
 
-- The clean `make signoff` ran with its checkout brought forward during the
-  run (above). Its stages up to the route read none of the changed files and
-  equal the first build byte for byte, and its layout equals the first
-  build's, but its final stage key was written before the ECO report's fix,
-  so a later `make` in that build folder would run the final stage again. A
-  single invocation on the final commit is still to run.
-- The first 2.0 layout's ECO ran in two invocations and its report was
-  written again by hand on the same databases, because the two-round ECO's
-  report stopped on a missing entry after the route (fixed in e0fa7ab).
 - The latest clk_core sink at SS is 342.0 ps, 2.0 ps over the flow's aim of
   340 ps and 8.0 ps under the limit. The core root's delay stages come in
   steps of about 15 ps, and the balance took the step with the larger
