@@ -46,7 +46,7 @@ What changed
      - fault run moves ``symbol_strobe`` by three tracks
    * - ``make release-1.2``
      - ``flow/release.mk``
-     - worktree step and dry run only
+     - run in full in a clean clone (Release 1.2 rebuilt)
 
 Runs that decided it
 --------------------
@@ -392,6 +392,26 @@ changes none of its results (below).
 The release run in the project's checkout at commit 0073238, with its
 build folder on this build, is under Release run.
 
+Release 1.2 rebuilt
+-------------------
+
+``make release-1.2`` in a second clean clone of commit 0073238 with an
+empty build folder, one invocation from 16:02 to 19:47, exit 0, beside the
+clean build above at a lower priority (its routes waited 40.6 minutes for
+that build's). It made a worktree of commit 04fbdcf in
+``build/release-1.2`` and ran that commit's ``make signoff`` there:
+
+- the 1.1 route database ``5_route.odb`` has the released SHA-1
+  (0b8d510c...);
+- ``signoff run signoff/fhtx.toml`` (to 19:07): SIGNOFF PASS, 28 checks
+  pass, record 17 of 17; not applicable: lock, frozen, antenna, rebuilt,
+  levels, faults;
+- ``signoff run signoff/fhtx_eco.toml`` (to 19:23): SIGNOFF PASS, 30 checks
+  pass, rebuilt 7 of 7 (its views equal those committed in 1.2), goals 4 of
+  4, record 17 of 17; not applicable: lock, antenna, levels, faults;
+- every project script of that commit and its fault runs passed on the ECO
+  netlist and layout (the make exit 0).
+
 Clean build with its checkout brought forward
 ---------------------------------------------
 
@@ -475,8 +495,6 @@ netlist and layout:
 What was not run
 ----------------
 
-- ``make release-1.2`` beyond its worktree step and a dry run of the
-  release's ``make signoff``.
 - The clock trim (``ECO_CLOCK=1``) and the DRT-1231 retry after the changes
   to the ECO, and the ECO with a round that changes no net (design review,
   R26 and R27).

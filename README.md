@@ -125,8 +125,6 @@ Nothing stands in `signoff/pending`. What follows is known and not closed.
   database, because on the netlist alone their mean-arrival helper counts the
   macros' clock pins among the registers. Its plain-STA session hides the
   sign-off install under an empty mount, which needs mount-namespace rights.
-- `make release-1.2` was run only as far as its worktree and a dry run of
-  the release's `make signoff`.
 - `duplicates` lists repeated code: the flow's balance
   (`flow/clock_tree_procs.tcl`) finds the crossing register pairs as the
   clock tree check (`signoff/checks/clock_tree.tcl`) does, kept apart so
@@ -167,8 +165,12 @@ commit out as a git worktree in `build/release-1.2`, or reuses one already
 there at that commit, and runs the commit's own `make signoff` inside it,
 which rebuilds the 1.1 database, the `ERR_SAT` ECO and the views and signs
 both of its configurations off. It takes several hours and is not part of
-CI. It was not run for this release: only the worktree step and a dry run
-of the commit's `make signoff` were.
+CI. In a clean clone of commit 0073238 with an empty build folder it ran in
+one invocation from 16:02 to 19:47 (exit 0, beside the 2.0 clean build,
+`runs/release_2_0.rst`): the commit's `make signoff` read SIGNOFF PASS for
+`fhtx` (28 checks) and `fhtx-eco` (30 checks, its views equal to the
+committed ones), every script of that commit passed, and the 1.1 route
+database has the released SHA-1 (0b8d510c...).
 
 ## Layout of the repository
 
@@ -200,7 +202,7 @@ It runs `make ci`: the lock, design, bench, coverage and mutant checks of
 fault runs (a moved macro, spares removed), the crossing relation check and
 its fault run, `signoff run --early` on the placed database, and the
 four-state reset and clock-phase simulations with their fault runs. It took
-14.6 minutes in a clean clone of commit 86539e8 with an empty HOME.
+16.4 minutes in a clean clone of commit 059b523 with an empty HOME.
 
 `make signoff` builds the design to GDS, the timing ECO and the views, then
 runs the `signoff` command and the project's own scripts on the final
