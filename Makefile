@@ -150,6 +150,7 @@ route:     $(STAMPS)/route.done
 final:     $(STAMPS)/final.done
 
 include flow/eco.mk
+include flow/eco_metal.mk
 
 # Floorplan and scan check on the placed design
 # The placed database is checked, except for the utilization, which the plan

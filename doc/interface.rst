@@ -275,6 +275,12 @@ slot is full when subbands 0 to ``S`` - 1 are all written.
    ``FULL`` rises still sees 0.
 3. A write of 1 to ``SWAP.ARM`` arms the swap. A ``symbol_strobe`` sampled on
    the same clk_div2 edge as the write is accepted does not see this arm.
+   From version 3, a write with ``SWAP.DISARM`` = 1 and ``ARM`` = 0 withdraws
+   the arm, and a write with both bits set arms, as ``ARM`` alone does. A
+   strobe sampled on the edge where the disarm is accepted still takes the
+   arm from before that edge, as rule 4 says. A later strobe is not armed, so
+   it is neither taken nor counted in ``ERR_SWAP``. A disarm never withdraws
+   a pending swap, and it has no effect when the swap is not armed.
 4. A ``symbol_strobe`` while armed clears the arm. If ``SWAP.FULL`` is 1 and no
    swap is pending, a swap becomes pending. Otherwise the swap is refused and
    ``ERR_SWAP`` counts it. The mask and every written row stay, so the sender
@@ -424,8 +430,9 @@ listed read 0.
    * - 0x008
      - ``SWAP``
      - W1, RO
-     - write ``[0]`` ``ARM``; read ``[0]`` ``ARMED``, ``[1]`` ``PENDING``,
-       ``[2]`` ``ACTIVE`` (1 for B), ``[3]`` ``FULL`` (next slot full)
+     - write ``[0]`` ``ARM``, ``[1]`` ``DISARM`` (version 3); read ``[0]``
+       ``ARMED``, ``[1]`` ``PENDING``, ``[2]`` ``ACTIVE`` (1 for B), ``[3]``
+       ``FULL`` (next slot full)
      - 0
    * - 0x00C
      - ``SOFT_RESET``
@@ -480,9 +487,12 @@ listed read 0.
      - ``[15:0]`` antenna samples clipped by ``sat16`` (version 2)
      - 0
 
-``VERSION`` is 1 in releases 1.0 and 1.1 and 2 from release 1.2, which adds
-``ERR_SAT``. A driver reads ``ERR_SAT`` only where ``VERSION`` is 2 or more:
-at version 1 the address 0x03C returns 0 with ``SLVERR``.
+``VERSION`` is 1 in releases 1.0 and 1.1, 2 in releases 1.2 and 2.0, which
+add ``ERR_SAT``, and 3 from release 2.1, which adds ``SWAP.DISARM``. A driver
+reads ``ERR_SAT`` only where ``VERSION`` is 2 or more: at version 1 the
+address 0x03C returns 0 with ``SLVERR``. Before version 3 a write to
+``SWAP`` ignores bit 1, so a disarm there leaves the arm standing. A driver
+that must withdraw an arm checks ``VERSION`` first.
 
 Error counters stop at 0xFFFF. A write of any value to a counter clears it. A
 write of ``CONFIG`` with ``NPRB`` outside 1 to 288 returns ``SLVERR`` and
@@ -519,6 +529,30 @@ Requests that meet
      - the strobe does not see the arm (rule 3 above)
    * - a second armed strobe while a swap is pending
      - refused, counted in ``ERR_SWAP``
+   * - ``SWAP.DISARM`` write while armed, no strobe on that edge
+     - ``ARMED`` reads 0 from the next edge; the next strobe is not taken,
+       sets no ``PENDING`` and adds nothing to ``ERR_SWAP``
+   * - ``SWAP.DISARM`` write and ``symbol_strobe`` on one edge, armed
+     - the strobe takes the arm from before the edge: the swap becomes
+       pending, or is refused and counted, as rule 4 says; ``ARMED`` reads 0
+       afterwards
+   * - ``SWAP.DISARM`` write and ``symbol_strobe`` on one edge, not armed
+     - no effect: nothing becomes pending and nothing is counted
+   * - ``SWAP.DISARM`` write on the edge after a strobe was sampled
+     - that strobe has taken the arm already; the disarm changes nothing
+   * - ``SWAP.DISARM`` write while a swap is pending
+     - the pending swap stays and flips the slot as rule 6 says; an arm
+       written after it is withdrawn, so the next strobe is neither refused
+       nor counted
+   * - ``SWAP.DISARM`` write while not armed
+     - no effect
+   * - ``SWAP`` write with ``ARM`` and ``DISARM`` both 1
+     - the same as ``ARM`` alone, on a strobe's edge too: that strobe takes
+       the arm from before the edge, and the new arm stands after it
+   * - ``SWAP.DISARM`` write followed at once by a ``SOFT_RESET`` write of
+       any bit, or by ``rst_n`` in the next cycle
+     - the disarm acts on its own edge; the reset then clears ``ARMED`` and
+       any pending swap as the reset table says, and the disarm adds nothing
    * - soft reset during traffic
      - as the reset table says; transfers already accepted on a cleared path
        are lost, an offered egress beat completes

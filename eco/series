@@ -1,0 +1,1 @@
+disarm_rtl.patch
