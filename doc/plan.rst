@@ -1308,3 +1308,126 @@ hold repair at FF and can take hold slack there, so what the checks after
 the route still find under a margin gets another round on the routed ECO
 database, up to three rounds. The stage records the rerouted nets of each
 round.
+
+Release 2.1: swap disarm
+------------------------
+
+Release 2.1 lets a driver withdraw a swap arm. A driver that armed the swap
+and then found the next slot's upload bad writes ``SWAP`` with ``DISARM`` set
+before the next symbol strobe, and that strobe is then neither taken nor
+counted. ``ID.VERSION`` becomes 3. The interface page gives the rules (Slots
+and the swap, rule 3, and Requests that meet). The change is a metal-only ECO
+on the signed-off 2.0 database: spare cells are connected and nets are
+rewired, and no cell of 2.0 is added, removed, moved or resized. The RTL,
+model and testbench changes are patches in ``eco/`` that the build applies to
+a copy of the sources, so ``rtl/`` stays at the 2.0 freeze and ``make`` still
+rebuilds the 2.0 database.
+
+Function
+~~~~~~~~
+
+The register file decodes a disarm as a write to ``SWAP`` with data bit 1
+set and bit 0 clear. In the weight receiver an arm write still wins, a disarm
+comes next and the strobe's own clear last:
+
+.. code-block:: systemverilog
+
+   if (arm_write)
+     armed <= 1'b1;
+   else if (disarm_write)
+     armed <= 1'b0;
+   else if (strobe_take && !arm_write_before)
+     armed <= 1'b0;
+
+The strobe reads ``armed_before``, the arm as it stood before its own edge,
+so a disarm on the strobe's edge does not stop that strobe, and a disarm
+never touches ``pending``. The version is bit 0 of the ID read, which is a
+constant in the read multiplexer.
+
+Gate-level patch
+~~~~~~~~~~~~~~~~
+
+In the 2.0 netlist ``arm_write`` is one AND4 of the write fire, two terms of
+the ``SWAP`` address decode and ``write_data[0]``. The disarm term takes the
+first three with ``write_data[1]`` and the inverse of ``write_data[0]``, and
+the armed flop keeps its old next state only while that term is false. With
+``old`` for the flop's old next state, ``fire_n`` for the NAND of the data
+term and one address input, and ``address_n`` for the NAND of the other two,
+the new next state is ``AO22(old, fire_n, old, address_n)``, which is
+``old`` and not the disarm term. The ID bits of the read data (0x4658 in
+``[31:16]``) share one flop, whose next state is ``AO21(read fire, ID
+address, hold)``. Its AND term is exactly an ID read, so bit 0 of the read
+data becomes ``AO22(read fire, ID address, old, old)``. The hold term must
+not be used, since it would set bit 0 on a held read of another register
+that followed an ID read.
+
+``flow/eco_spare_patch.py`` finds each net by query on the 2.0 database (the
+inputs of the cell that drives ``arm_write``, the QN nets of the
+``write_data`` flops, the D nets of ``swap_armed`` and ``s_axil_rdata[0]``,
+the flop behind ``s_axil_rdata[30]``) and puts each group of gates into the
+free spare cluster nearest to the centroid of the cells that the group joins.
+Both groups are near the register file. The run of the flow on the 2.0
+database chose these spares (``5_0_spare_patch.txt``):
+
+.. list-table:: Patch
+   :header-rows: 1
+
+   * - Spare
+     - Function
+     - Inputs
+     - Output
+   * - ``spare_41_nor2_1``
+     - NOR2, data bit 1 set and bit 0 clear
+     - ``u_regfile/_0008_`` (QN of ``write_data[1]``), ``u_regfile/_1305_``
+       (``write_data[0]``)
+     - ``eco_disarm_data``
+   * - ``spare_41_nand2_1``
+     - NAND2
+     - ``eco_disarm_data``, ``u_regfile/_1480_`` (address)
+     - ``eco_disarm_fire_n``
+   * - ``spare_41_nand2_0``
+     - NAND2
+     - ``u_regfile/_1268_`` (write fire), ``u_regfile/_1267_`` (address)
+     - ``eco_disarm_address_n``
+   * - ``spare_41_ao22_0``
+     - AO22, new next state of ``swap_armed``
+     - ``u_wt_rx/_0978_`` (old next state, A1 and B1),
+       ``eco_disarm_fire_n``, ``eco_disarm_address_n``
+     - ``eco_armed_next`` to ``u_wt_rx/swap_armed/D``
+   * - ``spare_42_ao22_0``
+     - AO22, bit 0 of the read data
+     - ``u_regfile/_0790_`` (ID address), ``u_regfile/net9844`` (read
+       fire), ``u_regfile/_0271_`` (old next state, B1 and B2)
+     - ``eco_rdata_0_next`` to ``u_regfile/s_axil_rdata[0]/D``
+
+No spare flop is used, so every flop stays on a scan chain. Cluster 41 and
+cluster 42 lose their free AO22, NOR2 and NAND2 cells, and the integration
+notes list what is left.
+
+The patch touches 18 nets: the five outputs above, the two old next-state
+nets, the eight nets that gain a spare input, and the two tie nets of each
+cluster, which lose the inputs that they held low. ``nets_rerouted`` is
+bounded at 18 in the ECO's configuration. Before any route,
+``flow/eco_spare_prove.py`` checks that every cell keeps its master, place
+and orientation and that only spare pins and the two D pins change nets, and
+Yosys proves the next state of both flops equal to that of the resynthesized
+patched RTL, cone against cone.
+
+Route with the other wires held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router would move neighbours and clock trunks if it ran on the routed
+database. ``flow/eco_spare_route.py`` therefore routes in a scratch session
+read from the patched DEF, in which every net except the 18 is special and
+its wire has become special shapes (segments, vias and the router's patch
+rectangles). The router then sees every other wire as a fixed shape and
+routes the 18 nets alone. Their new wires are copied into the patched
+database, whose other wires were never opened, so each held wire keeps its
+shapes exactly.
+
+The fix may change M1 to M4 and V1 to V3. The old wires of all 18 nets lie
+there, none of them on M5 or above, and the spares sit next to the logic that
+they join, so the new wires need nothing higher. The ECO's configuration
+holds V4 to V9, M5 to M9 and Pad frozen, so a photomask set for release 2.1
+changes seven masks (M1, V1, M2, V2, M3, V3, M4) and keeps every base layer
+and every upper layer of 2.0.

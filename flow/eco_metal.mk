@@ -23,3 +23,59 @@ eco-source:
 # The patched RTL synthesized with the release's settings, for the proofs
 eco-synth: eco-source
 	$(MAKE) --no-print-directory synth FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(ECO_SRC)/rtl
+
+eco-final: eco-synth final
+	$(MAKE) --no-print-directory eco-spare FLOW_VARIANT=$(ECO_VARIANT) RTL_DIR=$(ECO_SRC)/rtl
+
+# Inside the variant eco
+# The patch and the route are stages of their own, each keyed on its inputs.
+# The fix may change M1 to M4 and the vias V1 to V3 alone: the old wires of
+# the nets that it joins lie there (none of them reaches M5), and the spares
+# sit next to that logic, so the new wires need no higher layer.
+ECO_LAYERS ?= M2-M4
+SPARE_PATCH_INPUTS = $(RESULTS)/1_synth.odb $(BASE_RESULTS)/6_final.odb flow/eco_spare_patch.py \
+  flow/eco_spare_prove.py
+SPARE_ROUTE_INPUTS = $(RESULTS)/5_0_spare.odb $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/5_route.sdc \
+  flow/eco_spare_route.py flow/eco.mk flow/eco_check.tcl flow/eco_extract.tcl
+ECO_LIBERTY = $(filter-out %fakeram_256x128.lib %fakeregfile_64x64.lib,$(VIEW_LIBS_slow))
+
+$(STAMPS)/spare_patch.key: $(STAMPS)/synth.done FORCE
+	$(call stage_key,$(SPARE_PATCH_INPUTS),$(DONT_USE))
+$(STAMPS)/spare_route.key: $(STAMPS)/spare_patch.done FORCE
+	$(call stage_key,$(SPARE_ROUTE_INPUTS),$(DONT_USE) $(ECO_LAYERS))
+
+# Mapping onto the spares, then the proof against the synthesized patched RTL
+$(STAMPS)/spare_patch.done: $(STAMPS)/spare_patch.key
+	mkdir -p $(REPORTS) $(LOGS)
+	ECO_START=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_0_spare.odb \
+	  ECO_REPORT=$(CURDIR)/$(REPORTS)/5_0_spare_patch.txt ECO_NETS=$(CURDIR)/$(RESULTS)/5_0_spare_nets.txt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare_patch.py RUN_LOG_NAME_STEM=5_0_spare_patch > /dev/null
+	ECO_START=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_PATCHED=$(CURDIR)/$(RESULTS)/5_0_spare.odb \
+	  ECO_SYNTH=$(CURDIR)/$(RESULTS)/1_synth.odb ECO_LIBERTY='$(ECO_LIBERTY)' ECO_WORK=$(CURDIR)/$(RESULTS) \
+	  ECO_REPORT=$(CURDIR)/$(REPORTS)/5_0_spare_prove.txt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare_prove.py RUN_LOG_NAME_STEM=5_0_spare_prove > /dev/null
+	cat $(REPORTS)/5_0_spare_patch.txt $(REPORTS)/5_0_spare_prove.txt
+	@touch $@
+
+# Route with every other wire held, the final report and GDS of the variant,
+# and the release's checks of every mode and corner before (on the 2.0
+# database) and after
+$(STAMPS)/spare_route.done: $(STAMPS)/spare_route.key
+	ECO_INPUT=$(CURDIR)/$(RESULTS)/5_0_spare.odb ECO_NETS=$(CURDIR)/$(RESULTS)/5_0_spare_nets.txt \
+	  ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_1_spare_route.odb ECO_LAYERS=$(ECO_LAYERS) ECO_WORK=$(CURDIR)/$(RESULTS) \
+	  ECO_REPORT=$(CURDIR)/$(REPORTS)/5_1_spare_route.txt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare_route.py RUN_LOG_NAME_STEM=5_1_spare_route > /dev/null
+	cat $(REPORTS)/5_1_spare_route.txt
+	cp $(RESULTS)/5_1_spare_route.odb $(RESULTS)/6_1_fill.odb
+	cp $(BASE_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
+	cp $(BASE_RESULTS)/5_route.sdc $(RESULTS)/5_route.sdc
+	cp $(BASE_RESULTS)/scan_chains.txt $(RESULTS)/scan_chains.txt
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-6_final.sdc do-6_report do-gds
+	rm -f $(REPORTS)/5_eco_*.txt
+	$(call eco_checks,before,../base/6_final.odb)
+	$(call eco_checks,after,6_final.odb)
+	! grep -hE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_after_*.txt
+	@touch $@
+
+.PHONY: eco-spare
+eco-spare: $(STAMPS)/spare_route.done

@@ -12,7 +12,7 @@ gds = "build/flow/results/asap7/fhtx/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/fhtx/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 
 [[mode]]
 name = "func"
@@ -118,4 +118,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20
+max = 18
