@@ -79,3 +79,28 @@ $(STAMPS)/spare_route.done: $(STAMPS)/spare_route.key
 
 .PHONY: eco-spare
 eco-spare: $(STAMPS)/spare_route.done
+
+# Release 2.0 as released
+# The rebuilt 2.0 layout must equal the signed-off one in its DEF and netlist,
+# whose SHA-1 tests/cases/release_2_0.sha1 holds (sha1sum on the signed-off
+# clean build of commit 0073238). The database file is printed only: its bytes
+# differ between two builds whose DEF, netlist and route database are equal.
+# The fault run changes one coordinate in a copy of the DEF and must fail.
+RELEASE_2_0_SUMS := tests/cases/release_2_0.sha1
+RELEASE_CHECK    := build/release_check
+
+.PHONY: check-base-release check-base-release-fault
+check-base-release: final
+	cd $(BASE_RESULTS) && sha1sum --strict -c $(CURDIR)/$(RELEASE_2_0_SUMS)
+	sha1sum $(BASE_RESULTS)/6_final.odb
+
+check-base-release-fault: final
+	rm -rf $(RELEASE_CHECK)
+	mkdir -p $(RELEASE_CHECK)
+	cp $(BASE_RESULTS)/6_final.v $(RELEASE_CHECK)/
+	sed '0,/^DIEAREA ( 0 0 )/s//DIEAREA ( 0 1 )/' $(BASE_RESULTS)/6_final.def > $(RELEASE_CHECK)/6_final.def
+	! cmp -s $(BASE_RESULTS)/6_final.def $(RELEASE_CHECK)/6_final.def
+	if (cd $(RELEASE_CHECK) && sha1sum --strict -c $(CURDIR)/$(RELEASE_2_0_SUMS)) > $(RELEASE_CHECK)/fault.log 2>&1; then \
+	  echo "The release comparison passed a changed DEF"; exit 1; fi
+	grep -q '^6_final.def: FAILED' $(RELEASE_CHECK)/fault.log
+	@echo "The release comparison failed on the changed DEF, as it must"
