@@ -240,7 +240,7 @@ ECO_SIM = DESIGN=eco/design.json BUILD=build/eco/sim
 SIGNOFF_STEPS = \
   "signoff run signoff/fhtx.toml --out build/signoff/fhtx" \
   "signoff run signoff/fhtx_eco.toml --out build/signoff/fhtx-eco" \
-  "$(MAKE) check-base-release check-base-release-fault" \
+  "$(MAKE) check-base-release check-base-release-fault eco-check-prove-fault" \
   "$(MAKE) -f tests/scan/Makefile scan-shift NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(ECO_RESULTS)/scan_chains.txt" \
   "$(MAKE) -f tests/scan/Makefile scan-shift-fault NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(ECO_RESULTS)/scan_chains.txt" \
   "$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault $(ECO_SIM)" \

@@ -30,6 +30,46 @@ check compares the new abstract with the 1.2 one
 the clock figures below come from the 2.0 layout, so the reference
 registers that the SDC files name for the port budgets differ from 1.2's.
 
+Release 2.1
+-----------
+
+Release 2.1 adds ``SWAP.DISARM`` (write bit 1 of ``SWAP`` at 0x008), with
+which a driver withdraws an arm before the next symbol strobe, and ``ID``
+reads ``VERSION`` 3. A driver must read ``VERSION`` before it relies on
+``DISARM``: at version 2 and below a write of bit 1 alone leaves the arm
+standing, and the next strobe takes it. The interface page gives the rules
+(Slots and the swap, rule 3, and Requests that meet). Nothing else in the
+register map changes.
+
+The change is a metal-only fix of the 2.0 layout. Five spare cells are
+connected and 18 nets are routed again on M1 to M4 (V1 to V3), and every
+other wire, the clock trunks included, keeps its shapes. No cell is added,
+removed, moved or resized, so the ports, pins, outline, keep-out, supply
+straps, base layers and clock trees are those of release 2.0, and the
+abstract still equals the 1.2 one. No spare flop is used, so every flop of
+the block is on a scan chain. The Liberty models, the SDC files and the
+netlist in ``views/`` come from the 2.1 layout.
+
+.. list-table:: Spares used by release 2.1
+   :header-rows: 1
+
+   * - Spare
+     - Region
+     - Function
+   * - ``spare_41_nor2_1``, ``spare_41_nand2_0``, ``spare_41_nand2_1``,
+       ``spare_41_ao22_0``
+     - north 3
+     - disarm term and the new next state of ``SWAP.ARMED``
+   * - ``spare_42_ao22_0``
+     - north 4
+     - bit 0 of the read data for ``VERSION`` 3
+
+After the fix, region north 3 keeps two NAND2, three NOR2 and one AO22 of
+its four, and region north 4 three AO22 of four. Every other count of the
+table in Spare cells is unchanged, and every kind is still free in every
+region (``make check-floorplan-final`` on the first 2.1 layout: 834 spares,
+5 in use).
+
 Outline and keep-out
 --------------------
 

@@ -542,13 +542,17 @@ Requests that meet
      - that strobe has taken the arm already; the disarm changes nothing
    * - ``SWAP.DISARM`` write while a swap is pending
      - the pending swap stays and flips the slot as rule 6 says; an arm
-       written after it is withdrawn, so the next strobe is neither refused
-       nor counted
+       written after the swap became pending and before the disarm is
+       withdrawn, so the next strobe is neither refused nor counted
    * - ``SWAP.DISARM`` write while not armed
      - no effect
    * - ``SWAP`` write with ``ARM`` and ``DISARM`` both 1
      - the same as ``ARM`` alone, on a strobe's edge too: that strobe takes
        the arm from before the edge, and the new arm stands after it
+   * - ``SWAP`` write (``ARM`` or ``DISARM``) accepted from a ``SOFT_RESET``
+       write until that reset has ended
+     - ``OKAY``, and ``ARMED`` reads 0 once the reset has ended: an arm
+       written then is lost
    * - ``SWAP.DISARM`` write followed at once by a ``SOFT_RESET`` write of
        any bit, or by ``rst_n`` in the next cycle
      - the disarm acts on its own edge; the reset then clears ``ARMED`` and

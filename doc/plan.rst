@@ -1350,11 +1350,12 @@ Gate-level patch
 In the 2.0 netlist ``arm_write`` is one AND4 of the write fire, two terms of
 the ``SWAP`` address decode and ``write_data[0]``. The disarm term takes the
 first three with ``write_data[1]`` and the inverse of ``write_data[0]``, and
-the armed flop keeps its old next state only while that term is false. With
-``old`` for the flop's old next state, ``fire_n`` for the NAND of the data
-term and one address input, and ``address_n`` for the NAND of the other two,
-the new next state is ``AO22(old, fire_n, old, address_n)``, which is
-``old`` and not the disarm term. The ID bits of the read data (0x4658 in
+the armed flop keeps its old next state only while that term is false. The
+term's five inputs go to two NAND gates. With ``old`` for the flop's old
+next state, ``term_n`` for the NAND of the data term and the first AND4
+input, and ``select_n`` for the NAND of the other two, the new next state is
+``AO22(old, term_n, old, select_n)``, which is ``old`` and not the disarm
+term. Which AND4 input joins which NAND does not matter. The ID bits of the read data (0x4658 in
 ``[31:16]``) share one flop, whose next state is ``AO21(read fire, ID
 address, hold)``. Its AND term is exactly an ID read, so bit 0 of the read
 data becomes ``AO22(read fire, ID address, old, old)``. The hold term must
@@ -1384,15 +1385,15 @@ database chose these spares (``5_0_spare_patch.txt``):
    * - ``spare_41_nand2_1``
      - NAND2
      - ``eco_disarm_data``, ``u_regfile/_1480_`` (address)
-     - ``eco_disarm_fire_n``
+     - ``eco_disarm_term_n``
    * - ``spare_41_nand2_0``
      - NAND2
      - ``u_regfile/_1268_`` (write fire), ``u_regfile/_1267_`` (address)
-     - ``eco_disarm_address_n``
+     - ``eco_disarm_select_n``
    * - ``spare_41_ao22_0``
      - AO22, new next state of ``swap_armed``
      - ``u_wt_rx/_0978_`` (old next state, A1 and B1),
-       ``eco_disarm_fire_n``, ``eco_disarm_address_n``
+       ``eco_disarm_term_n``, ``eco_disarm_select_n``
      - ``eco_armed_next`` to ``u_wt_rx/swap_armed/D``
    * - ``spare_42_ao22_0``
      - AO22, bit 0 of the read data
@@ -1400,18 +1401,23 @@ database chose these spares (``5_0_spare_patch.txt``):
        fire), ``u_regfile/_0271_`` (old next state, B1 and B2)
      - ``eco_rdata_0_next`` to ``u_regfile/s_axil_rdata[0]/D``
 
-No spare flop is used, so every flop stays on a scan chain. Cluster 41 and
-cluster 42 lose their free AO22, NOR2 and NAND2 cells, and the integration
-notes list what is left.
+No spare flop is used, so every flop stays on a scan chain. Cluster 41 keeps
+one NOR2 and no free NAND2 or AO22, and cluster 42 loses only its AO22. The
+integration notes list what is left by region.
 
 The patch touches 18 nets: the five outputs above, the two old next-state
-nets, the eight nets that gain a spare input, and the two tie nets of each
-cluster, which lose the inputs that they held low. ``nets_rerouted`` is
-bounded at 18 in the ECO's configuration. Before any route,
-``flow/eco_spare_prove.py`` checks that every cell keeps its master, place
-and orientation and that only spare pins and the two D pins change nets, and
-Yosys proves the next state of both flops equal to that of the resynthesized
-patched RTL, cone against cone.
+nets, which lose their flop and gain the AO22 inputs, the seven other nets
+that gain a spare input, and the two tie nets of each cluster, which lose the
+inputs that they held low. ``nets_rerouted`` is bounded at 18 in the ECO's
+configuration. Before any route, ``flow/eco_spare_prove.py`` checks that
+every cell keeps its master, place and orientation, that no port moves, that
+only spare pins and the two D pins change nets, that every net keeps one
+driver and that a spare output drives only a new net. It then follows the
+change forward from the rewired spares and D pins to every register that it
+reaches, and Yosys proves the next state of each of them equal to that of the
+resynthesized patched RTL, cone against cone with every leaf free. Its fault
+run (``make eco-check-prove-fault``) must fail on a wrong AO22 input, on a
+tied spare as a second driver and on a moved port.
 
 Route with the other wires held
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1424,6 +1430,18 @@ rectangles). The router then sees every other wire as a fixed shape and
 routes the 18 nets alone. Their new wires are copied into the patched
 database, whose other wires were never opened, so each held wire keeps its
 shapes exactly.
+
+A special shape carries no spacing rule of its own, and the router keeps no
+corner spacing to it. On the first layout the sign-off routing check found
+two M3 corner-to-corner misses (20 nm) between new wires and held ones
+(``u_wt_rx/_0978_`` and ``s_axil_awready``, ``u_regfile/_0008_`` and
+``u_regfile/_1401_``). The route is therefore followed by the router's own
+rule check on the routed database (``flow/eco_spare_check.tcl``), where the
+held nets are plain nets again, in a window 5 um around every cell that the
+patch nets join. A marker on a patch net gets a keep-out on its layer, 30 nm
+larger than the marker, and the route is run again, three times at most. The
+route script also fails when a new wire comes closer to a clock trunk than
+the trunk's non-default spacing, which the special shapes no longer carry.
 
 The fix may change M1 to M4 and V1 to V3. The old wires of all 18 nets lie
 there, none of them on M5 or above, and the spares sit next to the logic that

@@ -36,8 +36,13 @@ ECO_LAYERS ?= M2-M4
 SPARE_PATCH_INPUTS = $(RESULTS)/1_synth.odb $(BASE_RESULTS)/6_final.odb flow/eco_spare_patch.py \
   flow/eco_spare_prove.py
 SPARE_ROUTE_INPUTS = $(RESULTS)/5_0_spare.odb $(BASE_RESULTS)/6_1_fill.sdc $(BASE_RESULTS)/5_route.sdc \
-  flow/eco_spare_route.py flow/eco.mk flow/eco_check.tcl flow/eco_extract.tcl
+  flow/eco_spare_route.py flow/eco_spare_check.tcl flow/eco.mk flow/eco_check.tcl flow/eco_extract.tcl
 ECO_LIBERTY = $(filter-out %fakeram_256x128.lib %fakeregfile_64x64.lib,$(VIEW_LIBS_slow))
+
+# Proof of a patched database: database, work folder, report
+eco_prove = ECO_START=$(BASE_RESULTS)/6_final.odb ECO_PATCHED=$(1) ECO_SYNTH=$(ECO_RESULTS)/1_synth.odb \
+  ECO_LIBERTY='$(ECO_LIBERTY)' ECO_WORK=$(2) ECO_REPORT=$(3) \
+  openroad -python -no_init -no_splash -threads 2 flow/eco_spare_prove.py
 
 $(STAMPS)/spare_patch.key: $(STAMPS)/synth.done FORCE
 	$(call stage_key,$(SPARE_PATCH_INPUTS),$(DONT_USE))
@@ -50,21 +55,34 @@ $(STAMPS)/spare_patch.done: $(STAMPS)/spare_patch.key
 	ECO_START=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_0_spare.odb \
 	  ECO_REPORT=$(CURDIR)/$(REPORTS)/5_0_spare_patch.txt ECO_NETS=$(CURDIR)/$(RESULTS)/5_0_spare_nets.txt \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare_patch.py RUN_LOG_NAME_STEM=5_0_spare_patch > /dev/null
-	ECO_START=$(CURDIR)/$(BASE_RESULTS)/6_final.odb ECO_PATCHED=$(CURDIR)/$(RESULTS)/5_0_spare.odb \
-	  ECO_SYNTH=$(CURDIR)/$(RESULTS)/1_synth.odb ECO_LIBERTY='$(ECO_LIBERTY)' ECO_WORK=$(CURDIR)/$(RESULTS) \
-	  ECO_REPORT=$(CURDIR)/$(REPORTS)/5_0_spare_prove.txt \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare_prove.py RUN_LOG_NAME_STEM=5_0_spare_prove > /dev/null
+	$(call eco_prove,$(RESULTS)/5_0_spare.odb,$(RESULTS),$(REPORTS)/5_0_spare_prove.txt) > $(LOGS)/5_0_spare_prove.log
 	cat $(REPORTS)/5_0_spare_patch.txt $(REPORTS)/5_0_spare_prove.txt
 	@touch $@
 
 # Route with every other wire held, the final report and GDS of the variant,
 # and the release's checks of every mode and corner before (on the 2.0
 # database) and after
+# An attempt whose rule check finds markers on the patch nets is repeated
+# with keep-outs at those markers, twice at most.
+SPARE_BLOCKS = $(RESULTS)/5_1_spare_blocks.txt
+
 $(STAMPS)/spare_route.done: $(STAMPS)/spare_route.key
-	ECO_INPUT=$(CURDIR)/$(RESULTS)/5_0_spare.odb ECO_NETS=$(CURDIR)/$(RESULTS)/5_0_spare_nets.txt \
-	  ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_1_spare_route.odb ECO_LAYERS=$(ECO_LAYERS) ECO_WORK=$(CURDIR)/$(RESULTS) \
-	  ECO_REPORT=$(CURDIR)/$(REPORTS)/5_1_spare_route.txt \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare_route.py RUN_LOG_NAME_STEM=5_1_spare_route > /dev/null
+	rm -f $(SPARE_BLOCKS)
+	touch $(SPARE_BLOCKS)
+	for attempt in 1 2 3; do \
+	  ECO_INPUT=$(CURDIR)/$(RESULTS)/5_0_spare.odb ECO_NETS=$(CURDIR)/$(RESULTS)/5_0_spare_nets.txt \
+	    ECO_OUTPUT=$(CURDIR)/$(RESULTS)/5_1_spare_route.odb ECO_LAYERS=$(ECO_LAYERS) ECO_WORK=$(CURDIR)/$(RESULTS) \
+	    ECO_REPORT=$(CURDIR)/$(REPORTS)/5_1_spare_route.txt ECO_BLOCKS=$(CURDIR)/$(SPARE_BLOCKS) \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare_route.py RUN_LOG_NAME_STEM=5_1_spare_route_$$attempt > /dev/null; \
+	  ECO_ROUTED=$(CURDIR)/$(RESULTS)/5_1_spare_route.odb ECO_NETS=$(CURDIR)/$(RESULTS)/5_0_spare_nets.txt \
+	    ECO_CHECK_REPORT=$(CURDIR)/$(REPORTS)/5_1_spare_check_$$attempt.rpt \
+	    ECO_CHECK_FOUND=$(CURDIR)/$(REPORTS)/5_1_spare_found_$$attempt.txt \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_spare_check.tcl RUN_LOG_NAME_STEM=5_1_spare_check_$$attempt \
+	    | grep '^ECO spare check'; \
+	  if [ ! -s $(REPORTS)/5_1_spare_found_$$attempt.txt ]; then break; fi; \
+	  if [ $$attempt -eq 3 ]; then echo "ECO spare route: markers left after three attempts"; exit 1; fi; \
+	  cat $(REPORTS)/5_1_spare_found_$$attempt.txt >> $(SPARE_BLOCKS); \
+	done
 	cat $(REPORTS)/5_1_spare_route.txt
 	cp $(RESULTS)/5_1_spare_route.odb $(RESULTS)/6_1_fill.odb
 	cp $(BASE_RESULTS)/6_1_fill.sdc $(RESULTS)/6_1_fill.sdc
@@ -104,3 +122,27 @@ check-base-release-fault: final
 	  echo "The release comparison passed a changed DEF"; exit 1; fi
 	grep -q '^6_final.def: FAILED' $(RELEASE_CHECK)/fault.log
 	@echo "The release comparison failed on the changed DEF, as it must"
+
+# Fault run of the proof
+# Three wrong copies of the patched database must fail it: the armed flop's
+# AO22 with a wrong input, a tied spare buffer as a second driver of a flop's
+# D net, and a read data port moved onto a spare buffer.
+PROVE_FAULTS := function driver port
+PROVE_CHECK  := build/eco/prove_fault
+
+.PHONY: eco-check-prove-fault
+eco-check-prove-fault: eco-final
+	rm -rf $(PROVE_CHECK)
+	for fault in $(PROVE_FAULTS); do \
+	  mkdir -p $(PROVE_CHECK)/$$fault; \
+	  ECO_PATCHED=$(ECO_RESULTS)/5_0_spare.odb ECO_FAULT=$$fault ECO_OUTPUT=$(PROVE_CHECK)/$$fault/5_0_spare.odb \
+	    openroad -python -no_init -no_splash flow/eco_spare_fault.py > $(PROVE_CHECK)/$$fault/copy.log; \
+	  if $(call eco_prove,$(PROVE_CHECK)/$$fault/5_0_spare.odb,$(PROVE_CHECK)/$$fault,$(PROVE_CHECK)/$$fault/prove.txt) \
+	      > $(PROVE_CHECK)/$$fault/prove.log 2>&1; then \
+	    echo "The ECO proof passed the $$fault fault"; exit 1; fi; \
+	done
+	grep -q '^FAIL: Yosys did not prove the cones equal' $(PROVE_CHECK)/function/prove.txt
+	grep -q '^FAIL: net u_regfile/_0340_ has 2 drivers' $(PROVE_CHECK)/driver/prove.txt
+	grep -q '^FAIL: port s_axil_rdata\[5\] moved' $(PROVE_CHECK)/port/prove.txt
+	@grep -h '^FAIL' $(PROVE_CHECK)/*/prove.txt
+	@echo "The ECO proof failed on each wrong copy, as it must"

@@ -18,15 +18,16 @@ import odb
 # Signals in capitals are found on the database below; the others are new
 # nets. DISARM clears the arm: the armed flop's old next state is kept only
 # when the disarm term (write fire, SWAP address, data bit 1 set and bit 0
-# clear) is false, as AO22(old, fire_n, old, address_n). VERSION 3 sets bit 0
+# clear) is false. The term's five inputs go to two NANDs, so the next state
+# is AO22(old, term_n, old, select_n). VERSION 3 sets bit 0
 # of the read data when ID is read, from the AND term that loads the ID bits.
 GROUPS = {
     "disarm": [
         ("disarm_data", "NOR2", {"A": "WRITE_DATA_1_N", "B": "WRITE_DATA_0"}, "eco_disarm_data"),
-        ("disarm_fire", "NAND2", {"A": "eco_disarm_data", "B": "SWAP_TERM_0"}, "eco_disarm_fire_n"),
-        ("disarm_address", "NAND2", {"A": "SWAP_TERM_1", "B": "SWAP_TERM_2"}, "eco_disarm_address_n"),
-        ("armed_next", "AO22", {"A1": "ARMED_NEXT", "A2": "eco_disarm_fire_n",
-                                "B1": "ARMED_NEXT", "B2": "eco_disarm_address_n"}, "eco_armed_next"),
+        ("disarm_term", "NAND2", {"A": "eco_disarm_data", "B": "SWAP_TERM_0"}, "eco_disarm_term_n"),
+        ("disarm_select", "NAND2", {"A": "SWAP_TERM_1", "B": "SWAP_TERM_2"}, "eco_disarm_select_n"),
+        ("armed_next", "AO22", {"A1": "ARMED_NEXT", "A2": "eco_disarm_term_n",
+                                "B1": "ARMED_NEXT", "B2": "eco_disarm_select_n"}, "eco_armed_next"),
     ],
     "version": [
         ("version_bit", "AO22", {"A1": "ID_READ_0", "A2": "ID_READ_1",

@@ -69,7 +69,60 @@ report.append(f"cells {len(patched_insts)}, spare pins rewired {len(spare_pins)}
               f"other pins rewired {len(flop_pins)}")
 report += [f"  {plain(name)}/{pin}: {plain(before or '-')} -> {plain(after or '-')}"
            for name, pin, before, after in flop_pins]
-ends = sorted({plain(name).split("$")[0] for name, pin, _, _ in flop_pins})
+
+# Ports, drivers and spare outputs
+# A spare output may drive only a net that the start lacks, and every signal
+# net keeps exactly one driver, so that no patch gate can join a net that the
+# cone proof below does not reach.
+for bterm in patched.getBTerms():
+    old = start.findBTerm(bterm.getName())
+    before = old.getNet().getName() if old is not None and old.getNet() else None
+    after = bterm.getNet().getName() if bterm.getNet() else None
+    if before != after:
+        failures.append(f"port {bterm.getName()} moved from net {before} to {after}")
+start_nets = {net.getName() for net in start.getNets()}
+for net in patched.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+    drivers += [bterm for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+    loads = len(net.getITerms()) + len(net.getBTerms()) - len(drivers)
+    if len(drivers) > 1 or (len(drivers) == 0 and loads > 0):
+        failures.append(f"net {plain(net.getName())} has {len(drivers)} drivers")
+for name, pin, before, after in spare_pins:
+    iterm = patched_insts[name].findITerm(pin)
+    if iterm.isOutputSignal() and after is not None and after in start_nets:
+        failures.append(f"spare output {plain(name)}/{pin} drives {plain(after)}, a net of the start")
+
+# Registers that the patch reaches
+# A net that only gained a spare input keeps its function, so the change
+# starts at the outputs of the rewired spares and at the rewired flop pins.
+# Every register and port reached forward from there through combinational
+# cells is an end point.
+ends = {plain(name).split("$")[0] for name, _, _, _ in flop_pins}
+ports = set()
+stack = [out.getNet() for name in {item[0] for item in spare_pins}
+         for out in patched_insts[name].getITerms() if out.isOutputSignal() and out.getNet()]
+seen = set()
+while stack:
+    net = stack.pop()
+    if net is None or net.getName() in seen:
+        continue
+    seen.add(net.getName())
+    ports |= {bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "OUTPUT"}
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            continue
+        inst = iterm.getInst()
+        if is_register(inst) or inst.getMaster().isBlock():
+            if iterm.getMTerm().getName() == "D":
+                ends.add(plain(inst.getName()).split("$")[0])
+            continue
+        stack += [out.getNet() for out in inst.getITerms() if out.isOutputSignal() and out.getNet()]
+if ports:
+    failures.append(f"the patch reaches ports without a register: {' '.join(sorted(ports))}")
+ends = sorted(ends)
+report.append(f"registers reached: {len(ends)}")
 
 
 def cone(block, base, cells, leaves, names):
@@ -132,9 +185,24 @@ def write_module(path, module, ends, cells, leaves):
         out.write("endmodule\n")
 
 
+
+
+def finish():
+    report.extend(f"FAIL: {failure}" for failure in failures)
+    report.append("ECO PROOF " + ("FAIL" if failures else "PASS"))
+    with open(os.environ["ECO_REPORT"], "w") as out:
+        out.write("\n".join(report) + "\n")
+    print("\n".join(report))
+    sys.stdout.flush()
+    os._exit(1 if failures else 0)
+
+
 # Next-state cones of the registers that the patch reaches
+# A structural fault ends the check here, since the cones would not be sound.
 if not ends:
     failures.append("the patch reaches no register")
+if failures:
+    finish()
 work = os.environ["ECO_WORK"]
 designs = {}
 for role, block in (("gate", patched), ("gold", synth)):
@@ -161,10 +229,4 @@ if result.returncode != 0 or "SAT proof finished - no model found: SUCCESS!" not
 else:
     report.append(f"Yosys proved {len(ends)} next-state functions equal ({log})")
 
-report += [f"FAIL: {failure}" for failure in failures]
-report.append("ECO PROOF " + ("FAIL" if failures else "PASS"))
-with open(os.environ["ECO_REPORT"], "w") as out:
-    out.write("\n".join(report) + "\n")
-print("\n".join(report))
-sys.stdout.flush()
-os._exit(1 if failures else 0)
+finish()

@@ -128,6 +128,23 @@ for net in block.getNets():
 report.append(f"held nets {held}, as {held_boxes} special shapes")
 print(report[-1])
 
+# Keep-outs around the markers that the rule check found on an earlier
+# attempt, so that the router leaves those corners alone
+blocks = os.environ.get("ECO_BLOCKS", "")
+if blocks and os.path.exists(blocks):
+    units = block.getDbUnitsPerMicron()
+    clearance = 0.03
+    with open(blocks) as lines:
+        for line in lines:
+            fields = line.split()
+            if not fields:
+                continue
+            layer = block.getDataBase().getTech().findLayer(fields[0])
+            x1, y1, x2, y2 = (float(value) for value in fields[1:5])
+            odb.dbObstruction_create(block, layer, int((x1 - clearance) * units), int((y1 - clearance) * units),
+                                     int((x2 + clearance) * units), int((y2 + clearance) * units))
+            report.append(f"keep-out on {fields[0]} at {x1:.3f} {y1:.3f} um")
+
 # Global and detailed route of the patch nets
 drc_report = f"{work}/eco_spare_route_drc.rpt"
 commands = [
@@ -146,6 +163,52 @@ antennas = int(design.evalTclString("check_antennas"))
 report.append(f"antenna violations {antennas}")
 if antennas > 0:
     fail(f"{antennas} nets break the antenna rules")
+
+
+# Clock rules
+# A special shape carries no non-default rule, so the router kept only the
+# default spacing to the clock trunks. Each new wire must keep the wider
+# spacing of a trunk's rule as well.
+def metal_boxes(wire):
+    boxes = []
+    for item in held_shapes(wire):
+        if item[0] == "box":
+            boxes.append((item[1].getName(), item[2], item[3], item[4], item[5]))
+        elif item[0] == "tech_via":
+            for box in item[1].getBoxes():
+                layer = box.getTechLayer()
+                if layer.getType() == "ROUTING":
+                    boxes.append((layer.getName(), item[2] + box.xMin(), item[3] + box.yMin(),
+                                  item[2] + box.xMax(), item[3] + box.yMax()))
+    return boxes
+
+
+rule_boxes = []
+for net in target_block.getNets():
+    rule = net.getNonDefaultRule()
+    if rule is None or net.getWire() is None:
+        continue
+    for layer, x1, y1, x2, y2 in metal_boxes(net.getWire()):
+        layer_rule = rule.getLayerRule(target.getTech().findLayer(layer))
+        if layer_rule is not None:
+            rule_boxes.append((layer, x1, y1, x2, y2, layer_rule.getSpacing(), net.getName()))
+closest = None
+for name in sorted(patch):
+    wire = block.findNet(name).getWire()
+    if wire is None:
+        continue
+    for layer, x1, y1, x2, y2 in metal_boxes(wire):
+        for other_layer, ox1, oy1, ox2, oy2, spacing, other in rule_boxes:
+            if other_layer != layer:
+                continue
+            gap = (max(0, ox1 - x2, x1 - ox2) ** 2 + max(0, oy1 - y2, y1 - oy2) ** 2) ** 0.5
+            if closest is None or gap - spacing < closest[0]:
+                closest = (gap - spacing, name, other, layer, gap, spacing)
+if closest is not None:
+    report.append(f"closest to a clock rule: {closest[1]} to {closest[2]} on {closest[3]}, "
+                  f"{closest[4]:.0f} against {closest[5]} nm")
+    if closest[0] < 0:
+        fail(report[-1])
 
 
 # New wires into the patched database
