@@ -54,8 +54,10 @@ define eco_repair
 endef
 
 .PHONY: eco-run eco-before eco-repair eco-route eco-after eco-report
+ECO_ROUND_FILES = $(REPORTS)/eco_round* $(RESULTS)/5_6_eco_round*.odb
+
 eco-before:
-	rm -f $(REPORTS)/5_eco_*.txt $(REPORTS)/5_eco.rpt $(RESULTS)/5_6_eco_route.odb
+	rm -rf $(REPORTS)/5_eco_*.txt $(REPORTS)/5_eco.rpt $(RESULTS)/5_6_eco_route.odb $(ECO_ROUND_FILES)
 	$(call eco_checks,before,5_route.odb)
 
 # Clock trim: the trees in mode shift are read first, then the session of
@@ -109,12 +111,15 @@ eco-report:
 ECO_ROUNDS ?= 3
 ECO_LEFT = grep -qsE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_after_*.txt
 
+# Folders of an earlier run are removed first, because the stage's report
+# sums every eco_round<N> that it finds.
 .PHONY: eco-rounds
 eco-rounds:
+	rm -rf $(ECO_ROUND_FILES)
 	round=1; start=$(ECO_START); \
 	while :; do \
 	  $(ECO_MAKE) eco-repair eco-route eco-after ECO_START=$$start ECO_ROUND=$$round; \
-	  rm -rf $(REPORTS)/eco_round$$round; mkdir -p $(REPORTS)/eco_round$$round; \
+	  mkdir -p $(REPORTS)/eco_round$$round; \
 	  cp $(REPORTS)/5_eco_before_*.txt $(REPORTS)/5_eco_after_*.txt $(REPORTS)/5_eco_repair_*.txt \
 	    $(REPORTS)/5_eco_route.txt $(REPORTS)/eco_round$$round/; \
 	  if ! $(ECO_LEFT) || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
@@ -136,7 +141,6 @@ eco-rounds:
 # once the report has passed.
 eco-run:
 	$(ECO_MAKE) eco-before
-	rm -rf $(REPORTS)/eco_round*
 	if [ "$(ECO_REPAIR)" = 1 ] && [ "$(ECO_CLOCK)" = 1 ]; then $(ECO_MAKE) eco-clock; fi
 	if [ "$(ECO_REPAIR)" = 1 ] && { grep -qsE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_before_*.txt \
 	    || grep -qsE '^changes [1-9]' $(REPORTS)/5_eco_repair_clock.txt; }; then \

@@ -9,8 +9,10 @@ set sessions {func_slow func_fast shift_slow shift_fast}
 
 # The stage's report sums the rounds that eco-rounds kept; a round's own
 # report reads only its folder
+set stage [expr { ![info exists ::env(ECO_REPORT_DIR)] }]
 set rounds [lsort -dictionary [glob -nocomplain -type d $reports/eco_round*]]
-if { [info exists ::env(ECO_REPORT_DIR)] || [llength $rounds] == 0 } {
+set kept [llength $rounds]
+if { !$stage || $kept == 0 } {
   set rounds [list $reports]
 }
 
@@ -22,6 +24,27 @@ proc read_lines { file } {
   set lines [split [string trim [read $channel]] "\n"]
   close $channel
   return $lines
+}
+
+# Round folders
+# They must be numbered from 1 without a gap, and the last must hold the
+# stage's own checks after the route. Folders left from a longer earlier run
+# fail here.
+if { $stage && $kept > 0 } {
+  set number 0
+  foreach round $rounds {
+    incr number
+    if { [file tail $round] != "eco_round$number" } {
+      utl::error FLW 837 "ECO report: [file tail $round] found where eco_round$number should be"
+    }
+  }
+  foreach session $sessions {
+    if { [read_lines $round/5_eco_after_$session.txt]
+         != [read_lines $reports/5_eco_after_$session.txt] } {
+      utl::error FLW 838 "ECO report: the checks in [file tail $round] are not the stage's\
+        last ones, so the folder is left from an earlier run"
+    }
+  }
 }
 
 # Checks
