@@ -110,9 +110,12 @@ eco-report:
 # the next one reads its checks after the route as its own before.
 ECO_ROUNDS ?= 3
 ECO_LEFT = grep -qsE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_after_*.txt
+ECO_SESSION_SUMMARIES = $(foreach session,func_slow func_fast shift_slow shift_fast,$(REPORTS)/5_eco_repair_$(session).txt)
 
 # Folders of an earlier run are removed first, because the stage's report
-# sums every eco_round<N> that it finds.
+# sums every eco_round<N> that it finds. The clock trim's summary belongs to
+# round 1 and stays for the report, so only the sessions' summaries are
+# cleared between rounds.
 .PHONY: eco-rounds
 eco-rounds:
 	rm -rf $(ECO_ROUND_FILES)
@@ -120,8 +123,11 @@ eco-rounds:
 	while :; do \
 	  $(ECO_MAKE) eco-repair eco-route eco-after ECO_START=$$start ECO_ROUND=$$round; \
 	  mkdir -p $(REPORTS)/eco_round$$round; \
-	  cp $(REPORTS)/5_eco_before_*.txt $(REPORTS)/5_eco_after_*.txt $(REPORTS)/5_eco_repair_*.txt \
+	  cp $(REPORTS)/5_eco_before_*.txt $(REPORTS)/5_eco_after_*.txt $(ECO_SESSION_SUMMARIES) \
 	    $(REPORTS)/5_eco_route.txt $(REPORTS)/eco_round$$round/; \
+	  if [ $$round = 1 ] && [ -f $(REPORTS)/5_eco_repair_clock.txt ]; then \
+	    cp $(REPORTS)/5_eco_repair_clock.txt $(REPORTS)/eco_round1/; \
+	  fi; \
 	  if ! $(ECO_LEFT) || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
 	  ECO_REPORT_DIR=$(CURDIR)/$(REPORTS)/eco_round$$round ECO_NEXT_ROUND=1 $(ECO_RUN) \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_7_eco_report_round$$round > /dev/null; \
@@ -129,7 +135,7 @@ eco-rounds:
 	  for session in func_slow func_fast shift_slow shift_fast; do \
 	    cp $(REPORTS)/5_eco_after_$$session.txt $(REPORTS)/5_eco_before_$$session.txt; \
 	  done; \
-	  rm -f $(REPORTS)/5_eco_repair_*.txt; \
+	  rm -f $(ECO_SESSION_SUMMARIES); \
 	  start=5_6_eco_round$$round.odb; \
 	  round=$$((round + 1)); \
 	done; \

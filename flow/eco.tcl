@@ -44,10 +44,11 @@ if { [llength $listed] > $::env(ECO_MAX_ENDPOINTS) } {
 # A fast session only adds hold buffers, so without misses of its own it
 # passes the database on, unless the clock trim changed a tree. The slow
 # sessions always run, because a buffer from a fast session can take setup
-# slack there.
+# slack there. The trim's summary stays through every round, but only round
+# 1 starts from the trimmed database.
 set clock_changes 0
 set clock_file $::env(REPORTS_DIR)/5_eco_repair_clock.txt
-if { $task != "clock" && [file exists $clock_file] } {
+if { $task != "clock" && $::env(ECO_ROUND) == 1 && [file exists $clock_file] } {
   set channel [open $clock_file]
   regexp -line {^changes (\d+)$} [read $channel] -> clock_changes
   close $channel

@@ -48,7 +48,9 @@ if { $stage && $kept > 0 } {
 }
 
 # Checks
-set repaired 0
+# Any kept round means that the repair ran, even when the clock trim alone
+# started it and the first checks found nothing.
+set repaired [expr { $stage && $kept > 0 }]
 foreach session $sessions {
   foreach line [read_lines $reports/5_eco_before_$session.txt] {
     switch [lindex $line 0] {
