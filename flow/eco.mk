@@ -108,8 +108,11 @@ eco-report:
 # database, which the extractor never wrote, up to ECO_ROUNDS in all. Each
 # round keeps its checks, repair summaries and report in eco_round<N>, and
 # the next one reads its checks after the route as its own before.
+# A round that changed no net ends the loop, since the next one would start
+# from the same database and make the same choices.
 ECO_ROUNDS ?= 3
 ECO_LEFT = grep -qsE '^miss|^electrical [a-z]+ [1-9]' $(REPORTS)/5_eco_after_*.txt
+ECO_UNCHANGED = grep -qs '^nets_rerouted 0$$' $(REPORTS)/5_eco_route.txt
 ECO_SESSION_SUMMARIES = $(foreach session,func_slow func_fast shift_slow shift_fast,$(REPORTS)/5_eco_repair_$(session).txt)
 
 # Folders of an earlier run are removed first, because the stage's report
@@ -128,7 +131,7 @@ eco-rounds:
 	  if [ $$round = 1 ] && [ -f $(REPORTS)/5_eco_repair_clock.txt ]; then \
 	    cp $(REPORTS)/5_eco_repair_clock.txt $(REPORTS)/eco_round1/; \
 	  fi; \
-	  if ! $(ECO_LEFT) || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
+	  if ! $(ECO_LEFT) || [ $$round -ge $(ECO_ROUNDS) ] || $(ECO_UNCHANGED); then break; fi; \
 	  ECO_REPORT_DIR=$(CURDIR)/$(REPORTS)/eco_round$$round ECO_NEXT_ROUND=1 $(ECO_RUN) \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_report.tcl RUN_LOG_NAME_STEM=5_7_eco_report_round$$round > /dev/null; \
 	  cp $(RESULTS)/5_6_eco_route.odb $(RESULTS)/5_6_eco_round$$round.odb; \

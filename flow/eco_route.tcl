@@ -106,68 +106,67 @@ proc record { lines } {
   close $file
 }
 
-if { [llength $open] == 0 } {
-  puts "ECO route: nothing changed, database passed on"
-  file copy -force $::env(RESULTS_DIR)/$::env(ECO_INPUT) $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
-  record {"nets_rerouted 0" "nets_released 0" "nets_disturbed 0" "violations 0" "antenna_rounds 0"
-    "done"}
-  exit
-}
-
-# The route stage's arguments
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/5_eco_maze.log -verbose 1 -drc_report_iter_step 5]
-if { [info exists ::env(OR_SEED)] } {
-  lappend arguments -or_seed $::env(OR_SEED)
-}
-if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
-  lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$arguments
-
-set violations [drt::detailed_route_num_drvs]
-puts "ECO route: $violations routing violations"
-if { $violations > 0 } {
-  utl::error FLW 821 "ECO route: $violations routing violations, see 5_eco_route_drc.rpt"
-}
-
-# Antennas as in the route stage: diodes, then the router again in the same
-# session on the nets that they changed
+# A round that changed no net is not routed. Its input has lost its fillers
+# in the repair sessions all the same, so it goes through the fill below.
+set violations 0
 set rounds 0
-while { [check_antennas] } {
-  if { $rounds == 3 } {
-    utl::error FLW 824 "ECO route: antenna violations left after three rounds of repair"
-  }
-  repair_antennas
-  detailed_route {*}$arguments
-  set violations [drt::detailed_route_num_drvs]
-  if { $violations > 0 } {
-    utl::error FLW 826 "ECO route: $violations routing violations after antenna repair"
-  }
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
-
-set unrouted [llength [open_nets $block]]
-if { $unrouted > 0 } {
-  utl::error FLW 822 "ECO route: $unrouted nets are left without wires"
-}
-
-# Nets that kept their wires into the route and left it with other ones.
-# The router may move a neighbour's wire, so these are counted, not refused.
-lassign [read_wires $block] stacks wires_after
 set disturbed {}
-dict for { name items } $wires_before {
-  if { $name in $released } {
-    continue
+if { [llength $open] == 0 } {
+  puts "ECO route: no net changed, only fill and supply connections"
+} else {
+  # The route stage's arguments
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/5_eco_maze.log -verbose 1 -drc_report_iter_step 5]
+  if { [info exists ::env(OR_SEED)] } {
+    lappend arguments -or_seed $::env(OR_SEED)
   }
-  if { ![dict exists $wires_after $name] || [dict get $wires_after $name] != $items } {
-    lappend disturbed $name
+  if { [info exists ::env(DETAILED_ROUTE_END_ITERATION)] } {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
-}
-puts "ECO route: [llength $disturbed] nets that the repair did not touch have new wires"
-foreach name [lrange $disturbed 0 19] {
-  puts "ECO route: wire changed on $name"
+  detailed_route {*}$arguments
+
+  set violations [drt::detailed_route_num_drvs]
+  puts "ECO route: $violations routing violations"
+  if { $violations > 0 } {
+    utl::error FLW 821 "ECO route: $violations routing violations, see 5_eco_route_drc.rpt"
+  }
+
+  # Antennas as in the route stage: diodes, then the router again in the same
+  # session on the nets that they changed
+  while { [check_antennas] } {
+    if { $rounds == 3 } {
+      utl::error FLW 824 "ECO route: antenna violations left after three rounds of repair"
+    }
+    repair_antennas
+    detailed_route {*}$arguments
+    set violations [drt::detailed_route_num_drvs]
+    if { $violations > 0 } {
+      utl::error FLW 826 "ECO route: $violations routing violations after antenna repair"
+    }
+    incr rounds
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+
+  set unrouted [llength [open_nets $block]]
+  if { $unrouted > 0 } {
+    utl::error FLW 822 "ECO route: $unrouted nets are left without wires"
+  }
+
+  # Nets that kept their wires into the route and left it with other ones.
+  # The router may move a neighbour's wire, so these are counted, not refused.
+  lassign [read_wires $block] stacks wires_after
+  dict for { name items } $wires_before {
+    if { $name in $released } {
+      continue
+    }
+    if { ![dict exists $wires_after $name] || [dict get $wires_after $name] != $items } {
+      lappend disturbed $name
+    }
+  }
+  puts "ECO route: [llength $disturbed] nets that the repair did not touch have new wires"
+  foreach name [lrange $disturbed 0 19] {
+    puts "ECO route: wire changed on $name"
+  }
 }
 
 # Fill as in the route and final stages
