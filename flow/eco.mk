@@ -23,7 +23,7 @@ ECO_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # One mode at one corner: state, database, mode, corner
 define eco_check
-	ECO_STATE=$(1) ECO_ODB=$(2) ECO_SPEF=5_eco_$(1).spef ECO_MODE=$(3) ECO_CORNER=$(4) \
+	ECO_STATE=$(1) ECO_ODB=$(2) ECO_SPEF=5_eco_$(1).spef ECO_MODE=$(3) ECO_CORNER=$(4) ECO_ROUND=$(ECO_ROUND) \
 	  ECO_SDC_FILE=$(ECO_SDC_$(3)) $(ECO_RUN) RUN_SCRIPT=$(CURDIR)/flow/eco_check.tcl \
 	  RUN_LOG_NAME_STEM=5_4_eco_$(1)_$(3)_$(4) > /dev/null
 	@grep -h '^ECO $(1)' $(LOGS)/5_4_eco_$(1)_$(3)_$(4).log

@@ -84,24 +84,44 @@ foreach check {slew capacitance} {
   }
 }
 
-# Endpoints that were under the margin before the ECO, as they are now
+# Endpoints of every round so far, as they are now
+# A later route can move an endpoint that an earlier round fixed, so the
+# checks before each round are read, and the stage's report takes every
+# figure from the last round's checks.
 if { $state == "after" } {
-  set channel [open $::env(REPORTS_DIR)/5_eco_before_${mode}_${corner}.txt]
-  foreach line [split [read $channel] "\n"] {
-    if { [lindex $line 0] != "miss" } {
-      continue
-    }
-    lassign $line kind check slack name
-    set path_delay [expr { $check == "setup" ? "max" : "min" }]
-    set pin [sta::find_pin $name]
-    if { $pin == "NULL" } {
-      set pin [get_ports $name]
-    }
-    lappend lines [format "endpoint %s %.2f %s" $check [get_property $pin slack_$path_delay] $name]
-    report_checks -path_delay $path_delay -to $pin -digits 2 -fields {slew cap input_pins} \
-      -format full_clock_expanded
+  set files {}
+  for { set round 1 } { $round < $::env(ECO_ROUND) } { incr round } {
+    lappend files $::env(REPORTS_DIR)/eco_round$round/5_eco_before_${mode}_${corner}.txt
   }
-  close $channel
+  lappend files $::env(REPORTS_DIR)/5_eco_before_${mode}_${corner}.txt
+  set timed {}
+  foreach file $files {
+    if { ![file exists $file] } {
+      utl::error FLW 802 "ECO check $mode $corner: $file is missing, so the endpoints of a round\
+        cannot be timed"
+    }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    foreach line [split $text "\n"] {
+      if { [lindex $line 0] != "miss" } {
+        continue
+      }
+      lassign $line kind check slack name
+      if { [dict exists $timed $check,$name] } {
+        continue
+      }
+      dict set timed $check,$name 1
+      set path_delay [expr { $check == "setup" ? "max" : "min" }]
+      set pin [sta::find_pin $name]
+      if { $pin == "NULL" } {
+        set pin [get_ports $name]
+      }
+      lappend lines [format "endpoint %s %.2f %s" $check [get_property $pin slack_$path_delay] $name]
+      report_checks -path_delay $path_delay -to $pin -digits 2 -fields {slew cap input_pins} \
+        -format full_clock_expanded
+    }
+  }
 }
 
 set file [open $::env(REPORTS_DIR)/5_eco_${state}_${mode}_${corner}.txt w]

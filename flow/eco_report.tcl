@@ -58,7 +58,6 @@ foreach session $sessions {
         set worst(before,$session,[lindex $line 1]) [lindex $line 2]
       }
       miss {
-        lappend misses(before,$session) [lrange $line 1 end]
         set repaired 1
       }
       electrical {
@@ -99,20 +98,24 @@ if { $repaired } {
   }
 }
 
-# An endpoint that a round before the last one fixed is not among the last
-# checks' endpoints, so it takes its slack from the last round that listed it.
-# It is at or above the margin now, or the last checks would name it.
-foreach round [lreverse $rounds] {
-  if { $round eq $reports || !$repaired } {
-    continue
-  }
+# Misses of every round, each with its slack after the last route
+set numbers {}
+foreach round $rounds {
+  set number 1
+  regexp {^eco_round(\d+)$} [file tail $round] -> number
+  lappend numbers $number
   foreach session $sessions {
-    foreach line [read_lines $round/5_eco_after_$session.txt] {
-      set key $session,[lindex $line 1],[lindex $line 3]
-      if { [lindex $line 0] == "endpoint" && ![info exists endpoint($key)] } {
-        set endpoint($key) [lindex $line 2]
-        set endpoint_round($key) [string map {eco_round {}} [file tail $round]]
+    foreach line [read_lines $round/5_eco_before_$session.txt] {
+      if { [lindex $line 0] != "miss" } {
+        continue
       }
+      lassign $line kind check slack name
+      if { $repaired && ![info exists endpoint($session,$check,$name)] } {
+        utl::error FLW 836 "ECO report: the last checks give no slack for $name ($check,\
+          $session), which round $number listed"
+      }
+      lappend misses($number,$session) [list $check $slack $name]
+      set listed($session,$check,$name) 1
     }
   }
 }
@@ -122,9 +125,10 @@ lappend text "ECO on 5_route.odb with margins of $::env(ECO_HOLD_MARGIN) ps (hol
   and $::env(ECO_SETUP_MARGIN) ps (setup)" ""
 
 # Slack table
-lappend text [format "%-6s %-6s %-6s %25s %17s %6s" "" "" "" "worst slack (ps)" "under the margin" ""]
-lappend text [format "%-6s %-6s %-6s %12s %12s %8s %8s %6s" mode corner check before after before \
-  after fixed]
+lappend text [format "%-6s %-6s %-6s %25s   %s" "" "" "" "worst slack (ps)" \
+  "endpoints under the margin"]
+lappend text [format "%-6s %-6s %-6s %12s %12s %8s %10s %8s %6s" mode corner check before after \
+  before "any round" after fixed]
 # The repair aims at the margins, so that the new route, which moves every
 # slack by a few ps, leaves them at or above sign-off's zero. The stage fails
 # on a slack under zero after the route; endpoints under the margin but not
@@ -136,17 +140,20 @@ foreach session $sessions {
   foreach check [expr { $corner == "slow" ? {setup hold} : {hold} }] {
     set margin [expr { $check == "setup" ? $::env(ECO_SETUP_MARGIN) : $::env(ECO_HOLD_MARGIN) }]
     set before_count 0
+    if { [info exists misses([lindex $numbers 0],$session)] } {
+      foreach miss $misses([lindex $numbers 0],$session) {
+        if { [lindex $miss 0] == $check } {
+          incr before_count
+        }
+      }
+    }
+    set any_count 0
     set after_count 0
     set fixed 0
-    if { [info exists misses(before,$session)] } {
-      foreach miss $misses(before,$session) {
-        lassign $miss kind slack name
-        if { $kind == $check } {
-          incr before_count
-          if { $repaired && $endpoint($session,$check,$name) >= $margin } {
-            incr fixed
-          }
-        }
+    foreach key [array names listed $session,$check,*] {
+      incr any_count
+      if { $repaired && $endpoint($key) >= $margin } {
+        incr fixed
       }
     }
     if { $repaired } {
@@ -165,8 +172,8 @@ foreach session $sessions {
     } else {
       set after "-"
     }
-    lappend text [format "%-6s %-6s %-6s %12.2f %12s %8d %8d %6d" $mode $corner $check \
-      $worst(before,$session,$check) $after $before_count $after_count $fixed]
+    lappend text [format "%-6s %-6s %-6s %12.2f %12s %8d %10d %8d %6d" $mode $corner $check \
+      $worst(before,$session,$check) $after $before_count $any_count $after_count $fixed]
   }
 }
 lappend text ""
@@ -198,24 +205,27 @@ lappend text ""
 if { !$repaired } {
   lappend text "Nothing is under the margins: the routed database goes on to the final stage unchanged."
 } else {
-  # Endpoints
-  lappend text "Endpoints under the margin before the ECO:"
-  foreach session $sessions {
-    lassign [split $session _] mode corner
-    if { ![info exists misses(before,$session)] } {
-      continue
-    }
-    foreach miss $misses(before,$session) {
-      lassign $miss check slack name
-      set line [format "  %-6s %-5s %-5s %8.2f -> %8.2f ps  %s" $mode $corner $check $slack \
-        $endpoint($session,$check,$name) $name]
-      if { [info exists endpoint_round($session,$check,$name)] } {
-        append line " (after round $endpoint_round($session,$check,$name))"
+  # Endpoints of each round, with the slack before the round and after the ECO
+  foreach number $numbers {
+    lappend text "Endpoints under the margin before round $number, and after the ECO:"
+    set count 0
+    foreach session $sessions {
+      lassign [split $session _] mode corner
+      if { ![info exists misses($number,$session)] } {
+        continue
       }
-      lappend text $line
+      foreach miss $misses($number,$session) {
+        lassign $miss check slack name
+        lappend text [format "  %-6s %-5s %-5s %8.2f -> %8.2f ps  %s" $mode $corner $check $slack \
+          $endpoint($session,$check,$name) $name]
+        incr count
+      }
     }
+    if { $count == 0 } {
+      lappend text "  none"
+    }
+    lappend text ""
   }
-  lappend text ""
 
   lappend text "Endpoints under the margin after the ECO, each at or above zero unless listed as a miss:"
   foreach entry $near {
