@@ -215,6 +215,13 @@ check-relations-fault: synth
 	grep -q "^RELATIONS FAIL" $(CHECKS)/relations_fault.log
 	@echo "The relation check failed on the changed multiplier, as it must"
 
+# ECO round loop and report on made-up round results
+# A stand-in takes the place of each round's repair, route and checks, so the
+# cases run in seconds without a database (tests/cases/eco_rounds.json).
+.PHONY: check-eco-rounds
+check-eco-rounds:
+	python3 tests/eco/rounds.py
+
 # Landing checks
 # Every signoff run gets its own output folder, since a run empties its folder.
 # The 2.0 configuration's bench runs on the frozen sources, and mutants and
@@ -226,6 +233,7 @@ ci:
 	$(MAKE) eco-source
 	signoff run signoff/fhtx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
 	$(MAKE) place check-floorplan check-floorplan-fault check-floorplan-spares-fault check-relations check-relations-fault
+	$(MAKE) check-eco-rounds
 	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
 	$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault
 
