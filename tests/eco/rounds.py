@@ -116,9 +116,12 @@ def run_case(name, case):
     run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     write(f"{stage}/make.log", run.stdout)
 
-    # A folder from an earlier run put back after the rounds, for the report alone
-    if "stale_later" in case:
-        stale_round(reports, case["stale_later"])
+    # Round folders changed after the rounds, for the report alone
+    if "stale_later" in case or "drop_later" in case:
+        if "stale_later" in case:
+            stale_round(reports, case["stale_later"])
+        if "drop_later" in case:
+            shutil.rmtree(f"{reports}/eco_round{case['drop_later']}")
         command = [word for word in command if word != "eco-rounds"]
         run = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         write(f"{stage}/make_report.log", run.stdout)
