@@ -638,9 +638,16 @@ ECO took two rounds, at SS with the extraction that each session read.
        goes on to the final stage, and the trim's figures are missing from
        the report in any case.
      - medium
-     - Delete only the four session summaries between rounds, and let the
-       report count the stage as repaired whenever a round folder exists.
-     - open
+     - Between rounds the loop deletes only the four session summaries, so
+       the trim's summary stays for the stage's report (and is kept in
+       ``eco_round1``). The report counts the stage as repaired whenever a
+       round folder exists, reads the checks after the last route and lists
+       the trim. Only round 1 lets the trim run a fast session that has no
+       miss of its own, because later rounds start from a routed database.
+     - ``make check-eco-rounds``, case ``trim_only``: the trim alone starts
+       the ECO and round 2 leaves -1.5 ps of hold. The report fails on it
+       (FLW-0832) and lists the trim. On commit 864f87d the case passed with
+       "Nothing is under the margins". The trim has not been run on a layout.
    * - R27
      - A round that changes no net hands on a database without fillers.
        Every slow session removes the fillers, and ``flow/eco_route.tcl``
@@ -651,9 +658,17 @@ ECO took two rounds, at SS with the extraction that each session read.
        run the func slow output held no filler cell against 97,608 after
        the route.
      - medium
-     - Run the fill and the supply connection on the unchanged path as
-       well, and end the loop when a round changes no net.
-     - open
+     - With no open net, ``flow/eco_route.tcl`` skips the router but still
+       places the fillers, runs the density fill and connects the supplies,
+       as after a route. The loop ends after a round whose route redrew no
+       net.
+     - A route session (20:32, ``runs/eco_rounds.rst``) on release 2.0's
+       ``5_route.odb`` with its fillers removed and no net open wrote
+       97,598 fillers, as many as the route stage, with components, pins
+       and net wiring equal in DEF. The old script handed on a database
+       without fillers. Case ``unchanged_round`` of ``make
+       check-eco-rounds`` ends the loop after round 1 with rounds to spare,
+       where commit 864f87d ran round 2.
    * - R28
      - The stage's report takes its endpoints from the first round's
        checks only. It never names ``u_wbank_b_odd/u_macro/addr_in[1]``,
@@ -664,18 +679,33 @@ ECO took two rounds, at SS with the extraction that each session read.
        One that fell under the margin in round 2 would be counted as fixed
        and listed under the margin at once.
      - low
-     - List the misses of every round with their round, and let each check
-       after the route time the endpoints of all earlier rounds, so that
-       every figure in the table is the final one.
-     - open (each round's own report stays in ``eco_round<N>/5_eco.rpt``)
+     - Each check after the route also times the endpoints that the checks
+       before every earlier round listed (``eco_round<N>/5_eco_before_*``).
+       The stage's report lists the misses of each round under that round
+       with their slack after the last route, and it fails (FLW-0836) when
+       the last checks give no slack for one of them. Its table adds the
+       endpoints under the margin in any round, so the fixed column counts
+       29 func fast and 41 shift fast hold endpoints on the 2.0 layout.
+     - The final stage rebuilt from the 2.0 route database (``make final``
+       of 20:30, ``runs/eco_rounds.rst``) with layout and netlist
+       unchanged, whose report lists
+       ``addr_in[1]`` under round 2 at +14.10 ps. Cases ``stale_rounds``
+       and ``untimed_endpoint`` of ``make check-eco-rounds``.
    * - R29
      - Only ``eco-run`` removes the round folders. A ``make eco-rounds
        eco-report`` that stops at round 2 after an earlier three-round run
        sums the old round 3 as well and takes endpoint slacks from it
        first.
      - low
-     - Remove the round folders at the start of ``eco-rounds``.
-     - open
+     - ``eco-before`` and ``eco-rounds`` remove every round folder and round
+       database first. The stage's report also refuses round folders that
+       are not numbered from 1 without a gap (FLW-0837), or whose last
+       folder does not hold the stage's own checks after the last route
+       (FLW-0838).
+     - ``make check-eco-rounds``, cases ``stale_rounds`` (a three-round
+       tree is left and the new run sums its own two rounds, where commit
+       864f87d summed three), ``stale_report`` (an old round 3 put back
+       fails with FLW-0838) and ``missing_round`` (FLW-0837).
    * - R30
      - The fault run moves a spare flop onto the clk_core root net, whose
        driver is the mux's AO22 cell, so only the driver test of the leaf

@@ -1307,7 +1307,11 @@ such wires (runs, ECO route record). The setup sizing at SS comes after the
 hold repair at FF and can take hold slack there, so what the checks after
 the route still find under a margin gets another round on the routed ECO
 database, up to three rounds. The stage records the rerouted nets of each
-round.
+round. A round that changes no net ends the loop, and its database still
+gets its fillers and supply connections back. Each check after the route
+also times the endpoints of every earlier round, so the stage's report
+gives every endpoint that a round listed with its slack after the last
+route.
 
 Release 2.1: swap disarm
 ------------------------

@@ -276,3 +276,14 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 (router and deck); no slew or capacitance miss
      - 7,449 um2
+   * - release 2.0 final stage rebuilt from its route database with the
+       fixes of review findings R26 to R29 (``eco_rounds.rst``)
+     - 2.0
+     - final stage: ``6_final.def`` and ``6_final.v`` equal to the
+       release's, ``5_eco.rpt`` lists both rounds
+     - +12.8
+     - 0
+     - +5.1 (mode shift at FF; +5.8 in mode func)
+     - 0
+     - 0 (router); deck not run again
+     - 7,449 um2

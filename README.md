@@ -100,13 +100,11 @@ Nothing stands in `signoff/pending`. What follows is known and not closed.
 - A divided root buffer goes into the balance without a margin test (R21),
   and the DRT-1231 retry releases only nets that still have a wire (R23).
   Neither occurred on this layout.
-- The ECO rounds have open review findings (`doc/design_review.rst`, R25 to
-  R29): from round 2 on, a net that an earlier session of the round changed
+- The ECO rounds have one open review finding (`doc/design_review.rst`,
+  R25). From round 2 on, a net that an earlier session of the round changed
   is timed on its pins' load alone (27.7 ps optimistic on one path of this
-  layout, whose slack stayed over 690 ps), a round that changes no net would
-  hand on a database without fillers, and the clock trim's summary would be
-  lost between rounds with `ECO_CLOCK=1`. None of these cases arose on this
-  layout; the checks after each route judge the result.
+  layout, whose slack stayed over 690 ps). The checks after each route judge
+  the result.
 - Spare flops are on no scan chain, so a fix that uses one adds a flop that
   the tester cannot reach and must list it.
 - The ECO's route keeps every other wire, but the router still passes over
