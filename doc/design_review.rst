@@ -722,3 +722,87 @@ ECO took two rounds, at SS with the extraction that each session read.
      - ``make check-floorplan-final-fault``, which now moves a second
        spare flop onto ``clknet_0_clk`` and requires that failure too (run
        of 14:22 on the first 2.0 layout); the comment names dummy loads
+
+Release 2.1 change
+------------------
+
+The function change of release 2.1 (``SWAP.DISARM`` and ``VERSION`` 3), its
+mapping onto the 2.0 spares and the route with every other wire held were
+reviewed by a reviewer who had only the requirements, the plan with the
+interface page, and the change: the RTL patch, the patch, proof and route
+scripts, their make stages and the ECO's sign-off configuration. We worked
+the cases through the RTL and the scripts, and read the databases of the
+first 2.1 layout with OpenROAD and Yosys. The reviewer found the RTL right
+in every case of the interface's table and the gate patch equal to it from
+any matching register state, and measured the new paths at SS with 413 ps
+(``swap_armed/D``) and 522 ps (``s_axil_rdata[0]/D``) of setup slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - The change had no testbench or model patch. With the RTL patch an
+       ``ID`` read returns 0x46580043, and the bench, which expects
+       ``VERSION`` 2, fails in ``+test=workload`` and ``+test=regs``; no
+       test writes ``DISARM``, and the bench's scoreboard and the model
+       ignore bit 1 of a ``SWAP`` write.
+     - high
+     - A bench and model patch in ``eco/``: ``VERSION`` 3, ``DISARM`` in
+       the scoreboard and the model, and a directed test for each case of
+       the interface's table.
+     - the bench patch and its tests (``runs/release_2_1.rst``)
+   * - R32
+     - The pre-route proof compared only the registers whose D pin changed
+       and only instance pins. A tied spare buffer connected as a second
+       driver of the D net of ``u_regfile/symbols[5]``, and the port
+       ``s_axil_rdata[5]`` moved onto a tied spare buffer, both passed it.
+     - medium
+     - Fail on a moved port, on a net with more than one driver and on a
+       spare output that drives a net of the start, and prove every
+       register that the change reaches forward from the rewired spares
+       and D pins.
+     - ``make eco-check-prove-fault``: the two wrong copies above and a
+       wrong AO22 input must each fail the proof
+   * - R33
+     - The interface did not say what becomes of an ``ARM`` written while a
+       soft reset is pending or active. The write gets ``OKAY``, and the
+       arm is dropped by the reset or cleared when it starts, so a reader of
+       "the reset clears ``SWAP.ARMED``" could expect it to stand.
+     - low
+     - A row in Requests that meet: such a write gets ``OKAY`` and
+       ``ARMED`` reads 0 once the reset has ended.
+     - the interface row; the bench's soft reset tests
+   * - R34
+     - The plan counted eight nets that gain a spare input where there are
+       seven (the 18 nets are five outputs, two old next-state nets, seven
+       others and four tie nets), said that cluster 41 loses its NOR2
+       cells (one stays free) and cluster 42 its NOR2 and NAND2 cells (it
+       loses only its AO22), and named the two NAND outputs after the write
+       fire and the address although the write fire joins the second. The
+       interface's row on a disarm during a pending swap could be read as
+       withdrawing an arm written after the disarm.
+     - low
+     - Text and net names corrected (``eco_disarm_term_n``,
+       ``eco_disarm_select_n``).
+     - plan, Release 2.1; interface, Requests that meet
+   * - R35
+     - The sign-off routing check of the first 2.1 layout found two M3
+       corner-to-corner misses of the 20 nm rule between new and held wires
+       (``u_wt_rx/_0978_`` with ``s_axil_awready``, ``u_regfile/_0008_``
+       with ``u_regfile/_1401_``). The router keeps no corner spacing to a
+       special shape, and a special shape also loses the double spacing of
+       the clock trunks' non-default rule (the closest new wire was 60 nm
+       from a trunk on that layout).
+     - high
+     - The router's rule check on the routed database, where held nets are
+       plain nets again, in a window around the patch; a marker on a patch
+       net gets a keep-out and the route runs again, three times at most.
+       The route fails on a new wire inside a trunk's rule spacing.
+     - ``5_1_spare_check_<N>.rpt`` of each attempt; the sign-off routing
+       and DRC checks of the 2.1 layout (``runs/release_2_1.rst``)
