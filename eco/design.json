@@ -61,7 +61,7 @@
       "+test=swap +seed=3 +cases=build/eco/src/tests/cases",
       "+test=softreset +seed=4 +cases=build/eco/src/tests/cases",
       "+test=softreset +seed=10 +cases=build/eco/src/tests/cases",
-      "+test=swapreset +seed=11 +cases=build/eco/src/tests/cases",
+      "+test=swapreset+disarm +seed=11 +cases=build/eco/src/tests/cases",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +cases=build/eco/src/tests/cases",
       "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9 +cases=build/eco/src/tests/cases",
       "+test=stop +seed=6 +cases=build/eco/src/tests/cases",

@@ -1,1 +1,2 @@
 disarm_rtl.patch
+disarm_bench.patch
