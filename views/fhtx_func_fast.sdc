@@ -87,7 +87,7 @@ proc ports_out {patterns} {
 
 # Clock and control on clk_core
 # The chip's reset and stop control arrive from outside in half a core period.
-set outside [list -clock clk_core -reference_pin [get_pins {u_core/u_scheduler/prep_word[1]$_DFFE_PP_/CLK}]]
+set outside [list -clock clk_core -reference_pin [get_pins {u_core/u_lane_array/lane[1].u_lane/tree_sum[31]$_DFF_P_/CLK}]]
 set_input_delay {*}$outside -max 500 [get_ports {rst_n clk_stop_req}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n clk_stop_req}]
 set_output_delay {*}$outside -max 500 [get_ports clk_stop_ack]

@@ -87,7 +87,7 @@ proc ports_out {patterns} {
 
 # Clock and control on clk_core
 # The chip's reset and stop control arrive from outside in half a core period.
-set outside [list -clock clk_core -reference_pin [get_pins {u_core/u_scheduler/word[4]$_SDFFE_PP0P_/CLK}]]
+set outside [list -clock clk_core -reference_pin [get_pins {u_core/u_scheduler/word[3]$_SDFFE_PP0P_/CLK}]]
 set_input_delay {*}$outside -max 500 [get_ports {rst_n clk_stop_req}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n clk_stop_req}]
 set_output_delay {*}$outside -max 500 [get_ports clk_stop_ack]
