@@ -7,21 +7,49 @@ antenna-port samples to the framer in antenna-port order. It is one flat
 block, `fhtx`, on ASAP7: about 55,000 cells and nine SRAM macros, with its
 array on clk_core at 1.0 GHz and clk_div2 and clk_div4 divided on the block.
 
-This is version 2.0, the tape-out base, signed off. It lays the block out
-again from the RTL of release 1.2, with spare cells, a clock tree balanced
-on a clock wire model fitted to an extracted layout, and a timing ECO that
-reroutes only the nets it changes. `make signoff` in a clean clone of
-commit 0073238 with an empty build folder passed in one invocation (16:02
-to 19:13, exit 0): its sign-off run read SIGNOFF PASS (29 checks) and every
-project script and fault run passed. The release run on that build
-(`signoff run signoff/fhtx.toml --release`, 19:17 to 19:29, lock compared)
-read SIGNOFF PASS (30 checks), and nothing stands in `signoff/pending`.
-Release 1.2 (commit 04fbdcf, `runs/release_1_2.rst`) is the release before
-it. `runs/release_2_0.rst` records the runs that decided 2.0.
+This is version 2.1, a metal-only ECO on the tape-out base 2.0. It adds
+`SWAP.DISARM`, with which a driver withdraws a swap arm before the next
+symbol strobe, and `ID.VERSION` 3. Five spare cells of 2.0 are connected and
+18 nets are routed again on M1 to M4, and every other wire, cell and layer of
+2.0 is kept. Until a single `make signoff` on the release's content has
+passed from an empty build folder, release 2.0 (commit 059b523,
+`runs/release_2_0.rst`) is the signed-off release; `runs/release_2_1.rst`
+records where 2.1 stands.
 
 ![routed layout](runs/fhtx_route.png)
 
-## What changed since 1.2
+## What changed since 2.0
+
+- `SWAP` (0x008) takes a write bit `[1]` `DISARM`: a write with `DISARM`
+  set and `ARM` clear clears `ARMED`, a strobe on the disarm's own edge still
+  takes the arm from before that edge, and a disarm never withdraws a pending
+  swap. `ID.VERSION` is 3 (`doc/interface.rst`, Slots and the swap and
+  Requests that meet). The RTL, model, cases and testbench changes are the
+  patches in `eco/` (`eco/series`), which `make eco-source` applies to a copy
+  in `build/eco/src`; `rtl/` stays at the 2.0 freeze, so `make` still
+  rebuilds the 2.0 database.
+- The ECO (`flow/eco_metal.mk`) maps the change onto the nearest free spare
+  cluster by query (`flow/eco_spare_patch.py`: a NOR2, two NAND2 and an AO22
+  in cluster 41, an AO22 in cluster 42), proves the patched netlist against
+  the resynthesized patched RTL before any route (`flow/eco_spare_prove.py`,
+  with a fault run on three wrong copies), and routes the 18 patch nets in a
+  session where every other net is special, so that no other wire can move
+  (`flow/eco_spare_route.py`). The router's rule check on the result
+  (`flow/eco_spare_check.tcl`) repeats the route with keep-outs where a new
+  wire breaks a rule against a held one. The plan gives the patch table and
+  the layers (plan, Release 2.1).
+- `signoff/fhtx_eco.toml` (name `fhtx-eco`) signs 2.1 off with the locked
+  limits, `[frozen]` from the 2.0 final database (ports, pins, pin order,
+  outline, placement, base layers and clock tree kept, V4 to V9, M5 to M9 and
+  Pad untouched) and goals of 0 cells added, removed, moved or resized and at
+  most 18 nets rerouted. `make signoff` builds 2.0, compares its DEF and
+  netlist with the released SHA-1 (`tests/cases/release_2_0.sha1`), builds
+  2.1 on it and signs both configurations off.
+- Review findings R26 to R29 of the timing ECO are fixed with the 2.0 final
+  DEF and netlist byte for byte the released ones (`runs/eco_rounds.rst`).
+  R25 changes the base's timing sessions and stays open until the next base.
+
+## What 2.0 changed since 1.2
 
 - The RTL of release 1.2 is the RTL freeze of 2.0: the `ERR_SAT` patches
   are applied to `rtl/`, the model, the cases and the testbench as ordinary
