@@ -14,3 +14,18 @@ fhtx,setup_slack_ns,0.012797
 fhtx,synth_cells,54415
 fhtx,timed_endpoints,12787
 fhtx,wire_length_um,303556
+fhtx-eco,bench_egress_samples_per_kcycle,958
+fhtx-eco,bench_latency_cycles,832
+fhtx-eco,cell_area_um2,7449.14
+fhtx-eco,core_area_um2,36049
+fhtx-eco,die_area_um2,36891.1
+fhtx-eco,excepted_endpoints,13359
+fhtx-eco,exceptions,22
+fhtx-eco,hold_slack_ns,0.005139
+fhtx-eco,multicycles,10
+fhtx-eco,period_ns,1
+fhtx-eco,power_mw,83.337
+fhtx-eco,setup_slack_ns,0.012797
+fhtx-eco,synth_cells,54361
+fhtx-eco,timed_endpoints,12787
+fhtx-eco,wire_length_um,303906
