@@ -756,7 +756,9 @@ any matching register state, and measured the new paths at SS with 413 ps
      - A bench and model patch in ``eco/``: ``VERSION`` 3, ``DISARM`` in
        the scoreboard and the model, and a directed test for each case of
        the interface's table.
-     - the bench patch and its tests (``runs/release_2_1.rst``)
+     - ``eco/disarm_bench.patch``: test ``disarm`` (chained after
+       ``swapreset``), which fails on the 2.0 RTL; bench, coverage and
+       mutants of the sign-off run of 22:50 (``runs/release_2_1.rst``)
    * - R32
      - The pre-route proof compared only the registers whose D pin changed
        and only instance pins. A tied spare buffer connected as a second
@@ -777,7 +779,8 @@ any matching register state, and measured the new paths at SS with 413 ps
      - low
      - A row in Requests that meet: such a write gets ``OKAY`` and
        ``ARMED`` reads 0 once the reset has ended.
-     - the interface row; the bench's soft reset tests
+     - the interface row. The bench has no directed test of an ``ARM``
+       written during a soft reset, so the row rests on the RTL (open)
    * - R34
      - The plan counted eight nets that gain a spare input where there are
        seven (the 18 nets are five outputs, two old next-state nets, seven
@@ -804,5 +807,6 @@ any matching register state, and measured the new paths at SS with 413 ps
        plain nets again, in a window around the patch; a marker on a patch
        net gets a keep-out and the route runs again, three times at most.
        The route fails on a new wire inside a trunk's rule spacing.
-     - ``5_1_spare_check_<N>.rpt`` of each attempt; the sign-off routing
-       and DRC checks of the 2.1 layout (``runs/release_2_1.rst``)
+     - the rule check found the two misses on the first layout, and the
+       second attempt of the flow's run of 22:00 left none; routing and DRC
+       pass in the sign-off run of 22:50 (``runs/release_2_1.rst``)

@@ -48,7 +48,11 @@ removed, moved or resized, so the ports, pins, outline, keep-out, supply
 straps, base layers and clock trees are those of release 2.0, and the
 abstract still equals the 1.2 one. No spare flop is used, so every flop of
 the block is on a scan chain. The Liberty models, the SDC files and the
-netlist in ``views/`` come from the 2.1 layout.
+netlist in ``views/`` come from the 2.1 layout. In the slow Liberty model the
+setup of ``s_axil_awvalid`` and ``s_axil_wvalid`` grows from 81 to 258 ps,
+because the write fire now also feeds the disarm gates and the armed flop
+45 um away, and that of ``s_axil_arvalid`` by 45 ps. The port budgets below
+are unchanged and still met.
 
 .. list-table:: Spares used by release 2.1
    :header-rows: 1

@@ -287,3 +287,25 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 (router); deck not run again
      - 7,449 um2
+   * - release 2.1, first complete layout of the metal-only ECO on the clean
+       2.0 build (``release_2_1.rst``)
+     - 2.1 patch
+     - sign-off: routing 2 and DRC 1 corner-spacing misses; bench without
+       its patch
+     - +12.8
+     - 0
+     - +5.1 (mode shift at FF; +5.8 in mode func)
+     - 0
+     - 2 router-check markers, 1 deck marker (M3 corner spacing)
+     - 7,449 um2
+   * - release 2.1, route repeated with keep-outs at the rule check's
+       markers; sign-off of 22:50 (``release_2_1.rst``)
+     - 2.1 patch
+     - sign-off: SIGNOFF PASS (30 checks), 0 cells added, removed, moved or
+       resized, 18 nets rerouted
+     - +12.8
+     - 0
+     - +5.1 (mode shift at FF; +5.8 in mode func)
+     - 0
+     - 0 (router check and deck)
+     - 7,449 um2
