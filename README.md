@@ -80,37 +80,39 @@ records where 2.1 stands.
 
 ## Targets and results
 
-Figures come from the clean build of commit 0073238 that signed 2.0 off:
-its sign-off run of 18:36 and the project scripts of the same `make
-signoff`, named in the table. The first 2.0 layout (sign-off of 13:49) gave
-the same figures on a layout that is byte for byte the same. Slack, power
-and IR drop rest on the SRAM macros' typical-only timing views and on the
-lock's assumed macro power, so they are estimates (marked *est.*). The
-flow's own aims (plan, Release 2.0, Margins) are given where they differ
-from the limit.
+Figures come from the sign-off run of 22:50 on the 2.1 layout (`fhtx-eco`,
+SIGNOFF PASS, 30 checks), which the ECO flow built on the clean 2.0 build of
+commit 0073238. Rows whose run names 2.0 come from that clean build's own
+`make signoff` (sign-off of 18:36 and the project scripts); the project
+scripts have not yet run on a 2.1 layout of their own build (Clean build in
+`runs/release_2_1.rst`). Slack, power and IR drop rest on the SRAM macros'
+typical-only timing views and on the lock's assumed macro power, so they are
+estimates (marked *est.*). The flow's own aims (plan, Release 2.0, Margins)
+are given where they differ from the limit.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | throughput, back-to-back 273-PRB symbols | at least 734 samples per kcycle | 958 | bench `+test=workload` |
 | ring read to corner-turn register | at most 12 core cycles | 9, asserted on every sample | every bench run |
-| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes (aim 5 ps) | *est.* clk_core +12.8 ps in func, +5,939.8 ps in shift | sign-off, 18:36 |
-| hold at SS and FF | slack at least 0 in both modes (aim 5 ps at FF) | *est.* SS +27.0 ps func, +19.0 ps shift; FF +5.8 ps func, +5.1 ps shift | sign-off, 18:36 |
-| slew, capacitance, fanout | no miss | 0 misses; worst slew 302.7 ps (limit 320), capacitance 16.2 fF (limit 23.0) | sign-off, 18:36 |
-| insertion at SS | 350 ps clk_core, 420 ps divided (aim 10 ps less) | latest sinks clk_core 342.0 ps (aim missed by 2.0 ps), clk_div2 388.1 ps, clk_div4 393.0 ps | clock tree check, 18:58 |
-| skew within each clock and across crossings | 80 ps (aim 70 ps) | 43.5, 50.9, 45.9 ps at SS; crossing pairs at most 65.1 ps; scan_clk 54.9 ps at SS, 66.4 ps at FF | clock tree check, 18:58 |
+| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes (aim 5 ps) | *est.* clk_core +12.8 ps in func, +5,939.0 ps in shift | sign-off 2.1, 22:50 |
+| hold at SS and FF | slack at least 0 in both modes (aim 5 ps at FF) | *est.* SS +27.0 ps func, +19.8 ps shift; FF +5.8 ps func, +5.1 ps shift | sign-off 2.1, 22:50 |
+| slew, capacitance, fanout | no miss | 0 misses; worst slew 302.7 ps (limit 320), capacitance 16.2 fF (limit 23.0) | sign-off 2.1, 22:50 |
+| insertion at SS | 350 ps clk_core, 420 ps divided (aim 10 ps less) | latest sinks clk_core 342.0 ps (aim missed by 2.0 ps), clk_div2 388.1 ps, clk_div4 393.0 ps | clock tree check of 2.0, 18:58 |
+| skew within each clock and across crossings | 80 ps (aim 70 ps) | 43.5, 50.9, 45.9 ps at SS; crossing pairs at most 65.1 ps; scan_clk 54.9 ps at SS, 66.4 ps at FF | clock tree check of 2.0, 18:58 |
 | clock delay stages after routing | none added or removed | none; the ECO added data-path buffers only | `5_eco.rpt` |
-| input and output budgets | as specified, on clk_div2 | met; port skew at most 44.0 ps (limit 100) | sign-off, 18:36 |
-| SLVT share | at most 35% of cells | 2.10% | Vt share check, `make signoff` steps |
+| input and output budgets | as specified, on clk_div2 | met; port skew at most 44.0 ps (limit 100) | sign-off 2.1, 22:50 |
+| SLVT share | at most 35% of cells | 2.10% | Vt share check of 2.0 |
 | starting utilization | 53% | 52.7% at the fixed outline, spares included | `make check-floorplan` |
-| spare cells | 1 to 2% of the cells, in every region | 834 (1.57%), 44 clusters, every gate and tie kind in each of the 11 regions, 86 flops on the three clock trees | floorplan check |
+| spare cells | 1 to 2% of the cells, in every region | 834 (1.57%), 5 in use from 2.1, 44 clusters, every gate and tie kind in each of the 11 regions, 86 flops on the three clock trees | floorplan check |
 | die area (lock goal) | at most 36,900 um2 | 36,891 um2 (235.17 x 156.87 um), pins and outline those of 1.2 | sign-off goals; view check |
-| timing ECO | reroute only changed nets | 2 rounds: 79 buffers, 23 resized cells, 213 nets rerouted, 0 router violations | `5_eco.rpt` |
-| scan chains | every chain shifts | all 16 chains | scan shift of the final netlist |
+| timing ECO of 2.0 | reroute only changed nets | 2 rounds: 79 buffers, 23 resized cells, 213 nets rerouted, 0 router violations | `5_eco.rpt` |
+| metal-only ECO of 2.1 | no cell added, removed, moved or resized; at most 18 nets rerouted | 0, 0, 0, 0; 18 nets on M1 to M4, every other wire held; 5 spares used, every kind still free in every region | sign-off 2.1 frozen and goals, 22:50; `make check-floorplan-final` |
+| scan chains | every chain shifts | all 16 chains | scan shift of the 2.0 final netlist |
 | routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing, 18:36 |
-| static IR drop | 3% per rail | *est.* VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.98% | sign-off, 18:36 |
-| power | none | *est.* 83.3 mW at TT on the workload | sign-off, 18:36 |
-| DRC, LVS, equivalence, RTL match | clean | pass | sign-off, 18:36 |
-| cells | about 50,000 | 54,415 synthesized (51,190 logic cells) | sign-off size, 18:36 |
+| static IR drop | 3% per rail | *est.* VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.98% | sign-off 2.1, 22:50 |
+| power | none | *est.* 83.3 mW at TT on the workload | sign-off 2.1, 22:50 |
+| DRC, LVS, equivalence, RTL match | clean | pass | sign-off 2.1, 22:50 |
+| cells | about 50,000 | 54,415 synthesized for 2.0 (51,190 logic cells); the patched RTL resynthesizes to 54,361 | sign-off size, 18:36 |
 
 ## Open items and weaknesses
 
