@@ -779,8 +779,11 @@ any matching register state, and measured the new paths at SS with 413 ps
      - low
      - A row in Requests that meet: such a write gets ``OKAY`` and
        ``ARMED`` reads 0 once the reset has ended.
-     - the interface row. The bench has no directed test of an ``ARM``
-       written during a soft reset, so the row rests on the RTL (open)
+     - test ``disarm``: for each soft reset bit, an ``ARM`` accepted
+       between the ``SOFT_RESET`` write and the reset's start and one in the
+       reset's middle both get ``OKAY``, and ``ARMED`` reads 0 afterwards.
+       The bench's model had kept such an arm and was corrected. A write on
+       the reset's last edge is not tested
    * - R34
      - The plan counted eight nets that gain a spare input where there are
        seven (the 18 nets are five outputs, two old next-state nets, seven

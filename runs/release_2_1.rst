@@ -176,7 +176,9 @@ The bench patch (``eco/disarm_bench.patch``) adds a ``disarm`` test: ``ID``
 must read ``VERSION`` 3, a 61-step script from the model with 48 meetings of
 a strobe and a ``SWAP`` write, and a directed case for each row of the
 interface's table with ``DISARM``, each reset after a disarm, and
-disarm-like data written to other addresses. It runs chained after
+disarm-like data written to other addresses, and for each soft reset bit
+an ``ARM`` written before the reset starts and one during it, both lost. It
+runs chained after
 ``swapreset``, since the bench list holds twelve runs. On the 2.0 RTL the new
 test fails on ``VERSION`` and on every directed case. In the sign-off run of
 22:50: bench 16 of 16, coverage 99.74% of lines and 99.61% of branches,
@@ -235,9 +237,11 @@ What was not run
 - The release run (``signoff run --release``) on a clean build of the
   release's content, and a single ``make signoff`` from an empty build
   folder on that content.
-- The bench has no directed test of an ``ARM`` written while a soft reset is
-  pending or active (review R33); the interface row stands on the reset's
-  structure, read in the RTL.
+- The bench tests an ``ARM`` written before and during each soft reset
+  (review R33), but not one accepted on the reset's last edge.
+- The sign-off run of 22:50 ran the bench patch before that test was added;
+  the bench with it passed 16 of 16 runs (``--only design,bench``, 23:30 to
+  23:38), and coverage and mutants with it run in the clean build.
 - The scratch session keeps no non-default rule for the held clock nets.
   The route fails on a new wire inside a trunk's rule spacing, but only
   after routing.
