@@ -218,25 +218,31 @@ database has the released SHA-1 (0b8d510c...).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with OpenROAD, Yosys (with read_slang), Verilator,
-Icarus Verilog, Python 3 and, for `make release-1.2`, GNU patch, all as installed on the build
+Icarus Verilog, Python 3 and GNU patch (for the ECO sources and `make release-1.2`), all as installed on the build
 machine. Only SIGNOFF PASS from `signoff run` signs a configuration off.
 
 ## Test command
 
     bash .ci/run
 
-It runs `make ci`: the lock, design, bench, coverage and mutant checks of
-`signoff`, the flow through placement with the floorplan check and its two
-fault runs (a moved macro, spares removed), the crossing relation check and
-its fault run, `signoff run --early` on the placed database, and the
-four-state reset and clock-phase simulations with their fault runs. It took
-16.4 minutes in a clean clone of commit 059b523 with an empty HOME.
+It runs `make ci`: the lock, design and bench checks of `signoff` on the
+2.0 configuration, the same with coverage and mutants on the patched copy of
+2.1 (`signoff/fhtx_eco.toml`), the flow through placement with the floorplan
+check and its two fault runs (a moved macro, spares removed), the crossing
+relation check and its fault run, the timing ECO's round cases
+(`make check-eco-rounds`), `signoff run --early` on the placed database, and
+the four-state reset and clock-phase simulations with their fault runs. It
+took 16.4 minutes in a clean clone of commit 059b523 with an empty HOME,
+before the 2.1 checks were added (the time with them stands in
+`runs/release_2_1.rst`).
 
-`make signoff` builds the design to GDS, the timing ECO and the views, then
-runs the `signoff` command and the project's own scripts on the final
-netlist and layout: scan shift through every chain, four-state reset, clock
-phase on the RTL and on the netlist with SDF at SS and FF, clock tree in
-both modes, Vt share, floorplan and spare cells on the placed and the final
-database, crossing relations and the view checks, each with its fault run.
+`make signoff` builds 2.0 to GDS with its timing ECO, compares its DEF and
+netlist with the released ones, builds the 2.1 ECO on it and the views of
+2.1, then runs the `signoff` command on both configurations and the
+project's own scripts on the 2.1 netlist and layout: the ECO proof's fault
+run, scan shift through every chain, four-state reset, clock phase on the
+RTL and on the netlist with SDF at SS and FF, clock tree in both modes, Vt
+share, floorplan and spare cells on the placed and the final database,
+crossing relations and the view checks, each with its fault run.
 `make clock-wire-model` repeats the clock wire measurement and fit on a
 routed layout.
