@@ -221,6 +221,10 @@ Runs that decided it
      - LEF and shift SDC equal to 2.0's; Liberty and func SDC as above
    * - sign-off with ``--record`` (22:50 to 23:15)
      - SIGNOFF PASS, 30 checks; record N/A (figures written)
+   * - release run, ``signoff run signoff/fhtx_eco.toml --release``, in the
+       project's checkout on the same layout (23:17 to 23:50)
+     - SIGNOFF PASS, 31 checks: lock compared, rebuilt 7 of 7, record 17 of
+       17; bench patch of commit c0ba502
 
 Clean build
 -----------
@@ -234,9 +238,10 @@ before any step that reads them, its checkout was brought forward to commit
 What was not run
 ----------------
 
-- The release run (``signoff run --release``) on a clean build of the
-  release's content, and a single ``make signoff`` from an empty build
-  folder on that content.
+- A single ``make signoff`` from an empty build folder on the release's
+  content, and the release run on such a build. The release run of 23:17
+  read the layout that the ECO flow built on the clean 2.0 build of commit
+  0073238, with the bench patch before the soft reset test was added.
 - The bench tests an ``ARM`` written before and during each soft reset
   (review R33), but not one accepted on the reset's last edge.
 - The sign-off run of 22:50 ran the bench patch before that test was added;
