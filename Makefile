@@ -226,14 +226,23 @@ check-eco-rounds:
 # Every signoff run gets its own output folder, since a run empties its folder.
 # The 2.0 configuration's bench runs on the frozen sources, and mutants and
 # coverage on the patched copy of release 2.1.
+# The two function runs go in the background while the flow places the
+# block, to keep CI near 20 minutes; their logs follow once all have ended.
 .PHONY: ci
 ci:
 	@mkdir -p $(CHECKS)
-	signoff run signoff/fhtx.toml --only lock,design,bench --out build/signoff/ci-function
 	$(MAKE) eco-source
-	signoff run signoff/fhtx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function
-	$(MAKE) place check-floorplan check-floorplan-fault check-floorplan-spares-fault check-relations check-relations-fault
-	$(MAKE) check-eco-rounds
+	failed=0; \
+	signoff run signoff/fhtx.toml --only lock,design,bench --out build/signoff/ci-function \
+	  > $(CHECKS)/ci_function.log 2>&1 & base=$$!; \
+	signoff run signoff/fhtx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function \
+	  > $(CHECKS)/ci_eco_function.log 2>&1 & eco=$$!; \
+	$(MAKE) place check-floorplan check-floorplan-fault check-floorplan-spares-fault check-relations check-relations-fault \
+	  check-eco-rounds || failed=1; \
+	wait $$base || failed=1; \
+	wait $$eco || failed=1; \
+	cat $(CHECKS)/ci_function.log $(CHECKS)/ci_eco_function.log; \
+	exit $$failed
 	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
 	$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault
 
