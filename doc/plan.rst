@@ -1359,12 +1359,15 @@ term's five inputs go to two NAND gates. With ``old`` for the flop's old
 next state, ``term_n`` for the NAND of the data term and the first AND4
 input, and ``select_n`` for the NAND of the other two, the new next state is
 ``AO22(old, term_n, old, select_n)``, which is ``old`` and not the disarm
-term. Which AND4 input joins which NAND does not matter. The ID bits of the read data (0x4658 in
-``[31:16]``) share one flop, whose next state is ``AO21(read fire, ID
-address, hold)``. Its AND term is exactly an ID read, so bit 0 of the read
-data becomes ``AO22(read fire, ID address, old, old)``. The hold term must
-not be used, since it would set bit 0 on a held read of another register
-that followed an ID read.
+term. Which AND4 input joins which NAND does not matter.
+
+The ID bits of the read data (0x4658 in ``[31:16]``) share one flop, whose
+next state is ``AO21(read fire, ID address, hold)``. Its AND term is exactly
+an ID read, so bit 0 of the read data becomes ``AO22(read fire, ID address,
+old, old)``. The whole AO21 output would also serve in every state that a
+reset and reads can reach, but not where the ID flop holds 1 and bit 0 holds
+0. The equivalence check compares next states from every matching state, so
+the patch takes the AND term alone.
 
 ``flow/eco_spare_patch.py`` finds each net by query on the 2.0 database (the
 inputs of the cell that drives ``arm_write``, the QN nets of the
