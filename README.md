@@ -118,6 +118,18 @@ are given where they differ from the limit.
 
 Nothing stands in `signoff/pending`. What follows is known and not closed.
 
+- Release 2.1 reads SIGNOFF PASS and passes its release run on the layout
+  that the ECO flow built on the clean 2.0 build of commit 0073238, but a
+  single `make signoff` from an empty build folder on the release's content
+  has not yet run to its end, so 2.0 stays the signed-off release
+  (`runs/release_2_1.rst`, Clean build).
+- The router keeps no corner spacing to the held wires, which it sees as
+  special shapes, and no non-default spacing to the held clock trunks. The
+  router's own rule check after the route and a keep-out at each marker
+  repair the first; the route fails on the second, which did not occur (the
+  closest new wire is 11.6 um from a trunk). The first route attempt of 2.1
+  always leaves the same two corner misses, so the route runs twice.
+
 - The latest clk_core sink at SS is 342.0 ps, 2.0 ps over the flow's aim of
   340 ps and 8.0 ps under the limit. The core root's delay stages come in
   steps of about 15 ps, and the balance took the step with the larger
@@ -159,7 +171,8 @@ Nothing stands in `signoff/pending`. What follows is known and not closed.
   that the check shares no code with the flow that it judges; the view
   check's fault runs repeat one recipe shape, and so do its two pin loops
   over the database and the release 1.2 abstract; two stretches of the
-  testbench repeat, as in 1.2.
+  testbench repeat, as in 1.2; the 2.1 route script decodes a wire in two
+  places, once to hold it and once to copy it.
 
 ## Hand-off views
 
