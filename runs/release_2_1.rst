@@ -233,7 +233,41 @@ Clean build
 empty build folder, in one invocation. At 22:51, during its route stage and
 before any step that reads them, its checkout was brought forward to commit
 4e9e813, which adds only the bench patch, the views of the first complete
-2.1 layout and documents. Its outcome is recorded below when it ends.
+2.1 layout and documents, and at 23:40, during the 2.0 timing ECO and again
+before any step that reads them, to commit b1f5082, which adds the soft
+reset test to the bench patch and documents. No stage's inputs changed by
+either step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+     - Outcome
+   * - 2.0, synthesis to detailed route
+     - 22:03 to 22:53
+     -
+   * - 2.0 timing ECO and final stage, with the fixes of R26 to R29
+     - 22:53 to 00:02
+     - ``6_final.def`` 0dd7aefb... and ``6_final.v`` 953985b9..., the
+       released SHA-1
+   * - 2.1 resynthesis, patch and proof
+     - to 00:04
+     - the patch table above, ECO PROOF PASS
+   * - 2.1 route, two attempts, final report and checks
+     - 00:04 to 00:35
+     - 2 markers, then 0; ``6_final.def`` a40ba13f... and ``6_final.v``
+       0a308497..., equal to those of the layout signed off at 22:50
+
+
+CI
+--
+
+``bash .ci/run`` with an empty HOME in clean clones, both while a ``make
+signoff`` ran on the same machine: 1,772 s (29.5 minutes) at commit b1f5082,
+where the two function runs and the placement ran one after another, and
+805 s (13.4 minutes) at commit 73345d8, where the function runs go in the
+background beside the placement. Both passed.
 
 What was not run
 ----------------

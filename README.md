@@ -245,9 +245,9 @@ check and its two fault runs (a moved macro, spares removed), the crossing
 relation check and its fault run, the timing ECO's round cases
 (`make check-eco-rounds`), `signoff run --early` on the placed database, and
 the four-state reset and clock-phase simulations with their fault runs. It
-took 16.4 minutes in a clean clone of commit 059b523 with an empty HOME,
-before the 2.1 checks were added (the time with them stands in
-`runs/release_2_1.rst`).
+took 13.4 minutes (805 s) in a clean clone of commit 73345d8 with an empty
+HOME, with the function runs of both configurations in the background
+beside the placement, while a `make signoff` ran on the same machine.
 
 `make signoff` builds 2.0 to GDS with its timing ECO, compares its DEF and
 netlist with the released ones, builds the 2.1 ECO on it and the views of
