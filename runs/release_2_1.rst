@@ -252,10 +252,10 @@ either step.
      - ``6_final.def`` 0dd7aefb... and ``6_final.v`` 953985b9..., the
        released SHA-1
    * - 2.1 resynthesis, patch and proof
-     - to 00:04
+     - 00:02 to 00:04
      - the patch table above, ECO PROOF PASS
    * - 2.1 route, two attempts, final report and checks
-     - 00:04 to 00:35
+     - 00:04 to 00:32
      - 2 markers, then 0; ``6_final.def`` a40ba13f... and ``6_final.v``
        0a308497..., equal to those of the layout signed off at 22:50
 
