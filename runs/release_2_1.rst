@@ -258,6 +258,21 @@ either step.
      - 00:04 to 00:32
      - 2 markers, then 0; ``6_final.def`` a40ba13f... and ``6_final.v``
        0a308497..., equal to those of the layout signed off at 22:50
+   * - views of 2.1 and SDF
+     - 00:32 to 00:47
+     - every committed view equal to the one built
+   * - sign-off of ``fhtx`` (2.0)
+     - 00:47 to 01:03
+     - SIGNOFF PASS, 28 checks (record 17 of 17; lock N/A beside the clone)
+   * - sign-off of ``fhtx-eco`` (2.1)
+     - 01:03 to 01:27
+     - SIGNOFF PASS, 30 checks: rebuilt 7 of 7, record 17 of 17, frozen 19
+       of 19, bench 16 of 16, coverage 99.74% and 99.61%, mutants 30 of 30
+       and 18 of 20, cells 0, 0, 0, 0 and 18 nets rerouted
+   * - release comparison and the proof's fault run
+     - 01:27 to 01:28
+     - ``6_final.def: OK``, ``6_final.v: OK`` (the odb 408c5d1c..., a
+       third value for the same DEF); each fault run fails as it must
 
 
 CI
