@@ -236,7 +236,9 @@ before any step that reads them, its checkout was brought forward to commit
 2.1 layout and documents, and at 23:40, during the 2.0 timing ECO and again
 before any step that reads them, to commit b1f5082, which adds the soft
 reset test to the bench patch and documents. No stage's inputs changed by
-either step.
+either step. Because of those two steps it does not count as the
+release's clean build, and 2.0 stays the signed-off release until one
+invocation on one commit has passed.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +275,17 @@ either step.
      - 01:27 to 01:28
      - ``6_final.def: OK``, ``6_final.v: OK`` (the odb 408c5d1c..., a
        third value for the same DEF); each fault run fails as it must
+   * - project scripts on the 2.1 netlist and layout
+     - 01:28 to 01:55
+     - scan shift 16 of 16 chains (fault run names chains 3 and 12), reset
+       and clock phase on RTL and netlist with SDF at SS and FF, clock tree
+       (clk_core latest 342.0 ps, skew 43.5 ps, crossing pairs at most
+       65.1 ps), SLVT 2.10%, floorplan and spares on the placed and final
+       database, crossing relations, view checks: all pass, every fault run
+       fails as it must
+   * - ``make signoff``
+     - 22:03 to 01:55
+     - exit 0, no step failed
 
 
 CI

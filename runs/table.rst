@@ -309,3 +309,15 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 (router check and deck)
      - 7,449 um2
+   * - ``make signoff`` from an empty build folder, started on commit
+       40f03fc and brought forward to b1f5082 during the run
+       (``release_2_1.rst``, Clean build)
+     - 2.0 and 2.1 patch
+     - sign-off: SIGNOFF PASS for fhtx (28) and fhtx-eco (30); every script
+       passes; 2.0 DEF and netlist the released ones
+     - +12.8
+     - 0
+     - +5.1 (mode shift at FF; +5.8 in mode func)
+     - 0
+     - 0 (router check and deck)
+     - 7,449 um2

@@ -119,9 +119,11 @@ are given where they differ from the limit.
 Nothing stands in `signoff/pending`. What follows is known and not closed.
 
 - Release 2.1 reads SIGNOFF PASS and passes its release run on the layout
-  that the ECO flow built on the clean 2.0 build of commit 0073238, but a
-  single `make signoff` from an empty build folder on the release's content
-  has not yet run to its end, so 2.0 stays the signed-off release
+  that the ECO flow built on the clean 2.0 build of commit 0073238. A `make
+  signoff` from an empty build folder passed (22:03 to 01:55, both
+  configurations SIGNOFF PASS, every script), but its checkout was brought
+  forward twice during the run (bench patch, views, documents), so 2.0 stays
+  the signed-off release until one invocation on one commit has passed
   (`runs/release_2_1.rst`, Clean build).
 - The router keeps no corner spacing to the held wires, which it sees as
   special shapes, and no non-default spacing to the held clock trunks. The
