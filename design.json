@@ -61,7 +61,7 @@
       "+test=swap +seed=3",
       "+test=softreset +seed=4",
       "+test=softreset +seed=10",
-      "+test=swapreset +seed=11",
+      "+test=swapreset+disarm +seed=11",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=stop +seed=6",

@@ -263,7 +263,10 @@ Slots and the swap
 There are two weight slots, A and B. The array reads the active slot, and
 subband updates write the other one, the next slot. A mask records which
 subbands of the next slot have been written since the last flip. The next
-slot is full when subbands 0 to ``S`` - 1 are all written.
+slot is full when subbands 0 to ``S`` - 1 are all written, with ``S`` from the
+``NPRB`` in ``CONFIG`` now: a write that changes ``S`` judges the mask again,
+except while a swap is pending, when ``FULL`` and the stream hold of rule 1
+stay as they are until the flip.
 
 1. The beat that completes the next slot is the last beat of the last missing
    subband update. From the cycle after it is accepted, ``s_wt_tready`` stays
@@ -272,7 +275,13 @@ slot is full when subbands 0 to ``S`` - 1 are all written.
 2. ``SWAP.FULL`` rises exactly four clk_div2 cycles after the completing beat is
    accepted, when its last row has left the reconstruct pipeline. A strobe or a
    read sees the value from before its own edge, so a strobe on the edge where
-   ``FULL`` rises still sees 0.
+   ``FULL`` rises still sees 0. After a ``CONFIG`` write that changes ``S``
+   with no swap pending, the stream hold and a fall of ``FULL`` follow the new
+   ``S`` from the third clk_div2 edge after the edge that accepts the write,
+   and a rise of ``FULL`` from the sixth. Raising ``S`` so opens the stream
+   for the missing subbands, and a strobe then finds ``FULL`` 0 and is
+   refused (rule 4). Lowering it fills the slot when subbands 0 to the new
+   ``S`` - 1 are written.
 3. A write of 1 to ``SWAP.ARM`` arms the swap. A ``symbol_strobe`` sampled on
    the same clk_div2 edge as the write is accepted does not see this arm.
    From version 3, a write with ``SWAP.DISARM`` = 1 and ``ARM`` = 0 withdraws
@@ -291,6 +300,10 @@ slot is full when subbands 0 to ``S`` - 1 are all written.
 6. The slot flips when the array reaches tone 0 of that frame. Every sample of
    the frame, and none before it, uses the new slot. The mask then clears,
    ``SWAP.FULL`` and ``SWAP.PENDING`` fall and ``s_wt_tready`` rises again.
+
+A driver raises ``NPRB`` across a multiple of 8 only while ``SWAP.PENDING``
+reads 0: a pending swap keeps its slot, whose subbands from the old ``S`` on
+then hold what they held before.
 
 A reset that clears a pending swap also drops the strobe that made it and
 clears ``SWAP.ARMED``. A swap stays pending until the array reaches tone 0 of
@@ -496,10 +509,13 @@ that must withdraw an arm checks ``VERSION`` first.
 
 Error counters stop at 0xFFFF. A write of any value to a counter clears it. A
 write of ``CONFIG`` with ``NPRB`` outside 1 to 288 returns ``SLVERR`` and
-changes nothing. ``NPRB`` and ``SHIFT`` take effect at the next frame. They
-should change only while ``STATUS`` reads ring empty and no frame open;
-otherwise the symbol that is in flight may be interpolated with the new
-subband count while its length follows the old.
+changes nothing. A frame uses the ``NPRB`` and ``SHIFT`` written by the last
+``CONFIG`` write accepted on a clk_div2 edge before the clk_div4 edge that
+accepts its first tone: its length, sections, ``m_egress_tuser``,
+interpolation and shift all follow those values. A write accepted on that
+edge or later, also while the frame is in the ring or in the array, acts
+from the next frame that opens after it, and the weight stream checks
+subbands against the new ``S`` from the next header.
 
 The write channel accepts an address and its data together: ``s_axil_awready``
 and ``s_axil_wready`` rise together, in the cycle after both VALIDs are high,
@@ -565,6 +581,11 @@ Requests that meet
    * - ``clk_stop_req`` while a transfer is pending
      - the offered egress beat and the AXI4-Lite response complete before
        ``clk_stop_ack``; no new transfer is accepted
+   * - ``clk_stop_req`` during a soft reset, or a soft reset during a stop
+       request
+     - the stop acts as without the reset: no READY rises at the reset's end
+       and ``clk_stop_ack`` rises as the Clock stop section says; the reset's
+       remaining cycles run once the clocks resume
    * - ``symbol_strobe`` during a stop
      - not seen by the swap logic; counted in ``ERR_STOP``
    * - clipped samples on their way to ``ERR_SAT`` when the clocks stop

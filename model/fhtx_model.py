@@ -312,23 +312,32 @@ def subband_update(subband, beam, exponent, diffs):
     return beats
 
 
+# register file
+
+VERSION = 3
+ID_MAGIC = 0x4658
+SWAP_ARM = 0x1
+SWAP_DISARM = 0x2
+
+
+def id_value(n_cmul):
+    return ID_MAGIC << 16 | n_cmul << 4 | VERSION
+
+
 # swap rules, on core edge numbers (1 ns each at the specified clock)
 
 class SwapControl:
-    """ARM, strobe, FULL and the choice of the first frame of a new slot."""
+    """ARM, DISARM, strobe, FULL and the choice of the first frame of a new slot."""
 
     FULL_DELAY = 8
     STROBE_TO_TONE = 4
 
     def __init__(self):
-        self.arm_edge = None
+        self.armed = False
         self.pending_edge = None
         self.full_edge = None
+        self.active = 0
         self.err_swap = 0
-
-    def arm(self, edge):
-        if self.arm_edge is None:
-            self.arm_edge = edge
 
     def complete(self, edge):
         self.full_edge = edge
@@ -336,14 +345,25 @@ class SwapControl:
     def full(self, edge):
         return self.full_edge is not None and edge > self.full_edge + self.FULL_DELAY
 
-    def strobe(self, edge):
-        if self.arm_edge is None or self.arm_edge >= edge:
+    def read(self, edge):
+        """SWAP as a read accepted on this edge returns it; call it before the edge's own events."""
+        return (int(self.armed) | int(self.pending_edge is not None) << 1 | self.active << 2
+                | int(self.full(edge)) << 3)
+
+    def div2_edge(self, edge, strobe=False, write=None):
+        """One clk_div2 edge: a strobe takes the arm from before the edge, then a SWAP write acts."""
+        if strobe and self.armed:
+            self.armed = False
+            if self.full(edge) and self.pending_edge is None:
+                self.pending_edge = edge
+            else:
+                self.err_swap += 1
+        if write is None:
             return
-        self.arm_edge = None
-        if self.full(edge) and self.pending_edge is None:
-            self.pending_edge = edge
-        else:
-            self.err_swap += 1
+        if write & SWAP_ARM:
+            self.armed = True
+        elif write & SWAP_DISARM:
+            self.armed = False
 
     def frame_open(self, edge):
         """True when the frame opened at this div4 edge takes the new slot."""
@@ -351,4 +371,12 @@ class SwapControl:
             return False
         self.pending_edge = None
         self.full_edge = None
+        self.active ^= 1
         return True
+
+    def soft_reset(self, bits):
+        """Every soft reset drops a pending swap and the arm; bits 0 and 1 also clear the mask."""
+        self.armed = False
+        self.pending_edge = None
+        if bits & 0b011:
+            self.full_edge = None

@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fhtx_model as m
 
 CFG_MAGIC = 0x46480002
+SCRIPT_MAGIC = 0x46530001
 SAVED_WORDS = 256
 
 # name, NPRB, SHIFT, frames, tone seed, amplitude bits, mute per mille, weight style,
@@ -22,6 +23,15 @@ CASES = [
     ("corner_odd", 97, 13, 2, 0x0BADCAFE, 15, 300, "normal", [(-1, 0), (0, 1)]),
     ("corner_clip", 12, 9, 2, 0x5A7C11F0, 15, 60, "normal", [(-1, 0), (0, 1)]),
 ]
+
+# swap scripts: name, seed, number of meetings of a SWAP write and a strobe
+SCRIPTS = [
+    ("disarm_script", 0x0D15A4B3, 48),
+]
+
+STEP_MEET = 0
+STEP_FILL = 1
+STEP_FRAME = 2
 
 
 def header(name, how):
@@ -118,6 +128,54 @@ def build(case, how):
             for kind, lines in files.items()}
 
 
+def swap_write_value(rng):
+    low = rng.choice([m.SWAP_ARM, m.SWAP_DISARM, m.SWAP_DISARM, m.SWAP_ARM | m.SWAP_DISARM, 0])
+    upper = rng.getrandbits(30) if rng.random() < 0.3 else 0
+    return upper << 2 | low
+
+
+def script_line(value, kind, strobe, write, offset, err_swap, swap):
+    return f"{value:08x}{kind:02x}{strobe:02x}{write:02x}{offset & 0xFF:02x}{err_swap:04x}{swap:04x}"
+
+
+def build_script(script, how):
+    """Steps around one clk_div2 edge each, and the SWAP and ERR_SWAP that the model reads after them.
+
+    A meeting has a strobe on its edge, a SWAP write at an offset of whole clk_div2 cycles from
+    it, or both. A fill completes the next slot, and a frame opens on the pending swap.
+    """
+    name, seed, meetings = script
+    rng = random.Random(seed)
+    swap = m.SwapControl()
+    lines = []
+    edge = 0
+    count = 0
+    while count < meetings:
+        edge += 1000
+        if not swap.full(edge) and swap.pending_edge is None and rng.random() < 0.25:
+            swap.complete(edge)
+            lines.append(script_line(0, STEP_FILL, 0, 0, 0, swap.err_swap, swap.read(edge + 500)))
+            continue
+        if swap.pending_edge is not None and rng.random() < 0.3:
+            swap.frame_open(edge)
+            lines.append(script_line(0, STEP_FRAME, 0, 0, 0, swap.err_swap, swap.read(edge + 500)))
+            continue
+        strobe = rng.random() < 0.75
+        write = not strobe or rng.random() < 0.8
+        value = swap_write_value(rng) if write else 0
+        offset = rng.choice([-4, -2, 0, 0, 2, 4]) if strobe and write else 0
+        if offset < 0:
+            swap.div2_edge(edge + offset, write=value)
+        swap.div2_edge(edge, strobe=strobe, write=value if write and offset == 0 else None)
+        if offset > 0:
+            swap.div2_edge(edge + offset, write=value)
+        lines.append(script_line(value, STEP_MEET, int(strobe), int(write), offset, swap.err_swap,
+                                 swap.read(edge + 500)))
+        count += 1
+    text = header(name, how) + f"{SCRIPT_MAGIC:08x}{len(lines):016x}\n" + "\n".join(lines) + "\n"
+    return {f"{name}.hex": text}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases", help="output folder")
@@ -129,6 +187,13 @@ def main():
         if args.only and case[0] not in args.only:
             continue
         for file_name, text in build(case, how).items():
+            with open(os.path.join(args.out, file_name), "w") as handle:
+                handle.write(text)
+            print(f"{file_name}: {len(text)} bytes")
+    for script in SCRIPTS:
+        if args.only and script[0] not in args.only:
+            continue
+        for file_name, text in build_script(script, how).items():
             with open(os.path.join(args.out, file_name), "w") as handle:
                 handle.write(text)
             print(f"{file_name}: {len(text)} bytes")

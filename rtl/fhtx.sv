@@ -91,6 +91,7 @@ module fhtx #(
   logic [8:0] cfg_nprb;
   logic [3:0] cfg_shift;
   logic       arm_write;
+  logic       disarm_write;
   logic       swap_armed;
   logic       swap_pending;
   logic       swap_full;
@@ -118,6 +119,7 @@ module fhtx #(
   logic [127:0] ring_wdata;
   logic [6:0]   ring_wptr;
   logic [3:0]   ring_wflags;
+  logic [9:0]   ring_wcfg;
   logic [6:0]   ring_fptr;
   logic         ring_ren;
   logic [5:0]   ring_raddr;
@@ -232,6 +234,7 @@ module fhtx #(
     .cfg_nprb         (cfg_nprb),
     .cfg_shift        (cfg_shift),
     .arm_write        (arm_write),
+    .disarm_write     (disarm_write),
     .swap_armed       (swap_armed),
     .swap_pending     (swap_pending),
     .swap_full        (swap_full),
@@ -262,12 +265,14 @@ module fhtx #(
     .s_grid_tlast    (s_grid_tlast),
     .s_grid_tuser    (s_grid_tuser),
     .cfg_nprb        (cfg_nprb),
+    .cfg_shift       (cfg_shift),
     .swap_pending    (swap_pending),
     .ring_wen        (ring_wen),
     .ring_waddr      (ring_waddr),
     .ring_wdata      (ring_wdata),
     .ring_wptr       (ring_wptr),
     .ring_wflags     (ring_wflags),
+    .ring_wcfg       (ring_wcfg),
     .ring_fptr       (ring_fptr),
     .frame_open      (frame_open),
     .err_grid_toggle (err_grid_toggle),
@@ -303,6 +308,7 @@ module fhtx #(
   fhtx_wt_rx u_wt_rx (
     .clk          (clk_div2),
     .rst          (rst_wt),
+    .rst_por      (rst_regfile),
     .rst_swap     (rst_swap),
     .s_wt_tdata   (s_wt_tdata),
     .s_wt_tvalid  (s_wt_tvalid),
@@ -320,6 +326,7 @@ module fhtx #(
     .row_odd      (row_odd),
     .strobe       (strobe),
     .arm_write    (arm_write),
+    .disarm_write (disarm_write),
     .flip_toggle  (flip_toggle),
     .swap_armed   (swap_armed),
     .swap_pending (swap_pending),
@@ -348,13 +355,12 @@ module fhtx #(
     .rst_weights  (rst_weights),
     .rst_slot     (port_hold),
     .phase        (phase),
-    .cfg_nprb     (cfg_nprb),
-    .cfg_shift    (cfg_shift),
     .ring_ren     (ring_ren),
     .ring_raddr   (ring_raddr),
     .ring_rdata   (ring_rdata),
     .ring_wptr    (ring_wptr),
     .ring_wflags  (ring_wflags),
+    .ring_wcfg    (ring_wcfg),
     .ring_fptr    (ring_fptr),
     .row_valid    (row_valid),
     .row_data     (row_data),

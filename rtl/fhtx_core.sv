@@ -14,15 +14,13 @@ module fhtx_core #(
   input  logic              rst_weights,
   input  logic              rst_slot,
   input  logic [1:0]        phase,
-  // configuration
-  input  logic [8:0]        cfg_nprb,
-  input  logic [3:0]        cfg_shift,
   // ingress ring, read side
   output logic              ring_ren,
   output logic [5:0]        ring_raddr,
   input  logic [127:0]      ring_rdata,
   input  logic [6:0]        ring_wptr,
   input  logic [3:0]        ring_wflags,
+  input  logic [9:0]        ring_wcfg,
   output logic [6:0]        ring_fptr,
   // weight rows
   input  logic              row_valid,
@@ -103,10 +101,9 @@ module fhtx_core #(
     .rst_weights     (rst_weights),
     .rst_slot        (rst_slot),
     .phase           (phase),
-    .cfg_nprb        (cfg_nprb),
-    .cfg_shift       (cfg_shift),
     .ring_wptr       (ring_wptr),
     .ring_wflags     (ring_wflags),
+    .ring_wcfg       (ring_wcfg),
     .ring_fptr       (ring_fptr),
     .ring_freed      (ring_freed),
     .drain_toggle    (drain_toggle),

@@ -3,7 +3,9 @@
 // decides whether it belongs to a frame, writes it into both register files and moves the
 // write pointer, which crosses to the core together with the flags of that entry. Tones
 // outside a frame are dropped. The first frame opened after a swap has become pending
-// carries the swap flag on its first tone.
+// carries the swap flag on its first tone. The configuration that a frame uses (its
+// subband count and shift) is taken on the edge that accepts its first tone, together
+// with the frame length, and crosses to the core with the flags of that entry.
 module fhtx_grid_port (
   input  logic         clk,
   input  logic         rst,
@@ -16,6 +18,7 @@ module fhtx_grid_port (
   input  logic [1:0]   s_grid_tuser,
   // configuration and swap state from clk_div2
   input  logic [8:0]   cfg_nprb,
+  input  logic [3:0]   cfg_shift,
   input  logic         swap_pending,
   // ring write side
   output logic         ring_wen,
@@ -23,6 +26,7 @@ module fhtx_grid_port (
   output logic [127:0] ring_wdata,
   output logic [6:0]   ring_wptr,
   output logic [3:0]   ring_wflags,
+  output logic [9:0]   ring_wcfg,
   input  logic [6:0]   ring_fptr,
   // status and events
   output logic         frame_open,
@@ -47,6 +51,8 @@ module fhtx_grid_port (
 
   // framing
   logic [11:0]  length_m1;
+  logic [5:0]   last_subband;
+  logic [3:0]   shift_q;
   logic [11:0]  frame_last;
   logic [11:0]  tone;
   logic         open_q;
@@ -60,6 +66,7 @@ module fhtx_grid_port (
   // ring pointers
   logic [6:0]   xo_ring_wptr;
   logic [3:0]   xo_ring_wflags;
+  logic [9:0]   xo_ring_wcfg;
   logic [6:0]   fptr_q;
   logic [7:0]   ring_used;
 
@@ -110,12 +117,17 @@ module fhtx_grid_port (
     end
   end
 
-  // Frame length from the configuration, taken when a frame opens
+  // Frame configuration: length, last subband and shift, sampled on every edge, so that
+  // a frame opened from the beat register uses the values of its first tone's edge
   always_ff @(posedge clk) begin
     if (rst) begin
-      length_m1 <= 12'd0;
+      length_m1    <= 12'd0;
+      last_subband <= 6'd0;
+      shift_q      <= 4'd0;
     end else begin
-      length_m1 <= ({3'd0, cfg_nprb} << 3) + ({3'd0, cfg_nprb} << 2) - 12'd1;
+      length_m1    <= ({3'd0, cfg_nprb} << 3) + ({3'd0, cfg_nprb} << 2) - 12'd1;
+      last_subband <= 6'((cfg_nprb - 9'd1) >> 3);
+      shift_q      <= cfg_shift;
     end
   end
 
@@ -176,8 +188,19 @@ module fhtx_grid_port (
     end
   end
 
+  // The frame's configuration goes with its first entry and is held until the next
+  // frame opens; the core takes it only with an entry that opens a frame.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      xo_ring_wcfg <= 10'd0;
+    end else if (opens) begin
+      xo_ring_wcfg <= {last_subband, shift_q};
+    end
+  end
+
   assign ring_wptr   = xo_ring_wptr;
   assign ring_wflags = xo_ring_wflags;
+  assign ring_wcfg   = xo_ring_wcfg;
 
   // The free pointer is a core register that changes on phase-2 edges only, so it is
   // taken directly. It follows the core during reset.

@@ -22,7 +22,7 @@ package fhtx_pkg;
 
   // Register contents
   localparam logic [15:0] ID_MAGIC       = 16'h4658;
-  localparam logic [3:0]  ID_VERSION     = 4'd2;
+  localparam logic [3:0]  ID_VERSION     = 4'd3;
   localparam logic [8:0]  NPRB_RESET     = 9'd273;
   localparam logic [8:0]  NPRB_MAX       = 9'd288;
   localparam logic [3:0]  SHIFT_RESET    = 4'd11;

@@ -3,14 +3,12 @@ module fhtx_reconstruct (
   input  logic        clk,
   input  logic        rst,
   input  logic        in_valid,
-  input  logic        in_complete,
   input  logic [95:0] in_beam,
   input  logic [47:0] in_delta,
   input  logic [3:0]  in_exp,
   input  logic [7:0]  in_addr,
   input  logic        in_odd,
   output logic        row_valid,
-  output logic        row_complete,
   output logic [95:0] row_data,
   output logic [7:0]  row_addr,
   output logic        row_odd
@@ -54,10 +52,8 @@ module fhtx_reconstruct (
   always_ff @(posedge clk) begin
     if (rst) begin
       xo_row_valid <= 1'b0;
-      row_complete <= 1'b0;
     end else begin
       xo_row_valid <= in_valid;
-      row_complete <= in_valid & in_complete;
     end
   end
 

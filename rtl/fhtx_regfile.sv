@@ -35,6 +35,7 @@ module fhtx_regfile
   output logic [3:0]  cfg_shift,
   // swap
   output logic        arm_write,
+  output logic        disarm_write,
   input  logic        swap_armed,
   input  logic        swap_pending,
   input  logic        swap_full,
@@ -178,7 +179,8 @@ module fhtx_regfile
     endcase
   end
 
-  assign arm_write = write_fire && (write_addr == ADDR_SWAP) && write_data[0];
+  assign arm_write    = write_fire && (write_addr == ADDR_SWAP) && write_data[0];
+  assign disarm_write = write_fire && (write_addr == ADDR_SWAP) && write_data[1] && !write_data[0];
 
   // Configuration
   always_ff @(posedge clk) begin

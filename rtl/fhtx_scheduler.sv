@@ -2,7 +2,7 @@
 //
 // The scheduler walks each frame in groups of four tones. A group is prepared as soon
 // as its four entries are in the ring: its entry flags are read, its place in the frame
-// is advanced (or restarted at tone 0, where the configuration shadow is taken), and
+// is advanced (or restarted at tone 0, where the frame's configuration is taken), and
 // the interpolation pair, fraction and section fields are worked out. The prepared
 // group is taken when the previous one has issued its last sample, and, for the first
 // group of a section, when the target egress bank is empty. Each group issues, port by
@@ -15,12 +15,10 @@ module fhtx_scheduler #(
   input  logic            rst_weights,
   input  logic            rst_slot,
   input  logic [1:0]      phase,
-  // configuration
-  input  logic [8:0]      cfg_nprb,
-  input  logic [3:0]      cfg_shift,
-  // ring pointers
+  // ring pointers, entry flags and the configuration of a frame's first entry
   input  logic [6:0]      ring_wptr,
   input  logic [3:0]      ring_wflags,
+  input  logic [9:0]      ring_wcfg,
   output logic [6:0]      ring_fptr,
   input  logic            ring_freed,       // the last read of the oldest group is on this edge
   // egress banks
@@ -56,31 +54,20 @@ module fhtx_scheduler #(
   // Ring pointer and drain capture, clk_div4 to clk_core
   logic [6:0] xi_ring_wptr;
   logic [3:0] xi_ring_wflags;
+  logic [9:0] xi_ring_wcfg;
   logic [1:0] xi_drain_toggle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       xi_ring_wptr    <= 7'd0;
       xi_ring_wflags  <= 4'd0;
+      xi_ring_wcfg    <= 10'd0;
       xi_drain_toggle <= 2'd0;
     end else if (phase == 2'd3) begin
       xi_ring_wptr    <= ring_wptr;
       xi_ring_wflags  <= ring_wflags;
+      xi_ring_wcfg    <= ring_wcfg;
       xi_drain_toggle <= drain_toggle;
-    end
-  end
-
-  // Configuration capture, clk_div2 to clk_core
-  logic [8:0] xi_cfg_nprb;
-  logic [3:0] xi_cfg_shift;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      xi_cfg_nprb  <= 9'd0;
-      xi_cfg_shift <= 4'd0;
-    end else if ((phase == 2'd1) || (phase == 2'd3)) begin
-      xi_cfg_nprb  <= cfg_nprb;
-      xi_cfg_shift <= cfg_shift;
     end
   end
 
@@ -104,6 +91,41 @@ module fhtx_scheduler #(
   always_ff @(posedge clk) begin
     if (entry_written) begin
       entry_flags[written_ptr[5:0]] <= xi_ring_wflags;
+    end
+  end
+
+  // Frame configuration queue {last subband, shift}: one entry for each frame whose first
+  // entry is in the ring and has not yet been located. A frame is at least 12 entries
+  // long and the ring holds 64, so at most 6 are waiting.
+  localparam int CFG_DEPTH = 8;
+
+  logic [9:0] frame_cfg [CFG_DEPTH];
+  logic [3:0] cfg_wr;
+  logic [3:0] cfg_rd;
+  logic       cfg_push;
+  logic       cfg_pop;
+  logic [9:0] cfg_head;
+
+  assign cfg_push = entry_written && xi_ring_wflags[0];
+  assign cfg_head = frame_cfg[cfg_rd[2:0]];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfg_wr <= 4'd0;
+      cfg_rd <= 4'd0;
+    end else begin
+      if (cfg_push) begin
+        cfg_wr <= cfg_wr + 4'd1;
+      end
+      if (cfg_pop) begin
+        cfg_rd <= cfg_rd + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cfg_push) begin
+      frame_cfg[cfg_wr[2:0]] <= xi_ring_wcfg;
     end
   end
 
@@ -180,6 +202,8 @@ module fhtx_scheduler #(
     end
   end
 
+  assign cfg_pop = (prep_state == PREP_LOCATE) && group_sos;
+
   // Place in the frame: section, word within the section and the fraction of the
   // group's first tone, kept as quotient and remainder of k / 3 so that
   // (256 k + 48) div 96 = 8 (k div 3) + {0, 3, 5}[k mod 3] needs no divider.
@@ -211,8 +235,8 @@ module fhtx_scheduler #(
       word <= next_word;
       if (group_sos) begin
         section      <= 6'd0;
-        last_subband <= 6'((xi_cfg_nprb - 9'd1) >> 3);
-        frame_shift  <= xi_cfg_shift;
+        last_subband <= cfg_head[9:4];
+        frame_shift  <= cfg_head[3:0];
       end else if (word == 5'd23) begin
         section <= section + 6'd1;
       end
@@ -547,8 +571,7 @@ module fhtx_scheduler #(
   assert property (@(posedge clk) disable iff (rst || !reset_seen) (phase != 2'd3) |=> $stable(xi_ring_wptr));
   assert property (@(posedge clk) disable iff (rst || !reset_seen) (phase != 2'd3) |=> $stable(xi_ring_wflags));
   assert property (@(posedge clk) disable iff (rst || !reset_seen) (phase != 2'd3) |=> $stable(xi_drain_toggle));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) ((phase == 2'd0) || (phase == 2'd2)) |=> $stable(xi_cfg_nprb));
-  assert property (@(posedge clk) disable iff (rst || !reset_seen) ((phase == 2'd0) || (phase == 2'd2)) |=> $stable(xi_cfg_shift));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) (phase != 2'd3) |=> $stable(xi_ring_wcfg));
   assert property (@(posedge clk) disable iff (rst || !reset_seen) (phase != 2'd1) |=> $stable(xo_ring_fptr));
   assert property (@(posedge clk) disable iff (rst_slot || !reset_seen) !div2_launch |=> $stable(xo_active_slot));
   assert property (@(posedge clk) disable iff (rst_weights || !reset_seen) !div2_launch |=> $stable(xo_flip_toggle));
@@ -558,5 +581,9 @@ module fhtx_scheduler #(
   // Ring bookkeeping
   assert property (@(posedge clk) disable iff (rst || !reset_seen) 7'(xi_ring_wptr - written_ptr) <= 7'd1);
   assert property (@(posedge clk) disable iff (rst || !reset_seen) 7'(written_ptr - free_ptr) <= 7'd64);
+
+  // Frame configuration queue: never read empty, never written full
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) cfg_pop |-> (cfg_wr != cfg_rd));
+  assert property (@(posedge clk) disable iff (rst || !reset_seen) 4'(cfg_wr - cfg_rd) <= 4'(CFG_DEPTH));
 
 endmodule

@@ -2,13 +2,15 @@
 // Beam loads write one 96-bit beam bank word per port, and subband updates read that word
 // for each port and rebuild the next-slot row in fhtx_reconstruct. Every beam bank access
 // is issued on the edge after its beat, so accesses keep stream order. A mask records the
-// subbands written since the last flip; the beat that completes it stops the stream until
-// the core reports the flip. A strobe sampled on one edge acts on the next with the swap
+// subbands written since the last flip. The next slot is full while the mask holds every
+// subband of the configured count, judged again whenever that count changes, except
+// while a swap is pending; a full slot stops the stream until the core reports the flip. A strobe sampled on one edge acts on the next with the swap
 // state as it stood before its own edge, so that a swap arm written on that edge is not
 // seen.
 module fhtx_wt_rx (
   input  logic         clk,
   input  logic         rst,
+  input  logic         rst_por,
   input  logic         rst_swap,
   // AXI4-Stream slave; header bits that no field names are ignored
   /* verilator lint_off UNUSEDSIGNAL */
@@ -35,6 +37,7 @@ module fhtx_wt_rx (
   // swap
   input  logic         strobe,
   input  logic         arm_write,
+  input  logic         disarm_write,
   input  logic         flip_toggle,
   output logic         swap_armed,
   output logic         swap_pending,
@@ -78,6 +81,8 @@ module fhtx_wt_rx (
   logic         beam_beat_last;
   logic         update_beat_last;
   logic         completes;
+  logic         covers;
+  logic [2:0]   covers_age;
 
   // beam bank port
   logic         bank_ce_q;
@@ -91,12 +96,10 @@ module fhtx_wt_rx (
 
   // update beats: stage 0 after the beat, 1 while the bank is read, 2 with the beam word
   logic         update_valid [3];
-  logic         update_complete [3];
   logic [47:0]  update_delta [3];
   logic [3:0]   update_exp [3];
   logic [7:0]   update_addr [3];
   logic         update_odd [3];
-  logic         row_complete;
 
   // swap
   logic         armed;
@@ -112,9 +115,10 @@ module fhtx_wt_rx (
 
   logic         reset_seen = 1'b0;
 
-  // Stop request and quiet report
+  // Stop request and quiet report, under the chip reset alone, so that a soft reset of
+  // the weight path neither forgets a request nor withholds the report
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst_por) begin
       stop_q   <= 1'b0;
       xo_quiet <= 1'b0;
     end else begin
@@ -216,7 +220,11 @@ module fhtx_wt_rx (
   end
 
   // Written mask and the stream hold. The mask counts an update at its last beat, which
-  // is also the beat that can complete the slot.
+  // is also the beat that can complete the slot. The hold then follows the mask against
+  // the configured count, so that a change of NPRB judges the slot again; a pending swap
+  // keeps it until the flip.
+  assign covers = ((written & needed) == needed);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       written   <= 36'd0;
@@ -224,10 +232,14 @@ module fhtx_wt_rx (
     end else if (flip) begin
       written   <= 36'd0;
       slot_full <= 1'b0;
-    end else if ((state == PARSE_UPDATE) && take && update_beat_last) begin
-      written <= written_next;
+    end else begin
+      if ((state == PARSE_UPDATE) && take && update_beat_last) begin
+        written <= written_next;
+      end
       if (completes) begin
         slot_full <= 1'b1;
+      end else if (!pending) begin
+        slot_full <= covers;
       end
     end
   end
@@ -295,19 +307,13 @@ module fhtx_wt_rx (
   // Update beats in step with the bank read
   always_ff @(posedge clk) begin
     if (rst) begin
-      update_valid[0]    <= 1'b0;
-      update_valid[1]    <= 1'b0;
-      update_valid[2]    <= 1'b0;
-      update_complete[0] <= 1'b0;
-      update_complete[1] <= 1'b0;
-      update_complete[2] <= 1'b0;
+      update_valid[0] <= 1'b0;
+      update_valid[1] <= 1'b0;
+      update_valid[2] <= 1'b0;
     end else begin
-      update_valid[0]    <= take & (state == PARSE_UPDATE);
-      update_valid[1]    <= update_valid[0];
-      update_valid[2]    <= update_valid[1];
-      update_complete[0] <= completes;
-      update_complete[1] <= update_complete[0];
-      update_complete[2] <= update_complete[1];
+      update_valid[0] <= take & (state == PARSE_UPDATE);
+      update_valid[1] <= update_valid[0];
+      update_valid[2] <= update_valid[1];
     end
   end
 
@@ -331,14 +337,12 @@ module fhtx_wt_rx (
     .clk           (clk),
     .rst           (rst),
     .in_valid      (update_valid[2]),
-    .in_complete   (update_complete[2]),
     .in_beam       (beam_q),
     .in_delta      (update_delta[2]),
     .in_exp        (update_exp[2]),
     .in_addr       (update_addr[2]),
     .in_odd        (update_odd[2]),
     .row_valid     (row_valid),
-    .row_complete  (row_complete),
     .row_data      (row_data),
     .row_addr      (row_addr),
     .row_odd       (row_odd)
@@ -351,14 +355,21 @@ module fhtx_wt_rx (
 
   assign flip = ~rst & (flip_seen ^ flip_toggle);
 
-  // Next slot full, one cycle after its last row has been sent
+  // Next slot full, once the mask has covered the configured count for four cycles: for
+  // the completing update that is one cycle after its last row has been sent. A pending
+  // swap keeps the value until the flip.
   always_ff @(posedge clk) begin
     if (rst) begin
-      full <= 1'b0;
+      full       <= 1'b0;
+      covers_age <= 3'd0;
     end else if (flip) begin
-      full <= 1'b0;
-    end else if (row_complete) begin
-      full <= 1'b1;
+      full       <= 1'b0;
+      covers_age <= 3'd0;
+    end else begin
+      covers_age <= {covers_age[1:0], covers};
+      if (!pending) begin
+        full <= covers & covers_age[2];
+      end
     end
   end
 
@@ -379,7 +390,9 @@ module fhtx_wt_rx (
 
   assign strobe_take = strobe & armed_before;
 
-  // Arm, pending swap and refusal. An arm written on the strobe's own edge survives it.
+  // Arm, pending swap and refusal. An arm written on the strobe's own edge
+  // survives it. A disarm on that edge does not stop the strobe, which reads
+  // the arm from before the edge.
   always_ff @(posedge clk) begin
     if (rst_swap) begin
       armed    <= 1'b0;
@@ -389,6 +402,8 @@ module fhtx_wt_rx (
       err_swap <= 1'b0;
       if (arm_write) begin
         armed <= 1'b1;
+      end else if (disarm_write) begin
+        armed <= 1'b0;
       end else if (strobe_take && !arm_write_before) begin
         armed <= 1'b0;
       end
@@ -421,7 +436,10 @@ module fhtx_wt_rx (
     (rst || slot_full) |-> !s_wt_tready);
 
   a_full_after_complete : assert property (@(posedge clk) disable iff (rst || flip || !reset_seen)
-    $past(completes, 5) |-> (full && !$past(full)));
+    ($past(completes, 5) && (needed == $past(needed, 5))) |-> (full && !$past(full)));
+
+  a_full_needs_mask : assert property (@(posedge clk) disable iff (!reset_seen)
+    (!pending && !covers) |=> !full);
 
   a_beam_port_order : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (merge_step == 2'd2) |-> !take);

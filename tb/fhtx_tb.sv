@@ -1160,10 +1160,14 @@ module fhtx_tb;
           resp = 2'b10;
         end
       end
+      // A strobe and a read on this edge have already taken the arm from before it. An arm
+      // written from a SOFT_RESET write until that reset ends is lost.
       AddrSwap: begin
-        if (data[0] && !armed) begin
+        if (data[0] && !armed && !(sr_active && at < soft_reset_start(sr_w) + SoftResetLength)) begin
           armed = 1'b1;
           arm_edge = at;
+        end else if (data[1] && !data[0]) begin
+          armed = 1'b0;
         end
       end
       AddrSoftReset: soft_reset_write(data[2:0], at);
@@ -1254,7 +1258,7 @@ module fhtx_tb;
     case (addr)
       AddrId: begin
         if (resp != 2'b00) fail("read of ID was not OKAY");
-        if ((value & 32'hFFFF_FF0F) != 32'h4658_0002 || !(value[7:4] == 4'd3 || value[7:4] == 4'd4))
+        if ((value & 32'hFFFF_FF0F) != 32'h4658_0003 || !(value[7:4] == 4'd3 || value[7:4] == 4'd4))
           fail($sformatf("ID reads 0x%08x", value));
       end
       AddrConfig, AddrStatus: begin
@@ -1740,7 +1744,7 @@ module fhtx_tb;
 
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp,
                             input longint start_edge = 0, input int aw_lag = 0, input int w_lag = 0,
-                            input int b_lag = 0, input logic [3:0] strobes = 4'hF);
+                            input int b_lag = 0, input logic [3:0] strobes = 4'hF, input bit at_once = 1'b0);
     int n;
     int accepted_n;
     bit aw_done;
@@ -1752,7 +1756,9 @@ module fhtx_tb;
     while (axil_w_busy) wait_div2();
     axil_w_busy = 1'b1;
     resets = rst_count;
-    do wait_div2(); while (cyc < start_edge);
+
+    // at_once raises the VALIDs at this drive point, right after the previous response
+    if (!at_once) do wait_div2(); while (cyc < start_edge);
     n = 0;
     accepted_n = -1;
     aw_done = 1'b0;
@@ -2180,6 +2186,61 @@ module fhtx_tb;
     if (!swap_pending) fail("swap was not taken");
   endtask
 
+  // A SWAP write accepted on a planned clk_div2 edge, with a strobe and a SWAP read placed
+  // relative to that edge. NoEvent leaves the strobe or the read out.
+  localparam int NoEvent = 99;
+  logic [31:0] meet_value;
+
+  task automatic swap_meet(bit write_on, logic [31:0] value, int strobe_offset, int read_offset = NoEvent);
+    longint at;
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    at = div2_edge_ahead(16);
+    if (strobe_offset != NoEvent) strobe_plan[at + strobe_offset] = 1'b1;
+    fork
+      if (write_on) axil_write(AddrSwap, value, write_resp, at - 4);
+      if (read_offset != NoEvent) axil_read(AddrSwap, meet_value, read_resp, at + read_offset - 4);
+    join
+    if (write_on && aw_fire_edge != at) fail($sformatf("SWAP write accepted at %0d, planned %0d", aw_fire_edge, at));
+    if (read_offset != NoEvent && ar_fire_edge != at + read_offset)
+      fail($sformatf("SWAP read accepted at %0d, planned %0d", ar_fire_edge, at + read_offset));
+    wait_edge(at + 8);
+  endtask
+
+  function automatic logic [3:0] swap_bits(bit full, bit pending, bit armed);
+    return {full, 1'(slot_active), pending, armed};
+  endfunction
+
+  // SWAP and ERR_SWAP read back against what the specification gives for a case
+  task automatic expect_swap(logic [3:0] value, int refused, string what);
+    logic [31:0] data;
+    wait_cycles(8);
+    reg_rd(AddrSwap, data);
+    if (data[3:0] !== value) fail($sformatf("%s: SWAP reads 0x%x, expected 0x%x", what, data[3:0], value));
+    reg_rd(AddrErrSwap, data);
+    if (data !== 32'(refused)) fail($sformatf("%s: ERR_SWAP reads %0d, expected %0d", what, data, refused));
+  endtask
+
+  // strobe with a SWAP write up to two clk_div2 cycles away; the reference decides the outcome
+  task automatic strobe_near_swap_write();
+    longint at;
+    int offset;
+    logic [31:0] value;
+    logic [1:0] resp;
+    at = div2_edge_ahead(16);
+    offset = 2 * rand_range(-2, 2);
+    value = rand32();
+    value[1:0] = chance(70) ? 2'b10 : 2'(rand_range(0, 3));
+    fork
+      axil_write(AddrSwap, value, resp, at + offset - 4);
+    join_none
+    strobe_at(at);
+    wait_cycles(12);
+    while (axil_w_busy) wait_div2();
+    note($sformatf("SWAP write 0x%08x accepted %0d core cycles from a strobe, swap pending %0d", value,
+                   aw_fire_edge - at, swap_pending));
+  endtask
+
   task automatic set_config(int nprb, int shift);
     wait_idle();
     reg_wr(AddrConfig, {12'd0, 4'(shift), 7'd0, 9'(nprb)});
@@ -2410,7 +2471,8 @@ module fhtx_tb;
       push_fill();
       arm();
       wait_cycles(rand_range(50, 300));
-      strobe_soon();
+      if (chance(60)) strobe_near_swap_write();
+      else strobe_soon();
       if (!swap_pending) begin
         wait_full();
         arm();
@@ -3408,6 +3470,299 @@ module fhtx_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // SWAP.DISARM
+
+  localparam int StepFill = 1;
+  localparam int StepFrame = 2;
+  localparam logic [31:0] ScriptMagic = 32'h4653_0001;
+  logic [95:0] script_step[0:255];
+
+  // Swap script from the reference model: meetings of a strobe and a SWAP write, fills and
+  // frames, each followed by the SWAP and ERR_SWAP values that the model reads
+  task automatic run_swap_script(string name);
+    int steps;
+    int start_slot;
+    for (int i = 0; i < 256; i++) script_step[i] = '0;
+    $readmemh({case_dir, "/", name, ".hex"}, script_step);
+    if (script_step[0][95:64] !== ScriptMagic) begin
+      fail($sformatf("swap script %s not found in %s", name, case_dir));
+      return;
+    end
+    steps = int'(script_step[0][31:0]);
+    start_slot = slot_active;
+    reg_wr(AddrErrSwap, 0);
+    for (int i = 1; i <= steps; i++) begin
+      logic [31:0] value;
+      int kind;
+      int offset;
+      logic [3:0] expect_value;
+      value = script_step[i][95:64];
+      kind = int'(script_step[i][63:56]);
+      offset = int'(signed'(script_step[i][39:32]));
+      expect_value = script_step[i][3:0] ^ {1'b0, 1'(start_slot), 2'b00};
+      if (kind == StepFill) begin
+        push_fill();
+        wait_full();
+      end else if (kind == StepFrame) begin
+        push_frame(20);
+        wait_idle();
+      end else begin
+        swap_meet(script_step[i][40], value, script_step[i][48] ? -offset : NoEvent);
+      end
+      expect_swap(expect_value, int'(script_step[i][31:16]), $sformatf("%s step %0d", name, i));
+    end
+    note($sformatf("swap script %s: %0d steps", name, steps));
+  endtask
+
+  // A disarm followed by a reset as soon as the AXI4-Lite port allows: a SOFT_RESET write right
+  // after the disarm's response, or rst_n sampled on the next core edge (kind 3). The swap is
+  // pending with a fresh arm, and strobes follow the disarm before the reset starts.
+  task automatic disarm_then_reset(int kind);
+    longint at;
+    int old_slot;
+    int opened;
+    logic [1:0] resp;
+    if (!mask_full) push_fill();
+    wait_full();
+    reg_wr(AddrErrSwap, 0);
+    arm();
+    strobe_soon();
+    wait_cycles(4);
+    if (!swap_pending) fail("bench: the swap before the disarm was not taken");
+    arm();
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b1), 0, $sformatf("reset %0d: armed while pending", kind));
+    old_slot = slot_active;
+    at = div2_edge_ahead(16);
+    strobe_plan[at + 2] = 1'b1;
+    if (kind < 3) begin
+      strobe_plan[at + 8] = 1'b1;
+      axil_write(AddrSwap, 32'h2, resp, at - 4);
+      axil_write(AddrSoftReset, 32'(1 << kind), resp, 0, 0, 0, 0, 4'hF, 1'b1);
+      if (aw_fire_edge != at + 6)
+        fail($sformatf("SOFT_RESET write after the disarm at %0d accepted at %0d, planned %0d", at, aw_fire_edge,
+                       at + 6));
+      while (sr_active) wait_div2();
+      wait_edge(sr_end + 16);
+      expect_swap(swap_bits(kind == 2, 1'b0, 1'b0), 0, $sformatf("soft reset %0d after a disarm", kind));
+    end else begin
+      fork
+        axil_write(AddrSwap, 32'h2, resp, at - 4);
+      join_none
+      wait_edge(at);
+      if (aw_fire_edge != at) fail($sformatf("disarm before rst_n accepted at %0d, planned %0d", aw_fire_edge, at));
+      pulse_rst_n(phase_of(at + 1));
+      if (rst_assert_edge != at + 1)
+        fail($sformatf("rst_n sampled low at %0d, planned %0d after the disarm", rst_assert_edge, at + 1));
+      first_access_after_reset(AddrSwap);
+      expect_swap(4'b0000, 0, "rst_n after a disarm");
+      set_config(20, 11);
+    end
+
+    // the pending swap is gone: the next frame keeps the slot, and a strobe finds no arm
+    opened = frame_count;
+    push_frame(20);
+    wait_idle();
+    if (frame_slot_of[opened] != old_slot && kind < 3) fail("bench: a frame after the reset took the new slot");
+    strobe_soon();
+    expect_swap(swap_bits(kind == 2, 1'b0, 1'b0), 0, $sformatf("reset %0d: strobe after it", kind));
+
+    // a new arm is taken when the reset kept the mask, else refused
+    arm();
+    strobe_soon();
+    expect_swap(swap_bits(kind == 2, kind == 2, 1'b0), kind == 2 ? 0 : 1, $sformatf("reset %0d: arm after it", kind));
+    push_frame(20);
+    wait_idle();
+  endtask
+
+  // SWAP writes with ARM from a SOFT_RESET write until that reset ends are answered OKAY and
+  // lost. The first arm is accepted before the reset starts, the second in its middle.
+  task automatic arm_in_soft_reset(int kind);
+    longint at;
+    longint start;
+    logic [31:0] data;
+    logic [1:0] resp;
+    if (!mask_full) push_fill();
+    wait_full();
+    reg_wr(AddrErrSwap, 0);
+    expect_swap(swap_bits(1'b1, 1'b0, 1'b0), 0, $sformatf("reset %0d: before the arms", kind));
+
+    // a phase-0 write puts the next write's edge ahead of the reset's start
+    at = div4_edge_ahead(16);
+    start = soft_reset_start(at);
+    axil_write(AddrSoftReset, 32'(1 << kind), resp, at - 4);
+    if (aw_fire_edge != at) fail($sformatf("SOFT_RESET write accepted at %0d, planned %0d", aw_fire_edge, at));
+    axil_write(AddrSwap, 32'h1, resp, 0, 0, 0, 0, 4'hF, 1'b1);
+    if (aw_fire_edge <= at || aw_fire_edge >= start)
+      fail($sformatf("arm accepted at %0d, not between the write at %0d and the reset at %0d", aw_fire_edge, at,
+                     start));
+    if (resp !== 2'b00) fail($sformatf("reset %0d: arm before the reset gave response %0d", kind, resp));
+
+    axil_write(AddrSwap, 32'h1, resp, start + SoftResetLength / 2 - 4);
+    if (aw_fire_edge != start + SoftResetLength / 2)
+      fail($sformatf("arm in the reset accepted at %0d, planned %0d", aw_fire_edge, start + SoftResetLength / 2));
+    if (resp !== 2'b00) fail($sformatf("reset %0d: arm in the reset gave response %0d", kind, resp));
+
+    // both arms are gone once SOFT_RESET reads 0, and a strobe finds none
+    do reg_rd(AddrSoftReset, data); while (data[kind]);
+    expect_swap(swap_bits(kind == 2, 1'b0, 1'b0), 0, $sformatf("reset %0d: arms before and in it", kind));
+    strobe_soon();
+    expect_swap(swap_bits(kind == 2, 1'b0, 1'b0), 0, $sformatf("reset %0d: strobe after the lost arms", kind));
+  endtask
+
+  task automatic test_disarm();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int old_slot;
+    int opened;
+    logic [11:0] others[9];
+    watchdog_cycles = cyc + 150000;
+    start_bench();
+    reg_rd(AddrId, data);
+    if (data[3:0] != 4'd3) fail($sformatf("ID.VERSION reads %0d, expected 3", data[3:0]));
+    set_config(20, 11);
+    eg_force = 1;
+    grid_gap = 0;
+    wt_gap = 0;
+    push_all_beams();
+    wait_weights_done();
+    run_swap_script("disarm_script");
+
+    // from here on the slot is not full and nothing is armed or pending
+    reg_wr(AddrSwap, 32'h2);
+    if (!swap_pending) begin
+      if (!mask_full) push_fill();
+      swap_in();
+    end
+    push_frame(20);
+    wait_idle();
+
+    // not armed: no effect, also with a strobe on the disarm's edge, and a later arm stands
+    reg_wr(AddrErrSwap, 0);
+    swap_meet(1'b1, 32'h2, NoEvent, 2);
+    if (meet_value[0] !== 1'b0) fail("ARMED reads 1 after a disarm while not armed");
+    swap_meet(1'b1, 32'hFFFF_FFFE, 0, 0);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, "disarm and strobe on one edge, not armed, slot not full");
+    arm();
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b1), 0, "arm after a disarm while not armed");
+
+    // armed, slot not full: a read on the disarm's edge still sees the arm, a read on the next
+    // edge does not, and a strobe on the next edge is not counted
+    swap_meet(1'b1, 32'h2, 2, 0);
+    if (meet_value[0] !== 1'b1) fail("a read on the disarm's edge does not see the arm");
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, "strobe on the edge after a disarm, slot not full");
+    arm();
+    swap_meet(1'b1, 32'h2, NoEvent, 2);
+    if (meet_value[0] !== 1'b0) fail("ARMED reads 1 on the edge after a disarm");
+    strobe_soon();
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, "strobe after a disarm, slot not full");
+
+    // armed, slot not full, strobe on the disarm's edge or the edge before: refused and counted once
+    arm();
+    swap_meet(1'b1, 32'h2, 0);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "disarm and strobe on one edge, armed, slot not full");
+    arm();
+    swap_meet(1'b1, 32'h2, -2);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 2, "disarm on the edge after a refused strobe");
+
+    // slot full: a strobe after the disarm is not taken, and one on a not armed disarm's edge neither
+    push_fill();
+    wait_full();
+    reg_wr(AddrErrSwap, 0);
+    arm();
+    swap_meet(1'b1, 32'h2, 2);
+    expect_swap(swap_bits(1'b1, 1'b0, 1'b0), 0, "strobe on the edge after a disarm, slot full");
+    swap_meet(1'b1, 32'h2, 0, 0);
+    if (meet_value[0] !== 1'b0) fail("ARMED reads 1 before a disarm while not armed");
+    expect_swap(swap_bits(1'b1, 1'b0, 1'b0), 0, "disarm and strobe on one edge, not armed, slot full");
+
+    // armed and full, strobe on the disarm's edge: the swap becomes pending
+    arm();
+    swap_meet(1'b1, 32'h2, 0);
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b0), 0, "disarm and strobe on one edge, armed, slot full");
+
+    // pending: a disarm leaves it, and an arm written after it is withdrawn before the next strobe
+    swap_meet(1'b1, 32'h2, NoEvent, 2);
+    if (meet_value[1:0] !== 2'b10) fail($sformatf("SWAP reads 0x%x after a disarm while pending", meet_value));
+    arm();
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b1), 0, "arm while pending");
+    swap_meet(1'b1, 32'h2, 2, 0);
+    if (meet_value[1:0] !== 2'b11) fail($sformatf("SWAP reads 0x%x on the edge of a disarm while pending", meet_value));
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b0), 0, "strobe after an arm withdrawn while pending");
+    strobe_soon();
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b0), 0, "second strobe after an arm withdrawn while pending");
+    old_slot = slot_active;
+    opened = frame_count;
+    push_frame(20);
+    wait_idle();
+    if (frame_slot_of[opened] == old_slot) fail("bench: the swap pending through a disarm did not flip");
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, "flip after a disarm while pending");
+
+    // disarm on the edge after a strobe that took the arm: the swap stays pending and flips
+    push_fill();
+    wait_full();
+    arm();
+    swap_meet(1'b1, 32'h2, -2);
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b0), 0, "disarm on the edge after a strobe took the arm");
+    old_slot = slot_active;
+    opened = frame_count;
+    push_frame(20);
+    wait_idle();
+    if (frame_slot_of[opened] == old_slot) fail("bench: the swap taken before the disarm did not flip");
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, "flip after a disarm on the edge after the strobe");
+
+    // ARM and DISARM both set act as ARM alone
+    swap_meet(1'b1, 32'h3, NoEvent, 0);
+    if (meet_value[0] !== 1'b0) fail("a read on the edge of an ARM and DISARM write sees the arm");
+    swap_meet(1'b1, 32'hFFFF_FFFF, NoEvent, 2);
+    if (meet_value[0] !== 1'b1) fail("ARM and DISARM written while armed withdrew the arm");
+    strobe_soon();
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "strobe after ARM and DISARM, slot not full");
+    reg_wr(AddrErrSwap, 0);
+    push_fill();
+    wait_full();
+    swap_meet(1'b1, 32'h3, 0);
+    expect_swap(swap_bits(1'b1, 1'b0, 1'b1), 0, "ARM and DISARM on a strobe's edge, not armed");
+    swap_meet(1'b1, 32'h3, 0);
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b1), 0, "ARM and DISARM on a strobe's edge, armed");
+    strobe_soon();
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b0), 1, "the new arm on a second strobe while pending");
+    push_frame(20);
+    wait_idle();
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "flip after ARM and DISARM");
+
+    // the DISARM bit of other addresses, unaligned ones included, leaves the arm standing
+    others = '{AddrId, AddrStatus, AddrErrSwap, 12'h009, 12'h00A, 12'h018, 12'h108, 12'h808, AddrConfig};
+    arm();
+    foreach (others[i]) axil_write(others[i], others[i] == AddrConfig ? 32'h0000_01FE : 32'hFFFF_FFFE, resp);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b1), 0, "DISARM data written to other addresses");
+    swap_meet(1'b1, 32'h2, NoEvent);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, "disarm after writes to other addresses");
+
+    // every reset right after a disarm
+    for (int kind = 0; kind < 4; kind++) disarm_then_reset(kind);
+
+    // arm written before and during each soft reset
+    for (int kind = 0; kind < 3; kind++) arm_in_soft_reset(kind);
+    check_counters();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "stream": test_stream();
+      "swap": test_swap();
+      "softreset": test_softreset();
+      "swapreset": test_swapreset();
+      "reset": test_reset();
+      "stop": test_stop();
+      "regs": test_regs();
+      "errors": test_errors();
+      "disarm": test_disarm();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Start
 
   initial begin : main
@@ -3584,18 +3939,17 @@ module fhtx_tb;
     fork
       err_sat_frame_reader();
     join_none
-    case (test_name)
-      "workload": test_workload();
-      "stream": test_stream();
-      "swap": test_swap();
-      "softreset": test_softreset();
-      "swapreset": test_swapreset();
-      "reset": test_reset();
-      "stop": test_stop();
-      "regs": test_regs();
-      "errors": test_errors();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may chain tests, as in +test=swapreset+disarm
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++) begin
+        if (i == test_name.len() || test_name[i] == "+") begin
+          run_test(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+    end
     if (sat_frame_ends > 0) begin
       logic [31:0] data;
       while (axil_r_busy) wait_div2();
