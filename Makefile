@@ -150,7 +150,6 @@ route:     $(STAMPS)/route.done
 final:     $(STAMPS)/final.done
 
 include flow/eco.mk
-include flow/eco_metal.mk
 
 # Floorplan and scan check on the placed design
 # The placed database is checked, except for the utilization, which the plan
@@ -224,53 +223,40 @@ check-eco-rounds:
 
 # Landing checks
 # Every signoff run gets its own output folder, since a run empties its folder.
-# The 2.0 configuration's bench runs on the frozen sources, and mutants and
-# coverage on the patched copy of release 2.1.
-# The two function runs go in the background while the flow places the
-# block, to keep CI near 20 minutes; their logs follow once all have ended.
+# The function run goes in the background while the flow places the block,
+# to keep CI near 20 minutes; its log follows once both have ended.
 .PHONY: ci
 ci:
 	@mkdir -p $(CHECKS)
-	$(MAKE) eco-source
 	failed=0; \
-	signoff run signoff/fhtx.toml --only lock,design,bench --out build/signoff/ci-function \
-	  > $(CHECKS)/ci_function.log 2>&1 & base=$$!; \
-	signoff run signoff/fhtx_eco.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco-function \
-	  > $(CHECKS)/ci_eco_function.log 2>&1 & eco=$$!; \
+	signoff run signoff/fhtx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function \
+	  > $(CHECKS)/ci_function.log 2>&1 & function=$$!; \
 	$(MAKE) place check-floorplan check-floorplan-fault check-floorplan-spares-fault check-relations check-relations-fault \
 	  check-eco-rounds || failed=1; \
-	wait $$base || failed=1; \
-	wait $$eco || failed=1; \
-	cat $(CHECKS)/ci_function.log $(CHECKS)/ci_eco_function.log; \
+	wait $$function || failed=1; \
+	cat $(CHECKS)/ci_function.log; \
 	exit $$failed
 	signoff run signoff/fhtx.toml --early $(RESULTS)/3_place.odb --out build/signoff/ci-early
 	$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault
 
 # Sign-off
-# Release 2.0 from the committed files to GDS, release 2.1 as the metal-only
-# ECO on it, and the hand-off views of 2.1. Then the signoff command on both
-# configurations, the comparison of the rebuilt 2.0 layout with the released
-# one, and the project's own scripts on the 2.1 netlist and layout. Every step
-# runs even when an earlier one fails, and the target fails if any of them
-# did.
-ECO_SIM = DESIGN=eco/design.json BUILD=build/eco/sim
+# The design from the committed files to GDS and the hand-off views, then the
+# signoff command and the project's own scripts on the final netlist and
+# layout. Every step runs even when an earlier one fails, and the target fails
+# if any of them did.
 SIGNOFF_STEPS = \
   "signoff run signoff/fhtx.toml --out build/signoff/fhtx" \
-  "signoff run signoff/fhtx_eco.toml --out build/signoff/fhtx-eco" \
-  "$(MAKE) check-base-release check-base-release-fault eco-check-prove-fault" \
-  "$(MAKE) -f tests/scan/Makefile scan-shift NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(ECO_RESULTS)/scan_chains.txt" \
-  "$(MAKE) -f tests/scan/Makefile scan-shift-fault NETLIST=$(ECO_RESULTS)/6_final.v CHAINS=$(ECO_RESULTS)/scan_chains.txt" \
-  "$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault $(ECO_SIM)" \
-  "$(MAKE) -f tests/sim/Makefile clock-phase-netlist clock-phase-netlist-fault RESULTS=$(ECO_RESULTS) $(ECO_SIM)" \
-  "$(MAKE) -f signoff/checks/Makefile checks faults RESULTS=$(ECO_RESULTS) BUILD=build/eco/checks \
-     PLACED=$(BASE_RESULTS)/3_place.odb GLOBAL_PLACED=$(BASE_RESULTS)/3_3_place_gp.odb" \
-  "$(MAKE) check-floorplan check-floorplan-fault check-floorplan-spares-fault" \
-  "$(MAKE) check-floorplan-final check-floorplan-final-fault FINAL_RESULTS=$(ECO_RESULTS)" \
+  "$(MAKE) -f tests/scan/Makefile scan-shift NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt" \
+  "$(MAKE) -f tests/scan/Makefile scan-shift-fault NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt" \
+  "$(MAKE) -f tests/sim/Makefile reset-x reset-x-fault clock-phase clock-phase-fault" \
+  "$(MAKE) -f tests/sim/Makefile clock-phase-netlist clock-phase-netlist-fault RESULTS=$(RESULTS)" \
+  "$(MAKE) -f signoff/checks/Makefile checks faults RESULTS=$(RESULTS)" \
+  "$(MAKE) check-floorplan check-floorplan-fault check-floorplan-spares-fault check-floorplan-final check-floorplan-final-fault" \
   "$(MAKE) check-relations check-relations-fault" \
   "$(MAKE) check-views check-views-fault"
 
 .PHONY: signoff signoff-steps
-signoff: final eco-final views eco-sdf
+signoff: final views sdf
 	$(MAKE) --no-print-directory signoff-steps
 
 signoff-steps:
@@ -285,14 +271,13 @@ signoff-steps:
 # nets in a copy, and the check must name all four.
 FINAL_FLOORPLAN_CHECK = UTIL_ODB=$(CURDIR)/$(RESULTS)/3_3_place_gp.odb \
   $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl
-FINAL_RESULTS ?= $(RESULTS)
 
 .PHONY: check-floorplan-final check-floorplan-final-fault
 check-floorplan-final: final
-	CHECK_ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb $(FINAL_FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan_final
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb $(FINAL_FLOORPLAN_CHECK) RUN_LOG_NAME_STEM=check_floorplan_final
 
 check-floorplan-final-fault: final
-	CHECK_ODB=$(CURDIR)/$(FINAL_RESULTS)/6_final.odb FAULT_ODB=$(CURDIR)/$(RESULTS)/check_fault_macro.odb \
+	CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb FAULT_ODB=$(CURDIR)/$(RESULTS)/check_fault_macro.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/move_macro.tcl RUN_LOG_NAME_STEM=check_fault_copy_final > /dev/null
 	CHECK_ODB=$(CURDIR)/$(RESULTS)/check_fault_macro.odb FAULT_ODB=$(CURDIR)/$(RESULTS)/check_fault_final.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/move_clock_pin.tcl RUN_LOG_NAME_STEM=check_fault_clock_final > /dev/null
@@ -317,9 +302,9 @@ clean-flow:
 # Hand-off views
 # GDS, abstract, netlist, and a Liberty model, parasitics and the constraints
 # of both modes for each corner, in build/views. VIEW_RESULTS names the routed
-# results to build them from, by default those of the release 2.1 ECO.
+# results to build them from.
 VIEWS        ?= build/views
-VIEW_RESULTS ?= $(ECO_RESULTS)
+VIEW_RESULTS ?= $(RESULTS)
 VIEW_RUN = VIEW_RESULTS=$(abspath $(VIEW_RESULTS)) VIEWS_DIR=$(abspath $(VIEWS)) \
   VIEW_SDC_FILE=$(abspath $(VIEWS))/model.sdc \
   $(ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=2 run
@@ -333,7 +318,7 @@ view_sdc = VIEW_MODE=$(1) VIEW_MODE_SDC=$(abspath $(VIEW_SDC_$(1))) $(VIEW_RUN) 
   RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$(1)_$$corner
 
 .PHONY: views
-views: eco-final
+views: final
 	mkdir -p $(VIEWS)
 	rm -f $(VIEWS)/fhtx_*.sdc
 	cp $(VIEW_RESULTS)/6_final.gds $(VIEWS)/fhtx.gds
@@ -468,19 +453,14 @@ check-views-fault: view-files
 	@echo "The SDC check failed on the damaged SDC, as it must"
 
 # SDF of the routed block at each corner, in a session a corner, for the
-# gate-level clock phase simulation. SDF_FROM names the results.
-SDF_FROM ?= $(RESULTS)
-SDF_RUN = SDF_RESULTS=$(CURDIR)/$(SDF_FROM) SDF_SDC_FILE=$(abspath $(SDC_FILE)) \
+# gate-level clock phase simulation
+SDF_RUN = SDF_RESULTS=$(CURDIR)/$(RESULTS) SDF_SDC_FILE=$(abspath $(SDC_FILE)) \
   $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/write_sdf.tcl
 
-.PHONY: sdf eco-sdf sdf-files
+.PHONY: sdf
 sdf: final
-	$(MAKE) --no-print-directory sdf-files
-eco-sdf: eco-final
-	$(MAKE) --no-print-directory sdf-files SDF_FROM=$(ECO_RESULTS)
-sdf-files:
-	SDF_CORNER=slow SDF_FILE=$(CURDIR)/$(SDF_FROM)/6_final_slow.sdf $(SDF_RUN) RUN_LOG_NAME_STEM=sdf_slow > /dev/null
-	SDF_CORNER=fast SDF_FILE=$(CURDIR)/$(SDF_FROM)/6_final_fast.sdf $(SDF_RUN) RUN_LOG_NAME_STEM=sdf_fast > /dev/null
+	SDF_CORNER=slow SDF_FILE=$(CURDIR)/$(RESULTS)/6_final_slow.sdf $(SDF_RUN) RUN_LOG_NAME_STEM=sdf_slow > /dev/null
+	SDF_CORNER=fast SDF_FILE=$(CURDIR)/$(RESULTS)/6_final_fast.sdf $(SDF_RUN) RUN_LOG_NAME_STEM=sdf_fast > /dev/null
 
 # Supply feed points for the sign-off configuration, from the chip's bump grid
 BUMP_PITCH ?= 45

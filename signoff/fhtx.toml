@@ -75,3 +75,17 @@ reason = "no register sets these read-data bits (fields not listed read 0, and I
 what = "unread_input"
 names = ["s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb", "s_wt_tdata[48]", "s_wt_tdata[49]", "s_wt_tdata[50]", "s_wt_tdata[51]", "s_wt_tdata[52]", "s_wt_tdata[53]", "s_wt_tdata[54]", "s_wt_tdata[55]", "s_wt_tdata[56]", "s_wt_tdata[57]", "s_wt_tdata[58]", "s_wt_tdata[59]"]
 reason = "write data bits outside every register field and the write strobes are ignored by the specification, and bits 59 to 48 of a weight beat belong to no packet field"
+
+# Hand-off views that are committed: make views builds them again from the
+# routed database, and each committed copy must equal the one just built
+[[rebuilt]]
+committed = "views/fhtx.lef"
+built = "build/views/fhtx.lef"
+
+[[rebuilt]]
+committed = "views/fhtx_*.lib"
+built = "build/views/fhtx_*.lib"
+
+[[rebuilt]]
+committed = "views/fhtx_*.sdc"
+built = "build/views/fhtx_*.sdc"
