@@ -66,8 +66,8 @@ fills the other one, and the section's length and flags cross with the bank.
    * - ``u_core``
      - ``fhtx_core``
      - clk_core
-     - ring read, flag array, scheduler, interpolator, lanes, weight bank
-       control, corner turn, active slot and the configuration shadow
+     - ring read, flag array, frame configuration queue, scheduler,
+       interpolator, lanes, weight bank control, corner turn, active slot
    * - ``u_wt_rx``
      - ``fhtx_wt_rx``
      - clk_div2
@@ -128,7 +128,13 @@ weight banks. The reconstruct pipeline has a fixed length, so ``SWAP.FULL``
 rises exactly four clk_div2 cycles after the beat that completes the slot,
 when the last row has left reconstruct. Every configured subband must be
 rewritten in every slot, because the banks alternate and a subband skipped in
-one slot would come back two slots old. The next-slot mask enforces this.
+one slot would come back two slots old. The next-slot mask enforces this. The
+receiver compares the mask with the subband count of the current ``CONFIG``
+on every cycle, so a change of ``NPRB`` that adds a subband empties the slot
+again and one that drops a subband can fill it. ``SWAP.FULL`` is the mask's
+verdict held for four cycles, which for the completing update is the time its
+last row needs through reconstruct. Once a swap is pending, both stay as they
+are until the flip, because the slot is committed.
 
 The swap follows rules 1 to 6 of the interface page. In short, the completing
 beat closes ``s_wt_tready`` until the flip (rule 1), ``SWAP.FULL`` follows four
@@ -275,7 +281,7 @@ value, so a negative figure is margin.
      - 2 ns
      - 0 ns
      - 2 cycles
-     - weight rows, configuration, soft reset requests
+     - weight rows, soft reset requests
    * - clk_div4 to clk_core
      - any clk_div4 edge (0 ns)
      - core register enabled at phase 3, loading on the next phase-0 edge
@@ -283,7 +289,7 @@ value, so a negative figure is margin.
      - 4 ns
      - 0 ns
      - 4 cycles
-     - ring write pointer and flags, drain toggles
+     - ring write pointer, flags and a frame's configuration, drain toggles
    * - clk_core to clk_div2
      - core register enabled at phase 0 or 2, changing on phase-1 and phase-3
        edges (1 ns)
