@@ -38,7 +38,7 @@ Review of the plan
        after its ring read, against a bound of 12.
      - high
      - The ring is read once per antenna sample and an entry is freed after
-       its port-7 read, which gives 11 of 12 cycles.
+       its port-7 read, which gives 9 of 12 cycles.
      - latency assertion on every sample, ``+test=workload``
    * - 3
      - After a warm reset the core reads a stale write pointer (37) at the
@@ -277,8 +277,9 @@ Architecture changes since the plan
      - holds, because the flag array's swap bits and the prepared flip both
        clear with the core's weight reset, which overlaps the clk_div4 side's
        by the whole 32 cycles
-     - no directed test yet: ``+test=softreset`` resets the weight path with
-       no tag in the ring, so this case is open
+     - ``+test=swapreset``: the weight path is reset while the tagged
+       frame's tone 0 waits in the ring, and that frame and the next keep the
+       old slot
 
 Review of the first full pass
 -----------------------------

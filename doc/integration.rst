@@ -533,8 +533,10 @@ reset by the same ``rst_n``.
 
 After ``rst_n`` is sampled high the block holds every VALID and READY low
 for 16 core cycles (four clk_div4 periods) and releases all domains together
-on a phase-0 edge. The first transfer can be accepted on the clk_div4 and
-clk_div2 edges that follow that edge.
+on a phase-0 edge, core edge 16 when the edge that samples ``rst_n`` high is
+edge 0. The READYs rise after the divided edges that follow edge 16, so the
+first transfer can be accepted on the clk_div2 edge that follows core edge 18
+and on the clk_div4 edge that follows core edge 20.
 
 The three soft resets are started by software through ``SOFT_RESET``. Each
 starts on the first phase-0 edge at least 6 core cycles after the clk_div2
@@ -609,13 +611,17 @@ ungated ``clk_core``. The chip keeps ``clk_stop_req`` high until
        the reference counter, which is the first such edge at least two core
        cycles after the sampling edge. ``clk_stop_ack`` falls on it.
 
-With no transfer pending, ``clk_stop_ack`` rises 17 to 20 (17 from a phase-3 sampling edge in the clock-phase simulation) core
-cycles after the edge that samples ``clk_stop_req`` high. A framer that holds
-``m_egress_tready`` low, or a host that leaves a response untaken, holds the
-stop off for as long. The release takes 2 to 5 core cycles. Traffic resumes
-where it stopped, and an open egress packet continues. The chip should not
-stop the block across a symbol boundary while a weight swap is armed,
-because the strobe of that boundary is lost to the swap.
+With no transfer pending, ``clk_stop_ack`` rises 17 to 20 (17 from a phase-3
+sampling edge in the clock-phase simulation) core cycles after the edge that
+samples ``clk_stop_req`` high. A framer that holds ``m_egress_tready`` low,
+or a host that leaves a response untaken, holds the stop off for as long. A
+request sampled less than 14 core cycles after the fall of ``clk_stop_ack``,
+or after the edge that samples ``rst_n`` high, is taken on the 14th edge, so
+the acknowledge can then come up to 31 cycles after the request. The release
+takes 2 to 5 core cycles. Traffic resumes where it stopped, and an open
+egress packet continues. The chip should not stop the block across a symbol
+boundary while a weight swap is armed, because the strobe of that boundary is
+lost to the swap.
 
 Mode shift
 ----------

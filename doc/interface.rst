@@ -135,10 +135,15 @@ Resets and readiness
 --------------------
 
 After ``rst_n`` rises the block holds every VALID and READY output low for
-``RESET_RELEASE_CYCLES`` = 16 core cycles, which is four clk_div4 periods. The
-datapath and both divided domains leave reset together on a phase-0 edge. The
-first transfer can be accepted on the clk_div4 and clk_div2 edges that follow
-that phase-0 edge. ``rst_n`` must stay low for at least 4 core cycles.
+``RESET_RELEASE_CYCLES`` = 16 core cycles, which is four clk_div4 periods.
+Counting the edge that samples ``rst_n`` high as core edge 0, the datapath and
+both divided domains leave reset together on the phase-0 edge 16. The READYs
+rise only after the divided edges that follow edge 16, so the first transfer
+can be accepted on the clk_div2 edge that follows core edge 18 and on the
+clk_div4 edge that follows core edge 20. An AXI4-Lite request that is waiting
+at the release is accepted on the clk_div2 edge that follows core edge 20,
+because its READYs rise in the cycle after its VALIDs (Register file).
+``rst_n`` must stay low for at least 4 core cycles.
 
 During a soft reset every VALID and READY output of the affected paths is
 low, with one exception: an egress beat that is already offered
@@ -293,13 +298,17 @@ stay as they are until the flip.
 4. A ``symbol_strobe`` while armed clears the arm. If ``SWAP.FULL`` is 1 and no
    swap is pending, a swap becomes pending. Otherwise the swap is refused and
    ``ERR_SWAP`` counts it. The mask and every written row stay, so the sender
-   can complete the slot and arm again.
+   can complete the slot and arm again. The strobe acts on the clk_div2 edge
+   after the one that samples it, so a read sees its effect on ``ARMED`` and
+   ``PENDING`` from the second clk_div2 edge after the sampling edge.
 5. A pending swap applies to the first frame whose first tone is accepted on a
    clk_div4 edge at least 4 ns after the clk_div2 edge that samples the
    strobe. A frame opened earlier keeps the old slot.
 6. The slot flips when the array reaches tone 0 of that frame. Every sample of
    the frame, and none before it, uses the new slot. The mask then clears,
    ``SWAP.FULL`` and ``SWAP.PENDING`` fall and ``s_wt_tready`` rises again.
+   A read on the clk_div2 edge on which ``PENDING`` and ``FULL`` fall
+   already shows the new ``ACTIVE``.
 
 A driver raises ``NPRB`` across a multiple of 8 only while ``SWAP.PENDING``
 reads 0: a pending swap keeps its slot, whose subbands from the old ``S`` on
@@ -461,8 +470,9 @@ listed read 0.
    * - 0x020
      - ``SYMBOLS``
      - RO, W clears
-     - ``[15:0]`` count of ``symbol_strobe`` pulses, wraps; strobes during a
-       clock stop are added when the clocks resume
+     - ``[15:0]`` count of ``symbol_strobe`` pulses, wraps. Strobes during a
+       clock stop are added after the clocks resume, one per clk_div2 cycle
+       and at most 65,535 from one stop
      - 0
    * - 0x024
      - ``ERR_SWAP``
@@ -610,6 +620,11 @@ phase with the neighbours'.
 Traffic resumes where it stopped: an open egress packet continues.
 ``clk_stop_req`` must stay high until ``clk_stop_ack`` has risen, and low until
 it has fallen.
+
+A request sampled less than 14 core cycles after the edge on which
+``clk_stop_ack`` fell, or after the edge that sampled ``rst_n`` high, is taken
+as if it had been sampled on the 14th edge after that one. With no transfer
+pending, ``clk_stop_ack`` then rises on the 32nd.
 
 Throughput and latency
 ----------------------

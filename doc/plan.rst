@@ -201,10 +201,31 @@ section. The sustained-workload run therefore sends at least four back-to-back
 273-PRB symbols with both streams never stalled, and counts the samples
 delivered between the first egress beat of the second symbol and that of the
 last one. Both ends of that window fall at the same point of a symbol in
-steady state, so fill and drain cancel and the figure is the array's rate (750
-at N = 3, 1000 at N = 4). It is printed as ``FIGURE
-egress_samples_per_kcycle`` and must be at least 734. Latency is printed as a
-figure of its own.
+steady state, so fill and drain cancel. The figure is printed, rounded down,
+as ``FIGURE egress_samples_per_kcycle`` and must be at least 734. Latency is
+printed as a figure of its own.
+
+The sustained rate still lies below the array's, because the scheduler
+starts a section only when the egress bank that it will fill has been
+drained, and the egress port takes 768 core cycles to drain a full section
+(192 words, one per clk_div4 cycle). Counted from the RTL, two waits remain
+in every symbol:
+
+- The last section of a 273-PRB symbol is short (12 tones, 24 words), so the
+  first section of the next symbol waits for the bank of the last full
+  section to drain. This costs 672 core cycles a symbol at N = 4 and 668 at
+  N = 3.
+- At N = 4 the array fills a full section in the same 768 cycles that the
+  egress port takes to drain one, so the round trip of a bank (the pipeline
+  to the corner turn, the fill report to clk_div4 and the drain report back)
+  is not hidden. Every second section waits 28 cycles for its bank, 17 times
+  a symbol. At N = 3 a full section takes 1024 cycles to fill, and its bank
+  is back in time.
+
+A symbol of 26,208 samples therefore takes 27,356 core cycles at N = 4 and
+35,612 at N = 3, which is 958.0 and 735.9 samples per 1000 core cycles. The
+workload run reads 958 at N = 4 and 735 at N = 3. At N = 3 the block
+sustains 1.9 samples per kcycle, or 0.26%, more than the required 734.
 
 Clocks
 ------
@@ -415,8 +436,15 @@ give two such edges and equal one clk_div4 period.
      - third clk_div4 edge in reset
    * - 16
      - 0
-     - release, and transfers can be accepted on the clk_div4 and clk_div2
-       edges that follow
+     - release, with the READYs rising after the clk_div2 and clk_div4 edges
+       that follow
+   * - 18
+     - 2
+     - the clk_div2 edge that follows can accept the first weight beat
+   * - 20
+     - 0
+     - the clk_div4 edge that follows can accept the first tone, and the
+       clk_div2 edge the first AXI4-Lite request
 
 The 16-cycle release (``RESET_RELEASE_CYCLES``) is the first clk_div4 edge at
 cycle 4, two more clk_div4 periods so that every divided register has seen
@@ -445,13 +473,13 @@ clock, crossing and pipeline that a soft reset must clear:
      - 8
    * - clk_div4 to clk_core crossing of those reset values
      - 4
-   * - one pass of the 11-cycle pipeline, so no value from before the reset
-       reaches the corner turn after it
-     - 11
+   * - one pass of the ring read to corner-turn chain (Latency), so no value
+       from before the reset reaches the corner turn after it
+     - 9
    * - total
-     - 27
+     - 25
 
-We round 27 up to whole clk_div4 periods with one period of margin, which gives
+We round 25 up to whole clk_div4 periods with one period of margin, which gives
 32 cycles (eight clk_div4 periods). The clk_div2 crossings take 2 cycles each
 way and are covered too. A soft reset starts and ends on a phase-0 edge, so the
 divided domains see whole periods of it.
@@ -866,29 +894,31 @@ Latency
 ~~~~~~~
 
 Every sample must reach its corner-turn register within 12 core cycles of its
-ring read edge. The chain takes 11, and an assertion checks every sample.
+ring read edge. Counted from the edge on which the ingress register file
+takes the read to the edge that loads the corner-turn register, the chain
+takes 9 cycles, and an assertion checks every sample.
 
 .. list-table:: Ring read to corner turn
    :header-rows: 1
 
    * - Stage
      - Cycles
-   * - ring read
-     - 1
    * - sample register
      - 1
-   * - remaining three layers fed to the lane
+   * - layer 0 into the lane's operand register
+     - 1
+   * - layers 1 to 3 into the operand register, one a cycle
      - 3
-   * - complex multiply
-     - 3
+   * - Booth trees of layer 3 into the product register
+     - 1
    * - accumulate
      - 1
-   * - round and saturate
+   * - shift, saturate and mute
      - 1
    * - corner-turn register
      - 1
    * - total
-     - 11
+     - 9
 
 The weight pair read and the interpolation are issued ahead of the ring read,
 so they do not add to this chain.
@@ -1067,9 +1097,9 @@ the clock tree add their buffers later, and are not in this table.
 N = 3 comes 3,782 cells below the estimate and N = 4 comes 4,653 above it, so
 N = 3 is the nearer of the two by 871 cells, which is well inside what the
 synthesis settings alone move. We keep N = 4, as the plan
-does, because the workload run at N = 3 delivers 735 antenna samples per 1000
-core cycles against the required 734, a margin of one sample that any change to
-the scheduler would use up, while N = 4 delivers 958. Both counts lie within
+does, because at N = 3 the sustained rate lies only 0.26% over the required
+734 samples per kcycle (Throughput), a margin that any change to the scheduler
+would use up, while N = 4 lies 30% over it. Both counts lie within
 10% of the estimate, and the flow's two ABC scripts alone move the count by
 20% (see the first placement record in runs/). The first RTL, whose
 multipliers Yosys mapped as array multipliers, had 86,699 cells at N = 4.
