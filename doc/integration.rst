@@ -526,7 +526,9 @@ Resets
 ``rst_n`` is the chip reset, active low and synchronous to ``clk_core`` at
 the pin. All four blocks and every neighbour on their ports must sample it
 on the same ``clk_core`` edge. The block lowers every VALID and READY output
-on the edge that samples ``rst_n`` low. A divided clock can still give one
+on the edge that samples ``rst_n`` low. After power-up the root gate may be
+closed, so the outputs are low only from the third edge that samples
+``rst_n`` low. A divided clock can still give one
 last edge after that, which is safe only because every receiver of those
 outputs is in reset too. So every neighbour wired to these ports must be
 reset by the same ``rst_n``.

@@ -160,6 +160,12 @@ ends on a phase-0 edge. Its bit reads 1 from the write's response until the rese
 ended. Writing 1 to a bit that is already 1 has no effect. Writing 0 has no
 effect. Several bits may be written at once, and then start together.
 
+The end edge still belongs to the reset: a read accepted on it returns 1 for
+that bit, a write of 1 to that bit accepted on it starts no new reset (the bit
+then reads 1 on the next clk_div2 edge too), and a ``SWAP.ARM`` written on it
+is lost. The 32 cycles are cycles of the block's own clock, so a clock stop
+during a soft reset lengthens it by the stop.
+
 .. list-table::
    :header-rows: 1
 
@@ -184,6 +190,9 @@ effect. Several bits may be written at once, and then start together.
        lanes, corner turn, egress banks and port, a pending swap
      - register file, active slot, next-slot mask, bank and beam contents,
        weight receiver
+
+A reset that clears the weight receiver during a beam load leaves the rows of
+that beam undefined until the beam is loaded again.
 
 After a reset that clears the grid port, the port accepts tones
 (``s_grid_tready`` = 1) and drops every tone until one with
@@ -257,7 +266,9 @@ not exactly on its last beat. Each malformed packet counts once in ``ERR_WT``.
 - A bad type or subband drops the packet up to and including the beat with
   ``s_wt_tlast`` = 1.
 - An early ``s_wt_tlast`` ends the packet. Rows already sent stay written,
-  and an update so cut short does not count as written.
+  and an update so cut short does not count as written. On beat ``2p`` of a
+  beam load it writes layers 0 and 1 of port ``p`` and leaves layers 2 and 3
+  of that port as they were.
 - A packet whose last beat lacks ``s_wt_tlast`` is complete at that beat.
   The beats that follow are dropped up to and including the next one with
   ``s_wt_tlast`` = 1.
@@ -576,7 +587,7 @@ Requests that meet
      - the same as ``ARM`` alone, on a strobe's edge too: that strobe takes
        the arm from before the edge, and the new arm stands after it
    * - ``SWAP`` write (``ARM`` or ``DISARM``) accepted from a ``SOFT_RESET``
-       write until that reset has ended
+       write up to the end edge of that reset, the end edge included
      - ``OKAY``, and ``ARMED`` reads 0 once the reset has ended: an arm
        written then is lost
    * - ``SWAP.DISARM`` write followed at once by a ``SOFT_RESET`` write of
@@ -585,12 +596,21 @@ Requests that meet
        any pending swap as the reset table says, and the disarm adds nothing
    * - soft reset during traffic
      - as the reset table says; transfers already accepted on a cleared path
-       are lost, an offered egress beat completes
+       are lost, an offered egress beat completes. A transfer accepted on the
+       start edge is lost with the path, and whether it counts in
+       ``ERR_DROP`` or ``ERR_WT`` is free
+   * - armed ``symbol_strobe`` between a ``SOFT_RESET`` write and the end of
+       that reset
+     - a strobe sampled before the reset's start edge acts as rule 4 says,
+       and a swap that it makes pending is then cleared by the reset. From
+       the start edge to the end edge a strobe is neither taken nor counted
+       in ``ERR_SWAP``
    * - soft reset write while that reset is active
      - no effect
    * - ``clk_stop_req`` while a transfer is pending
      - the offered egress beat and the AXI4-Lite response complete before
-       ``clk_stop_ack``; no new transfer is accepted
+       ``clk_stop_ack``. No transfer is accepted later than 8 core cycles
+       after the edge that samples the request (Clock stop)
    * - ``clk_stop_req`` during a soft reset, or a soft reset during a stop
        request
      - the stop acts as without the reset: no READY rises at the reset's end
@@ -621,10 +641,14 @@ Traffic resumes where it stopped: an open egress packet continues.
 ``clk_stop_req`` must stay high until ``clk_stop_ack`` has risen, and low until
 it has fallen.
 
-A request sampled less than 14 core cycles after the edge on which
+A port can accept a transfer on an edge of its own clock up to 8 core cycles
+after the edge that samples ``clk_stop_req`` high, and on none later. A
+request sampled less than 14 core cycles after the edge on which
 ``clk_stop_ack`` fell, or after the edge that sampled ``rst_n`` high, is taken
-as if it had been sampled on the 14th edge after that one. With no transfer
-pending, ``clk_stop_ack`` then rises on the 32nd.
+as if it had been sampled on the 14th edge after that one, and the 8 cycles
+count from there. With no transfer pending, ``clk_stop_ack`` then rises on
+the 32nd. Every READY that its own rules allow is high again at most 4 core
+cycles after the edge on which ``clk_stop_ack`` falls.
 
 Throughput and latency
 ----------------------
