@@ -358,8 +358,8 @@ the phase alignment depend on the traffic.
        the divided domains.
    * - 1 to 8
      -
-     - Every READY output falls at the next edge of its own clock, the
-       clk_div4 ones by edge 8. No new transfer is accepted.
+     - Every READY output falls at an edge of its own clock, the clk_div4
+       ones on edge 8. No transfer is accepted after edge 8.
    * - 6
      -
      - The host accepts the pending AXI4-Lite response.
