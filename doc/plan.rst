@@ -1492,3 +1492,56 @@ they join, so the new wires need nothing higher. The ECO's configuration
 holds V4 to V9, M5 to M9 and Pad frozen, so a photomask set for release 2.1
 changes seven masks (M1, V1, M2, V2, M3, V3, M4) and keeps every base layer
 and every upper layer of 2.0.
+
+Release 2.2: configuration per frame, slot fill and stop capture
+----------------------------------------------------------------
+
+Release 2.2 mends three faults of 2.1 in the RTL and lays the block out again
+from it, with the swap disarm of 2.1 in ``rtl/`` as an ordinary change. The
+register map, the ports and ``ID`` (``VERSION`` 3) are those of 2.1. The
+metal-only ECO of 2.1 is not carried forward, because the first fix needs
+about a hundred new flops and the spares hold 86.
+
+Configuration per frame
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In 2.1 two units sampled ``CONFIG`` at different times. The grid port took
+the frame length when the frame opened, and the scheduler took the subband
+count and the shift from its own capture of ``CONFIG`` when it located the
+frame's first group, tens to hundreds of core cycles later. A write in
+between gave the frame the old length and sections but the new shift and
+interpolation.
+
+Now the grid port samples the configuration on every clk_div4 edge, as it
+did for the length, and the edge that accepts a frame's first tone decides
+all three. The last subband ``(NPRB - 1) >> 3`` and ``SHIFT`` (10 bits) go
+into ``xo_ring_wcfg`` when the frame opens and cross to the core beside the
+ring flags, captured at phase 3 like them. The scheduler pushes them into a
+queue of eight entries for each ring entry that opens a frame, and takes the
+head when it locates a frame's first group. A frame is at least 12 entries
+long and the ring holds 64, so at most six frames wait. Assertions check that
+the queue is never read empty or written full. The clk_div2 capture of
+``CONFIG`` in the core is gone.
+
+Slot fill against the current count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In 2.1 the stream hold and ``SWAP.FULL`` were set by the completing update
+and never judged again, although the mask's target follows ``CONFIG``. A
+raise of ``NPRB`` past a multiple of 8 left the slot marked full with a
+subband missing, and a strobe then swapped it in. Now ``fhtx_wt_rx`` compares
+the mask with the current count on every cycle. The hold follows the verdict
+a cycle later, and ``FULL`` once the verdict has held for four cycles, which
+for the completing update is the cycle after its last row leaves
+reconstruct, as before. While a swap is pending both stay as they are, since
+the slot is committed and the stream must stay closed until the flip.
+
+Stop capture under the chip reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The weight receiver reset its stop capture and quiet report with its own
+reset, which soft resets 0 and 1 assert. A stop request during such a reset
+was forgotten, the quiet report held back, and ``s_wt_tready`` rose for one
+cycle at the reset's end, up to 40 core cycles after the request. Both
+registers now take the clk_div2 chip reset alone, as the grid port, the
+egress port and the register file already did with theirs.
