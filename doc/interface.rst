@@ -613,9 +613,11 @@ Requests that meet
        after the edge that samples the request (Clock stop)
    * - ``clk_stop_req`` during a soft reset, or a soft reset during a stop
        request
-     - the stop acts as without the reset: no READY rises at the reset's end
-       and ``clk_stop_ack`` rises as the Clock stop section says; the reset's
-       remaining cycles run once the clocks resume
+     - the stop acts as without the reset. A READY can rise at the reset's
+       end only within the 8 core cycles after the edge that samples the
+       request, in which any port may still accept a transfer (Clock stop),
+       and ``clk_stop_ack`` rises as that section says. The reset's remaining
+       cycles run once the clocks resume
    * - ``symbol_strobe`` during a stop
      - not seen by the swap logic; counted in ``ERR_STOP``
    * - clipped samples on their way to ``ERR_SAT`` when the clocks stop
