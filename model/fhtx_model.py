@@ -188,7 +188,8 @@ class GridPort:
         self.err_drop = 0
         self.frames = []
 
-    def accept(self, tdata, sos, mute, tlast, nprb):
+    def accept(self, tdata, sos, mute, tlast, nprb, shift=None):
+        """nprb and shift are CONFIG as the beat's edge sees it; only a frame's first tone takes them."""
         if not self.open:
             if not sos:
                 self.err_drop += 1
@@ -196,7 +197,7 @@ class GridPort:
             self.open = True
             self.length = 12 * nprb
             self.index = 0
-            self.frames.append({"nprb": nprb, "tones": [], "mutes": []})
+            self.frames.append({"nprb": nprb, "shift": shift, "tones": [], "mutes": []})
         elif sos:
             self.err_grid += 1
         if tlast != (self.index == self.length - 1):
@@ -220,16 +221,24 @@ class WeightPath:
                       for _ in range(2)]
         self.active = 0
         self.mask = set()
+        self.pending_full = None
         self.err_wt = 0
         self.packet = None
         self.dropping = False
 
     def full(self, nprb):
+        """The mask judged against the S of the NPRB in CONFIG now, or as it stood when a swap became pending."""
+        if self.pending_full is not None:
+            return self.pending_full
         return all(s in self.mask for s in range(subband_count(nprb)))
+
+    def swap_taken(self, nprb):
+        self.pending_full = self.full(nprb)
 
     def flip(self):
         self.active ^= 1
         self.mask = set()
+        self.pending_full = None
 
     def accept(self, data, last, nprb):
         """Takes one accepted beat; returns True when it completes the next slot."""
@@ -331,19 +340,42 @@ class SwapControl:
 
     FULL_DELAY = 8
     STROBE_TO_TONE = 4
+    CONFIG_FALL = 6
+    CONFIG_RISE = 12
 
     def __init__(self):
         self.armed = False
         self.pending_edge = None
         self.full_edge = None
+        self.fall_edge = None
         self.active = 0
         self.err_swap = 0
 
     def complete(self, edge):
         self.full_edge = edge
+        self.fall_edge = None
+
+    def filled(self):
+        return self.full_edge is not None and self.fall_edge is None
 
     def full(self, edge):
-        return self.full_edge is not None and edge > self.full_edge + self.FULL_DELAY
+        """FULL as a strobe or a read on this edge sees it."""
+        if self.full_edge is None or edge <= self.full_edge + self.FULL_DELAY:
+            return False
+        return self.fall_edge is None or edge <= self.fall_edge
+
+    def config_write(self, edge, full_now):
+        """A CONFIG write accepted on this edge that changes S; full_now is the mask judged against the new S.
+
+        A pending swap keeps FULL until the flip. Otherwise FULL falls on the third clk_div2 edge
+        after the write and rises on the sixth.
+        """
+        if self.pending_edge is not None or full_now == self.filled():
+            return
+        if full_now:
+            self.complete(edge + self.CONFIG_RISE - self.FULL_DELAY)
+        else:
+            self.fall_edge = edge + self.CONFIG_FALL
 
     def read(self, edge):
         """SWAP as a read accepted on this edge returns it; call it before the edge's own events."""
@@ -371,6 +403,7 @@ class SwapControl:
             return False
         self.pending_edge = None
         self.full_edge = None
+        self.fall_edge = None
         self.active ^= 1
         return True
 
@@ -380,3 +413,4 @@ class SwapControl:
         self.pending_edge = None
         if bits & 0b011:
             self.full_edge = None
+            self.fall_edge = None

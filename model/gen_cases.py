@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import fhtx_model as m
 
 CFG_MAGIC = 0x46480002
+CFG_MAGIC_CONFIGS = 0x46480003
 SCRIPT_MAGIC = 0x46530001
 SAVED_WORDS = 256
 
@@ -24,14 +25,32 @@ CASES = [
     ("corner_clip", 12, 9, 2, 0x5A7C11F0, 15, 60, "normal", [(-1, 0), (0, 1)]),
 ]
 
+# Cases whose frames each take their own CONFIG: name, NPRB while the weights are sent, tone
+# seed, amplitude bits, mute per mille, weight style, and (NPRB, SHIFT) of every frame. The
+# model writes the next frame's CONFIG on the edge that accepts each first tone, so the rest of
+# a frame is accepted with the next one's values already in CONFIG.
+CONFIG_CASES = [
+    ("config_edge", 24, 0x2C0F1E55, 15, 40, "normal",
+     [(8, 11), (8, 8), (16, 8), (8, 10), (8, 13), (16, 13), (24, 9), (16, 11), (24, 12), (8, 7),
+      (16, 10), (24, 11)]),
+]
+
 # swap scripts: name, seed, number of meetings of a SWAP write and a strobe
 SCRIPTS = [
     ("disarm_script", 0x0D15A4B3, 48),
 ]
 
+# slot scripts: name, seed, number of steps, NPRB at the start
+SLOT_SCRIPTS = [
+    ("slot_script", 0x51075C2E, 60, 24),
+]
+SLOT_NPRB = [8, 12, 16, 20, 24, 17]
+
 STEP_MEET = 0
 STEP_FILL = 1
 STEP_FRAME = 2
+STEP_UPDATE = 3
+STEP_CONFIG = 4
 
 
 def header(name, how):
@@ -68,12 +87,14 @@ def weight_group(rng, nprb, style, first):
     return beats
 
 
-def build(case, how):
+def build(case, how, configs=None):
     name, nprb, shift, frames, seed, amplitude, mute, style, groups = case
     rng = random.Random(seed)
     weights = m.WeightPath()
     source = m.ToneSource(seed, amplitude, mute)
-    length = 12 * nprb
+    grid = m.GridPort()
+    if configs is None:
+        configs = [(nprb, shift)] * frames
 
     stream = []
     group_ends = []
@@ -93,30 +114,40 @@ def build(case, how):
                 weights.accept(data, last, nprb)
             if not weights.full(nprb):
                 raise SystemExit(f"{name}: group {group} leaves the slot incomplete")
+            weights.swap_taken(nprb)
             weights.flip()
             group += 1
         slot_of_frame.append((weights.active, [row[:] for row in weights.slots[weights.active]]))
 
+    # every tone through the grid port, with CONFIG already holding the next frame's values
+    # from the edge of each first tone on
+    for frame, (frame_nprb, frame_shift) in enumerate(configs):
+        following = configs[min(frame + 1, frames - 1)]
+        for tone in range(12 * frame_nprb):
+            tdata, muted = source.tone()
+            now = (frame_nprb, frame_shift) if tone == 0 else following
+            grid.accept(tdata, tone == 0, muted, tone == 12 * frame_nprb - 1, *now)
+    if grid.open or len(grid.frames) != frames or grid.err_grid or grid.err_drop:
+        raise SystemExit(f"{name}: the grid port does not frame the tones as planned")
+
     beats = []
     clipped = []
-    for frame in range(frames):
-        tones = []
-        mutes = []
-        for _ in range(length):
-            tdata, muted = source.tone()
-            tones.append(tdata)
-            mutes.append(muted)
+    for frame, parsed in enumerate(grid.frames):
         slot_bit, slot = slot_of_frame[frame]
-        beats += m.frame_beats(tones, mutes, nprb, shift, slot, slot_bit)
-        clipped.append(m.frame_clipped(tones, mutes, nprb, shift, slot))
+        beats += m.frame_beats(parsed["tones"], parsed["mutes"], parsed["nprb"], parsed["shift"], slot, slot_bit)
+        clipped.append(m.frame_clipped(parsed["tones"], parsed["mutes"], parsed["nprb"], parsed["shift"], slot))
     digests = m.packet_digests(beats)
 
-    cfg = [CFG_MAGIC, nprb, shift, frames, seed, amplitude, mute, len(groups),
-           len(stream), len(digests), min(SAVED_WORDS, len(beats))]
+    per_frame = len(set(configs)) > 1
+    cfg = [CFG_MAGIC_CONFIGS if per_frame else CFG_MAGIC, nprb, shift, frames, seed, amplitude, mute,
+           len(groups), len(stream), len(digests), min(SAVED_WORDS, len(beats))]
     for (start, use), end in zip(groups, group_ends):
         cfg += [start & 0xFFFFFFFF, use, end]
     cfg += [slot for slot, _ in slot_of_frame]
     cfg += clipped
+    if per_frame:
+        cfg += [frame_nprb for frame_nprb, _ in configs]
+        cfg += [frame_shift for _, frame_shift in configs]
 
     files = {
         "cfg": [f"{word:08x}" for word in cfg],
@@ -176,6 +207,50 @@ def build_script(script, how):
     return {f"{name}.hex": text}
 
 
+def build_slot_script(script, how):
+    """Subband updates, NPRB changes, armed strobes and frames, and the SWAP and ERR_SWAP that the model reads after each.
+
+    An update is sent only while the stream is open. A strobe follows an ARM write by two
+    clk_div2 cycles, and a frame opens on the pending swap.
+    """
+    name, seed, steps, nprb = script
+    rng = random.Random(seed)
+    swap = m.SwapControl()
+    weights = m.WeightPath()
+    lines = []
+    edge = 0
+    while len(lines) < steps:
+        edge += 1000
+        pending = swap.pending_edge is not None
+        choice = rng.random()
+        if pending and choice < 0.3:
+            if swap.frame_open(edge):
+                weights.flip()
+            lines.append(script_line(0, STEP_FRAME, 0, 0, 0, swap.err_swap, swap.read(edge + 500)))
+        elif not swap.filled() and not pending and choice < 0.55:
+            subband = rng.randrange(m.subband_count(nprb))
+            was_full = weights.full(nprb)
+            weights.mask.add(subband)
+            if not was_full and weights.full(nprb):
+                swap.complete(edge)
+            lines.append(script_line(subband, STEP_UPDATE, 0, 0, 0, swap.err_swap, swap.read(edge + 500)))
+        elif choice < 0.8:
+            new_nprb = rng.choice([n for n in SLOT_NPRB if n != nprb])
+            if m.subband_count(new_nprb) != m.subband_count(nprb):
+                swap.config_write(edge, weights.full(new_nprb))
+            nprb = new_nprb
+            value = 11 << 16 | nprb
+            lines.append(script_line(value, STEP_CONFIG, 0, 0, 0, swap.err_swap, swap.read(edge + 500)))
+        else:
+            swap.div2_edge(edge - 4, write=m.SWAP_ARM)
+            swap.div2_edge(edge, strobe=True)
+            if not pending and swap.pending_edge is not None:
+                weights.swap_taken(nprb)
+            lines.append(script_line(m.SWAP_ARM, STEP_MEET, 1, 1, -4, swap.err_swap, swap.read(edge + 500)))
+    text = header(name, how) + f"{SCRIPT_MAGIC:08x}{len(lines):016x}\n" + "\n".join(lines) + "\n"
+    return {f"{name}.hex": text}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases", help="output folder")
@@ -190,13 +265,22 @@ def main():
             with open(os.path.join(args.out, file_name), "w") as handle:
                 handle.write(text)
             print(f"{file_name}: {len(text)} bytes")
-    for script in SCRIPTS:
-        if args.only and script[0] not in args.only:
+    for name, nprb, seed, amplitude, mute, style, configs in CONFIG_CASES:
+        if args.only and name not in args.only:
             continue
-        for file_name, text in build_script(script, how).items():
+        case = (name, nprb, configs[0][1], len(configs), seed, amplitude, mute, style, [(-1, 0)])
+        for file_name, text in build(case, how, configs).items():
             with open(os.path.join(args.out, file_name), "w") as handle:
                 handle.write(text)
             print(f"{file_name}: {len(text)} bytes")
+    for builder, scripts in ((build_script, SCRIPTS), (build_slot_script, SLOT_SCRIPTS)):
+        for script in scripts:
+            if args.only and script[0] not in args.only:
+                continue
+            for file_name, text in builder(script, how).items():
+                with open(os.path.join(args.out, file_name), "w") as handle:
+                    handle.write(text)
+                print(f"{file_name}: {len(text)} bytes")
 
 
 if __name__ == "__main__":
