@@ -35,6 +35,8 @@ module fhtx_tb;
   localparam int SoftResetLength = 32;
   localparam int SoftResetDelay = 6;
   localparam int FullDelay = 8;
+  localparam int ConfigHoldDelay = 6;
+  localparam int ConfigRiseDelay = 12;
   localparam int StopReadyLatency = 8;
   localparam int RowFlight = 24;
 
@@ -231,12 +233,54 @@ module fhtx_tb;
     return e;
   endfunction
 
-  // a soft reset starts on the first phase-0 edge at least six core cycles after its write
+  // core edges that the root gate held back, from the edge where clk_stop_ack rose up to the
+  // edge where it fell
+  longint stopped_from[$];
+  longint stopped_to[$];
+  longint stopped_request[$];
+
+  function automatic bit edge_stopped(longint e);
+    foreach (stopped_from[i]) if (e >= stopped_from[i] && e < stopped_to[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic longint running_edge(longint from, int count);
+    longint e;
+    int n;
+    e = from;
+    n = 0;
+    while (n < count) begin
+      e++;
+      if (!edge_stopped(e)) n++;
+    end
+    return e;
+  endfunction
+
+  // A soft reset starts on the first phase-0 edge at least six core cycles after its write and
+  // runs for 32 core cycles. Cycles in which the clocks were stopped do not count.
   function automatic longint soft_reset_start(longint write_edge);
     longint e;
-    e = write_edge + SoftResetDelay;
-    while (phase_of(e) != 0) e++;
+    if (write_edge < 0) return write_edge;
+    e = running_edge(write_edge, SoftResetDelay);
+    while (phase_of(e) != 0 || edge_stopped(e)) e++;
     return e;
+  endfunction
+
+  function automatic longint soft_reset_end(longint start);
+    return running_edge(start, SoftResetLength);
+  endfunction
+
+  // A READY that a stop request held low over the end of a soft reset comes back after the
+  // clocks resume, also when the reset ends on the edge where they resume.
+  function automatic bit stop_defers(longint r_end, longint rise);
+    foreach (stopped_from[i])
+      if (stopped_request[i] < r_end && r_end <= stopped_to[i] && rise >= stopped_to[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit stop_overlaps(longint from, longint to);
+    foreach (stopped_from[i]) if (stopped_request[i] < to && stopped_to[i] > from) return 1'b1;
+    return 1'b0;
   endfunction
 
   function automatic longint div4_edge_ahead(int min_ahead);
@@ -252,6 +296,7 @@ module fhtx_tb;
   string test_name;
   int seed;
   int errors;
+  int fail_limit;
   logic [31:0] rng_state;
   longint watchdog_cycles;
   bit main_done;
@@ -279,7 +324,7 @@ module fhtx_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40) $display("BENCH FAIL: %s (edge %0d, %0.1f ns)", message, se, $realtime);
+    if (errors <= fail_limit) $display("BENCH FAIL: %s (edge %0d, %0.1f ns)", message, se, $realtime);
   endfunction
 
   function automatic void note(string message);
@@ -310,7 +355,7 @@ module fhtx_tb;
         fail($sformatf("watchdog: test %s still running after %0d core cycles", test_name, cyc));
         finish_bench();
       end
-      if (errors > 40 || main_done) finish_bench();
+      if (errors > fail_limit || main_done) finish_bench();
     end
   end
 
@@ -388,6 +433,10 @@ module fhtx_tb;
   logic [35:0] mask;
   bit mask_full;
   longint complete_edge;
+  longint full_rise_edge;
+  longint full_fall_edge;
+  longint hold_edge;
+  longint release_edge;
   logic [23:0] beam_w[Beams][Ports][Layers];
   bit beam_known[Beams][Ports];
   logic [23:0] slot_w[2][MaxSubbands][Ports][Layers];
@@ -411,8 +460,39 @@ module fhtx_tb;
   } row_write_t;
   row_write_t row_log[$];
 
+  // FULL as a read or strobe on this edge sees it
   function automatic bit full_visible(longint at);
-    return mask_full && at > complete_edge + FullDelay;
+    return at > full_rise_edge && at <= full_fall_edge;
+  endfunction
+
+  function automatic void clear_mask();
+    mask = '0;
+    mask_full = 1'b0;
+    complete_edge = Never;
+    full_rise_edge = Forever;
+    full_fall_edge = Forever;
+    hold_edge = Forever;
+    release_edge = Never;
+  endfunction
+
+  // A CONFIG write that changes S judges the mask again, except while a swap is pending. The
+  // stream hold and a fall of FULL follow from the third clk_div2 edge, a rise of FULL from the sixth.
+  function automatic void judge_mask(longint at, int subbands);
+    logic [35:0] need;
+    bit full_now;
+    if (swap_pending || flip_state == 1) return;
+    need = (36'd1 << subbands) - 1;
+    full_now = (mask & need) == need;
+    if (full_now && !mask_full) begin
+      mask_full = 1'b1;
+      hold_edge = at + ConfigHoldDelay;
+      full_rise_edge = at + ConfigRiseDelay;
+      full_fall_edge = Forever;
+    end else if (!full_now && mask_full) begin
+      mask_full = 1'b0;
+      release_edge = at + ConfigHoldDelay;
+      full_fall_edge = at + ConfigHoldDelay;
+    end
   endfunction
 
   function automatic void log_row(longint at, bit is_beam, int index, int port, int slot);
@@ -519,7 +599,12 @@ module fhtx_tb;
       mask[rx_subband] = 1'b1;
       need = (36'd1 << subbands) - 1;
       mask_full = (mask & need) == need;
-      if (mask_full && !was_full) complete_edge = at;
+      if (mask_full && !was_full) begin
+        complete_edge = at;
+        full_rise_edge = at + FullDelay;
+        full_fall_edge = Forever;
+        hold_edge = at;
+      end
     end
     rx_kind = 0;
   endfunction
@@ -797,9 +882,7 @@ module fhtx_tb;
         slot_active ^= 1;
         flip_state = 1;
         tag_frame = gf_id;
-        mask = '0;
-        mask_full = 1'b0;
-        complete_edge = Never;
+        clear_mask();
       end
       gf_slot = slot_active;
       frame_grid_edge[gf_id] = at;
@@ -930,6 +1013,7 @@ module fhtx_tb;
   longint sr_end;
   longint sr_end_grid;
   longint sr_end_wt;
+  longint sr_rise_wt;
   bit sr_strict;
   longint grid_low_since;
   longint wt_low_since;
@@ -1006,9 +1090,7 @@ module fhtx_tb;
     flip_state = 0;
     swap_pending = 1'b0;
     pending_edge = Never;
-    mask = '0;
-    mask_full = 1'b0;
-    complete_edge = Never;
+    clear_mask();
     forget_rows_in_flight(at);
     wt_receiver_reset();
     gf_open = 1'b0;
@@ -1096,9 +1178,7 @@ module fhtx_tb;
     forget_counts(CntWt, r_start);
     wt_receiver_reset();
     forget_rows_in_flight(r_start);
-    mask = '0;
-    mask_full = 1'b0;
-    complete_edge = Never;
+    clear_mask();
     swap_pending = 1'b0;
     armed = 1'b0;
   endfunction
@@ -1154,6 +1234,7 @@ module fhtx_tb;
       AddrId, AddrStatus: ;
       AddrConfig: begin
         if (data[8:0] >= 9'd1 && data[8:0] <= 9'd288) begin
+          if (subband_count(int'(data[8:0])) != subband_count(reg_nprb)) judge_mask(at, subband_count(int'(data[8:0])));
           reg_nprb = int'(data[8:0]);
           reg_shift = int'(data[19:16]);
         end else begin
@@ -1163,7 +1244,10 @@ module fhtx_tb;
       // A strobe and a read on this edge have already taken the arm from before it. An arm
       // written from a SOFT_RESET write until that reset ends is lost.
       AddrSwap: begin
-        if (data[0] && !armed && !(sr_active && at < soft_reset_start(sr_w) + SoftResetLength)) begin
+        bit lost;
+        lost = 1'b0;
+        if (sr_active) lost = at < soft_reset_end(soft_reset_start(sr_w));
+        if (data[0] && !armed && !lost) begin
           armed = 1'b1;
           arm_edge = at;
         end else if (data[1] && !data[0]) begin
@@ -1411,6 +1495,9 @@ module fhtx_tb;
       if (phase_of(ack_fall_edge) != 0) fail($sformatf("clocks resumed on a phase-%0d edge", phase_of(ack_fall_edge)));
       if (ack_fall_edge - stop_req_fall_edge > 12)
         fail($sformatf("clk_stop_ack fell %0d core cycles after the request", ack_fall_edge - stop_req_fall_edge));
+      stopped_request.push_back(stop_req_edge);
+      stopped_from.push_back(ack_rise_edge);
+      stopped_to.push_back(ack_fall_edge);
       repeat (stop_strobes) begin
         count_event(CntStop, ack_fall_edge);
         count_event(CntSymbols, ack_fall_edge);
@@ -1432,25 +1519,31 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_soft_reset_div4();
+    bit timed_out;
+    timed_out = 1'b0;
     if (!(sr_active && sr_grid_wait) || se <= sr_w) return;
     if (s_grid_tready !== 1'b1) begin
       sr_grid_run++;
     end else begin
       if (sr_grid_run >= SoftResetLength / 4) begin
+        longint rise;
         longint r_end;
         longint r_start;
-        r_end = se - 4;
-        r_start = r_end - SoftResetLength;
-        if (sr_grid_run != SoftResetLength / 4) begin
+        rise = se - 4;
+        r_start = soft_reset_start(sr_w);
+        r_end = soft_reset_end(r_start);
+        if (sr_grid_run != SoftResetLength / 4 && !stop_overlaps(r_start, rise)) begin
           if (sr_strict && grid_low_since > sr_w)
             fail($sformatf("s_grid_tready low for %0d clk_div4 cycles in a soft reset, expected %0d",
                            sr_grid_run, SoftResetLength / 4));
           else
             note($sformatf("s_grid_tready low for %0d clk_div4 cycles around a soft reset", sr_grid_run));
         end
-        if (r_start != soft_reset_start(sr_w))
-          fail($sformatf("soft reset written at %0d ran from %0d to %0d on the grid port, expected from %0d",
-                         sr_w, r_start, r_end, soft_reset_start(sr_w)));
+        if (rise != r_end && stop_defers(r_end, rise))
+          note($sformatf("s_grid_tready rose at %0d after the stop, the soft reset ended at %0d", rise, r_end));
+        else if (rise != r_end)
+          fail($sformatf("soft reset written at %0d ended at %0d on the grid port, expected from %0d to %0d",
+                         sr_w, rise, r_start, r_end));
         apply_grid_reset(r_start, r_end);
         sr_first_grid = Never;
         sr_end_grid = r_end;
@@ -1459,7 +1552,8 @@ module fhtx_tb;
       end
       sr_grid_run = 0;
     end
-    if (sr_grid_wait && se > soft_reset_start(sr_w) + SoftResetLength + 12) begin
+    if (sr_grid_wait && !stop_window) timed_out = se > soft_reset_end(soft_reset_start(sr_w)) + 12;
+    if (timed_out) begin
       fail($sformatf("no end of the soft reset written at %0d seen on s_grid_tready", sr_w));
       sr_grid_wait = 1'b0;
       soft_reset_finish();
@@ -1467,19 +1561,26 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_soft_reset_div2();
+    bit timed_out;
+    timed_out = 1'b0;
     if (!(sr_active && sr_wt_wait) || se <= sr_w) return;
     if (s_wt_tready !== 1'b1) begin
       sr_wt_run++;
     end else begin
       if (sr_wt_run >= SoftResetLength / 2) begin
+        longint rise;
         longint r_end;
         longint r_start;
-        r_end = se - 2;
-        r_start = r_end - SoftResetLength;
-        if (phase_of(r_end) != 0) fail($sformatf("soft reset ended on a phase-%0d edge", phase_of(r_end)));
-        if (r_start != soft_reset_start(sr_w))
-          fail($sformatf("soft reset written at %0d ran from %0d to %0d on the weight port, expected from %0d",
-                         sr_w, r_start, r_end, soft_reset_start(sr_w)));
+        rise = se - 2;
+        r_start = soft_reset_start(sr_w);
+        r_end = soft_reset_end(r_start);
+        if (rise != r_end && stop_defers(r_end, rise))
+          note($sformatf("s_wt_tready rose at %0d after the stop, the soft reset ended at %0d", rise, r_end));
+        else if (phase_of(rise) != 0)
+          fail($sformatf("soft reset ended on a phase-%0d edge", phase_of(rise)));
+        if (rise != r_end && !stop_defers(r_end, rise))
+          fail($sformatf("soft reset written at %0d ended at %0d on the weight port, expected from %0d to %0d",
+                         sr_w, rise, r_start, r_end));
         if (wt_low_since > sr_w && wt_low_since != r_start + 2)
           note($sformatf("s_wt_tready fell at %0d, before the reset from %0d", wt_low_since, r_start));
         apply_wt_reset(r_start);
@@ -1487,12 +1588,14 @@ module fhtx_tb;
         if (sr_wt_run != SoftResetLength / 2)
           note($sformatf("s_wt_tready low for %0d clk_div2 cycles around a soft reset", sr_wt_run));
         sr_end_wt = r_end;
+        sr_rise_wt = rise;
         sr_wt_wait = 1'b0;
         soft_reset_finish();
       end
       sr_wt_run = 0;
     end
-    if (sr_wt_wait && se > soft_reset_start(sr_w) + SoftResetLength + 12) begin
+    if (sr_wt_wait && !stop_window) timed_out = se > soft_reset_end(soft_reset_start(sr_w)) + 12;
+    if (timed_out) begin
       fail($sformatf("no end of the soft reset written at %0d seen on s_wt_tready", sr_w));
       sr_wt_wait = 1'b0;
       soft_reset_finish();
@@ -1581,8 +1684,10 @@ module fhtx_tb;
     if (wt_fire && first_wt_fire == Never) first_wt_fire = se;
     if (wt_fire && sr_first_wt == Never) sr_first_wt = se;
     if (!checks_on) return;
-    if (s_wt_tready === 1'b1 && mask_full && se > complete_edge && flip_state == 0)
+    if (s_wt_tready === 1'b1 && flip_state == 0 && mask_full && se > hold_edge)
       fail("s_wt_tready is high while the next slot is full and not yet used");
+    if (s_wt_tready === 1'b1 && flip_state == 0 && !mask_full && se <= release_edge)
+      fail($sformatf("s_wt_tready is high before the hold follows the new S at %0d", release_edge));
     if (s_wt_tready === 1'b1 && flip_state == 1) flip_state = 0;
     if (wt_fire) wt_accept(se, s_wt_tdata, s_wt_tlast);
   endfunction
@@ -2297,8 +2402,6 @@ module fhtx_tb;
     int mute;
     logic [31:0] state;
     logic [31:0] sat_before;
-    logic [31:0] sat_after;
-    int sat_model;
     for (int i = 0; i < 256; i++) case_cfg[i] = 32'd0;
     $readmemh({case_dir, "/", name, "_cfg.hex"}, case_cfg);
     $readmemh({case_dir, "/", name, "_wt.hex"}, case_wt);
@@ -2351,6 +2454,13 @@ module fhtx_tb;
       push_frame(nprb, amplitude, mute);
     end
     wait_idle(400000);
+    case_results(name, sat_before);
+  endtask
+
+  // slots, packets and clipped samples of a case against the reference model
+  task automatic case_results(string name, logic [31:0] sat_before);
+    logic [31:0] sat_after;
+    int sat_model;
     for (int f = 0; f < case_frames; f++) begin
       int expect_slot;
       expect_slot = int'(case_cfg[11 + 3 * case_groups + f]);
@@ -2687,7 +2797,7 @@ module fhtx_tb;
         logic [1:0] sat_resp;
         logic [1:0] clear_resp;
         r_start = soft_reset_start(aw_fire_edge);
-        r_end = r_start + SoftResetLength;
+        r_end = soft_reset_end(r_start);
         axil_read(AddrErrSat, inside_value, sat_resp, r_start);
         if (ar_fire_edge <= r_start || ar_fire_edge > r_end)
           fail($sformatf("ERR_SAT read planned inside the soft reset from %0d accepted at %0d", r_start, ar_fire_edge));
@@ -3767,6 +3877,9 @@ module fhtx_tb;
 
   initial begin : main
     errors = 0;
+    fail_limit = 40;
+    if ($value$plusargs("fail_limit=%d", fail_limit)) begin
+    end
     stat_beats = 0;
     stat_beats_data = 0;
     stat_reads = 0;
@@ -3844,6 +3957,7 @@ module fhtx_tb;
     sr_end = Never;
     sr_end_grid = Never;
     sr_end_wt = Never;
+    sr_rise_wt = Never;
     sr_strict = 1'b0;
     tag_held = 1'b0;
     sat_tones.delete();
