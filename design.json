@@ -58,14 +58,14 @@
       "+test=workload",
       "+test=stream +seed=1",
       "+test=stream +seed=2",
-      "+test=swap +seed=3",
+      "+test=swap+slotsize +seed=3",
       "+test=softreset +seed=4",
       "+test=softreset +seed=10",
       "+test=swapreset+disarm +seed=11",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=stop +seed=6",
-      "+test=regs +seed=7",
+      "+test=stop+resetstop +seed=6",
+      "+test=regs+configedge +seed=7",
       "+test=errors +seed=8"
     ]
   },

@@ -3584,11 +3584,14 @@ module fhtx_tb;
 
   localparam int StepFill = 1;
   localparam int StepFrame = 2;
+  localparam int StepUpdate = 3;
+  localparam int StepConfig = 4;
   localparam logic [31:0] ScriptMagic = 32'h4653_0001;
   logic [95:0] script_step[0:255];
 
-  // Swap script from the reference model: meetings of a strobe and a SWAP write, fills and
-  // frames, each followed by the SWAP and ERR_SWAP values that the model reads
+  // Swap script from the reference model: meetings of a strobe and a SWAP write, fills, single
+  // subband updates, CONFIG writes and frames, each followed by the SWAP and ERR_SWAP values
+  // that the model reads
   task automatic run_swap_script(string name);
     int steps;
     int start_slot;
@@ -3614,8 +3617,14 @@ module fhtx_tb;
         push_fill();
         wait_full();
       end else if (kind == StepFrame) begin
-        push_frame(20);
+        push_frame(reg_nprb);
         wait_idle();
+      end else if (kind == StepUpdate) begin
+        push_update(int'(value), planned_beam(), random_exponent());
+        wait_weights_done();
+      end else if (kind == StepConfig) begin
+        reg_wr(AddrConfig, value);
+        wait_cycles(16);
       end else begin
         swap_meet(script_step[i][40], value, script_step[i][48] ? -offset : NoEvent);
       end
@@ -3856,6 +3865,471 @@ module fhtx_tb;
     check_counters();
   endtask
 
+  // ---------------------------------------------------------------------------
+  // CONFIG writes near a frame's first tone
+
+  localparam int WriteSet = 0;
+  localparam int WriteSame = 1;
+  localparam int WriteAfter = 2;
+  localparam int WriteBefore = 3;
+  localparam int WriteHeld = 4;
+  localparam logic [31:0] ConfigCaseMagic = 32'h4648_0003;
+
+  function automatic logic [31:0] config_value(int nprb, int shift);
+    return {12'd0, 4'(shift), 7'd0, 9'(nprb)};
+  endfunction
+
+  function automatic string write_when(int method, int offset);
+    case (method)
+      WriteSame: return "on the edge of its first tone";
+      WriteAfter: return $sformatf("%0d core cycles after its first tone", offset);
+      WriteBefore: return "2 core cycles before the next first tone";
+      WriteHeld: return "while it waited in the ring";
+      default: return "before it";
+    endcase
+  endfunction
+
+  task automatic config_write_at(int nprb, int shift, longint at, string what);
+    logic [1:0] resp;
+    axil_write(AddrConfig, config_value(nprb, shift), resp, at - 4);
+    if (aw_fire_edge != at) fail($sformatf("CONFIG write %s accepted at %0d, planned %0d", what, aw_fire_edge, at));
+  endtask
+
+  // Frames of a case from the reference model, each with its own NPRB and SHIFT. A frame's
+  // CONFIG is written on the edge that accepts the previous frame's first tone (WriteSame), some
+  // core cycles after it (WriteAfter), on the clk_div2 edge 2 core cycles before the frame's own
+  // first tone (WriteBefore), or while the previous frame's first tone waits in a full ring
+  // behind the one before it (WriteHeld). For that the egress port stalls, so that the array
+  // stops ahead of the last section of the frame before, which must be shorter than the ring.
+  task automatic run_config_case(string name, int methods[], int offsets[]);
+    int frames;
+    int weight_nprb;
+    int amplitude;
+    int mute;
+    int nprb[];
+    int shift[];
+    logic [31:0] state;
+    logic [31:0] sat_before;
+    for (int i = 0; i < 256; i++) case_cfg[i] = 32'd0;
+    $readmemh({case_dir, "/", name, "_cfg.hex"}, case_cfg);
+    $readmemh({case_dir, "/", name, "_wt.hex"}, case_wt);
+    $readmemh({case_dir, "/", name, "_digest.hex"}, case_digest);
+    $readmemh({case_dir, "/", name, "_words.hex"}, case_words);
+    if (case_cfg[0] !== ConfigCaseMagic) begin
+      fail($sformatf("case %s not found in %s", name, case_dir));
+      return;
+    end
+    weight_nprb = int'(case_cfg[1]);
+    frames = int'(case_cfg[3]);
+    state = case_cfg[4];
+    amplitude = int'(case_cfg[5]);
+    mute = int'(case_cfg[6]);
+    case_groups = int'(case_cfg[7]);
+    case_digests = int'(case_cfg[9]);
+    case_word_count = int'(case_cfg[10]);
+    case_group_start[0] = longint'(signed'(case_cfg[11]));
+    case_group_use[0] = int'(case_cfg[12]);
+    case_group_end[0] = int'(case_cfg[13]);
+    if (case_groups != 1 || frames != methods.size() || frames != offsets.size()) begin
+      fail($sformatf("bench: case %s has %0d groups and %0d frames, the plan %0d frames", name, case_groups, frames,
+                     methods.size()));
+      return;
+    end
+    nprb = new[frames];
+    shift = new[frames];
+    for (int f = 0; f < frames; f++) begin
+      nprb[f] = int'(case_cfg[11 + 3 * case_groups + 2 * frames + f]);
+      shift[f] = int'(case_cfg[11 + 3 * case_groups + 3 * frames + f]);
+    end
+
+    // weights for every subband of the widest frame, then frame 0's CONFIG on an idle block
+    set_config(weight_nprb, shift[0]);
+    reg_rd(AddrErrSat, sat_before);
+    case_frames = frames;
+    case_base = frame_count;
+    case_digest_index = 0;
+    case_word_index = 0;
+    case_hash = FnvBasis;
+    case_on = 1'b1;
+    case_send_group(0);
+    swap_in();
+    tone_state = state;
+    set_config(nprb[0], shift[0]);
+
+    for (int f = 0; f < frames; f++) begin
+      longint open;
+      bit next_held;
+      int errors_before;
+      errors_before = errors;
+      next_held = f + 2 < frames && methods[f + 2] == WriteHeld;
+
+      // a held frame was queued behind the one before it
+      if (f + 1 < frames && methods[f + 1] == WriteHeld) begin
+        int tones;
+        for (int i = 0; i < 20000 && !frame_grid_edge.exists(case_base + f); i++) wait_div4();
+        wait_cycles(offsets[f + 1]);
+        tones = gf_id == case_base + f ? gf_index : 0;
+        if (!(s_grid_tvalid && s_grid_tready !== 1'b1) || tones == 0 || tones >= 64)
+          fail($sformatf("bench: frame %0d is not held in the ring (%0d tones accepted, grid tready %b)", f, tones,
+                         s_grid_tready));
+        reg_wr(AddrConfig, config_value(nprb[f + 1], shift[f + 1]));
+        if (s_grid_tready === 1'b1) fail($sformatf("bench: the ring moved while CONFIG was written behind frame %0d", f));
+        note($sformatf("frame %0d held in the ring behind frame %0d (%0d tones accepted): CONFIG written at %0d, %0d core cycles after its first tone",
+                       f, f - 1, tones, aw_fire_edge, aw_fire_edge - frame_grid_edge[case_base + f]));
+        eg_force = 1;
+        wait_idle();
+        note($sformatf("frame %0d: NPRB %0d SHIFT %0d, next CONFIG written %s: %0d misses", f, nprb[f], shift[f],
+                       write_when(methods[f + 1], offsets[f + 1]), errors - errors_before));
+        continue;
+      end
+
+      // ring empty and no frame open, first tone on a planned clk_div4 edge
+      wait_idle();
+      expect_status(3'b101, 3'b011);
+      open = div4_edge_ahead(24);
+      grid_hold = 1'b1;
+      push_frame(nprb[f], amplitude, mute);
+      if (next_held) begin
+        eg_force = 0;
+        push_frame(nprb[f + 1], amplitude, mute);
+      end
+      grid_start_edge = open - 4;
+      grid_hold = 1'b0;
+      if (methods[f] == WriteBefore) config_write_at(nprb[f], shift[f], open - 2, $sformatf("for frame %0d", f));
+      if (f + 1 < frames && (methods[f + 1] == WriteSame || methods[f + 1] == WriteAfter))
+        config_write_at(nprb[f + 1], shift[f + 1], open + offsets[f + 1], $sformatf("for frame %0d", f + 1));
+      wait_edge(open + 1);
+      grid_start_edge = 0;
+      if (frame_grid_edge[case_base + f] != open)
+        fail($sformatf("first tone of frame %0d accepted at %0d, planned %0d", f, frame_grid_edge[case_base + f], open));
+      if (frame_nprb_of[case_base + f] != nprb[f])
+        fail($sformatf("bench: frame %0d opened with NPRB %0d, the case has %0d", f, frame_nprb_of[case_base + f], nprb[f]));
+      if (!next_held) begin
+        wait_idle();
+        note($sformatf("frame %0d: NPRB %0d SHIFT %0d, next CONFIG written %s: %0d misses", f, nprb[f], shift[f],
+                       f + 1 < frames ? write_when(methods[f + 1], offsets[f + 1]) : "never", errors - errors_before));
+      end
+    end
+    wait_idle(400000);
+    case_results(name, sat_before);
+  endtask
+
+  task automatic test_configedge();
+    int methods[];
+    int offsets[];
+    watchdog_cycles = cyc + 300000;
+    start_bench();
+    eg_force = 1;
+    grid_gap = 0;
+    wt_gap = 0;
+    methods = '{WriteSet, WriteSame, WriteSame, WriteSame, WriteAfter, WriteAfter, WriteBefore, WriteAfter,
+                WriteAfter, WriteAfter, WriteHeld, WriteBefore};
+    offsets = '{0, 0, 0, 0, 2, 20, 0, 12, 4, 40, 800, 0};
+    run_config_case("config_edge", methods, offsets);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // NPRB changes that change the subband count S of the next slot
+
+  bit resize_ready[8];
+
+  // CONFIG write on a planned clk_div2 edge, s_wt_tready sampled on the eight clk_div2 edges
+  // after it, and a SWAP read at an offset from it
+  task automatic resize_at(int nprb, int read_offset, output longint at);
+    logic [1:0] write_resp;
+    logic [1:0] read_resp;
+    at = div2_edge_ahead(16);
+    fork
+      axil_write(AddrConfig, config_value(nprb, reg_shift), write_resp, at - 4);
+      if (read_offset != NoEvent) axil_read(AddrSwap, meet_value, read_resp, at + read_offset - 4);
+      for (int k = 1; k <= 8; k++) begin
+        do @(ev_sample); while (se < at + 2 * k);
+        resize_ready[k - 1] = s_wt_tready === 1'b1;
+      end
+    join
+    if (aw_fire_edge != at) fail($sformatf("CONFIG write accepted at %0d, planned %0d", aw_fire_edge, at));
+    if (read_offset != NoEvent && ar_fire_edge != at + read_offset)
+      fail($sformatf("SWAP read accepted at %0d, planned %0d", ar_fire_edge, at + read_offset));
+  endtask
+
+  // The stream hold follows the new S from the third clk_div2 edge after the write. held_before
+  // and held_after give s_wt_tready low on the edges up to that one and on the edges after it.
+  function automatic void check_resize(longint at, bit held_before, bit held_after, string what);
+    for (int k = 1; k <= 8; k++) begin
+      bit held;
+      held = k <= ConfigHoldDelay / 2 ? held_before : held_after;
+      if (resize_ready[k - 1] == held)
+        fail($sformatf("%s: s_wt_tready is %0d on the clk_div2 edge %0d core cycles after the CONFIG write at %0d",
+                       what, resize_ready[k - 1], 2 * k, at));
+    end
+  endfunction
+
+  function automatic void check_full_read(longint at, int offset, bit full, string what);
+    if (meet_value[3] != full)
+      fail($sformatf("%s: SWAP.FULL reads %0d %0d core cycles after the CONFIG write at %0d, expected %0d", what,
+                     meet_value[3], offset, at, full));
+  endfunction
+
+  task automatic test_slotsize();
+    longint at;
+    longint complete;
+    int old_slot;
+    int opened;
+    watchdog_cycles = cyc + 200000;
+    start_bench();
+    set_config(16, 11);
+    eg_force = 1;
+    grid_gap = 0;
+    wt_gap = 0;
+    load_and_swap();
+    push_frame(16);
+    wait_idle();
+
+    // next slot full for S = 2, with beam loads waiting behind the hold
+    push_update(0, planned_beam(), random_exponent());
+    push_update(1, planned_beam(), random_exponent());
+    wait_full();
+    expect_swap(swap_bits(1'b1, 1'b0, 1'b0), 0, "subbands 0 and 1 written at NPRB 16");
+    for (int b = 0; b < 8; b++) push_beam_load(rand_range(0, Beams - 1));
+
+    // NPRB within the same S changes nothing
+    resize_at(12, 8, at);
+    check_resize(at, 1'b1, 1'b1, "NPRB 16 to 12");
+    check_full_read(at, 8, 1'b1, "NPRB 16 to 12");
+    resize_at(16, NoEvent, at);
+
+    // S raised and lowered in turn, with FULL read on both sides of its edge
+    resize_at(24, ConfigHoldDelay, at);
+    check_resize(at, 1'b1, 1'b0, "S raised from 2 to 3");
+    check_full_read(at, ConfigHoldDelay, 1'b1, "S raised from 2 to 3");
+    resize_at(16, ConfigRiseDelay, at);
+    check_resize(at, 1'b0, 1'b1, "S lowered from 3 to 2");
+    check_full_read(at, ConfigRiseDelay, 1'b0, "S lowered from 3 to 2");
+    resize_at(24, ConfigHoldDelay + 2, at);
+    check_resize(at, 1'b1, 1'b0, "S raised from 2 to 3");
+    check_full_read(at, ConfigHoldDelay + 2, 1'b0, "S raised from 2 to 3");
+    resize_at(16, ConfigRiseDelay + 2, at);
+    check_resize(at, 1'b0, 1'b1, "S lowered from 3 to 2");
+    check_full_read(at, ConfigRiseDelay + 2, 1'b1, "S lowered from 3 to 2");
+    resize_at(24, NoEvent, at);
+    check_resize(at, 1'b1, 1'b0, "S raised from 2 to 3");
+    wait_weights_done();
+
+    // raised: an armed strobe is refused, the sender completes the slot and the swap is taken
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, "subbands 0 and 1 written, S raised to 3");
+    arm();
+    strobe_soon();
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "armed strobe after S was raised to 3");
+    arm();
+    push_update(2, planned_beam(), random_exponent());
+    while (!mask_full) wait_div2();
+    complete = complete_edge;
+    fork
+      begin
+        logic [31:0] swap_value;
+        logic [1:0] swap_resp;
+        axil_read(AddrSwap, swap_value, swap_resp, complete + FullDelay - 4);
+        if (ar_fire_edge != complete + FullDelay)
+          fail($sformatf("SWAP read accepted at %0d, planned %0d", ar_fire_edge, complete + FullDelay));
+        if (swap_value[3] != 1'b0) fail("SWAP.FULL reads 1 on the edge where subband 2 completes the slot");
+      end
+    join_none
+    strobe_at(complete + FullDelay + 2);
+    wait_cycles(4);
+    if (!swap_pending) fail("swap on the first edge with SWAP.FULL set after subband 2 was written was not taken");
+    old_slot = slot_active;
+    opened = frame_count;
+    push_frame(24);
+    wait_idle();
+    if (frame_slot_of[opened] == old_slot) fail("bench: the frame after the slot was completed kept the old slot");
+    for (int p = 0; p < Ports; p++)
+      if (!slot_known[slot_active][2][p]) fail($sformatf("bench: subband 2 port %0d of the new slot is not known", p));
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "flip to the slot completed for S = 3");
+
+    // lowered: subbands 0 and 1 written at S = 3 fill the slot without another update
+    push_update(0, planned_beam(), random_exponent());
+    push_update(1, planned_beam(), random_exponent());
+    wait_weights_done();
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "subbands 0 and 1 written at NPRB 24");
+    push_beam_load(rand_range(0, Beams - 1));
+    resize_at(16, ConfigRiseDelay + 2, at);
+    check_resize(at, 1'b0, 1'b1, "S lowered from 3 to 2 with subbands 0 and 1 written");
+    check_full_read(at, ConfigRiseDelay + 2, 1'b1, "S lowered from 3 to 2 with subbands 0 and 1 written");
+    arm();
+    strobe_soon();
+    wait_cycles(4);
+    if (!swap_pending) fail("swap after S was lowered to the written subbands was not taken");
+    old_slot = slot_active;
+    opened = frame_count;
+    push_frame(16);
+    wait_idle();
+    if (frame_slot_of[opened] == old_slot) fail("bench: the frame after the lowered slot kept the old slot");
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "flip to the slot filled by lowering S");
+
+    // pending: FULL and the hold stay until the flip when S is raised
+    push_update(0, planned_beam(), random_exponent());
+    push_update(1, planned_beam(), random_exponent());
+    wait_full();
+    arm();
+    strobe_soon();
+    wait_cycles(4);
+    if (!swap_pending) fail("swap with subbands 0 and 1 written at NPRB 16 was not taken");
+    push_beam_load(rand_range(0, Beams - 1));
+    resize_at(24, ConfigHoldDelay + 2, at);
+    check_resize(at, 1'b1, 1'b1, "S raised from 2 to 3 while a swap is pending");
+    if (meet_value[3:1] != {1'b1, 1'(slot_active), 1'b1})
+      fail($sformatf("S raised from 2 to 3 while a swap is pending: SWAP reads 0x%x", meet_value[3:0]));
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b0), 1, "S raised from 2 to 3 while a swap is pending");
+    old_slot = slot_active;
+    opened = frame_count;
+    push_frame(24);
+    wait_idle();
+    if (frame_slot_of[opened] == old_slot) fail("bench: the pending swap did not flip");
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "flip after S was raised while pending");
+
+    // updates, NPRB changes, armed strobes and frames in the order of the reference model
+    run_swap_script("slot_script");
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Clock stop during a soft reset
+
+  longint resetstop_low;
+  longint resetstop_high;
+  longint resetstop_fall;
+
+  // beam load whose data beats read as a bad type, so that a cut packet is dropped whole
+  function automatic void push_plain_beam_load(int beam);
+    build_beam_load(beam);
+    for (int i = 1; i < scratch_q.size(); i++) scratch_q[i].data[63:48] = 16'd0;
+    push_scratch();
+    beam_planned[beam] = 1'b1;
+  endfunction
+
+  // SOFT_RESET written on a planned clk_div2 edge of the given phase and clk_stop_req raised
+  // offset core cycles after it, with the weight sender offering beats all the time
+  task automatic stop_in_soft_reset(logic [2:0] bits, int offset, int phase);
+    longint at;
+    longint sampled;
+    longint reset_end;
+    longint ack_edge;
+    longint latency;
+    logic [1:0] resp;
+    bit pending;
+    bit wt_before;
+    bit grid_before;
+    while (sr_active || stop_window) wait_div2();
+    wait_cycles(rand_range(8, 40));
+    while (wt_q.size() < 40) push_plain_beam_load(rand_range(0, Beams - 1));
+    at = div2_edge_ahead(16);
+    if (phase_of(at) != phase) at += 2;
+    fork
+      axil_write(AddrSoftReset, {29'd0, bits}, resp, at - 4);
+    join_none
+    wait_edge(at + offset);
+    clk_stop_req = 1'b1;
+    sampled = at + offset + 1;
+    reset_end = soft_reset_end(soft_reset_start(at));
+
+    // READY of the reset paths until clk_stop_ack rises
+    pending = 1'b0;
+    wt_before = 1'b1;
+    grid_before = 1'b1;
+    forever begin
+      @(ev_sample);
+      if (se == sampled)
+        pending = (s_axil_bvalid === 1'b1 && !(next_div2 && s_axil_bready)) ||
+                  (s_axil_rvalid === 1'b1 && !(next_div2 && s_axil_rready)) ||
+                  (m_egress_tvalid === 1'b1 && !(next_div4 && m_egress_tready));
+      if (next_div2) begin
+        if (se - 2 > sampled && s_wt_tready === 1'b1 && !wt_before)
+          fail($sformatf("s_wt_tready rose on edge %0d, after clk_stop_req was sampled on edge %0d (SOFT_RESET %03b accepted on edge %0d, ending on edge %0d)",
+                         se - 2, sampled, bits, at, reset_end));
+        if (se > sampled + StopReadyLatency && s_wt_tvalid && s_wt_tready === 1'b1)
+          fail($sformatf("weight beat accepted on edge %0d, %0d core cycles after clk_stop_req was sampled (SOFT_RESET %03b)",
+                         se, se - sampled, bits));
+        if (se > sampled && wt_before && s_wt_tready !== 1'b1 && se - sampled > resetstop_fall)
+          resetstop_fall = se - sampled;
+        wt_before = s_wt_tready === 1'b1;
+      end
+      if (next_div4) begin
+        if (se - 4 > sampled && s_grid_tready === 1'b1 && !grid_before)
+          fail($sformatf("s_grid_tready rose on edge %0d, after clk_stop_req was sampled on edge %0d (SOFT_RESET %03b accepted on edge %0d, ending on edge %0d)",
+                         se - 4, sampled, bits, at, reset_end));
+        grid_before = s_grid_tready === 1'b1;
+      end
+      if (clk_stop_ack === 1'b1) break;
+      if (se > sampled + 400) begin
+        fail($sformatf("no clk_stop_ack 400 core cycles after clk_stop_req was sampled on edge %0d", sampled));
+        break;
+      end
+    end
+    ack_edge = se - 1;
+    latency = ack_edge - sampled;
+    if (aw_fire_edge != at) fail($sformatf("SOFT_RESET write accepted at %0d, planned %0d", aw_fire_edge, at));
+    if (phase_of(ack_edge) != 0) fail($sformatf("clk_stop_ack rose on a phase-%0d edge", phase_of(ack_edge)));
+    if (pending) begin
+      note($sformatf("clk_stop_ack %0d core cycles after the request, a transfer was pending", latency));
+    end else begin
+      if (latency < 17 || latency > 20)
+        fail($sformatf("clk_stop_ack rose %0d core cycles after the edge that sampled clk_stop_req, expected 17 to 20 (SOFT_RESET %03b, request %0d core cycles after the write)",
+                       latency, bits, offset));
+      if (latency < resetstop_low) resetstop_low = latency;
+      if (latency > resetstop_high) resetstop_high = latency;
+    end
+
+    // release: the reset runs out and the sender's beats are taken from the first edge after it
+    wait_cycles(rand_range(4, 40));
+    clk_stop_req = 1'b0;
+    while (clk_stop_ack === 1'b1) wait_core();
+    wait_core();
+    while (sr_active) wait_div2();
+    wait_edge(sr_rise_wt + 4);
+    if (sr_first_wt != sr_rise_wt + 2)
+      fail($sformatf("first weight beat after the soft reset accepted at %0d, s_wt_tready rose at %0d", sr_first_wt,
+                     sr_rise_wt));
+    if (trace)
+      note($sformatf("SOFT_RESET %03b at %0d, request %0d later, ack %0d after it, reset %0d to %0d, stop %0d to %0d",
+                     bits, at, offset, latency, soft_reset_start(at), sr_end_wt, ack_edge, ack_fall_edge));
+  endtask
+
+  task automatic test_resetstop();
+    logic [2:0] kinds[2];
+    logic [31:0] data;
+    watchdog_cycles = cyc + 200000;
+    start_bench();
+    set_config(20, 11);
+    eg_force = 1;
+    grid_gap = 0;
+    wt_gap = 0;
+    push_all_beams();
+    wait_weights_done();
+    kinds = '{3'b010, 3'b001};
+    resetstop_low = Forever;
+    resetstop_high = 0;
+    resetstop_fall = 0;
+    foreach (kinds[k])
+      for (int offset = 0; offset <= 40; offset++) begin
+        stop_in_soft_reset(kinds[k], offset, 0);
+        stop_in_soft_reset(kinds[k], offset, 2);
+      end
+    note($sformatf("clk_stop_ack %0d to %0d core cycles after the request in a soft reset", resetstop_low,
+                   resetstop_high));
+    note($sformatf("s_wt_tready seen low at most %0d core cycles after the request", resetstop_fall));
+
+    // traffic on every path after the last release
+    wait_weights_done();
+    push_all_beams();
+    push_fill();
+    swap_in();
+    push_frame(20);
+    wait_idle();
+    reg_rd(AddrSoftReset, data);
+    check_counters();
+  endtask
+
   task automatic run_test(string name);
     case (name)
       "workload": test_workload();
@@ -3868,6 +4342,9 @@ module fhtx_tb;
       "regs": test_regs();
       "errors": test_errors();
       "disarm": test_disarm();
+      "configedge": test_configedge();
+      "slotsize": test_slotsize();
+      "resetstop": test_resetstop();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
