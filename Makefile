@@ -78,7 +78,7 @@ $(STAMPS)/floorplan.key: $(STAMPS)/synth.done FORCE
 $(STAMPS)/place.key: $(STAMPS)/floorplan.done FORCE
 	$(call stage_key,$(PLACE_INPUTS),$(DONT_USE))
 $(STAMPS)/cts.key: $(STAMPS)/place.done FORCE
-	$(call stage_key,$(CTS_INPUTS),$(DONT_USE))
+	$(call stage_key,$(CTS_INPUTS),$(DONT_USE) $(CLOCK_CORE_STAGES))
 $(STAMPS)/route.key: $(STAMPS)/cts.done FORCE
 	$(call stage_key,$(ROUTE_INPUTS),$(DONT_USE))
 $(STAMPS)/final.key: $(STAMPS)/route.done FORCE
@@ -98,6 +98,14 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-place
 	@touch $@
 
+# Core root delay stages, in place of the balance's search on the placement
+# estimate. On the 2.2 layout the search took three stages, with the latest
+# clk_core sink estimated at 336.0 ps; routed, that sink came at 312.7 ps and
+# the clk_div2 to clk_core pair xo_row_data[27] to xi_row_data[27] at 93.9 ps,
+# over the 80 ps limit. A stage adds about 14.7 ps, so five stages give about
+# 342 ps and 64 ps on the routed trees (runs, Release 2.2).
+CLOCK_CORE_STAGES := 5
+
 # The tree stage ends with sessions of their own: the trees' balance and setup
 # repair at SS, the shift clock's balance, and hold repair, because one
 # session cannot hold both modes' constraints. Mode shift goes first, so the
@@ -115,7 +123,7 @@ SHIFT_HOLD_MARGIN := 5
 $(STAMPS)/cts.done: $(STAMPS)/cts.key
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-4_1_cts
 	HOLD_SDC_FILE=$(abspath $(SDC_FILE)) HOLD_INPUT=4_1_cts.odb HOLD_OUTPUT=4_2_clock_balance.odb \
-	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/clock_balance.tcl \
+	  CLOCK_CORE_STAGES=$(CLOCK_CORE_STAGES) $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/clock_balance.tcl \
 	  RUN_LOG_NAME_STEM=4_2_clock_balance
 	HOLD_SDC_FILE=$(abspath $(SHIFT_SDC_FILE)) HOLD_INPUT=4_2_clock_balance.odb HOLD_OUTPUT=4_3_shift_clock.odb \
 	  $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run RUN_SCRIPT=$(CURDIR)/flow/shift_clock.tcl \

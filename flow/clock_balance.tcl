@@ -95,6 +95,9 @@ set register_pairs [crossing_register_pairs]
 set core_sinks [all_registers -clock_pins -clock clk_core]
 set div2_sinks [all_registers -clock_pins -clock clk_div2]
 set div4_sinks [all_registers -clock_pins -clock clk_div4]
+# A stage count given by the Makefile replaces the search, for a layout whose
+# routed trees showed the estimate wrong by more than a stage.
+set core_stage_count [expr { [info exists ::env(CLOCK_CORE_STAGES)] ? $::env(CLOCK_CORE_STAGES) : "" }]
 set root_buffers {}
 set margins [balance_margins $register_pairs]
 for { set step 0 } { $step < 12 } { incr step } {
@@ -113,11 +116,15 @@ for { set step 0 } { $step < 12 } { incr step } {
     set margins [balance_margins $register_pairs]
     continue
   }
+  set core_stages [llength [lsearch -all $root_buffers u_core_mux]]
+  if { $core_stage_count ne "" && $core_stages >= $core_stage_count } {
+    break
+  }
   set buffer [delay_root u_core_mux]
   set trial [balance_margins $register_pairs]
   puts [format "Clock tree: core stage %d, smallest margin %.1f -> %.1f ps" \
-    [llength [lsearch -all $root_buffers u_core_mux]] [lindex $margins 0] [lindex $trial 0]]
-  if { [lindex $trial 0] <= [lindex $margins 0] } {
+    $core_stages [lindex $margins 0] [lindex $trial 0]]
+  if { $core_stage_count eq "" && [lindex $trial 0] <= [lindex $margins 0] } {
     remove_chain_buffer $buffer
     estimate_parasitics -placement
     break
