@@ -4199,6 +4199,7 @@ module fhtx_tb;
   longint resetstop_low;
   longint resetstop_high;
   longint resetstop_fall;
+  bit resetstop_watching;
 
   // beam load whose data beats read as a bad type, so that a cut packet is dropped whole
   function automatic void push_plain_beam_load(int beam);
@@ -4207,6 +4208,90 @@ module fhtx_tb;
     push_scratch();
     beam_planned[beam] = 1'b1;
   endfunction
+
+  // A READY may rise at the reset's end within 8 core cycles of the edge that sampled clk_stop_req,
+  // because every port can still accept there. It must be low again after those 8 cycles and stay
+  // low until clk_stop_ack falls.
+  task automatic watch_resetstop(longint sampled, logic [2:0] bits, longint at, longint reset_end);
+    longint window_end;
+    longint wt_rise;
+    longint grid_rise;
+    bit wt_before;
+    bit grid_before;
+    bit wt_reported;
+    bit grid_reported;
+    window_end = sampled + StopReadyLatency;
+    wt_rise = Never;
+    grid_rise = Never;
+    wt_before = 1'b1;
+    grid_before = 1'b1;
+    wt_reported = 1'b0;
+    grid_reported = 1'b0;
+    forever begin
+      @(ev_sample);
+      if (clk_stop_req !== 1'b1 && clk_stop_ack !== 1'b1) break;
+
+      // weight port
+      if (next_div2) begin
+        if (s_wt_tready === 1'b1 && !wt_before) begin
+          wt_rise = se - 2;
+          if (wt_rise > window_end) begin
+            fail($sformatf("s_wt_tready rose on edge %0d, %0d core cycles after clk_stop_req was sampled on edge %0d (SOFT_RESET %03b accepted on edge %0d, ending on edge %0d)",
+                           wt_rise, wt_rise - sampled, sampled, bits, at, reset_end));
+            wt_reported = 1'b1;
+          end
+        end
+        if (se > window_end && s_wt_tready === 1'b1 && !wt_reported) begin
+          if (wt_rise >= sampled)
+            fail($sformatf("s_wt_tready rose on edge %0d, inside the 8 core cycles after clk_stop_req was sampled on edge %0d, and is still high before edge %0d (SOFT_RESET %03b accepted on edge %0d)",
+                           wt_rise, sampled, se, bits, at));
+          else
+            fail($sformatf("s_wt_tready still high before edge %0d, %0d core cycles after clk_stop_req was sampled on edge %0d (SOFT_RESET %03b accepted on edge %0d)",
+                           se, se - sampled, sampled, bits, at));
+          wt_reported = 1'b1;
+        end
+        if (se > window_end && s_wt_tvalid && s_wt_tready === 1'b1)
+          fail($sformatf("weight beat accepted on edge %0d, %0d core cycles after clk_stop_req was sampled (SOFT_RESET %03b)",
+                         se, se - sampled, bits));
+        if (se > sampled && wt_before && s_wt_tready !== 1'b1 && se - sampled > resetstop_fall)
+          resetstop_fall = se - sampled;
+        wt_before = s_wt_tready === 1'b1;
+      end
+
+      // grid port
+      if (next_div4) begin
+        if (s_grid_tready === 1'b1 && !grid_before) begin
+          grid_rise = se - 4;
+          if (grid_rise > window_end) begin
+            fail($sformatf("s_grid_tready rose on edge %0d, %0d core cycles after clk_stop_req was sampled on edge %0d (SOFT_RESET %03b accepted on edge %0d, ending on edge %0d)",
+                           grid_rise, grid_rise - sampled, sampled, bits, at, reset_end));
+            grid_reported = 1'b1;
+          end
+        end
+        if (se > window_end && s_grid_tready === 1'b1 && !grid_reported) begin
+          if (grid_rise >= sampled)
+            fail($sformatf("s_grid_tready rose on edge %0d, inside the 8 core cycles after clk_stop_req was sampled on edge %0d, and is still high before edge %0d (SOFT_RESET %03b accepted on edge %0d)",
+                           grid_rise, sampled, se, bits, at));
+          else
+            fail($sformatf("s_grid_tready still high before edge %0d, %0d core cycles after clk_stop_req was sampled on edge %0d (SOFT_RESET %03b accepted on edge %0d)",
+                           se, se - sampled, sampled, bits, at));
+          grid_reported = 1'b1;
+        end
+        if (se > window_end && s_grid_tvalid && s_grid_tready === 1'b1)
+          fail($sformatf("grid beat accepted on edge %0d, %0d core cycles after clk_stop_req was sampled (SOFT_RESET %03b)",
+                         se, se - sampled, bits));
+        grid_before = s_grid_tready === 1'b1;
+      end
+
+      // register port
+      if (next_div2 && se > window_end &&
+          ((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1) ||
+           (s_axil_arvalid && s_axil_arready === 1'b1)))
+        fail($sformatf("AXI4-Lite request accepted on edge %0d, %0d core cycles after clk_stop_req was sampled (SOFT_RESET %03b)",
+                       se, se - sampled, bits));
+    end
+    resetstop_watching = 1'b0;
+  endtask
 
   // SOFT_RESET written on a planned clk_div2 edge of the given phase and clk_stop_req raised
   // offset core cycles after it, with the weight sender offering beats all the time
@@ -4218,8 +4303,6 @@ module fhtx_tb;
     longint latency;
     logic [1:0] resp;
     bit pending;
-    bit wt_before;
-    bit grid_before;
     while (sr_active || stop_window) wait_div2();
     wait_cycles(rand_range(8, 40));
     while (wt_q.size() < 40) push_plain_beam_load(rand_range(0, Beams - 1));
@@ -4233,33 +4316,20 @@ module fhtx_tb;
     sampled = at + offset + 1;
     reset_end = soft_reset_end(soft_reset_start(at));
 
-    // READY of the reset paths until clk_stop_ack rises
+    // READY and transfers from the request to the release
+    resetstop_watching = 1'b1;
+    fork
+      watch_resetstop(sampled, bits, at, reset_end);
+    join_none
+
+    // clk_stop_ack
     pending = 1'b0;
-    wt_before = 1'b1;
-    grid_before = 1'b1;
     forever begin
       @(ev_sample);
       if (se == sampled)
         pending = (s_axil_bvalid === 1'b1 && !(next_div2 && s_axil_bready)) ||
                   (s_axil_rvalid === 1'b1 && !(next_div2 && s_axil_rready)) ||
                   (m_egress_tvalid === 1'b1 && !(next_div4 && m_egress_tready));
-      if (next_div2) begin
-        if (se - 2 > sampled && s_wt_tready === 1'b1 && !wt_before)
-          fail($sformatf("s_wt_tready rose on edge %0d, after clk_stop_req was sampled on edge %0d (SOFT_RESET %03b accepted on edge %0d, ending on edge %0d)",
-                         se - 2, sampled, bits, at, reset_end));
-        if (se > sampled + StopReadyLatency && s_wt_tvalid && s_wt_tready === 1'b1)
-          fail($sformatf("weight beat accepted on edge %0d, %0d core cycles after clk_stop_req was sampled (SOFT_RESET %03b)",
-                         se, se - sampled, bits));
-        if (se > sampled && wt_before && s_wt_tready !== 1'b1 && se - sampled > resetstop_fall)
-          resetstop_fall = se - sampled;
-        wt_before = s_wt_tready === 1'b1;
-      end
-      if (next_div4) begin
-        if (se - 4 > sampled && s_grid_tready === 1'b1 && !grid_before)
-          fail($sformatf("s_grid_tready rose on edge %0d, after clk_stop_req was sampled on edge %0d (SOFT_RESET %03b accepted on edge %0d, ending on edge %0d)",
-                         se - 4, sampled, bits, at, reset_end));
-        grid_before = s_grid_tready === 1'b1;
-      end
       if (clk_stop_ack === 1'b1) break;
       if (se > sampled + 400) begin
         fail($sformatf("no clk_stop_ack 400 core cycles after clk_stop_req was sampled on edge %0d", sampled));
@@ -4285,6 +4355,7 @@ module fhtx_tb;
     clk_stop_req = 1'b0;
     while (clk_stop_ack === 1'b1) wait_core();
     wait_core();
+    while (resetstop_watching) wait_core();
     while (sr_active) wait_div2();
     wait_edge(sr_rise_wt + 4);
     if (sr_first_wt != sr_rise_wt + 2)
