@@ -5,10 +5,9 @@ Release 2.1 adds ``SWAP.DISARM`` and ``ID.VERSION`` 3 to the signed-off 2.0
 layout by connecting five spare cells and routing 18 nets again, with every
 other cell, wire and upper layer kept. The ECO's sign-off configuration
 (``signoff/fhtx_eco.toml``, name ``fhtx-eco``) reads SIGNOFF PASS on the 2.1
-layout that the flow built on the clean 2.0 build of commit 0073238 (run of
-22:50 to 23:15, 30 checks). A single ``make signoff`` on the release's content from an
-empty build folder has not yet passed (Clean build below), so 2.0 stays the
-signed-off release.
+layout, and a single ``make signoff`` of commit bebc883 from an empty build
+folder passed (Clean build below), so 2.1 is signed off. Release 2.2 replaces
+its layout; ``make release-2.1`` rebuilds it at that commit.
 
 Patch
 -----
@@ -229,16 +228,53 @@ Runs that decided it
 Clean build
 -----------
 
-``make signoff`` started at 22:03 in a clean clone of commit 40f03fc with an
-empty build folder, in one invocation. At 22:51, during its route stage and
-before any step that reads them, its checkout was brought forward to commit
-4e9e813, which adds only the bench patch, the views of the first complete
-2.1 layout and documents, and at 23:40, during the 2.0 timing ECO and again
-before any step that reads them, to commit b1f5082, which adds the soft
-reset test to the bench patch and documents. No stage's inputs changed by
-either step. Because of those two steps it does not count as the
-release's clean build, and 2.0 stays the signed-off release until one
-invocation on one commit has passed.
+``make signoff`` ran in one invocation in a clean clone of commit bebc883
+with an empty build folder, from 08:05 to 11:20, with no
+change to the checkout, and ended with exit 0. Both configurations read
+SIGNOFF PASS, 2.0's ``6_final.def`` and ``6_final.v`` have the released
+SHA-1, 2.1's are those of the layout signed off at 22:50 (a40ba13f... and
+0a308497...), every committed view equals the one built, and every project
+script passed with its fault run failing as it must. A layout run of release
+2.2 shared the machine from 08:14 on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time (bebc883)
+     - Outcome
+   * - 2.0, synthesis to detailed route
+     - 08:05 to 08:47
+     -
+   * - 2.0 timing ECO and final stage
+     - 08:47 to 09:39
+     - released ``6_final.def`` and ``6_final.v``
+   * - 2.1 resynthesis, patch, proof, route (two attempts) and final stage
+     - 09:39 to 09:58
+     - 2 markers, then 0; layout equal to the one signed off
+   * - views and SDF
+     - 09:58 to 10:10
+     - every committed view equal to the one built
+   * - sign-off of ``fhtx`` (2.0)
+     - 10:10 to 10:32
+     - SIGNOFF PASS, 28 checks
+   * - sign-off of ``fhtx-eco`` (2.1)
+     - 10:32 to 10:55
+     - SIGNOFF PASS, 30 checks, rebuilt 7 of 7, record 17 of 17
+   * - release comparison, proof fault run, project scripts
+     - 10:55 to 11:20
+     - all pass, every fault run fails as it must
+   * - release run, ``signoff run signoff/fhtx_eco.toml --release`` on that
+       build from a checkout of bebc883 beside the lock
+     - 11:33 to 12:00
+     - SIGNOFF PASS, 31 checks: lock compared (1 of 1), rebuilt 7 of 7,
+       record 17 of 17, frozen 19 of 19, bench 16 of 16, gatesim 24 of 24,
+       mutants and coverage pass
+
+An earlier clean build, started at 22:03 on commit 40f03fc, also ended with
+exit 0 at 01:55, but its checkout was brought forward twice during the run
+(to 4e9e813 and b1f5082, bench patch, views and documents), so it did not
+count as the release's build. Its stage times:
 
 .. list-table::
    :header-rows: 1
@@ -300,10 +336,6 @@ background beside the placement. Both passed.
 What was not run
 ----------------
 
-- A single ``make signoff`` from an empty build folder on the release's
-  content, and the release run on such a build. The release run of 23:17
-  read the layout that the ECO flow built on the clean 2.0 build of commit
-  0073238, with the bench patch before the soft reset test was added.
 - The bench tests an ``ARM`` written before and during each soft reset
   (review R33), but not one accepted on the reset's last edge.
 - The sign-off run of 22:50 ran the bench patch before that test was added;
