@@ -814,3 +814,67 @@ any matching register state, and measured the new paths at SS with 413 ps
      - the rule check found the two misses on the first layout, and the
        second attempt of the flow's run of 22:00 left none; routing and DRC
        pass in the sign-off run of 22:50 (``runs/release_2_1.rst``)
+
+Release 2.2 change
+------------------
+
+The three mends of release 2.2 were reviewed against the interface page by a
+reviewer who had the plan, the interface page and the RTL change. The
+reviewer ran ``fhtx_wt_rx`` alone in a small Verilator bench for the slot
+fill, and read the rest. The frame configuration queue, its crossing, the
+grid port's sampling and the stop capture were found right: at most six
+first entries wait in a 64-entry ring of frames at least 12 entries long,
+every push pairs with one ``group_sos`` pop, soft resets 0 and 2 reset both
+ends, and ``xo_ring_wcfg`` crosses under the phase-3 capture and multicycle
+of the ring flags. The slot fill has two faults and a weakness, all open in
+this release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - A strobe judges the slot by ``FULL`` from before its own edge, while
+       the stream hold and ``FULL`` follow a new ``S`` two edges after the
+       ``CONFIG`` write (``needed`` has two register stages). A strobe
+       sampled two or three clk_div2 edges after a write that raises ``S``
+       still sees ``FULL`` 1 and makes the swap pending, but the hold and
+       ``FULL`` have already fallen and then stay frozen at 0 while it is
+       pending: ``PENDING`` 1, ``FULL`` 0, ``s_wt_tready`` 1, and the slot
+       without the new subband is swapped in. Updates accepted meanwhile
+       write rows across the flip, and ``a_full_after_complete`` fires.
+     - high
+     - Open. Refuse the strobe on its action edge when the mask does not
+       cover the current ``S``, or let the strobe and the hold read one
+       verdict of one edge; state the two edges in rules 2 and 4.
+     - the reviewer's bench of ``fhtx_wt_rx`` (strobes two and three edges
+       after the write); no test of the project's bench
+   * - R37
+     - Lowering ``S`` while an update of a subband at or above the new
+       ``S`` is part way through closes the stream hold in mid-packet, and
+       ``FULL`` rises four cycles later. A strobe then flips to that slot,
+       and the rest of the packet writes its rows into the other slot and
+       sets that slot's mask bit with its earlier rows stale. A completing
+       beat in the cycle where the mask has just come to cover ``S`` can
+       also make ``FULL`` rise a cycle before ``a_full_after_complete``
+       expects (by reasoning).
+     - high
+     - Open. Let the mask's verdict raise the hold and ``FULL`` only between
+       packets, with no update row in the parser's stages or in
+       reconstruct, and give the rule for a hold that arrives mid-packet.
+     - the reviewer's bench (update three beats short of its end, ``S``
+       lowered from 3 to 2); no test of the project's bench
+   * - R38
+     - ``FULL`` is ``covers & covers_age[2]``, which looks at the verdict
+       now and three cycles ago only. Two ``CONFIG`` writes one or two
+       cycles apart, raising and lowering ``S``, give a rise on the third
+       edge after the second write, where rule 2 says the sixth. ``FULL``
+       never reads 1 without the mask covering ``S``.
+     - low
+     - Open. Require every bit of ``covers_age`` as well.
+     - by reasoning only

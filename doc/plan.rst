@@ -1545,3 +1545,18 @@ was forgotten, the quiet report held back, and ``s_wt_tready`` rose for one
 cycle at the reset's end, up to 40 core cycles after the request. Both
 registers now take the clk_div2 chip reset alone, as the grid port, the
 egress port and the register file already did with theirs.
+
+Clock tree
+~~~~~~~~~~
+
+On the 2.2 netlist the balance's estimate read the latest clk_core sink
+23 ps later than the routed tree, so its search stopped at three core root
+stages and the routed clk_div2 to clk_core pair reached 93.9 ps. The
+Makefile now sets five stages (``CLOCK_CORE_STAGES``), which the routed
+trees give as 341.9 ps for the latest clk_core sink at SS and 62.0 ps for
+the worst crossing pair. The count belongs to this netlist: after an RTL
+change the balance's search, or a new count read from the routed trees,
+must be checked by the clock tree check again.
+
+The slot-fill mend has open review findings (design review R36 to R38),
+which a further change must close.

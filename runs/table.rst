@@ -321,3 +321,35 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0 (router check and deck)
      - 7,449 um2
+   * - ``make signoff`` of commit bebc883 in one invocation from an empty
+       build folder, and the release run on it (``release_2_1.rst``, Clean
+       build)
+     - 2.0 and 2.1 patch
+     - sign-off: SIGNOFF PASS for fhtx (28) and fhtx-eco (30); release run
+       SIGNOFF PASS (31, lock compared); every script passes
+     - +12.8
+     - 0
+     - +5.1 (mode shift at FF; +5.8 in mode func)
+     - 0
+     - 0 (router check and deck)
+     - 7,449 um2
+   * - release 2.2, first layout, three core root stages
+       (``release_2_2.rst``)
+     - 2.2
+     - sign-off physical groups pass; clock tree check fails (clk_div2 to
+       clk_core pair 93.9 ps)
+     - +18.2
+     - 0
+     - +5.0 (mode shift at FF; +5.8 in mode func)
+     - 0
+     - 0
+     - 7,514 um2
+   * - release 2.2, five core root stages (``release_2_2.rst``)
+     - 2.2
+     - sign-off of 12:42: SIGNOFF PASS (29 checks); clock tree check and every script pass (clk_core latest 341.9 ps, pairs at most 62.0 ps)
+     - +6.5
+     - 0
+     - +5.1 (modes func and shift at FF)
+     - 0
+     - 0
+     - 7,517 um2

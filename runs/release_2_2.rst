@@ -1,0 +1,262 @@
+Release 2.2: configuration per frame, slot fill and stop capture
+================================================================
+
+Release 2.2 mends three faults that release 2.1 showed against its interface
+page, and lays the block out again from the mended RTL. The swap disarm of
+2.1 is now an ordinary part of ``rtl/``. The design, the mends and the queue
+are in the plan (Release 2.2); this record gives the tests, the layout run
+and the sign-off.
+
+The faults
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault in 2.1
+     - Cause
+     - Mend
+   * - A ``CONFIG`` write accepted on or after a frame's first tone changed
+       that frame's shift and interpolation, while its length and sections
+       kept the old ``NPRB``. With ``SHIFT`` 11 to 8 on the first tone's
+       edge, port 0 word 0 of tone 0 read I 16541, Q 32767 for 2068, 15708.
+     - The grid port took the length when the frame opened, the scheduler
+       took ``NPRB`` and ``SHIFT`` from its own capture of ``CONFIG`` when it
+       located the frame, tens to hundreds of cycles later.
+     - The grid port takes all three on the edge that accepts the first tone
+       and sends the last subband and shift with the frame's first ring
+       entry; the scheduler queues them per frame.
+   * - Raising ``NPRB`` past a multiple of 8 with the next slot full left
+       ``FULL`` at 1 and the stream closed, so a strobe swapped in a slot with
+       an unwritten subband. Lowering it left ``FULL`` at 0 with the slot
+       complete.
+     - The stream hold and ``FULL`` were set by the completing update alone
+       and never judged again when the subband count changed.
+     - Both follow the mask against the current count on every cycle,
+       except while a swap is pending.
+   * - A stop request during a soft reset of the weight path (bits 0 and 1)
+       was forgotten: ``s_wt_tready`` rose for one cycle at the reset's end,
+       up to 40 core cycles after the request, and ``clk_stop_ack`` came up
+       to 46 cycles after it.
+     - ``fhtx_wt_rx`` reset its stop capture and quiet report with its own
+       reset; the other ports use the chip reset.
+     - Both registers take the clk_div2 chip reset alone. The grid port, the
+       egress port and the register file already did so.
+
+Tests
+-----
+
+Each mend has a directed test in the testbench, written from the interface
+page by a second engineer and chained into an existing run, since the bench
+list is full at 12 runs. Each was run on the 2.1 RTL (the 2.0 sources with
+the disarm patch) and on the 2.2 RTL, at ``N_CMUL`` 4 and, in a copy built
+with the default set to 3, at ``N_CMUL`` 3 as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test, run
+     - What it checks
+     - 2.1 RTL
+     - 2.2 RTL
+   * - ``configedge``, ``+test=regs+configedge``
+     - twelve frames of the model's ``config_edge`` case, each with its own
+       ``NPRB`` and ``SHIFT``; ``CONFIG`` written on the first tone's edge,
+       2 to 40 core cycles after it, 2 core cycles before the next first
+       tone, and 806 cycles after a first tone held in a full ring; every
+       word, ``m_egress_tuser``, length and ``ERR_SAT``
+     - fails: eight frames wrong (393, 125, 401, 201, 104, 601, 401 and 201
+       words), ``ERR_SAT reads 695, expected 17 to 17``
+     - passes
+   * - ``slotsize``, ``+test=swap+slotsize``
+     - S raised and lowered between 2 and 3 with subbands 0 and 1 written,
+       ``SWAP`` read on both sides of each stated edge, ``s_wt_tready`` on
+       eight clk_div2 edges after each write, a refused strobe, the slot
+       completed by subband 2 and used by the next frame, the pending case,
+       and the model's 60-step ``slot_script``
+     - fails: 33 misses, such as ``armed strobe after S was raised to 3:
+       SWAP reads 0xe, expected 0x4`` and a stuck weight stream
+     - passes
+   * - ``resetstop``, ``+test=stop+resetstop``
+     - 164 stops requested 0 to 40 core cycles after a ``SOFT_RESET`` write
+       of bit 1 and of bit 0, on both clk_div2 phases, with the weight
+       sender never pausing: no transfer later than 8 core cycles after the
+       sampling edge, ``clk_stop_ack`` 17 to 20 cycles after it, the reset's
+       remaining cycles after the release
+     - fails: 640 misses, such as ``weight beat accepted on edge 17480, 41
+       core cycles after clk_stop_req was sampled`` and ``clk_stop_ack rose
+       46 core cycles after the edge that sampled clk_stop_req``
+     - see below
+
+The first version of ``resetstop`` also held every READY of a reset path low
+from the sampling edge on, as the first wording of the new Requests-that-meet
+row said. On 2.2 it failed with 20 misses: with the request sampled 1 to 3
+core cycles before the reset's end, ``s_wt_tready`` rises for one clk_div2
+cycle at the end, and ``s_grid_tready`` does so at 1 to 4 cycles. That is
+inside the 8 core cycles after the sampling edge in which every port may
+still accept a transfer (interface, Clock stop), as for a port that is not in
+reset, and no beat is taken later. The row now says so, and the check
+follows it.
+
+Layout runs
+-----------
+
+Both layouts are full runs of the flow from ``rtl/`` at eight threads in the
+development build, beside the clean build of release 2.1 on the same
+machine.
+
+The first run kept every setting of 2.0. Global route had no overflow,
+detailed route ended with 0 violations (24 minutes, 22.3 GB), and the timing
+ECO closed in two rounds with setup at SS +18.2 ps and hold at FF +5.8 ps
+(func) and +5.0 ps (shift). The signoff command's physical groups passed on
+it (run of 10:07 to 10:25), but the project's clock tree check failed:
+
+.. code-block:: text
+
+   clock      sinks      min     mean      max  limit   skew  limit
+   clk_core    3947    263.0    292.1    312.7    350   49.7     80
+   clk_div2     893    330.3    350.0    377.6    420   47.3     80
+   crossing               endpoints  pairs    least     most  limit
+   clk_div2 to clk_core         115    111    -93.9    -18.2     80
+   FAIL: clk_div2 to clk_core skew -93.9 ps from u_wt_rx/u_reconstruct/xo_row_data[27]$_DFFE_PP_/CLK
+         to u_core/u_wbank_ctrl/xi_row_data[27]$_DFFE_PP_/CLK is over 80 ps
+
+The balance at CTS chooses the core root's delay stages on the placement
+estimate. It had stopped at three, because a fourth would have taken the
+estimated latest clk_core sink from 336.0 ps past the 350 ps limit. Routed,
+that sink came at 312.7 ps, 23 ps earlier than estimated, so the core tree
+stood too early against the divided trees. On 2.0 the same estimate had
+matched the routed tree within 0.2 ps. A stage adds about 14.7 ps
+(``4_2_clock_balance.log``), so with two more stages the routed figures
+predicted 342 ps for the latest core sink and 64 ps for the worst pair. The
+Makefile now fixes the count at five (``CLOCK_CORE_STAGES``), and the second
+run started again from the tree stage. On its routed database the clock
+tree check passed before the ECO: latest clk_core sink 341.0 ps, worst pair
+62.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - First run (three stages)
+     - Second run (five stages)
+   * - synthesis
+     - 54,710 cells
+     - the same netlist
+   * - tree, balance estimate
+     - latest clk_core 336.0 ps, worst pair 68.5 ps
+     - latest clk_core 365.4 ps, worst pair 39.1 ps
+   * - global route
+     - no overflow (M2 33.4%, M3 23.7% used)
+     - no overflow
+   * - detailed route
+     - 0 violations
+     - 0 violations
+   * - timing ECO, setup at SS (func)
+     - +18.2 ps
+     - +6.5 ps
+   * - timing ECO, hold at FF (func, shift)
+     - +5.8, +5.0 ps
+     - +5.1, +5.2 ps
+   * - routed clock tree, SS
+     - latest clk_core 312.7 ps, pair 93.9 ps: fails
+     - latest clk_core 341.9 ps, pairs at most 62.0 ps: passes
+
+The second run's ECO report (``5_eco.rpt``):
+
+.. code-block:: text
+
+                                 worst slack (ps)   endpoints under the margin
+   mode   corner check        before        after   before  any round    after  fixed
+   func   slow   setup          6.34         6.54        0          0        0      0
+   func   slow   hold           0.99        13.73        1          1        0      1
+   func   fast   hold         -10.38         5.09       38         38        0     38
+   shift  slow   setup       5974.15      5974.02        0          0        0      0
+   shift  slow   hold         -20.54         7.01        2          2        0      2
+   shift  fast   hold         -17.28         5.15       50         50        0     50
+
+Sign-off
+--------
+
+``signoff run signoff/fhtx.toml --record`` on the second layout (12:42 to
+13:06) read SIGNOFF PASS with 29 checks and wrote its 15 figures to
+``runs/signoff.csv``. The project's scripts on the same layout (12:32 to
+12:52) all passed with their fault runs: scan shift through all 16 chains,
+four-state reset, clock phase on the RTL and on the netlist with SDF at SS
+and FF, clock tree in both modes, SLVT share 2.06%, floorplan and spares on
+the placed and final database (835 spares, none in use), crossing relations
+and the view checks. The views of this layout are committed; the abstract is
+byte for byte that of release 1.2.
+
+.. code-block:: text
+
+   figures: bench_egress_samples_per_kcycle=958 bench_latency_cycles=832 synth_cells=54710
+            die_area_um2=36891 core_area_um2=36049 cell_area_um2=7516.6 wire_length_um=2.9905e+05
+            power_mw=83.098 period_ns=1 setup_slack_ns=0.006536 hold_slack_ns=0.005085
+   SIGNOFF PASS fhtx: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 (sign-off of 22:50)
+     - 2.2 (sign-off of 12:42)
+   * - setup at SS, func
+     - +12.8 ps
+     - +6.5 ps
+   * - hold at SS, func and shift
+     - +27.0, +19.8 ps
+     - +13.7, +6.3 ps
+   * - hold at FF, func and shift
+     - +5.8, +5.1 ps
+     - +5.1, +5.1 ps
+   * - latest clk_core sink at SS, worst crossing pair
+     - 342.0 ps, 65.1 ps
+     - 341.9 ps, 62.0 ps
+   * - scan_clk spread in mode shift, SS and FF
+     - 54.9, 66.4 ps
+     - 74.5, 67.2 ps
+   * - IR drop, VDD
+     - 2.26%
+     - 2.25% (15.8 mV)
+   * - power on the workload, TT
+     - 83.3 mW
+     - 83.1 mW
+   * - cell area
+     - 7,449 um2
+     - 7,517 um2
+   * - coverage, lines and branches
+     - 99.74%, 99.61%
+     - 99.74%, 99.62%
+   * - mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 19 of 20
+
+The control mutant of the configuration capture's phase, one of 2.1's two
+survivors, is gone with that capture; the inverted ``group_swap`` register
+survives as before. CI (``bash .ci/run``, empty HOME, clean clone of
+7d0bee6) passed in 837 s.
+
+What is open
+------------
+
+- The review of the change (design review, Release 2.2 change) found two
+  faults in the slot-fill mend, R36 and R37, and a weakness, R38. A strobe
+  sampled two or three clk_div2 edges after a ``CONFIG`` write that raises
+  ``S`` still makes the swap pending, with the hold open and ``FULL`` 0;
+  lowering ``S`` during an update of a subband at or above the new ``S``
+  closes the hold in mid-packet. Both need an RTL change and a layout run.
+  The bench has no test of either; the reviewer's own bench of
+  ``fhtx_wt_rx`` showed both.
+- No ``make signoff`` from an empty build folder has run on 2.2, and no
+  release run. Release 2.1 stays the signed-off release.
+- The core root's five stages are set in the Makefile, not found by the
+  balance, because its estimate of the core tree erred by 23 ps on this
+  netlist.
+- ``resetstop`` offers traffic on the weight port only, so its checks of
+  grid and AXI4-Lite acceptance after the 8-cycle window have not been seen
+  to fail.
+- The bench runs at ``N_CMUL`` 4; the runs at 3 were made by hand in a copy
+  of the RTL.
+- The mutant draw of the sign-off run caught a mutant on the new
+  ``xo_ring_wcfg`` load; no extra draws on the new lines were run.

@@ -7,47 +7,64 @@ antenna-port samples to the framer in antenna-port order. It is one flat
 block, `fhtx`, on ASAP7: about 55,000 cells and nine SRAM macros, with its
 array on clk_core at 1.0 GHz and clk_div2 and clk_div4 divided on the block.
 
-This is version 2.1, a metal-only ECO on the tape-out base 2.0. It adds
-`SWAP.DISARM`, with which a driver withdraws a swap arm before the next
-symbol strobe, and `ID.VERSION` 3. Five spare cells of 2.0 are connected and
-18 nets are routed again on M1 to M4, and every other wire, cell and layer of
-2.0 is kept. Until a single `make signoff` on the release's content has
-passed from an empty build folder, release 2.0 (commit 059b523,
-`runs/release_2_0.rst`) is the signed-off release; `runs/release_2_1.rst`
-records where 2.1 stands.
+This is version 2.2. It mends three faults of release 2.1 in the RTL and
+lays the block out again from it: each frame now uses the `NPRB` and `SHIFT`
+of its first tone throughout, `SWAP.FULL` and the weight stream hold follow
+the configured subband count, and a clock stop request during a soft reset
+of the weight path is no longer forgotten. The swap disarm of 2.1 (`SWAP`
+bit 1, `ID.VERSION` 3) is part of `rtl/`, and the register map, the ports
+and `ID` are those of 2.1. `runs/release_2_2.rst` records the tests, the
+layout and its sign-off.
+
+Release 2.2 is not signed off. Its layout reads SIGNOFF PASS in the
+development build, but the review of the slot-fill mend found two faults
+that reopen the second fault in races with a `CONFIG` write (design review
+R36 and R37), which need another RTL change and layout, and no `make
+signoff` from an empty build folder has run on it. Release 2.1 (commit
+bebc883, `make release-2.1`, `runs/release_2_1.rst`) is the signed-off
+release.
 
 ![routed layout](runs/fhtx_route.png)
 
-## What changed since 2.0
+## What changed since 2.1
 
-- `SWAP` (0x008) takes a write bit `[1]` `DISARM`: a write with `DISARM`
-  set and `ARM` clear clears `ARMED`, a strobe on the disarm's own edge still
-  takes the arm from before that edge, and a disarm never withdraws a pending
-  swap. `ID.VERSION` is 3 (`doc/interface.rst`, Slots and the swap and
-  Requests that meet). The RTL, model, cases and testbench changes are the
-  patches in `eco/` (`eco/series`), which `make eco-source` applies to a copy
-  in `build/eco/src`; `rtl/` stays at the 2.0 freeze, so `make` still
-  rebuilds the 2.0 database.
-- The ECO (`flow/eco_metal.mk`) maps the change onto the nearest free spare
-  cluster by query (`flow/eco_spare_patch.py`: a NOR2, two NAND2 and an AO22
-  in cluster 41, an AO22 in cluster 42), proves the patched netlist against
-  the resynthesized patched RTL before any route (`flow/eco_spare_prove.py`,
-  with a fault run on three wrong copies), and routes the 18 patch nets in a
-  session where every other net is special, so that no other wire can move
-  (`flow/eco_spare_route.py`). The router's rule check on the result
-  (`flow/eco_spare_check.tcl`) repeats the route with keep-outs where a new
-  wire breaks a rule against a held one. The plan gives the patch table and
-  the layers (plan, Release 2.1).
-- `signoff/fhtx_eco.toml` (name `fhtx-eco`) signs 2.1 off with the locked
-  limits, `[frozen]` from the 2.0 final database (ports, pins, pin order,
-  outline, placement, base layers and clock tree kept, V4 to V9, M5 to M9 and
-  Pad untouched) and goals of 0 cells added, removed, moved or resized and at
-  most 18 nets rerouted. `make signoff` builds 2.0, compares its DEF and
-  netlist with the released SHA-1 (`tests/cases/release_2_0.sha1`), builds
-  2.1 on it and signs both configurations off.
-- Review findings R26 to R29 of the timing ECO are fixed with the 2.0 final
-  DEF and netlist byte for byte the released ones (`runs/eco_rounds.rst`).
-  R25 changes the base's timing sessions and stays open until the next base.
+- A frame takes `NPRB` and `SHIFT` on the clk_div4 edge that accepts its
+  first tone, and its length, sections, `m_egress_tuser`, interpolation and
+  shift all follow them. The grid port sends the last subband and the shift
+  with the frame's first ring entry, and the scheduler keeps them in a queue
+  of eight frames (plan, Release 2.2). A `CONFIG` write while a frame is in
+  flight acts from the next frame (interface, Register file).
+- The next slot is full when subbands 0 to S - 1 of the current `CONFIG`
+  are written. A write that changes S judges the mask again, with the stream
+  hold and a fall of `FULL` from the third clk_div2 edge and a rise from the
+  sixth, except while a swap is pending (interface, Slots and the swap).
+- The weight receiver's stop capture and quiet report take the chip reset
+  alone, so a stop request during a soft reset of bits 0 or 1 acts as
+  without the reset (interface, Requests that meet).
+- Tests `configedge`, `slotsize` and `resetstop` in the testbench each fail
+  on the 2.1 RTL and pass on 2.2, and the model follows the interface page.
+- 2.2 is a full layout run, not a spare ECO: the first mend needs about a
+  hundred flops. The metal-only ECO of 2.1 (`eco/`, `flow/eco_metal.mk`,
+  `flow/eco_spare_*`, `signoff/fhtx_eco.toml`,
+  `tests/cases/release_2_0.sha1`) stays in the tree outside the build and
+  CI, and runs at commit bebc883 (`make release-2.1`).
+- The core root gets five delay stages (`CLOCK_CORE_STAGES` in the
+  Makefile). The balance's own search took three on the first 2.2 layout,
+  whose routed clk_div2 to clk_core pair then came at 93.9 ps against the
+  80 ps limit (`runs/release_2_2.rst`).
+- The documents state what release 2.1 did and the pages left open: swap
+  reads after a strobe and at a flip, `SYMBOLS` after a stop, stop requests
+  soon after a release, the first transfer after `rst_n`, the sustained
+  throughput and its losses, one latency figure, READY timing around a stop,
+  the end edge of a soft reset, early `s_wt_tlast` in a beam load and the
+  outputs at power-up.
+
+## What 2.1 changed since 2.0
+
+- `SWAP.DISARM` and `ID.VERSION` 3, as a metal-only ECO on the 2.0 spares:
+  a NOR2, two NAND2 and two AO22 connected and 18 nets routed again on M1
+  to M4, with every other wire, cell and upper layer of 2.0 kept
+  (`runs/release_2_1.rst`).
 
 ## What 2.0 changed since 1.2
 
@@ -80,86 +97,92 @@ records where 2.1 stands.
 
 ## Targets and results
 
-Figures come from the sign-off run of 22:50 on the 2.1 layout (`fhtx-eco`,
-SIGNOFF PASS, 30 checks), which the ECO flow built on the clean 2.0 build of
-commit 0073238. Rows whose run names 2.0 come from that clean build's own
-`make signoff` (sign-off of 18:36 and the project scripts); the project
-scripts have not yet run on a 2.1 layout of their own build (Clean build in
-`runs/release_2_1.rst`). Slack, power and IR drop rest on the SRAM macros'
-typical-only timing views and on the lock's assumed macro power, so they are
-estimates (marked *est.*). The flow's own aims (plan, Release 2.0, Margins)
-are given where they differ from the limit.
+Figures come from the sign-off run of 12:42 to 13:06 on the 2.2 layout of the
+development build (`signoff run signoff/fhtx.toml --record`, SIGNOFF PASS, 29 checks)
+and from the project's scripts on that layout (12:32 to 12:52, all pass with their fault runs). Slack, power
+and IR drop rest on the SRAM macros' typical-only timing views and on the
+lock's assumed macro power, so they are estimates (marked *est.*). The
+flow's own aims (plan, Release 2.0, Margins) are given where they differ
+from the limit.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| throughput, back-to-back 273-PRB symbols | at least 734 samples per kcycle | 958 | bench `+test=workload` |
+| throughput, back-to-back 273-PRB symbols | at least 734 samples per kcycle | 958 at `N_CMUL` 4; 735 at 3 (a copy built with that default) | bench `+test=workload` |
 | ring read to corner-turn register | at most 12 core cycles | 9, asserted on every sample | every bench run |
-| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes (aim 5 ps) | *est.* clk_core +12.8 ps in func, +5,939.0 ps in shift | sign-off 2.1, 22:50 |
-| hold at SS and FF | slack at least 0 in both modes (aim 5 ps at FF) | *est.* SS +27.0 ps func, +19.8 ps shift; FF +5.8 ps func, +5.1 ps shift | sign-off 2.1, 22:50 |
-| slew, capacitance, fanout | no miss | 0 misses; worst slew 302.7 ps (limit 320), capacitance 16.2 fF (limit 23.0) | sign-off 2.1, 22:50 |
-| insertion at SS | 350 ps clk_core, 420 ps divided (aim 10 ps less) | latest sinks clk_core 342.0 ps (aim missed by 2.0 ps), clk_div2 388.1 ps, clk_div4 393.0 ps | clock tree check of 2.0, 18:58 |
-| skew within each clock and across crossings | 80 ps (aim 70 ps) | 43.5, 50.9, 45.9 ps at SS; crossing pairs at most 65.1 ps; scan_clk 54.9 ps at SS, 66.4 ps at FF | clock tree check of 2.0, 18:58 |
+| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes (aim 5 ps) | *est.* clk_core +6.5 ps in func, +5,974.5 ps in shift | sign-off 2.2 |
+| hold at SS and FF | slack at least 0 in both modes (aim 5 ps at FF) | *est.* SS +13.7 ps func, +6.3 ps shift; FF +5.1 ps func, +5.1 ps shift | sign-off 2.2 |
+| slew, capacitance, fanout | no miss | 0 misses; worst slew 295.6 ps (limit 320), capacitance 17.3 fF (limit 23.0) | sign-off 2.2 |
+| insertion at SS | 350 ps clk_core, 420 ps divided (aim 10 ps less) | latest sinks clk_core 341.9 ps (aim missed by 1.9 ps), clk_div2 375.0 ps, clk_div4 370.9 ps | clock tree check of 2.2 |
+| skew within each clock and across crossings | 80 ps (aim 70 ps) | 48.0, 46.7, 36.3 ps at SS; crossing pairs at most 62.0 ps; scan_clk 74.5 ps at SS, 67.2 ps at FF | clock tree check of 2.2 |
 | clock delay stages after routing | none added or removed | none; the ECO added data-path buffers only | `5_eco.rpt` |
-| input and output budgets | as specified, on clk_div2 | met; port skew at most 44.0 ps (limit 100) | sign-off 2.1, 22:50 |
-| SLVT share | at most 35% of cells | 2.10% | Vt share check of 2.0 |
-| starting utilization | 53% | 52.7% at the fixed outline, spares included | `make check-floorplan` |
-| spare cells | 1 to 2% of the cells, in every region | 834 (1.57%), 5 in use from 2.1, 44 clusters, every gate and tie kind in each of the 11 regions, 86 flops on the three clock trees | floorplan check |
+| input and output budgets | as specified, on clk_div2 | met; port skew at most 41.4 ps (limit 100) | sign-off 2.2 |
+| SLVT share | at most 35% of cells | 2.06% | Vt share check of 2.2 |
+| starting utilization | 53% | 52.9% at the fixed outline, spares included | `make check-floorplan` |
+| spare cells | 1 to 2% of the cells, in every region | 835 (1.62%), none in use, 44 clusters, every gate and tie kind in each of the 11 regions, 87 flops on the three clock trees | floorplan check |
 | die area (lock goal) | at most 36,900 um2 | 36,891 um2 (235.17 x 156.87 um), pins and outline those of 1.2 | sign-off goals; view check |
-| timing ECO of 2.0 | reroute only changed nets | 2 rounds: 79 buffers, 23 resized cells, 213 nets rerouted, 0 router violations | `5_eco.rpt` |
-| metal-only ECO of 2.1 | no cell added, removed, moved or resized; at most 18 nets rerouted | 0, 0, 0, 0; 18 nets on M1 to M4, every other wire held; 5 spares used, every kind still free in every region | sign-off 2.1 frozen and goals, 22:50; `make check-floorplan-final` |
-| scan chains | every chain shifts | all 16 chains | scan shift of the 2.0 final netlist |
-| routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing, 18:36 |
-| static IR drop | 3% per rail | *est.* VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.98% | sign-off 2.1, 22:50 |
-| power | none | *est.* 83.3 mW at TT on the workload | sign-off 2.1, 22:50 |
-| DRC, LVS, equivalence, RTL match | clean | pass | sign-off 2.1, 22:50 |
-| cells | about 50,000 | 54,415 synthesized for 2.0 (51,190 logic cells); the patched RTL resynthesizes to 54,361 | sign-off size, 18:36 |
+| timing ECO | reroute only changed nets | 2 rounds: 87 buffers, 168 nets rerouted, 0 router violations | `5_eco.rpt` |
+| scan chains | every chain shifts | all 16 chains | scan shift of the 2.2 final netlist |
+| routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing |
+| static IR drop | 3% per rail | *est.* VDD 2.25% (15.8 mV) at u_ingress_rf0, VSS 1.88% | sign-off 2.2 |
+| power | none | *est.* 83.1 mW at TT on the workload | sign-off 2.2 |
+| DRC, LVS, equivalence, RTL match | clean | pass | sign-off 2.2 |
+| function | bench, coverage, mutants | bench 16 of 16; coverage 99.74% of lines, 99.62% of branches; mutants 30 of 30 and 19 of 20 in control logic | sign-off 2.2 |
+| cells | about 50,000 | 54,710 synthesized (51,435 logic cells) | sign-off size |
 
 ## Open items and weaknesses
 
 Nothing stands in `signoff/pending`. What follows is known and not closed.
 
-- Release 2.1 reads SIGNOFF PASS and passes its release run on the layout
-  that the ECO flow built on the clean 2.0 build of commit 0073238. A `make
-  signoff` from an empty build folder passed (22:03 to 01:55, both
-  configurations SIGNOFF PASS, every script), but its checkout was brought
-  forward twice during the run (bench patch, views, documents), so 2.0 stays
-  the signed-off release until one invocation on one commit has passed
-  (`runs/release_2_1.rst`, Clean build).
-- The router keeps no corner spacing to the held wires, which it sees as
-  special shapes, and no non-default spacing to the held clock trunks. The
-  router's own rule check after the route and a keep-out at each marker
-  repair the first; the route fails on the second, which did not occur (the
-  closest new wire is 11.6 um from a trunk). The first route attempt of 2.1
-  always leaves the same two corner misses, so the route runs twice.
-
-- The latest clk_core sink at SS is 342.0 ps, 2.0 ps over the flow's aim of
-  340 ps and 8.0 ps under the limit. The core root's delay stages come in
-  steps of about 15 ps, and the balance took the step with the larger
-  smallest margin; a finer last stage is not in the flow.
-- The clock estimate is fitted to release 1.1's routed trees and reaches
-  the trees' upper nets only (design review R19, R20). It predicted the
-  routed latest core sink within 0.2 ps and the worst crossing pair within
-  2.5 ps, but single clock pairs and the scan_clk spread at FF in mode
-  shift (92.4 ps on the estimate, 66.4 ps routed) err more.
-- A divided root buffer goes into the balance without a margin test (R21),
-  and the DRT-1231 retry releases only nets that still have a wire (R23).
-  Neither occurred on this layout.
+- The slot-fill mend has two open faults from its review (design review
+  R36, R37): a strobe sampled two or three clk_div2 edges after a `CONFIG`
+  write that raises S still makes the swap pending with the hold open and
+  `FULL` 0, and lowering S during an update of a subband at or above the
+  new S closes the hold in mid-packet and can fill the slot with that
+  subband half written. R38 (a `FULL` rise three edges early after two quick
+  `CONFIG` writes) is open too. None of the three has a test in the bench.
+- No `make signoff` from an empty build folder has run on 2.2, and the
+  release run has not run on it.
+- The core root's delay stages are fixed at five (`CLOCK_CORE_STAGES`). On
+  this netlist the balance's estimate read the latest clk_core sink 23 ps
+  later than the routed tree, so its own search stopped at three stages and
+  the routed clk_div2 to clk_core pair reached 93.9 ps. A changed netlist
+  needs the count checked again on the routed trees; the clock tree check
+  fails where it is wrong.
+- The latest clk_core sink at SS is 341.9 ps, 1.9 ps over the flow's aim of
+  340 ps and under the limit; a stage comes in steps of about 15 ps. The
+  scan_clk spread in mode shift at SS is 74.5 ps, 5.5 ps under
+  the limit.
+- With a clock stop request sampled 1 to 4 core cycles before a soft
+  reset's end, `s_wt_tready` and `s_grid_tready` rise for one cycle at that
+  end. This lies inside the 8 core cycles in which every port may still
+  accept a transfer, and the interface page says so; no transfer comes
+  later. The test `resetstop` offers traffic on the weight port only, so its
+  checks of grid and AXI4-Lite acceptance after the window have not been
+  seen to fail.
+- A pending swap keeps its slot when `NPRB` is raised past a multiple of 8,
+  and the new subbands of that slot then hold older weights. The interface
+  page asks the driver to raise `NPRB` only while `PENDING` reads 0; the
+  block does not refuse it.
+- The bench runs at the default `N_CMUL` of 4. The three new tests and the
+  full bench were run at `N_CMUL` 3 by hand, in a copy of the RTL with that
+  default, and passed; the sign-off bench cannot set the parameter.
+- The clock estimate is fitted to release 1.1's routed trees and reaches the
+  trees' upper nets only (design review R19, R20); on this netlist it read
+  the core tree's latest sink 23 ps late. A divided root buffer goes into
+  the balance without a margin test (R21), and the DRT-1231 retry releases
+  only nets that still have a wire (R23). Neither occurred on this layout.
 - The ECO rounds have one open review finding (`doc/design_review.rst`,
   R25). From round 2 on, a net that an earlier session of the round changed
-  is timed on its pins' load alone (27.7 ps optimistic on one path of this
-  layout, whose slack stayed over 690 ps). The checks after each route judge
-  the result.
+  is timed on its pins' load alone. The checks after each route judge the
+  result.
 - Spare flops are on no scan chain, so a fix that uses one adds a flop that
   the tester cannot reach and must list it.
-- The ECO's route keeps every other wire, but the router still passes over
-  the whole die: a round's route took 13 to 16 minutes on eight threads.
 - Slack, power and IR drop rest on the SRAM macros' typical-only timing
   views (with a 10% derate) and on the lock's assumed macro power, so they
   are estimates; the table marks them.
-- Two mutants survive in control logic, both reasoned to be unobservable at
-  the ports: an inverted `group_swap` register whose inversions cancel at
-  its only use, and the phase of the configuration capture, which the core
-  reads 16 cycles later.
+- One mutant survives in control logic: an inverted `group_swap` register
+  whose inversions cancel at its only use, reasoned to be unobservable at
+  the ports.
 - The lock takes all seven 256x128 macros at 4 mW, 6 mW above the
   specification's 2 mW for the three that are not on clk_core; the IR figure
   is pessimistic by that much.
@@ -174,7 +197,10 @@ Nothing stands in `signoff/pending`. What follows is known and not closed.
   check's fault runs repeat one recipe shape, and so do its two pin loops
   over the database and the release 1.2 abstract; two stretches of the
   testbench repeat, as in 1.2; the 2.1 route script decodes a wire in two
-  places, once to hold it and once to copy it.
+  places, once to hold it and once to copy it. Of 2.2's additions, the
+  `resetstop` watch repeats one recipe for the weight and the grid READY,
+  the case generator writes its two kinds of script in two like loops, and
+  the scheduler's queue pointers have the shape of its ring captures.
 
 ## Hand-off views
 
@@ -201,19 +227,29 @@ applied release 1.2's patches. Before it, one change was made after the
 first freeze, with its reason in the plan's RTL freeze section: the phase
 rings and the Booth and adder functions each stand in one place.
 
-## Release 1.2
+## Earlier releases
 
-Release 1.2 was signed off at commit 04fbdcf. `make release-1.2` checks that
-commit out as a git worktree in `build/release-1.2`, or reuses one already
-there at that commit, and runs the commit's own `make signoff` inside it,
-which rebuilds the 1.1 database, the `ERR_SAT` ECO and the views and signs
-both of its configurations off. It takes several hours and is not part of
-CI. In a clean clone of commit 0073238 with an empty build folder it ran in
-one invocation from 16:02 to 19:47 (exit 0, beside the 2.0 clean build,
-`runs/release_2_0.rst`): the commit's `make signoff` read SIGNOFF PASS for
-`fhtx` (28 checks) and `fhtx-eco` (30 checks, its views equal to the
-committed ones), every script of that commit passed, and the 1.1 route
-database has the released SHA-1 (0b8d510c...).
+Each earlier release is rebuilt at its own commit. `make release-2.1` and
+`make release-1.2` check that commit out as a git worktree in
+`build/release-2.1` or `build/release-1.2`, or reuse one already there at
+that commit, and run the commit's own `make signoff` inside it. They take
+hours and are not part of CI.
+
+- Release 2.1 was signed off at commit bebc883. Its `make signoff` builds
+  2.0, compares the 2.0 DEF and netlist with the released SHA-1, builds the
+  metal-only ECO on it with its views and signs both configurations off. In
+  a clean clone with an empty build folder it ran in one invocation from
+  08:05 to 11:20 on 27 December (exit 0, `fhtx` SIGNOFF PASS with 28 checks,
+  `fhtx-eco` SIGNOFF PASS with 30, every script), and the release run
+  on that build (`signoff run signoff/fhtx_eco.toml --release`) read SIGNOFF
+  PASS with 31 checks, the lock compared
+  (`runs/release_2_1.rst`, Clean build).
+- Release 1.2 was signed off at commit 04fbdcf. Its `make signoff` rebuilds
+  the 1.1 database, the `ERR_SAT` ECO and the views and signs both of its
+  configurations off. In a clean clone of commit 0073238 it ran in one
+  invocation from 16:02 to 19:47 (exit 0, `fhtx` 28 checks and `fhtx-eco`
+  30 checks SIGNOFF PASS, every script, the 1.1 route database with the
+  released SHA-1 0b8d510c...).
 
 ## Layout of the repository
 
@@ -222,7 +258,8 @@ database has the released SHA-1 (0b8d510c...).
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds the register-file macro's simulation model |
 | `tb/`, `model/`, `tests/cases/` | self-checking testbench, bit-exact Python model, the vectors that `model/gen_cases.py` generates, and the release 1.2 abstract that the view check compares with |
 | `constraints/` | SDC for modes func and shift, and the crossing-relation check |
-| `flow/`, `Makefile` | OpenROAD-flow-scripts settings and the project's hook scripts, one make target per stage, the timing ECO, the views, and `make release-1.2` |
+| `flow/`, `Makefile` | OpenROAD-flow-scripts settings and the project's hook scripts, one make target per stage, the timing ECO, the views, and `make release-2.1` and `make release-1.2` |
+| `eco/` | the patches of the 2.1 metal-only ECO, which run at commit bebc883 |
 | `tests/scan/`, `tests/sim/`, `tests/views/` | scan shift simulation, four-state reset and clock-phase simulations, view checks |
 | `signoff/` | the sign-off configuration (`fhtx.toml`), the locked limits, the project's own checks |
 | `views/` | the committed hand-off views |
@@ -233,31 +270,28 @@ database has the released SHA-1 (0b8d510c...).
 
 The project needs the installed `signoff` command, which is its sign-off, and
 OpenROAD-flow-scripts with OpenROAD, Yosys (with read_slang), Verilator,
-Icarus Verilog, Python 3 and GNU patch (for the ECO sources and `make release-1.2`), all as installed on the build
-machine. Only SIGNOFF PASS from `signoff run` signs a configuration off.
+Icarus Verilog, Python 3 and GNU patch (for `make release-2.1` and `make
+release-1.2`), all as installed on the build machine. Only SIGNOFF PASS from `signoff run` signs a configuration off.
 
 ## Test command
 
     bash .ci/run
 
-It runs `make ci`: the lock, design and bench checks of `signoff` on the
-2.0 configuration, the same with coverage and mutants on the patched copy of
-2.1 (`signoff/fhtx_eco.toml`), the flow through placement with the floorplan
-check and its two fault runs (a moved macro, spares removed), the crossing
-relation check and its fault run, the timing ECO's round cases
-(`make check-eco-rounds`), `signoff run --early` on the placed database, and
-the four-state reset and clock-phase simulations with their fault runs. It
-took 13.4 minutes (805 s) in a clean clone of commit 73345d8 with an empty
-HOME, with the function runs of both configurations in the background
-beside the placement, while a `make signoff` ran on the same machine.
+It runs `make ci`: the lock, design, bench, coverage and mutants checks of
+`signoff` in the background, beside the flow through placement with the
+floorplan check and its two fault runs (a moved macro, spares removed), the
+crossing relation check and its fault run and the timing ECO's round cases
+(`make check-eco-rounds`); then `signoff run --early` on the placed
+database, and the four-state reset and clock-phase simulations with their
+fault runs. It took 14.0 minutes (837 s) in a clean clone of commit 7d0bee6
+with an empty HOME, with the function run in the background beside the
+placement, while a 2.2 layout run used eight threads on the same machine.
 
-`make signoff` builds 2.0 to GDS with its timing ECO, compares its DEF and
-netlist with the released ones, builds the 2.1 ECO on it and the views of
-2.1, then runs the `signoff` command on both configurations and the
-project's own scripts on the 2.1 netlist and layout: the ECO proof's fault
-run, scan shift through every chain, four-state reset, clock phase on the
-RTL and on the netlist with SDF at SS and FF, clock tree in both modes, Vt
-share, floorplan and spare cells on the placed and the final database,
-crossing relations and the view checks, each with its fault run.
-`make clock-wire-model` repeats the clock wire measurement and fit on a
+`make signoff` builds the block from `rtl/` to GDS with its timing ECO and
+the views, then runs the `signoff` command and the project's own scripts on
+the final netlist and layout: scan shift through every chain, four-state
+reset, clock phase on the RTL and on the netlist with SDF at SS and FF, clock
+tree in both modes, Vt share, floorplan and spare cells on the placed and
+the final database, crossing relations and the view checks, each with its
+fault run. `make clock-wire-model` repeats the clock wire measurement and fit on a
 routed layout.
