@@ -827,7 +827,10 @@ first entries wait in a 64-entry ring of frames at least 12 entries long,
 every push pairs with one ``group_sos`` pop, soft resets 0 and 2 reset both
 ends, and ``xo_ring_wcfg`` crosses under the phase-3 capture and multicycle
 of the ring flags. The slot fill has two faults and a weakness, all open in
-this release.
+this release. Not covered by this review: the top-level testbench and its
+new tests, lint of the whole design, timing and the netlist, what the core
+does with rows written across a flip, and the clock gate's behaviour when
+the weight path's quiet report closes it during a soft reset.
 
 .. list-table::
    :header-rows: 1
