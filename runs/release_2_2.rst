@@ -259,4 +259,8 @@ What is open
 - The bench runs at ``N_CMUL`` 4; the runs at 3 were made by hand in a copy
   of the RTL.
 - The mutant draw of the sign-off run caught a mutant on the new
-  ``xo_ring_wcfg`` load; no extra draws on the new lines were run.
+  ``xo_ring_wcfg`` load. An extra draw with ``--seed 22`` (13:14 to 13:26)
+  caught 27 of 30 and 19 of 20 in control logic; its four survivors, all on
+  lines that 2.2 did not change (two idle RAM enables under ``test_mode``,
+  ``ring_ren`` stuck at 1, and the interpolator ring's reset stuck at 0),
+  have no better test yet.

@@ -180,9 +180,15 @@ Nothing stands in `signoff/pending`. What follows is known and not closed.
 - Slack, power and IR drop rest on the SRAM macros' typical-only timing
   views (with a 10% derate) and on the lock's assumed macro power, so they
   are estimates; the table marks them.
-- One mutant survives in control logic: an inverted `group_swap` register
-  whose inversions cancel at its only use, reasoned to be unobservable at
-  the ports.
+- One mutant of the sign-off draw survives in control logic: an inverted
+  `group_swap` register whose inversions cancel at its only use, reasoned to
+  be unobservable at the ports. An extra draw (`signoff run --only mutants
+  --seed 22`, 13:14 to 13:26) caught 27 of 30 and 19 of 20 in control
+  logic. Its survivors have no better test yet: `~test_mode` stuck at 1 in
+  the ring register file's read enable, `ring_ren` stuck at 1 in the core,
+  `test_mode` stuck at 0 in the beam bank's chip enable (each changes only
+  an idle read or enable), and the interpolator ring's reset stuck at 0 in
+  `row_read_line`. None is on a line that 2.2 changed.
 - The lock takes all seven 256x128 macros at 4 mW, 6 mW above the
   specification's 2 mW for the three that are not on clk_core; the IR figure
   is pessimistic by that much.
