@@ -4,9 +4,10 @@
 // is issued on the edge after its beat, so accesses keep stream order. A mask records the
 // subbands written since the last flip. The next slot is full while the mask holds every
 // subband of the configured count, judged again whenever that count changes, except
-// while a swap is pending; a full slot stops the stream until the core reports the flip. A strobe sampled on one edge acts on the next with the swap
-// state as it stood before its own edge, so that a swap arm written on that edge is not
-// seen.
+// while a swap is pending; a full slot stops the stream until the core reports the flip.
+// A strobe sampled on one edge acts on the next with the swap state as it stood before
+// its own edge, so that a swap arm written on that edge is not seen, and makes the swap
+// pending only if the slot is still full on the edge where it acts.
 module fhtx_wt_rx (
   input  logic         clk,
   input  logic         rst,
@@ -82,7 +83,9 @@ module fhtx_wt_rx (
   logic         update_beat_last;
   logic         completes;
   logic         covers;
-  logic [2:0]   covers_age;
+  logic         between;
+  logic         rows_quiet;
+  logic         full_open;
 
   // beam bank port
   logic         bank_ce_q;
@@ -220,10 +223,14 @@ module fhtx_wt_rx (
   end
 
   // Written mask and the stream hold. The mask counts an update at its last beat, which
-  // is also the beat that can complete the slot. The hold then follows the mask against
-  // the configured count, so that a change of NPRB judges the slot again; a pending swap
-  // keeps it until the flip.
-  assign covers = ((written & needed) == needed);
+  // is also the beat that can complete the slot and raise the hold. Otherwise the hold
+  // follows the mask against the configured count, so that a change of NPRB judges the
+  // slot again: it falls on any edge where the mask stops covering the count, and rises
+  // only between packets, on the edge that takes a packet's last beat or on one that
+  // takes no beat in the header state, so that no packet is cut in two by a flip. A
+  // pending swap keeps it until the flip.
+  assign covers  = ((written & needed) == needed);
+  assign between = take ? s_wt_tlast : (state == PARSE_HEADER);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -239,7 +246,11 @@ module fhtx_wt_rx (
       if (completes) begin
         slot_full <= 1'b1;
       end else if (!pending) begin
-        slot_full <= covers;
+        if (!covers) begin
+          slot_full <= 1'b0;
+        end else if (between) begin
+          slot_full <= 1'b1;
+        end
       end
     end
   end
@@ -355,21 +366,20 @@ module fhtx_wt_rx (
 
   assign flip = ~rst & (flip_seen ^ flip_toggle);
 
-  // Next slot full, once the mask has covered the configured count for four cycles: for
-  // the completing update that is one cycle after its last row has been sent. A pending
-  // swap keeps the value until the flip.
+  // Next slot full: the hold is up, the mask covers the configured count and no update
+  // row is left before reconstruct. For the completing update that is the fourth edge
+  // after its last beat, one cycle after its last row has been sent. A pending swap keeps
+  // the value until the flip.
+  assign rows_quiet = ~update_valid[0] & ~update_valid[1] & ~update_valid[2];
+  assign full_open  = slot_full & covers & rows_quiet;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      full       <= 1'b0;
-      covers_age <= 3'd0;
+      full <= 1'b0;
     end else if (flip) begin
-      full       <= 1'b0;
-      covers_age <= 3'd0;
-    end else begin
-      covers_age <= {covers_age[1:0], covers};
-      if (!pending) begin
-        full <= covers & covers_age[2];
-      end
+      full <= 1'b0;
+    end else if (!pending) begin
+      full <= full_open;
     end
   end
 
@@ -392,7 +402,9 @@ module fhtx_wt_rx (
 
   // Arm, pending swap and refusal. An arm written on the strobe's own edge
   // survives it. A disarm on that edge does not stop the strobe, which reads
-  // the arm from before the edge.
+  // the arm from before the edge. The swap becomes pending only if FULL was 1
+  // before the sampling edge and the slot is still full on the acting edge, so
+  // that FULL and the hold are 1 whenever a swap is pending.
   always_ff @(posedge clk) begin
     if (rst_swap) begin
       armed    <= 1'b0;
@@ -410,7 +422,7 @@ module fhtx_wt_rx (
       if (flip) begin
         pending <= 1'b0;
       end else if (strobe_take) begin
-        if (full_before && !pending_before) begin
+        if (full_before && !pending_before && full_open) begin
           pending <= 1'b1;
         end else begin
           err_swap <= 1'b1;
@@ -440,6 +452,15 @@ module fhtx_wt_rx (
 
   a_full_needs_mask : assert property (@(posedge clk) disable iff (!reset_seen)
     (!pending && !covers) |=> !full);
+
+  a_full_needs_hold : assert property (@(posedge clk) disable iff (!reset_seen)
+    full |-> slot_full);
+
+  a_pending_full : assert property (@(posedge clk) disable iff (!reset_seen)
+    pending |-> (full && slot_full));
+
+  a_hold_between_packets : assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    $rose(slot_full) |-> $past(completes || between));
 
   a_beam_port_order : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (merge_step == 2'd2) |-> !take);
