@@ -292,12 +292,15 @@ stay as they are until the flip.
    accepted, when its last row has left the reconstruct pipeline. A strobe or a
    read sees the value from before its own edge, so a strobe on the edge where
    ``FULL`` rises still sees 0. After a ``CONFIG`` write that changes ``S``
-   with no swap pending, the stream hold and a fall of ``FULL`` follow the new
-   ``S`` from the third clk_div2 edge after the edge that accepts the write,
-   and a rise of ``FULL`` from the sixth. Raising ``S`` so opens the stream
-   for the missing subbands, and a strobe then finds ``FULL`` 0 and is
-   refused (rule 4). Lowering it fills the slot when subbands 0 to the new
-   ``S`` - 1 are written.
+   with no swap pending, the mask is judged against the new ``S`` from the
+   third clk_div2 edge after the edge that accepts the write. If it no longer
+   covers ``S``, the stream hold and ``FULL`` fall on that edge, which opens
+   the stream for the missing subbands, and a strobe then is refused (rule 4).
+   If it now covers ``S``, the hold rises on that edge when the stream is
+   between packets, and otherwise on the edge that accepts the last beat of
+   the packet being received, so the hold never cuts a packet in two.
+   ``FULL`` rises on the edge after the hold, or later if an update row is
+   still in the reconstruct pipeline, as after the completing beat.
 3. A write of 1 to ``SWAP.ARM`` arms the swap. A ``symbol_strobe`` sampled on
    the same clk_div2 edge as the write is accepted does not see this arm.
    From version 3, a write with ``SWAP.DISARM`` = 1 and ``ARM`` = 0 withdraws
@@ -306,9 +309,12 @@ stay as they are until the flip.
    arm from before that edge, as rule 4 says. A later strobe is not armed, so
    it is neither taken nor counted in ``ERR_SWAP``. A disarm never withdraws
    a pending swap, and it has no effect when the swap is not armed.
-4. A ``symbol_strobe`` while armed clears the arm. If ``SWAP.FULL`` is 1 and no
-   swap is pending, a swap becomes pending. Otherwise the swap is refused and
-   ``ERR_SWAP`` counts it. The mask and every written row stay, so the sender
+4. A ``symbol_strobe`` while armed clears the arm. If ``SWAP.FULL`` is 1, no
+   swap is pending and the slot is still full on the edge on which the strobe
+   acts, a swap becomes pending. Otherwise the swap is refused and
+   ``ERR_SWAP`` counts it. A strobe sampled on the edge that accepts a
+   ``CONFIG`` write, or on the next, therefore judges the slot against the
+   old ``S``, and one sampled from the second edge after it against the new. The mask and every written row stay, so the sender
    can complete the slot and arm again. The strobe acts on the clk_div2 edge
    after the one that samples it, so a read sees its effect on ``ARMED`` and
    ``PENDING`` from the second clk_div2 edge after the sampling edge.
@@ -321,9 +327,10 @@ stay as they are until the flip.
    A read on the clk_div2 edge on which ``PENDING`` and ``FULL`` fall
    already shows the new ``ACTIVE``.
 
-A driver raises ``NPRB`` across a multiple of 8 only while ``SWAP.PENDING``
-reads 0: a pending swap keeps its slot, whose subbands from the old ``S`` on
-then hold what they held before.
+A driver raises ``NPRB`` across a multiple of 8 only while ``SWAP.ARMED`` and
+``SWAP.PENDING`` read 0. A strobe sampled on the write's edge or the next
+still takes the slot as full for the old ``S``, and a pending swap keeps its
+slot, whose subbands from the old ``S`` on then hold what they held before.
 
 A reset that clears a pending swap also drops the strobe that made it and
 clears ``SWAP.ARMED``. A swap stays pending until the array reaches tone 0 of
