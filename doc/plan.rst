@@ -131,10 +131,14 @@ rewritten in every slot, because the banks alternate and a subband skipped in
 one slot would come back two slots old. The next-slot mask enforces this. The
 receiver compares the mask with the subband count of the current ``CONFIG``
 on every cycle, so a change of ``NPRB`` that adds a subband empties the slot
-again and one that drops a subband can fill it. ``SWAP.FULL`` is the mask's
-verdict held for four cycles, which for the completing update is the time its
-last row needs through reconstruct. Once a swap is pending, both stay as they
-are until the flip, because the slot is committed.
+again and one that drops a subband can fill it. A verdict that fills the slot
+raises the stream hold only between packets, because a hold in mid-packet
+would let a flip split the packet's rows over two slots. ``SWAP.FULL`` needs
+the hold, the mask's verdict and no update row before reconstruct, which for
+the completing update is the time its last row needs through reconstruct. A
+strobe makes the swap pending only if the slot is still full on the edge on
+which it acts. Once a swap is pending, the hold and ``FULL`` stay as they are
+until the flip, because the slot is committed.
 
 The swap follows rules 1 to 6 of the interface page. In short, the completing
 beat closes ``s_wt_tready`` until the flip (rule 1), ``SWAP.FULL`` follows four
@@ -1531,10 +1535,15 @@ and never judged again, although the mask's target follows ``CONFIG``. A
 raise of ``NPRB`` past a multiple of 8 left the slot marked full with a
 subband missing, and a strobe then swapped it in. Now ``fhtx_wt_rx`` compares
 the mask with the current count on every cycle. The hold follows the verdict
-a cycle later, and ``FULL`` once the verdict has held for four cycles, which
-for the completing update is the cycle after its last row leaves
-reconstruct, as before. While a swap is pending both stay as they are, since
-the slot is committed and the stream must stay closed until the flip.
+a cycle later, falling on any edge and rising only between packets, on the
+edge that takes a packet's last beat or on an idle edge in the header state.
+``FULL`` follows the hold once no update row is left before reconstruct,
+which for the completing update is the cycle after its last row leaves
+reconstruct, as before. A strobe reads ``FULL`` from before its sampling
+edge and makes the swap pending only if the slot is still full on its acting
+edge, so ``PENDING`` 1 always comes with ``FULL`` 1 and the hold up. While a
+swap is pending both stay as they are, since the slot is committed and the
+stream must stay closed until the flip.
 
 Stop capture under the chip reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

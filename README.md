@@ -35,9 +35,11 @@ release.
   of eight frames (plan, Release 2.2). A `CONFIG` write while a frame is in
   flight acts from the next frame (interface, Register file).
 - The next slot is full when subbands 0 to S - 1 of the current `CONFIG`
-  are written. A write that changes S judges the mask again, with the stream
-  hold and a fall of `FULL` from the third clk_div2 edge and a rise from the
-  sixth, except while a swap is pending (interface, Slots and the swap).
+  are written. A write that changes S judges the mask again from the third
+  clk_div2 edge, except while a swap is pending. The stream hold falls on
+  that edge or rises between packets, `FULL` follows the hold, and a strobe
+  makes the swap pending only if the slot is still full on its acting edge
+  (interface, Slots and the swap).
 - The weight receiver's stop capture and quiet report take the chip reset
   alone, so a stop request during a soft reset of bits 0 or 1 acts as
   without the reset (interface, Requests that meet).
