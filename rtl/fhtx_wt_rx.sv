@@ -404,7 +404,8 @@ module fhtx_wt_rx (
   // survives it. A disarm on that edge does not stop the strobe, which reads
   // the arm from before the edge. The swap becomes pending only if FULL was 1
   // before the sampling edge and the slot is still full on the acting edge, so
-  // that FULL and the hold are 1 whenever a swap is pending.
+  // that FULL and the hold are 1 whenever a swap is pending. A strobe acting on
+  // the flip edge was sampled while the swap was pending and is refused.
   always_ff @(posedge clk) begin
     if (rst_swap) begin
       armed    <= 1'b0;
@@ -421,6 +422,9 @@ module fhtx_wt_rx (
       end
       if (flip) begin
         pending <= 1'b0;
+        if (strobe_take) begin
+          err_swap <= 1'b1;
+        end
       end else if (strobe_take) begin
         if (full_before && !pending_before && full_open) begin
           pending <= 1'b1;
@@ -435,11 +439,26 @@ module fhtx_wt_rx (
   assign swap_pending = pending;
   assign swap_full    = full;
 
-  // Checks start once a reset has acted. This register feeds only the
-  // assertions, and its start value holds them off after a random power-up.
+  // Checks start once a reset has acted. These registers feed only the
+  // assertions, and the start value holds them off after a random power-up.
   always_ff @(posedge clk) begin
     if (rst) begin
       reset_seen <= 1'b1;
+    end
+  end
+
+  logic packet_open;
+  logic completes_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      packet_open    <= 1'b0;
+      completes_seen <= 1'b0;
+    end else begin
+      completes_seen <= completes;
+      if (take) begin
+        packet_open <= ~s_wt_tlast;
+      end
     end
   end
 
@@ -448,7 +467,9 @@ module fhtx_wt_rx (
     (rst || slot_full) |-> !s_wt_tready);
 
   a_full_after_complete : assert property (@(posedge clk) disable iff (rst || flip || !reset_seen)
-    ($past(completes, 5) && (needed == $past(needed, 5))) |-> (full && !$past(full)));
+    ($past(completes_seen, 4) && ($past(needed, 1) == $past(needed, 5)) && ($past(needed, 2) == $past(needed, 5))
+     && ($past(needed, 3) == $past(needed, 5)) && ($past(needed, 4) == $past(needed, 5)))
+    |-> (full && !$past(full)));
 
   a_full_needs_mask : assert property (@(posedge clk) disable iff (!reset_seen)
     (!pending && !covers) |=> !full);
@@ -460,7 +481,7 @@ module fhtx_wt_rx (
     pending |-> (full && slot_full));
 
   a_hold_between_packets : assert property (@(posedge clk) disable iff (rst || !reset_seen)
-    $rose(slot_full) |-> $past(completes || between));
+    $rose(slot_full) |-> (!packet_open || completes_seen));
 
   a_beam_port_order : assert property (@(posedge clk) disable iff (rst || !reset_seen)
     (merge_step == 2'd2) |-> !take);
