@@ -296,11 +296,15 @@ stay as they are until the flip.
    third clk_div2 edge after the edge that accepts the write. If it no longer
    covers ``S``, the stream hold and ``FULL`` fall on that edge, which opens
    the stream for the missing subbands, and a strobe then is refused (rule 4).
-   If it now covers ``S``, the hold rises on that edge when the stream is
-   between packets, and otherwise on the edge that accepts the last beat of
-   the packet being received, so the hold never cuts a packet in two.
-   ``FULL`` rises on the edge after the hold, or later if an update row is
-   still in the reconstruct pipeline, as after the completing beat.
+   If it now covers ``S``, the hold rises on the first edge from then on
+   that accepts a packet's last beat (``s_wt_tlast`` = 1) or that accepts no
+   beat while no packet is open. A packet that starts on that third edge is
+   therefore received in full before the hold. ``FULL`` rises on the edge
+   after the hold, or later if an update row is still in the reconstruct
+   pipeline, as after the completing beat. The one packet that the hold
+   can stop part way is the dropped rest of an update whose last beat
+   lacks ``s_wt_tlast`` and completes the slot: its beats are dropped after
+   the flip.
 3. A write of 1 to ``SWAP.ARM`` arms the swap. A ``symbol_strobe`` sampled on
    the same clk_div2 edge as the write is accepted does not see this arm.
    From version 3, a write with ``SWAP.DISARM`` = 1 and ``ARM`` = 0 withdraws
@@ -314,7 +318,10 @@ stay as they are until the flip.
    acts, a swap becomes pending. Otherwise the swap is refused and
    ``ERR_SWAP`` counts it. A strobe sampled on the edge that accepts a
    ``CONFIG`` write, or on the next, therefore judges the slot against the
-   old ``S``, and one sampled from the second edge after it against the new. The mask and every written row stay, so the sender
+   old ``S``, and one sampled from the second edge after it against the new.
+   After a write that lowers ``S`` and so fills the slot, ``FULL`` reads 1
+   from the fourth edge after the write at the earliest, so the first strobe
+   that can make the swap pending is sampled on the fifth. The mask and every written row stay, so the sender
    can complete the slot and arm again. The strobe acts on the clk_div2 edge
    after the one that samples it, so a read sees its effect on ``ARMED`` and
    ``PENDING`` from the second clk_div2 edge after the sampling edge.
@@ -542,8 +549,9 @@ changes nothing. A frame uses the ``NPRB`` and ``SHIFT`` written by the last
 accepts its first tone: its length, sections, ``m_egress_tuser``,
 interpolation and shift all follow those values. A write accepted on that
 edge or later, also while the frame is in the ring or in the array, acts
-from the next frame that opens after it, and the weight stream checks
-subbands against the new ``S`` from the next header.
+from the next frame that opens after it. The weight stream checks a
+header's subband against the new ``S`` from a header accepted on the second
+clk_div2 edge after the write.
 
 The write channel accepts an address and its data together: ``s_axil_awready``
 and ``s_axil_wready`` rise together, in the cycle after both VALIDs are high,
@@ -573,6 +581,9 @@ Requests that meet
      - the strobe does not see the arm (rule 3 above)
    * - a second armed strobe while a swap is pending
      - refused, counted in ``ERR_SWAP``
+   * - a second armed strobe that acts on the edge of the flip
+     - refused, counted in ``ERR_SWAP``; ``ARMED`` and ``PENDING`` read 0
+       afterwards
    * - ``SWAP.DISARM`` write while armed, no strobe on that edge
      - ``ARMED`` reads 0 from the next edge; the next strobe is not taken,
        sets no ``PENDING`` and adds nothing to ``ERR_SWAP``
