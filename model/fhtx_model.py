@@ -339,43 +339,68 @@ class SwapControl:
     """ARM, DISARM, strobe, FULL and the choice of the first frame of a new slot."""
 
     FULL_DELAY = 8
+    HOLD_TO_FULL = 2
+    STROBE_ACTS = 2
     STROBE_TO_TONE = 4
-    CONFIG_FALL = 6
-    CONFIG_RISE = 12
+    CONFIG_JUDGE = 6
 
     def __init__(self):
         self.armed = False
         self.pending_edge = None
-        self.full_edge = None
+        self.rise_edge = None
         self.fall_edge = None
+        self.judgments = []
         self.active = 0
         self.err_swap = 0
 
     def complete(self, edge):
-        self.full_edge = edge
+        """The beat that completes the next slot is accepted on this edge."""
+        self.rise_edge = edge + self.FULL_DELAY
         self.fall_edge = None
 
     def filled(self):
-        return self.full_edge is not None and self.fall_edge is None
+        return self.rise_edge is not None and self.fall_edge is None
+
+    def settle(self, edge):
+        """Applies the CONFIG judgments due on or before this edge."""
+        while self.judgments and self.judgments[0][0] <= edge:
+            judge, full_now, packet_end, last_row = self.judgments.pop(0)
+            if self.pending_edge is not None or full_now == self.filled():
+                continue
+            if not full_now:
+                self.fall_edge = judge
+                continue
+            hold = judge if packet_end is None else max(judge, packet_end)
+            self.rise_edge = hold + self.HOLD_TO_FULL
+            if last_row is not None:
+                self.rise_edge = max(self.rise_edge, last_row + self.FULL_DELAY)
+            self.fall_edge = None
+
+    def full_on(self, edge):
+        """The slot as judged on this edge, with the CONFIG judgments due by then."""
+        full = self.filled()
+        if self.pending_edge is None:
+            for judge, full_now, _, _ in self.judgments:
+                if judge <= edge:
+                    full = full_now
+        return full
 
     def full(self, edge):
         """FULL as a strobe or a read on this edge sees it."""
-        if self.full_edge is None or edge <= self.full_edge + self.FULL_DELAY:
+        self.settle(edge)
+        if self.rise_edge is None or edge <= self.rise_edge:
             return False
         return self.fall_edge is None or edge <= self.fall_edge
 
-    def config_write(self, edge, full_now):
-        """A CONFIG write accepted on this edge that changes S; full_now is the mask judged against the new S.
+    def config_write(self, edge, full_now, packet_end=None, last_row=None):
+        """A CONFIG write accepted on this edge that changes S.
 
-        A pending swap keeps FULL until the flip. Otherwise FULL falls on the third clk_div2 edge
-        after the write and rises on the sixth.
+        The mask is judged against the new S on the third clk_div2 edge after the write, and
+        full_now is that verdict. packet_end is the edge that accepts the last beat of a packet
+        still being received on the judging edge, and last_row the edge of the last update beat
+        before it. A pending swap keeps FULL and the hold until the flip.
         """
-        if self.pending_edge is not None or full_now == self.filled():
-            return
-        if full_now:
-            self.complete(edge + self.CONFIG_RISE - self.FULL_DELAY)
-        else:
-            self.fall_edge = edge + self.CONFIG_FALL
+        self.judgments.append((edge + self.CONFIG_JUDGE, full_now, packet_end, last_row))
 
     def read(self, edge):
         """SWAP as a read accepted on this edge returns it; call it before the edge's own events."""
@@ -383,10 +408,14 @@ class SwapControl:
                 | int(self.full(edge)) << 3)
 
     def div2_edge(self, edge, strobe=False, write=None):
-        """One clk_div2 edge: a strobe takes the arm from before the edge, then a SWAP write acts."""
+        """One clk_div2 edge: a strobe takes the arm from before the edge, then a SWAP write acts.
+
+        The strobe acts on the next clk_div2 edge, and the slot must still be full there.
+        """
         if strobe and self.armed:
             self.armed = False
-            if self.full(edge) and self.pending_edge is None:
+            taken = self.full(edge) and self.full_on(edge + self.STROBE_ACTS)
+            if taken and self.pending_edge is None:
                 self.pending_edge = edge
             else:
                 self.err_swap += 1
@@ -399,10 +428,11 @@ class SwapControl:
 
     def frame_open(self, edge):
         """True when the frame opened at this div4 edge takes the new slot."""
+        self.settle(edge)
         if self.pending_edge is None or edge < self.pending_edge + self.STROBE_TO_TONE:
             return False
         self.pending_edge = None
-        self.full_edge = None
+        self.rise_edge = None
         self.fall_edge = None
         self.active ^= 1
         return True
@@ -412,5 +442,5 @@ class SwapControl:
         self.armed = False
         self.pending_edge = None
         if bits & 0b011:
-            self.full_edge = None
+            self.rise_edge = None
             self.fall_edge = None

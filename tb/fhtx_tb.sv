@@ -35,8 +35,8 @@ module fhtx_tb;
   localparam int SoftResetLength = 32;
   localparam int SoftResetDelay = 6;
   localparam int FullDelay = 8;
-  localparam int ConfigHoldDelay = 6;
-  localparam int ConfigRiseDelay = 12;
+  localparam int ConfigJudgeDelay = 6;
+  localparam int HoldFullDelay = 2;
   localparam int StopReadyLatency = 8;
   localparam int RowFlight = 24;
 
@@ -437,6 +437,11 @@ module fhtx_tb;
   longint full_fall_edge;
   longint hold_edge;
   longint release_edge;
+  bit hold_waits;
+  longint row_edge;
+  int mask_subbands;
+  longint judge_edge[$];
+  int judge_subbands[$];
   logic [23:0] beam_w[Beams][Ports][Layers];
   bit beam_known[Beams][Ports];
   logic [23:0] slot_w[2][MaxSubbands][Ports][Layers];
@@ -473,26 +478,60 @@ module fhtx_tb;
     full_fall_edge = Forever;
     hold_edge = Forever;
     release_edge = Never;
+    hold_waits = 1'b0;
   endfunction
 
-  // A CONFIG write that changes S judges the mask again, except while a swap is pending. The
-  // stream hold and a fall of FULL follow from the third clk_div2 edge, a rise of FULL from the sixth.
+  // The stream hold rises on this edge, and FULL on the next one or once the last update row
+  // has left the reconstruct pipeline.
+  function automatic void hold_from(longint at);
+    hold_edge = at;
+    full_rise_edge = at + HoldFullDelay;
+    if (row_edge + FullDelay > full_rise_edge) full_rise_edge = row_edge + FullDelay;
+  endfunction
+
+  // A CONFIG write is judged against the mask on the third clk_div2 edge after it, except while a
+  // swap is pending. A slot that becomes full while a packet is received, or while one starts on
+  // this edge, is held only from that packet's last beat.
   function automatic void judge_mask(longint at, int subbands);
     logic [35:0] need;
     bit full_now;
+    mask_subbands = subbands;
     if (swap_pending || flip_state == 1) return;
     need = (36'd1 << subbands) - 1;
     full_now = (mask & need) == need;
     if (full_now && !mask_full) begin
       mask_full = 1'b1;
-      hold_edge = at + ConfigHoldDelay;
-      full_rise_edge = at + ConfigRiseDelay;
       full_fall_edge = Forever;
+      if (rx_kind != 0 || rx_dropping || (s_wt_tvalid && s_wt_tready === 1'b1)) begin
+        hold_waits = 1'b1;
+        hold_edge = Forever;
+        full_rise_edge = Forever;
+      end else begin
+        hold_from(at);
+      end
     end else if (!full_now && mask_full) begin
       mask_full = 1'b0;
-      release_edge = at + ConfigHoldDelay;
-      full_fall_edge = at + ConfigHoldDelay;
+      if (hold_edge < at) release_edge = at;
+      hold_waits = 1'b0;
+      full_fall_edge = at;
     end
+  endfunction
+
+  function automatic void judge_due(longint at);
+    while (judge_edge.size() > 0 && judge_edge[0] <= at) begin
+      void'(judge_edge.pop_front());
+      judge_mask(at, judge_subbands.pop_front());
+    end
+  endfunction
+
+  // the mask against the S in force on this edge, with the CONFIG writes judged by then
+  function automatic bit full_on_edge(longint at);
+    int subbands;
+    logic [35:0] need;
+    subbands = mask_subbands;
+    foreach (judge_edge[i]) if (judge_edge[i] <= at) subbands = judge_subbands[i];
+    need = (36'd1 << subbands) - 1;
+    return (mask & need) == need;
   endfunction
 
   function automatic void log_row(longint at, bit is_beam, int index, int port, int slot);
@@ -521,7 +560,7 @@ module fhtx_tb;
     rx_beats = 0;
   endfunction
 
-  function automatic void wt_accept(longint at, logic [63:0] data, logic last);
+  function automatic void wt_parse(longint at, logic [63:0] data, logic last);
     int subbands;
     int next_slot;
     subbands = subband_count(reg_nprb);
@@ -580,6 +619,7 @@ module fhtx_tb;
       end
       slot_known[next_slot][rx_subband][port] = beam_known[rx_beam][port] && !(last && rx_beats != 7);
       log_row(at, 1'b0, rx_subband, port, next_slot);
+      row_edge = at;
     end
     rx_beats++;
     if (last && rx_beats != (rx_kind == 1 ? 16 : 8)) begin
@@ -597,7 +637,7 @@ module fhtx_tb;
       logic [35:0] need;
       was_full = mask_full;
       mask[rx_subband] = 1'b1;
-      need = (36'd1 << subbands) - 1;
+      need = (36'd1 << mask_subbands) - 1;
       mask_full = (mask & need) == need;
       if (mask_full && !was_full) begin
         complete_edge = at;
@@ -609,13 +649,21 @@ module fhtx_tb;
     rx_kind = 0;
   endfunction
 
+  function automatic void wt_accept(longint at, logic [63:0] data, logic last);
+    wt_parse(at, data, last);
+    if (hold_waits && last) begin
+      hold_waits = 1'b0;
+      hold_from(at);
+    end
+  endfunction
+
   // strobe sampled on a div2 edge while the block runs
   function automatic void strobe_event(longint at);
     count_event(CntSymbols, at);
     if (!(armed && arm_edge < at)) return;
     armed = 1'b0;
     arm_clear_edge = at;
-    if (full_visible(at) && !swap_pending && flip_state == 0) begin
+    if (full_visible(at) && full_on_edge(at + 2) && !swap_pending && flip_state == 0) begin
       swap_pending = 1'b1;
       pending_edge = at;
     end else begin
@@ -943,6 +991,7 @@ module fhtx_tb;
   wbeat_t wt_q[$];
   int wt_gap;
   bit wt_hold;
+  bit wt_pause;
   bit wt_fire;
   bit wt_abandon;
 
@@ -1090,6 +1139,10 @@ module fhtx_tb;
     flip_state = 0;
     swap_pending = 1'b0;
     pending_edge = Never;
+    mask_subbands = subband_count(reg_nprb);
+    judge_edge.delete();
+    judge_subbands.delete();
+    row_edge = Never;
     clear_mask();
     forget_rows_in_flight(at);
     wt_receiver_reset();
@@ -1234,7 +1287,8 @@ module fhtx_tb;
       AddrId, AddrStatus: ;
       AddrConfig: begin
         if (data[8:0] >= 9'd1 && data[8:0] <= 9'd288) begin
-          if (subband_count(int'(data[8:0])) != subband_count(reg_nprb)) judge_mask(at, subband_count(int'(data[8:0])));
+          judge_edge.push_back(at + ConfigJudgeDelay);
+          judge_subbands.push_back(subband_count(int'(data[8:0])));
           reg_nprb = int'(data[8:0]);
           reg_shift = int'(data[19:16]);
         end else begin
@@ -1679,6 +1733,26 @@ module fhtx_tb;
     if (grid_fire && checks_on) grid_accept(se, s_grid_tdata, s_grid_tuser[0], s_grid_tuser[1], s_grid_tlast);
   endfunction
 
+  // s_wt_tready and the beats of recent clk_div2 edges, with the packet state after each
+  typedef struct {
+    bit ready;
+    bit fire;
+    bit last;
+    bit open;
+  } wt_edge_t;
+  wt_edge_t wt_log[longint];
+
+  function automatic void log_wt_edge();
+    wt_edge_t e;
+    longint oldest;
+    e.ready = s_wt_tready === 1'b1;
+    e.fire = wt_fire;
+    e.last = wt_fire && s_wt_tlast;
+    e.open = rx_kind != 0 || rx_dropping;
+    wt_log[se] = e;
+    while (wt_log.first(oldest) && oldest < se - 4096) wt_log.delete(oldest);
+  endfunction
+
   function automatic void monitor_wt();
     wt_fire = s_wt_tvalid && s_wt_tready === 1'b1;
     if (wt_fire && first_wt_fire == Never) first_wt_fire = se;
@@ -1690,6 +1764,13 @@ module fhtx_tb;
       fail($sformatf("s_wt_tready is high before the hold follows the new S at %0d", release_edge));
     if (s_wt_tready === 1'b1 && flip_state == 1) flip_state = 0;
     if (wt_fire) wt_accept(se, s_wt_tdata, s_wt_tlast);
+    log_wt_edge();
+
+    // the sender stops at a packet boundary before it offers the next beat
+    if (wt_pause && (wt_fire ? s_wt_tlast : !s_wt_tvalid && rx_kind == 0 && !rx_dropping)) begin
+      wt_hold = 1'b1;
+      wt_pause = 1'b0;
+    end
   endfunction
 
   function automatic void monitor_strobe();
@@ -1833,6 +1914,7 @@ module fhtx_tb;
       monitor_soft_reset_div2();
       if (s_wt_tready === 1'b1) wt_low_since = Never;
       monitor_axil_address();
+      judge_due(se);
       monitor_strobe();
       monitor_wt();
       monitor_axil_rest();
@@ -4032,10 +4114,10 @@ module fhtx_tb;
   // ---------------------------------------------------------------------------
   // NPRB changes that change the subband count S of the next slot
 
-  bit resize_ready[8];
+  localparam int ResizeEdges = 24;
 
-  // CONFIG write on a planned clk_div2 edge, s_wt_tready sampled on the eight clk_div2 edges
-  // after it, and a SWAP read at an offset from it
+  // CONFIG write on a planned clk_div2 edge and a SWAP read at an offset from it, then
+  // ResizeEdges clk_div2 edges of s_wt_tready in the log
   task automatic resize_at(int nprb, int read_offset, output longint at);
     logic [1:0] write_resp;
     logic [1:0] read_resp;
@@ -4043,26 +4125,53 @@ module fhtx_tb;
     fork
       axil_write(AddrConfig, config_value(nprb, reg_shift), write_resp, at - 4);
       if (read_offset != NoEvent) axil_read(AddrSwap, meet_value, read_resp, at + read_offset - 4);
-      for (int k = 1; k <= 8; k++) begin
-        do @(ev_sample); while (se < at + 2 * k);
-        resize_ready[k - 1] = s_wt_tready === 1'b1;
-      end
     join
     if (aw_fire_edge != at) fail($sformatf("CONFIG write accepted at %0d, planned %0d", aw_fire_edge, at));
     if (read_offset != NoEvent && ar_fire_edge != at + read_offset)
       fail($sformatf("SWAP read accepted at %0d, planned %0d", ar_fire_edge, at + read_offset));
+    wait_edge(at + 2 * ResizeEdges + 1);
   endtask
 
-  // The stream hold follows the new S from the third clk_div2 edge after the write. held_before
-  // and held_after give s_wt_tready low on the edges up to that one and on the edges after it.
-  function automatic void check_resize(longint at, bit held_before, bit held_after, string what);
-    for (int k = 1; k <= 8; k++) begin
+  // s_wt_tready low on the clk_div2 edges after held_from up to held_to, high on the others
+  function automatic void check_ready(longint origin, int edges, longint held_from, longint held_to, string what);
+    int misses;
+    longint first_miss;
+    misses = 0;
+    first_miss = Never;
+    for (int k = 1; k <= edges; k++) begin
+      longint e;
       bit held;
-      held = k <= ConfigHoldDelay / 2 ? held_before : held_after;
-      if (resize_ready[k - 1] == held)
-        fail($sformatf("%s: s_wt_tready is %0d on the clk_div2 edge %0d core cycles after the CONFIG write at %0d",
-                       what, resize_ready[k - 1], 2 * k, at));
+      e = origin + 2 * k;
+      held = e > held_from && e <= held_to;
+      if (!wt_log.exists(e)) begin
+        fail($sformatf("bench: %s: no s_wt_tready sample on edge %0d", what, e));
+        return;
+      end
+      if (wt_log[e].ready == held) begin
+        if (misses == 0) first_miss = e;
+        misses++;
+      end
     end
+    if (misses > 0)
+      fail($sformatf("%s: s_wt_tready is %0d on the clk_div2 edge %0d core cycles after edge %0d (%0d of %0d edges differ)",
+                     what, wt_log[first_miss].ready, first_miss - origin, origin, misses, edges));
+  endfunction
+
+  function automatic void check_resize(longint at, longint held_from, longint held_to, string what);
+    check_ready(at, ResizeEdges, held_from, held_to, $sformatf("%s, CONFIG written at %0d", what, at));
+  endfunction
+
+  // The hold after a CONFIG write that fills the slot rises on the judging edge between packets,
+  // else on the edge that accepts the last beat of the packet being received.
+  function automatic longint expected_hold(longint judge);
+    longint e;
+    if (!wt_log.exists(judge) || !wt_log[judge].open) return judge;
+    e = judge + 2;
+    while (wt_log.exists(e)) begin
+      if (wt_log[e].last) return e;
+      e += 2;
+    end
+    return Forever;
   endfunction
 
   function automatic void check_full_read(longint at, int offset, bit full, string what);
@@ -4071,9 +4180,16 @@ module fhtx_tb;
                      meet_value[3], offset, at, full));
   endfunction
 
+  task automatic pause_weights();
+    wt_pause = 1'b1;
+    while (wt_pause) wait_div2();
+  endtask
+
   task automatic test_slotsize();
     longint at;
+    longint hold;
     longint complete;
+    logic [31:0] data;
     int old_slot;
     int opened;
     watchdog_cycles = cyc + 200000;
@@ -4095,25 +4211,30 @@ module fhtx_tb;
 
     // NPRB within the same S changes nothing
     resize_at(12, 8, at);
-    check_resize(at, 1'b1, 1'b1, "NPRB 16 to 12");
+    check_resize(at, Never, Forever, "NPRB 16 to 12");
     check_full_read(at, 8, 1'b1, "NPRB 16 to 12");
     resize_at(16, NoEvent, at);
 
-    // S raised and lowered in turn, with FULL read on both sides of its edge
-    resize_at(24, ConfigHoldDelay, at);
-    check_resize(at, 1'b1, 1'b0, "S raised from 2 to 3");
-    check_full_read(at, ConfigHoldDelay, 1'b1, "S raised from 2 to 3");
-    resize_at(16, ConfigRiseDelay, at);
-    check_resize(at, 1'b0, 1'b1, "S lowered from 3 to 2");
-    check_full_read(at, ConfigRiseDelay, 1'b0, "S lowered from 3 to 2");
-    resize_at(24, ConfigHoldDelay + 2, at);
-    check_resize(at, 1'b1, 1'b0, "S raised from 2 to 3");
-    check_full_read(at, ConfigHoldDelay + 2, 1'b0, "S raised from 2 to 3");
-    resize_at(16, ConfigRiseDelay + 2, at);
-    check_resize(at, 1'b0, 1'b1, "S lowered from 3 to 2");
-    check_full_read(at, ConfigRiseDelay + 2, 1'b1, "S lowered from 3 to 2");
+    // S raised and lowered in turn, with FULL read on both sides of its edge. The sender stops
+    // between beam loads before each lowering, so that the hold rises on the judging edge.
+    resize_at(24, ConfigJudgeDelay, at);
+    check_resize(at, Never, at + ConfigJudgeDelay, "S raised from 2 to 3");
+    check_full_read(at, ConfigJudgeDelay, 1'b1, "S raised from 2 to 3");
+    pause_weights();
+    resize_at(16, ConfigJudgeDelay + HoldFullDelay, at);
+    check_resize(at, at + ConfigJudgeDelay, Forever, "S lowered from 3 to 2");
+    check_full_read(at, ConfigJudgeDelay + HoldFullDelay, 1'b0, "S lowered from 3 to 2");
+    wt_hold = 1'b0;
+    resize_at(24, ConfigJudgeDelay + 2, at);
+    check_resize(at, Never, at + ConfigJudgeDelay, "S raised from 2 to 3");
+    check_full_read(at, ConfigJudgeDelay + 2, 1'b0, "S raised from 2 to 3");
+    pause_weights();
+    resize_at(16, ConfigJudgeDelay + HoldFullDelay + 2, at);
+    check_resize(at, at + ConfigJudgeDelay, Forever, "S lowered from 3 to 2");
+    check_full_read(at, ConfigJudgeDelay + HoldFullDelay + 2, 1'b1, "S lowered from 3 to 2");
+    wt_hold = 1'b0;
     resize_at(24, NoEvent, at);
-    check_resize(at, 1'b1, 1'b0, "S raised from 2 to 3");
+    check_resize(at, Never, at + ConfigJudgeDelay, "S raised from 2 to 3");
     wait_weights_done();
 
     // raised: an armed strobe is refused, the sender completes the slot and the swap is taken
@@ -4147,15 +4268,20 @@ module fhtx_tb;
       if (!slot_known[slot_active][2][p]) fail($sformatf("bench: subband 2 port %0d of the new slot is not known", p));
     expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "flip to the slot completed for S = 3");
 
-    // lowered: subbands 0 and 1 written at S = 3 fill the slot without another update
+    // lowered: subbands 0 and 1 written at S = 3 fill the slot without another update, and the
+    // beam load in flight keeps the stream open up to its last beat
     push_update(0, planned_beam(), random_exponent());
     push_update(1, planned_beam(), random_exponent());
     wait_weights_done();
     expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "subbands 0 and 1 written at NPRB 24");
     push_beam_load(rand_range(0, Beams - 1));
-    resize_at(16, ConfigRiseDelay + 2, at);
-    check_resize(at, 1'b0, 1'b1, "S lowered from 3 to 2 with subbands 0 and 1 written");
-    check_full_read(at, ConfigRiseDelay + 2, 1'b1, "S lowered from 3 to 2 with subbands 0 and 1 written");
+    resize_at(16, NoEvent, at);
+    hold = expected_hold(at + ConfigJudgeDelay);
+    note($sformatf("S lowered from 3 to 2 with a beam load in flight: hold expected %0d core cycles after the write",
+                   hold - at));
+    check_resize(at, hold, Forever, "S lowered from 3 to 2 with subbands 0 and 1 written");
+    reg_rd(AddrSwap, data);
+    if (!data[3]) fail("S lowered from 3 to 2 with subbands 0 and 1 written: SWAP.FULL reads 0 after the beam load");
     arm();
     strobe_soon();
     wait_cycles(4);
@@ -4176,8 +4302,8 @@ module fhtx_tb;
     wait_cycles(4);
     if (!swap_pending) fail("swap with subbands 0 and 1 written at NPRB 16 was not taken");
     push_beam_load(rand_range(0, Beams - 1));
-    resize_at(24, ConfigHoldDelay + 2, at);
-    check_resize(at, 1'b1, 1'b1, "S raised from 2 to 3 while a swap is pending");
+    resize_at(24, ConfigJudgeDelay + 2, at);
+    check_resize(at, Never, Forever, "S raised from 2 to 3 while a swap is pending");
     if (meet_value[3:1] != {1'b1, 1'(slot_active), 1'b1})
       fail($sformatf("S raised from 2 to 3 while a swap is pending: SWAP reads 0x%x", meet_value[3:0]));
     expect_swap(swap_bits(1'b1, 1'b1, 1'b0), 1, "S raised from 2 to 3 while a swap is pending");
@@ -4483,6 +4609,7 @@ module fhtx_tb;
     grid_abandon = 1'b0;
     wt_gap = 0;
     wt_hold = 1'b0;
+    wt_pause = 1'b0;
     wt_fire = 1'b0;
     wt_abandon = 1'b0;
     eg_ready_pct = 100;
