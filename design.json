@@ -58,7 +58,7 @@
       "+test=workload",
       "+test=stream +seed=1",
       "+test=stream +seed=2",
-      "+test=swap+slotsize +seed=3",
+      "+test=swap+slotsize+slotrace+slotpacket +seed=3",
       "+test=softreset +seed=4",
       "+test=softreset +seed=10",
       "+test=swapreset+disarm +seed=11",

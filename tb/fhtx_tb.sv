@@ -992,6 +992,7 @@ module fhtx_tb;
   int wt_gap;
   bit wt_hold;
   bit wt_pause;
+  longint wt_start_edge;
   bit wt_fire;
   bit wt_abandon;
 
@@ -1030,7 +1031,7 @@ module fhtx_tb;
       s_wt_tvalid = 1'b0;
       wt_abandon = 1'b0;
     end
-    if (!s_wt_tvalid && !wt_hold && wt_q.size() > 0 && !chance(wt_gap)) begin
+    if (!s_wt_tvalid && !wt_hold && cyc >= wt_start_edge && wt_q.size() > 0 && !chance(wt_gap)) begin
       s_wt_tvalid = 1'b1;
       s_wt_tdata = wt_q[0].data;
       s_wt_tlast = wt_q[0].last;
@@ -4320,6 +4321,292 @@ module fhtx_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Strobes and packets around a CONFIG write that changes S
+
+  // Writes accepted back to back, the first on a planned clk_div2 edge and each next one gap core
+  // cycles after the one before. The next VALIDs can be high from the response cycle of the write
+  // before, so gap is 4 at the least.
+  task automatic write_train(logic [11:0] addrs[], logic [31:0] values[], longint at, int gap, string what);
+    int sent;
+    int answered;
+    longint due;
+    while (axil_w_busy) wait_div2();
+    axil_w_busy = 1'b1;
+    do wait_div2(); while (cyc < at - 4);
+    sent = 0;
+    answered = 0;
+    due = at - 4;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b1;
+    for (int n = 0; n < 64 && answered < addrs.size(); n++) begin
+      bit fire;
+      bit b_fire;
+      s_axil_awvalid = sent < addrs.size() && cyc >= due;
+      s_axil_wvalid = s_axil_awvalid;
+      if (s_axil_awvalid) begin
+        s_axil_awaddr = addrs[sent];
+        s_axil_wdata = values[sent];
+      end
+      wait_div2_sample();
+      fire = s_axil_awvalid && s_axil_awready === 1'b1;
+      b_fire = s_axil_bvalid === 1'b1;
+      wait_div2();
+      if (fire) begin
+        if (cyc != at + sent * gap)
+          fail($sformatf("%s: write %0d accepted at %0d, planned %0d", what, sent, cyc, at + sent * gap));
+        sent++;
+        due = cyc + gap - 4;
+      end
+      if (b_fire) answered++;
+    end
+    if (answered < addrs.size()) fail($sformatf("%s: %0d of %0d writes answered", what, answered, addrs.size()));
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    axil_w_busy = 1'b0;
+  endtask
+
+  task automatic flip_with_frame(int nprb, string what);
+    int old_slot;
+    int opened;
+    old_slot = slot_active;
+    opened = frame_count;
+    push_frame(nprb);
+    wait_idle();
+    if (frame_slot_of[opened] == old_slot) fail($sformatf("bench: %s: the next frame kept the old slot", what));
+  endtask
+
+  // Each case starts from rst_n with every beam loaded and both slots filled, so that every frame
+  // is checked in full and a miss in one case does not carry into the next.
+  task automatic slot_start(int nprb);
+    start_bench();
+    set_config(nprb, 11);
+    eg_force = 1;
+    grid_gap = 0;
+    wt_gap = 0;
+    load_and_swap();
+    push_frame(nprb);
+    wait_idle();
+    push_fill();
+    swap_in();
+    push_frame(nprb);
+    wait_idle();
+  endtask
+
+  task automatic write_two_subbands(int beam);
+    push_update(0, beam, random_exponent());
+    push_update(1, beam, random_exponent());
+    wait_weights_done();
+  endtask
+
+  // SWAP read, with the swap armed, on the edge where FULL rises, and a strobe on the next edge
+  task automatic check_full_rise(logic [31:0] value, longint rise, string what, string when);
+    if (ar_fire_edge != rise) fail($sformatf("%s: SWAP read accepted at %0d, planned %0d", what, ar_fire_edge, rise));
+    if (value[3:0] !== swap_bits(1'b0, 1'b0, 1'b1))
+      fail($sformatf("%s: SWAP reads 0x%x %s, expected 0x%x", what, value[3:0], when, swap_bits(1'b0, 1'b0, 1'b1)));
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b0), 0, {what, ", strobe after FULL"});
+  endtask
+
+  // A strobe sampled offset clk_div2 edges after a CONFIG write that raises S from 2 to 3, with
+  // the slot full for S = 2 and armed. A strobe on the write's edge or the next acts before the
+  // write is judged and is taken; a later one finds the slot short of subband 2.
+  task automatic strobe_after_raise(int offset);
+    longint at;
+    longint strobe_edge;
+    bit taken;
+    int refused;
+    string what;
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [3:0] expected;
+    what = $sformatf("strobe %0d clk_div2 edges after S was raised from 2 to 3", offset);
+    taken = offset < 2;
+    refused = 0;
+
+    // slot full for S = 2 and armed
+    slot_start(24);
+    set_config(16, reg_shift);
+    write_two_subbands(planned_beam());
+    wait_full();
+    arm();
+    expect_swap(swap_bits(1'b1, 1'b0, 1'b1), refused, {what, ", before the write"});
+
+    // write, strobe and a SWAP read two clk_div2 edges after the strobe
+    at = div2_edge_ahead(16);
+    strobe_edge = at + 2 * offset;
+    strobe_plan[strobe_edge] = 1'b1;
+    fork
+      config_write_at(24, reg_shift, at, what);
+      axil_read(AddrSwap, value, resp, strobe_edge);
+    join
+    if (ar_fire_edge != strobe_edge + 4)
+      fail($sformatf("%s: SWAP read accepted at %0d, planned %0d", what, ar_fire_edge, strobe_edge + 4));
+    expected = taken ? swap_bits(1'b1, 1'b1, 1'b0) : swap_bits(1'b0, 1'b0, 1'b0);
+    if (value[3:0] !== expected)
+      fail($sformatf("%s: SWAP reads 0x%x on the second clk_div2 edge after the strobe, expected 0x%x", what,
+                     value[3:0], expected));
+    wait_edge(at + 2 * ResizeEdges + 1);
+    check_ready(at, ResizeEdges, Never, taken ? Forever : at + ConfigJudgeDelay, what);
+    if (!taken) refused++;
+    expect_swap(expected, refused, what);
+
+    // refused: the sender completes the slot for S = 3 and arms again
+    if (!taken) begin
+      push_update(2, planned_beam(), random_exponent());
+      wait_full();
+      arm();
+      strobe_soon();
+      expect_swap(swap_bits(1'b1, 1'b1, 1'b0), refused, {what, ", slot completed for S = 3"});
+    end
+    flip_with_frame(24, what);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), refused, {what, ", after the flip"});
+    check_counters();
+  endtask
+
+  task automatic test_slotrace();
+    watchdog_cycles = cyc + 300000;
+    for (int offset = 0; offset <= 4; offset++) strobe_after_raise(offset);
+  endtask
+
+  localparam int PacketNone = 0;
+  localparam int PacketUpdate = 1;
+  localparam int PacketBeam = 2;
+  localparam int PacketDropped = 3;
+
+  // S lowered from 3 to 2 with subbands 0 and 1 of the next slot written and the swap armed,
+  // between packets or on the third beat of a packet: an update of subband 2, a beam load, or a
+  // packet of a bad type that is dropped. Between packets the hold rises on the third clk_div2
+  // edge after the write. In a packet every beat must be accepted on consecutive edges and the
+  // hold rises on the last one. FULL rises on the edge after the hold, or four clk_div2 cycles
+  // after the last beat of an update. A strobe on the edge after FULL then flips, a frame at
+  // NPRB 24 reads every subband of the new slot, and the slot after it must take all three
+  // subbands again, from the loaded beam in the beam load case.
+  task automatic lower_subbands(int kind);
+    longint at;
+    longint first;
+    longint hold;
+    longint rise;
+    int beam;
+    string what;
+    string when;
+    logic [31:0] value;
+    logic [1:0] resp;
+    case (kind)
+      PacketNone: what = "S lowered from 3 to 2 between packets";
+      PacketUpdate: what = "S lowered from 3 to 2 in an update of subband 2";
+      PacketBeam: what = "S lowered from 3 to 2 in a beam load";
+      default: what = "S lowered from 3 to 2 in a dropped packet";
+    endcase
+
+    // subbands 0 and 1 at S = 3, armed
+    slot_start(24);
+    write_two_subbands(planned_beam());
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, {what, ", subbands 0 and 1 written at NPRB 24"});
+    arm();
+
+    // CONFIG write between packets, or on the third beat of a packet from a planned edge
+    beam = kind == PacketBeam ? rand_range(0, Beams - 1) : planned_beam();
+    if (kind == PacketNone) begin
+      at = div2_edge_ahead(16);
+      hold = at + ConfigJudgeDelay;
+      when = $sformatf("%0d core cycles after the write", ConfigJudgeDelay + HoldFullDelay);
+    end else begin
+      if (kind == PacketBeam) build_beam_load(beam);
+      else build_update(2, planned_beam(), random_exponent());
+      if (kind == PacketDropped) scratch_q[0].data[63:60] = 4'h3;
+      first = div2_edge_ahead(24);
+      at = first + 4;
+      hold = first + 2 * (scratch_q.size() - 1);
+      when = $sformatf("%0d core cycles after the last beat", kind == PacketUpdate ? FullDelay : HoldFullDelay);
+      wt_start_edge = first - 2;
+      push_scratch();
+      if (kind == PacketBeam) beam_planned[beam] = 1'b1;
+    end
+    rise = hold + (kind == PacketUpdate ? FullDelay : HoldFullDelay);
+
+    // SWAP read on the edge where FULL rises, strobe on the next
+    strobe_plan[rise + 2] = 1'b1;
+    fork
+      config_write_at(16, reg_shift, at, what);
+      axil_read(AddrSwap, value, resp, rise - 4);
+    join
+    wait_edge(rise + 16);
+    wt_start_edge = 0;
+    check_ready(at, (rise + 14 - at) / 2, hold, Forever, what);
+    if (kind != PacketNone && (!wt_log.exists(hold) || !wt_log[hold].last))
+      fail($sformatf("%s: the last beat was not accepted on edge %0d", what, hold));
+    check_full_rise(value, rise, what, when);
+
+    // flip, then every subband of the new slot at NPRB 24
+    flip_with_frame(16, what);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, {what, ", after the flip"});
+    if (kind == PacketUpdate)
+      for (int p = 0; p < Ports; p++)
+        if (!slot_known[slot_active][2][p]) fail($sformatf("bench: %s: subband 2 port %0d is not known", what, p));
+    set_config(24, reg_shift);
+    push_frame(24);
+    wait_idle();
+
+    // next slot from the start: subbands 0 and 1 leave it short of subband 2
+    write_two_subbands(beam);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, {what, ", subbands 0 and 1 written in the slot after"});
+    push_update(2, beam, random_exponent());
+    swap_in();
+    push_frame(24);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // S raised from 2 to 3 and lowered again by two CONFIG writes gap core cycles apart, with the
+  // slot full for S = 2, and an ARM write right behind them. Each write is judged on its own third
+  // clk_div2 edge, so the hold and FULL fall after the first and rise again after the second.
+  task automatic raise_and_lower(int gap);
+    longint at;
+    longint second;
+    longint rise;
+    string what;
+    logic [11:0] addrs[];
+    logic [31:0] values[];
+    logic [31:0] value;
+    logic [1:0] resp;
+    what = $sformatf("S raised from 2 to 3 and lowered %0d core cycles later", gap);
+
+    // slot full for S = 2
+    slot_start(16);
+    write_two_subbands(planned_beam());
+    wait_full();
+    expect_swap(swap_bits(1'b1, 1'b0, 1'b0), 0, {what, ", before the writes"});
+
+    // both writes and the arm, SWAP read on the edge where FULL rises again, strobe on the next
+    at = div2_edge_ahead(16);
+    second = at + gap;
+    rise = second + ConfigJudgeDelay + HoldFullDelay;
+    strobe_plan[rise + 2] = 1'b1;
+    addrs = '{AddrConfig, AddrConfig, AddrSwap};
+    values = '{config_value(24, reg_shift), config_value(16, reg_shift), 32'h1};
+    fork
+      write_train(addrs, values, at, gap, what);
+      axil_read(AddrSwap, value, resp, rise - 4);
+    join
+    wait_edge(at + 2 * ResizeEdges + 1);
+    check_ready(at, ConfigJudgeDelay / 2, Never, Forever, what);
+    check_ready(at + ConfigJudgeDelay, ResizeEdges - ConfigJudgeDelay / 2, second + ConfigJudgeDelay, Forever, what);
+    check_full_rise(value, rise, what, $sformatf("%0d core cycles after the second write", rise - second));
+    flip_with_frame(16, what);
+    check_counters();
+  endtask
+
+  task automatic test_slotpacket();
+    watchdog_cycles = cyc + 300000;
+    lower_subbands(PacketUpdate);
+    lower_subbands(PacketBeam);
+    lower_subbands(PacketDropped);
+    lower_subbands(PacketNone);
+    raise_and_lower(4);
+    raise_and_lower(6);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Clock stop during a soft reset
 
   longint resetstop_low;
@@ -4541,6 +4828,8 @@ module fhtx_tb;
       "disarm": test_disarm();
       "configedge": test_configedge();
       "slotsize": test_slotsize();
+      "slotrace": test_slotrace();
+      "slotpacket": test_slotpacket();
       "resetstop": test_resetstop();
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -4610,6 +4899,7 @@ module fhtx_tb;
     wt_gap = 0;
     wt_hold = 1'b0;
     wt_pause = 1'b0;
+    wt_start_edge = 0;
     wt_fire = 1'b0;
     wt_abandon = 1'b0;
     eg_ready_pct = 100;
