@@ -4472,18 +4472,22 @@ module fhtx_tb;
   localparam int PacketUpdate = 1;
   localparam int PacketBeam = 2;
   localparam int PacketDropped = 3;
+  localparam int PacketEnded = 4;
 
   // S lowered from 3 to 2 with subbands 0 and 1 of the next slot written and the swap armed,
   // between packets or on the third beat of a packet: an update of subband 2, a beam load, or a
   // packet of a bad type that is dropped. Between packets the hold rises on the third clk_div2
   // edge after the write. In a packet every beat must be accepted on consecutive edges and the
   // hold rises on the last one. FULL rises on the edge after the hold, or four clk_div2 cycles
-  // after the last beat of an update. A strobe on the edge after FULL then flips, a frame at
-  // NPRB 24 reads every subband of the new slot, and the slot after it must take all three
-  // subbands again, from the loaded beam in the beam load case.
+  // after the last beat of an update. In the last case an update of subband 1 ends on the edge
+  // after the write, so its rows are still in the reconstruct pipeline when the hold rises. A
+  // strobe on the edge after FULL then flips, a frame at NPRB 24 reads every subband of the new
+  // slot, and the slot after it must take all three subbands again, from the loaded beam in the
+  // beam load case.
   task automatic lower_subbands(int kind);
     longint at;
     longint first;
+    longint last;
     longint hold;
     longint rise;
     int beam;
@@ -4495,7 +4499,8 @@ module fhtx_tb;
       PacketNone: what = "S lowered from 3 to 2 between packets";
       PacketUpdate: what = "S lowered from 3 to 2 in an update of subband 2";
       PacketBeam: what = "S lowered from 3 to 2 in a beam load";
-      default: what = "S lowered from 3 to 2 in a dropped packet";
+      PacketDropped: what = "S lowered from 3 to 2 in a dropped packet";
+      default: what = "S lowered from 3 to 2 on the next to last beat of an update of subband 1";
     endcase
 
     // subbands 0 and 1 at S = 3, armed
@@ -4504,25 +4509,27 @@ module fhtx_tb;
     expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, {what, ", subbands 0 and 1 written at NPRB 24"});
     arm();
 
-    // CONFIG write between packets, or on the third beat of a packet from a planned edge
+    // CONFIG write between packets, or in a packet from a planned edge
     beam = kind == PacketBeam ? rand_range(0, Beams - 1) : planned_beam();
     if (kind == PacketNone) begin
       at = div2_edge_ahead(16);
       hold = at + ConfigJudgeDelay;
-      when = $sformatf("%0d core cycles after the write", ConfigJudgeDelay + HoldFullDelay);
+      rise = hold + HoldFullDelay;
+      when = $sformatf("%0d core cycles after the write", rise - at);
     end else begin
       if (kind == PacketBeam) build_beam_load(beam);
-      else build_update(2, planned_beam(), random_exponent());
+      else build_update(kind == PacketEnded ? 1 : 2, planned_beam(), random_exponent());
       if (kind == PacketDropped) scratch_q[0].data[63:60] = 4'h3;
       first = div2_edge_ahead(24);
-      at = first + 4;
-      hold = first + 2 * (scratch_q.size() - 1);
-      when = $sformatf("%0d core cycles after the last beat", kind == PacketUpdate ? FullDelay : HoldFullDelay);
+      last = first + 2 * (scratch_q.size() - 1);
+      at = kind == PacketEnded ? last - 2 : first + 4;
+      hold = kind == PacketEnded ? at + ConfigJudgeDelay : last;
+      rise = kind == PacketUpdate || kind == PacketEnded ? last + FullDelay : hold + HoldFullDelay;
+      when = $sformatf("%0d core cycles after the last beat", rise - last);
       wt_start_edge = first - 2;
       push_scratch();
       if (kind == PacketBeam) beam_planned[beam] = 1'b1;
     end
-    rise = hold + (kind == PacketUpdate ? FullDelay : HoldFullDelay);
 
     // SWAP read on the edge where FULL rises, strobe on the next
     strobe_plan[rise + 2] = 1'b1;
@@ -4533,16 +4540,18 @@ module fhtx_tb;
     wait_edge(rise + 16);
     wt_start_edge = 0;
     check_ready(at, (rise + 14 - at) / 2, hold, Forever, what);
-    if (kind != PacketNone && (!wt_log.exists(hold) || !wt_log[hold].last))
-      fail($sformatf("%s: the last beat was not accepted on edge %0d", what, hold));
+    if (kind != PacketNone && (!wt_log.exists(last) || !wt_log[last].last))
+      fail($sformatf("%s: the last beat was not accepted on edge %0d", what, last));
     check_full_rise(value, rise, what, when);
 
     // flip, then every subband of the new slot at NPRB 24
     flip_with_frame(16, what);
     expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, {what, ", after the flip"});
-    if (kind == PacketUpdate)
-      for (int p = 0; p < Ports; p++)
-        if (!slot_known[slot_active][2][p]) fail($sformatf("bench: %s: subband 2 port %0d is not known", what, p));
+    if (kind == PacketUpdate || kind == PacketEnded)
+      for (int sb = 1; sb <= 2; sb++)
+        for (int p = 0; p < Ports; p++)
+          if (!slot_known[slot_active][sb][p])
+            fail($sformatf("bench: %s: subband %0d port %0d is not known", what, sb, p));
     set_config(24, reg_shift);
     push_frame(24);
     wait_idle();
@@ -4602,6 +4611,7 @@ module fhtx_tb;
     lower_subbands(PacketBeam);
     lower_subbands(PacketDropped);
     lower_subbands(PacketNone);
+    lower_subbands(PacketEnded);
     raise_and_lower(4);
     raise_and_lower(6);
   endtask
