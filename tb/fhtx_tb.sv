@@ -35,8 +35,8 @@ module fhtx_tb;
   localparam int SoftResetLength = 32;
   localparam int SoftResetDelay = 6;
   localparam int FullDelay = 8;
-  localparam int ConfigHoldDelay = 6;
-  localparam int ConfigRiseDelay = 12;
+  localparam int ConfigJudgeDelay = 6;
+  localparam int HoldFullDelay = 2;
   localparam int StopReadyLatency = 8;
   localparam int RowFlight = 24;
 
@@ -437,6 +437,11 @@ module fhtx_tb;
   longint full_fall_edge;
   longint hold_edge;
   longint release_edge;
+  bit hold_waits;
+  longint row_edge;
+  int mask_subbands;
+  longint judge_edge[$];
+  int judge_subbands[$];
   logic [23:0] beam_w[Beams][Ports][Layers];
   bit beam_known[Beams][Ports];
   logic [23:0] slot_w[2][MaxSubbands][Ports][Layers];
@@ -473,26 +478,60 @@ module fhtx_tb;
     full_fall_edge = Forever;
     hold_edge = Forever;
     release_edge = Never;
+    hold_waits = 1'b0;
   endfunction
 
-  // A CONFIG write that changes S judges the mask again, except while a swap is pending. The
-  // stream hold and a fall of FULL follow from the third clk_div2 edge, a rise of FULL from the sixth.
+  // The stream hold rises on this edge, and FULL on the next one or once the last update row
+  // has left the reconstruct pipeline.
+  function automatic void hold_from(longint at);
+    hold_edge = at;
+    full_rise_edge = at + HoldFullDelay;
+    if (row_edge + FullDelay > full_rise_edge) full_rise_edge = row_edge + FullDelay;
+  endfunction
+
+  // A CONFIG write is judged against the mask on the third clk_div2 edge after it, except while a
+  // swap is pending. A slot that becomes full while a packet is received, or while one starts on
+  // this edge, is held only from that packet's last beat.
   function automatic void judge_mask(longint at, int subbands);
     logic [35:0] need;
     bit full_now;
+    mask_subbands = subbands;
     if (swap_pending || flip_state == 1) return;
     need = (36'd1 << subbands) - 1;
     full_now = (mask & need) == need;
     if (full_now && !mask_full) begin
       mask_full = 1'b1;
-      hold_edge = at + ConfigHoldDelay;
-      full_rise_edge = at + ConfigRiseDelay;
       full_fall_edge = Forever;
+      if (rx_kind != 0 || rx_dropping || (s_wt_tvalid && s_wt_tready === 1'b1)) begin
+        hold_waits = 1'b1;
+        hold_edge = Forever;
+        full_rise_edge = Forever;
+      end else begin
+        hold_from(at);
+      end
     end else if (!full_now && mask_full) begin
       mask_full = 1'b0;
-      release_edge = at + ConfigHoldDelay;
-      full_fall_edge = at + ConfigHoldDelay;
+      if (hold_edge < at) release_edge = at;
+      hold_waits = 1'b0;
+      full_fall_edge = at;
     end
+  endfunction
+
+  function automatic void judge_due(longint at);
+    while (judge_edge.size() > 0 && judge_edge[0] <= at) begin
+      void'(judge_edge.pop_front());
+      judge_mask(at, judge_subbands.pop_front());
+    end
+  endfunction
+
+  // the mask against the S in force on this edge, with the CONFIG writes judged by then
+  function automatic bit full_on_edge(longint at);
+    int subbands;
+    logic [35:0] need;
+    subbands = mask_subbands;
+    foreach (judge_edge[i]) if (judge_edge[i] <= at) subbands = judge_subbands[i];
+    need = (36'd1 << subbands) - 1;
+    return (mask & need) == need;
   endfunction
 
   function automatic void log_row(longint at, bit is_beam, int index, int port, int slot);
@@ -521,7 +560,7 @@ module fhtx_tb;
     rx_beats = 0;
   endfunction
 
-  function automatic void wt_accept(longint at, logic [63:0] data, logic last);
+  function automatic void wt_parse(longint at, logic [63:0] data, logic last);
     int subbands;
     int next_slot;
     subbands = subband_count(reg_nprb);
@@ -580,6 +619,7 @@ module fhtx_tb;
       end
       slot_known[next_slot][rx_subband][port] = beam_known[rx_beam][port] && !(last && rx_beats != 7);
       log_row(at, 1'b0, rx_subband, port, next_slot);
+      row_edge = at;
     end
     rx_beats++;
     if (last && rx_beats != (rx_kind == 1 ? 16 : 8)) begin
@@ -597,7 +637,7 @@ module fhtx_tb;
       logic [35:0] need;
       was_full = mask_full;
       mask[rx_subband] = 1'b1;
-      need = (36'd1 << subbands) - 1;
+      need = (36'd1 << mask_subbands) - 1;
       mask_full = (mask & need) == need;
       if (mask_full && !was_full) begin
         complete_edge = at;
@@ -609,13 +649,21 @@ module fhtx_tb;
     rx_kind = 0;
   endfunction
 
+  function automatic void wt_accept(longint at, logic [63:0] data, logic last);
+    wt_parse(at, data, last);
+    if (hold_waits && last) begin
+      hold_waits = 1'b0;
+      hold_from(at);
+    end
+  endfunction
+
   // strobe sampled on a div2 edge while the block runs
   function automatic void strobe_event(longint at);
     count_event(CntSymbols, at);
     if (!(armed && arm_edge < at)) return;
     armed = 1'b0;
     arm_clear_edge = at;
-    if (full_visible(at) && !swap_pending && flip_state == 0) begin
+    if (full_visible(at) && full_on_edge(at + 2) && !swap_pending && flip_state == 0) begin
       swap_pending = 1'b1;
       pending_edge = at;
     end else begin
@@ -943,6 +991,8 @@ module fhtx_tb;
   wbeat_t wt_q[$];
   int wt_gap;
   bit wt_hold;
+  bit wt_pause;
+  longint wt_start_edge;
   bit wt_fire;
   bit wt_abandon;
 
@@ -981,7 +1031,7 @@ module fhtx_tb;
       s_wt_tvalid = 1'b0;
       wt_abandon = 1'b0;
     end
-    if (!s_wt_tvalid && !wt_hold && wt_q.size() > 0 && !chance(wt_gap)) begin
+    if (!s_wt_tvalid && !wt_hold && cyc >= wt_start_edge && wt_q.size() > 0 && !chance(wt_gap)) begin
       s_wt_tvalid = 1'b1;
       s_wt_tdata = wt_q[0].data;
       s_wt_tlast = wt_q[0].last;
@@ -1090,6 +1140,10 @@ module fhtx_tb;
     flip_state = 0;
     swap_pending = 1'b0;
     pending_edge = Never;
+    mask_subbands = subband_count(reg_nprb);
+    judge_edge.delete();
+    judge_subbands.delete();
+    row_edge = Never;
     clear_mask();
     forget_rows_in_flight(at);
     wt_receiver_reset();
@@ -1234,7 +1288,8 @@ module fhtx_tb;
       AddrId, AddrStatus: ;
       AddrConfig: begin
         if (data[8:0] >= 9'd1 && data[8:0] <= 9'd288) begin
-          if (subband_count(int'(data[8:0])) != subband_count(reg_nprb)) judge_mask(at, subband_count(int'(data[8:0])));
+          judge_edge.push_back(at + ConfigJudgeDelay);
+          judge_subbands.push_back(subband_count(int'(data[8:0])));
           reg_nprb = int'(data[8:0]);
           reg_shift = int'(data[19:16]);
         end else begin
@@ -1679,6 +1734,26 @@ module fhtx_tb;
     if (grid_fire && checks_on) grid_accept(se, s_grid_tdata, s_grid_tuser[0], s_grid_tuser[1], s_grid_tlast);
   endfunction
 
+  // s_wt_tready and the beats of recent clk_div2 edges, with the packet state after each
+  typedef struct {
+    bit ready;
+    bit fire;
+    bit last;
+    bit open;
+  } wt_edge_t;
+  wt_edge_t wt_log[longint];
+
+  function automatic void log_wt_edge();
+    wt_edge_t e;
+    longint oldest;
+    e.ready = s_wt_tready === 1'b1;
+    e.fire = wt_fire;
+    e.last = wt_fire && s_wt_tlast;
+    e.open = rx_kind != 0 || rx_dropping;
+    wt_log[se] = e;
+    while (wt_log.first(oldest) && oldest < se - 4096) wt_log.delete(oldest);
+  endfunction
+
   function automatic void monitor_wt();
     wt_fire = s_wt_tvalid && s_wt_tready === 1'b1;
     if (wt_fire && first_wt_fire == Never) first_wt_fire = se;
@@ -1690,6 +1765,13 @@ module fhtx_tb;
       fail($sformatf("s_wt_tready is high before the hold follows the new S at %0d", release_edge));
     if (s_wt_tready === 1'b1 && flip_state == 1) flip_state = 0;
     if (wt_fire) wt_accept(se, s_wt_tdata, s_wt_tlast);
+    log_wt_edge();
+
+    // the sender stops at a packet boundary before it offers the next beat
+    if (wt_pause && (wt_fire ? s_wt_tlast : !s_wt_tvalid && rx_kind == 0 && !rx_dropping)) begin
+      wt_hold = 1'b1;
+      wt_pause = 1'b0;
+    end
   endfunction
 
   function automatic void monitor_strobe();
@@ -1833,6 +1915,7 @@ module fhtx_tb;
       monitor_soft_reset_div2();
       if (s_wt_tready === 1'b1) wt_low_since = Never;
       monitor_axil_address();
+      judge_due(se);
       monitor_strobe();
       monitor_wt();
       monitor_axil_rest();
@@ -4032,10 +4115,10 @@ module fhtx_tb;
   // ---------------------------------------------------------------------------
   // NPRB changes that change the subband count S of the next slot
 
-  bit resize_ready[8];
+  localparam int ResizeEdges = 24;
 
-  // CONFIG write on a planned clk_div2 edge, s_wt_tready sampled on the eight clk_div2 edges
-  // after it, and a SWAP read at an offset from it
+  // CONFIG write on a planned clk_div2 edge and a SWAP read at an offset from it, then
+  // ResizeEdges clk_div2 edges of s_wt_tready in the log
   task automatic resize_at(int nprb, int read_offset, output longint at);
     logic [1:0] write_resp;
     logic [1:0] read_resp;
@@ -4043,26 +4126,53 @@ module fhtx_tb;
     fork
       axil_write(AddrConfig, config_value(nprb, reg_shift), write_resp, at - 4);
       if (read_offset != NoEvent) axil_read(AddrSwap, meet_value, read_resp, at + read_offset - 4);
-      for (int k = 1; k <= 8; k++) begin
-        do @(ev_sample); while (se < at + 2 * k);
-        resize_ready[k - 1] = s_wt_tready === 1'b1;
-      end
     join
     if (aw_fire_edge != at) fail($sformatf("CONFIG write accepted at %0d, planned %0d", aw_fire_edge, at));
     if (read_offset != NoEvent && ar_fire_edge != at + read_offset)
       fail($sformatf("SWAP read accepted at %0d, planned %0d", ar_fire_edge, at + read_offset));
+    wait_edge(at + 2 * ResizeEdges + 1);
   endtask
 
-  // The stream hold follows the new S from the third clk_div2 edge after the write. held_before
-  // and held_after give s_wt_tready low on the edges up to that one and on the edges after it.
-  function automatic void check_resize(longint at, bit held_before, bit held_after, string what);
-    for (int k = 1; k <= 8; k++) begin
+  // s_wt_tready low on the clk_div2 edges after held_from up to held_to, high on the others
+  function automatic void check_ready(longint origin, int edges, longint held_from, longint held_to, string what);
+    int misses;
+    longint first_miss;
+    misses = 0;
+    first_miss = Never;
+    for (int k = 1; k <= edges; k++) begin
+      longint e;
       bit held;
-      held = k <= ConfigHoldDelay / 2 ? held_before : held_after;
-      if (resize_ready[k - 1] == held)
-        fail($sformatf("%s: s_wt_tready is %0d on the clk_div2 edge %0d core cycles after the CONFIG write at %0d",
-                       what, resize_ready[k - 1], 2 * k, at));
+      e = origin + 2 * k;
+      held = e > held_from && e <= held_to;
+      if (!wt_log.exists(e)) begin
+        fail($sformatf("bench: %s: no s_wt_tready sample on edge %0d", what, e));
+        return;
+      end
+      if (wt_log[e].ready == held) begin
+        if (misses == 0) first_miss = e;
+        misses++;
+      end
     end
+    if (misses > 0)
+      fail($sformatf("%s: s_wt_tready is %0d on the clk_div2 edge %0d core cycles after edge %0d (%0d of %0d edges differ)",
+                     what, wt_log[first_miss].ready, first_miss - origin, origin, misses, edges));
+  endfunction
+
+  function automatic void check_resize(longint at, longint held_from, longint held_to, string what);
+    check_ready(at, ResizeEdges, held_from, held_to, $sformatf("%s, CONFIG written at %0d", what, at));
+  endfunction
+
+  // The hold after a CONFIG write that fills the slot rises on the judging edge between packets,
+  // else on the edge that accepts the last beat of the packet being received.
+  function automatic longint expected_hold(longint judge);
+    longint e;
+    if (!wt_log.exists(judge) || !wt_log[judge].open) return judge;
+    e = judge + 2;
+    while (wt_log.exists(e)) begin
+      if (wt_log[e].last) return e;
+      e += 2;
+    end
+    return Forever;
   endfunction
 
   function automatic void check_full_read(longint at, int offset, bit full, string what);
@@ -4071,9 +4181,16 @@ module fhtx_tb;
                      meet_value[3], offset, at, full));
   endfunction
 
+  task automatic pause_weights();
+    wt_pause = 1'b1;
+    while (wt_pause) wait_div2();
+  endtask
+
   task automatic test_slotsize();
     longint at;
+    longint hold;
     longint complete;
+    logic [31:0] data;
     int old_slot;
     int opened;
     watchdog_cycles = cyc + 200000;
@@ -4095,25 +4212,30 @@ module fhtx_tb;
 
     // NPRB within the same S changes nothing
     resize_at(12, 8, at);
-    check_resize(at, 1'b1, 1'b1, "NPRB 16 to 12");
+    check_resize(at, Never, Forever, "NPRB 16 to 12");
     check_full_read(at, 8, 1'b1, "NPRB 16 to 12");
     resize_at(16, NoEvent, at);
 
-    // S raised and lowered in turn, with FULL read on both sides of its edge
-    resize_at(24, ConfigHoldDelay, at);
-    check_resize(at, 1'b1, 1'b0, "S raised from 2 to 3");
-    check_full_read(at, ConfigHoldDelay, 1'b1, "S raised from 2 to 3");
-    resize_at(16, ConfigRiseDelay, at);
-    check_resize(at, 1'b0, 1'b1, "S lowered from 3 to 2");
-    check_full_read(at, ConfigRiseDelay, 1'b0, "S lowered from 3 to 2");
-    resize_at(24, ConfigHoldDelay + 2, at);
-    check_resize(at, 1'b1, 1'b0, "S raised from 2 to 3");
-    check_full_read(at, ConfigHoldDelay + 2, 1'b0, "S raised from 2 to 3");
-    resize_at(16, ConfigRiseDelay + 2, at);
-    check_resize(at, 1'b0, 1'b1, "S lowered from 3 to 2");
-    check_full_read(at, ConfigRiseDelay + 2, 1'b1, "S lowered from 3 to 2");
+    // S raised and lowered in turn, with FULL read on both sides of its edge. The sender stops
+    // between beam loads before each lowering, so that the hold rises on the judging edge.
+    resize_at(24, ConfigJudgeDelay, at);
+    check_resize(at, Never, at + ConfigJudgeDelay, "S raised from 2 to 3");
+    check_full_read(at, ConfigJudgeDelay, 1'b1, "S raised from 2 to 3");
+    pause_weights();
+    resize_at(16, ConfigJudgeDelay + HoldFullDelay, at);
+    check_resize(at, at + ConfigJudgeDelay, Forever, "S lowered from 3 to 2");
+    check_full_read(at, ConfigJudgeDelay + HoldFullDelay, 1'b0, "S lowered from 3 to 2");
+    wt_hold = 1'b0;
+    resize_at(24, ConfigJudgeDelay + 2, at);
+    check_resize(at, Never, at + ConfigJudgeDelay, "S raised from 2 to 3");
+    check_full_read(at, ConfigJudgeDelay + 2, 1'b0, "S raised from 2 to 3");
+    pause_weights();
+    resize_at(16, ConfigJudgeDelay + HoldFullDelay + 2, at);
+    check_resize(at, at + ConfigJudgeDelay, Forever, "S lowered from 3 to 2");
+    check_full_read(at, ConfigJudgeDelay + HoldFullDelay + 2, 1'b1, "S lowered from 3 to 2");
+    wt_hold = 1'b0;
     resize_at(24, NoEvent, at);
-    check_resize(at, 1'b1, 1'b0, "S raised from 2 to 3");
+    check_resize(at, Never, at + ConfigJudgeDelay, "S raised from 2 to 3");
     wait_weights_done();
 
     // raised: an armed strobe is refused, the sender completes the slot and the swap is taken
@@ -4147,15 +4269,20 @@ module fhtx_tb;
       if (!slot_known[slot_active][2][p]) fail($sformatf("bench: subband 2 port %0d of the new slot is not known", p));
     expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "flip to the slot completed for S = 3");
 
-    // lowered: subbands 0 and 1 written at S = 3 fill the slot without another update
+    // lowered: subbands 0 and 1 written at S = 3 fill the slot without another update, and the
+    // beam load in flight keeps the stream open up to its last beat
     push_update(0, planned_beam(), random_exponent());
     push_update(1, planned_beam(), random_exponent());
     wait_weights_done();
     expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 1, "subbands 0 and 1 written at NPRB 24");
     push_beam_load(rand_range(0, Beams - 1));
-    resize_at(16, ConfigRiseDelay + 2, at);
-    check_resize(at, 1'b0, 1'b1, "S lowered from 3 to 2 with subbands 0 and 1 written");
-    check_full_read(at, ConfigRiseDelay + 2, 1'b1, "S lowered from 3 to 2 with subbands 0 and 1 written");
+    resize_at(16, NoEvent, at);
+    hold = expected_hold(at + ConfigJudgeDelay);
+    note($sformatf("S lowered from 3 to 2 with a beam load in flight: hold expected %0d core cycles after the write",
+                   hold - at));
+    check_resize(at, hold, Forever, "S lowered from 3 to 2 with subbands 0 and 1 written");
+    reg_rd(AddrSwap, data);
+    if (!data[3]) fail("S lowered from 3 to 2 with subbands 0 and 1 written: SWAP.FULL reads 0 after the beam load");
     arm();
     strobe_soon();
     wait_cycles(4);
@@ -4176,8 +4303,8 @@ module fhtx_tb;
     wait_cycles(4);
     if (!swap_pending) fail("swap with subbands 0 and 1 written at NPRB 16 was not taken");
     push_beam_load(rand_range(0, Beams - 1));
-    resize_at(24, ConfigHoldDelay + 2, at);
-    check_resize(at, 1'b1, 1'b1, "S raised from 2 to 3 while a swap is pending");
+    resize_at(24, ConfigJudgeDelay + 2, at);
+    check_resize(at, Never, Forever, "S raised from 2 to 3 while a swap is pending");
     if (meet_value[3:1] != {1'b1, 1'(slot_active), 1'b1})
       fail($sformatf("S raised from 2 to 3 while a swap is pending: SWAP reads 0x%x", meet_value[3:0]));
     expect_swap(swap_bits(1'b1, 1'b1, 1'b0), 1, "S raised from 2 to 3 while a swap is pending");
@@ -4191,6 +4318,302 @@ module fhtx_tb;
     // updates, NPRB changes, armed strobes and frames in the order of the reference model
     run_swap_script("slot_script");
     check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Strobes and packets around a CONFIG write that changes S
+
+  // Writes accepted back to back, the first on a planned clk_div2 edge and each next one gap core
+  // cycles after the one before. The next VALIDs can be high from the response cycle of the write
+  // before, so gap is 4 at the least.
+  task automatic write_train(logic [11:0] addrs[], logic [31:0] values[], longint at, int gap, string what);
+    int sent;
+    int answered;
+    longint due;
+    while (axil_w_busy) wait_div2();
+    axil_w_busy = 1'b1;
+    do wait_div2(); while (cyc < at - 4);
+    sent = 0;
+    answered = 0;
+    due = at - 4;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b1;
+    for (int n = 0; n < 64 && answered < addrs.size(); n++) begin
+      bit fire;
+      bit b_fire;
+      s_axil_awvalid = sent < addrs.size() && cyc >= due;
+      s_axil_wvalid = s_axil_awvalid;
+      if (s_axil_awvalid) begin
+        s_axil_awaddr = addrs[sent];
+        s_axil_wdata = values[sent];
+      end
+      wait_div2_sample();
+      fire = s_axil_awvalid && s_axil_awready === 1'b1;
+      b_fire = s_axil_bvalid === 1'b1;
+      wait_div2();
+      if (fire) begin
+        if (cyc != at + sent * gap)
+          fail($sformatf("%s: write %0d accepted at %0d, planned %0d", what, sent, cyc, at + sent * gap));
+        sent++;
+        due = cyc + gap - 4;
+      end
+      if (b_fire) answered++;
+    end
+    if (answered < addrs.size()) fail($sformatf("%s: %0d of %0d writes answered", what, answered, addrs.size()));
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    axil_w_busy = 1'b0;
+  endtask
+
+  task automatic flip_with_frame(int nprb, string what);
+    int old_slot;
+    int opened;
+    old_slot = slot_active;
+    opened = frame_count;
+    push_frame(nprb);
+    wait_idle();
+    if (frame_slot_of[opened] == old_slot) fail($sformatf("bench: %s: the next frame kept the old slot", what));
+  endtask
+
+  // Each case starts from rst_n with every beam loaded and both slots filled, so that every frame
+  // is checked in full and a miss in one case does not carry into the next.
+  task automatic slot_start(int nprb);
+    start_bench();
+    set_config(nprb, 11);
+    eg_force = 1;
+    grid_gap = 0;
+    wt_gap = 0;
+    load_and_swap();
+    push_frame(nprb);
+    wait_idle();
+    push_fill();
+    swap_in();
+    push_frame(nprb);
+    wait_idle();
+  endtask
+
+  task automatic write_two_subbands(int beam);
+    push_update(0, beam, random_exponent());
+    push_update(1, beam, random_exponent());
+    wait_weights_done();
+  endtask
+
+  // SWAP read, with the swap armed, on the edge where FULL rises, and a strobe on the next edge
+  task automatic check_full_rise(logic [31:0] value, longint rise, string what, string when);
+    if (ar_fire_edge != rise) fail($sformatf("%s: SWAP read accepted at %0d, planned %0d", what, ar_fire_edge, rise));
+    if (value[3:0] !== swap_bits(1'b0, 1'b0, 1'b1))
+      fail($sformatf("%s: SWAP reads 0x%x %s, expected 0x%x", what, value[3:0], when, swap_bits(1'b0, 1'b0, 1'b1)));
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b0), 0, {what, ", strobe after FULL"});
+  endtask
+
+  // A strobe sampled offset clk_div2 edges after a CONFIG write that raises S from 2 to 3, with
+  // the slot full for S = 2 and armed. A strobe on the write's edge or the next acts before the
+  // write is judged and is taken; a later one finds the slot short of subband 2.
+  task automatic strobe_after_raise(int offset);
+    longint at;
+    longint strobe_edge;
+    bit taken;
+    int refused;
+    string what;
+    logic [31:0] value;
+    logic [1:0] resp;
+    logic [3:0] expected;
+    what = $sformatf("strobe %0d clk_div2 edges after S was raised from 2 to 3", offset);
+    taken = offset < 2;
+    refused = 0;
+
+    // slot full for S = 2 and armed
+    slot_start(24);
+    set_config(16, reg_shift);
+    write_two_subbands(planned_beam());
+    wait_full();
+    arm();
+    expect_swap(swap_bits(1'b1, 1'b0, 1'b1), refused, {what, ", before the write"});
+
+    // write, strobe and a SWAP read two clk_div2 edges after the strobe
+    at = div2_edge_ahead(16);
+    strobe_edge = at + 2 * offset;
+    strobe_plan[strobe_edge] = 1'b1;
+    fork
+      config_write_at(24, reg_shift, at, what);
+      axil_read(AddrSwap, value, resp, strobe_edge);
+    join
+    if (ar_fire_edge != strobe_edge + 4)
+      fail($sformatf("%s: SWAP read accepted at %0d, planned %0d", what, ar_fire_edge, strobe_edge + 4));
+    expected = taken ? swap_bits(1'b1, 1'b1, 1'b0) : swap_bits(1'b0, 1'b0, 1'b0);
+    if (value[3:0] !== expected)
+      fail($sformatf("%s: SWAP reads 0x%x on the second clk_div2 edge after the strobe, expected 0x%x", what,
+                     value[3:0], expected));
+    wait_edge(at + 2 * ResizeEdges + 1);
+    check_ready(at, ResizeEdges, Never, taken ? Forever : at + ConfigJudgeDelay, what);
+    if (!taken) refused++;
+    expect_swap(expected, refused, what);
+
+    // refused: the sender completes the slot for S = 3 and arms again
+    if (!taken) begin
+      push_update(2, planned_beam(), random_exponent());
+      wait_full();
+      arm();
+      strobe_soon();
+      expect_swap(swap_bits(1'b1, 1'b1, 1'b0), refused, {what, ", slot completed for S = 3"});
+    end
+    flip_with_frame(24, what);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), refused, {what, ", after the flip"});
+    check_counters();
+  endtask
+
+  task automatic test_slotrace();
+    watchdog_cycles = cyc + 300000;
+    for (int offset = 0; offset <= 4; offset++) strobe_after_raise(offset);
+  endtask
+
+  localparam int PacketNone = 0;
+  localparam int PacketUpdate = 1;
+  localparam int PacketBeam = 2;
+  localparam int PacketDropped = 3;
+  localparam int PacketEnded = 4;
+
+  // S lowered from 3 to 2 with subbands 0 and 1 of the next slot written and the swap armed,
+  // between packets or on the third beat of a packet: an update of subband 2, a beam load, or a
+  // packet of a bad type that is dropped. Between packets the hold rises on the third clk_div2
+  // edge after the write. In a packet every beat must be accepted on consecutive edges and the
+  // hold rises on the last one. FULL rises on the edge after the hold, or four clk_div2 cycles
+  // after the last beat of an update. In the last case an update of subband 1 ends on the edge
+  // after the write, so its rows are still in the reconstruct pipeline when the hold rises. A
+  // strobe on the edge after FULL then flips, a frame at NPRB 24 reads every subband of the new
+  // slot, and the slot after it must take all three subbands again, from the loaded beam in the
+  // beam load case.
+  task automatic lower_subbands(int kind);
+    longint at;
+    longint first;
+    longint last;
+    longint hold;
+    longint rise;
+    int beam;
+    string what;
+    string when;
+    logic [31:0] value;
+    logic [1:0] resp;
+    case (kind)
+      PacketNone: what = "S lowered from 3 to 2 between packets";
+      PacketUpdate: what = "S lowered from 3 to 2 in an update of subband 2";
+      PacketBeam: what = "S lowered from 3 to 2 in a beam load";
+      PacketDropped: what = "S lowered from 3 to 2 in a dropped packet";
+      default: what = "S lowered from 3 to 2 on the next to last beat of an update of subband 1";
+    endcase
+
+    // subbands 0 and 1 at S = 3, armed
+    slot_start(24);
+    write_two_subbands(planned_beam());
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, {what, ", subbands 0 and 1 written at NPRB 24"});
+    arm();
+
+    // CONFIG write between packets, or in a packet from a planned edge
+    beam = kind == PacketBeam ? rand_range(0, Beams - 1) : planned_beam();
+    if (kind == PacketNone) begin
+      at = div2_edge_ahead(16);
+      hold = at + ConfigJudgeDelay;
+      rise = hold + HoldFullDelay;
+      when = $sformatf("%0d core cycles after the write", rise - at);
+    end else begin
+      if (kind == PacketBeam) build_beam_load(beam);
+      else build_update(kind == PacketEnded ? 1 : 2, planned_beam(), random_exponent());
+      if (kind == PacketDropped) scratch_q[0].data[63:60] = 4'h3;
+      first = div2_edge_ahead(24);
+      last = first + 2 * (scratch_q.size() - 1);
+      at = kind == PacketEnded ? last - 2 : first + 4;
+      hold = kind == PacketEnded ? at + ConfigJudgeDelay : last;
+      rise = kind == PacketUpdate || kind == PacketEnded ? last + FullDelay : hold + HoldFullDelay;
+      when = $sformatf("%0d core cycles after the last beat", rise - last);
+      wt_start_edge = first - 2;
+      push_scratch();
+      if (kind == PacketBeam) beam_planned[beam] = 1'b1;
+    end
+
+    // SWAP read on the edge where FULL rises, strobe on the next
+    strobe_plan[rise + 2] = 1'b1;
+    fork
+      config_write_at(16, reg_shift, at, what);
+      axil_read(AddrSwap, value, resp, rise - 4);
+    join
+    wait_edge(rise + 16);
+    wt_start_edge = 0;
+    check_ready(at, (rise + 14 - at) / 2, hold, Forever, what);
+    if (kind != PacketNone && (!wt_log.exists(last) || !wt_log[last].last))
+      fail($sformatf("%s: the last beat was not accepted on edge %0d", what, last));
+    check_full_rise(value, rise, what, when);
+
+    // flip, then every subband of the new slot at NPRB 24
+    flip_with_frame(16, what);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, {what, ", after the flip"});
+    if (kind == PacketUpdate || kind == PacketEnded)
+      for (int sb = 1; sb <= 2; sb++)
+        for (int p = 0; p < Ports; p++)
+          if (!slot_known[slot_active][sb][p])
+            fail($sformatf("bench: %s: subband %0d port %0d is not known", what, sb, p));
+    set_config(24, reg_shift);
+    push_frame(24);
+    wait_idle();
+
+    // next slot from the start: subbands 0 and 1 leave it short of subband 2
+    write_two_subbands(beam);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, {what, ", subbands 0 and 1 written in the slot after"});
+    push_update(2, beam, random_exponent());
+    swap_in();
+    push_frame(24);
+    wait_idle();
+    check_counters();
+  endtask
+
+  // S raised from 2 to 3 and lowered again by two CONFIG writes gap core cycles apart, with the
+  // slot full for S = 2, and an ARM write right behind them. Each write is judged on its own third
+  // clk_div2 edge, so the hold and FULL fall after the first and rise again after the second.
+  task automatic raise_and_lower(int gap);
+    longint at;
+    longint second;
+    longint rise;
+    string what;
+    logic [11:0] addrs[];
+    logic [31:0] values[];
+    logic [31:0] value;
+    logic [1:0] resp;
+    what = $sformatf("S raised from 2 to 3 and lowered %0d core cycles later", gap);
+
+    // slot full for S = 2
+    slot_start(16);
+    write_two_subbands(planned_beam());
+    wait_full();
+    expect_swap(swap_bits(1'b1, 1'b0, 1'b0), 0, {what, ", before the writes"});
+
+    // both writes and the arm, SWAP read on the edge where FULL rises again, strobe on the next
+    at = div2_edge_ahead(16);
+    second = at + gap;
+    rise = second + ConfigJudgeDelay + HoldFullDelay;
+    strobe_plan[rise + 2] = 1'b1;
+    addrs = '{AddrConfig, AddrConfig, AddrSwap};
+    values = '{config_value(24, reg_shift), config_value(16, reg_shift), 32'h1};
+    fork
+      write_train(addrs, values, at, gap, what);
+      axil_read(AddrSwap, value, resp, rise - 4);
+    join
+    wait_edge(at + 2 * ResizeEdges + 1);
+    check_ready(at, ConfigJudgeDelay / 2, Never, Forever, what);
+    check_ready(at + ConfigJudgeDelay, ResizeEdges - ConfigJudgeDelay / 2, second + ConfigJudgeDelay, Forever, what);
+    check_full_rise(value, rise, what, $sformatf("%0d core cycles after the second write", rise - second));
+    flip_with_frame(16, what);
+    check_counters();
+  endtask
+
+  task automatic test_slotpacket();
+    watchdog_cycles = cyc + 300000;
+    lower_subbands(PacketUpdate);
+    lower_subbands(PacketBeam);
+    lower_subbands(PacketDropped);
+    lower_subbands(PacketNone);
+    lower_subbands(PacketEnded);
+    raise_and_lower(4);
+    raise_and_lower(6);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -4415,6 +4838,8 @@ module fhtx_tb;
       "disarm": test_disarm();
       "configedge": test_configedge();
       "slotsize": test_slotsize();
+      "slotrace": test_slotrace();
+      "slotpacket": test_slotpacket();
       "resetstop": test_resetstop();
       default: fail($sformatf("unknown test %s", name));
     endcase
@@ -4483,6 +4908,8 @@ module fhtx_tb;
     grid_abandon = 1'b0;
     wt_gap = 0;
     wt_hold = 1'b0;
+    wt_pause = 1'b0;
+    wt_start_edge = 0;
     wt_fire = 1'b0;
     wt_abandon = 1'b0;
     eg_ready_pct = 100;
