@@ -826,8 +826,9 @@ grid port's sampling and the stop capture were found right: at most six
 first entries wait in a 64-entry ring of frames at least 12 entries long,
 every push pairs with one ``group_sos`` pop, soft resets 0 and 2 reset both
 ends, and ``xo_ring_wcfg`` crosses under the phase-3 capture and multicycle
-of the ring flags. The slot fill has two faults and a weakness, all open in
-this release. Not covered by this review: the top-level testbench and its
+of the ring flags. The slot fill had two faults and a weakness (R36 to
+R38), mended in ``fhtx_wt_rx`` and reviewed again below. Not covered by this
+review: the top-level testbench and its
 new tests, lint of the whole design, timing and the netlist, what the core
 does with rows written across a flip, and the clock gate's behaviour when
 the weight path's quiet report closes it during a soft reset.
@@ -852,11 +853,12 @@ the weight path's quiet report closes it during a soft reset.
        without the new subband is swapped in. Updates accepted meanwhile
        write rows across the flip, and ``a_full_after_complete`` fires.
      - high
-     - Open. Refuse the strobe on its action edge when the mask does not
-       cover the current ``S``, or let the strobe and the hold read one
-       verdict of one edge; state the two edges in rules 2 and 4.
-     - the reviewer's bench of ``fhtx_wt_rx`` (strobes two and three edges
-       after the write); no test of the project's bench
+     - The strobe also needs the slot still full on its acting edge, so
+       ``PENDING`` 1 comes only with ``FULL`` 1 and the hold up
+       (``a_pending_full``). Rule 4 names the two edges on which a strobe
+       still judges against the old ``S``, and the driver changes ``S``
+       only with ``ARMED`` and ``PENDING`` 0.
+     - test ``slotrace`` (strobes 0 to 4 edges after the write)
    * - R37
      - Lowering ``S`` while an update of a subband at or above the new
        ``S`` is part way through closes the stream hold in mid-packet, and
@@ -867,11 +869,13 @@ the weight path's quiet report closes it during a soft reset.
        also make ``FULL`` rise a cycle before ``a_full_after_complete``
        expects (by reasoning).
      - high
-     - Open. Let the mask's verdict raise the hold and ``FULL`` only between
-       packets, with no update row in the parser's stages or in
-       reconstruct, and give the rule for a hold that arrives mid-packet.
-     - the reviewer's bench (update three beats short of its end, ``S``
-       lowered from 3 to 2); no test of the project's bench
+     - The mask's verdict raises the hold only on an edge that takes a
+       packet's last beat or takes no beat with no packet open, and
+       ``FULL`` needs the hold and no update row before reconstruct. Rule 2
+       gives the edges and the one exception (an update whose last beat
+       lacks ``s_wt_tlast``).
+     - test ``slotpacket`` (update, beam load and dropped packet in
+       flight, and between packets)
    * - R38
      - ``FULL`` is ``covers & covers_age[2]``, which looks at the verdict
        now and three cycles ago only. Two ``CONFIG`` writes one or two
@@ -879,5 +883,68 @@ the weight path's quiet report closes it during a soft reset.
        edge after the second write, where rule 2 says the sixth. ``FULL``
        never reads 1 without the mask covering ``S``.
      - low
-     - Open. Require every bit of ``covers_age`` as well.
-     - by reasoning only
+     - Gone with the verdict's age: ``FULL`` follows the hold.
+     - test ``slotpacket`` (two writes 4 and 6 core cycles apart)
+
+Slot fill mend
+--------------
+
+The mend of R36 to R38 was reviewed against the interface page by a
+reviewer who had the page, the RTL change and the earlier unit bench. The
+reviewer ran ``fhtx_wt_rx`` alone in a Verilator bench with 19 directed
+cases on the page's edge numbers and 14 random runs of 300,000 to 500,000
+edges (every packet kind, back-to-back senders, fast ``CONFIG`` writes,
+arm, disarm and strobe, early flips, resets and stop pulses), with a cycle
+model written from the page. ``PENDING`` 1 always came with ``FULL`` 1 and
+the hold up, no packet was stopped part way except the one the page now
+names, and every row reached its own packet's slot. The bench's checks
+failed on the earlier RTL and on four altered copies. Not covered: the
+top-level testbench, the clock gate, and formal proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R39
+     - With a swap pending, an armed strobe that acts on the edge of the
+       flip is dropped: ``PENDING`` and ``ARMED`` fall and ``ERR_SWAP`` does
+       not count it, where rule 4 refuses and counts a strobe while a swap
+       is pending (12 to 35 times in each random run). The flip branch of
+       the swap state took priority over the refusal.
+     - medium
+     - The flip edge also refuses and counts an acting strobe. A
+       Requests-that-meet row gives the case.
+     - test ``flipstrobe``
+   * - R40
+     - ``a_full_after_complete`` compared ``needed`` only at the two ends of
+       its window, so a completing beat with a write that raises ``S`` and
+       a second that restores it two edges later made it fire on legal
+       input. ``a_hold_between_packets`` restated the hold's own assignment
+       and passed on a copy whose hold rises in mid-packet. Both read
+       ``$past`` of terms that are combinational from the ports, which
+       misfired in the reviewer's bench when inputs change after the edge.
+     - low
+     - ``needed`` is compared on every edge of the window, and both
+       assertions read registered copies. The hold assertion reads its own
+       packet framing flag, set by a beat without ``s_wt_tlast``.
+     - each new assertion fired on an altered copy of the receiver in the
+       unit bench (strobe without the acting-edge verdict, hold on every
+       beat, ``FULL`` without the hold)
+   * - R41
+     - The page did not say what "between packets" means when a header is
+       accepted on the judging edge (the hold then waits for that packet's
+       end), nor that an update whose last beat lacks ``s_wt_tlast`` and
+       completes the slot raises the hold with the rest of that packet
+       still to be dropped. It gave the header check's new ``S`` "from the
+       next header", where the RTL uses a header accepted on the second
+       clk_div2 edge after the write, and it did not say that after a write
+       that fills the slot the first strobe that can take it is sampled on
+       the fifth edge.
+     - low
+     - Rules 2 and 4 and the Register file section say so.
+     - tests ``slotpacket`` and ``headeredge``
