@@ -237,22 +237,110 @@ survivors, is gone with that capture; the inverted ``group_swap`` register
 survives as before. CI (``bash .ci/run``, empty HOME, clean clone of
 7d0bee6) passed in 837 s.
 
+Slot fill mend
+--------------
+
+The review of the change found that a strobe could make the swap pending
+with the hold open (R36), that lowering ``S`` could close the hold in
+mid-packet (R37) and that ``FULL`` could rise early after two quick writes
+(R38). Commit 462142e of ``fhtx_wt_rx`` judges a strobe on its acting edge
+as well, raises the hold from the mask only between packets and lets
+``FULL`` follow the hold. Its review (R39 to R41) found that a strobe acting
+on the flip edge was dropped uncounted, and two weak assertions; commit
+2c9869d mends both. The testbench follows the new timing, and tests
+``slotrace``, ``slotpacket``, ``flipstrobe`` and ``headeredge`` each fail on
+the RTL before the mend they check (design review, Slot fill mend).
+
+On 2c9869d with the bench of commit 5f8204c, ``signoff run --only
+design,bench`` passed 16 of 16 runs, and ``--only coverage,mutants`` (16:13
+to 16:45) passed both: mutants caught all but the ``group_swap`` survivor.
+
+Layouts of the mend
+~~~~~~~~~~~~~~~~~~~
+
+Both are full runs from ``rtl/`` with five core root stages, at eight
+threads in the development build. Neither passes the clock tree check, so
+neither was signed off, and the committed views stay those of the layout of
+12:42.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 462142e (13:43 to 14:57)
+     - 2c9869d (15:15 to 16:45)
+   * - global route, detailed route
+     - no overflow, 0 violations
+     - no overflow, 0 violations
+   * - setup at SS after the ECO, func
+     - +32.8 ps
+     - +10.2 ps
+   * - hold at SS after the ECO, func and shift
+     - +10.5, +11.7 ps
+     - +14.0, +12.3 ps
+   * - hold at FF after the ECO, func and shift
+     - +7.7, +5.0 ps
+     - +5.6, +5.1 ps
+   * - clk_core sinks at SS (final)
+     - 315.6 to 353.7 ps: fails (limit 350)
+     - 274.0 to 333.9 ps
+   * - clk_div4 sinks at SS (final)
+     - 350.8 to 392.8 ps, skew 42.0 ps
+     - 329.9 to 410.1 ps, skew 80.1 ps: fails (limit 80)
+   * - worst crossing pairs at SS (final)
+     - +60.6 ps (clk_core to clk_div4), -59.5 ps (clk_div4 to clk_core)
+     - +82.8 ps and -84.0 ps: fail (limit 80)
+
+For 462142e the latest core sink was the ``u_wbank_a_odd`` macro, 3.7 ps
+over the limit, with the pairs 19 ps inside theirs. One core stage less
+(about 15 ps) would have left the pairs near 75 ps. The clock trim on the
+extracted trees (``make eco-clock ECO_CLOCK=1``) proposed exactly that, but
+it read the tree means as 341.0, 348.9 and 350.6 ps where the clock tree
+check reads 332.8, 352.8 and 371.0 ps, so its prediction of the pairs was
+not trusted and it was not used. The next review finding needed a new
+netlist in any case.
+
+The tree of 2c9869d came out different. Its core mean is 22 ps earlier with
+the same five stages, and the clock tree check on the routed database
+(before the ECO) already failed as on the final one. A per-sink dump of the
+final tree at SS shows where:
+
+.. code-block:: text
+
+   register group                       clock     arrival (ps)  x (um)  y (um)
+   u_grid_port/fptr_q, xo_ring_wflags   clk_div4  385.5..387.1  82..88  128..136
+   u_core/u_scheduler/xo_ring_fptr      clk_core  303.2..305.0  82..87  128..130
+   u_core/u_scheduler/xi_ring_wflags    clk_core  303.1..304.2  87..89  130..131
+   clk_div4 flops, all                  clk_div4  348.8..410.1
+   u_egress_bank1 macro                 clk_div4  329.9
+
+The ring pointer and flag crossings sit on one spot, where the clk_div4 tree
+arrives 20 ps after its mean and the core tree 6 ps before its own. A sixth
+core stage would bring the pairs to about 69 ps but the latest core sink to
+about 348.6 ps, 1.4 ps from its limit, and it would leave the clk_div4 skew,
+which comes from the egress bank macro hung on an early leaf (19 ps ahead of
+the earliest clk_div4 flop). Four stages would make the pairs worse. The
+stage count alone therefore has no setting that passes on this netlist, so
+no further run was started. The next step is in the tree itself: hang each
+macro on a leaf by its arrival rather than its distance, and give the
+grid port's crossing registers a clk_div4 leaf of their own near the
+divided root, or move the balance's margins to the routed tree.
+
 What is open
 ------------
 
-- The review of the change (design review, Release 2.2 change) found two
-  faults in the slot-fill mend, R36 and R37, and a weakness, R38. A strobe
-  sampled two or three clk_div2 edges after a ``CONFIG`` write that raises
-  ``S`` still makes the swap pending, with the hold open and ``FULL`` 0;
-  lowering ``S`` during an update of a subband at or above the new ``S``
-  closes the hold in mid-packet. Both need an RTL change and a layout run.
-  The bench has no test of either; the reviewer's own bench of
-  ``fhtx_wt_rx`` showed both.
+- No layout of the current RTL (2c9869d) passes the clock tree check: the
+  clk_div4 skew reads 80.1 ps and the grid port to scheduler crossings 82.8
+  and -84.0 ps (limit 80). The stage count has no setting that passes, and
+  the tree work above is next. The committed views are those of the layout
+  of 12:42, whose RTL lacks the slot fill mend.
 - No ``make signoff`` from an empty build folder has run on 2.2, and no
   release run. Release 2.1 stays the signed-off release.
 - The core root's five stages are set in the Makefile, not found by the
-  balance, because its estimate of the core tree erred by 23 ps on this
-  netlist.
+  balance, because its estimate of the core tree erred by 23 ps on the
+  netlist of 8da85dc. The same five stages gave latest core sinks of
+  341.9, 353.7 and 333.9 ps on three netlists that differ only in
+  ``fhtx_wt_rx``.
 - ``resetstop`` offers traffic on the weight port only, so its checks of
   grid and AXI4-Lite acceptance after the 8-cycle window have not been seen
   to fail.

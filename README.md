@@ -16,13 +16,14 @@ bit 1, `ID.VERSION` 3) is part of `rtl/`, and the register map, the ports
 and `ID` are those of 2.1. `runs/release_2_2.rst` records the tests, the
 layout and its sign-off.
 
-Release 2.2 is not signed off. Its layout reads SIGNOFF PASS in the
-development build, but the review of the slot-fill mend found two faults
-that reopen the second fault in races with a `CONFIG` write (design review
-R36 and R37), which need another RTL change and layout, and no `make
-signoff` from an empty build folder has run on it. Release 2.1 (commit
-bebc883, `make release-2.1`, `runs/release_2_1.rst`) is the signed-off
-release.
+Release 2.2 is not signed off. The review of the slot-fill mend found three
+faults, and `fhtx_wt_rx` now mends them (design review R36 to R41, tests
+`slotrace`, `slotpacket`, `flipstrobe` and `headeredge`). The layout of this
+RTL meets timing after its ECO but fails the project's clock tree check: the
+clk_div4 skew reads 80.1 ps and two grid-port crossings 82.8 and -84.0 ps
+against the specification's 80 ps (`signoff/pending`, `runs/release_2_2.rst`).
+Release 2.1 (commit bebc883, `make release-2.1`, `runs/release_2_1.rst`) is
+the signed-off release.
 
 ![routed layout](runs/fhtx_route.png)
 
@@ -38,13 +39,17 @@ release.
   are written. A write that changes S judges the mask again from the third
   clk_div2 edge, except while a swap is pending. The stream hold falls on
   that edge or rises between packets, `FULL` follows the hold, and a strobe
-  makes the swap pending only if the slot is still full on its acting edge
-  (interface, Slots and the swap).
+  makes the swap pending only if the slot is still full on its acting edge.
+  An armed strobe that acts on the flip edge is refused and counted
+  (interface, Slots and the swap, Requests that meet).
 - The weight receiver's stop capture and quiet report take the chip reset
   alone, so a stop request during a soft reset of bits 0 or 1 acts as
   without the reset (interface, Requests that meet).
 - Tests `configedge`, `slotsize` and `resetstop` in the testbench each fail
-  on the 2.1 RTL and pass on 2.2, and the model follows the interface page.
+  on the 2.1 RTL and pass on 2.2. Tests `slotrace`, `slotpacket` and
+  `flipstrobe` fail on the RTL before the slot-fill mend they check, and
+  `headeredge` checks the header's subband against the S of its edge. The
+  model follows the interface page.
 - 2.2 is a full layout run, not a spare ECO: the first mend needs about a
   hundred flops. The metal-only ECO of 2.1 (`eco/`, `flow/eco_metal.mk`,
   `flow/eco_spare_*`, `signoff/fhtx_eco.toml`,
@@ -101,7 +106,12 @@ release.
 
 Figures come from the sign-off run of 12:42 to 13:06 on the 2.2 layout of the
 development build (`signoff run signoff/fhtx.toml --record`, SIGNOFF PASS, 29 checks)
-and from the project's scripts on that layout (12:32 to 12:52, all pass with their fault runs). Slack, power
+and from the project's scripts on that layout (12:32 to 12:52, all pass with their fault runs).
+That layout was built from the RTL of commit 8da85dc, before the slot-fill
+mend, and the committed views are its views. The layout of the current RTL
+(2c9869d, 15:15 to 16:45) has setup +10.2 ps at SS and hold +5.6 ps (func)
+and +5.1 ps (shift) at FF after its ECO, and fails the clock tree check as
+said above. Slack, power
 and IR drop rest on the SRAM macros' typical-only timing views and on the
 lock's assumed macro power, so they are estimates (marked *est.*). The
 flow's own aims (plan, Release 2.0, Margins) are given where they differ
@@ -133,23 +143,25 @@ from the limit.
 
 ## Open items and weaknesses
 
-Nothing stands in `signoff/pending`. What follows is known and not closed.
+`signoff/pending` holds one row, the clock tree check on the layout of the
+current RTL. What follows is known and not closed.
 
-- The slot-fill mend has two open faults from its review (design review
-  R36, R37): a strobe sampled two or three clk_div2 edges after a `CONFIG`
-  write that raises S still makes the swap pending with the hold open and
-  `FULL` 0, and lowering S during an update of a subband at or above the
-  new S closes the hold in mid-packet and can fill the slot with that
-  subband half written. R38 (a `FULL` rise three edges early after two quick
-  `CONFIG` writes) is open too. None of the three has a test in the bench.
+- On the layout of 2c9869d the grid port's ring pointer and flag registers
+  clock at 386 ps on clk_div4 beside the scheduler's at 304 ps on clk_core,
+  and the egress bank macro is hung on a clk_div4 leaf 19 ps ahead of the
+  earliest clk_div4 flop. A sixth core stage would leave the latest core
+  sink 1.4 ps from its limit and the clk_div4 skew as it is, so the tree
+  itself needs work: macros hung by arrival, and a leaf of their own for the
+  grid port's crossing registers (`runs/release_2_2.rst`, Layouts of the
+  mend).
 - No `make signoff` from an empty build folder has run on 2.2, and the
   release run has not run on it.
 - The core root's delay stages are fixed at five (`CLOCK_CORE_STAGES`). On
-  this netlist the balance's estimate read the latest clk_core sink 23 ps
-  later than the routed tree, so its own search stopped at three stages and
-  the routed clk_div2 to clk_core pair reached 93.9 ps. A changed netlist
-  needs the count checked again on the routed trees; the clock tree check
-  fails where it is wrong.
+  the netlist of 8da85dc the balance's estimate read the latest clk_core
+  sink 23 ps later than the routed tree, so its own search stopped at three
+  stages and the routed clk_div2 to clk_core pair reached 93.9 ps. The same
+  five stages gave latest core sinks of 341.9, 353.7 and 333.9 ps on three
+  netlists that differ only in `fhtx_wt_rx`.
 - The latest clk_core sink at SS is 341.9 ps, 1.9 ps over the flow's aim of
   340 ps and under the limit; a stage comes in steps of about 15 ps. The
   scan_clk spread in mode shift at SS is 74.5 ps, 5.5 ps under
