@@ -333,6 +333,33 @@ def id_value(n_cmul):
     return ID_MAGIC << 16 | n_cmul << 4 | VERSION
 
 
+class ConfigTiming:
+    """NPRB as a frame's first tone and as a weight header see it, from the edges of the CONFIG writes."""
+
+    HEADER_DELAY = 4
+
+    def __init__(self, nprb=273):
+        self.writes = [(None, nprb)]
+
+    def write(self, edge, nprb):
+        self.writes.append((edge, nprb))
+
+    def seen(self, edge, delay):
+        nprb = self.writes[0][1]
+        for at, value in self.writes[1:]:
+            if at + delay <= edge:
+                nprb = value
+        return nprb
+
+    def frame_nprb(self, edge):
+        """A write on the edge of the first tone is not taken by that frame."""
+        return self.seen(edge, 1)
+
+    def header_nprb(self, edge):
+        """A header on the edge of the write or on the next clk_div2 edge is checked against the old S."""
+        return self.seen(edge, self.HEADER_DELAY)
+
+
 # swap rules, on core edge numbers (1 ns each at the specified clock)
 
 class SwapControl:
@@ -347,6 +374,7 @@ class SwapControl:
     def __init__(self):
         self.armed = False
         self.pending_edge = None
+        self.flip_edge = None
         self.rise_edge = None
         self.fall_edge = None
         self.judgments = []
@@ -402,16 +430,29 @@ class SwapControl:
         """
         self.judgments.append((edge + self.CONFIG_JUDGE, full_now, packet_end, last_row))
 
+    def flip_due(self, edge):
+        """The flip, once the array has reached tone 0 of the tagged frame; a read on its edge sees it."""
+        if self.flip_edge is None or edge < self.flip_edge:
+            return
+        self.flip_edge = None
+        self.pending_edge = None
+        self.rise_edge = None
+        self.fall_edge = None
+        self.active ^= 1
+
     def read(self, edge):
         """SWAP as a read accepted on this edge returns it; call it before the edge's own events."""
+        self.flip_due(edge)
         return (int(self.armed) | int(self.pending_edge is not None) << 1 | self.active << 2
                 | int(self.full(edge)) << 3)
 
     def div2_edge(self, edge, strobe=False, write=None):
         """One clk_div2 edge: a strobe takes the arm from before the edge, then a SWAP write acts.
 
-        The strobe acts on the next clk_div2 edge, and the slot must still be full there.
+        The strobe acts on the next clk_div2 edge, and the slot must still be full there. One that
+        acts on the flip edge was sampled while the swap was pending and is refused.
         """
+        self.flip_due(edge)
         if strobe and self.armed:
             self.armed = False
             taken = self.full(edge) and self.full_on(edge + self.STROBE_ACTS)
@@ -426,21 +467,25 @@ class SwapControl:
         elif write & SWAP_DISARM:
             self.armed = False
 
-    def frame_open(self, edge):
-        """True when the frame opened at this div4 edge takes the new slot."""
+    def frame_open(self, edge, flip_edge=None):
+        """True when the frame opened at this div4 edge takes the new slot.
+
+        flip_edge is the clk_div2 edge on which the array reaches its tone 0, by default this one.
+        PENDING and FULL stay set until then.
+        """
         self.settle(edge)
-        if self.pending_edge is None or edge < self.pending_edge + self.STROBE_TO_TONE:
+        self.flip_due(edge)
+        if self.pending_edge is None or self.flip_edge is not None or edge < self.pending_edge + self.STROBE_TO_TONE:
             return False
-        self.pending_edge = None
-        self.rise_edge = None
-        self.fall_edge = None
-        self.active ^= 1
+        self.flip_edge = edge if flip_edge is None else flip_edge
+        self.flip_due(edge)
         return True
 
     def soft_reset(self, bits):
         """Every soft reset drops a pending swap and the arm; bits 0 and 1 also clear the mask."""
         self.armed = False
         self.pending_edge = None
+        self.flip_edge = None
         if bits & 0b011:
             self.rise_edge = None
             self.fall_edge = None
