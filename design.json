@@ -61,12 +61,12 @@
       "+test=swap+slotsize+slotrace+slotpacket +seed=3",
       "+test=softreset +seed=4",
       "+test=softreset +seed=10",
-      "+test=swapreset+disarm +seed=11",
+      "+test=swapreset+disarm+flipstrobe +seed=11",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=stop+resetstop +seed=6",
       "+test=regs+configedge +seed=7",
-      "+test=errors +seed=8"
+      "+test=errors+headeredge +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

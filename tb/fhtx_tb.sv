@@ -36,6 +36,7 @@ module fhtx_tb;
   localparam int SoftResetDelay = 6;
   localparam int FullDelay = 8;
   localparam int ConfigJudgeDelay = 6;
+  localparam int HeaderConfigDelay = 4;
   localparam int HoldFullDelay = 2;
   localparam int StopReadyLatency = 8;
   localparam int RowFlight = 24;
@@ -448,6 +449,10 @@ module fhtx_tb;
   bit slot_known[2][MaxSubbands][Ports];
   bit beam_planned[Beams];
 
+  int header_nprb;
+  longint header_write_edge[$];
+  int header_write_nprb[$];
+
   int rx_kind;
   bit rx_dropping;
   int rx_beats;
@@ -560,10 +565,19 @@ module fhtx_tb;
     rx_beats = 0;
   endfunction
 
+  // A header accepted on the edge of a CONFIG write, or on the next, is checked against the old S.
+  function automatic int header_subbands(longint at);
+    while (header_write_edge.size() > 0 && header_write_edge[0] + HeaderConfigDelay <= at) begin
+      void'(header_write_edge.pop_front());
+      header_nprb = header_write_nprb.pop_front();
+    end
+    return subband_count(header_nprb);
+  endfunction
+
   function automatic void wt_parse(longint at, logic [63:0] data, logic last);
     int subbands;
     int next_slot;
-    subbands = subband_count(reg_nprb);
+    subbands = header_subbands(at);
     next_slot = slot_active ^ 1;
     if (rx_dropping) begin
       rx_dropping = !last;
@@ -1128,6 +1142,9 @@ module fhtx_tb;
   function automatic void model_rst_n(longint at);
     reg_nprb = 273;
     reg_shift = 11;
+    header_nprb = reg_nprb;
+    header_write_edge.delete();
+    header_write_nprb.delete();
     armed = 1'b0;
     arm_edge = Never;
     arm_clear_edge = Never;
@@ -1290,6 +1307,8 @@ module fhtx_tb;
         if (data[8:0] >= 9'd1 && data[8:0] <= 9'd288) begin
           judge_edge.push_back(at + ConfigJudgeDelay);
           judge_subbands.push_back(subband_count(int'(data[8:0])));
+          header_write_edge.push_back(at);
+          header_write_nprb.push_back(int'(data[8:0]));
           reg_nprb = int'(data[8:0]);
           reg_shift = int'(data[19:16]);
         end else begin
@@ -1413,8 +1432,10 @@ module fhtx_tb;
           if (value[2] == 1'(snap_old_active)) begin
             if (!value[3] || !value[1]) fail($sformatf("SWAP reads 0x%x before the flip", value));
           end else begin
-            if (value[3] || value[1]) fail($sformatf("SWAP reads 0x%x after the flip", value));
-            if (flip_state == 1) flip_state = 0;
+            // A read on the flip edge already shows the new ACTIVE, with FULL and PENDING from
+            // before that edge.
+            if (value[3] != value[1]) fail($sformatf("SWAP reads 0x%x after the flip", value));
+            if (flip_state == 1 && !value[1]) flip_state = 0;
           end
         end
       end
@@ -4617,6 +4638,221 @@ module fhtx_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Armed strobe on the flip edge
+
+  longint flip_delay;
+  longint flip_ready;
+  int flip_refused;
+
+  // One swap to a frame at NPRB 8 whose first tone is accepted on a planned clk_div4 edge, with
+  // the swap armed again while it is pending. The strobe acts, and the SWAP read is accepted, the
+  // given number of core cycles after that first tone. ready returns the first clk_div2 edge
+  // after it with s_wt_tready high, as a distance from the first tone.
+  task automatic flip_pass(int strobe_acts, int read_at, string what, output logic [31:0] value,
+                           output longint ready);
+    longint first;
+    int old_slot;
+    int opened;
+    logic [1:0] resp;
+
+    // swap pending, armed again
+    old_slot = slot_active;
+    push_fill();
+    wait_full();
+    arm();
+    strobe_soon();
+    wait_cycles(2);
+    if (!swap_pending) fail($sformatf("%s: swap was not taken", what));
+    if (strobe_acts != NoEvent) begin
+      arm();
+      expect_swap(swap_bits(1'b1, 1'b1, 1'b1), flip_refused, {what, ", armed again while pending"});
+    end
+
+    // tagged frame, strobe and read placed from its first tone
+    first = div4_edge_ahead(24);
+    opened = frame_count;
+    grid_start_edge = first - 4;
+    push_frame(8);
+    if (strobe_acts != NoEvent) strobe_plan[first + strobe_acts - 2] = 1'b1;
+    value = 32'hDEAD_BEEF;
+    if (read_at != NoEvent) begin
+      axil_read(AddrSwap, value, resp, first + read_at - 4);
+      if (ar_fire_edge != first + read_at)
+        fail($sformatf("%s: SWAP read accepted at %0d, planned %0d", what, ar_fire_edge, first + read_at));
+    end
+    wait_idle();
+    grid_start_edge = 0;
+    if (!frame_grid_edge.exists(opened) || frame_grid_edge[opened] != first)
+      fail($sformatf("bench: %s: the first tone was not accepted on edge %0d", what, first));
+    if (frame_slot_of[opened] == old_slot) fail($sformatf("%s: the tagged frame kept the old slot", what));
+
+    ready = Never;
+    for (longint e = first + 2; e < first + 4000; e += 2) begin
+      if (wt_log.exists(e) && wt_log[e].ready) begin
+        ready = e - first;
+        break;
+      end
+    end
+    if (ready == Never) fail($sformatf("%s: s_wt_tready did not rise after the flip", what));
+
+    // ARMED and PENDING clear, the new slot active
+    if (strobe_acts != NoEvent) flip_refused++;
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), flip_refused, {what, ", after the flip"});
+  endtask
+
+  // The flip edge is the first clk_div2 edge on which a SWAP read shows the new ACTIVE. We find
+  // it by reads in repeated passes, starting from the edge where s_wt_tready rises, because the
+  // time from a first tone to the array depends on the pipeline and is not specified.
+  task automatic find_flip_edge();
+    logic [31:0] value;
+    longint ready;
+    longint edge_at;
+    flip_pass(NoEvent, NoEvent, "flip edge search", value, flip_ready);
+    edge_at = flip_ready;
+    for (int n = 0; n < 8; n++) begin
+      flip_pass(NoEvent, int'(edge_at), "flip edge search", value, ready);
+      note($sformatf("SWAP reads 0x%x %0d core cycles after the first tone", value[3:0], edge_at));
+      if (value[2] == 1'(slot_active)) break;
+      edge_at += 2;
+    end
+    for (int n = 0; n < 8; n++) begin
+      flip_pass(NoEvent, int'(edge_at - 2), "flip edge search", value, ready);
+      note($sformatf("SWAP reads 0x%x %0d core cycles after the first tone", value[3:0], edge_at - 2));
+      if (value[2] != 1'(slot_active)) break;
+      edge_at -= 2;
+    end
+    flip_delay = edge_at;
+    note($sformatf("flip %0d core cycles after the first tone, s_wt_tready high %0d after it", flip_delay,
+                   flip_ready));
+  endtask
+
+  // An armed strobe that acts on the flip edge, or one clk_div2 edge before or after it. The read
+  // on the edge before the flip must still show the old slot, so that the aim holds.
+  task automatic strobe_at_flip(int offset);
+    logic [31:0] value;
+    longint ready;
+    int old_slot;
+    string what;
+    what = $sformatf("armed strobe acting %0d core cycles from the flip", offset);
+    old_slot = slot_active;
+    flip_pass(int'(flip_delay) + offset, int'(flip_delay) - 2, what, value, ready);
+    if (value[3:0] !== {1'b1, 1'(old_slot), 2'b11})
+      fail($sformatf("%s: SWAP reads 0x%x on the edge before the flip, expected 0x%x", what, value[3:0],
+                     {1'b1, 1'(old_slot), 2'b11}));
+    if (ready != flip_ready)
+      fail($sformatf("bench: %s: s_wt_tready rose %0d core cycles after the first tone, %0d before", what, ready,
+                     flip_ready));
+  endtask
+
+  task automatic test_flipstrobe();
+    logic [31:0] data;
+    watchdog_cycles = cyc + 300000;
+    start_bench();
+    set_config(8, 11);
+    eg_force = 1;
+    grid_gap = 0;
+    wt_gap = 0;
+    load_and_swap();
+    push_frame(8);
+    wait_idle();
+    reg_wr(AddrErrSwap, 32'd0);
+    flip_refused = 0;
+
+    find_flip_edge();
+    strobe_at_flip(0);
+    strobe_at_flip(-2);
+    strobe_at_flip(2);
+
+    // an armed strobe with the slot full is taken again
+    push_fill();
+    wait_full();
+    arm();
+    strobe_soon();
+    expect_swap(swap_bits(1'b1, 1'b1, 1'b0), flip_refused, "armed strobe after the flip strobes");
+    flip_with_frame(8, "armed strobe after the flip strobes");
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), flip_refused, "flip after the flip strobes");
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Update header near a CONFIG write
+
+  int header_wt_errors;
+
+  // An update of a subband between the old and the new S, its header accepted offset clk_div2
+  // edges after a CONFIG write that changes S, with the next slot empty. A header on the write's
+  // edge or the next is checked against the old S, a later one against the new S. The slot is
+  // then completed for the larger S without that subband, so that FULL shows whether the update
+  // was taken, and a frame reads its rows after the flip.
+  task automatic header_near_write(int old_nprb, int new_nprb, int offset);
+    longint at;
+    longint header_edge;
+    int subband;
+    int larger;
+    bit taken;
+    string what;
+    logic [31:0] data;
+    subband = subband_count(old_nprb < new_nprb ? old_nprb : new_nprb);
+    larger = old_nprb > new_nprb ? old_nprb : new_nprb;
+    taken = subband < subband_count(offset < 2 ? old_nprb : new_nprb);
+    what = $sformatf("header of subband %0d %0d clk_div2 edges after NPRB %0d to %0d", subband, offset, old_nprb,
+                     new_nprb);
+
+    // next slot empty at the old S
+    set_config(old_nprb, reg_shift);
+    expect_swap(swap_bits(1'b0, 1'b0, 1'b0), 0, {what, ", before the write"});
+
+    // header placed from the write
+    at = div2_edge_ahead(24);
+    header_edge = at + 2 * offset;
+    build_update(subband, planned_beam(), random_exponent());
+    wt_start_edge = header_edge - 2;
+    push_scratch();
+    config_write_at(new_nprb, reg_shift, at, what);
+    wait_weights_done();
+    wt_start_edge = 0;
+    if (!wt_log.exists(header_edge) || !wt_log[header_edge].fire || wt_log[header_edge - 2].fire)
+      fail($sformatf("bench: %s: the header was not accepted on edge %0d", what, header_edge));
+    if (!taken) header_wt_errors++;
+    wait_cycles(32);
+    reg_rd(AddrErrWt, data);
+    if (data !== 32'(header_wt_errors))
+      fail($sformatf("%s: ERR_WT reads %0d, expected %0d", what, data, header_wt_errors));
+
+    // the other subbands of the larger S
+    set_config(larger, reg_shift);
+    for (int sb = 0; sb < subband_count(larger); sb++)
+      if (sb != subband) push_update(sb, planned_beam(), random_exponent());
+    wait_weights_done();
+    wait_cycles(32);
+    reg_rd(AddrSwap, data);
+    if (data[3:0] !== swap_bits(taken, 1'b0, 1'b0))
+      fail($sformatf("%s: SWAP reads 0x%x with the other subbands written, expected 0x%x", what, data[3:0],
+                     swap_bits(taken, 1'b0, 1'b0)));
+
+    // A miss leaves the slot short, so the subband is sent again whenever FULL reads 0.
+    if (!data[3]) push_update(subband, planned_beam(), random_exponent());
+    swap_in();
+    flip_with_frame(larger, what);
+  endtask
+
+  task automatic test_headeredge();
+    watchdog_cycles = cyc + 400000;
+    start_bench();
+    set_config(24, 11);
+    eg_force = 1;
+    grid_gap = 0;
+    wt_gap = 0;
+    load_and_swap();
+    push_frame(24);
+    wait_idle();
+    header_wt_errors = 0;
+    for (int offset = 0; offset <= 2; offset++) header_near_write(24, 16, offset);
+    for (int offset = 0; offset <= 2; offset++) header_near_write(8, 24, offset);
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Clock stop during a soft reset
 
   longint resetstop_low;
@@ -4841,6 +5077,8 @@ module fhtx_tb;
       "slotrace": test_slotrace();
       "slotpacket": test_slotpacket();
       "resetstop": test_resetstop();
+      "flipstrobe": test_flipstrobe();
+      "headeredge": test_headeredge();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
