@@ -4215,14 +4215,7 @@ module fhtx_tb;
     int old_slot;
     int opened;
     watchdog_cycles = cyc + 200000;
-    start_bench();
-    set_config(16, 11);
-    eg_force = 1;
-    grid_gap = 0;
-    wt_gap = 0;
-    load_and_swap();
-    push_frame(16);
-    wait_idle();
+    start_swapped(16);
 
     // next slot full for S = 2, with beam loads waiting behind the hold
     push_update(0, planned_beam(), random_exponent());
@@ -4397,9 +4390,8 @@ module fhtx_tb;
     if (frame_slot_of[opened] == old_slot) fail($sformatf("bench: %s: the next frame kept the old slot", what));
   endtask
 
-  // Each case starts from rst_n with every beam loaded and both slots filled, so that every frame
-  // is checked in full and a miss in one case does not carry into the next.
-  task automatic slot_start(int nprb);
+  // rst_n, every beam loaded and one frame on a filled slot, with the streams never stalled
+  task automatic start_swapped(int nprb);
     start_bench();
     set_config(nprb, 11);
     eg_force = 1;
@@ -4408,6 +4400,12 @@ module fhtx_tb;
     load_and_swap();
     push_frame(nprb);
     wait_idle();
+  endtask
+
+  // Each case starts from rst_n with every beam loaded and both slots filled, so that every frame
+  // is checked in full and a miss in one case does not carry into the next.
+  task automatic slot_start(int nprb);
+    start_swapped(nprb);
     push_fill();
     swap_in();
     push_frame(nprb);
@@ -4745,16 +4743,8 @@ module fhtx_tb;
   endtask
 
   task automatic test_flipstrobe();
-    logic [31:0] data;
     watchdog_cycles = cyc + 300000;
-    start_bench();
-    set_config(8, 11);
-    eg_force = 1;
-    grid_gap = 0;
-    wt_gap = 0;
-    load_and_swap();
-    push_frame(8);
-    wait_idle();
+    start_swapped(8);
     reg_wr(AddrErrSwap, 32'd0);
     flip_refused = 0;
 
@@ -4838,14 +4828,7 @@ module fhtx_tb;
 
   task automatic test_headeredge();
     watchdog_cycles = cyc + 400000;
-    start_bench();
-    set_config(24, 11);
-    eg_force = 1;
-    grid_gap = 0;
-    wt_gap = 0;
-    load_and_swap();
-    push_frame(24);
-    wait_idle();
+    start_swapped(24);
     header_wt_errors = 0;
     for (int offset = 0; offset <= 2; offset++) header_near_write(24, 16, offset);
     for (int offset = 0; offset <= 2; offset++) header_near_write(8, 24, offset);
