@@ -249,11 +249,34 @@ as well, raises the hold from the mask only between packets and lets
 on the flip edge was dropped uncounted, and two weak assertions; commit
 2c9869d mends both. The testbench follows the new timing, and tests
 ``slotrace``, ``slotpacket``, ``flipstrobe`` and ``headeredge`` each fail on
-the RTL before the mend they check (design review, Slot fill mend).
+the RTL before the mend they check, except ``headeredge``, whose rule only
+the page changed: it fails on a copy of the RTL that checks a header against
+the count straight from ``CONFIG`` (design review, Slot fill mend).
 
-On 2c9869d with the bench of commit 5f8204c, ``signoff run --only
-design,bench`` passed 16 of 16 runs, and ``--only coverage,mutants`` (16:13
-to 16:45) passed both: mutants caught all but the ``group_swap`` survivor.
+.. list-table::
+   :header-rows: 1
+
+   * - Test, run
+     - On the RTL before its mend
+   * - ``slotrace``, ``+test=swap+slotsize+slotrace+slotpacket``
+     - 8da85dc: ``strobe 2 clk_div2 edges after S was raised from 2 to 3:
+       SWAP reads 0x2 on the second clk_div2 edge after the strobe, expected
+       0x0``, then ``ERR_SWAP reads 0, expected 1``
+   * - ``slotpacket``, same run
+     - 8da85dc: ``S lowered from 3 to 2 in an update of subband 2:
+       s_wt_tready is 0 on the clk_div2 edge 8 core cycles after edge 7911``
+       and a stale mask bit in the slot after; all six cases fail
+   * - ``flipstrobe``, ``+test=swapreset+disarm+flipstrobe``
+     - 462142e: ``armed strobe acting 0 core cycles from the flip, after the
+       flip: ERR_SWAP reads 0, expected 1``
+   * - ``headeredge``, ``+test=errors+headeredge``
+     - altered copy: ``header of subband 2 1 clk_div2 edges after NPRB 24 to
+       16: ERR_WT reads 1, expected 0``
+
+With the bench of commit 5f8204c, ``signoff run --only design,bench`` on
+2c9869d passed 16 of 16 runs, and ``--only coverage,mutants`` (16:12 to
+16:37) passed both, with the ``group_swap`` survivor alone. The bench with
+``flipstrobe`` and ``headeredge`` passed 16 of 16 as well.
 
 Layouts of the mend
 ~~~~~~~~~~~~~~~~~~~
@@ -299,6 +322,20 @@ it read the tree means as 341.0, 348.9 and 350.6 ps where the clock tree
 check reads 332.8, 352.8 and 371.0 ps, so its prediction of the pairs was
 not trusted and it was not used. The next review finding needed a new
 netlist in any case.
+
+``signoff run signoff/fhtx.toml`` on the layout of 2c9869d (16:56 to 17:47,
+its views built but not committed) passed 28 checks, among them slack,
+clocks, electrical, routing, DRC, LVS, gatesim (24 of 24), bench, coverage,
+mutants, power (83.5 mW *est.*) and IR. It failed two, as it must on a
+layout that is not the recorded one: ``rebuilt`` (the committed views are
+those of the layout of 12:42) and ``record`` (``excepted_endpoints`` 13,551
+against 13,560 in ``runs/signoff.csv``).
+
+.. code-block:: text
+
+   figures: synth_cells=55073 cell_area_um2=7526.8 wire_length_um=3.0013e+05 power_mw=83.461
+            setup_slack_ns=0.010232 hold_slack_ns=0.005116 excepted_endpoints=13551
+   SIGNOFF FAIL fhtx (not signed off): 28 passed; failed: rebuilt, record
 
 The tree of 2c9869d came out different. Its core mean is 22 ps earlier with
 the same five stages, and the clock tree check on the routed database

@@ -353,3 +353,22 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0
      - 7,517 um2
+   * - release 2.2, slot fill mend, first layout (``release_2_2.rst``)
+     - 462142e
+     - final; clock tree check fails (latest clk_core sink 353.7 ps)
+     - +32.8
+     - 0
+     - +5.0 (mode shift at FF; +7.7 in mode func)
+     - 0
+     - 0
+     - not kept
+   * - release 2.2, slot fill mend, second layout (``release_2_2.rst``)
+     - 2c9869d
+     - final, sign-off 28 checks pass (rebuilt and record fail); clock tree
+       check fails (clk_div4 skew 80.1 ps, crossing pairs 82.8 and -84.0 ps)
+     - +10.2
+     - 0
+     - +5.1 (mode shift at FF; +5.6 in mode func)
+     - 0
+     - 0
+     - 7,527 um2
