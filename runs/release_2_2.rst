@@ -317,11 +317,16 @@ neither was signed off, and the committed views stay those of the layout of
 For 462142e the latest core sink was the ``u_wbank_a_odd`` macro, 3.7 ps
 over the limit, with the pairs 19 ps inside theirs. One core stage less
 (about 15 ps) would have left the pairs near 75 ps. The clock trim on the
-extracted trees (``make eco-clock ECO_CLOCK=1``) proposed exactly that, but
-it read the tree means as 341.0, 348.9 and 350.6 ps where the clock tree
-check reads 332.8, 352.8 and 371.0 ps, so its prediction of the pairs was
-not trusted and it was not used. The next review finding needed a new
-netlist in any case.
+extracted trees (``make eco-clock ECO_CLOCK=1``) proposed exactly that on the
+routed database before the ECO: latest core sink 363.4 to 345.5 ps, worst
+pair 58.1 to 73.7 ps. It was not used, because the tree means compared with
+the check at the time were the trim's reading in mode shift, which looked
+like a disagreement. On the routed database of 2c9869d the trim's mode func
+figures equal the check's on the same database and SPEF (334.9 ps and
+83.5 ps), so that reason was wrong. Why the latest core sink of 462142e read
+363.4 ps before the ECO and 353.7 ps after it was not examined. The next
+review finding needed a new netlist in any case. On 2c9869d the trim takes
+no core stage out, since the core tree would have to come later.
 
 ``signoff run signoff/fhtx.toml`` on the layout of 2c9869d (16:56 to 17:47,
 its views built but not committed) passed 28 checks, among them slack,
