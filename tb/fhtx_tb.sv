@@ -1,6 +1,9 @@
 // Self-checking top-level testbench of fhtx
 `timescale 1ns / 1ps
 
+// Tasks and functions are kept out of line so that each test compiles to its own C++ function.
+// They read and write the bench state, which Verilator reports as IMPURE once they are out of line.
+/*verilator lint_off IMPURE*/
 module fhtx_tb;
   import fhtx_ref_pkg::*;
 
@@ -193,41 +196,50 @@ module fhtx_tb;
 
 
   function automatic int phase_of(longint at);
+    /*verilator no_inline_task*/
     int r;
     r = ref_count + int'(at - cyc);
     return r < 0 ? -1 : r % 4;
   endfunction
 
   task automatic wait_core();
+    /*verilator no_inline_task*/
     @(ev_drive);
   endtask
 
   task automatic wait_cycles(int n);
+    /*verilator no_inline_task*/
     repeat (n) @(ev_drive);
   endtask
 
   task automatic wait_div2();
+    /*verilator no_inline_task*/
     do @(ev_drive); while (!div2_edge);
   endtask
 
   task automatic wait_div4();
+    /*verilator no_inline_task*/
     do @(ev_drive); while (!div4_edge);
   endtask
 
   task automatic wait_div2_sample();
+    /*verilator no_inline_task*/
     do @(ev_sample); while (!next_div2);
   endtask
 
   task automatic wait_div4_sample();
+    /*verilator no_inline_task*/
     do @(ev_sample); while (!next_div4);
   endtask
 
   task automatic wait_edge(longint at);
+    /*verilator no_inline_task*/
     while (cyc < at) @(ev_drive);
   endtask
 
   // next div2 edge at least three core edges ahead, so that its drive point is still to come
   function automatic longint div2_edge_ahead(int min_ahead);
+    /*verilator no_inline_task*/
     longint e;
     e = cyc + min_ahead;
     while (phase_of(e) < 0 || phase_of(e) % 2 != 0 || ref_count + int'(e - cyc) < 2) e++;
@@ -241,11 +253,13 @@ module fhtx_tb;
   longint stopped_request[$];
 
   function automatic bit edge_stopped(longint e);
+    /*verilator no_inline_task*/
     foreach (stopped_from[i]) if (e >= stopped_from[i] && e < stopped_to[i]) return 1'b1;
     return 1'b0;
   endfunction
 
   function automatic longint running_edge(longint from, int count);
+    /*verilator no_inline_task*/
     longint e;
     int n;
     e = from;
@@ -260,6 +274,7 @@ module fhtx_tb;
   // A soft reset starts on the first phase-0 edge at least six core cycles after its write and
   // runs for 32 core cycles. Cycles in which the clocks were stopped do not count.
   function automatic longint soft_reset_start(longint write_edge);
+    /*verilator no_inline_task*/
     longint e;
     if (write_edge < 0) return write_edge;
     e = running_edge(write_edge, SoftResetDelay);
@@ -268,23 +283,27 @@ module fhtx_tb;
   endfunction
 
   function automatic longint soft_reset_end(longint start);
+    /*verilator no_inline_task*/
     return running_edge(start, SoftResetLength);
   endfunction
 
   // A READY that a stop request held low over the end of a soft reset comes back after the
   // clocks resume, also when the reset ends on the edge where they resume.
   function automatic bit stop_defers(longint r_end, longint rise);
+    /*verilator no_inline_task*/
     foreach (stopped_from[i])
       if (stopped_request[i] < r_end && r_end <= stopped_to[i] && rise >= stopped_to[i]) return 1'b1;
     return 1'b0;
   endfunction
 
   function automatic bit stop_overlaps(longint from, longint to);
+    /*verilator no_inline_task*/
     foreach (stopped_from[i]) if (stopped_request[i] < to && stopped_to[i] > from) return 1'b1;
     return 1'b0;
   endfunction
 
   function automatic longint div4_edge_ahead(int min_ahead);
+    /*verilator no_inline_task*/
     longint e;
     e = cyc + min_ahead;
     while (phase_of(e) != 0 || ref_count + int'(e - cyc) < 4) e++;
@@ -311,28 +330,34 @@ module fhtx_tb;
   longint stat_reads_timed;
 
   function automatic logic [31:0] rand32();
+    /*verilator no_inline_task*/
     rng_state = xorshift32(rng_state);
     return rng_state;
   endfunction
 
   function automatic int rand_range(int low, int high);
+    /*verilator no_inline_task*/
     return low + int'(rand32() % 32'(high - low + 1));
   endfunction
 
   function automatic bit chance(int percent);
+    /*verilator no_inline_task*/
     return int'(rand32() % 100) < percent;
   endfunction
 
   function automatic void fail(string message);
+    /*verilator no_inline_task*/
     errors++;
     if (errors <= fail_limit) $display("BENCH FAIL: %s (edge %0d, %0.1f ns)", message, se, $realtime);
   endfunction
 
   function automatic void note(string message);
+    /*verilator no_inline_task*/
     $display("note: %s (edge %0d)", message, cyc);
   endfunction
 
   task automatic finish_bench();
+    /*verilator no_inline_task*/
     $display("checked: %0d egress beats (%0d with data), %0d frames, %0d register reads, %0d writes and %0d reads timed",
              stat_beats, stat_beats_data, frame_count, stat_reads, stat_writes_timed, stat_reads_timed);
     $display("checked: ERR_SAT read after %0d frame ends in %0d reads, %0d clipped samples in the reference",
@@ -381,6 +406,7 @@ module fhtx_tb;
   int cnt_bias[Counters];
 
   function automatic void count_event(int counter, longint at, bit maybe = 1'b0);
+    /*verilator no_inline_task*/
     count_t c;
     c.counter = counter;
     c.at = at;
@@ -389,6 +415,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void count_range(int counter, longint at, output int low, output int high);
+    /*verilator no_inline_task*/
     low = 0;
     high = 0;
     foreach (cnt_events[i]) begin
@@ -401,6 +428,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void clear_counter(int counter, longint at);
+    /*verilator no_inline_task*/
     count_t kept[$];
     cnt_clear[counter] = at;
     cnt_bias[counter] = 0;
@@ -410,6 +438,7 @@ module fhtx_tb;
   endfunction
 
   function automatic int counter_of(logic [11:0] addr);
+    /*verilator no_inline_task*/
     case (addr)
       AddrSymbols: return CntSymbols;
       AddrErrSwap: return CntSwap;
@@ -472,10 +501,12 @@ module fhtx_tb;
 
   // FULL as a read or strobe on this edge sees it
   function automatic bit full_visible(longint at);
+    /*verilator no_inline_task*/
     return at > full_rise_edge && at <= full_fall_edge;
   endfunction
 
   function automatic void clear_mask();
+    /*verilator no_inline_task*/
     mask = '0;
     mask_full = 1'b0;
     complete_edge = Never;
@@ -489,6 +520,7 @@ module fhtx_tb;
   // The stream hold rises on this edge, and FULL on the next one or once the last update row
   // has left the reconstruct pipeline.
   function automatic void hold_from(longint at);
+    /*verilator no_inline_task*/
     hold_edge = at;
     full_rise_edge = at + HoldFullDelay;
     if (row_edge + FullDelay > full_rise_edge) full_rise_edge = row_edge + FullDelay;
@@ -498,6 +530,7 @@ module fhtx_tb;
   // swap is pending. A slot that becomes full while a packet is received, or while one starts on
   // this edge, is held only from that packet's last beat.
   function automatic void judge_mask(longint at, int subbands);
+    /*verilator no_inline_task*/
     logic [35:0] need;
     bit full_now;
     mask_subbands = subbands;
@@ -523,6 +556,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void judge_due(longint at);
+    /*verilator no_inline_task*/
     while (judge_edge.size() > 0 && judge_edge[0] <= at) begin
       void'(judge_edge.pop_front());
       judge_mask(at, judge_subbands.pop_front());
@@ -531,6 +565,7 @@ module fhtx_tb;
 
   // the mask against the S in force on this edge, with the CONFIG writes judged by then
   function automatic bit full_on_edge(longint at);
+    /*verilator no_inline_task*/
     int subbands;
     logic [35:0] need;
     subbands = mask_subbands;
@@ -540,6 +575,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void log_row(longint at, bit is_beam, int index, int port, int slot);
+    /*verilator no_inline_task*/
     row_write_t r;
     r.at = at;
     r.is_beam = is_beam;
@@ -551,6 +587,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void forget_rows_in_flight(longint at);
+    /*verilator no_inline_task*/
     foreach (row_log[i]) begin
       if (row_log[i].at > at - RowFlight) begin
         if (row_log[i].is_beam) beam_known[row_log[i].index][row_log[i].port] = 1'b0;
@@ -560,6 +597,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void wt_receiver_reset();
+    /*verilator no_inline_task*/
     rx_kind = 0;
     rx_dropping = 1'b0;
     rx_beats = 0;
@@ -567,6 +605,7 @@ module fhtx_tb;
 
   // A header accepted on the edge of a CONFIG write, or on the next, is checked against the old S.
   function automatic int header_subbands(longint at);
+    /*verilator no_inline_task*/
     while (header_write_edge.size() > 0 && header_write_edge[0] + HeaderConfigDelay <= at) begin
       void'(header_write_edge.pop_front());
       header_nprb = header_write_nprb.pop_front();
@@ -575,6 +614,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void wt_parse(longint at, logic [63:0] data, logic last);
+    /*verilator no_inline_task*/
     int subbands;
     int next_slot;
     subbands = header_subbands(at);
@@ -664,6 +704,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void wt_accept(longint at, logic [63:0] data, logic last);
+    /*verilator no_inline_task*/
     wt_parse(at, data, last);
     if (hold_waits && last) begin
       hold_waits = 1'b0;
@@ -673,6 +714,7 @@ module fhtx_tb;
 
   // strobe sampled on a div2 edge while the block runs
   function automatic void strobe_event(longint at);
+    /*verilator no_inline_task*/
     count_event(CntSymbols, at);
     if (!(armed && arm_edge < at)) return;
     armed = 1'b0;
@@ -716,6 +758,7 @@ module fhtx_tb;
 
   // weights of one tone and port in the open frame's slot; 0 when a row is not known
   function automatic bit tone_weights(int tone, int port, output logic [3:0][23:0] w);
+    /*verilator no_inline_task*/
     int low_sb;
     int high_sb;
     int frac;
@@ -751,6 +794,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void compute_section(int subband);
+    /*verilator no_inline_task*/
     int words;
     logic [7:0] flags;
     words = section_words(gf_nprb, subband);
@@ -810,11 +854,13 @@ module fhtx_tb;
   int snap_sat_high;
 
   function automatic longint sat_key(int frame, int section);
+    /*verilator no_inline_task*/
     return longint'(frame) * 64 + longint'(section);
   endfunction
 
   // samples of one tone that sat16 clips; a port with unknown weights may clip or not
   function automatic void tone_clips(logic [127:0] data, int tone, output int low, output int high);
+    /*verilator no_inline_task*/
     low = 0;
     high = 0;
     for (int port = 0; port < Ports; port++) begin
@@ -833,6 +879,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void sat_accept_tone(longint at, logic [127:0] data, int tone);
+    /*verilator no_inline_task*/
     sat_tone_t e;
     tone_clips(data, tone, e.low, e.high);
     frame_clip_low[gf_id] += e.low;
@@ -848,6 +895,7 @@ module fhtx_tb;
 
   // the open section counted again after its slot changed
   function automatic void sat_recount_open_section();
+    /*verilator no_inline_task*/
     int section;
     section = gf_index / SectionTones;
     foreach (sat_tones[i]) begin
@@ -866,6 +914,7 @@ module fhtx_tb;
 
   // last edge on which the tone's samples can count
   function automatic longint sat_window_end(sat_tone_t e);
+    /*verilator no_inline_task*/
     longint key;
     longint last;
     key = sat_key(e.frame, e.section);
@@ -876,6 +925,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void sat_bounds(longint at, output int low, output int high);
+    /*verilator no_inline_task*/
     low = sat_base + sat_folded_low;
     high = sat_base + sat_folded_high;
     foreach (sat_tones[i]) begin
@@ -892,6 +942,7 @@ module fhtx_tb;
 
   // tones that every later read must include are summed up, and tones that none can see dropped
   function automatic void sat_fold(longint at);
+    /*verilator no_inline_task*/
     sat_tone_t kept[$];
     foreach (sat_tones[i]) begin
       longint key;
@@ -909,6 +960,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void sat_rebase(int value, longint from_edge);
+    /*verilator no_inline_task*/
     sat_base = value;
     sat_base_edge = from_edge;
     sat_folded_low = 0;
@@ -918,12 +970,14 @@ module fhtx_tb;
 
   // every frame in flight when a reset begins is cut
   function automatic void sat_cut_in_flight(longint r_start);
+    /*verilator no_inline_task*/
     foreach (sat_tones[i]) if (!sat_cut.exists(sat_tones[i].frame)) sat_cut[sat_tones[i].frame] = r_start;
     sat_resync = 1'b1;
     sat_resync_after = r_start;
   endfunction
 
   function automatic void grid_accept(longint at, logic [127:0] data, logic sos, logic mute, logic last);
+    /*verilator no_inline_task*/
     if (!gf_open) begin
       if (!sos) begin
         if (trace) $display("trace %0d: tone dropped", at);
@@ -1140,6 +1194,7 @@ module fhtx_tb;
   logic [1:0] last_r_resp;
 
   function automatic void model_rst_n(longint at);
+    /*verilator no_inline_task*/
     reg_nprb = 273;
     reg_shift = 11;
     header_nprb = reg_nprb;
@@ -1185,10 +1240,12 @@ module fhtx_tb;
   endfunction
 
   function automatic void forget_counts(int counter, longint from);
+    /*verilator no_inline_task*/
     foreach (cnt_events[i]) if (cnt_events[i].counter == counter && cnt_events[i].at >= from) cnt_events[i].maybe = 1'b1;
   endfunction
 
   function automatic void apply_grid_reset(longint r_start, longint r_end);
+    /*verilator no_inline_task*/
     forget_counts(CntDrop, r_start);
     forget_counts(CntGrid, r_start);
     foreach (eg_new_offers[i]) begin
@@ -1232,6 +1289,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void apply_wt_reset(longint r_start);
+    /*verilator no_inline_task*/
     // A swap whose tag is still in the ring is pending until the array reaches its frame, so this
     // reset drops it and the tagged frame keeps the old slot. The test sets tag_held only while it
     // holds the array off that frame.
@@ -1255,6 +1313,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void soft_reset_write(logic [2:0] bits, longint at);
+    /*verilator no_inline_task*/
     logic [2:0] fresh;
     fresh = bits & ~(sr_active ? sr_bits : 3'b000);
     if (fresh == 3'b000) return;
@@ -1276,6 +1335,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void soft_reset_finish();
+    /*verilator no_inline_task*/
     sr_record_t r;
     if (sr_grid_wait || sr_wt_wait) return;
     if (sr_end_grid != Never && sr_end_wt != Never && sr_end_grid != sr_end_wt)
@@ -1289,6 +1349,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void reg_write(logic [11:0] addr, logic [31:0] data, longint at, output logic [1:0] resp);
+    /*verilator no_inline_task*/
     int counter;
     resp = 2'b00;
     // samples added on the clear's own edge are lost
@@ -1335,6 +1396,7 @@ module fhtx_tb;
 
   // values of state registers as the read sees them on its address edge
   function automatic void snapshot_read(logic [11:0] addr, longint at);
+    /*verilator no_inline_task*/
     snap_care = 32'hFFFF_FFFF;
     snap_value = 32'h0;
     snap_swap_window = 1'b0;
@@ -1374,6 +1436,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void check_read(logic [11:0] addr, longint at, logic [31:0] value, logic [1:0] resp);
+    /*verilator no_inline_task*/
     int counter;
     if (addr == AddrErrSat) begin
       if (resp != 2'b00) fail($sformatf("read of ERR_SAT gave response %0d", resp));
@@ -1483,6 +1546,7 @@ module fhtx_tb;
   // Monitors, sampled just before each core edge
 
   function automatic bit in_rst_window(longint at);
+    /*verilator no_inline_task*/
     if (!ever_reset) return 1'b0;
     if (at <= rst_assert_edge) return 1'b0;
     return rst_release_edge < rst_assert_edge || at <= rst_release_edge + ResetRelease;
@@ -1491,6 +1555,7 @@ module fhtx_tb;
   // From a random power-up state the outputs are judged once rst_n has been low for its
   // minimum length; later they must fall on the core edge after the one that samples it.
   function automatic bit rst_outputs_judged(longint at);
+    /*verilator no_inline_task*/
     if (!in_rst_window(at)) return 1'b0;
     if (at <= rst_assert_edge + rst_entry_latency) return 1'b0;
     if (rst_count == 1 && (rst_release_edge < rst_assert_edge || at <= rst_release_edge)) return 1'b0;
@@ -1498,6 +1563,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_reset();
+    /*verilator no_inline_task*/
     bit low;
     low = rst_n !== 1'b1;
     if (low && !rst_prev) begin
@@ -1524,6 +1590,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_domains();
+    /*verilator no_inline_task*/
     logic [127:0] div4_bus;
     logic [11:0] div4_ctl;
     logic [40:0] div2_bus;
@@ -1545,6 +1612,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_stop();
+    /*verilator no_inline_task*/
     bit req;
     bit ack;
     req = clk_stop_req === 1'b1;
@@ -1595,6 +1663,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_soft_reset_div4();
+    /*verilator no_inline_task*/
     bit timed_out;
     timed_out = 1'b0;
     if (!(sr_active && sr_grid_wait) || se <= sr_w) return;
@@ -1637,6 +1706,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_soft_reset_div2();
+    /*verilator no_inline_task*/
     bit timed_out;
     timed_out = 1'b0;
     if (!(sr_active && sr_wt_wait) || se <= sr_w) return;
@@ -1679,6 +1749,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void egress_accept(longint at);
+    /*verilator no_inline_task*/
     beat_t b;
     if (exp_q.size() == 0) begin
       fail($sformatf("unexpected egress beat: user 0x%02x last %b data 0x%032x", m_egress_tuser, m_egress_tlast,
@@ -1725,6 +1796,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_egress();
+    /*verilator no_inline_task*/
     bit valid;
     bit fire;
     valid = m_egress_tvalid === 1'b1;
@@ -1749,6 +1821,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_grid();
+    /*verilator no_inline_task*/
     grid_fire = s_grid_tvalid && s_grid_tready === 1'b1;
     if (grid_fire && first_grid_fire == Never) first_grid_fire = se;
     if (grid_fire && sr_first_grid == Never) sr_first_grid = se;
@@ -1765,6 +1838,7 @@ module fhtx_tb;
   wt_edge_t wt_log[longint];
 
   function automatic void log_wt_edge();
+    /*verilator no_inline_task*/
     wt_edge_t e;
     longint oldest;
     e.ready = s_wt_tready === 1'b1;
@@ -1776,6 +1850,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_wt();
+    /*verilator no_inline_task*/
     wt_fire = s_wt_tvalid && s_wt_tready === 1'b1;
     if (wt_fire && first_wt_fire == Never) first_wt_fire = se;
     if (wt_fire && sr_first_wt == Never) sr_first_wt = se;
@@ -1796,6 +1871,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_strobe();
+    /*verilator no_inline_task*/
     if (symbol_strobe !== 1'b1 || !checks_on) return;
     if (clk_stop_ack === 1'b1) begin
       stop_strobes++;
@@ -1805,10 +1881,12 @@ module fhtx_tb;
   endfunction
 
   function automatic bit axil_timed();
+    /*verilator no_inline_task*/
     return !stop_window && !in_rst_window(se) && !in_rst_window(se - 8);
   endfunction
 
   function automatic void monitor_axil_address();
+    /*verilator no_inline_task*/
     bit ar_fire;
     ar_fire = s_axil_arvalid && s_axil_arready === 1'b1;
     if (!axil_timed()) r_lenient = 1'b1;
@@ -1832,6 +1910,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void monitor_axil_rest();
+    /*verilator no_inline_task*/
     bit aw_fire;
     bit w_fire;
     aw_fire = s_axil_awvalid && s_axil_awready === 1'b1;
@@ -1907,6 +1986,7 @@ module fhtx_tb;
   bit trace_eg_valid;
 
   function automatic void trace_ports();
+    /*verilator no_inline_task*/
     if (next_div4 && (s_grid_tready !== trace_grid_ready || m_egress_tvalid !== trace_eg_valid)) begin
       $display("trace %0d ph%0d: grid_tready %b egress_tvalid %b tready %b user %02x last %b", se, se_ref % 4,
                s_grid_tready, m_egress_tvalid, m_egress_tready, m_egress_tuser, m_egress_tlast);
@@ -1951,6 +2031,8 @@ module fhtx_tb;
   int low_tmp;
   int high_tmp;
 
+  // Tasks with output arguments stay inline, because Verilator passes the outputs of an
+  // out-of-line task by reference and the caller would see them change before the return.
   task automatic axil_write(input logic [11:0] addr, input logic [31:0] data, output logic [1:0] resp,
                             input longint start_edge = 0, input int aw_lag = 0, input int w_lag = 0,
                             input int b_lag = 0, input logic [3:0] strobes = 4'hF, input bit at_once = 1'b0);
@@ -2045,6 +2127,7 @@ module fhtx_tb;
   endtask
 
   task automatic reg_wr(logic [11:0] addr, logic [31:0] data);
+    /*verilator no_inline_task*/
     logic [1:0] resp;
     axil_write(addr, data, resp);
   endtask
@@ -2106,6 +2189,7 @@ module fhtx_tb;
   endtask
 
   task automatic expect_status(logic [2:0] value, logic [2:0] care);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     status_expect = {29'd0, value};
     status_care = {29'd0, care};
@@ -2114,11 +2198,13 @@ module fhtx_tb;
   endtask
 
   task automatic check_counters();
+    /*verilator no_inline_task*/
     logic [31:0] data;
     for (int a = 32'h20; a <= 32'h3C; a += 4) reg_rd(12'(a), data);
   endtask
 
-  // ERR_SAT read at idle, where every frame has left and the expected count is exact
+  // ERR_SAT read at idle, where every frame has left and the expected count is exact.
+  // This task stays inline, because Verilator 5.046 drops the read data when it is compiled on its own.
   task automatic check_err_sat_exact(string where);
     logic [31:0] data;
     reg_rd(AddrErrSat, data);
@@ -2129,6 +2215,7 @@ module fhtx_tb;
 
   // frames that have left the egress port are followed by an ERR_SAT read
   task automatic err_sat_frame_reader();
+    /*verilator no_inline_task*/
     logic [31:0] data;
     forever begin
       int ends;
@@ -2146,6 +2233,7 @@ module fhtx_tb;
   // Stimulus helpers
 
   function automatic logic [23:0] random_weight(bit extreme);
+    /*verilator no_inline_task*/
     int w_i;
     int w_q;
     if (extreme && chance(50)) begin
@@ -2159,6 +2247,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void push_wt(logic [63:0] data, logic last);
+    /*verilator no_inline_task*/
     wbeat_t b;
     b.data = data;
     b.last = last;
@@ -2168,6 +2257,7 @@ module fhtx_tb;
   wbeat_t scratch_q[$];
 
   function automatic void build_beam_load(int beam, bit extreme = 1'b0);
+    /*verilator no_inline_task*/
     wbeat_t b;
     scratch_q.delete();
     b.data = {4'h1, rand32(), 23'(rand32()), 5'(beam)};
@@ -2183,6 +2273,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void build_update(int subband, int beam, int exponent);
+    /*verilator no_inline_task*/
     wbeat_t b;
     scratch_q.delete();
     b.data = {4'h2, 28'(rand32()), 12'(rand32()), 4'(exponent), 3'(rand32()), 5'(beam), 2'(rand32()), 6'(subband)};
@@ -2197,6 +2288,7 @@ module fhtx_tb;
 
   // cut below zero keeps the packet whole; a cut ends it early with TLAST on that beat
   function automatic void push_scratch(int cut = -1, bit drop_last = 1'b0);
+    /*verilator no_inline_task*/
     foreach (scratch_q[i]) begin
       wbeat_t b;
       b = scratch_q[i];
@@ -2208,17 +2300,20 @@ module fhtx_tb;
   endfunction
 
   function automatic void push_beam_load(int beam, bit extreme = 1'b0);
+    /*verilator no_inline_task*/
     build_beam_load(beam, extreme);
     push_scratch();
     beam_planned[beam] = 1'b1;
   endfunction
 
   function automatic void push_update(int subband, int beam, int exponent);
+    /*verilator no_inline_task*/
     build_update(subband, beam, exponent);
     push_scratch();
   endfunction
 
   function automatic int random_exponent();
+    /*verilator no_inline_task*/
     int r;
     r = rand_range(0, 9);
     if (r < 6) return rand_range(0, 4);
@@ -2227,6 +2322,7 @@ module fhtx_tb;
   endfunction
 
   function automatic int planned_beam();
+    /*verilator no_inline_task*/
     int b;
     for (int tries = 0; tries < 64; tries++) begin
       b = rand_range(0, Beams - 1);
@@ -2237,6 +2333,7 @@ module fhtx_tb;
 
   // one update of every configured subband, in random order
   function automatic void push_fill(int skip = -1);
+    /*verilator no_inline_task*/
     int order[$];
     int subbands;
     subbands = subband_count(reg_nprb);
@@ -2260,10 +2357,12 @@ module fhtx_tb;
   endfunction
 
   function automatic void push_all_beams(bit extreme = 1'b0);
+    /*verilator no_inline_task*/
     for (int b = 0; b < Beams; b++) push_beam_load(b, extreme);
   endfunction
 
   function automatic void push_frame(int nprb, int amplitude = 14, int mute_permille = 30);
+    /*verilator no_inline_task*/
     int length;
     length = 12 * nprb;
     for (int t = 0; t < length; t++) begin
@@ -2276,6 +2375,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void push_tone(bit sos, bit last, bit mute = 1'b0);
+    /*verilator no_inline_task*/
     tone_t tone;
     logic muted;
     next_tone(tone_state, 14, 0, tone.data, muted);
@@ -2289,6 +2389,7 @@ module fhtx_tb;
   // 2047 + j0 for every port and layer, and each subband is rebuilt from it unchanged. Subbands
   // the next slot already has go first, so that none of them waits behind the completing one.
   function automatic void push_full_scale_weights();
+    /*verilator no_inline_task*/
     wbeat_t b;
     int order[$];
     if (mask_full) fail("bench: the next slot is already full");
@@ -2316,6 +2417,7 @@ module fhtx_tb;
   endfunction
 
   function automatic void push_full_scale_frame(int nprb);
+    /*verilator no_inline_task*/
     for (int t = 0; t < 12 * nprb; t++) begin
       tone_t tone;
       tone.data = {8{16'h7FFF}};
@@ -2327,14 +2429,17 @@ module fhtx_tb;
   endfunction
 
   function automatic bit weights_idle();
+    /*verilator no_inline_task*/
     return wt_q.size() == 0 && !s_wt_tvalid && rx_kind == 0 && !rx_dropping;
   endfunction
 
   function automatic bit grid_idle();
+    /*verilator no_inline_task*/
     return grid_q.size() == 0 && !s_grid_tvalid && !gf_open;
   endfunction
 
   task automatic wait_weights_done(int timeout = 100000);
+    /*verilator no_inline_task*/
     longint start;
     start = cyc;
     while (!weights_idle()) begin
@@ -2347,6 +2452,7 @@ module fhtx_tb;
   endtask
 
   task automatic wait_idle(int timeout = 200000);
+    /*verilator no_inline_task*/
     longint start;
     start = cyc;
     while (!(grid_idle() && exp_q.size() == 0 && weights_idle() && !eg_pending)) begin
@@ -2361,6 +2467,7 @@ module fhtx_tb;
   endtask
 
   task automatic wait_full(int timeout = 100000);
+    /*verilator no_inline_task*/
     longint start;
     start = cyc;
     while (!full_visible(cyc + 2)) begin
@@ -2374,20 +2481,24 @@ module fhtx_tb;
 
   // strobe sampled on a chosen div2 edge
   task automatic strobe_at(longint at);
+    /*verilator no_inline_task*/
     strobe_plan[at] = 1'b1;
     wait_edge(at);
   endtask
 
   task automatic strobe_soon();
+    /*verilator no_inline_task*/
     strobe_at(div2_edge_ahead(3));
   endtask
 
   task automatic arm();
+    /*verilator no_inline_task*/
     reg_wr(AddrSwap, 32'h1);
   endtask
 
   // swap to the filled next slot; the next frame that opens uses it
   task automatic swap_in();
+    /*verilator no_inline_task*/
     wait_full();
     if (!armed) arm();
     strobe_soon();
@@ -2401,6 +2512,7 @@ module fhtx_tb;
   logic [31:0] meet_value;
 
   task automatic swap_meet(bit write_on, logic [31:0] value, int strobe_offset, int read_offset = NoEvent);
+    /*verilator no_inline_task*/
     longint at;
     logic [1:0] write_resp;
     logic [1:0] read_resp;
@@ -2417,11 +2529,13 @@ module fhtx_tb;
   endtask
 
   function automatic logic [3:0] swap_bits(bit full, bit pending, bit armed);
+    /*verilator no_inline_task*/
     return {full, 1'(slot_active), pending, armed};
   endfunction
 
   // SWAP and ERR_SWAP read back against what the specification gives for a case
   task automatic expect_swap(logic [3:0] value, int refused, string what);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     wait_cycles(8);
     reg_rd(AddrSwap, data);
@@ -2432,6 +2546,7 @@ module fhtx_tb;
 
   // strobe with a SWAP write up to two clk_div2 cycles away; the reference decides the outcome
   task automatic strobe_near_swap_write();
+    /*verilator no_inline_task*/
     longint at;
     int offset;
     logic [31:0] value;
@@ -2451,12 +2566,14 @@ module fhtx_tb;
   endtask
 
   task automatic set_config(int nprb, int shift);
+    /*verilator no_inline_task*/
     wait_idle();
     reg_wr(AddrConfig, {12'd0, 4'(shift), 7'd0, 9'(nprb)});
     wait_cycles(32);
   endtask
 
   task automatic start_bench(int low_cycles = 8);
+    /*verilator no_inline_task*/
     rst_n = 1'b0;
     repeat (low_cycles) @(ev_drive);
     rst_n = 1'b1;
@@ -2465,6 +2582,7 @@ module fhtx_tb;
   endtask
 
   task automatic load_and_swap(bit extreme = 1'b0);
+    /*verilator no_inline_task*/
     push_all_beams(extreme);
     push_fill();
     swap_in();
@@ -2480,12 +2598,14 @@ module fhtx_tb;
   bit case_group_done[8];
 
   task automatic case_send_group(int g);
+    /*verilator no_inline_task*/
     int first;
     first = g == 0 ? 0 : case_group_end[g - 1];
     for (int i = first; i < case_group_end[g]; i++) push_wt(case_wt[i][63:0], case_wt[i][64]);
   endtask
 
   task automatic case_group_thread(int g, int nprb);
+    /*verilator no_inline_task*/
     int use_frame;
     use_frame = case_base + case_group_use[g];
     while (frame_count <= case_base + int'(case_group_start[g])) wait_div4();
@@ -2500,6 +2620,7 @@ module fhtx_tb;
   endtask
 
   task automatic run_case(string name);
+    /*verilator no_inline_task*/
     int nprb;
     int shift;
     int amplitude;
@@ -2563,6 +2684,7 @@ module fhtx_tb;
 
   // slots, packets and clipped samples of a case against the reference model
   task automatic case_results(string name, logic [31:0] sat_before);
+    /*verilator no_inline_task*/
     logic [31:0] sat_after;
     int sat_model;
     for (int f = 0; f < case_frames; f++) begin
@@ -2597,6 +2719,7 @@ module fhtx_tb;
   // Tests
 
   task automatic test_workload();
+    /*verilator no_inline_task*/
     longint first_window;
     longint last_window;
     longint words;
@@ -2626,6 +2749,7 @@ module fhtx_tb;
   int traffic_frames;
 
   task automatic frame_feeder();
+    /*verilator no_inline_task*/
     while (traffic_on) begin
       if (grid_q.size() < 12 * traffic_nprb && traffic_frames > 0) begin
         push_frame(traffic_nprb, rand_range(10, 16), rand_range(0, 80));
@@ -2636,6 +2760,7 @@ module fhtx_tb;
   endtask
 
   task automatic random_reads(int count);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     logic [11:0] regs[12];
     int resets;
@@ -2651,6 +2776,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_stream();
+    /*verilator no_inline_task*/
     int plan[$];
     watchdog_cycles = 380000;
     if (seed % 2 == 1) plan = '{20, 35, 1, 100, 8, 288};
@@ -2705,6 +2831,7 @@ module fhtx_tb;
 
   // swap rules and their limits
   task automatic swap_limit(int strobe_phase, int tone_offset, bit expect_new);
+    /*verilator no_inline_task*/
     longint strobe_edge;
     int opened;
     wait_idle();
@@ -2730,6 +2857,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_swap();
+    /*verilator no_inline_task*/
     longint complete;
     int missing;
     logic [31:0] data;
@@ -2858,6 +2986,7 @@ module fhtx_tb;
   // soft resets
 
   task automatic soft_traffic_feeder();
+    /*verilator no_inline_task*/
     while (traffic_on) begin
       if (grid_q.size() == 0) push_frame(20, 16, 40);
       if (wt_q.size() < 8) begin
@@ -2869,6 +2998,7 @@ module fhtx_tb;
   endtask
 
   task automatic soft_reset_once(logic [2:0] bits, int offset, bit restart_frame, bit stall, bit rewrite);
+    /*verilator no_inline_task*/
     longint start;
     logic [1:0] resp;
     logic [31:0] data;
@@ -2954,6 +3084,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_softreset();
+    /*verilator no_inline_task*/
     logic [2:0] kinds[4];
     logic [31:0] data;
     watchdog_cycles = 380000;
@@ -3042,6 +3173,7 @@ module fhtx_tb;
 
   // weight path reset while the swap tag of an accepted frame waits in the ring
   task automatic swap_tag_reset();
+    /*verilator no_inline_task*/
     int old_slot;
     int tag_id;
     int blocked;
@@ -3134,6 +3266,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_swapreset();
+    /*verilator no_inline_task*/
     watchdog_cycles = 200000;
     start_bench();
     sr_strict = 1'b1;
@@ -3147,6 +3280,7 @@ module fhtx_tb;
   endtask
 
   task automatic pulse_rst_n(int phase);
+    /*verilator no_inline_task*/
     while (phase_of(cyc + 1) != phase) wait_core();
     rst_n = 1'b0;
     s_grid_tvalid = 1'b0;
@@ -3162,6 +3296,7 @@ module fhtx_tb;
 
   // accesses in the first cycle after the release
   task automatic first_access_after_reset(logic [11:0] first_read = AddrConfig);
+    /*verilator no_inline_task*/
     logic [31:0] data;
     logic [1:0] resp;
     logic [1:0] write_resp;
@@ -3190,6 +3325,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_reset();
+    /*verilator no_inline_task*/
     logic [31:0] data;
     watchdog_cycles = 300000;
     fork
@@ -3236,6 +3372,7 @@ module fhtx_tb;
   endtask
 
   task automatic stop_once(int variant);
+    /*verilator no_inline_task*/
     logic [1:0] resp;
     logic [31:0] data;
     int hold;
@@ -3289,6 +3426,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_stop();
+    /*verilator no_inline_task*/
     logic [31:0] data;
     watchdog_cycles = 300000;
     start_bench();
@@ -3321,6 +3459,7 @@ module fhtx_tb;
   // CONFIG written on the last clk_div2 edge before a frame's first tone: the frame
   // follows the new NPRB and SHIFT
   task automatic config_before_open(int nprb, int shift);
+    /*verilator no_inline_task*/
     longint open_edge;
     int opened;
     logic [1:0] resp;
@@ -3343,6 +3482,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_regs();
+    /*verilator no_inline_task*/
     logic [31:0] data;
     logic [1:0] resp;
     logic [11:0] mapped[13];
@@ -3612,6 +3752,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_errors();
+    /*verilator no_inline_task*/
     logic [31:0] data;
     int subbands;
     watchdog_cycles = 300000;
@@ -3697,6 +3838,7 @@ module fhtx_tb;
   // subband updates, CONFIG writes and frames, each followed by the SWAP and ERR_SWAP values
   // that the model reads
   task automatic run_swap_script(string name);
+    /*verilator no_inline_task*/
     int steps;
     int start_slot;
     for (int i = 0; i < 256; i++) script_step[i] = '0;
@@ -3741,6 +3883,7 @@ module fhtx_tb;
   // after the disarm's response, or rst_n sampled on the next core edge (kind 3). The swap is
   // pending with a fresh arm, and strobes follow the disarm before the reset starts.
   task automatic disarm_then_reset(int kind);
+    /*verilator no_inline_task*/
     longint at;
     int old_slot;
     int opened;
@@ -3800,6 +3943,7 @@ module fhtx_tb;
   // SWAP writes with ARM from a SOFT_RESET write until that reset ends are answered OKAY and
   // lost. The first arm is accepted before the reset starts, the second in its middle.
   task automatic arm_in_soft_reset(int kind);
+    /*verilator no_inline_task*/
     longint at;
     longint start;
     logic [31:0] data;
@@ -3833,6 +3977,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_disarm();
+    /*verilator no_inline_task*/
     logic [31:0] data;
     logic [1:0] resp;
     int old_slot;
@@ -3980,10 +4125,12 @@ module fhtx_tb;
   localparam logic [31:0] ConfigCaseMagic = 32'h4648_0003;
 
   function automatic logic [31:0] config_value(int nprb, int shift);
+    /*verilator no_inline_task*/
     return {12'd0, 4'(shift), 7'd0, 9'(nprb)};
   endfunction
 
   function automatic string write_when(int method, int offset);
+    /*verilator no_inline_task*/
     case (method)
       WriteSame: return "on the edge of its first tone";
       WriteAfter: return $sformatf("%0d core cycles after its first tone", offset);
@@ -3994,6 +4141,7 @@ module fhtx_tb;
   endfunction
 
   task automatic config_write_at(int nprb, int shift, longint at, string what);
+    /*verilator no_inline_task*/
     logic [1:0] resp;
     axil_write(AddrConfig, config_value(nprb, shift), resp, at - 4);
     if (aw_fire_edge != at) fail($sformatf("CONFIG write %s accepted at %0d, planned %0d", what, aw_fire_edge, at));
@@ -4006,6 +4154,7 @@ module fhtx_tb;
   // behind the one before it (WriteHeld). For that the egress port stalls, so that the array
   // stops ahead of the last section of the frame before, which must be shorter than the ring.
   task automatic run_config_case(string name, int methods[], int offsets[]);
+    /*verilator no_inline_task*/
     int frames;
     int weight_nprb;
     int amplitude;
@@ -4119,6 +4268,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_configedge();
+    /*verilator no_inline_task*/
     int methods[];
     int offsets[];
     watchdog_cycles = cyc + 300000;
@@ -4156,6 +4306,7 @@ module fhtx_tb;
 
   // s_wt_tready low on the clk_div2 edges after held_from up to held_to, high on the others
   function automatic void check_ready(longint origin, int edges, longint held_from, longint held_to, string what);
+    /*verilator no_inline_task*/
     int misses;
     longint first_miss;
     misses = 0;
@@ -4180,12 +4331,14 @@ module fhtx_tb;
   endfunction
 
   function automatic void check_resize(longint at, longint held_from, longint held_to, string what);
+    /*verilator no_inline_task*/
     check_ready(at, ResizeEdges, held_from, held_to, $sformatf("%s, CONFIG written at %0d", what, at));
   endfunction
 
   // The hold after a CONFIG write that fills the slot rises on the judging edge between packets,
   // else on the edge that accepts the last beat of the packet being received.
   function automatic longint expected_hold(longint judge);
+    /*verilator no_inline_task*/
     longint e;
     if (!wt_log.exists(judge) || !wt_log[judge].open) return judge;
     e = judge + 2;
@@ -4197,17 +4350,20 @@ module fhtx_tb;
   endfunction
 
   function automatic void check_full_read(longint at, int offset, bit full, string what);
+    /*verilator no_inline_task*/
     if (meet_value[3] != full)
       fail($sformatf("%s: SWAP.FULL reads %0d %0d core cycles after the CONFIG write at %0d, expected %0d", what,
                      meet_value[3], offset, at, full));
   endfunction
 
   task automatic pause_weights();
+    /*verilator no_inline_task*/
     wt_pause = 1'b1;
     while (wt_pause) wait_div2();
   endtask
 
   task automatic test_slotsize();
+    /*verilator no_inline_task*/
     longint at;
     longint hold;
     longint complete;
@@ -4341,6 +4497,7 @@ module fhtx_tb;
   // cycles after the one before. The next VALIDs can be high from the response cycle of the write
   // before, so gap is 4 at the least.
   task automatic write_train(logic [11:0] addrs[], logic [31:0] values[], longint at, int gap, string what);
+    /*verilator no_inline_task*/
     int sent;
     int answered;
     longint due;
@@ -4381,6 +4538,7 @@ module fhtx_tb;
   endtask
 
   task automatic flip_with_frame(int nprb, string what);
+    /*verilator no_inline_task*/
     int old_slot;
     int opened;
     old_slot = slot_active;
@@ -4392,6 +4550,7 @@ module fhtx_tb;
 
   // rst_n, every beam loaded and one frame on a filled slot, with the streams never stalled
   task automatic start_swapped(int nprb);
+    /*verilator no_inline_task*/
     start_bench();
     set_config(nprb, 11);
     eg_force = 1;
@@ -4405,6 +4564,7 @@ module fhtx_tb;
   // Each case starts from rst_n with every beam loaded and both slots filled, so that every frame
   // is checked in full and a miss in one case does not carry into the next.
   task automatic slot_start(int nprb);
+    /*verilator no_inline_task*/
     start_swapped(nprb);
     push_fill();
     swap_in();
@@ -4413,6 +4573,7 @@ module fhtx_tb;
   endtask
 
   task automatic write_two_subbands(int beam);
+    /*verilator no_inline_task*/
     push_update(0, beam, random_exponent());
     push_update(1, beam, random_exponent());
     wait_weights_done();
@@ -4420,6 +4581,7 @@ module fhtx_tb;
 
   // SWAP read, with the swap armed, on the edge where FULL rises, and a strobe on the next edge
   task automatic check_full_rise(logic [31:0] value, longint rise, string what, string when);
+    /*verilator no_inline_task*/
     if (ar_fire_edge != rise) fail($sformatf("%s: SWAP read accepted at %0d, planned %0d", what, ar_fire_edge, rise));
     if (value[3:0] !== swap_bits(1'b0, 1'b0, 1'b1))
       fail($sformatf("%s: SWAP reads 0x%x %s, expected 0x%x", what, value[3:0], when, swap_bits(1'b0, 1'b0, 1'b1)));
@@ -4430,6 +4592,7 @@ module fhtx_tb;
   // the slot full for S = 2 and armed. A strobe on the write's edge or the next acts before the
   // write is judged and is taken; a later one finds the slot short of subband 2.
   task automatic strobe_after_raise(int offset);
+    /*verilator no_inline_task*/
     longint at;
     longint strobe_edge;
     bit taken;
@@ -4483,6 +4646,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_slotrace();
+    /*verilator no_inline_task*/
     watchdog_cycles = cyc + 300000;
     for (int offset = 0; offset <= 4; offset++) strobe_after_raise(offset);
   endtask
@@ -4504,6 +4668,7 @@ module fhtx_tb;
   // slot, and the slot after it must take all three subbands again, from the loaded beam in the
   // beam load case.
   task automatic lower_subbands(int kind);
+    /*verilator no_inline_task*/
     longint at;
     longint first;
     longint last;
@@ -4589,6 +4754,7 @@ module fhtx_tb;
   // slot full for S = 2, and an ARM write right behind them. Each write is judged on its own third
   // clk_div2 edge, so the hold and FULL fall after the first and rise again after the second.
   task automatic raise_and_lower(int gap);
+    /*verilator no_inline_task*/
     longint at;
     longint second;
     longint rise;
@@ -4625,6 +4791,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_slotpacket();
+    /*verilator no_inline_task*/
     watchdog_cycles = cyc + 300000;
     lower_subbands(PacketUpdate);
     lower_subbands(PacketBeam);
@@ -4702,6 +4869,7 @@ module fhtx_tb;
   // it by reads in repeated passes, starting from the edge where s_wt_tready rises, because the
   // time from a first tone to the array depends on the pipeline and is not specified.
   task automatic find_flip_edge();
+    /*verilator no_inline_task*/
     logic [31:0] value;
     longint ready;
     longint edge_at;
@@ -4727,6 +4895,7 @@ module fhtx_tb;
   // An armed strobe that acts on the flip edge, or one clk_div2 edge before or after it. The read
   // on the edge before the flip must still show the old slot, so that the aim holds.
   task automatic strobe_at_flip(int offset);
+    /*verilator no_inline_task*/
     logic [31:0] value;
     longint ready;
     int old_slot;
@@ -4743,6 +4912,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_flipstrobe();
+    /*verilator no_inline_task*/
     watchdog_cycles = cyc + 300000;
     start_swapped(8);
     reg_wr(AddrErrSwap, 32'd0);
@@ -4775,6 +4945,7 @@ module fhtx_tb;
   // then completed for the larger S without that subband, so that FULL shows whether the update
   // was taken, and a frame reads its rows after the flip.
   task automatic header_near_write(int old_nprb, int new_nprb, int offset);
+    /*verilator no_inline_task*/
     longint at;
     longint header_edge;
     int subband;
@@ -4827,6 +4998,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_headeredge();
+    /*verilator no_inline_task*/
     watchdog_cycles = cyc + 400000;
     start_swapped(24);
     header_wt_errors = 0;
@@ -4845,6 +5017,7 @@ module fhtx_tb;
 
   // beam load whose data beats read as a bad type, so that a cut packet is dropped whole
   function automatic void push_plain_beam_load(int beam);
+    /*verilator no_inline_task*/
     build_beam_load(beam);
     for (int i = 1; i < scratch_q.size(); i++) scratch_q[i].data[63:48] = 16'd0;
     push_scratch();
@@ -4855,6 +5028,7 @@ module fhtx_tb;
   // because every port can still accept there. It must be low again after those 8 cycles and stay
   // low until clk_stop_ack falls.
   task automatic watch_resetstop(longint sampled, logic [2:0] bits, longint at, longint reset_end);
+    /*verilator no_inline_task*/
     longint window_end;
     longint wt_rise;
     longint grid_rise;
@@ -4938,6 +5112,7 @@ module fhtx_tb;
   // SOFT_RESET written on a planned clk_div2 edge of the given phase and clk_stop_req raised
   // offset core cycles after it, with the weight sender offering beats all the time
   task automatic stop_in_soft_reset(logic [2:0] bits, int offset, int phase);
+    /*verilator no_inline_task*/
     longint at;
     longint sampled;
     longint reset_end;
@@ -5009,6 +5184,7 @@ module fhtx_tb;
   endtask
 
   task automatic test_resetstop();
+    /*verilator no_inline_task*/
     logic [2:0] kinds[2];
     logic [31:0] data;
     watchdog_cycles = cyc + 200000;
@@ -5044,6 +5220,7 @@ module fhtx_tb;
   endtask
 
   task automatic run_test(string name);
+    /*verilator no_inline_task*/
     case (name)
       "workload": test_workload();
       "stream": test_stream();

@@ -154,11 +154,16 @@ current RTL. What follows is known and not closed.
   itself needs work: macros hung by arrival, and a leaf of their own for the
   grid port's crossing registers (`runs/release_2_2.rst`, Layouts of the
   mend).
-- CI (`bash .ci/run`, empty HOME, clean clone of 5b342e6) passed but took
-  36 minutes, past its aim of 20. Verilator writes the testbench's test
-  tasks into one C++ file of 111 MB (74 MB before the slot-fill tests), and
-  its compile takes 32 minutes of the bench, coverage and mutants checks.
-  The testbench needs splitting into smaller tasks or files.
+- CI (`bash .ci/run`, empty HOME, clean clone of 5b342e6) passed but took 36
+  minutes, past its aim of 20, because Verilator inlined every test task
+  into one C++ function of 1.27 million lines (a file of 111 MB). The
+  testbench now keeps its tasks and functions out of line, and the bench
+  build and compile take 14 seconds instead of 34 minutes. The 12 bench runs
+  print the same logs as before. CI, the coverage build and the mutant
+  builds have not been timed again. Tasks with output arguments and
+  `check_err_sat_exact` stay inline. Compiled on its own,
+  `check_err_sat_exact` lost its read data in Verilator 5.046, and the same
+  fault could reach other out-of-line tasks unseen.
 - No `make signoff` from an empty build folder has run on 2.2, and the
   release run has not run on it.
 - The core root's delay stages are fixed at five (`CLOCK_CORE_STAGES`). On
