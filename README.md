@@ -159,8 +159,9 @@ current RTL. What follows is known and not closed.
   into one C++ function of 1.27 million lines (a file of 111 MB). The
   testbench now keeps its tasks and functions out of line, and the bench
   build and compile take 14 seconds instead of 34 minutes. The 12 bench runs
-  print the same logs as before. CI, the coverage build and the mutant
-  builds have not been timed again. Tasks with output arguments and
+  print the same logs as before, and CI on a clean clone of d850604 passed
+  in 9 minutes (bench 24 s, coverage 27 s, mutants 120 s, with the same
+  survivor as before). Tasks with output arguments and
   `check_err_sat_exact` stay inline. Compiled on its own,
   `check_err_sat_exact` lost its read data in Verilator 5.046, and the same
   fault could reach other out-of-line tasks unseen.
