@@ -319,9 +319,10 @@ stay as they are until the flip.
    ``ERR_SWAP`` counts it. A strobe sampled on the edge that accepts a
    ``CONFIG`` write, or on the next, therefore judges the slot against the
    old ``S``, and one sampled from the second edge after it against the new.
-   After a write that lowers ``S`` and so fills the slot, ``FULL`` reads 1
-   from the fourth edge after the write at the earliest, so the first strobe
-   that can make the swap pending is sampled on the fifth. The mask and every written row stay, so the sender
+   After a write that lowers ``S`` and so fills the slot, ``FULL`` rises on
+   the fourth edge after the write at the earliest, so a read sees it and a
+   strobe can make the swap pending from the fifth. The mask and every
+   written row stay, so the sender
    can complete the slot and arm again. The strobe acts on the clk_div2 edge
    after the one that samples it, so a read sees its effect on ``ARMED`` and
    ``PENDING`` from the second clk_div2 edge after the sampling edge.

@@ -1509,32 +1509,24 @@ about a hundred new flops and the spares hold 86.
 Configuration per frame
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In 2.1 two units sampled ``CONFIG`` at different times. The grid port took
-the frame length when the frame opened, and the scheduler took the subband
-count and the shift from its own capture of ``CONFIG`` when it located the
-frame's first group, tens to hundreds of core cycles later. A write in
-between gave the frame the old length and sections but the new shift and
-interpolation.
-
-Now the grid port samples the configuration on every clk_div4 edge, as it
-did for the length, and the edge that accepts a frame's first tone decides
-all three. The last subband ``(NPRB - 1) >> 3`` and ``SHIFT`` (10 bits) go
-into ``xo_ring_wcfg`` when the frame opens and cross to the core beside the
-ring flags, captured at phase 3 like them. The scheduler pushes them into a
+Every use of ``NPRB`` and ``SHIFT`` for a frame (length, sections,
+interpolation, shift) comes from the values that the frame's first tone
+takes. The grid port samples the configuration on every clk_div4 edge, and
+the edge that accepts a frame's first tone decides all three. The last
+subband ``(NPRB - 1) >> 3`` and ``SHIFT`` (10 bits) go into
+``xo_ring_wcfg`` when the frame opens and cross to the core beside the ring
+flags, captured at phase 3 like them. The scheduler pushes them into a
 queue of eight entries for each ring entry that opens a frame, and takes the
 head when it locates a frame's first group. A frame is at least 12 entries
 long and the ring holds 64, so at most six frames wait. Assertions check that
-the queue is never read empty or written full. The clk_div2 capture of
-``CONFIG`` in the core is gone.
+the queue is never read empty or written full. The core keeps no capture
+of ``CONFIG`` of its own.
 
 Slot fill against the current count
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In 2.1 the stream hold and ``SWAP.FULL`` were set by the completing update
-and never judged again, although the mask's target follows ``CONFIG``. A
-raise of ``NPRB`` past a multiple of 8 left the slot marked full with a
-subband missing, and a strobe then swapped it in. Now ``fhtx_wt_rx`` compares
-the mask with the current count on every cycle. The hold follows the verdict
+The mask's target follows ``CONFIG``, so ``fhtx_wt_rx`` compares the mask
+with the current count on every cycle. The hold follows the verdict
 a cycle later, falling on any edge and rising only between packets, on the
 edge that takes a packet's last beat or on an idle edge in the header state.
 ``FULL`` follows the hold once no update row is left before reconstruct,
@@ -1548,12 +1540,11 @@ stream must stay closed until the flip.
 Stop capture under the chip reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The weight receiver reset its stop capture and quiet report with its own
-reset, which soft resets 0 and 1 assert. A stop request during such a reset
-was forgotten, the quiet report held back, and ``s_wt_tready`` rose for one
-cycle at the reset's end, up to 40 core cycles after the request. Both
-registers now take the clk_div2 chip reset alone, as the grid port, the
-egress port and the register file already did with theirs.
+The weight receiver's stop capture and quiet report take the clk_div2 chip
+reset alone, as the grid port, the egress port and the register file do with
+theirs, and not the receiver's own reset, which soft resets 0 and 1 assert.
+A stop request during such a reset is therefore kept, and the quiet report
+and ``s_wt_tready`` follow it.
 
 Clock tree
 ~~~~~~~~~~
@@ -1567,5 +1558,3 @@ the worst crossing pair. The count belongs to this netlist: after an RTL
 change the balance's search, or a new count read from the routed trees,
 must be checked by the clock tree check again.
 
-The slot-fill mend has open review findings (design review R36 to R38),
-which a further change must close.

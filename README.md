@@ -184,10 +184,13 @@ current RTL. What follows is known and not closed.
   later. The test `resetstop` offers traffic on the weight port only, so its
   checks of grid and AXI4-Lite acceptance after the window have not been
   seen to fail.
-- A pending swap keeps its slot when `NPRB` is raised past a multiple of 8,
-  and the new subbands of that slot then hold older weights. The interface
-  page asks the driver to raise `NPRB` only while `PENDING` reads 0; the
-  block does not refuse it.
+- A pending swap, or an armed strobe sampled on the edge of a `CONFIG`
+  write or the next, takes the slot as full for the old `S` when `NPRB` is
+  raised past a multiple of 8, and the new subbands of that slot then hold
+  older weights. The interface page (Slots and the swap) states the driver
+  rule that avoids it: raise `NPRB` across a multiple of 8 only while
+  `SWAP.ARMED` and `SWAP.PENDING` read 0. The block does not refuse such a
+  raise.
 - The bench runs at the default `N_CMUL` of 4. The three new tests and the
   full bench were run at `N_CMUL` 3 by hand, in a copy of the RTL with that
   default, and passed; the sign-off bench cannot set the parameter.
