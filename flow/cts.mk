@@ -16,3 +16,14 @@ export FUNC_SDC_FILE          = $(SDC_FILE)
 # over the 350 and 420 ps limits.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 
+
+# Share of a region's sinks that one branch of the H-tree may take. With the
+# default of 0.6, the clk_div4 tree's top split (213 grid port sinks in the
+# west, 863 egress sinks in the east) put about 200 egress flops on the
+# western branch, whose leaves then hung on wires of 90 to 125 um and came
+# up to 60 ps after the eastern leaves (routed layout of 2c9869d). At 1.0
+# the split follows the sinks' places alone. On the placement estimate of
+# this netlist, 0.9 and 1.0 both brought the crossing pairs from 73.6 to
+# about 58 ps, and 1.0 gave the smaller spread in mode shift (55.2 against
+# 74.4 ps).
+export CTS_CLUSTERING_UNBALANCE = 1.0

@@ -115,4 +115,4 @@ detailed_placement
 # head stays as placed beside the pin, and the ungated flops are balanced
 # after the tree.
 set ::env(CTS_ARGS) [list -clk_nets $roots -sink_clustering_enable -repair_clock_nets \
-  -buf_list $::env(CTS_BUF_LIST)]
+  -buf_list $::env(CTS_BUF_LIST) -clustering_unbalance_ratio $::env(CTS_CLUSTERING_UNBALANCE)]

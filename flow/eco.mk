@@ -12,8 +12,11 @@ ECO_ELECTRICAL_MARGIN ?= 5
 # without wires and keeps every other wire (flow/eco_route.tcl).
 ECO_REPAIR ?= 1
 
-# The clock trim (flow/eco_clock.tcl) runs ahead of the repair when set to 1
-ECO_CLOCK ?= 0
+# The clock trim (flow/eco_clock.tcl) runs ahead of the repair when set to
+# 1. It changes nothing while every tree figure keeps its margin, and it is
+# on, because the routed trees of 2c9869d came out 9 ps wider in mode shift
+# than the placement estimate, over the skew limit.
+ECO_CLOCK ?= 1
 
 ECO_RUN = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_MAX_ENDPOINTS=$(ECO_MAX_ENDPOINTS) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN) $(ORFS) DONT_USE_CELLS='$(DONT_USE)' run
