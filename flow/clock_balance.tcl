@@ -106,10 +106,11 @@ foreach pin $macro_pins {
     estimate_parasitics -placement
     incr levels
   }
+  # A net named like its buffer breaks the SPEF's node names
   set stages 0
   while { [get_property $pin arrival_max_rise] < $target - 7 && $stages < 8 } {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$buffer getName]/A] \
-      -buffer_name macro_clock_delay -net_name macro_clock_delay
+      -buffer_name macro_clock_delay -net_name macro_clock_delayed
     estimate_parasitics -placement
     incr stages
   }
@@ -317,7 +318,7 @@ for { set round 0 } { $round < 3 } { incr round } {
       set pad [dict get $leaf_sinks $leaf_name]
     }
     set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins $pad] \
-      -buffer_name crossing_leaf_delay -net_name crossing_leaf_delay]
+      -buffer_name crossing_leaf_delay -net_name crossing_leaf_clock]
     if { [llength [dict get $leaf_pad $leaf_name]] == 0 } {
       dict set leaf_pad $leaf_name [list "[get_name $buffer]/A"]
     }
