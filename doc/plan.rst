@@ -1549,12 +1549,27 @@ and ``s_wt_tready`` follow it.
 Clock tree
 ~~~~~~~~~~
 
-On the 2.2 netlist the balance's estimate read the latest clk_core sink
-23 ps later than the routed tree, so its search stopped at three core root
-stages and the routed clk_div2 to clk_core pair reached 93.9 ps. The
-Makefile now sets five stages (``CLOCK_CORE_STAGES``), which the routed
-trees give as 341.9 ps for the latest clk_core sink at SS and 62.0 ps for
-the worst crossing pair. The count belongs to this netlist: after an RTL
-change the balance's search, or a new count read from the routed trees,
-must be checked by the clock tree check again.
+The tree builder splits each region between its branches by the sinks'
+places alone (``CTS_CLUSTERING_UNBALANCE`` 1.0 in ``flow/cts.mk``). With
+its default share of 0.6, the split of the clk_div4 tree between the grid
+port in the west (213 sinks) and the egress port in the east (863 sinks)
+put about 200 egress flops on the western branch, at the end of long wires.
+
+The balance after the tree (``flow/clock_balance.tcl``) works in three
+steps at SS, without the OCV derates:
+
+1. Each macro clock buffer takes its clock one level higher while the macro
+   comes more than 5 ps after its tree's mean flop arrival, and then gets
+   delay stages until the macro comes at most 7 ps before that mean.
+2. The core root gets its five delay stages (``CLOCK_CORE_STAGES``).
+3. Each clk_core leaf that holds a register of a crossing pair gets up to
+   three delay stages, while a stage lowers the worst skew of its pairs
+   above 40 ps and keeps its sinks at or before the latest clk_core sink.
+   Registers on a net that also drives tree buffers get a stage of their
+   own, so that the subtree stays as it is.
+
+On the routed trees the clock trim (``flow/eco_clock.tcl``, on by default)
+takes core root stages out and changes the scan_clk branches where a figure
+comes within 15 ps of its limit. The stage count belongs to this netlist:
+after an RTL change the routed trees must pass the clock tree check again.
 

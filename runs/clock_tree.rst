@@ -84,7 +84,10 @@ What stays in the flow
 ----------------------
 
 - Macro clock pins get a BUFx12f of their own, fed two levels above the
-  nearest leaf at that net's driver (``flow/cts_post.tcl``).
+  nearest leaf at that net's driver (``flow/cts_post.tcl``). The balance
+  then moves the buffer's input up the tree or gives it delay stages until
+  the macro comes at most 7 ps before its tree's mean flop arrival
+  (``flow/clock_balance.tcl``, from release 2.2).
 - Each divided mux drives a BUFx12f beside it, which is its tree's root
   (``flow/cts_pre.tcl``).
 - The trees are balanced, and setup repaired, in a session of the slow corner
