@@ -33,7 +33,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -63,7 +63,7 @@
       "+test=softreset +seed=10",
       "+test=swapreset+disarm+flipstrobe +seed=11",
       "+test=reset +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=reset +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=reset+shiftbeams +seed=9 +verilator+rand+reset+2 +verilator+seed+9",
       "+test=stop+resetstop +seed=6",
       "+test=regs+configedge +seed=7",
       "+test=errors+headeredge +seed=8"

@@ -43,6 +43,7 @@ module fhtx_tb;
   localparam int HoldFullDelay = 2;
   localparam int StopReadyLatency = 8;
   localparam int RowFlight = 24;
+  localparam real ShiftPeriod = 10.0;
 
   // ports
   logic clk_core;
@@ -143,6 +144,9 @@ module fhtx_tb;
   int ref_count;
   logic clk_div2_nb;
   logic clk_div4_nb;
+  bit shift_request;
+  bit shift_clock;
+  real cycle_ns;
   bit div2_edge;
   bit div4_edge;
   bit next_div2;
@@ -164,13 +168,19 @@ module fhtx_tb;
     next_div4 = 1'b0;
     se = 1;
     se_ref = -1;
+    shift_request = 1'b0;
+    shift_clock = 1'b0;
     period_ns = 1.0;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
     sample_ns = period_ns * 0.1;
     drive_ns = period_ns * 0.1;
     forever begin
-      #(period_ns * 0.5 - sample_ns);
+      // In mode shift the tester drives clk_core with the 10 ns shift clock, and both start and
+      // stop at a falling edge so that every scan_clk period is whole.
+      shift_clock = shift_request;
+      cycle_ns = shift_clock ? ShiftPeriod : period_ns;
+      #(cycle_ns * 0.5 - sample_ns);
       se = cyc + 1;
       se_ref = rst_n === 1'b1 ? ref_count + 1 : -1;
       next_div2 = se_ref >= 2 && se_ref % 2 == 0;
@@ -178,6 +188,7 @@ module fhtx_tb;
       ->ev_sample;
       #(sample_ns);
       clk_core = 1'b1;
+      if (shift_clock) scan_clk = 1'b1;
       cyc = cyc + 1;
       ref_count = se_ref;
       div2_edge = next_div2;
@@ -189,8 +200,9 @@ module fhtx_tb;
       else if (ref_count % 4 == 2) clk_div4_nb = 1'b0;
       #(drive_ns);
       ->ev_drive;
-      #(period_ns * 0.5 - drive_ns);
+      #(cycle_ns * 0.5 - drive_ns);
       clk_core = 1'b0;
+      if (shift_clock) scan_clk = 1'b0;
     end
   end
 
@@ -3371,6 +3383,81 @@ module fhtx_tb;
     check_counters();
   endtask
 
+  // Mode shift holds every macro enable at 0 and rst_n keeps the bank and beam contents, so
+  // packets taken in mode shift must leave the active slot and the beams as they were.
+  task automatic test_shiftbeams();
+    /*verilator no_inline_task*/
+    wbeat_t beats[$];
+    int target;
+    int beat;
+    int waited;
+    watchdog_cycles = cyc + 200000;
+
+    // both slots known, B active and A next
+    slot_start(20);
+    push_fill();
+    swap_in();
+    push_frame(20);
+    wait_idle();
+    if (slot_active != 1) fail("bench: slot B is not active ahead of mode shift");
+
+    // a beam load and an update of slot A, offered in mode shift
+    target = rand_range(0, Beams - 1);
+    build_beam_load(target);
+    beats = scratch_q;
+    build_update(rand_range(0, subband_count(reg_nprb) - 1), planned_beam(), random_exponent());
+    foreach (scratch_q[i]) beats.push_back(scratch_q[i]);
+
+    // enter mode shift
+    wait_core();
+    checks_on = 1'b0;
+    test_mode = 1'b1;
+    scan_en = 1'b1;
+    shift_request = 1'b1;
+    wait_cycles(8);
+
+    // The bench's clk_div2 driver drops TVALID after each beat that it sees taken, so the
+    // beats here are driven a little after that driver runs.
+    beat = 0;
+    waited = 0;
+    while (beat < beats.size() && waited < 400) begin
+      #(drive_ns * 0.5);
+      s_wt_tvalid = 1'b1;
+      s_wt_tdata = beats[beat].data;
+      s_wt_tlast = beats[beat].last;
+      @(ev_sample);
+      if (s_wt_tready === 1'b1) beat++;
+      waited++;
+      @(ev_drive);
+    end
+    #(drive_ns * 0.5);
+    s_wt_tvalid = 1'b0;
+    s_wt_tlast = 1'b0;
+    if (beat != beats.size()) fail($sformatf("bench: %0d of %0d weight beats taken in mode shift", beat, beats.size()));
+    note($sformatf("beam %0d load and one update, %0d beats, taken in mode shift", target, beat));
+    wait_cycles(16);
+
+    // leave mode shift, then rst_n
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    shift_request = 1'b0;
+    wait_cycles(4);
+    pulse_rst_n(rand_range(0, 3));
+    wait_edge(rst_release_edge + ResetRelease);
+    set_config(20, 11);
+
+    // a frame on slot A as filled in mode func
+    push_frame(20);
+    wait_idle();
+
+    // every subband rebuilt from the beam as loaded in mode func
+    for (int s = 0; s < subband_count(reg_nprb); s++) push_update(s, target, random_exponent());
+    swap_in();
+    push_frame(20);
+    wait_idle();
+    check_counters();
+  endtask
+
   task automatic stop_once(int variant);
     /*verilator no_inline_task*/
     logic [1:0] resp;
@@ -5239,6 +5326,7 @@ module fhtx_tb;
       "resetstop": test_resetstop();
       "flipstrobe": test_flipstrobe();
       "headeredge": test_headeredge();
+      "shiftbeams": test_shiftbeams();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
