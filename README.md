@@ -211,12 +211,26 @@ current RTL. What follows is known and not closed.
 - One mutant of the sign-off draw survives in control logic: an inverted
   `group_swap` register whose inversions cancel at its only use, reasoned to
   be unobservable at the ports. An extra draw (`signoff run --only mutants
-  --seed 22`, 13:14 to 13:26) caught 27 of 30 and 19 of 20 in control
-  logic. Its survivors have no better test yet: `~test_mode` stuck at 1 in
-  the ring register file's read enable, `ring_ren` stuck at 1 in the core,
-  `test_mode` stuck at 0 in the beam bank's chip enable (each changes only
-  an idle read or enable), and the interpolator ring's reset stuck at 0 in
-  `row_read_line`. None is on a line that 2.2 changed.
+  --seed 22`) catches 28 of 30 and 19 of 20 in control logic. Test
+  `shiftbeams` catches the beam bank's chip enable left on in mode shift. It
+  offers a beam load and a slot update in mode shift and checks, after
+  `rst_n`, a frame on the kept slot and one rebuilt from the kept beam. Three
+  survivors of that draw have no test, because no port shows what they
+  change in any case that the specification defines:
+  - `~test_mode` stuck at 1 in the ring register file's read enable lets a
+    ring read through in mode shift. Only the macro's read register changes,
+    and `rst_n` restarts the ring. The egress port shows it only when tones
+    are issued in mode shift and the block goes back to mode func without
+    `rst_n`, and the specification does not say what the block does then.
+  - `ring_ren` stuck at 1 in the core reads the ring in every core cycle.
+    The sample register loads in every cycle anyway, and the corner turn
+    takes only issued samples, whose reads are unchanged. The specification
+    states only that every issue reads the ring.
+  - The lost reset of `row_read_line` in the core adds pair register loads
+    in the first two cycles of a core datapath reset. The issue register is
+    reset, so the line is empty two edges later, and the first issue after
+    every reset is a pair read that loads the register again before its
+    weights are used.
 - The lock takes all seven 256x128 macros at 4 mW, 6 mW above the
   specification's 2 mW for the three that are not on clk_core; the IR figure
   is pessimistic by that much.
