@@ -146,6 +146,7 @@ module fhtx_tb;
   logic clk_div4_nb;
   bit shift_request;
   bit shift_clock;
+  longint shift_end_edge;
   real cycle_ns;
   bit div2_edge;
   bit div4_edge;
@@ -170,6 +171,7 @@ module fhtx_tb;
     se_ref = -1;
     shift_request = 1'b0;
     shift_clock = 1'b0;
+    shift_end_edge = Never;
     period_ns = 1.0;
     if ($value$plusargs("period_ns=%f", period_ns)) begin
     end
@@ -1246,6 +1248,8 @@ module fhtx_tb;
     ar_since = Never;
     aw_outstanding = 1'b0;
     ar_outstanding = 1'b0;
+    last_b_valid = 1'b0;
+    last_r_valid = 1'b0;
     w_lenient = 1'b1;
     r_lenient = 1'b1;
     stop_window = 1'b0;
@@ -1591,7 +1595,9 @@ module fhtx_tb;
       first_ar_fire = Never;
     end
     rst_prev = low;
-    if (rst_outputs_judged(se)) begin
+    // In mode shift the chains drive these outputs, and their last contents may show until
+    // the first edge in mode func, as at the entry into rst_n.
+    if (rst_outputs_judged(se) && test_mode !== 1'b1 && se > shift_end_edge + rst_entry_latency) begin
       if (s_grid_tready !== 1'b0 || m_egress_tvalid !== 1'b0 || s_wt_tready !== 1'b0 ||
           s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_bvalid !== 1'b0 ||
           s_axil_arready !== 1'b0 || s_axil_rvalid !== 1'b0)
@@ -1960,7 +1966,7 @@ module fhtx_tb;
     if (last_b_valid && checks_on && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== last_b_resp))
       fail("write response changed before it was accepted");
     if (s_axil_bvalid === 1'b1) begin
-      if (!aw_outstanding) fail("s_axil_bvalid without a write");
+      if (checks_on && !aw_outstanding) fail("s_axil_bvalid without a write");
     end else if (checks_on && aw_outstanding && !w_lenient && se == aw_fire_edge + 2) begin
       fail("s_axil_bvalid did not follow in the cycle after the write was accepted");
     end
@@ -1977,7 +1983,7 @@ module fhtx_tb;
     if (last_r_valid && checks_on && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== last_r_data || s_axil_rresp !== last_r_resp))
       fail("read data changed before it was accepted");
     if (s_axil_rvalid === 1'b1) begin
-      if (!ar_outstanding) fail("s_axil_rvalid without a read");
+      if (checks_on && !ar_outstanding) fail("s_axil_rvalid without a read");
     end else if (checks_on && ar_outstanding && !r_lenient && se == ar_fire_edge + 2) begin
       fail("s_axil_rvalid did not follow in the cycle after the read address");
     end
@@ -3384,7 +3390,8 @@ module fhtx_tb;
   endtask
 
   // Mode shift holds every macro enable at 0 and rst_n keeps the bank and beam contents, so
-  // packets taken in mode shift must leave the active slot and the beams as they were.
+  // neither weight packets offered in mode shift nor the chains' contents may change the
+  // active slot or the beams. The RTL has no chains and takes the packets.
   task automatic test_shiftbeams();
     /*verilator no_inline_task*/
     wbeat_t beats[$];
@@ -3420,11 +3427,12 @@ module fhtx_tb;
     // beats here are driven a little after that driver runs.
     beat = 0;
     waited = 0;
-    while (beat < beats.size() && waited < 400) begin
+    while (beat < beats.size() && waited < 60) begin
       #(drive_ns * 0.5);
       s_wt_tvalid = 1'b1;
       s_wt_tdata = beats[beat].data;
       s_wt_tlast = beats[beat].last;
+      scan_in = 16'(rand32());
       @(ev_sample);
       if (s_wt_tready === 1'b1) beat++;
       waited++;
@@ -3433,16 +3441,24 @@ module fhtx_tb;
     #(drive_ns * 0.5);
     s_wt_tvalid = 1'b0;
     s_wt_tlast = 1'b0;
-    if (beat != beats.size()) fail($sformatf("bench: %0d of %0d weight beats taken in mode shift", beat, beats.size()));
-    note($sformatf("beam %0d load and one update, %0d beats, taken in mode shift", target, beat));
-    wait_cycles(16);
+    note($sformatf("beam %0d load and one update offered in mode shift, %0d of %0d beats taken", target, beat,
+                   beats.size()));
+    repeat (16) begin
+      scan_in = 16'(rand32());
+      wait_core();
+    end
+    scan_in = '0;
 
-    // leave mode shift, then rst_n
+    // rst_n from mode shift into mode func, so that no chain contents act in mode func
+    rst_n = 1'b0;
+    wait_cycles(8);
     test_mode = 1'b0;
     scan_en = 1'b0;
     shift_request = 1'b0;
-    wait_cycles(4);
-    pulse_rst_n(rand_range(0, 3));
+    shift_end_edge = cyc;
+    wait_cycles(8);
+    rst_n = 1'b1;
+    checks_on = 1'b1;
     wait_edge(rst_release_edge + ResetRelease);
     set_config(20, 11);
 
