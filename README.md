@@ -214,7 +214,14 @@ current RTL. What follows is known and not closed.
   --seed 22`) catches 28 of 30 and 19 of 20 in control logic. Test
   `shiftbeams` catches the beam bank's chip enable left on in mode shift. It
   offers a beam load and a slot update in mode shift and checks, after
-  `rst_n`, a frame on the kept slot and one rebuilt from the kept beam. Three
+  `rst_n`, a frame on the kept slot and one rebuilt from the kept beam. On
+  the final netlist the chains shift instead, so no beat is taken there and
+  the test checks that random chain contents leave the banks as they were.
+  The specification gives no port behaviour in mode shift and no way back
+  to mode func, and on that netlist the VALID and READY outputs show chain
+  contents in mode shift even under `rst_n`. The test therefore asserts
+  `rst_n` before `test_mode` falls, and the bench judges those outputs from
+  the second edge in mode func. Three
   survivors of that draw have no test, because no port shows what they
   change in any case that the specification defines:
   - `~test_mode` stuck at 1 in the ring register file's read enable lets a
