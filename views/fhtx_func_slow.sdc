@@ -87,7 +87,7 @@ proc ports_out {patterns} {
 
 # Clock and control on clk_core
 # The chip's reset and stop control arrive from outside in half a core period.
-set outside [list -clock clk_core -reference_pin [get_pins {u_core/u_scheduler/frame_cfg[4][7]$_DFFE_PP_/CLK}]]
+set outside [list -clock clk_core -reference_pin [get_pins {u_core/u_wbank_ctrl/bank_row[195]$_DFF_P_/CLK}]]
 set_input_delay {*}$outside -max 500 [get_ports {rst_n clk_stop_req}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n clk_stop_req}]
 set_output_delay {*}$outside -max 500 [get_ports clk_stop_ack]
@@ -100,7 +100,7 @@ set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Grid stream on clk_div4
-set outside [list -clock clk_div4 -reference_pin [get_pins {u_egress/capture[236]$_DFFE_PP_/CLK}]]
+set outside [list -clock clk_div4 -reference_pin [get_pins {u_egress/buffer_data[1][111]$_DFFE_PP_/CLK}]]
 set_input_delay {*}$outside -max 1800 [ports_in s_grid_*]
 set_input_delay {*}$outside -min 0 [ports_in s_grid_*]
 set_output_delay {*}$outside -max 1800 [ports_out s_grid_*]
@@ -113,7 +113,7 @@ set_output_delay {*}$outside -max 1600 [ports_out m_egress_*]
 set_output_delay {*}$outside -min 0 [ports_out m_egress_*]
 
 # Weight stream on clk_div2
-set outside [list -clock clk_div2 -reference_pin [get_pins {u_wt_rx/half_row[28]$_SDFFE_PP0P_/CLK}]]
+set outside [list -clock clk_div2 -reference_pin [get_pins {u_wt_rx/beam_q[95]$_DFFE_PP_/CLK}]]
 set_input_delay {*}$outside -max 1000 [ports_in s_wt_*]
 set_input_delay {*}$outside -min 0 [ports_in s_wt_*]
 set_output_delay {*}$outside -max 1000 [ports_out s_wt_*]

@@ -81,7 +81,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 # Each delay counts from the mean arrival of scan_clk at its registers, so it
 # follows the tree once it is built.
 # On this layout at FF, each budget counts from the register nearest that mean.
-set outside [list -clock scan_clk -reference_pin [get_pins {u_core/u_interp/channel[2].tree_sum[5]$_DFF_P_/CLK}]]
+set outside [list -clock scan_clk -reference_pin [get_pins {u_egress/buffer_data[1][44]$_DFFE_PP_/CLK}]]
 
 # Scan chains
 # The tester and the chip's scan routing get 30% of the shift period at each
