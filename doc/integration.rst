@@ -26,9 +26,7 @@ release 1.2. The register map, ``ERR_SAT`` at 0x03C and ``VERSION`` 2 in
 0x03C, which answers ``SLVERR`` there. Ports, pin shapes, pin order,
 outline, keep-out and supply straps are those of release 1.2, and the view
 check compares the new abstract with the 1.2 one
-(``tests/cases/fhtx_release_1_2.lef``). The Liberty models, the SDC files and
-the clock figures below come from the 2.0 layout, so the reference
-registers that the SDC files name for the port budgets differ from 1.2's.
+(``tests/cases/fhtx_release_1_2.lef``).
 
 Release 2.1
 -----------
@@ -47,12 +45,10 @@ other wire, the clock trunks included, keeps its shapes. No cell is added,
 removed, moved or resized, so the ports, pins, outline, keep-out, supply
 straps, base layers and clock trees are those of release 2.0, and the
 abstract still equals the 1.2 one. No spare flop is used, so every flop of
-the block is on a scan chain. The Liberty models, the SDC files and the
-netlist in ``views/`` come from the 2.1 layout. In the slow Liberty model the
-setup of ``s_axil_awvalid`` and ``s_axil_wvalid`` grows from 81 to 258 ps,
-because the write fire now also feeds the disarm gates and the armed flop
-45 um away, and that of ``s_axil_arvalid`` by 45 ps. The port budgets below
-are unchanged and still met.
+the block is on a scan chain. In the slow Liberty model of 2.1 the setup of
+``s_axil_awvalid`` and ``s_axil_wvalid`` grew from 81 to 258 ps, because the
+write fire also fed the disarm gates and the armed flop 45 um away, and that
+of ``s_axil_arvalid`` by 45 ps.
 
 .. list-table:: Spares used by release 2.1
    :header-rows: 1
@@ -73,6 +69,26 @@ its four, and region north 4 three AO22 of four. Every other count of the
 table in Spare cells is unchanged, and every kind is still free in every
 region (``make check-floorplan-final`` on the first 2.1 layout: 834 spares,
 5 in use).
+
+Release 2.2
+-----------
+
+Release 2.2 is the block of this page and of ``views/``. It mends three
+faults of release 2.1 in the RTL and is laid out again from it, so cells,
+clock trees and wiring are new. What the chip sees at the boundary is that
+of release 2.1: the register map, ``VERSION`` 3 in ``ID``, the ports, pin
+shapes, pin order, outline, keep-out and supply straps are unchanged, and
+the view check still finds the abstract equal to the 1.2 one. What changes
+is behaviour that the interface page states (Register file, Slots and the
+swap, Requests that meet): a frame takes ``NPRB`` and ``SHIFT`` on the edge
+of its first tone, ``SWAP.FULL`` follows the configured subband count, and
+a clock stop request during a soft reset of the weight path is kept.
+
+The LEF abstract, the Liberty models and the SDC files in ``views/``, and
+the clock, supply and hold figures on this page, come from the 2.2 layout.
+The reference registers that the SDC files name for the port budgets
+differ from 2.1's. No spare cell is used, so every flop of the block is on
+a scan chain.
 
 Outline and keep-out
 --------------------
@@ -356,40 +372,40 @@ ours (see Divided clocks and neighbours).
    * - clk_core
      - 1.0 ns
      - 350 ps
-     - 342.0
-     - 326.3
-     - 204.0
-     - 43.5
+     - 341.4
+     - 315.5
+     - 195.4
+     - 47.4
    * - clk_div2
      - 2.0 ns
      - 420 ps
-     - 388.1
-     - 362.2
-     - 226.9
-     - 50.9
+     - 394.3
+     - 372.3
+     - 234.6
+     - 64.1
    * - clk_div4
      - 4.0 ns
      - 420 ps
-     - 393.0
-     - 369.4
-     - 221.7
-     - 45.9
+     - 377.7
+     - 367.9
+     - 220.1
+     - 44.0
    * - scan_clk, mode shift
      - 10 ns
      - none
-     - 364.3
-     - 338.7
-     - 217.8
-     - 54.9
+     - 363.8
+     - 331.0
+     - 211.7
+     - 64.1
 
 Skew is limited to 80 ps within each clock and between the launch and
 capture registers of every crossing. The worst crossing pair on the routed
-layout is 65.1 ps at SS (clk_core to clk_div4), and the core tree's mean
-leads the divided trees' by 36 to 43 ps. The trees are balanced when they
-are built, and no stage after routing changes them. The figures come from
-``signoff/checks/clock_tree.tcl`` on the first 2.0 layout (check of 13:40,
-``runs/clock_tree.rst``, Release 2.0); the clean build of the release read
-the same (check of 18:58, ``runs/release_2_0.rst``).
+layout is 77.4 ps at SS (clk_core to clk_div2), and the core tree's mean
+leads the divided trees' by 52 to 57 ps at SS. The trees are balanced when
+they are built, and after routing the clock trim added one buffer on the
+scan_clk branch of the clk_div4 test mux, which acts in mode shift only.
+The figures come from ``signoff/checks/clock_tree.tcl`` on the 2.2 layout
+(check of 22:30 on the build from an empty folder, ``runs/release_2_2.rst``).
 
 Divided clocks and neighbours
 -----------------------------

@@ -368,6 +368,139 @@ macro on a leaf by its arrival rather than its distance, and give the
 grid port's crossing registers a clk_div4 leaf of their own near the
 divided root, or move the balance's margins to the routed tree.
 
+Clock tree of the mended netlist
+--------------------------------
+
+A walk of the routed trees of 2c9869d at SS (every tree buffer's input
+arrival and each leaf's sinks, on ``6_final.spef``) showed where the skew
+came from. The clk_div4 tree's top split had given its western branch, at
+x = 95 um, the 213 grid port sinks and about 200 egress flops at x = 176 to
+205 um, because the tree builder lets one branch take at most 60% of a
+region's sinks. Those egress leaves hung on wires of 90 to 125 um from
+their level-4 buffers and came at 400 to 410 ps, against 349 to 360 ps for
+the eastern leaves, and the grid port's leaves on the same branch at 381 to
+387 ps. The macros, hung by distance, came early: ``u_wbank_a_even`` at
+274.0 ps against clk_core flops from 300 ps, ``u_egress_bank1`` at 329.9 ps
+against clk_div4 flops from 348.8 ps. That layout also failed the check in
+mode shift, with a scan_clk spread of 84.3 ps at SS (``u_wbank_a_even`` to
+``err_swap_count[7]``), which the earlier record did not list.
+
+Three changes went into the flow (plan, Release 2.2, Clock tree), and the
+post-route clock trim is now on by default:
+
+- the tree builder splits a region by the sinks' places alone
+  (``-clustering_unbalance_ratio 1.0``);
+- each macro clock buffer moves up the tree or gets delay stages until the
+  macro comes at most 7 ps before its tree's mean flop arrival;
+- after the five root stages, each clk_core leaf with a crossing register
+  gets delay stages while that lowers its worst pair over 40 ps and keeps
+  it at or before the latest clk_core sink.
+
+They were judged on the tree stage alone, on the placement estimate at SS
+(clock tree check on ``4_cts.odb``, four threads, 20:02 to 20:35). On this
+estimate the routed trees of 2c9869d had read about 12 ps worse in every
+crossing direction and 9 ps worse in mode shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - clk_core sinks
+     - clk_div4 skew
+     - worst crossing pair
+     - scan_clk spread
+   * - 2c9869d as laid out
+     - 291.7 to 341.4 ps
+     - 72.7 ps
+     - 72.7 ps
+     - 75.5 ps
+   * - macros by arrival, split at 0.6
+     - 305.0 to 339.1 ps
+     - 57.6 ps
+     - 73.6 ps
+     - 74.7 ps
+   * - macros by arrival, split at 0.9
+     - 304.4 to 342.1 ps
+     - 49.1 ps
+     - 69.5 ps
+     - 74.4 ps
+   * - macros by arrival, split at 1.0
+     - 302.9 to 342.1 ps
+     - 47.0 ps
+     - 72.1 ps
+     - 55.2 ps
+   * - the same with the crossing leaves
+     - 311.8 to 342.1 ps
+     - 47.0 ps
+     - 58.6 ps
+     - 55.2 ps
+
+Two first versions of the crossing-leaf step were wrong and were seen to
+be: padding ahead of the root stages gave 80 leaves two or three stages and
+pushed the latest clk_core sink to 381.6 ps, and padding a net that also
+drives tree buffers delayed the subtree below it (latest clk_core sink
+366.0 ps). The step now runs after the root stages and gives registers on
+such a net a stage of their own.
+
+The first full run with these changes (fa781c9, 20:36 to 21:10) routed with
+no violation, but its ECO stopped at the first check: the delay nets had
+the names of their buffers (``crossing_leaf_delayN``), which broke the
+SPEF's node names, and five loaded drivers read without parasitics
+(FLW-0801). The nets now have names of their own (af0022b). Its routed
+trees before the ECO read the same as the layout below.
+
+Layout of the release
+~~~~~~~~~~~~~~~~~~~~~
+
+The layout of af0022b was built once, from an empty build folder in a clean
+clone (``make final views sdf`` under ``env -i``, eight threads, 21:15 to
+22:40, exit 0); synthesis, floorplan and placement equal those of 2c9869d,
+since neither the RTL nor those stages changed. The views in ``views/``
+come from it (e1e8d04). The tree stage's balance read the latest clk_core
+sink at 339.7 ps and the worst crossing pair at 60.1 ps after the crossing
+leaves (nine leaves and one register group with a stage each, one leaf
+with two).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - af0022b, routed, before the ECO
+     - af0022b, final
+   * - detailed route
+     - 0 violations
+     - 0 violations after the ECO's route
+   * - setup at SS, func
+     - +8.2 ps
+     - +7.6 ps
+   * - hold at FF, func and shift
+     - -1.6, -9.2 ps
+     - +5.3, +5.1 ps
+   * - clk_core sinks at SS
+     - 295.1 to 342.3 ps
+     - 294.0 to 341.4 ps
+   * - clk_div2, clk_div4 skew at SS
+     - 63.7, 43.7 ps
+     - 64.1, 44.0 ps
+   * - worst crossing pairs at SS
+     - +76.2 ps (clk_core to clk_div2), -70.5 ps (clk_div2 to clk_core)
+     - +77.4 ps, -71.7 ps
+   * - scan_clk spread in mode shift, SS and FF
+     - 76.0 ps at SS
+     - 64.1 ps, 73.3 ps
+
+The ECO took one round: 63 hold and setup buffers, 125 nets rerouted, no
+miss left (``5_eco.rpt``). The clock trim left the func trees alone, since
+no core stage out would raise the smallest margin, and put one buffer on
+the scan_clk branch of the clk_div4 test mux, which it predicted to bring
+the spread in mode shift from 76.0 to 63.7 ps. The clock tree check on the
+final database passes at every corner in both modes (22:29). On the
+placement estimate of the same tree stage the worst pair had read 58.6 ps
+and the clk_core to clk_div2 pairs 55.3 ps, so the routed clk_div2 tree
+came out 22 ps later at its late end than the estimate said. The worst
+pair runs from ``u_core/u_scheduler/xo_flip_toggle`` (clk_core, 316.8 ps)
+to the ``u_wt_rx/written`` flags (clk_div2, up to 393.0 ps).
+
 What is open
 ------------
 

@@ -1,19 +1,19 @@
 name,figure,value
 fhtx,bench_egress_samples_per_kcycle,958
 fhtx,bench_latency_cycles,832
-fhtx,cell_area_um2,7516.6
+fhtx,cell_area_um2,7498.32
 fhtx,core_area_um2,36049
 fhtx,die_area_um2,36891.1
-fhtx,excepted_endpoints,13560
+fhtx,excepted_endpoints,13551
 fhtx,exceptions,22
-fhtx,hold_slack_ns,0.005085
+fhtx,hold_slack_ns,0.005134
 fhtx,multicycles,10
 fhtx,period_ns,1
-fhtx,power_mw,83.0979
-fhtx,setup_slack_ns,0.006536
-fhtx,synth_cells,54710
-fhtx,timed_endpoints,12991
-fhtx,wire_length_um,299050
+fhtx,power_mw,83.5902
+fhtx,setup_slack_ns,0.00757
+fhtx,synth_cells,55073
+fhtx,timed_endpoints,12985
+fhtx,wire_length_um,301386
 fhtx-eco,bench_egress_samples_per_kcycle,958
 fhtx-eco,bench_latency_cycles,832
 fhtx-eco,cell_area_um2,7449.14

@@ -146,14 +146,13 @@ from the limit.
 `signoff/pending` holds one row, the clock tree check on the layout of the
 current RTL. What follows is known and not closed.
 
-- On the layout of 2c9869d the grid port's ring pointer and flag registers
-  clock at 386 ps on clk_div4 beside the scheduler's at 304 ps on clk_core,
-  and the egress bank macro is hung on a clk_div4 leaf 19 ps ahead of the
-  earliest clk_div4 flop. A sixth core stage would leave the latest core
-  sink 1.4 ps from its limit and the clk_div4 skew as it is, so the tree
-  itself needs work: macros hung by arrival, and a leaf of their own for the
-  grid port's crossing registers (`runs/release_2_2.rst`, Layouts of the
-  mend).
+- The worst crossing pair is 77.4 ps at SS, 2.6 ps within the limit and
+  7.4 ps over the flow's aim of 70 ps: `xo_flip_toggle` on clk_core to the
+  `written` flags of the weight receiver on clk_div2. Those flags sit on the
+  late side of the clk_div2 tree, whose sinks spread by 64.1 ps, and the
+  balance's crossing-leaf step cannot delay the launching leaf without
+  moving the latest clk_core sink (`runs/release_2_2.rst`, Clock tree of
+  the mended netlist).
 - CI (`bash .ci/run`, empty HOME, clean clone of 5b342e6) passed but took 36
   minutes, past its aim of 20, because Verilator inlined every test task
   into one C++ function of 1.27 million lines (a file of 111 MB). The
@@ -171,12 +170,11 @@ current RTL. What follows is known and not closed.
   the netlist of 8da85dc the balance's estimate read the latest clk_core
   sink 23 ps later than the routed tree, so its own search stopped at three
   stages and the routed clk_div2 to clk_core pair reached 93.9 ps. The same
-  five stages gave latest core sinks of 341.9, 353.7 and 333.9 ps on three
-  netlists that differ only in `fhtx_wt_rx`.
-- The latest clk_core sink at SS is 341.9 ps, 1.9 ps over the flow's aim of
+  five stages gave latest core sinks of 341.9, 353.7, 333.9 and 341.4 ps on
+  the four layouts of 2.2.
+- The latest clk_core sink at SS is 341.4 ps, 1.4 ps over the flow's aim of
   340 ps and under the limit; a stage comes in steps of about 15 ps. The
-  scan_clk spread in mode shift at SS is 74.5 ps, 5.5 ps under
-  the limit.
+  scan_clk spread in mode shift is 64.1 ps at SS and 73.3 ps at FF.
 - With a clock stop request sampled 1 to 4 core cycles before a soft
   reset's end, `s_wt_tready` and `s_grid_tready` rise for one cycle at that
   end. This lies inside the 8 core cycles in which every port may still
@@ -195,8 +193,10 @@ current RTL. What follows is known and not closed.
   full bench were run at `N_CMUL` 3 by hand, in a copy of the RTL with that
   default, and passed; the sign-off bench cannot set the parameter.
 - The clock estimate is fitted to release 1.1's routed trees and reaches the
-  trees' upper nets only (design review R19, R20); on this netlist it read
-  the core tree's latest sink 23 ps late. A divided root buffer goes into
+  trees' upper nets only (design review R19, R20); on the netlist of
+  8da85dc it read the core tree's latest sink 23 ps late, and on this one
+  it read the worst crossing pair 19 ps better than the routed trees (58.6
+  against 77.4 ps). A divided root buffer goes into
   the balance without a margin test (R21), and the DRT-1231 retry releases
   only nets that still have a wire (R23). Neither occurred on this layout.
 - The ECO rounds have one open review finding (`doc/design_review.rst`,
