@@ -372,3 +372,32 @@ hold, in ps, on clk_core unless noted; clocks are ideal before the tree.
      - 0
      - 0
      - 7,527 um2
+   * - release 2.2, clock tree stage only, four threads (``release_2_2.rst``)
+     - 2c9869d
+     - tree stage; on the placement estimate the worst crossing pair goes
+       from 73.6 to 58.6 ps with the split at 1.0, macros by arrival and
+       the crossing leaves
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - not kept
+   * - release 2.2, first run with the new tree (``release_2_2.rst``)
+     - 2c9869d, flow of fa781c9
+     - routed; the ECO stopped on SPEF node names (FLW-0801)
+     - +8.2 (before the ECO)
+     - 0
+     - -9.2 (before the ECO)
+     - 0
+     - 0
+     - not kept
+   * - release 2.2, layout of the release, from an empty folder (``release_2_2.rst``)
+     - 2c9869d, flow of af0022b
+     - final; clock tree check passes (worst crossing pair 77.4 ps)
+     - +7.6
+     - 0
+     - +5.1 (mode shift at FF; +5.3 in mode func)
+     - 0
+     - 0
+     - 7,498 um2

@@ -55,10 +55,13 @@ the signed-off release.
   `flow/eco_spare_*`, `signoff/fhtx_eco.toml`,
   `tests/cases/release_2_0.sha1`) stays in the tree outside the build and
   CI, and runs at commit bebc883 (`make release-2.1`).
-- The core root gets five delay stages (`CLOCK_CORE_STAGES` in the
-  Makefile). The balance's own search took three on the first 2.2 layout,
-  whose routed clk_div2 to clk_core pair then came at 93.9 ps against the
-  80 ps limit (`runs/release_2_2.rst`).
+- The clock tree builder splits each region by the sinks' places, each
+  macro is hung by its arrival against its tree's mean flop, clk_core
+  leaves that hold crossing registers get delay stages, and the post-route
+  clock trim is on (plan, Release 2.2, Clock tree). The core root keeps
+  five delay stages (`CLOCK_CORE_STAGES` in the Makefile), because the
+  balance's own search took three on the first 2.2 layout, whose routed
+  clk_div2 to clk_core pair then came at 93.9 ps (`runs/release_2_2.rst`).
 - The documents state what release 2.1 did and the pages left open: swap
   reads after a strobe and at a flip, `SYMBOLS` after a stop, stop requests
   soon after a release, the first transfer after `rst_n`, the sustained
