@@ -665,7 +665,7 @@ constraint times.
 Because the two pins are one clock in the constraints, the chip must bring
 their edges to the block together. The hold slack of the ungated flops in
 mode shift at FF, at least 5.1 ps (the worst hold slack of mode shift at FF
-on the 2.0 layout), is all the skew between the two pins that the block can
+on the 2.2 layout), is all the skew between the two pins that the block can
 take.
 
 Spare cells
@@ -685,10 +685,9 @@ the rules (Cadair-FHTX specification, Spare cells).
 Regions are the block's columns of 58.79 um, numbered 1 to 4 from the west,
 and its rows of 52.29 um (south, middle, north). Region south 1 is the
 keep-out and holds none. The table counts the spares by kind and region, as
-the floorplan check printed them on the placed database of release 2.0
-(``3_place.odb`` of the clean build of commit bb24d02, 10:55). The check
-prints the same table for every database that it reads
-(``make check-floorplan``).
+the floorplan check printed them on the final database of release 2.2
+(``make check-floorplan-final`` in the ``make signoff`` of the 2.2 layout).
+The check prints the same table for every database that it reads.
 
 .. list-table:: Spare cells by region
    :header-rows: 1
@@ -718,7 +717,7 @@ prints the same table for every database that it reads
      - 6
      - 12
      - 6
-     - 4
+     - 6
      - 0
      - 0
    * - south 3
@@ -732,7 +731,7 @@ prints the same table for every database that it reads
      - 4
      - 8
      - 4
-     - 5
+     - 4
      - 0
      - 0
    * - south 4
@@ -760,9 +759,9 @@ prints the same table for every database that it reads
      - 4
      - 8
      - 4
-     - 5
+     - 6
      - 1
-     - 2
+     - 3
    * - middle 2
      - 8
      - 8
@@ -802,7 +801,7 @@ prints the same table for every database that it reads
      - 5
      - 10
      - 5
-     - 0
+     - 1
      - 0
      - 7
    * - north 1
@@ -817,7 +816,7 @@ prints the same table for every database that it reads
      - 8
      - 4
      - 2
-     - 8
+     - 9
      - 0
    * - north 2
      - 4
@@ -844,9 +843,9 @@ prints the same table for every database that it reads
      - 2
      - 4
      - 2
-     - 8
+     - 6
      - 2
-     - 0
+     - 1
    * - north 4
      - 8
      - 8
@@ -859,8 +858,8 @@ prints the same table for every database that it reads
      - 8
      - 4
      - 6
-     - 2
-     - 6
+     - 1
+     - 4
    * - total
      - 88
      - 88
@@ -872,11 +871,11 @@ prints the same table for every database that it reads
      - 44
      - 88
      - 44
-     - 57
+     - 58
      - 13
      - 16
 
-That is 834 spare cells, 1.57% of the logic cells, in 94 um2. Beside the
+That is 835 spare cells, 1.61% of the logic cells, in 94 um2. Beside the
 macro row the spares stand in the three channels between the macro pairs, in
 the west column and in the east strip. Every spare gate, tie and tie net is
 dont_touch, and so is every spare flop once the tree is built. A fix clears
@@ -947,19 +946,18 @@ inside it.
      - u_ingress_rf0, at (19.26, 68.21)
    * - VSS
      - 3%
-     - 1.79% (12.5 mV)
-     - a clk_core tree buffer at (146.02, 108.00)
+     - 1.81% (12.7 mV)
+     - a clk_core tree buffer at (146.18, 133.38)
 
-The block's power in the sign-off analysis is 83.3 mW at TT.
+The block's power in the sign-off analysis is 83.6 mW at TT.
 
 Hold margin at the top
 ----------------------
 
 The block is timed for hold at SS and FF with 10 ps of hold uncertainty on
 every clock and with the 0 ns minimum delays of the port budgets. At FF the
-worst hold slack is -2.2 ps in mode func, at two grid inputs
-(``s_grid_tdata[39]`` and ``[41]``, listed as open), and +1.5 ps in mode
-shift. The uncertainty belongs to the block's own budget, and the top should
+worst hold slack is +5.3 ps in mode func, from ``s_wt_tdata[39]``, and
++5.1 ps in mode shift, between two chain flops of the grid port. The uncertainty belongs to the block's own budget, and the top should
 not count on it.
 
 We have not timed the block flat inside a top. The Liberty models carry the
@@ -1124,8 +1122,8 @@ whichever is larger. It also fails where a path of a port is not captured
 exactly one period of the port's budget clock after launch for setup, or on
 the launch edge for hold, because the model would then mean something else.
 On the current layout both models agree with the block to
-0.00 ps over 1,306 arcs (view check of 14:03 on the first 2.0 layout), and the capture edge
-held on every one of 5,764 paths. The same target checks the
+0.00 ps over 1,306 arcs (view check in the ``make signoff`` of the 2.2
+layout, 23:18), and the capture edge held on every one of 5,764 paths. The same target checks the
 abstract against the database: every pin on its edge and layer as in the
 pin order, the M7 straps of VDD and VSS as pin shapes, each metal obstructed
 and nothing but M7 in the keep-out. It also compares the abstract with the

@@ -175,9 +175,11 @@ The second run's ECO report (``5_eco.rpt``):
    shift  slow   hold         -20.54         7.01        2          2        0      2
    shift  fast   hold         -17.28         5.15       50         50        0     50
 
-Sign-off
---------
+Sign-off of the layout of 8da85dc
+---------------------------------
 
+This layout was made before the slot fill mend, and its sign-off no longer
+stands for the release (see Sign-off of the release).
 ``signoff run signoff/fhtx.toml --record`` on the second layout (12:42 to
 13:06) read SIGNOFF PASS with 29 checks and wrote its 15 figures to
 ``runs/signoff.csv``. The project's scripts on the same layout (12:32 to

@@ -107,42 +107,38 @@ the signed-off release.
 
 ## Targets and results
 
-Figures come from the sign-off run of 12:42 to 13:06 on the 2.2 layout of the
-development build (`signoff run signoff/fhtx.toml --record`, SIGNOFF PASS, 29 checks)
-and from the project's scripts on that layout (12:32 to 12:52, all pass with their fault runs).
-That layout was built from the RTL of commit 8da85dc, before the slot-fill
-mend, and the committed views are its views. The layout of the current RTL
-(2c9869d, 15:15 to 16:45) has setup +10.2 ps at SS and hold +5.6 ps (func)
-and +5.1 ps (shift) at FF after its ECO, and fails the clock tree check as
-said above. Slack, power
-and IR drop rest on the SRAM macros' typical-only timing views and on the
-lock's assumed macro power, so they are estimates (marked *est.*). The
-flow's own aims (plan, Release 2.0, Margins) are given where they differ
-from the limit.
+Figures come from `make signoff` on the 2.2 layout of the current RTL
+(`runs/release_2_2.rst`, Sign-off of the release): its sign-off run of
+23:01 to 23:09 (SIGNOFF PASS, 29 checks) and the project's scripts in the
+same invocation, all passing with their fault runs. Slack, power and IR
+drop rest on the SRAM macros' typical-only timing views and on the lock's
+assumed macro power, so they are estimates (marked *est.*). The flow's own
+aims (plan, Release 2.0, Margins) are given where they differ from the
+limit.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | throughput, back-to-back 273-PRB symbols | at least 734 samples per kcycle | 958 at `N_CMUL` 4; 735 at 3 (a copy built with that default) | bench `+test=workload` |
 | ring read to corner-turn register | at most 12 core cycles | 9, asserted on every sample | every bench run |
-| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes (aim 5 ps) | *est.* clk_core +6.5 ps in func, +5,974.5 ps in shift | sign-off 2.2 |
-| hold at SS and FF | slack at least 0 in both modes (aim 5 ps at FF) | *est.* SS +13.7 ps func, +6.3 ps shift; FF +5.1 ps func, +5.1 ps shift | sign-off 2.2 |
-| slew, capacitance, fanout | no miss | 0 misses; worst slew 295.6 ps (limit 320), capacitance 17.3 fF (limit 23.0) | sign-off 2.2 |
-| insertion at SS | 350 ps clk_core, 420 ps divided (aim 10 ps less) | latest sinks clk_core 341.9 ps (aim missed by 1.9 ps), clk_div2 375.0 ps, clk_div4 370.9 ps | clock tree check of 2.2 |
-| skew within each clock and across crossings | 80 ps (aim 70 ps) | 48.0, 46.7, 36.3 ps at SS; crossing pairs at most 62.0 ps; scan_clk 74.5 ps at SS, 67.2 ps at FF | clock tree check of 2.2 |
-| clock delay stages after routing | none added or removed | none; the ECO added data-path buffers only | `5_eco.rpt` |
-| input and output budgets | as specified, on clk_div2 | met; port skew at most 41.4 ps (limit 100) | sign-off 2.2 |
-| SLVT share | at most 35% of cells | 2.06% | Vt share check of 2.2 |
-| starting utilization | 53% | 52.9% at the fixed outline, spares included | `make check-floorplan` |
-| spare cells | 1 to 2% of the cells, in every region | 835 (1.62%), none in use, 44 clusters, every gate and tie kind in each of the 11 regions, 87 flops on the three clock trees | floorplan check |
+| setup at SS, 0.63 V, 100 C | slack at least 0 in both modes (aim 5 ps) | *est.* clk_core +7.6 ps in func, +6,009.0 ps in shift | sign-off 2.2 |
+| hold at SS and FF | slack at least 0 in both modes (aim 5 ps at FF) | *est.* SS +16.2 ps func, +13.6 ps shift; FF +5.3 ps func, +5.1 ps shift | sign-off 2.2 |
+| slew, capacitance, fanout | no miss | 0 misses; worst slew 303.7 ps (limit 320), capacitance 17.2 fF (limit 23.0) | sign-off 2.2 |
+| insertion at SS | 350 ps clk_core, 420 ps divided (aim 10 ps less) | latest sinks clk_core 341.4 ps (aim missed by 1.4 ps), clk_div2 394.3 ps, clk_div4 377.7 ps | clock tree check of 2.2 |
+| skew within each clock and across crossings | 80 ps (aim 70 ps) | 47.4, 64.1, 44.0 ps at SS; crossing pairs at most 77.4 ps (aim missed by 7.4 ps); scan_clk 64.1 ps at SS, 73.3 ps at FF | clock tree check of 2.2 |
+| clock delay stages after routing | only where a tree figure comes within 15 ps of its limit | one buffer on the clk_div4 test mux's scan_clk branch (mode shift); the func trees unchanged | `5_eco.rpt` |
+| input and output budgets | as specified, on clk_div2 | met; port skew at most 40.5 ps (limit 100) | sign-off 2.2 |
+| SLVT share | at most 35% of cells | 2.14% | Vt share check of 2.2 |
+| starting utilization | 53% | 53.0% at the fixed outline, spares included | `make check-floorplan` |
+| spare cells | 1 to 2% of the cells, in every region | 835 (1.61%), none in use, every gate and tie kind in each of the 11 regions, 87 flops on the three clock trees | floorplan check |
 | die area (lock goal) | at most 36,900 um2 | 36,891 um2 (235.17 x 156.87 um), pins and outline those of 1.2 | sign-off goals; view check |
-| timing ECO | reroute only changed nets | 2 rounds: 87 buffers, 168 nets rerouted, 0 router violations | `5_eco.rpt` |
+| timing ECO | reroute only changed nets | 1 round: 63 buffers, 125 nets rerouted, 0 router violations | `5_eco.rpt` |
 | scan chains | every chain shifts | all 16 chains | scan shift of the 2.2 final netlist |
 | routing layers | M1 to M7 | signals on M2 to M7, supply straps on M7 | sign-off routing |
-| static IR drop | 3% per rail | *est.* VDD 2.25% (15.8 mV) at u_ingress_rf0, VSS 1.88% | sign-off 2.2 |
-| power | none | *est.* 83.1 mW at TT on the workload | sign-off 2.2 |
+| static IR drop | 3% per rail | *est.* VDD 2.26% (15.8 mV) at u_ingress_rf0, VSS 1.81% | sign-off 2.2 |
+| power | none | *est.* 83.6 mW at TT on the workload | sign-off 2.2 |
 | DRC, LVS, equivalence, RTL match | clean | pass | sign-off 2.2 |
-| function | bench, coverage, mutants | bench 16 of 16; coverage 99.74% of lines, 99.62% of branches; mutants 30 of 30 and 19 of 20 in control logic | sign-off 2.2 |
-| cells | about 50,000 | 54,710 synthesized (51,435 logic cells) | sign-off size |
+| function | bench, coverage, mutants | bench 16 of 16; coverage 99.75% of lines, 99.62% of branches; mutants 30 of 30 and 19 of 20 in control logic | sign-off 2.2 |
+| cells | about 50,000 | 55,073 synthesized (51,789 logic cells) | sign-off size |
 
 ## Open items and weaknesses
 
@@ -268,8 +264,11 @@ current RTL. What follows is known and not closed.
 constraints of both modes at each corner (`fhtx_func_slow.sdc`,
 `fhtx_func_fast.sdc`, `fhtx_shift_slow.sdc`, `fhtx_shift_fast.sdc`). The LEF,
 both Liberty models and the four SDC files are committed in `views/`, and
-the sign-off run compares them with the ones just built. The 2.0 abstract is
-byte for byte that of release 1.2. `make check-views` compares every port's
+the sign-off run compares them with the ones just built. The committed
+views are those of the 2.2 layout of the current RTL, built from an empty
+folder (`runs/release_2_2.rst`, Layout of the release). Its abstract is
+that of release 2.1 and equal to the release 1.2 abstract in every pin and
+shape. `make check-views` compares every port's
 setup, hold and clock-to-output in the models with timing of the routed
 block, checks the abstract against the database and against the release
 1.2 abstract (`tests/cases/fhtx_release_1_2.lef`), and times each SDC file
