@@ -1135,15 +1135,14 @@ pin in copies and must see each check fail.
 Open items
 ----------
 
-Release 2.0 reads SIGNOFF PASS on its first layout and on a clean rebuild of
-it, and its release run passes (``runs/release_2_0.rst``, which also says
-what is still to run); nothing stands in ``signoff/pending``. What the chip
-should know:
+Release 2.2 reads SIGNOFF PASS in ``make signoff`` and in its release run
+(``runs/release_2_2.rst``, Sign-off of the release); nothing stands in
+``signoff/pending``. What the chip should know:
 
 - The scan chain order is not among the views, and the tester takes it from
   ``scan_chains.txt`` of the same build.
 - There is no timing model of mode shift.
-- Hold inside the block keeps 5.1 ps in mode shift at FF and 5.8 ps in mode
+- Hold inside the block keeps 5.1 ps in mode shift at FF and 5.3 ps in mode
   func at FF. A flat top that reads the block's netlist and SPEF may see hold
   inside it a few picoseconds worse than the block alone.
 - A fix that uses a spare flop adds a register that is on no scan chain.

@@ -503,29 +503,106 @@ came out 22 ps later at its late end than the estimate said. The worst
 pair runs from ``u_core/u_scheduler/xo_flip_toggle`` (clk_core, 316.8 ps)
 to the ``u_wt_rx/written`` flags (clk_div2, up to 393.0 ps).
 
+Sign-off of the release
+-----------------------
+
+``make signoff`` ran in the clean clone of the layout above, brought to
+82de020, which differs from af0022b only in the testbench (test
+``shiftbeams``), ``design.json``, the views, ``runs/signoff.csv`` and
+documents, none of them a stage input. Its stage keys were unchanged, so it
+rebuilt no stage, built the views and SDF again and ran the sign-off and
+every project script (22:47 to 23:24, exit 0, no step failed).
+
+.. code-block:: text
+
+   figures: bench_egress_samples_per_kcycle=958 bench_latency_cycles=832 synth_cells=55073
+            die_area_um2=36891 core_area_um2=36049 cell_area_um2=7498.3 wire_length_um=3.0139e+05
+            power_mw=83.59 period_ns=1 setup_slack_ns=0.00757 hold_slack_ns=0.005134
+            timed_endpoints=12985 exceptions=22 excepted_endpoints=13551 multicycles=10
+   SIGNOFF PASS fhtx: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+The scripts passed with their fault runs: scan shift through all 16
+chains, four-state reset, clock phase on the RTL and on the netlist with
+SDF at SS and FF, the clock tree check in both modes at every corner, SLVT
+share 2.14%, utilization 53.0%, floorplan and spares on the placed and
+final database (835 spares, none in use), crossing relations, and the view
+checks (both models within 0.00 ps of the block over 1,306 arcs, the
+abstract equal to the 1.2 one, the four SDC files against the frozen
+constraints). The figures were recorded before, by ``signoff run --only
+bench,size,placement,routing,power,slack,constrained,exceptions,design
+--record`` on the same build (22:40 to 22:47).
+
+The release run (``signoff run signoff/fhtx.toml --release``) in the
+project's checkout at 957e720 on that build (23:24 to 23:34) read SIGNOFF
+PASS with 30 checks: lock 2 of 2, rebuilt 7 of 7, record 17 of 17.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.1 (sign-off of 22:50)
+     - 2.2 (make signoff of 22:47)
+   * - setup at SS, func
+     - +12.8 ps
+     - +7.6 ps
+   * - hold at SS, func and shift
+     - +27.0, +19.8 ps
+     - +16.2, +13.6 ps
+   * - hold at FF, func and shift
+     - +5.8, +5.1 ps
+     - +5.3, +5.1 ps
+   * - latest clk_core sink at SS, worst crossing pair
+     - 342.0 ps, 65.1 ps
+     - 341.4 ps, 77.4 ps
+   * - scan_clk spread in mode shift, SS and FF
+     - 54.9, 66.4 ps
+     - 64.1, 73.3 ps
+   * - IR drop, VDD
+     - 2.26%
+     - 2.26% (15.8 mV)
+   * - power on the workload, TT
+     - 83.3 mW
+     - 83.6 mW
+   * - cell area
+     - 7,449 um2
+     - 7,498 um2
+   * - coverage, lines and branches
+     - 99.74%, 99.61%
+     - 99.75%, 99.62%
+   * - mutants, all and control
+     - 30 of 30, 18 of 20
+     - 30 of 30, 19 of 20
+
+CI (``bash .ci/run``, empty HOME, clean clone of 82de020) passed in 11
+minutes.
+
 What is open
 ------------
 
-- No layout of the current RTL (2c9869d) passes the clock tree check: the
-  clk_div4 skew reads 80.1 ps and the grid port to scheduler crossings 82.8
-  and -84.0 ps (limit 80). The stage count has no setting that passes, and
-  the tree work above is next. The committed views are those of the layout
-  of 12:42, whose RTL lacks the slot fill mend.
-- No ``make signoff`` from an empty build folder has run on 2.2, and no
-  release run. Release 2.1 stays the signed-off release.
+- The worst crossing pair, 77.4 ps at SS, is 2.6 ps inside the limit and
+  over the flow's aim of 70 ps. The routed clk_div2 tree spreads by 64.1 ps
+  and its late end came 22 ps after the estimate's; the crossing-leaf step
+  reads the estimate and cannot delay a clk_core leaf past the latest
+  clk_core sink. A step on the routed trees, in the clock trim, is the
+  next place for it.
+- The sign-off ``make signoff`` rebuilt no stage, because its build folder
+  had been filled from empty by ``make final views sdf`` at af0022b, with
+  the same stage inputs. A ``make signoff`` of 957e720 from an empty build
+  folder was started at 23:25 to repeat the whole chain in one invocation.
 - The core root's five stages are set in the Makefile, not found by the
   balance, because its estimate of the core tree erred by 23 ps on the
   netlist of 8da85dc. The same five stages gave latest core sinks of
-  341.9, 353.7 and 333.9 ps on three netlists that differ only in
-  ``fhtx_wt_rx``.
+  341.9, 353.7, 333.9 and 341.4 ps on the four layouts of 2.2.
 - ``resetstop`` offers traffic on the weight port only, so its checks of
   grid and AXI4-Lite acceptance after the 8-cycle window have not been seen
   to fail.
 - The bench runs at ``N_CMUL`` 4; the runs at 3 were made by hand in a copy
   of the RTL.
-- The mutant draw of the sign-off run caught a mutant on the new
-  ``xo_ring_wcfg`` load. An extra draw with ``--seed 22`` (13:14 to 13:26)
-  caught 27 of 30 and 19 of 20 in control logic; its four survivors, all on
-  lines that 2.2 did not change (two idle RAM enables under ``test_mode``,
-  ``ring_ren`` stuck at 1, and the interpolator ring's reset stuck at 0),
-  have no better test yet.
+- The extra mutant draw with ``--seed 22`` catches 28 of 30 and 19 of 20
+  in control logic with the test ``shiftbeams``, which checks that weight
+  packets offered in mode shift leave the beams and the active slot as
+  they were. Its three other survivors change
+  nothing that a port shows in a case that the specification defines (a
+  ring read let through in mode shift, ``ring_ren`` stuck at 1, and the
+  interpolator ring's reset stuck at 0 in ``row_read_line``); the README
+  gives the reason for each.

@@ -16,14 +16,17 @@ bit 1, `ID.VERSION` 3) is part of `rtl/`, and the register map, the ports
 and `ID` are those of 2.1. `runs/release_2_2.rst` records the tests, the
 layout and its sign-off.
 
-Release 2.2 is not signed off. The review of the slot-fill mend found three
-faults, and `fhtx_wt_rx` now mends them (design review R36 to R41, tests
-`slotrace`, `slotpacket`, `flipstrobe` and `headeredge`). The layout of this
-RTL meets timing after its ECO but fails the project's clock tree check: the
-clk_div4 skew reads 80.1 ps and two grid-port crossings 82.8 and -84.0 ps
-against the specification's 80 ps (`signoff/pending`, `runs/release_2_2.rst`).
-Release 2.1 (commit bebc883, `make release-2.1`, `runs/release_2_1.rst`) is
-the signed-off release.
+Release 2.2 is signed off. `make signoff` gave SIGNOFF PASS (29 checks) and
+every project script passed, and the release run
+(`signoff run signoff/fhtx.toml --release`) gave SIGNOFF PASS with 30
+checks, lock and record included. Its build folder was filled from empty by
+`make final views sdf` in a clean clone of af0022b, whose stage inputs are
+those of the current commit, so the sign-off invocation rebuilt no stage
+(`runs/release_2_2.rst`, Layout of the release, Sign-off of the release).
+The slot-fill mend of the review (design review R36 to R41, tests
+`slotrace`, `slotpacket`, `flipstrobe` and `headeredge`) is part of it.
+Release 2.1 (commit bebc883, `make release-2.1`, `runs/release_2_1.rst`)
+stays buildable.
 
 ![routed layout](runs/fhtx_route.png)
 
@@ -142,8 +145,8 @@ limit.
 
 ## Open items and weaknesses
 
-`signoff/pending` holds one row, the clock tree check on the layout of the
-current RTL. What follows is known and not closed.
+Nothing stands in `signoff/pending`. What follows is known
+and not closed.
 
 - The worst crossing pair is 77.4 ps at SS, 2.6 ps within the limit and
   7.4 ps over the flow's aim of 70 ps: `xo_flip_toggle` on clk_core to the
@@ -163,8 +166,11 @@ current RTL. What follows is known and not closed.
   `check_err_sat_exact` stay inline. Compiled on its own,
   `check_err_sat_exact` lost its read data in Verilator 5.046, and the same
   fault could reach other out-of-line tasks unseen.
-- No `make signoff` from an empty build folder has run on 2.2, and the
-  release run has not run on it.
+- The sign-off `make signoff` found every stage current and rebuilt none:
+  the flow had run from an empty build folder at af0022b, in the same clone
+  (`runs/release_2_2.rst`, Sign-off of the release). A `make signoff` of
+  957e720 from an empty build folder, which repeats the chain in one
+  invocation, was started at 23:25.
 - The core root's delay stages are fixed at five (`CLOCK_CORE_STAGES`). On
   the netlist of 8da85dc the balance's estimate read the latest clk_core
   sink 23 ps later than the routed tree, so its own search stopped at three
