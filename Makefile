@@ -102,8 +102,9 @@ $(STAMPS)/place.done: $(STAMPS)/place.key
 # estimate. On the 2.2 layout the search took three stages, with the latest
 # clk_core sink estimated at 336.0 ps; routed, that sink came at 312.7 ps and
 # the clk_div2 to clk_core pair xo_row_data[27] to xi_row_data[27] at 93.9 ps,
-# over the 80 ps limit. A stage adds about 14.7 ps, so five stages give about
-# 342 ps and 64 ps on the routed trees (runs, Release 2.2).
+# over the 80 ps limit. A stage adds about 14.7 ps. On the release layout
+# the five stages give 341.4 ps for the latest clk_core sink and 77.4 ps for
+# the worst crossing pair (runs, Release 2.2).
 CLOCK_CORE_STAGES := 5
 
 # The tree stage ends with sessions of their own: the trees' balance and setup

@@ -948,3 +948,73 @@ top-level testbench, the clock gate, and formal proof.
      - low
      - Rules 2 and 4 and the Register file section say so.
      - tests ``slotpacket`` and ``headeredge``
+
+Clock tree of 2.2
+-----------------
+
+The balance's macro and crossing-leaf steps, the split setting and the
+clock trim default (plan, Release 2.2, Clock tree) were reviewed from the
+scripts and the balance's log of the release layout, with no tool run. The
+sign of every skew change was found right in the balance and in the trim,
+the spare flops stay on leaves, and the delay nets' names no longer meet
+their buffers' in the SPEF. The findings are open, and none of them
+occurred on the release layout except R43.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R42
+     - The write clocks of the two ingress register files (clk_div4) have
+       no arc to an output, so ``all_registers -clock_pins`` leaves them
+       out. The balance never moves their buffers, and neither the balance
+       nor the clock tree check measures them.
+     - medium
+     - Find macro clock pins from the macro clock buffers' nets, and count
+       them in the check as well.
+     - open
+   * - R43
+     - The crossing-leaf step works on the placement estimate. On the
+       release layout it left the worst pair at 60.1 ps there and the
+       routed pair came at 77.4 ps. A leaf whose latest sink is near the
+       latest clk_core sink is left whole, even where its crossing
+       registers are early (``xo_flip_toggle`` at 316.8 ps routed), and the
+       trim after routing can only take core stages out.
+     - medium
+     - Give crossing registers on late leaves a stage of their own, keep
+       a routing allowance on the bound, or pad leaves in the trim.
+     - open; the pair is listed in the README
+   * - R44
+     - A stage on a net that also drives tree buffers takes every crossing
+       register of that net, and on a wide bus its delay can exceed the
+       18 ps prediction. Nothing checks the bound after the insertion.
+     - medium
+     - Check each padded net against the bound after the estimate, take
+       the stage out where it is over, and stop on a latest clk_core sink
+       over 350 ps.
+     - open
+   * - R45
+     - On a shallower tree a macro buffer can climb onto the core root net,
+       where the root stages would delay either the tree or the macro. A
+       clock gate on a leaf counts as a sink, so its subtree would move
+       with the leaf. A macro tree without flops stops the balance with a
+       Tcl error, and a tree buffer not named ``clkbuf_*`` is skipped
+       without a message.
+     - low
+     - Stop the climb below the root net, treat gates and inverters as
+       tree cells, and give each case an error or a count.
+     - open
+   * - R46
+     - The scan chains are ordered along the leaves before the balance, so
+       padded leaves and moved registers put up to 30 ps of skew between
+       chain neighbours, which the shift hold margin of 5 ps assumes away.
+       Shift hold at FF read -9.2 ps before the ECO, which repaired it;
+       whether the padded leaves caused that miss was not examined.
+     - low
+     - Order the chains after the balance, or raise the shift hold margin.
+     - the ECO's hold repair

@@ -1560,7 +1560,8 @@ steps at SS, without the OCV derates:
 
 1. Each macro clock buffer takes its clock one level higher while the macro
    comes more than 5 ps after its tree's mean flop arrival, and then gets
-   delay stages until the macro comes at most 7 ps before that mean.
+   delay stages until the macro comes at most 7 ps before that mean. The
+   register files' write clocks are left as hung (design review R42).
 2. The core root gets its five delay stages (``CLOCK_CORE_STAGES``).
 3. Each clk_core leaf that holds a register of a crossing pair gets up to
    three delay stages, while a stage lowers the worst skew of its pairs

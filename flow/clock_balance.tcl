@@ -57,7 +57,9 @@ set register_pairs [crossing_register_pairs]
 # The post-tree script hangs each macro on a strong buffer two levels above
 # its nearest leaf. Where the branches of a tree differ, that clocked a
 # macro up to 30 ps before the earliest flop of its clock, and the macro then
-# set the clock's skew. Each macro buffer takes its clock one level higher
+# set the clock's skew. Each macro clock pin that timing sees as a register
+# clock pin (not the register files' write clocks, which have no arc to an
+# output) is moved. Its buffer takes its clock one level higher
 # while the macro comes more than 5 ps after the mean flop arrival of its
 # tree, and then gets delay stages at its input until the macro comes at
 # most 7 ps before that mean. The flops and the macro then move together
@@ -311,8 +313,8 @@ for { set round 0 } { $round < 3 } { incr round } {
   foreach leaf_name $chosen {
     set probe [dict get $leaf_probe $leaf_name]
     dict set before $leaf_name [get_property [get_pins $probe] arrival_max_rise]
-    # A net with a subtree gives its registers to the stage; later stages go
-    # ahead of the first, as on a leaf
+    # A net with a subtree gives its registers to the first stage, and later
+    # stages go ahead of that one
     set pad [dict get $leaf_pad $leaf_name]
     if { [llength $pad] == 0 } {
       set pad [dict get $leaf_sinks $leaf_name]

@@ -23,7 +23,7 @@ export CTS_BUF_LIST = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 # western branch, whose leaves then hung on wires of 90 to 125 um and came
 # up to 60 ps after the eastern leaves (routed layout of 2c9869d). At 1.0
 # the split follows the sinks' places alone. On the placement estimate of
-# this netlist, 0.9 and 1.0 both brought the crossing pairs from 73.6 to
-# about 58 ps, and 1.0 gave the smaller spread in mode shift (55.2 against
+# this netlist, 0.9 and 1.0 brought the clk_div4 skew from 57.6 to 49.1 and
+# 47.0 ps, and 1.0 gave the smaller spread in mode shift (55.2 against
 # 74.4 ps).
 export CTS_CLUSTERING_UNBALANCE = 1.0

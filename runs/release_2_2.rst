@@ -460,8 +460,8 @@ clone (``make final views sdf`` under ``env -i``, eight threads, 21:15 to
 since neither the RTL nor those stages changed. The views in ``views/``
 come from it (e1e8d04). The tree stage's balance read the latest clk_core
 sink at 339.7 ps and the worst crossing pair at 60.1 ps after the crossing
-leaves (nine leaves and one register group with a stage each, one leaf
-with two).
+leaves (eight leaves with one stage, and the crossing registers of
+``clknet_6_21__leaf_clk``, a net that also drives tree buffers, with two).
 
 .. list-table::
    :header-rows: 1
@@ -589,6 +589,9 @@ What is open
   had been filled from empty by ``make final views sdf`` at af0022b, with
   the same stage inputs. A ``make signoff`` of 957e720 from an empty build
   folder was started at 23:25 to repeat the whole chain in one invocation.
+- A review of the balance's new steps left findings R42 to R46 open
+  (design review, Clock tree of 2.2), among them the register files' write
+  clocks, which the balance and the clock tree check do not see.
 - The core root's five stages are set in the Makefile, not found by the
   balance, because its estimate of the core tree erred by 23 ps on the
   netlist of 8da85dc. The same five stages gave latest core sinks of

@@ -171,6 +171,14 @@ and not closed.
   (`runs/release_2_2.rst`, Sign-off of the release). A `make signoff` of
   957e720 from an empty build folder, which repeats the chain in one
   invocation, was started at 23:25.
+- A review of the balance's new steps left five findings open
+  (`doc/design_review.rst`, R42 to R46). The register files' write clocks
+  on clk_div4 are neither balanced nor measured, because timing does not
+  list them as register clock pins. The crossing-leaf step works on the
+  estimate, and its stage on a net that also drives tree buffers is not
+  checked against its bound afterwards. Other netlists could meet a macro
+  buffer on the core root net, a clock gate on a leaf, or scan neighbours
+  skewed by the padded leaves.
 - The core root's delay stages are fixed at five (`CLOCK_CORE_STAGES`). On
   the netlist of 8da85dc the balance's estimate read the latest clk_core
   sink 23 ps later than the routed tree, so its own search stopped at three
