@@ -573,8 +573,17 @@ PASS with 30 checks: lock 2 of 2, rebuilt 7 of 7, record 17 of 17.
      - 30 of 30, 18 of 20
      - 30 of 30, 19 of 20
 
-CI (``bash .ci/run``, empty HOME, clean clone of 82de020) passed in 11
-minutes.
+The sign-off ``make signoff`` above rebuilt no stage, since its build
+folder came from the invocation at af0022b. ``make signoff`` in a clean
+clone of 957e720 with an empty build folder (``env -i``, eight threads)
+then ran the whole chain in one invocation, 23:25 to 01:10, exit 0, no step
+failed. Its ``4_cts.odb``, ``5_route.odb``, ``6_final.def`` and
+``6_final.v`` equal those of the build above byte for byte, its sign-off
+read SIGNOFF PASS with 29 checks and the same figures, and every project
+script passed with its fault run.
+
+CI (``bash .ci/run``, empty HOME, clean clones) passed on 82de020 and on
+a33b709 in 11 minutes each.
 
 What is open
 ------------
@@ -585,10 +594,6 @@ What is open
   reads the estimate and cannot delay a clk_core leaf past the latest
   clk_core sink. A step on the routed trees, in the clock trim, is the
   next place for it.
-- The sign-off ``make signoff`` rebuilt no stage, because its build folder
-  had been filled from empty by ``make final views sdf`` at af0022b, with
-  the same stage inputs. A ``make signoff`` of 957e720 from an empty build
-  folder was started at 23:25 to repeat the whole chain in one invocation.
 - A review of the balance's new steps left findings R42 to R46 open
   (design review, Clock tree of 2.2), among them the register files' write
   clocks, which the balance and the clock tree check do not see.

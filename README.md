@@ -19,10 +19,11 @@ layout and its sign-off.
 Release 2.2 is signed off. `make signoff` gave SIGNOFF PASS (29 checks) and
 every project script passed, and the release run
 (`signoff run signoff/fhtx.toml --release`) gave SIGNOFF PASS with 30
-checks, lock and record included. Its build folder was filled from empty by
-`make final views sdf` in a clean clone of af0022b, whose stage inputs are
-those of the current commit, so the sign-off invocation rebuilt no stage
-(`runs/release_2_2.rst`, Layout of the release, Sign-off of the release).
+checks, lock and record included. `make signoff` in a clean clone of 957e720 with an empty
+build folder then ran the whole chain in one invocation, from synthesis to
+the scripts (23:25 to 01:10, exit 0), with a layout equal to the signed-off
+one (`runs/release_2_2.rst`, Sign-off of the release). Later commits change
+only comments and documents.
 The slot-fill mend of the review (design review R36 to R41, tests
 `slotrace`, `slotpacket`, `flipstrobe` and `headeredge`) is part of it.
 Release 2.1 (commit bebc883, `make release-2.1`, `runs/release_2_1.rst`)
@@ -166,11 +167,6 @@ and not closed.
   `check_err_sat_exact` stay inline. Compiled on its own,
   `check_err_sat_exact` lost its read data in Verilator 5.046, and the same
   fault could reach other out-of-line tasks unseen.
-- The sign-off `make signoff` found every stage current and rebuilt none:
-  the flow had run from an empty build folder at af0022b, in the same clone
-  (`runs/release_2_2.rst`, Sign-off of the release). A `make signoff` of
-  957e720 from an empty build folder, which repeats the chain in one
-  invocation, was started at 23:25.
 - A review of the balance's new steps left five findings open
   (`doc/design_review.rst`, R42 to R46). The register files' write clocks
   on clk_div4 are neither balanced nor measured, because timing does not
