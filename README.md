@@ -17,17 +17,16 @@ and `ID` are those of 2.1. `runs/release_2_2.rst` records the tests, the
 layout and its sign-off.
 
 Release 2.2 is signed off. `make signoff` gave SIGNOFF PASS (29 checks) and
-every project script passed, and the release run
-(`signoff run signoff/fhtx.toml --release`) gave SIGNOFF PASS with 30
-checks, lock and record included. `make signoff` in a clean clone of 957e720 with an empty
+every project script passed, and the release run (`signoff run
+signoff/fhtx.toml --release`) gave SIGNOFF PASS with 30 checks, lock and
+record included. `make signoff` in a clean clone of 957e720 with an empty
 build folder then ran the whole chain in one invocation, from synthesis to
 the scripts (23:25 to 01:10, exit 0), with a layout equal to the signed-off
 one (`runs/release_2_2.rst`, Sign-off of the release). Later commits change
-only comments and documents.
-The slot-fill mend of the review (design review R36 to R41, tests
-`slotrace`, `slotpacket`, `flipstrobe` and `headeredge`) is part of it.
-Release 2.1 (commit bebc883, `make release-2.1`, `runs/release_2_1.rst`)
-stays buildable.
+only comments and documents. The slot-fill mend of the review (design review
+R36 to R41, tests `slotrace`, `slotpacket`, `flipstrobe` and `headeredge`)
+is part of it. Release 2.1 (commit bebc883, `make release-2.1`,
+`runs/release_2_1.rst`) stays buildable.
 
 ![routed layout](runs/fhtx_route.png)
 
